@@ -1,0 +1,713 @@
+Phoebe-MSC design plan
+======================
+
+Phoebe-MSC is the memory-side DRAM cache controller of the server processor. It drives four HBM3
+pseudo-channels that act as a compressed, direct-mapped cache in front of DDR5. The processor carries
+32 instances. The block is built in ASAP7 at 1.41 GHz (period 709 ps) as two levels: the top,
+``phoebe_msc``, and four identical hardened partitions, ``msc_slice``, instantiated as ``u_slice0`` to
+``u_slice3``. Slice n drives pseudo-channel n.
+
+This plan is the specification of the block. The ports, requests, registers and the outcome of
+colliding requests are given in the Phoebe-MSC interface specification. The system's side is given in
+the Phoebe-MSC integration notes.
+
+Cache organization
+------------------
+
+Every slot of the cache is one 72-byte burst that holds its own tag. The organization follows the
+reference slides, DICE: Compressing DRAM Caches for Bandwidth and Capacity. Each line has two candidate
+sets, the traditional set index (TSI) and the bandwidth-aware index (BAI), as in section Flexible
+Mapping. On install the line is compressed. A line that fits half a burst goes to its BAI set, where it
+shares the slot with the other line of its pair, and any other line is stored raw at its TSI set, as in
+section Compressibility-based Insertion. One line of each pair has the same set under both indexes. A
+lookup probes the set that a page-based last-time predictor names, as in section Page-based Cache Index
+Predictor, and probes the other set only when the line was not found there and the sets differ.
+
+Addressing
+----------
+
+A request carries a 40-bit line address A, which is bits 45:6 of the byte address. The processor selects
+one of its 32 instances from A, and the slice and the local line number L follow from the remaining bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - quantity
+     - definition
+     - note
+   * - instance
+     - ``A[7:3] ^ A[19:15]``
+     - chosen by the processor, held by the block in register INSTANCE, never checked
+   * - slice
+     - ``A[2:1] ^ A[14:13]``
+     - both lines of a pair meet in one slice
+   * - local line number L
+     - ``{A[39:8], A[0]}``
+     - 33 bits, the instance and slice bits removed
+   * - TSI set
+     - ``L[22:0]``
+     - 23 bits
+   * - BAI set
+     - ``{L[22:1], L[23]}``
+     - 23 bits
+   * - tag
+     - ``L[32:23]``
+     - 10 bits, kept in full in both slot formats
+   * - half
+     - ``L[0]``
+     - position in a pair slot
+   * - page P
+     - ``A[39:6]``
+     - 4 KB page number, 34 bits, for the predictor
+
+Written in terms of A, the TSI set is ``{A[29:8], A[0]}``, the BAI set is ``{A[29:8], A[30]}`` and the
+tag is ``A[39:30]``. Note also that ``L[7:6] = A[14:13]`` and ``L[12:8] = A[19:15]``.
+
+The two lines of a pair differ only in ``A[0]``. They have the same slice and the same BAI set, in which
+they take halves 0 and 1. The line with ``A[0] = A[30]`` (``L[0] = L[23]``) has the same set under both
+indexes, so it needs one probe whatever the prediction. The other line's TSI set differs from the pair's
+BAI set in bit 0.
+
+A pseudo-channel holds 2^23 slots, 512 MiB of line data. No set bit depends on ``A[7:1]``, so every set
+of every channel is reachable from the addresses of one instance.
+
+A slice rebuilds the full address of a line that it returns as a victim. The L of a line held raw at set
+S is ``{tag, S}``, and the L of a line held in half h of a pair slot at set S is ``{tag, S[22:1], h}``.
+From L, ``A[39:8] = L[32:1]``, ``A[0] = L[0]``, ``A[7:3] = INSTANCE ^ A[19:15]`` and
+``A[2:1] = slice ^ A[14:13]``.
+
+Slot format
+-----------
+
+A slot is a 576-bit burst. Beat 0 carries burst bits 287:0 and beat 1 bits 575:288. An all-zero burst
+is an invalid slot. Bits 1:0 hold the format.
+
+=========  ====================================
+bits 1:0   format
+=========  ====================================
+00         invalid
+01         raw, one line
+10         pair, two halves
+11         reserved, read as invalid and never written
+=========  ====================================
+
+A raw slot holds one line with a 64-bit header.
+
+===============  =======================================================
+burst bits       contents
+===============  =======================================================
+1:0              01
+2                dirty
+12:3             tag
+63:13            zero
+575:64           line, byte i at bits 64+8i+7 : 64+8i
+===============  =======================================================
+
+A pair slot holds two halves. Half h (h = ``L[0]``) occupies burst bits 288h+287 : 288h, which is exactly
+beat h. Each half has a 32-bit header and 32 bytes of payload.
+
+===============  =======================================================
+half bits        contents
+===============  =======================================================
+1:0              10, written in both halves, also in an invalid half
+2                valid
+3                dirty
+13:4             tag
+17:14            encoding
+31:18            zero
+287:32           payload, byte j at bits 32+8j+7 : 32+8j
+===============  =======================================================
+
+An invalid half holds 10 in bits 1:0 and zero elsewhere.
+
+A line X is found in the slot read from set S when the slot is raw, S is the TSI set of X and the tag
+matches, or when the slot is a pair, S is the BAI set of X, half ``L[0]`` is valid and its tag matches.
+
+Compression
+-----------
+
+A line is 64 bytes. Elements are little-endian, and element e of size k bytes is bytes ke to ke+k-1. The
+encodings and their payloads are listed below. Payload bytes that an encoding does not use are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 62
+
+   * - enc
+     - name
+     - size (bytes)
+     - payload
+   * - 0
+     - ZERO
+     - 0
+     - none, every byte of the line is zero
+   * - 1
+     - REP8
+     - 8
+     - bytes 0 to 7 hold the 8-byte value that every element equals
+   * - 2
+     - B8D1
+     - 17
+     - bytes 0 to 7 base, byte 8 mask (bit i for element i), bytes 9 to 16 delta i
+   * - 3
+     - B4D1
+     - 22
+     - bytes 0 to 3 base, bytes 4 and 5 mask, bytes 6 to 21 delta i
+   * - 4
+     - B8D2
+     - 25
+     - bytes 0 to 7 base, byte 8 mask, bytes 9 to 24 delta i (2 bytes each)
+   * - 8
+     - FPC
+     - ceil(bits / 8)
+     - frequent-pattern words, described below
+   * - 15
+     - RAW
+     - 64
+     - not compressed, stored in a raw slot
+
+Base-delta-immediate (B8D1, B4D1, B8D2) has element size k and delta size d. Every element e_i must be
+representable either as a sign-extended d-byte immediate from zero (mask bit 0, delta = the low d bytes
+of e_i) or as the base plus a sign-extended d-byte delta (mask bit 1, delta = the low d bytes of
+e_i - base, modulo 2^(8k)). The base is the first element, lowest i, that is not representable from
+zero. If every element is representable from zero, the base is 0 and every mask bit is 0. An element
+that is representable both ways takes mask bit 0.
+
+Frequent-pattern compression (FPC) works on the sixteen 32-bit words w_0 to w_15. Each word gets a
+3-bit prefix, and word i's prefix is placed at payload bits 3i+2 : 3i. The data fields of words 0 to 15
+follow back to back from payload bit 48 upwards, each least significant bit first. A word takes the
+first prefix in the table that matches it.
+
+======  ======================================================================  =========
+prefix  pattern                                                                 data bits
+======  ======================================================================  =========
+0       word is zero                                                            0
+1       4-bit value, sign-extended                                              4
+2       8-bit value, sign-extended                                              8
+3       16-bit value, sign-extended                                             16
+4       low halfword zero, data is the high halfword                            16
+5       each halfword a sign-extended byte, data is the low byte of the low     16
+        half followed by the low byte of the high half
+6       four equal bytes, data is the byte                                      8
+7       uncompressed                                                            32
+======  ======================================================================  =========
+
+The FPC size in bytes is ceil((48 + the sum of the data bits) / 8).
+
+The best encoding is the smallest of the base-delta-immediate sizes that apply and the FPC size. On a tie
+the lower encoding number wins. A line whose best size is 32 bytes or less is compressed and placed in a
+pair slot at its BAI set. Any other line is placed raw at its TSI set.
+
+Operations and ordering
+-----------------------
+
+The fabric sends three kinds of line request (the opcodes are in the Phoebe-MSC interface
+specification, Requests and responses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - request
+     - what the slice does
+   * - LOOKUP
+     - Probes the predicted set. If the line is not found there and the other set differs, probes the
+       other set. Answers HIT with the line or MISS. A hit on the second probe sends a predictor update
+       with the index where the line was found.
+   * - INSTALL
+     - A clean fill after a miss. Reads both candidate slots, or one when they coincide. If the line is
+       valid in either slot, writes nothing and answers DONE. Otherwise places the line as the install
+       rule chooses, sends every dirty line that it displaces as a VICTIM, drops displaced clean lines,
+       sends a predictor update with the index used and answers DONE.
+   * - WRITEBACK
+     - A dirty line from the processor. Works as INSTALL with the dirty bit set, except that a present
+       copy is replaced. The new copy goes to the index that the install rule chooses, and an older copy
+       in the other slot is invalidated. The copy of the line itself is never a victim.
+
+A compressed line placed in a pair slot keeps a valid other half, whatever its tag. A raw line placed in
+a slot displaces every line there. Invalidating a half leaves the other half as it was, and a pair slot
+with no valid half, or a raw slot, is written all zero. An install or writeback therefore displaces at
+most two lines, both from the slot that it writes. A compressed dirty victim is decompressed before it
+is sent, so a VICTIM always carries the full line.
+
+Ordering and set conflicts are decided in one place, the channel request queue of the slice. Every
+request is compared with every older request still in the queue, waiting or active. It waits for any
+older request that shares a candidate set with it, unless both are lookups. A lookup holds both of its
+candidate sets from its first probe until it answers. An install or writeback holds both of its sets
+until its writes are issued and every VICTIM it produced has been accepted on the fabric port. The top
+returns a one-cycle acknowledge to the slice for every VICTIM that the fabric accepts.
+
+Requests of one port reach a slice in their port order, so requests of one line from one port take
+effect in that order, and a second probe can never be overtaken by a write of the same line. A lookup
+of a line that an earlier request displaced is answered only after that VICTIM has been accepted by the
+fabric. Responses carry the request id, and the order between requests of different lines is free.
+
+Predictor
+---------
+
+The predictor is a last-time table of 131,072 one-bit entries (0 TSI, 1 BAI), held in four single-port
+256x128 SRAMs with no write mask. The 17-bit page hash ``h = P[16:0] ^ P[33:17]`` is computed at the port
+ingress.
+
+=========  ===========  =====================
+field      hash bits    use
+=========  ===========  =====================
+bank       ``h[1:0]``   one of four macros
+word       ``h[16:9]``  macro address
+bit        ``h[8:2]``   bit of the 128-bit word
+=========  ===========  =====================
+
+Each bank keeps, for each port, the last 128-bit word that it read and serves a lookup to that word
+without a read. Two lookups to the same word share one read. Only two different words in one bank in
+one cycle make one port wait a cycle. Lookups that stay within pages therefore run at two a cycle
+whatever their banks.
+
+Updates come back from the slices at every install or writeback that writes a line (1 when compressed)
+and at every hit found by the second probe (the index where it was found). They wait in a small queue
+per bank and are written by read-modify-write in idle bank cycles, which also refreshes a held copy of
+the word. An update that finds its queue full is dropped. A prediction is only a hint, so a stale or lost
+update costs a probe and never data. After reset the top clears all four macros to zero in 256 cycles
+before any port accepts a request, because an unknown power-up bit must not reach a DRAM address.
+
+Reset and sweep
+---------------
+
+A reset discards the cache. All-zero header bits mean invalid. After reset and the predictor clear the
+block is closed. The ports accept every request, but no request reaches the DRAM, and lookups miss. The
+block stays closed until a configured invalidation sweep has written an invalid burst to sets 0 to N-1 of
+every channel. A write to the SWEEP register starts the sweep and closes the block again. In service the
+sweep covers the whole channel (N = 2^23). The sweep removes power-up contents and the stale copies that
+a reset in the middle of a move can leave.
+
+``rst_n`` also resets the DRAM controllers, because they share the clock and form one domain with the
+block. No DRAM transfer therefore survives a reset. A read beat that arrives with no read outstanding is
+dropped and counted in register ERRORS.
+
+MBIST
+-----
+
+The BIST sequencer at the top runs March C- on all 76 macros concurrently. It broadcasts the March
+elements over the ``bist_*`` bus to every collar, and each collar steps through its own macro's depth,
+one operation a cycle.
+
+=======  ==================  ===============================
+element  operations          order
+=======  ==================  ===============================
+0        write 0             up
+1        read 0, write 1     up
+2        read 1, write 0     up
+3        read 0, write 1     down
+4        read 1, write 0     down
+5        read 0              up
+=======  ==================  ===============================
+
+The sequencer sends element e+1 a fixed 544 cycles (2 x 256 + 32) after element e, which is longer than
+the longest element of a 256-deep macro. Per-macro start bits and per-macro done and fail bits are
+configuration registers on port 0.
+
+A start first closes both ports to everything but configuration packets. It then waits until the top
+pipeline, the crossbar, the predictor update queues and every slice are empty, and only then starts the
+collars. The drain is bounded by the DRAM round trip and the draining of responses. A start while any
+collar runs or a drain is in progress is refused. March C- ends with every word zero, which leaves a
+valid predictor (every entry TSI). The ports reopen when every started collar is done. The cache itself
+lives in the DRAM and is not touched.
+
+Scan
+----
+
+Every flop is on a scan chain except the two flops of the reset synchronizer. Each slice has 32 balanced
+chains and the top has 16, all brought to the top's ports.
+
+================  ====================================
+chains            bits of ``scan_in`` and ``scan_out``
+================  ====================================
+32 of slice n     32n to 32n+31
+16 of the top     128 to 143
+================  ====================================
+
+Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is distributed by a buffer
+tree. Every clock gate takes ``scan_en | test_mode`` on its test pin. While ``test_mode`` is 1 the reset
+synchronizer's output follows ``rst_n``, so that the tester controls reset.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - cells (estimate)
+     - units
+   * - top
+     - 30,000
+     - two port ingress and egress units, the predictor, the port-to-slice crossbar (requests with
+       512-bit data to four slices, responses with 512-bit data to two ports, round-robin per output,
+       split into a west and an east half), the configuration registers, the reset synchronizer and the
+       BIST sequencer
+   * - slice
+     - 62,000
+     - the channel request queue, the DRAM command, read and write interfaces, the return buffer, the
+       write buffer, the compressor, the decompressor and the burst packer with tag check
+
+The compressor and decompressor process W bytes a cycle, so a slice compresses or decompresses a line
+every 64/W cycles. W is a package parameter, planned at 64 and chosen from 32 and 64, because a slice
+must decompress a line every two cycles to keep up with its channel. W = 16 is used only if the size
+forces it, and compressed hits then run at half rate.
+
+A read reserves a return buffer entry before its command is issued, because the DRAM controller has no
+ready on read data. The return buffer is written per beat with the macros' write mask.
+
+Every register that feeds a macro does so through one collar mux level only, and macro read data is
+registered at once. Latencies are counted in clock edges. Edge 1 is the edge that takes the transfer,
+which is the fabric accept for a lookup and the edge that registers the last read beat at the slice pins
+for a hit. The count ends at the edge after which the result is present.
+
+The predictor macros stand at the two ends of the top's strip (see Floorplan), so a lookup uses all six
+edges of its limit, one of them for the longer wires to and from the macros.
+
+=====  ========================================================================
+edge   lookup, fabric port to slice input (limit 6)
+=====  ========================================================================
+1      port ingress register, page hash computed at the pins
+2      bank arbitration and held-word check, bank address register beside the macro
+3      collar mux, SRAM captures the address
+4      128-bit word registered at once
+5      bit select, prediction registered beside the macro
+6      prediction and request cross the strip and the crossbar, slice input register
+=====  ========================================================================
+
+From the slice input register a lookup on an idle queue needs two more edges (queue entry and command
+register) to reach the DRAM command pins. This figure is the package constant ``SLICE_CMD_EDGES = 2``.
+
+=====  ========================================================================
+edge   hit at W = 64, last beat at the slice to the fabric port (limit 11)
+=====  ========================================================================
+1      last beat registered at the slice pins
+2      return buffer write
+3      return buffer read, macro captures the address
+4      576 bits registered at once
+5      tag check and payload select
+6      decompress 1
+7      decompress 2, output registered
+8      slice output register at the pins
+9      hub register
+10     port output register, ``fabN_rsp_valid`` high
+=====  ========================================================================
+
+Below W = 64 the decompressor adds 64/W - 1 edges, so the hit latency is 10 + (64/W - 1) against a limit
+of 11 + (64/W - 1).
+
+With requests spread over the slices and correct predictions, each slice serves one lookup every two
+cycles, because its channel interface carries one burst every two cycles. The four slices then sustain
+two lookups a cycle, and each port's response channel carries one line a cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 10 16 20
+
+   * - memory
+     - macro
+     - count
+     - where
+     - power (estimate)
+   * - predictor, 4 banks of 256 x 128 bits
+     - ``fakeram_256x128``, single port, 16.72 x 84 um
+     - 4
+     - top strip
+     - 4.0 mW each
+   * - return buffer, 64 x 576 bits
+     - ``fakeregfile_64x64``, two-port, 8.36 x 28 um
+     - 9 a slice
+     - slice
+     - 2.0 mW each
+   * - write buffer, 64 x 576 bits
+     - ``fakeregfile_64x64``
+     - 9 a slice
+     - slice
+     - 2.0 mW each
+
+Buffer macro k of a slice holds burst bits 64k+63 : 64k. Beat 0 fills macros 0 to 3 and the low half of
+macro 4, and beat 1 the high half of macro 4 and macros 5 to 8, which is why the return buffer needs the
+write mask.
+
+Every macro sits behind a wrapper that holds its collar. The collar is one 2:1 mux level on address,
+data, enables and mask, and a 64- or 128-bit compare on the registered read data. The functional inputs
+come straight from registers of the caller, with no logic between those registers and the collar mux.
+The kit's models of these macros are wrong or absent, so the project has its own behavioural models.
+Both macros have a typical timing view only, so sign-off derates them by 10%, and every figure that rests
+on them is an estimate.
+
+Clocks and reset
+----------------
+
+There is one clock, ``clk``, which the DRAM controllers share, so the block has no asynchronous domain.
+The three modes share one netlist.
+
+======  ======  ===================================================================
+mode    period  how it differs
+======  ======  ===================================================================
+func    709 ps  functional
+mbist   709 ps  case analysis on the collar select registers (BIST owns the macros)
+shift   10 ns   ``scan_en`` and ``test_mode`` held at 1
+======  ======  ===================================================================
+
+``rst_n`` is asserted asynchronously and is active low. A two-stage synchronizer in the top, whose two
+flops are the only ones with an asynchronous reset and are kept off the chains, releases it two edges
+after ``rst_n`` rises. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. Each slice receives the synchronized reset through a registered port. While reset
+or the predictor clear is active, every ready output of the block is low.
+
+Clock gates are instantiated through the wrapper ``msc_clock_gate``, and the reset synchronizer is
+``msc_reset_sync``.
+
+Floorplan
+---------
+
+The die is about 3:1 and wide. The four slices sit in a row along the south edge, in slice order west to
+east, with plain channels of 10 um or less between them. The top's strip runs along the north edge above
+them.
+
+The strip's height is set by the crossbar. A slice owns M1 to M6 over its area and the top has only M7,
+which is vertical, above the slices, so the crossbar's horizontal buses can only use the strip. The hub
+is split into a west half and an east half, and at the centre line each port's request bus and each
+port's merged response bus must cross (see Main sizes and margins).
+
+The four predictor macros stand upright (R0, MY, MX or R180, never R90, which the FinFET process does not
+allow), two at each end of the strip. Each macro's pin edge faces the die centre, with a gap beside it
+for the collar and the bank logic. The macros block M1 to M4 only, so the top's wires pass over them on
+M5 to M7.
+
+The fabric ports' pins are on the north edge, port 0 in the west half next to the centre line and port 1
+mirrored in the east half. The DRAM controller pins are on the south edge, each slice's group straight
+below that slice's own DRAM pins on its south edge. Clock, reset and scan pins are on the west edge.
+
+Inside a slice the data flows north to south. The crossbar pins, the request queue and the compressor are
+at the north. The 18 buffer macros stand upright in two rows of nine near the south edge, the return
+buffer above the write buffer, each with its collar cells in a gap at its pin edge. The DRAM interface
+registers are between the rows and the south pins. The 576-bit read path runs from the return buffer row
+straight north into the decompressor. The slice's clock pin is at the middle of its north edge.
+
+The clock runs from the west pin along the strip to the centre and then as a balanced tree to the top's
+sinks and to each slice's clock pin.
+
+=====================  ===================  ==============================
+level                  signal layers        supply
+=====================  ===================  ==============================
+slice                  M1 to M6             pins on M6
+top                    M1 to M7             grid on M8 and M9
+=====================  ===================  ==============================
+
+Cells are LVT and SLVT, with SLVT held under 35% of the cells of each level.
+
+Power grid and IR drop
+----------------------
+
+The top's grid is on M8 and M9, with vias through M7 down to the slices' M6 straps. Feed points are
+placed on M9 at a 50 um pitch, which is an assumption about the processor's grid that integration must
+confirm. The static drop limit is 3% per rail, shared out as 1% inside a slice and 2% in the top, because
+the drops of the two levels add. Each ``fakeregfile_64x64`` is counted at 2.0 mW and each
+``fakeram_256x128`` at 4.0 mW. Both figures are estimates, and the cells' power comes from the activity of
+the sustained workload run.
+
+Budgets between the levels
+--------------------------
+
+Every slice port is registered at the pin inside the slice. Budgets count from the mean clock arrival at
+the port registers, as sign-off counts them, so the outside is taken to be clocked at the block's mean
+insertion delay. That insertion delay is therefore an integration budget (see the Phoebe-MSC integration
+notes, Clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ports
+     - outside the slice (input and output delay)
+     - inside the slice
+   * - crossbar, predictor update, BIST, configuration, reset (``xreq_*``, ``xrsp_*``, ``pupd_*``,
+       ``bist_*``, ``cfg_instance``, ``sweep_*``, ``slice_idle``, ``stray_beat``, ``rst_n``)
+     - 60% of the period, 425 ps
+     - 40%, 284 ps
+   * - DRAM controller (``dram_*``)
+     - 320 ps plus the top's stub, first estimate 340 ps
+     - the rest of the period
+   * - scan (shift mode)
+     - 60% of 10 ns
+     - 40% of 10 ns
+
+At the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in and out. Flat timing
+across both levels, with each level's extracted parasitics and the same convention, is the check of
+these budgets.
+
+Main sizes and margins
+----------------------
+
+Slice area. At a first estimate of 0.12 um2 a cell, 62,000 cells take 7,440 um2. The 18 buffer macros take
+18 x 8.36 x 28 = 4,213 um2. At 66% utilization this needs 17,660 um2, which a 150 x 118 um outline
+provides. The width is set by the north pins below.
+
+Die. Four slices and three 10 um channels take 630 um, and a 5 um margin on each side gives 640 um. The
+slices' 118 um, the strip's 100 um and 2 um margins give 222 um, a ratio of 2.9:1. The top's 30,000 cells
+(3,600 um2) and predictor macros (4 x 1,404 = 5,618 um2) use only 14% of the strip, which is sized by its
+wiring.
+
+Strip height. Four buses of about 565 wires (valid, ready, opcode, id, address and 512 data bits) cross
+the centre line, 2,260 wires. M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per
+micron, or 25.5 at 70% use, so the buses need 89 um. The strip is 100 um, which also leaves room for the
+upright predictor macros (84 um) and the supply vias.
+
+Pins. At two tracks a pin on M5 (48 nm pitch) a pin takes 0.096 um of edge. The same figure holds on M4
+for the west edge.
+
+================================  ======  ============  ===========  ====
+edge                              pins    length used   edge length  use
+================================  ======  ============  ===========  ====
+slice north                       1,332   128 um        150 um       85%
+slice south                       605     58 um         150 um       39%
+top north (fabric ports)          2,260   217 um        640 um       34%
+top south (DRAM controllers)      2,420   232 um        640 um       36%
+top west (clock, reset, scan)     292     28 um         222 um       13%
+================================  ======  ============  ===========  ====
+
+A slice's north pins are its crossbar ports (584 request and 568 response), the predictor update (19),
+BIST (58), configuration and status (35) and clock, reset and scan (68). Its south pins are the command
+(26), read (289) and write (290) channels.
+
+March C-. The elements take 10 operations a word, 2,560 cycles for a 256-deep macro without pacing. With
+the fixed pacing the last element starts 5 x 544 = 2,720 cycles after the first and ends 256 cycles
+later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,000.
+
+Hit latency. The hit path above takes 10 edges at W = 64 against a limit of 11, and 11 at W = 32 against
+12.
+
+Throughput. The slice's channel interface carries a burst every two cycles (1.42 ns), faster than the
+2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
+returns bursts at that rate. The predictor sustains two a cycle for lookups within pages. For random
+pages both ports' lookups fall in one bank with probability 1/4, and one of them then waits a cycle, so
+the estimate is 1.75 lookups a cycle.
+
+Return buffer. With 64 entries and a burst every two cycles, the buffer covers a read round trip of up to
+128 cycles (91 ns) at full rate.
+
+Sweep. A slice writes one burst every two cycles, so a sweep of the whole channel takes 2^24 cycles, about
+11.9 ms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - quantity
+     - first estimate
+     - measured
+   * - cells per slice
+     - 62,000
+     - not yet measured
+   * - cells at the top
+     - 30,000
+     - not yet measured
+   * - slice outline
+     - 150 x 118 um
+     - not yet measured
+   * - die
+     - 640 x 222 um
+     - not yet measured
+   * - lookup latency (edges)
+     - 6
+     - not yet measured
+   * - hit latency at W = 64 (edges)
+     - 10
+     - not yet measured
+   * - lookups per 1,000 cycles, workload
+     - 2,000
+     - not yet measured
+   * - lookups per 1,000 cycles, random pages
+     - 1,750
+     - not yet measured
+   * - MBIST cycles
+     - 2,980 plus the drain
+     - not yet measured
+   * - clock insertion delay, slow corner
+     - 300 ps
+     - not yet measured
+   * - SLVT share of cells
+     - under 35%
+     - not yet measured
+
+Verification plan
+-----------------
+
+This specification, a Python reference model and the port protocol come before the RTL. The ordering and
+replay rules of the slice (second probe, read-modify-write install, victim, set conflict and predictor
+update) are model-checked in Murphi before the channel request queue is written, in two models run by
+``make model``: ``msg``, a model of the messages, and ``pipe``, a cycle model of the request queue's
+pipeline. What they check and what they leave out is given in the model checking chapter of this
+manual.
+
+The testbench works at the top level and is written from this specification by someone other than the
+RTL's author. It has a DRAM model per pseudo-channel that returns a burst every two cycles, is reset by
+``rst_n`` and starts empty. The SRAM models read a fault setting from a package of the testbench, so the
+bench never reaches inside the design. Every run configures a nonzero INSTANCE and checks the rebuilt
+VICTIM addresses against the reference model. The slices are tested where they stand, by the top's bench.
+A run is chosen with the plusarg ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - stimulus and checks
+     - figures
+   * - workload
+     - sustained lookups spread over the slices with correct predictions and compressible data, with
+       activity for power
+     - ``lookups_per_kcycle`` (at least 2,000)
+   * - latency
+     - single lookups and hits on an idle block
+     - ``lookup_latency_cycles`` (at most 6), ``hit_latency_cycles`` (at most 10 + 64/W),
+       ``width_bytes``
+   * - random
+     - random traffic on both ports with collisions on one line and on the two lines of a pair, run with
+       ``+seed=1`` and ``+seed=2``
+     -
+   * - collide
+     - directed collisions on one line and on one pair, in the orders of the design review
+     -
+   * - reset
+     - reset in mid-traffic, the sweep, a stray read beat, an access in the first cycle the ports open,
+       and a request left waiting at a port across the reset
+     -
+   * - config
+     - every register, configuration on port 1, bad addresses, a start during MBIST, sweep refusals
+     -
+   * - mbist
+     - the full March C- run with one macro fault injected, which must show in that macro's fail bit
+       alone
+     - ``mbist_cycles`` (at most 20,000)
+   * - mbist_traffic
+     - MBIST started in mid-traffic on both ports
+     - ``mbist_cycles``
+   * - random_pages
+     - lookups to random pages
+     - ``lookups_per_kcycle``, stated in this plan once measured
+
+The bench prints each figure as a line ``FIGURE name value``. The lookup latency is measured from the
+fabric accept to ``dramN_cmd_valid`` on an idle block. With the accept at edge a and the command valid
+after edge c, the figure is c - a + 1 - ``SLICE_CMD_EDGES``. The hit latency is measured from the edge b
+that registers a burst's last beat at the slice pins (the edge after the beat is on ``dramN_rd``) to the
+edge r after which ``fabN_rsp_valid`` is high with that HIT, and the figure is r - b + 1.
+``lookups_per_kcycle`` counts lookups answered per 1,000 cycles in the sustained part of the run, and
+``mbist_cycles`` counts cycles from the accept of the BIST_START to the last done bit.
+
+The remaining checks are a scan shift simulation through every chain, a short four-state simulation in
+which no control output is unknown after reset, a netlist simulation of the full MBIST run, flat timing
+across both levels with extracted parasitics, an equivalence check of every netlist against the RTL, and
+sign-off of each level. A check in CI holds the placed design and the flow's settings to the floorplan and
+scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
+
+None of these runs had been made when this plan was written. Their results are kept in the run records,
+and the measured column above is filled in from them.
