@@ -1,0 +1,198 @@
+module msc_decompressor
+  import msc_pkg::*;
+#(
+  parameter int SIDE = 1
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            in_valid,
+  output logic            in_ready,
+  input  logic            in_raw,
+  input  logic [3:0]      in_enc,
+  input  logic [511:0]    in_bits,
+  input  logic [SIDE-1:0] in_side,
+  output logic            out_valid,
+  output logic [511:0]    out_data,
+  output logic [SIDE-1:0] out_side
+);
+
+  localparam int LATENCY    = 2;
+  localparam int CHUNKS     = 64 / W;
+  localparam int CHUNK_BITS = 8 * W;
+  localparam int E8         = W / 8;
+  localparam int E4         = W / 4;
+  localparam int CW         = (CHUNKS > 1) ? $clog2(CHUNKS) : 1;
+  localparam int FPC_BITS   = 208;
+
+  // chunk sequence: W output bytes a cycle, in_ready on the last chunk
+  logic [CW-1:0] chunk;
+  logic          chunk_last;
+
+  if (CHUNKS == 1) begin : g_single
+    assign chunk = '0;
+  end else begin : g_multi
+    logic [CW-1:0] chunk_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !in_valid || chunk_last) begin
+        chunk_q <= '0;
+      end else begin
+        chunk_q <= chunk_q + 1'b1;
+      end
+    end
+
+    assign chunk = chunk_q;
+  end
+
+  assign chunk_last = (chunk == CW'(CHUNKS - 1));
+  assign in_ready   = chunk_last;
+
+  // decompress 1: bdi elements and fpc offsets
+  logic [255:0]          payload;
+  logic                  pass;
+  logic [E8-1:0][63:0]   elem81;
+  logic [E8-1:0][63:0]   elem82;
+  logic [E4-1:0][31:0]   elem41;
+  logic [CHUNK_BITS-1:0] line;
+  logic [15:0][3:0]      nibbles;
+  logic [15:0][5:0]      offset;
+  logic [E4-1:0][5:0]    chunk_offset;
+  logic [E4-1:0][2:0]    chunk_prefix;
+
+  logic                  d1_valid_q;
+  logic                  d1_last_q;
+  logic [CW-1:0]         d1_chunk_q;
+  logic [SIDE-1:0]       d1_side_q;
+  logic                  d1_fpc_q;
+  logic [CHUNK_BITS-1:0] d1_line_q;
+  logic [FPC_BITS-1:0]   d1_fields_q;
+  logic [E4-1:0][5:0]    d1_offset_q;
+  logic [E4-1:0][2:0]    d1_prefix_q;
+
+  assign payload = in_bits[255:0];
+  assign pass    = in_raw | (in_enc == ENC_RAW);
+
+  for (genvar i = 0; i < E8; i++) begin : g_e8
+    logic [7:0]  delta81;
+    logic [15:0] delta82;
+    logic [63:0] wide81;
+    logic [63:0] wide82;
+    logic        mask81;
+    logic        mask82;
+
+    assign delta81 = payload[72 + 8 * (chunk * E8 + i) +: 8];
+    assign delta82 = payload[72 + 16 * (chunk * E8 + i) +: 16];
+    assign mask81  = payload[64 + chunk * E8 + i];
+    assign mask82  = mask81;
+    assign wide81  = {{56{delta81[7]}}, delta81};
+    assign wide82  = {{48{delta82[15]}}, delta82};
+    assign elem81[i] = mask81 ? payload[63:0] + wide81 : wide81;
+    assign elem82[i] = mask82 ? payload[63:0] + wide82 : wide82;
+  end
+
+  for (genvar j = 0; j < E4; j++) begin : g_e4
+    logic [7:0]  delta41;
+    logic [31:0] wide41;
+    logic        mask41;
+
+    assign delta41   = payload[48 + 8 * (chunk * E4 + j) +: 8];
+    assign mask41    = payload[32 + chunk * E4 + j];
+    assign wide41    = {{24{delta41[7]}}, delta41};
+    assign elem41[j] = mask41 ? payload[31:0] + wide41 : wide41;
+  end
+
+  always_comb begin
+    if (pass) begin
+      line = in_bits[chunk * CHUNK_BITS +: CHUNK_BITS];
+    end else begin
+      case (in_enc)
+        ENC_REP8: line = {E8{payload[63:0]}};
+        ENC_B8D1: line = elem81;
+        ENC_B4D1: line = elem41;
+        ENC_B8D2: line = elem82;
+        default:  line = '0;
+      endcase
+    end
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_nibbles
+    msc_fpc_nibbles u_nibbles (
+      .prefix  (payload[3*g +: 3]),
+      .nibbles (nibbles[g])
+    );
+  end
+
+  // offsets wrap at 64 nibbles, which no stored fpc line reaches
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      offset[g] = '0;
+      for (int k = 0; k < g; k++) begin
+        offset[g] = offset[g] + 6'(nibbles[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < E4; j++) begin
+      chunk_offset[j] = offset[chunk * E4 + j];
+      chunk_prefix[j] = payload[3 * (chunk * E4 + j) +: 3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid_q <= 1'b0;
+    end else begin
+      d1_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      d1_last_q   <= chunk_last;
+      d1_chunk_q  <= chunk;
+      d1_side_q   <= in_side;
+      d1_fpc_q    <= !pass && (in_enc == ENC_FPC);
+      d1_line_q   <= line;
+      d1_fields_q <= payload[255:48];
+      d1_offset_q <= chunk_offset;
+      d1_prefix_q <= chunk_prefix;
+    end
+  end
+
+  // decompress 2: fpc words, output register
+  logic [E4-1:0][31:0]   fpc_word;
+  logic [CHUNK_BITS-1:0] d2_line;
+
+  for (genvar j = 0; j < E4; j++) begin : g_word
+    logic [31:0] field;
+
+    assign field = 32'(d1_fields_q >> {d1_offset_q[j], 2'b00});
+
+    msc_fpc_expand u_expand (
+      .field  (field),
+      .prefix (d1_prefix_q[j]),
+      .word   (fpc_word[j])
+    );
+  end
+
+  assign d2_line = d1_fpc_q ? fpc_word : d1_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= d1_valid_q & d1_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_valid_q) begin
+      out_data[d1_chunk_q * CHUNK_BITS +: CHUNK_BITS] <= d2_line;
+    end
+    if (d1_valid_q && d1_last_q) begin
+      out_side <= d1_side_q;
+    end
+  end
+
+endmodule
