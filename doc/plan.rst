@@ -530,17 +530,20 @@ notes, Clock).
      - outside the slice (input and output delay)
      - inside the slice
    * - crossbar, predictor update, BIST, configuration, reset (``xreq_*``, ``xrsp_*``, ``pupd_*``,
-       ``bist_*``, ``cfg_instance``, ``sweep_*``, ``slice_idle``, ``stray_beat``, ``rst_n``)
+       ``bist_*``, ``cfg_instance``, ``sweep_*``, ``slice_id``, ``slice_idle``, ``stray_beat``,
+       ``rst_n``)
      - 60% of the period, 425 ps
      - 40%, 284 ps
    * - DRAM controller (``dram_*``)
-     - 320 ps plus the top's stub, first estimate 340 ps
-     - the rest of the period
-   * - scan (shift mode)
-     - 60% of 10 ns
-     - 40% of 10 ns
+     - 320 ps plus the top's stub of 40 ps (estimate), 360 ps
+     - 349 ps
+   * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - 40% of the period
+     - 60% of the period
 
-At the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in and out. Flat timing
+The stub is the top's port buffer at the slow corner (about 25 ps into the 10 fF pin load), the outside
+driver's edge into it (about 10 ps) and under 10 um of M5 from the slice's south edge to the die edge. At
+the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in and out. Flat timing
 across both levels, with each level's extracted parasitics and the same convention, is the check of
 these budgets.
 
