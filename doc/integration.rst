@@ -1,0 +1,138 @@
+Phoebe-MSC integration notes
+============================
+
+The processor places 32 instances of Phoebe-MSC. Each instance abuts its mesh stop on the north edge,
+which carries the two fabric ports, and faces four DRAM controllers across the PHY row on the south edge.
+The block and its DRAM controllers run on one clock and one reset. This document gives what the processor
+must provide and what it receives. The port protocol itself is given in the Phoebe-MSC interface
+specification.
+
+Clock
+-----
+
+``clk`` runs at 1.41 GHz and enters on the west edge. The mesh stop and the DRAM controllers share it, so
+there is no asynchronous crossing at the block's ports. Port budgets are counted from the mean clock
+arrival at the block's port registers, so the processor must clock the registers outside the block at the
+block's mean insertion delay. That insertion delay is an integration budget, about 300 ps aimed at, not
+yet measured. The measured figure at the slow corner will be given here from the first routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - outside delay, in and out
+     - outside driver and load
+   * - fabric ports (``fab0_*``, ``fab1_*``)
+     - 250 ps
+     - BUFx4, 4 fF
+   * - DRAM controller ports (``dram0_*`` to ``dram3_*``)
+     - 320 ps
+     - BUFx4, 10 fF
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and is active low. It must also be the reset of the instance's four
+DRAM controllers, because a command that survives a reset of the block would pair later beats with the
+wrong requests. A reset discards the cache, dirty lines included, so a reset of the block is only correct
+as part of a reset of the memory system behind it. Every request without a final response at the reset
+is lost.
+
+Obligations of the processor
+----------------------------
+
+The processor must select the instance of a line as ``A[7:3] ^ A[19:15]`` and send the line only to that
+instance. The block does not check these bits. It must write each instance's number to its INSTANCE
+register before the sweep and leave it unchanged in service.
+
+Every VICTIM is a dirty line that the processor must write to DDR5. A later DDR5 read of that line must be
+ordered behind the write. The block holds the sets of a line until the fabric accepts its VICTIM, so a
+MISS for the line is never answered before that accept, but the order in DDR5 is the processor's.
+
+The processor must also send all requests for one line on one port, drop an INSTALL of a line when it sent
+a WRITEBACK of that line after the LOOKUP that missed, and keep accepting responses. The full list is in
+the Phoebe-MSC interface specification, Requester obligations.
+
+Configuration after reset
+-------------------------
+
+Every packet below goes to port 0.
+
+=====  ==========================================================================================
+step   action
+=====  ==========================================================================================
+1      Wait for ``fab0_req_ready`` high, which marks the end of the predictor clear.
+2      CFG_WR INSTANCE with the instance number.
+3      CFG_WR SWEEP with N = 2^23 (0x800000), the whole channel.
+4      CFG_RD STATUS until bit 2 (ports open) is set, about 11.9 ms after step 3.
+=====  ==========================================================================================
+
+Until step 4 completes the block answers every line request without using the DRAM (lookups miss and
+writebacks come back as VICTIMs), so traffic may start at any time. MBIST can be run by a BIST_START once
+the ports accept configuration, and its results are read from BIST_DONE and BIST_FAIL.
+
+DRAM controllers
+----------------
+
+Each DRAM controller must meet the rules of the Phoebe-MSC interface specification, DRAM controller
+ports. In short, it executes commands in the order accepted, pairs write beats with write commands in
+order, returns two read beats per read in command order with no ready, and is reset by ``rst_n``. A
+slice can issue one burst every two cycles, more than a pseudo-channel's one burst per 2.5 ns, so the
+controller sets the rate.
+
+Physical integration
+--------------------
+
+The outline is about 640 x 222 um as a first estimate, fixed at RTL freeze. The fabric pins are on the
+north edge with port 0 in the west half next to the centre line, the DRAM controller pins on the south
+edge in slice order west to east, and clock, reset and scan on the west edge. Signals use M1 to M7, and the
+block's grid uses M8 and M9.
+
+Feed points are assumed on M9 at a 50 um pitch. This is an assumption about the processor's grid that
+integration must confirm, because the static drop of 3% per rail inside the block (2% in the top and 1%
+in a slice) is computed from it. The drop in the processor's grid above the feed points is outside that
+figure.
+
+Test
+----
+
+Scan uses 144 chains through ``scan_in`` and ``scan_out``, shifted at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. ``test_mode`` must stay 0 in function. MBIST is run entirely through configuration
+packets on port 0 and covers all 76 macros within 20,000 cycles.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - view
+     - ``phoebe_msc``
+     - ``msc_slice``
+     - corners, modes and status
+   * - GDS
+     - merged, slices included
+     - one
+     - produced by make handoff
+   * - LEF
+     - abstract
+     - abstract
+     - produced by make handoff
+   * - Liberty
+     - per corner
+     - per corner
+     - slow (SS, 0.63 V, 100 C) and fast (FF), produced by make handoff
+   * - netlist
+     - routed
+     - routed
+     - produced by make handoff
+   * - SPEF
+     - per corner
+     - per corner
+     - slow and fast, produced by make handoff
+   * - SDC
+     - per mode
+     - per mode
+     - ``func``, ``mbist`` and ``shift``, produced by make handoff
