@@ -309,7 +309,8 @@ configuration registers on port 0.
 A start first closes both ports to everything but configuration packets. It then waits until the top
 pipeline, the crossbar, the predictor update queues and every slice are empty, and only then starts the
 collars. The drain is bounded by the DRAM round trip and the draining of responses. A start while any
-collar runs or a drain is in progress is refused. March C- ends with every word zero, which leaves a
+collar runs, a drain is in progress or a sweep runs is refused, because it would join a March element
+in its middle or test a buffer that is in use. March C- ends with every word zero, which leaves a
 valid predictor (every entry TSI). The ports reopen when every started collar is done. The cache itself
 lives in the DRAM and is not touched.
 
@@ -385,8 +386,8 @@ register) to reach the DRAM command pins. This figure is the package constant ``
 edge   hit at W = 64, last beat at the slice to the fabric port (limit 11)
 =====  ========================================================================
 1      last beat registered at the slice pins
-2      return buffer write
-3      return buffer read, macro captures the address
+2      return buffer write, read address registered
+3      collar mux, return buffer macros capture the read address
 4      576 bits registered at once
 5      tag check and payload select
 6      decompress 1
@@ -552,7 +553,8 @@ Main sizes and margins
 
 Slice area. At a first estimate of 0.12 um2 a cell, 62,000 cells take 7,440 um2. The 18 buffer macros take
 18 x 8.36 x 28 = 4,213 um2. At 66% utilization this needs 17,660 um2, which a 150 x 118 um outline
-provides. The width is set by the north pins below.
+provides. The width of 150 um gives the north pins 85% of the edge (see Pins below) and holds a row of
+nine buffer macros (75 um) with their collar gaps.
 
 Die. Four slices and three 10 um channels take 630 um, and a 5 um margin on each side gives 640 um. The
 slices' 118 um, the strip's 100 um and 2 um margins give 222 um, a ratio of 2.9:1. The top's 30,000 cells
