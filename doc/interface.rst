@@ -210,7 +210,8 @@ Order of responses
 
 Responses of requests for different lines can come back in any order. Responses of requests for one
 line from one port come back in request order, except that two lookups of one line can answer in either
-order. Configuration requests are executed and answered in their order on port 0.
+order. Configuration requests take effect in their order on port 0 and are answered in that order,
+except that requests behind a draining BIST_START can be answered before its DONE.
 
 Block states
 ------------
@@ -384,7 +385,8 @@ Q is S with bit 0 inverted.
      - They share S, so they are taken in queue order. A compressed P and a compressed Q share the slot,
        each keeping the other. A compressed Q placed while P is raw at S displaces P, and a raw P placed
        at S displaces a valid Q half there. A displaced dirty line is sent as a VICTIM and a clean one is
-       dropped. A raw Q goes to S with bit 0 inverted and does not touch slot S.
+       dropped. A raw Q goes to S with bit 0 inverted. It touches slot S only when a WRITEBACK Q
+       invalidates an older compressed copy of Q there, which leaves P's half as it was.
    * - LOOKUP against INSTALL or WRITEBACK of one line
      - A lookup that entered first answers from the state before the write, and one that entered later
        from the state after it.
@@ -424,6 +426,9 @@ Q is S with bit 0 inverted.
        answers. A request accepted before that DONE gets either its normal outcome or a closed-state
        answer, and where its writes land against the sweep is free. The requester must sweep an idle
        block.
+   * - requests before the sweep completes
+     - Closed-state answers as in Block states, on both ports, with nothing written to the DRAM. A
+       WRITEBACK's line comes back as its VICTIM, so no dirty data is lost.
    * - reset in mid-traffic
      - Requests and responses in progress are lost, and the DRAM controllers drop their commands. After
        the clear the block is closed until a sweep completes. Sets that the sweep does not cover keep
