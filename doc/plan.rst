@@ -512,8 +512,9 @@ The top's grid is on M8 and M9, with vias through M7 down to the slices' M6 stra
 placed on M9 at a 50 um pitch, which is an assumption about the processor's grid that integration must
 confirm. The static drop limit is 3% per rail, shared out as 1% inside a slice and 2% in the top, because
 the drops of the two levels add. Each ``fakeregfile_64x64`` is counted at 2.0 mW and each
-``fakeram_256x128`` at 4.0 mW. Both figures are estimates, and the cells' power comes from the activity of
-the sustained workload run.
+``fakeram_256x128`` at 4.0 mW, so the macros draw 36 mW in each slice and 16 mW in the top, 160 mW in
+all. Both figures are estimates, and the cells' power comes from the activity of the sustained workload
+run.
 
 Budgets between the levels
 --------------------------
