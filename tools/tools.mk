@@ -8,23 +8,26 @@ THREADS ?= 8
 
 # synthesis: $(1) top, $(2) netlist, $(3) report folder, $(4) sources, $(5) black boxes, $(6) constraints
 define synthesize
-	mkdir -p $(3) $(3)/stages
-	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_REPORTS='$(3)' SYNTH_STAGES='$(3)/stages' \
+	@echo "synthesis of $(1)"
+	@mkdir -p $(3) $(3)/stages
+	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_REPORTS='$(3)' SYNTH_STAGES='$(3)/stages' \
 	SYNTH_FILES='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_SDC='$(6)' SYNTH_SDC_DIR='$(SIGNOFF_HELPERS)' \
 	SYNTH_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
 	SYNTH_THREADS=$(THREADS) SIGNOFF_MODE=flow \
 	$(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1
 endef
 
-# one layout stage: $(1) script, $(2) log
+# one layout stage: $(1) script, $(2) log, $(3) more environment
 define layout
-	$(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	@echo "$(notdir $(basename $(2)))"
+	@$(3) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 endef
 
-# a picture of a DEF: $(1) script, $(2) log
+# a picture of a DEF: $(1) script, $(2) log, $(3) more environment
 define picture
-	QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1
+	@$(3) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
 endef
 
 # the testbench on sources or a netlist: $(1) file list, $(2) top, $(3) plusargs, $(4) log
