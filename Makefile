@@ -1,0 +1,141 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SIGNOFF_HELPERS := /opt/signoff
+BUILD ?= build
+PYTHON ?= python3
+
+# cell libraries: LVT first, since the first file sets the units; RVT only for the port driver
+# and the clock gate that the wrapper instantiates
+VT_TAGS := LVT SLVT RVT
+corner_libs = $(foreach vt,$(VT_TAGS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x128.lef
+
+export PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+LEVELS := msc_slice phoebe_msc
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+SOURCES_msc_slice ?= $(call json_files,designs/msc_slice.json)
+SOURCES_phoebe_msc ?= $(call json_files,design.json)
+BLACKBOXES_msc_slice :=
+BLACKBOXES_phoebe_msc := msc_slice
+
+# the slice as a block of the top
+SLICE_VIEWS := $(BUILD)/msc_slice/views
+BLOCK_LEFS_msc_slice :=
+BLOCK_LEFS_phoebe_msc := $(SLICE_VIEWS)/msc_slice.lef
+BLOCK_LIBS_phoebe_msc = $(SLICE_VIEWS)/msc_slice_$(1).lib
+
+# Each stage rebuilds when the content of its inputs changes, never for a date alone.
+# A stage's key is a digest of its own scripts and of the key of the stage before it.
+digest = $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+COMMON_SCRIPTS := flow/scripts/open.tcl
+STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route
+
+script_floorplan = flow/scripts/floorplan_$(1).tcl flow/scripts/grid_$(1).tcl
+script_scan_swap = flow/scripts/scan_swap.tcl
+script_global_place = flow/scripts/global_place.tcl
+script_scan_stitch = flow/scripts/scan_stitch.tcl
+script_detail_place = flow/scripts/detail_place.tcl
+script_global_route = flow/scripts/global_route.tcl
+script_views = flow/scripts/views.tcl
+
+extra_key_msc_slice :=
+extra_key_phoebe_msc = $(KEY_msc_slice_views)
+
+define level_rules
+KEY_$(1)_synth := $$(call digest,$$(SOURCES_$(1)) tools/synth.tcl tools/tools.mk flow/sdc/$(1).sdc,$$(BLACKBOXES_$(1)) $$(SLOW_LIBS))
+KEY_$(1)_floorplan := $$(call digest,$$(COMMON_SCRIPTS) flow/settings/$(1).tcl flow/sdc/$(1).sdc $$(call script_floorplan,$(1)),$$(KEY_$(1)_synth) $$(extra_key_$(1)))
+KEY_$(1)_scan_swap := $$(call digest,$$(script_scan_swap),$$(KEY_$(1)_floorplan))
+KEY_$(1)_global_place := $$(call digest,$$(script_global_place),$$(KEY_$(1)_scan_swap))
+KEY_$(1)_scan_stitch := $$(call digest,$$(script_scan_stitch),$$(KEY_$(1)_global_place))
+KEY_$(1)_detail_place := $$(call digest,$$(script_detail_place),$$(KEY_$(1)_scan_stitch))
+KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
+KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_detail_place))
+
+$(BUILD)/$(1)/%.key: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(KEY_$(1)_$$*)' | cmp -s - $$@ || echo '$$(KEY_$(1)_$$*)' > $$@
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	$$(call synthesize,$(1),$$@,$(BUILD)/$(1)/synth,$$(SOURCES_$(1)),$$(BLACKBOXES_$(1)),flow/sdc/$(1).sdc)
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+endef
+
+# the environment of a level's layout stages
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_LEFS='$(BLOCK_LEFS_$(1))' \
+	SLOW_BLOCK_LIBS='$(call BLOCK_LIBS_$(1),slow)' TYPICAL_BLOCK_LIBS='$(call BLOCK_LIBS_$(1),typical)' \
+	FAST_BLOCK_LIBS='$(call BLOCK_LIBS_$(1),fast)'
+
+# a layout stage: $(1) level, $(2) stage, $(3) the stage before it, $(4) script
+define stage_rule
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key $(3) $$(BLOCK_LEFS_$(1))
+	$$(call layout,$(4),$(BUILD)/$(1)/$(2).log,$$(call level_env,$(1)))
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),\
+	$(eval $(call stage_rule,$(level),floorplan,$(BUILD)/$(level)/synth.v,flow/scripts/floorplan_$(level).tcl))\
+	$(eval $(call stage_rule,$(level),scan_swap,$(BUILD)/$(level)/floorplan.odb,flow/scripts/scan_swap.tcl))\
+	$(eval $(call stage_rule,$(level),global_place,$(BUILD)/$(level)/scan_swap.odb,flow/scripts/global_place.tcl))\
+	$(eval $(call stage_rule,$(level),scan_stitch,$(BUILD)/$(level)/global_place.odb,flow/scripts/scan_stitch.tcl))\
+	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,flow/scripts/detail_place.tcl))\
+	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl)))
+
+export SIGNOFF_MODE = flow
+
+# slice views for the top, one session a corner, from constraints without port drivers
+VIEW_ENV = $(call level_env,msc_slice) FLOW_VIEWS=1 SIGNOFF_MODE=func
+$(SLICE_VIEWS)/msc_slice.lef: $(BUILD)/msc_slice/views.key $(BUILD)/msc_slice/detail_place.odb
+	@mkdir -p $(SLICE_VIEWS)
+	$(call layout,$(script_views),$(BUILD)/msc_slice/views_fast.log,$(VIEW_ENV) VIEW_CORNER=fast)
+	$(call layout,$(script_views),$(BUILD)/msc_slice/views_typical.log,$(VIEW_ENV) VIEW_CORNER=typical)
+	$(call layout,$(script_views),$(BUILD)/msc_slice/views_slow.log,$(VIEW_ENV) VIEW_CORNER=slow)
+
+msc_slice-views: $(SLICE_VIEWS)/msc_slice.lef
+
+# steps over both levels
+synth: msc_slice-synth phoebe_msc-synth
+floorplan: msc_slice-floorplan phoebe_msc-floorplan
+place: msc_slice-detail_place phoebe_msc-detail_place
+route: phoebe_msc-global_route msc_slice-global_route
+
+# reports and checks
+timing-%: $(BUILD)/%/detail_place.odb
+	$(call layout,flow/scripts/timing.tcl,$(BUILD)/$*/timing.log,$(call level_env,$*))
+
+check-floorplan-%: $(BUILD)/%/detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)
+
+picture-%: $(BUILD)/%/detail_place.odb
+	mkdir -p doc/images
+	$(call picture,flow/scripts/picture.tcl,$(BUILD)/$*/picture.log,$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=doc/images/$*.png RESOLUTION=0.25)
+
+model:
+	$(MAKE) -f model/model.mk
+
+test:
+	@for fragment in $(wildcard tests/*/*.mk); do $(MAKE) -f $$fragment || exit 1; done
+
+FORCE:
+
+.PHONY: FORCE synth floorplan place route model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.DELETE_ON_ERROR:

@@ -1,0 +1,40 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+source flow/settings/$level.tcl
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners [list $::env(VIEW_CORNER)]
+}
+
+# technology, cells, macros and hardened blocks
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+}
+
+# timing libraries, one set a corner; the macros have a typical view only
+define_corners {*}$corners
+foreach corner $corners {
+    set libraries [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)]
+    if {[info exists ::env([string toupper $corner]_BLOCK_LIBS)]} {
+        lappend libraries {*}$::env([string toupper $corner]_BLOCK_LIBS)
+    }
+    foreach lib $libraries {
+        read_liberty -corner $corner $lib
+    }
+}
+
+proc read_constraints {} {
+    read_sdc flow/sdc/$::level.sdc
+    source $::platform/setRC.tcl
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
+}
+
+proc open_stage {name} {
+    read_db $::build/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}

@@ -1,0 +1,11 @@
+source flow/scripts/open.tcl
+open_stage detail_place
+estimate_parasitics -placement
+
+file mkdir $build/reports
+report_wns > $build/reports/timing_summary.rpt
+report_tns >> $build/reports/timing_summary.rpt
+report_worst_slack -min >> $build/reports/timing_summary.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $build/reports/timing_endpoints.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/timing_paths.rpt
+report_design_area >> $build/reports/timing_summary.rpt

@@ -1,0 +1,10 @@
+source flow/scripts/open.tcl
+open_stage detail_place
+estimate_parasitics -placement
+
+set corner [lindex $corners 0]
+file mkdir $build/views
+write_timing_model -corner $corner -library_name ${level}_$corner $build/views/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+}

@@ -1,0 +1,39 @@
+# timing corners of the layout stages
+set corners {slow}
+
+# floorplan
+set core_utilization 0.66
+set core_margin 1.08
+set macro_master fakeregfile_64x64
+set macro_rows {u_rbuf u_wbuf}
+set macros_per_row 9
+set macro_south_margin 10.8
+set macro_row_gap 2.16
+set macro_north_margin 20.0
+set collar_channel 16.0
+set macro_halo 1.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# power grid
+set rail_width 0.018
+set strap_layer_vertical M5
+set strap_width_vertical 0.12
+set strap_pitch_vertical 5.4
+set strap_layer_horizontal M6
+set strap_width_horizontal 0.288
+set strap_pitch_horizontal 5.4
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# placement
+set place_density 0.72
+set place_seed 1
+
+# scan
+set scan_chains 32
+set scan_first_port 0
+
+# routing
+set bottom_routing_layer M2
+set top_routing_layer M6

@@ -1,0 +1,42 @@
+# timing corners of the layout stages
+set corners {slow}
+
+# floorplan
+set strip_height 100.0
+set die_aspect 3.0
+set slice_channel 8.64
+set port_buffer_band 2.7
+set slice_master msc_slice
+set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
+set predictor_master fakeram_256x128
+set core_margin 1.08
+set macro_halo 1.0
+set predictor_channel 16.0
+set pin_layer_vertical {M5 M7}
+set pin_layer_horizontal M6
+
+# power grid
+set rail_width 0.018
+set strap_layer_vertical M7
+set strap_width_vertical 0.544
+set strap_pitch_vertical 10.8
+set strap_layer_m8 M8
+set strap_width_m8 1.6
+set strap_pitch_m8 25.0
+set strap_layer_m9 M9
+set strap_width_m9 1.6
+set strap_pitch_m9 25.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# placement
+set place_density 0.65
+set place_seed 1
+
+# scan
+set scan_chains 16
+set scan_first_port 128
+
+# routing
+set bottom_routing_layer M2
+set top_routing_layer M7
