@@ -1,0 +1,166 @@
+module msc_dram_wr
+  import msc_pkg::*;
+#(
+  parameter int SIDE  = 8,
+  parameter int DEPTH = 8
+)(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  push_valid,
+  input  logic                  push_zero,
+  input  logic [5:0]            push_entry,
+  input  logic [SIDE-1:0]       push_side,
+  output logic [3:0]            count,
+
+  input  logic                  pack_re,
+  input  logic [5:0]            pack_raddr,
+  output logic                  pack_space,
+
+  output logic                  wbuf_re,
+  output logic [5:0]            wbuf_raddr,
+  input  logic [BURST_BITS-1:0] wbuf_rdata,
+
+  output logic                  dram_wr_valid,
+  input  logic                  dram_wr_ready,
+  output logic [BEAT_BITS-1:0]  dram_wr_data,
+
+  output logic                  done_valid,
+  output logic [SIDE-1:0]       done_side,
+  output logic                  busy
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic                zero_q  [DEPTH];
+  logic [5:0]          entry_q [DEPTH];
+  logic [SIDE-1:0]     side_q  [DEPTH];
+  logic [PTR_BITS:0]   write_ptr_q;
+  logic [PTR_BITS:0]   head_ptr_q;
+  logic [PTR_BITS:0]   fetch_ptr_q;
+
+  logic                re_q;
+  logic [5:0]          raddr_q;
+  logic [1:0]          fetch_pipe_q;
+  logic                slot_full_q;
+
+  logic                beat_valid_q;
+  logic                beat_q;
+  logic [BEAT_BITS-1:0] beat_data_q;
+  logic [BEAT_BITS-1:0] hold_data_q;
+  logic [SIDE-1:0]     beat_side_q;
+
+  logic                head_valid;
+  logic                head_zero;
+  logic                fetch_valid;
+  logic                fetch_zero;
+  logic                fetch_want;
+  logic                fetch_issue;
+  logic                beat_free;
+  logic                load_zero;
+  logic                load_slot;
+  logic                last_taken;
+
+  assign head_valid  = head_ptr_q != write_ptr_q;
+  assign head_zero   = zero_q[head_ptr_q[PTR_BITS-1:0]];
+  assign fetch_valid = fetch_ptr_q != write_ptr_q;
+  assign fetch_zero  = zero_q[fetch_ptr_q[PTR_BITS-1:0]];
+
+  // beat path
+  assign last_taken = beat_valid_q && beat_q && dram_wr_ready;
+  assign beat_free  = !beat_valid_q || last_taken;
+  assign load_zero  = beat_free && head_valid && head_zero;
+  assign load_slot  = beat_free && head_valid && !head_zero && slot_full_q;
+
+  // one write buffer read at a time, landing in a read register that is empty by then
+  assign fetch_want  = fetch_valid && !fetch_zero && (!slot_full_q || load_slot) && (fetch_pipe_q == 2'b00);
+  assign fetch_issue = fetch_want && !pack_re;
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      zero_q[write_ptr_q[PTR_BITS-1:0]]  <= push_zero;
+      entry_q[write_ptr_q[PTR_BITS-1:0]] <= push_entry;
+      side_q[write_ptr_q[PTR_BITS-1:0]]  <= push_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q  <= '0;
+      head_ptr_q   <= '0;
+      fetch_ptr_q  <= '0;
+      re_q         <= 1'b0;
+      fetch_pipe_q <= 2'b00;
+      slot_full_q  <= 1'b0;
+    end else begin
+      if (push_valid) begin
+        write_ptr_q <= write_ptr_q + 1'b1;
+      end
+      if (load_zero || load_slot) begin
+        head_ptr_q <= head_ptr_q + 1'b1;
+      end
+
+      // zero bursts need no read, so the fetch pointer steps over them
+      if (fetch_issue || (fetch_valid && fetch_zero)) begin
+        fetch_ptr_q <= fetch_ptr_q + 1'b1;
+      end
+
+      re_q         <= fetch_issue || pack_re;
+      fetch_pipe_q <= {fetch_pipe_q[0], fetch_issue};
+      if (fetch_pipe_q[1]) begin
+        slot_full_q <= 1'b1;
+      end else if (load_slot) begin
+        slot_full_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      raddr_q <= entry_q[fetch_ptr_q[PTR_BITS-1:0]];
+    end else if (pack_re) begin
+      raddr_q <= pack_raddr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+      beat_q       <= 1'b0;
+    end else if (load_zero || load_slot) begin
+      beat_valid_q <= 1'b1;
+      beat_q       <= 1'b0;
+    end else if (beat_valid_q && dram_wr_ready) begin
+      beat_valid_q <= !beat_q;
+      beat_q       <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_zero) begin
+      beat_data_q <= '0;
+      hold_data_q <= '0;
+      beat_side_q <= side_q[head_ptr_q[PTR_BITS-1:0]];
+    end else if (load_slot) begin
+      beat_data_q <= wbuf_rdata[BEAT_BITS-1:0];
+      hold_data_q <= wbuf_rdata[BURST_BITS-1:BEAT_BITS];
+      beat_side_q <= side_q[head_ptr_q[PTR_BITS-1:0]];
+    end else if (beat_valid_q && !beat_q && dram_wr_ready) begin
+      beat_data_q <= hold_data_q;
+    end
+  end
+
+  assign count         = 4'(write_ptr_q - head_ptr_q);
+  assign pack_space    = !slot_full_q && (fetch_pipe_q == 2'b00);
+  assign wbuf_re       = re_q;
+  assign wbuf_raddr    = raddr_q;
+  assign dram_wr_valid = beat_valid_q;
+  assign dram_wr_data  = beat_data_q;
+  assign done_valid    = last_taken;
+  assign done_side     = beat_side_q;
+  assign busy          = head_valid || beat_valid_q;
+
+  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) pack_re |-> pack_space);
+
+endmodule

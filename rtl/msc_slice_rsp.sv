@@ -1,0 +1,133 @@
+module msc_slice_rsp
+  import msc_pkg::*;
+#(
+  parameter int SIDE  = 8,
+  parameter int DEPTH = 4
+)(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_en,
+
+  input  logic                  in_valid,
+  input  logic [2:0]            in_opcode,
+  input  logic [ID_BITS-1:0]    in_id,
+  input  logic [ADDR_BITS-1:0]  in_addr,
+  input  logic [LINE_BITS-1:0]  in_data,
+  input  logic                  in_port,
+  input  logic [SIDE-1:0]       in_side,
+
+  output logic                  xrsp_valid,
+  input  logic                  xrsp_ready,
+  output logic [2:0]            xrsp_opcode,
+  output logic [ID_BITS-1:0]    xrsp_id,
+  output logic [ADDR_BITS-1:0]  xrsp_addr,
+  output logic [LINE_BITS-1:0]  xrsp_data,
+  output logic                  xrsp_port,
+
+  output logic                  sent_valid,
+  output logic [2:0]            sent_opcode,
+  output logic                  sent_port,
+  output logic [SIDE-1:0]       sent_side,
+  output logic [$clog2(DEPTH+1):0] held
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int WORD_BITS = 3 + ID_BITS + ADDR_BITS + 1 + SIDE;
+
+  logic [WORD_BITS-1:0] words [DEPTH];
+  logic [LINE_BITS-1:0] lines [DEPTH];
+  logic [PTR_BITS:0]    write_ptr_q;
+  logic [PTR_BITS:0]    read_ptr_q;
+  logic [DEPTH-1:0]     entry_clock;
+
+  logic                 out_valid_q;
+  logic [WORD_BITS-1:0] out_word_q;
+  logic [LINE_BITS-1:0] out_data_q;
+  logic                 out_clock;
+
+  logic                 fifo_valid;
+  logic                 out_load;
+  logic                 push;
+  logic                 pop;
+  logic [WORD_BITS-1:0] in_word;
+  logic [WORD_BITS-1:0] head_word;
+  logic [LINE_BITS-1:0] head_data;
+
+  assign in_word    = {in_opcode, in_id, in_addr, in_port, in_side};
+  assign fifo_valid = write_ptr_q != read_ptr_q;
+  assign out_load   = !out_valid_q || xrsp_ready;
+  assign pop        = out_load && fifo_valid;
+  assign push       = in_valid && (fifo_valid || !out_load);
+  assign head_word  = words[read_ptr_q[PTR_BITS-1:0]];
+  assign head_data  = lines[read_ptr_q[PTR_BITS-1:0]];
+
+  // waiting responses
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    msc_clock_gate u_gate (
+      .clk    (clk),
+      .en     (push && (write_ptr_q[PTR_BITS-1:0] == PTR_BITS'(k))),
+      .test_en(test_en),
+      .gclk   (entry_clock[k])
+    );
+
+    logic [WORD_BITS-1:0] word_q;
+    logic [LINE_BITS-1:0] data_q;
+
+    always_ff @(posedge entry_clock[k]) begin
+      word_q <= in_word;
+      data_q <= in_data;
+    end
+
+    assign words[k] = word_q;
+    assign lines[k] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      read_ptr_q  <= '0;
+    end else begin
+      if (push) begin
+        write_ptr_q <= write_ptr_q + 1'b1;
+      end
+      if (pop) begin
+        read_ptr_q <= read_ptr_q + 1'b1;
+      end
+    end
+  end
+
+  // output register at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else if (out_load) begin
+      out_valid_q <= fifo_valid || in_valid;
+    end
+  end
+
+  msc_clock_gate u_out_gate (
+    .clk    (clk),
+    .en     (out_load && (fifo_valid || in_valid)),
+    .test_en(test_en),
+    .gclk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_word_q <= fifo_valid ? head_word : in_word;
+    out_data_q <= fifo_valid ? head_data : in_data;
+  end
+
+  assign xrsp_valid  = out_valid_q;
+  assign {xrsp_opcode, xrsp_id, xrsp_addr, xrsp_port} = out_word_q[WORD_BITS-1:SIDE];
+  assign xrsp_data   = out_data_q;
+
+  assign sent_valid  = out_valid_q && xrsp_ready;
+  assign sent_opcode = xrsp_opcode;
+  assign sent_port   = xrsp_port;
+  assign sent_side   = out_word_q[SIDE-1:0];
+  assign held        = ($clog2(DEPTH+1)+1)'(write_ptr_q - read_ptr_q) + {{$clog2(DEPTH+1){1'b0}}, out_valid_q};
+
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (write_ptr_q - read_ptr_q) < (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) xrsp_valid && !xrsp_ready |=> xrsp_valid && $stable(xrsp_id) && $stable(xrsp_opcode));
+
+endmodule
