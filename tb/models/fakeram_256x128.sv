@@ -1,0 +1,45 @@
+module fakeram_256x128
+  import sram_fault_pkg::*;
+(
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+  logic [127:0] word;
+  string        instance_path;
+
+  initial instance_path = $sformatf("%m");
+
+  function automatic bit faulty(logic [7:0] address);
+    int length;
+    length = stuck_path.len();
+    if (length == 0 || length > instance_path.len() || address != stuck_word) begin
+      return 1'b0;
+    end
+    return instance_path.substr(instance_path.len() - length, instance_path.len() - 1) == stuck_path;
+  endfunction
+
+  // single port, a write cycle does not read and the output holds
+  always @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        memory[entry] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      word = memory[addr_in];
+      if (faulty(addr_in)) begin
+        word[stuck_bit] = stuck_value;
+      end
+      rd_out <= word;
+    end
+  end
+
+endmodule

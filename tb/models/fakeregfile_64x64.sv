@@ -1,0 +1,58 @@
+module fakeregfile_64x64
+  import sram_fault_pkg::*;
+(
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] word;
+  string       instance_path;
+
+  initial instance_path = $sformatf("%m");
+
+  function automatic bit faulty(logic [5:0] address);
+    int length;
+    length = stuck_path.len();
+    if (length == 0 || length > instance_path.len() || address != stuck_word) begin
+      return 1'b0;
+    end
+    return instance_path.substr(instance_path.len() - length, instance_path.len() - 1) == stuck_path;
+  endfunction
+
+  // masked write
+  always @(posedge wclk) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        memory[entry] <= 'x;
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read, output held while ren_in is low
+  always @(posedge rclk) begin
+    if ($isunknown(ren_in)) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      word = memory[raddr_in];
+      // a bit written at the same edge as it is read is undefined
+      if (wen_in && waddr_in == raddr_in) begin
+        word = (word & ~wmask_in) | ({64{1'bx}} & wmask_in);
+      end
+      if (faulty(raddr_in)) begin
+        word[stuck_bit] = stuck_value;
+      end
+      rdata_out <= word;
+    end
+  end
+
+endmodule
