@@ -18,7 +18,7 @@ module msc_compressor
   output logic [SIDE-1:0] out_side
 );
 
-  localparam int LATENCY    = 4;
+  localparam int LATENCY    = 3;
   localparam int CHUNKS     = 64 / W;
   localparam int CHUNK_BITS = 8 * W;
   localparam int E8         = W / 8;
@@ -51,7 +51,7 @@ module msc_compressor
   assign chunk_last  = (chunk == CW'(CHUNKS - 1));
   assign in_ready    = chunk_last;
 
-  // stage a: element flags, bases, fpc prefixes
+  // stage a: element flags, bases, fpc prefixes and offsets
   logic [CHUNK_BITS-1:0] a_chunk;
   logic [E8-1:0][63:0]   a_e8;
   logic [E4-1:0][31:0]   a_e4;
@@ -68,9 +68,11 @@ module msc_compressor
   logic [31:0]           own41_base;
   logic [E4-1:0][2:0]    a_prefix;
   logic [E4-1:0][3:0]    a_nibbles;
+  logic [7:0]            a_carry;
+  logic [E4-1:0][5:0]    a_offset;
+  logic [7:0]            a_total;
 
   logic                  a_valid_q;
-  logic                  a_first_q;
   logic                  a_last_q;
   logic [CW-1:0]         a_chunk_q;
   logic [SIDE-1:0]       a_side_q;
@@ -88,7 +90,8 @@ module msc_compressor
   logic [63:0]           a_base82_q;
   logic [31:0]           a_base41_q;
   logic [E4-1:0][2:0]    a_prefix_q;
-  logic [E4-1:0][3:0]    a_nibbles_q;
+  logic [E4-1:0][5:0]    a_offset_q;
+  logic [7:0]            a_total_q;
 
   assign a_chunk = in_data[chunk * CHUNK_BITS +: CHUNK_BITS];
   assign a_e8    = a_chunk;
@@ -133,6 +136,25 @@ module msc_compressor
     .base  (own41_base)
   );
 
+  // offsets only need six bits: a line whose fields pass 52 nibbles is not stored as fpc
+  assign a_carry = chunk_first ? 8'd0 : a_total_q;
+
+  always_comb begin
+    for (int j = 0; j < E4; j++) begin
+      a_offset[j] = a_carry[5:0];
+      for (int k = 0; k < j; k++) begin
+        a_offset[j] = a_offset[j] + 6'(a_nibbles[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    a_total = a_carry;
+    for (int k = 0; k < E4; k++) begin
+      a_total = a_total + 8'(a_nibbles[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid_q <= 1'b0;
@@ -144,7 +166,6 @@ module msc_compressor
   // a base found in an earlier chunk of the line stays in effect
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      a_first_q     <= chunk_first;
       a_last_q      <= chunk_last;
       a_chunk_q     <= chunk;
       a_side_q      <= in_side;
@@ -156,7 +177,8 @@ module msc_compressor
       a_imm82_q     <= a_imm82;
       a_imm41_q     <= a_imm41;
       a_prefix_q    <= a_prefix;
-      a_nibbles_q   <= a_nibbles;
+      a_offset_q    <= a_offset;
+      a_total_q     <= a_total;
       if (chunk_first || !a_found81_q) begin
         a_found81_q <= own81_found;
         a_base81_q  <= own81_base;
@@ -172,41 +194,39 @@ module msc_compressor
     end
   end
 
-  // stage b: deltas and fpc offsets
-  logic [E8-1:0][63:0]   b_e8;
-  logic [E4-1:0][31:0]   b_e4;
-  logic [E8-1:0]         b_ok81;
-  logic [E8-1:0]         b_ok82;
-  logic [E4-1:0]         b_ok41;
-  logic [E8-1:0][7:0]    b_delta81;
-  logic [E8-1:0][15:0]   b_delta82;
-  logic [E4-1:0][7:0]    b_delta41;
-  logic [7:0]            b_carry;
-  logic [E4-1:0][5:0]    b_offset;
-  logic [7:0]            b_total;
+  // stage b: deltas and fpc fields at their offsets, one register set per chunk
+  logic [E8-1:0][63:0]         b_e8;
+  logic [E4-1:0][31:0]         b_e4;
+  logic [E8-1:0]               b_ok81;
+  logic [E8-1:0]               b_ok82;
+  logic [E4-1:0]               b_ok41;
+  logic [E8-1:0][7:0]          b_delta81;
+  logic [E8-1:0][15:0]         b_delta82;
+  logic [E4-1:0][7:0]          b_delta41;
+  logic [E4-1:0][31:0]         b_field;
+  logic [E4-1:0][FPC_BITS-1:0] b_placed;
+  logic [FPC_BITS-1:0]         b_packed;
 
-  logic                  b_valid_q;
-  logic                  b_last_q;
-  logic [CW-1:0]         b_chunk_q;
-  logic [SIDE-1:0]       b_side_q;
-  logic [CHUNK_BITS-1:0] b_data_q;
-  logic                  b_zero_q;
-  logic                  b_repeat_q;
-  logic                  b_ok81_q;
-  logic                  b_ok82_q;
-  logic                  b_ok41_q;
-  logic [E8-1:0]         b_mask81_q;
-  logic [E8-1:0]         b_mask82_q;
-  logic [E4-1:0]         b_mask41_q;
-  logic [E8-1:0][7:0]    b_delta81_q;
-  logic [E8-1:0][15:0]   b_delta82_q;
-  logic [E4-1:0][7:0]    b_delta41_q;
-  logic [63:0]           b_base81_q;
-  logic [63:0]           b_base82_q;
-  logic [31:0]           b_base41_q;
-  logic [E4-1:0][2:0]    b_prefix_q;
-  logic [E4-1:0][5:0]    b_offset_q;
-  logic [7:0]            b_total_q;
+  logic                              b_valid_q;
+  logic [SIDE-1:0]                   b_side_q;
+  logic [CHUNKS-1:0][CHUNK_BITS-1:0] b_data_q;
+  logic [CHUNKS-1:0]                 b_zero_q;
+  logic [CHUNKS-1:0]                 b_repeat_q;
+  logic [CHUNKS-1:0]                 b_ok81_q;
+  logic [CHUNKS-1:0]                 b_ok82_q;
+  logic [CHUNKS-1:0]                 b_ok41_q;
+  logic [CHUNKS-1:0][E8-1:0]         b_mask81_q;
+  logic [CHUNKS-1:0][E8-1:0]         b_mask82_q;
+  logic [CHUNKS-1:0][E4-1:0]         b_mask41_q;
+  logic [CHUNKS-1:0][E8*8-1:0]       b_delta81_q;
+  logic [CHUNKS-1:0][E8*16-1:0]      b_delta82_q;
+  logic [CHUNKS-1:0][E4*8-1:0]       b_delta41_q;
+  logic [CHUNKS-1:0][E4*3-1:0]       b_prefix_q;
+  logic [CHUNKS-1:0][FPC_BITS-1:0]   b_packed_q;
+  logic [63:0]                       b_base81_q;
+  logic [63:0]                       b_base82_q;
+  logic [31:0]                       b_base41_q;
+  logic [7:0]                        b_total_q;
 
   assign b_e8 = a_data_q;
   assign b_e4 = a_data_q;
@@ -237,24 +257,24 @@ module msc_compressor
       .ok    (b_ok41[j]),
       .delta (b_delta41[j])
     );
+
+    msc_fpc_field u_field (
+      .word   (b_e4[j]),
+      .prefix (a_prefix_q[j]),
+      .field  (b_field[j])
+    );
+
+    msc_fpc_place u_place (
+      .field  (b_field[j]),
+      .offset (a_offset_q[j]),
+      .placed (b_placed[j])
+    );
   end
 
-  // offsets only need six bits: a line whose fields pass 52 nibbles is not stored as fpc
-  assign b_carry = a_first_q ? 8'd0 : b_total_q;
-
   always_comb begin
+    b_packed = '0;
     for (int j = 0; j < E4; j++) begin
-      b_offset[j] = b_carry[5:0];
-      for (int k = 0; k < j; k++) begin
-        b_offset[j] = b_offset[j] + 6'(a_nibbles_q[k]);
-      end
-    end
-  end
-
-  always_comb begin
-    b_total = b_carry;
-    for (int k = 0; k < E4; k++) begin
-      b_total = b_total + 8'(a_nibbles_q[k]);
+      b_packed = b_packed | b_placed[j];
     end
   end
 
@@ -262,120 +282,43 @@ module msc_compressor
     if (!rst_n) begin
       b_valid_q <= 1'b0;
     end else begin
-      b_valid_q <= a_valid_q;
+      b_valid_q <= a_valid_q & a_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (a_valid_q) begin
-      b_last_q    <= a_last_q;
-      b_chunk_q   <= a_chunk_q;
-      b_side_q    <= a_side_q;
-      b_data_q    <= a_data_q;
-      b_zero_q    <= a_zero_q;
-      b_repeat_q  <= a_repeat_q;
-      b_ok81_q    <= &b_ok81;
-      b_ok82_q    <= &b_ok82;
-      b_ok41_q    <= &b_ok41;
-      b_mask81_q  <= ~a_imm81_q;
-      b_mask82_q  <= ~a_imm82_q;
-      b_mask41_q  <= ~a_imm41_q;
-      b_delta81_q <= b_delta81;
-      b_delta82_q <= b_delta82;
-      b_delta41_q <= b_delta41;
-      b_base81_q  <= a_base81_q;
-      b_base82_q  <= a_base82_q;
-      b_base41_q  <= a_base41_q;
-      b_prefix_q  <= a_prefix_q;
-      b_offset_q  <= b_offset;
-      b_total_q   <= b_total;
+      b_data_q[a_chunk_q]    <= a_data_q;
+      b_zero_q[a_chunk_q]    <= a_zero_q;
+      b_repeat_q[a_chunk_q]  <= a_repeat_q;
+      b_ok81_q[a_chunk_q]    <= &b_ok81;
+      b_ok82_q[a_chunk_q]    <= &b_ok82;
+      b_ok41_q[a_chunk_q]    <= &b_ok41;
+      b_mask81_q[a_chunk_q]  <= ~a_imm81_q;
+      b_mask82_q[a_chunk_q]  <= ~a_imm82_q;
+      b_mask41_q[a_chunk_q]  <= ~a_imm41_q;
+      b_delta81_q[a_chunk_q] <= b_delta81;
+      b_delta82_q[a_chunk_q] <= b_delta82;
+      b_delta41_q[a_chunk_q] <= b_delta41;
+      b_prefix_q[a_chunk_q]  <= a_prefix_q;
+      b_packed_q[a_chunk_q]  <= b_packed;
+    end
+    if (a_valid_q && a_last_q) begin
+      b_side_q   <= a_side_q;
+      b_base81_q <= a_base81_q;
+      b_base82_q <= a_base82_q;
+      b_base41_q <= a_base41_q;
+      b_total_q  <= a_total_q;
     end
   end
 
-  // stage c: fpc fields placed at their offsets, one register set per chunk
-  logic [E4-1:0][31:0]             c_field;
-  logic [E4-1:0][FPC_BITS-1:0]     c_placed;
-  logic [FPC_BITS-1:0]             c_packed;
-
-  logic                            c_valid_q;
-  logic [SIDE-1:0]                 c_side_q;
-  logic [CHUNKS-1:0][CHUNK_BITS-1:0] c_data_q;
-  logic [CHUNKS-1:0]               c_zero_q;
-  logic [CHUNKS-1:0]               c_repeat_q;
-  logic [CHUNKS-1:0]               c_ok81_q;
-  logic [CHUNKS-1:0]               c_ok82_q;
-  logic [CHUNKS-1:0]               c_ok41_q;
-  logic [CHUNKS-1:0][E8-1:0]       c_mask81_q;
-  logic [CHUNKS-1:0][E8-1:0]       c_mask82_q;
-  logic [CHUNKS-1:0][E4-1:0]       c_mask41_q;
-  logic [CHUNKS-1:0][E8*8-1:0]     c_delta81_q;
-  logic [CHUNKS-1:0][E8*16-1:0]    c_delta82_q;
-  logic [CHUNKS-1:0][E4*8-1:0]     c_delta41_q;
-  logic [CHUNKS-1:0][E4*3-1:0]     c_prefix_q;
-  logic [CHUNKS-1:0][FPC_BITS-1:0] c_packed_q;
-  logic [63:0]                     c_base81_q;
-  logic [63:0]                     c_base82_q;
-  logic [31:0]                     c_base41_q;
-  logic [7:0]                      c_total_q;
-
-  for (genvar j = 0; j < E4; j++) begin : g_place
-    msc_fpc_field u_field (
-      .word   (b_data_q[32*j +: 32]),
-      .prefix (b_prefix_q[j]),
-      .field  (c_field[j])
-    );
-
-    assign c_placed[j] = {{(FPC_BITS-32){1'b0}}, c_field[j]} << {b_offset_q[j], 2'b00};
-  end
-
-  always_comb begin
-    c_packed = '0;
-    for (int j = 0; j < E4; j++) begin
-      c_packed = c_packed | c_placed[j];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      c_valid_q <= 1'b0;
-    end else begin
-      c_valid_q <= b_valid_q & b_last_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (b_valid_q) begin
-      c_data_q[b_chunk_q]    <= b_data_q;
-      c_zero_q[b_chunk_q]    <= b_zero_q;
-      c_repeat_q[b_chunk_q]  <= b_repeat_q;
-      c_ok81_q[b_chunk_q]    <= b_ok81_q;
-      c_ok82_q[b_chunk_q]    <= b_ok82_q;
-      c_ok41_q[b_chunk_q]    <= b_ok41_q;
-      c_mask81_q[b_chunk_q]  <= b_mask81_q;
-      c_mask82_q[b_chunk_q]  <= b_mask82_q;
-      c_mask41_q[b_chunk_q]  <= b_mask41_q;
-      c_delta81_q[b_chunk_q] <= b_delta81_q;
-      c_delta82_q[b_chunk_q] <= b_delta82_q;
-      c_delta41_q[b_chunk_q] <= b_delta41_q;
-      c_prefix_q[b_chunk_q]  <= b_prefix_q;
-      c_packed_q[b_chunk_q]  <= c_packed;
-    end
-    if (b_valid_q && b_last_q) begin
-      c_side_q   <= b_side_q;
-      c_base81_q <= b_base81_q;
-      c_base82_q <= b_base82_q;
-      c_base41_q <= b_base41_q;
-      c_total_q  <= b_total_q;
-    end
-  end
-
-  // stage d: best encoding and payload
-  logic [FPC_BITS-1:0] d_packed;
-  logic                d_zero;
-  logic                d_repeat;
-  logic                d_ok81;
-  logic                d_ok82;
-  logic                d_ok41;
+  // stage c: best encoding and payload
+  logic [FPC_BITS-1:0] c_packed;
+  logic                c_zero;
+  logic                c_repeat;
+  logic                c_ok81;
+  logic                c_ok82;
+  logic                c_ok41;
   logic [3:0]          bdi_enc;
   logic [6:0]          bdi_size;
   logic [6:0]          fpc_size;
@@ -391,33 +334,33 @@ module msc_compressor
   logic [255:0]        best_payload;
 
   always_comb begin
-    d_packed = '0;
+    c_packed = '0;
     for (int c = 0; c < CHUNKS; c++) begin
-      d_packed = d_packed | c_packed_q[c];
+      c_packed = c_packed | b_packed_q[c];
     end
   end
 
-  assign d_zero   = &c_zero_q;
-  assign d_repeat = &c_repeat_q;
-  assign d_ok81   = &c_ok81_q;
-  assign d_ok82   = &c_ok82_q;
-  assign d_ok41   = &c_ok41_q;
+  assign c_zero   = &b_zero_q;
+  assign c_repeat = &b_repeat_q;
+  assign c_ok81   = &b_ok81_q;
+  assign c_ok82   = &b_ok82_q;
+  assign c_ok41   = &b_ok41_q;
 
   // bdi sizes are fixed and ordered, so the first that applies is the smallest
   always_comb begin
-    if (d_zero) begin
+    if (c_zero) begin
       bdi_enc  = ENC_ZERO;
       bdi_size = 7'd0;
-    end else if (d_repeat) begin
+    end else if (c_repeat) begin
       bdi_enc  = ENC_REP8;
       bdi_size = 7'd8;
-    end else if (d_ok81) begin
+    end else if (c_ok81) begin
       bdi_enc  = ENC_B8D1;
       bdi_size = 7'd17;
-    end else if (d_ok41) begin
+    end else if (c_ok41) begin
       bdi_enc  = ENC_B4D1;
       bdi_size = 7'd22;
-    end else if (d_ok82) begin
+    end else if (c_ok82) begin
       bdi_enc  = ENC_B8D2;
       bdi_size = 7'd25;
     end else begin
@@ -427,17 +370,17 @@ module msc_compressor
   end
 
   // fpc only wins a strict comparison because bdi has the lower numbers
-  assign fpc_size  = (c_total_q > 8'd52) ? 7'd64 : 7'd6 + 7'((c_total_q + 8'd1) >> 1);
+  assign fpc_size  = (b_total_q > 8'd52) ? 7'd64 : 7'd6 + 7'((b_total_q + 8'd1) >> 1);
   assign fpc_best  = (fpc_size < bdi_size);
   assign best_enc  = fpc_best ? ENC_FPC : bdi_enc;
   assign best_size = fpc_best ? fpc_size : bdi_size;
   assign best_fits = (best_size <= 7'd32);
 
-  assign payload_repeat = {192'd0, c_data_q[0][63:0]};
-  assign payload_b8d1   = {120'd0, c_delta81_q, c_mask81_q, c_base81_q};
-  assign payload_b4d1   = {80'd0, c_delta41_q, c_mask41_q, c_base41_q};
-  assign payload_b8d2   = {56'd0, c_delta82_q, c_mask82_q, c_base82_q};
-  assign payload_fpc    = {d_packed, c_prefix_q};
+  assign payload_repeat = {192'd0, b_data_q[0][63:0]};
+  assign payload_b8d1   = {120'd0, b_delta81_q, b_mask81_q, b_base81_q};
+  assign payload_b4d1   = {80'd0, b_delta41_q, b_mask41_q, b_base41_q};
+  assign payload_b8d2   = {56'd0, b_delta82_q, b_mask82_q, b_base82_q};
+  assign payload_fpc    = {c_packed, b_prefix_q};
 
   always_comb begin
     case (best_enc)
@@ -454,18 +397,18 @@ module msc_compressor
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= c_valid_q;
+      out_valid <= b_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid_q) begin
+    if (b_valid_q) begin
       out_fits    <= best_fits;
       out_enc     <= best_fits ? best_enc : ENC_RAW;
       out_size    <= best_fits ? best_size : 7'd64;
       out_payload <= best_fits ? best_payload : '0;
-      out_data    <= c_data_q;
-      out_side    <= c_side_q;
+      out_data    <= b_data_q;
+      out_side    <= b_side_q;
     end
   end
 

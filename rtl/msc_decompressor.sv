@@ -167,7 +167,11 @@ module msc_decompressor
   for (genvar j = 0; j < E4; j++) begin : g_word
     logic [31:0] field;
 
-    assign field = 32'(d1_fields_q >> {d1_offset_q[j], 2'b00});
+    msc_fpc_extract u_extract (
+      .fields (d1_fields_q),
+      .offset (d1_offset_q[j]),
+      .field  (field)
+    );
 
     msc_fpc_expand u_expand (
       .field  (field),

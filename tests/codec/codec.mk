@@ -1,7 +1,7 @@
 CODEC_BUILD   ?= build/codec
 CODEC_VECTORS ?= tests/cases/codec_vectors.txt
 CODEC_RTL      = rtl/msc_bdi_base.sv rtl/msc_bdi_delta.sv rtl/msc_fpc_classify.sv rtl/msc_fpc_nibbles.sv \
-                 rtl/msc_fpc_field.sv rtl/msc_fpc_expand.sv rtl/msc_compressor.sv rtl/msc_decompressor.sv \
+                 rtl/msc_fpc_field.sv rtl/msc_fpc_expand.sv rtl/msc_fpc_place.sv rtl/msc_fpc_extract.sv rtl/msc_compressor.sv rtl/msc_decompressor.sv \
                  rtl/msc_tag_check.sv rtl/msc_packer.sv tests/codec/codec_harness.sv
 CODEC_FLAGS    = --cc --exe --build -j 2 -O2 --top-module codec_harness -Wno-fatal -Wno-WIDTH
 

@@ -413,7 +413,7 @@ static std::string code_text(int enc, int size, bool fits, const Bits& pay) {
          " payload " + pay.hex();
 }
 
-static const int CLATENCY = 4;
+static const int CLATENCY = 3;
 static const int DLATENCY = 2;
 
 // compressor: stream the lines, check every output and its cycle
