@@ -72,6 +72,14 @@ set_input_delay {*}$outside -max $test_share $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $test_share $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+# The flow's own mode leaves the scan enable free so that shift paths get hold repair. The test
+# ports then keep the ten-nanosecond window of the shift clock, and repair spends nothing on them.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 14 -from $test_inputs
+    set_multicycle_path -hold 13 -from $test_inputs
+    set_multicycle_path -setup 14 -to $test_outputs
+    set_multicycle_path -hold 13 -to $test_outputs
+}
 
 # reset
 # rst_n asserts asynchronously and reaches only the two-stage synchronizer. Its release
