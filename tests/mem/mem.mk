@@ -1,3 +1,5 @@
+include tools/tools.mk
+
 MEM_BUILD := build/mem
 MEM_TESTS := buffers march pacing fault abort gate sync
 VERILATOR ?= verilator
@@ -17,26 +19,37 @@ MEM_SOURCES := \
   rtl/msc_reset_sync.sv \
   tests/mem/mem_tb.sv
 
+.DEFAULT_GOAL := test-mem
+
 $(MEM_BUILD)/obj/Vmem_tb: $(MEM_SOURCES) tests/mem/mem.mk
 	mkdir -p $(MEM_BUILD)
 	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps -Wall -Wno-fatal --top-module mem_tb \
 	  -Mdir $(MEM_BUILD)/obj $(MEM_SOURCES) > $(MEM_BUILD)/build.log 2>&1 || (tail -30 $(MEM_BUILD)/build.log; false)
 
-# every run must end in BENCH PASS, and the run with a broken expectation must end in BENCH FAIL
+$(MEM_BUILD)/files.f: $(MEM_SOURCES) tests/mem/mem.mk
+	mkdir -p $(MEM_BUILD)
+	printf '%s\n' --timescale 1ns/1ps $(MEM_SOURCES) > $@
+
+# every run passes in two states and in four, and the run with a broken expectation fails in both
 .PHONY: test-mem
-test-mem: $(MEM_BUILD)/obj/Vmem_tb
+test-mem: $(MEM_BUILD)/obj/Vmem_tb $(MEM_BUILD)/files.f
 	@status=0; \
-	for test in $(MEM_TESTS); do \
-	  $(MEM_BUILD)/obj/Vmem_tb +test=$$test > $(MEM_BUILD)/$$test.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(MEM_BUILD)/$$test.log | tail -1); \
+	for test in $(MEM_TESTS) break_expect; do \
+	  plusargs="+test=$$test"; \
+	  [ $$test = break_expect ] && plusargs="+test=buffers +break_expect"; \
+	  $(MEM_BUILD)/obj/Vmem_tb $$plusargs > $(MEM_BUILD)/$$test.log 2>&1; \
+	  $(call simulate,$(MEM_BUILD)/files.f,mem_tb,$$plusargs,$(MEM_BUILD)/$$test.four_state.log); \
 	  grep '^FIGURE' $(MEM_BUILD)/$$test.log; \
-	  echo "$$test: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	  for log in $(MEM_BUILD)/$$test.log $(MEM_BUILD)/$$test.four_state.log; do \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    wanted="BENCH PASS"; \
+	    [ $$test = break_expect ] && wanted="BENCH FAIL"; \
+	    if [ "$$verdict" = "$$wanted" ]; then \
+	      echo "$$test: $$verdict as expected ($$log)"; \
+	    else \
+	      echo "$$test: $${verdict:-no verdict}, expected $$wanted ($$log)"; \
+	      status=1; \
+	    fi; \
+	  done; \
 	done; \
-	$(MEM_BUILD)/obj/Vmem_tb +test=buffers +break_expect > $(MEM_BUILD)/break_expect.log 2>&1; \
-	if grep -q '^BENCH FAIL' $(MEM_BUILD)/break_expect.log; then \
-	  echo "break_expect: failed as it must"; \
-	else \
-	  echo "break_expect: passed a wrong expectation"; status=1; \
-	fi; \
 	exit $$status
