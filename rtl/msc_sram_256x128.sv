@@ -17,7 +17,6 @@ module msc_sram_256x128
 );
 
   logic         bist_sel_q;
-  logic         march_read;
   logic         march_write;
   logic         march_access;
   logic [7:0]   march_addr;
@@ -48,7 +47,7 @@ module msc_sram_256x128
     .bist_elem_valid(bist_elem_valid),
     .bist_elem      (bist_elem),
     .read_data      (rdata),
-    .op_read        (march_read),
+    .op_read        (),
     .op_write       (march_write),
     .op_access      (march_access),
     .op_addr        (march_addr),
