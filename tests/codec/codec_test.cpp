@@ -86,7 +86,7 @@ static void fail(const char* what, const std::string& detail) {
   if (errors <= 20) std::printf("ERROR %s: %s\n", what, detail.c_str());
 }
 
-// reference encoder, contract formats
+// reference encoder (Phoebe-MSC design plan, Compression)
 enum { ENC_ZERO = 0, ENC_REP8 = 1, ENC_B8D1 = 2, ENC_B4D1 = 3, ENC_B8D2 = 4, ENC_FPC = 8, ENC_RAW = 15 };
 
 struct Code {
@@ -417,13 +417,15 @@ static const int CLATENCY = 3;
 static const int DLATENCY = 2;
 
 // compressor: stream the lines, check every output and its cycle
+static std::vector<Code> expected_codes;
+static std::vector<bool> expected_given;
+
 static std::vector<Code> run_compressor(const std::vector<Line>& lines, bool gaps, int& cycles_used) {
   std::vector<Code> got(lines.size());
   struct Pending { std::size_t index; uint64_t due; };
   std::deque<Pending> pending;
   std::size_t next = 0, done = 0;
   bool presenting = false;
-  uint64_t start = cycle_count;
   uint64_t first_transfer = 0, last_transfer = 0;
   int timeout = 0;
   while (done < lines.size() && timeout < 1000) {
@@ -447,6 +449,16 @@ static std::vector<Code> run_compressor(const std::vector<Line>& lines, bool gap
           fail("compressor", "line " + line_bits(lines[i]).hex() + " got " +
                                  code_text(top->c_out_enc, top->c_out_size, top->c_out_fits, pay) + " want " +
                                  code_text(ref.enc, ref.size, ref.fits, want));
+        if (i < expected_given.size() && expected_given[i]) {
+          const Code& e = expected_codes[i];
+          Bits vector_payload = e.fits ? bytes_bits(e.payload, 32) : Bits(256);
+          bool same = bool(top->c_out_fits) == e.fits && (!e.fits || (top->c_out_enc == e.enc && top->c_out_size == e.size)) &&
+                      pay == vector_payload;
+          if (!same)
+            fail("compressor against vector", "line " + line_bits(lines[i]).hex() + " got " +
+                                                  code_text(top->c_out_enc, top->c_out_size, top->c_out_fits, pay) + " vector " +
+                                                  code_text(e.enc, e.size, e.fits, vector_payload));
+        }
         if (take(top->c_out_data, 512) != line_bits(lines[i])) fail("compressor", "out_data differs on line " + std::to_string(i));
         got[i].enc = top->c_out_enc;
         got[i].size = top->c_out_size;
@@ -472,7 +484,6 @@ static std::vector<Code> run_compressor(const std::vector<Line>& lines, bool gap
   }
   if (done < lines.size()) fail("compressor", "outputs missing");
   cycles_used = int(last_transfer - first_transfer) + 1;
-  (void)start;
   return got;
 }
 
@@ -541,7 +552,7 @@ static void run_decompressor(const std::vector<Line>& lines, const std::vector<C
   cycles_used = int(last_transfer - first_transfer) + 1;
 }
 
-// slot formats, contract section 4
+// slot builders (Phoebe-MSC design plan, Slot format)
 static Bits raw_slot(unsigned tag, bool dirty, const Line& data) {
   Bits b(576);
   b.set(0, 2, 1);
@@ -652,7 +663,6 @@ static void run_tag_check() {
   Bits pay0 = random_bits(256), pay1 = random_bits(256);
   unsigned set = 0x2a5a5a;
   uint64_t x = (uint64_t(0x155) << 23) | set;
-  uint64_t y = x ^ (uint64_t(1) << 30);
   tag_case("raw hit at tsi", raw_slot(0x155, true, data), x, true, false, 1);
   tag_case("raw line at a bai read", raw_slot(0x155, false, data), x, false, true, 0);
   tag_case("raw other tag", raw_slot(0x154, false, data), x, true, true, 0);
@@ -669,7 +679,6 @@ static void run_tag_check() {
   Bits reserved = raw_slot(0x155, true, data);
   reserved.set(0, 2, 3);
   tag_case("reserved format", reserved, x, true, true, 0);
-  (void)y;
   for (int i = 0; i < 2000; i++) {
     Bits slot;
     int kind = rnd() % 4;
@@ -682,7 +691,7 @@ static void run_tag_check() {
   }
 }
 
-// packer reference, contract sections 4 and 12
+// packer reference
 enum { PLACE_RAW = 0, PLACE_HALF = 1, DROP_HALF = 2, CLEAR = 3 };
 
 struct PackOut {
@@ -925,7 +934,18 @@ int main(int argc, char** argv) {
   }
 
   std::vector<Line> lines = directed_lines();
-  for (auto& v : vectors) lines.push_back(v.line);
+  expected_codes.assign(lines.size(), Code());
+  expected_given.assign(lines.size(), false);
+  for (auto& v : vectors) {
+    Code e;
+    e.enc = v.enc;
+    e.size = v.size;
+    e.fits = v.fits;
+    std::memcpy(e.payload, v.payload, 32);
+    lines.push_back(v.line);
+    expected_codes.push_back(e);
+    expected_given.push_back(true);
+  }
   for (int i = 0; i < random_count; i++) lines.push_back(random_line(i % 8));
 
   int encodings[16] = {};
