@@ -115,8 +115,8 @@ module msc_march_collar
     end
   end
 
-  // one stage is enough because a new element never starts before the last read of the previous one
-  // has been compared, even when the elements follow back to back
+  // one stage is enough even for back-to-back elements, because the last read of an element is compared
+  // in the cycle after the next start, while this register still holds the old expectation
   always_ff @(posedge clk) begin
     check_expect_q <= expect_q;
   end
