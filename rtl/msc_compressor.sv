@@ -93,7 +93,18 @@ module msc_compressor
   logic [E4-1:0][5:0]    a_offset_q;
   logic [7:0]            a_total_q;
 
-  assign a_chunk = in_data[chunk * CHUNK_BITS +: CHUNK_BITS];
+  logic [CHUNKS-1:0][CHUNK_BITS-1:0] in_chunks;
+
+  assign in_chunks = in_data;
+
+  always_comb begin
+    a_chunk = in_chunks[0];
+    for (int c = 1; c < CHUNKS; c++) begin
+      if (chunk == CW'(c)) begin
+        a_chunk = in_chunks[c];
+      end
+    end
+  end
   assign a_e8    = a_chunk;
   assign a_e4    = a_chunk;
 

@@ -72,38 +72,74 @@ module msc_decompressor
   assign payload = in_bits[255:0];
   assign pass    = in_raw | (in_enc == ENC_RAW);
 
+  // payload fields of this chunk's elements
+  logic [CHUNKS-1:0][CHUNK_BITS-1:0] raw_chunks;
+  logic [CHUNKS-1:0][E8-1:0][7:0]    delta81_chunks;
+  logic [CHUNKS-1:0][E8-1:0][15:0]   delta82_chunks;
+  logic [CHUNKS-1:0][E8-1:0]         mask8_chunks;
+  logic [CHUNKS-1:0][E4-1:0][7:0]    delta41_chunks;
+  logic [CHUNKS-1:0][E4-1:0]         mask41_chunks;
+  logic [CHUNKS-1:0][E4-1:0][5:0]    offset_chunks;
+  logic [CHUNKS-1:0][E4-1:0][2:0]    prefix_chunks;
+  logic [CHUNK_BITS-1:0]             raw_chunk;
+  logic [E8-1:0][7:0]                delta81;
+  logic [E8-1:0][15:0]               delta82;
+  logic [E8-1:0]                     mask8;
+  logic [E4-1:0][7:0]                delta41;
+  logic [E4-1:0]                     mask41;
+
+  assign raw_chunks     = in_bits;
+  assign delta81_chunks = payload[135:72];
+  assign delta82_chunks = payload[199:72];
+  assign mask8_chunks   = payload[71:64];
+  assign delta41_chunks = payload[175:48];
+  assign mask41_chunks  = payload[47:32];
+  assign offset_chunks  = offset;
+  assign prefix_chunks  = payload[47:0];
+
+  always_comb begin
+    raw_chunk    = raw_chunks[0];
+    delta81      = delta81_chunks[0];
+    delta82      = delta82_chunks[0];
+    mask8        = mask8_chunks[0];
+    delta41      = delta41_chunks[0];
+    mask41       = mask41_chunks[0];
+    chunk_offset = offset_chunks[0];
+    chunk_prefix = prefix_chunks[0];
+    for (int c = 1; c < CHUNKS; c++) begin
+      if (chunk == CW'(c)) begin
+        raw_chunk    = raw_chunks[c];
+        delta81      = delta81_chunks[c];
+        delta82      = delta82_chunks[c];
+        mask8        = mask8_chunks[c];
+        delta41      = delta41_chunks[c];
+        mask41       = mask41_chunks[c];
+        chunk_offset = offset_chunks[c];
+        chunk_prefix = prefix_chunks[c];
+      end
+    end
+  end
+
   for (genvar i = 0; i < E8; i++) begin : g_e8
-    logic [7:0]  delta81;
-    logic [15:0] delta82;
     logic [63:0] wide81;
     logic [63:0] wide82;
-    logic        mask81;
-    logic        mask82;
 
-    assign delta81 = payload[72 + 8 * (chunk * E8 + i) +: 8];
-    assign delta82 = payload[72 + 16 * (chunk * E8 + i) +: 16];
-    assign mask81  = payload[64 + chunk * E8 + i];
-    assign mask82  = mask81;
-    assign wide81  = {{56{delta81[7]}}, delta81};
-    assign wide82  = {{48{delta82[15]}}, delta82};
-    assign elem81[i] = mask81 ? payload[63:0] + wide81 : wide81;
-    assign elem82[i] = mask82 ? payload[63:0] + wide82 : wide82;
+    assign wide81    = {{56{delta81[i][7]}}, delta81[i]};
+    assign wide82    = {{48{delta82[i][15]}}, delta82[i]};
+    assign elem81[i] = mask8[i] ? payload[63:0] + wide81 : wide81;
+    assign elem82[i] = mask8[i] ? payload[63:0] + wide82 : wide82;
   end
 
   for (genvar j = 0; j < E4; j++) begin : g_e4
-    logic [7:0]  delta41;
     logic [31:0] wide41;
-    logic        mask41;
 
-    assign delta41   = payload[48 + 8 * (chunk * E4 + j) +: 8];
-    assign mask41    = payload[32 + chunk * E4 + j];
-    assign wide41    = {{24{delta41[7]}}, delta41};
-    assign elem41[j] = mask41 ? payload[31:0] + wide41 : wide41;
+    assign wide41    = {{24{delta41[j][7]}}, delta41[j]};
+    assign elem41[j] = mask41[j] ? payload[31:0] + wide41 : wide41;
   end
 
   always_comb begin
     if (pass) begin
-      line = in_bits[chunk * CHUNK_BITS +: CHUNK_BITS];
+      line = raw_chunk;
     end else begin
       case (in_enc)
         ENC_REP8: line = {E8{payload[63:0]}};
@@ -129,13 +165,6 @@ module msc_decompressor
       for (int k = 0; k < g; k++) begin
         offset[g] = offset[g] + 6'(nibbles[k]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < E4; j++) begin
-      chunk_offset[j] = offset[chunk * E4 + j];
-      chunk_prefix[j] = payload[3 * (chunk * E4 + j) +: 3];
     end
   end
 
@@ -190,13 +219,19 @@ module msc_decompressor
     end
   end
 
+  logic [CHUNKS-1:0][CHUNK_BITS-1:0] out_chunks_q;
+
   always_ff @(posedge clk) begin
-    if (d1_valid_q) begin
-      out_data[d1_chunk_q * CHUNK_BITS +: CHUNK_BITS] <= d2_line;
+    for (int c = 0; c < CHUNKS; c++) begin
+      if (d1_valid_q && d1_chunk_q == CW'(c)) begin
+        out_chunks_q[c] <= d2_line;
+      end
     end
     if (d1_valid_q && d1_last_q) begin
       out_side <= d1_side_q;
     end
   end
+
+  assign out_data = out_chunks_q;
 
 endmodule
