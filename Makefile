@@ -44,7 +44,7 @@ BLOCK_LIBS_phoebe_msc = $(SLICE_VIEWS)/msc_slice_$(1).lib
 # A stage's key is a digest of its own scripts and of the key of the stage before it.
 digest = $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 COMMON_SCRIPTS := flow/scripts/open.tcl
-STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route
+STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route clock_tree route
 
 script_floorplan = flow/scripts/floorplan_$(1).tcl flow/scripts/grid_$(1).tcl
 script_scan_swap = flow/scripts/scan_swap.tcl
@@ -52,7 +52,12 @@ script_global_place = flow/scripts/global_place.tcl
 script_scan_stitch = flow/scripts/scan_stitch.tcl
 script_detail_place = flow/scripts/detail_place.tcl
 script_global_route = flow/scripts/global_route.tcl
+script_clock_tree = flow/scripts/clock_tree.tcl
+script_route = flow/scripts/route.tcl
 script_views = flow/scripts/views.tcl
+
+# the slice stage that the top's views come from
+VIEW_STAGE ?= detail_place
 
 extra_key_msc_slice :=
 extra_key_phoebe_msc = $(KEY_msc_slice_views)
@@ -65,7 +70,9 @@ KEY_$(1)_global_place := $$(call digest,$$(script_global_place),$$(KEY_$(1)_scan
 KEY_$(1)_scan_stitch := $$(call digest,$$(script_scan_stitch),$$(KEY_$(1)_global_place))
 KEY_$(1)_detail_place := $$(call digest,$$(script_detail_place),$$(KEY_$(1)_scan_stitch))
 KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
-KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_detail_place))
+KEY_$(1)_clock_tree := $$(call digest,$$(script_clock_tree),$$(KEY_$(1)_detail_place))
+KEY_$(1)_route := $$(call digest,$$(script_route),$$(KEY_$(1)_clock_tree))
+KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_$$(VIEW_STAGE)) $$(VIEW_STAGE))
 
 $(BUILD)/$(1)/%.key: FORCE
 	@mkdir -p $$(@D)
@@ -97,13 +104,15 @@ $(foreach level,$(LEVELS),\
 	$(eval $(call stage_rule,$(level),global_place,$(BUILD)/$(level)/scan_swap.odb,flow/scripts/global_place.tcl))\
 	$(eval $(call stage_rule,$(level),scan_stitch,$(BUILD)/$(level)/global_place.odb,flow/scripts/scan_stitch.tcl))\
 	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,flow/scripts/detail_place.tcl))\
-	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl)))
+	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl))\
+	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,flow/scripts/clock_tree.tcl))\
+	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl)))
 
 export SIGNOFF_MODE = flow
 
 # slice views for the top, one session a corner, from constraints without port drivers
-VIEW_ENV = $(call level_env,msc_slice) FLOW_VIEWS=1 SIGNOFF_MODE=func
-$(SLICE_VIEWS)/msc_slice.lef: $(BUILD)/msc_slice/views.key $(BUILD)/msc_slice/detail_place.odb
+VIEW_ENV = $(call level_env,msc_slice) FLOW_VIEWS=1 SIGNOFF_MODE=func VIEW_STAGE=$(VIEW_STAGE)
+$(SLICE_VIEWS)/msc_slice.lef: $(BUILD)/msc_slice/views.key $(BUILD)/msc_slice/$(VIEW_STAGE).odb
 	@mkdir -p $(SLICE_VIEWS)
 	$(call layout,$(script_views),$(BUILD)/msc_slice/views_fast.log,$(VIEW_ENV) VIEW_CORNER=fast)
 	$(call layout,$(script_views),$(BUILD)/msc_slice/views_typical.log,$(VIEW_ENV) VIEW_CORNER=typical)
@@ -115,7 +124,8 @@ msc_slice-views: $(SLICE_VIEWS)/msc_slice.lef
 synth: msc_slice-synth phoebe_msc-synth
 floorplan: msc_slice-floorplan phoebe_msc-floorplan
 place: msc_slice-detail_place phoebe_msc-detail_place
-route: phoebe_msc-global_route msc_slice-global_route
+cts: msc_slice-clock_tree phoebe_msc-clock_tree
+route: msc_slice-route phoebe_msc-route
 
 # reports and checks
 timing-%: $(BUILD)/%/detail_place.odb
@@ -137,5 +147,5 @@ test:
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place route model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

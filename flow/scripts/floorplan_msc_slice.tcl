@@ -33,7 +33,7 @@ set macro_lib_cell [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$macro_lib_cell getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_lib_cell getHeight] / double($dbu)}]
 set channels [expr {($macros_per_row + 1) / 2}]
-set band_width [expr {$macros_per_row * $macro_width + $channels * $collar_channel}]
+set band_width [expr {$macros_per_row * $macro_width + $channels * $collar_channel + ($channels - 1) * $macro_gap}]
 set band_height [expr {$macro_south_margin + 2 * $macro_height + $macro_row_gap}]
 
 set core_width [expr {max(sqrt($core_area), $band_width)}]
@@ -54,7 +54,8 @@ source $platform/openRoad/make_tracks.tcl
 # buffer macros
 # Each row holds banks 0 to 8 from west to east. Banks pair up around one collar channel:
 # the even bank of a pair is mirrored so that its pins face east, the odd one faces west.
-# Bank 8 has no partner and faces west from the east end of the row.
+# Pairs stand back to back a small gap apart, since the macros' obstructions fill their
+# whole outline on M1 to M3. Bank 8 has no partner and faces west from the east end of the row.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
@@ -63,7 +64,7 @@ foreach inst [$block getInsts] {
     }
     dict set macros $row $bank $inst
 }
-set channel [expr {($core_width - $macros_per_row * $macro_width) / $channels}]
+set channel [expr {($core_width - $macros_per_row * $macro_width - ($channels - 1) * $macro_gap) / $channels}]
 puts "slice: collar channels [format %.2f $channel] um"
 
 set wbuf_y [expr {$core_margin + $macro_south_margin}]
@@ -72,7 +73,7 @@ set row_y [dict create u_wbuf $wbuf_y u_rbuf $rbuf_y]
 foreach row $macro_rows {
     set y [dict get $row_y $row]
     for {set bank 0} {$bank < $macros_per_row} {incr bank} {
-        set x [expr {$core_margin + ($bank / 2) * ($channel + 2 * $macro_width)}]
+        set x [expr {$core_margin + ($bank / 2) * ($channel + 2 * $macro_width + $macro_gap)}]
         set orient MY
         if {$bank % 2} {
             set x [expr {$x + $macro_width + $channel}]
@@ -82,7 +83,6 @@ foreach row $macro_rows {
             set x [expr {$core_margin + $core_width - $macro_width}]
             set orient R0
         }
-        set x [expr {round($x / $site_width) * $site_width}]
         set inst [dict get $macros $row $bank]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     }

@@ -5,12 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails on M1 and M2, straps on M5 and M6; the M6 straps are the slice's supply pins,
-# which the top joins from M7
+# which the top joins from M7, and the M5 straps stop at the core to leave the edges to pins
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_horizontal
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer_vertical -width $strap_width_vertical \
-    -spacing 0.072 -pitch $strap_pitch_vertical -offset 1.0 -extend_to_boundary
+    -spacing 0.072 -pitch $strap_pitch_vertical -offset 1.0
 add_pdn_stripe -grid core -layer $strap_layer_horizontal -width $strap_width_horizontal \
     -spacing 0.096 -pitch $strap_pitch_horizontal -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

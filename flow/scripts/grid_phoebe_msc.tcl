@@ -12,7 +12,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer $strap_layer_vertical -width $strap_width_vertical \
-    -spacing 0.32 -pitch $strap_pitch_vertical -offset 2.0 -extend_to_boundary
+    -spacing 0.32 -pitch $strap_pitch_vertical -offset 2.0
 add_pdn_stripe -grid core -layer $strap_layer_m8 -width $strap_width_m8 \
     -spacing 1.6 -pitch $strap_pitch_m8 -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer $strap_layer_m9 -width $strap_width_m9 \

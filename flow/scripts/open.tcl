@@ -2,6 +2,9 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/settings/$level.tcl
+if {[info exists stage_corners]} {
+    set corners $stage_corners
+}
 if {[info exists ::env(VIEW_CORNER)]} {
     set corners [list $::env(VIEW_CORNER)]
 }
@@ -29,8 +32,12 @@ proc read_constraints {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
 }
 
+# After the clock tree, port budgets count from the tree's mean arrival.
 proc open_stage {name} {
     read_db $::build/$name.odb
+    if {$name in {clock_tree route}} {
+        set ::clock_tree_built 1
+    }
     read_constraints
 }
 

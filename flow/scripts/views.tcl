@@ -1,5 +1,5 @@
 source flow/scripts/open.tcl
-open_stage detail_place
+open_stage $::env(VIEW_STAGE)
 estimate_parasitics -placement
 
 set corner [lindex $corners 0]

@@ -37,6 +37,22 @@ set place_seed 1
 set scan_chains 16
 set scan_first_port 128
 
+# clock tree
+set clock_routing_layers M4-M7
+set clock_estimate_layers {M5 M6}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 10
+
 # routing
+set fill_cells {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+    DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+}
 set bottom_routing_layer M2
 set top_routing_layer M7

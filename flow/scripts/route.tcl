@@ -1,0 +1,21 @@
+set stage_corners {slow fast}
+source flow/scripts/open.tcl
+open_stage clock_tree
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_routing_layers
+
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+detailed_route -output_drc $build/reports/route_drc.rpt \
+    -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage route
+write_def $build/final.def
+write_verilog $build/final.v
