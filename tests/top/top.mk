@@ -1,0 +1,48 @@
+TOP_BUILD := build/top/smoke
+VERILATOR ?= verilator
+
+TOP_SOURCES := \
+  rtl/msc_pkg.sv \
+  tb/sram_fault_pkg.sv \
+  tb/models/fakeregfile_64x64.sv \
+  tb/models/fakeram_256x128.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv \
+  rtl/msc_clock_gate.sv \
+  rtl/msc_reset_sync.sv \
+  rtl/msc_march_collar.sv \
+  rtl/msc_rf_64x64.sv \
+  rtl/msc_sram_256x128.sv \
+  rtl/msc_top_arbiter.sv \
+  rtl/msc_xbar_buffer.sv \
+  rtl/msc_xbar_hub.sv \
+  rtl/msc_ingress.sv \
+  rtl/msc_egress.sv \
+  rtl/msc_predictor_bank.sv \
+  rtl/msc_predictor.sv \
+  rtl/msc_cfg.sv \
+  rtl/msc_bist_seq.sv \
+  rtl/phoebe_msc.sv \
+  tests/top/msc_slice_model.sv \
+  tests/top/top_tb.sv
+
+$(TOP_BUILD)/obj/Vtop_tb: $(TOP_SOURCES) tests/top/top.mk
+	mkdir -p $(TOP_BUILD)
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module top_tb \
+	  -Mdir $(TOP_BUILD)/obj $(TOP_SOURCES) > $(TOP_BUILD)/build.log 2>&1 || (tail -30 $(TOP_BUILD)/build.log; false)
+
+# the run must pass, and the run with a tightened latency limit must fail
+.PHONY: test-top
+test-top: $(TOP_BUILD)/obj/Vtop_tb
+	@status=0; \
+	$(TOP_BUILD)/obj/Vtop_tb > $(TOP_BUILD)/smoke.log 2>&1; \
+	grep -E '^(FIGURE|ERROR)' $(TOP_BUILD)/smoke.log | sort | uniq -c; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TOP_BUILD)/smoke.log | tail -1); \
+	echo "smoke: $${verdict:-no verdict}"; \
+	case "$$verdict" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	$(TOP_BUILD)/obj/Vtop_tb +break_expect > $(TOP_BUILD)/break_expect.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(TOP_BUILD)/break_expect.log; then \
+	  echo "break_expect: failed as it must"; \
+	else \
+	  echo "break_expect: passed a wrong expectation"; status=1; \
+	fi; \
+	exit $$status
