@@ -1,8 +1,11 @@
+include tools/tools.mk
+
 CODEC_BUILD   ?= build/codec
 CODEC_VECTORS ?= tests/cases/codec_vectors.txt
 CODEC_RTL      = rtl/msc_bdi_base.sv rtl/msc_bdi_delta.sv rtl/msc_fpc_classify.sv rtl/msc_fpc_nibbles.sv \
-                 rtl/msc_fpc_field.sv rtl/msc_fpc_expand.sv rtl/msc_fpc_place.sv rtl/msc_fpc_extract.sv rtl/msc_compressor.sv rtl/msc_decompressor.sv \
-                 rtl/msc_tag_check.sv rtl/msc_packer.sv tests/codec/codec_harness.sv
+                 rtl/msc_fpc_field.sv rtl/msc_fpc_expand.sv rtl/msc_fpc_place.sv rtl/msc_fpc_extract.sv \
+                 rtl/msc_compressor.sv rtl/msc_decompressor.sv rtl/msc_tag_check.sv rtl/msc_packer.sv \
+                 tests/codec/codec_harness.sv
 CODEC_FLAGS    = --cc --exe --build -j 2 -O2 --top-module codec_harness -Wno-fatal -Wno-WIDTH
 
 .PHONY: test-codec
@@ -14,12 +17,27 @@ $(CODEC_BUILD)/w32/msc_pkg.sv: rtl/msc_pkg.sv
 	grep -q 'int W          = 32;' $@
 
 $(CODEC_BUILD)/w64/Vcodec_harness: rtl/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
-	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/w64 -o Vcodec_harness rtl/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
+	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/w64 -o Vcodec_harness $^
 
 $(CODEC_BUILD)/w32/Vcodec_harness: $(CODEC_BUILD)/w32/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
-	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/w32 -o Vcodec_harness $(CODEC_BUILD)/w32/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
+	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/w32 -o Vcodec_harness $^
 
-test-codec: $(CODEC_BUILD)/w64/Vcodec_harness $(CODEC_BUILD)/w32/Vcodec_harness
+# four-state reset check, with every data input unknown
+$(CODEC_BUILD)/w64/reset.f: rtl/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_reset_tb.sv
+	mkdir -p $(dir $@)
+	printf '%s\n' $^ > $@
+
+$(CODEC_BUILD)/w32/reset.f: $(CODEC_BUILD)/w32/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_reset_tb.sv
+	printf '%s\n' $^ > $@
+
+# a run with one expected size moved must fail, or the checks prove nothing
+test-codec: $(CODEC_BUILD)/w64/Vcodec_harness $(CODEC_BUILD)/w32/Vcodec_harness $(CODEC_BUILD)/w64/reset.f $(CODEC_BUILD)/w32/reset.f
 	test -f $(CODEC_VECTORS)
 	$(CODEC_BUILD)/w64/Vcodec_harness --vectors=$(CODEC_VECTORS) --seed=1
 	$(CODEC_BUILD)/w32/Vcodec_harness --vectors=$(CODEC_VECTORS) --seed=2
+	! $(CODEC_BUILD)/w64/Vcodec_harness --seed=3 --random=200 --break-expectation > $(CODEC_BUILD)/break.log
+	grep -q '^FAIL' $(CODEC_BUILD)/break.log
+	$(call simulate,$(CODEC_BUILD)/w64/reset.f,codec_reset_tb,--seed 1,$(CODEC_BUILD)/w64/reset.log) || { tail -20 $(CODEC_BUILD)/w64/reset.log; false; }
+	grep -q '^PASS' $(CODEC_BUILD)/w64/reset.log
+	$(call simulate,$(CODEC_BUILD)/w32/reset.f,codec_reset_tb,--seed 1,$(CODEC_BUILD)/w32/reset.log) || { tail -20 $(CODEC_BUILD)/w32/reset.log; false; }
+	grep -q '^PASS' $(CODEC_BUILD)/w32/reset.log

@@ -171,6 +171,8 @@ static int fpc(const Line& l, uint8_t* pay) {
   return (pos + 7) / 8;
 }
 
+static bool break_expectation = false;
+
 static Code compress(const Line& l) {
   struct Candidate { int enc; int size; uint8_t pay[32]; bool ok; };
   std::vector<Candidate> c(6);
@@ -181,7 +183,7 @@ static Code compress(const Line& l) {
   for (int i = 1; i < 8; i++) rep = rep && element(l, 8, i) == element(l, 8, 0);
   c[1] = {ENC_REP8, 8, {}, rep};
   for (int b = 0; b < 8; b++) c[1].pay[b] = l[b];
-  c[2] = {ENC_B8D1, 17, {}, false};
+  c[2] = {ENC_B8D1, break_expectation ? 18 : 17, {}, false};
   c[2].ok = bdi(l, 8, 1, c[2].pay);
   c[3] = {ENC_B4D1, 22, {}, false};
   c[3].ok = bdi(l, 4, 1, c[3].pay);
@@ -909,6 +911,7 @@ int main(int argc, char** argv) {
     if (a.rfind("--vectors=", 0) == 0) vectors_path = argv[i] + 10;
     if (a.rfind("--seed=", 0) == 0) seed = std::stoul(a.substr(7));
     if (a.rfind("--random=", 0) == 0) random_count = std::stoi(a.substr(9));
+    if (a == "--break-expectation") break_expectation = true;
   }
   rng.seed(seed);
   top = new Vcodec_harness;
