@@ -50,9 +50,6 @@ module msc_decompressor
   // decompress 1: bdi elements and fpc offsets
   logic [255:0]          payload;
   logic                  pass;
-  logic [E8-1:0][63:0]   elem81;
-  logic [E8-1:0][63:0]   elem82;
-  logic [E4-1:0][31:0]   elem41;
   logic [CHUNK_BITS-1:0] line;
   logic [15:0][3:0]      nibbles;
   logic [15:0][5:0]      offset;
@@ -120,21 +117,33 @@ module msc_decompressor
     end
   end
 
-  for (genvar i = 0; i < E8; i++) begin : g_e8
-    logic [63:0] wide81;
-    logic [63:0] wide82;
+  // one adder per 64-bit element, cut at bit 32 for the two 32-bit elements of b4d1
+  logic                b4d1;
+  logic                b8d2;
+  logic [E8-1:0][63:0] element;
 
-    assign wide81    = {{56{delta81[i][7]}}, delta81[i]};
-    assign wide82    = {{48{delta82[i][15]}}, delta82[i]};
-    assign elem81[i] = mask8[i] ? payload[63:0] + wide81 : wide81;
-    assign elem82[i] = mask8[i] ? payload[63:0] + wide82 : wide82;
-  end
+  assign b4d1 = (in_enc == ENC_B4D1);
+  assign b8d2 = (in_enc == ENC_B8D2);
 
-  for (genvar j = 0; j < E4; j++) begin : g_e4
-    logic [31:0] wide41;
+  for (genvar i = 0; i < E8; i++) begin : g_element
+    logic [63:0] wide;
+    logic [31:0] addend_low;
+    logic [31:0] addend_high;
+    logic [31:0] base_high;
+    logic [32:0] sum_low;
+    logic [31:0] sum_high;
+    logic        use_low;
+    logic        use_high;
 
-    assign wide41    = {{24{delta41[j][7]}}, delta41[j]};
-    assign elem41[j] = mask41[j] ? payload[31:0] + wide41 : wide41;
+    assign wide        = b8d2 ? {{48{delta82[i][15]}}, delta82[i]} : {{56{delta81[i][7]}}, delta81[i]};
+    assign addend_low  = b4d1 ? {{24{delta41[2*i][7]}}, delta41[2*i]} : wide[31:0];
+    assign addend_high = b4d1 ? {{24{delta41[2*i+1][7]}}, delta41[2*i+1]} : wide[63:32];
+    assign base_high   = b4d1 ? payload[31:0] : payload[63:32];
+    assign sum_low     = {1'b0, payload[31:0]} + {1'b0, addend_low};
+    assign sum_high    = base_high + addend_high + {31'd0, sum_low[32] & !b4d1};
+    assign use_low     = b4d1 ? mask41[2*i] : mask8[i];
+    assign use_high    = b4d1 ? mask41[2*i+1] : mask8[i];
+    assign element[i]  = {use_high ? sum_high : addend_high, use_low ? sum_low[31:0] : addend_low};
   end
 
   always_comb begin
@@ -143,9 +152,9 @@ module msc_decompressor
     end else begin
       case (in_enc)
         ENC_REP8: line = {E8{payload[63:0]}};
-        ENC_B8D1: line = elem81;
-        ENC_B4D1: line = elem41;
-        ENC_B8D2: line = elem82;
+        ENC_B8D1: line = element;
+        ENC_B4D1: line = element;
+        ENC_B8D2: line = element;
         default:  line = '0;
       endcase
     end
