@@ -335,6 +335,81 @@ static std::vector<Line> directed_lines() {
   return v;
 }
 
+// cases worked out by hand, so that the reference itself is checked
+struct Known {
+  Line line;
+  int enc, size;
+  bool fits;
+  bool payload_given;
+  uint8_t payload[32];
+};
+
+static std::vector<Known> known_cases() {
+  std::vector<Known> v;
+  Known k{};
+  k.enc = ENC_ZERO;
+  k.size = 0;
+  k.fits = true;
+  k.payload_given = true;
+  v.push_back(k);
+
+  k = Known{};
+  for (int i = 0; i < 8; i++) set_element(k.line, 8, i, 0xdeadbeefcafef00dull);
+  k.enc = ENC_REP8;
+  k.size = 8;
+  k.fits = true;
+  k.payload_given = true;
+  for (int b = 0; b < 8; b++) k.payload[b] = (0xdeadbeefcafef00dull >> (8 * b)) & 0xff;
+  v.push_back(k);
+
+  // base 0x1122334455667788, deltas 0 to 7, every mask bit set
+  k = Known{};
+  for (int i = 0; i < 8; i++) set_element(k.line, 8, i, 0x1122334455667788ull + i);
+  k.enc = ENC_B8D1;
+  k.size = 17;
+  k.fits = true;
+  k.payload_given = true;
+  const uint8_t b8d1[17] = {0x88, 0x77, 0x66, 0x55, 0x44, 0x33, 0x22, 0x11, 0xff, 0, 1, 2, 3, 4, 5, 6, 7};
+  std::memcpy(k.payload, b8d1, 17);
+  v.push_back(k);
+
+  // a delta of 128 needs two bytes
+  set_element(k.line, 8, 3, 0x1122334455667788ull + 128);
+  k.enc = ENC_B8D2;
+  k.size = 25;
+  k.payload_given = false;
+  v.push_back(k);
+
+  // words 0x0100 + 0x0977 i defeat every base-delta form; 13 of them take 6 + 26 bytes
+  k = Known{};
+  for (int i = 0; i < 13; i++) set_element(k.line, 4, i, 0x0100u + 0x0977u * i);
+  k.enc = ENC_FPC;
+  k.size = 32;
+  k.fits = true;
+  k.payload_given = false;
+  v.push_back(k);
+
+  // one more 4-bit word makes 33 bytes
+  set_element(k.line, 4, 13, 0x5u);
+  k.enc = ENC_RAW;
+  k.size = 64;
+  k.fits = false;
+  k.payload_given = true;
+  v.push_back(k);
+
+  // small words beside a 32-bit base: b4d1 with its mask
+  k = Known{};
+  for (int i = 0; i < 16; i++) set_element(k.line, 4, i, i < 2 ? uint32_t(i) : 0x40000000u + i);
+  k.enc = ENC_B4D1;
+  k.size = 22;
+  k.fits = true;
+  k.payload_given = true;
+  const uint8_t b4d1[22] = {0x02, 0x00, 0x00, 0x40, 0xfc, 0xff, 0, 1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13};
+  std::memcpy(k.payload, b4d1, 22);
+  v.push_back(k);
+  return v;
+}
+
 // optional vector file from the model generator
 struct Vector {
   Line line;
@@ -421,6 +496,7 @@ static const int DLATENCY = 2;
 // compressor: stream the lines, check every output and its cycle
 static std::vector<Code> expected_codes;
 static std::vector<bool> expected_given;
+static std::vector<bool> expected_payload;
 
 static std::vector<Code> run_compressor(const std::vector<Line>& lines, bool gaps, int& cycles_used) {
   std::vector<Code> got(lines.size());
@@ -455,7 +531,7 @@ static std::vector<Code> run_compressor(const std::vector<Line>& lines, bool gap
           const Code& e = expected_codes[i];
           Bits vector_payload = e.fits ? bytes_bits(e.payload, 32) : Bits(256);
           bool same = bool(top->c_out_fits) == e.fits && (!e.fits || (top->c_out_enc == e.enc && top->c_out_size == e.size)) &&
-                      pay == vector_payload;
+                      (!expected_payload[i] || pay == vector_payload);
           if (!same)
             fail("compressor against vector", "line " + line_bits(lines[i]).hex() + " got " +
                                                   code_text(top->c_out_enc, top->c_out_size, top->c_out_fits, pay) + " vector " +
@@ -939,6 +1015,18 @@ int main(int argc, char** argv) {
   std::vector<Line> lines = directed_lines();
   expected_codes.assign(lines.size(), Code());
   expected_given.assign(lines.size(), false);
+  expected_payload.assign(lines.size(), false);
+  for (auto& k : known_cases()) {
+    Code e;
+    e.enc = k.enc;
+    e.size = k.size;
+    e.fits = k.fits;
+    std::memcpy(e.payload, k.payload, 32);
+    lines.push_back(k.line);
+    expected_codes.push_back(e);
+    expected_given.push_back(true);
+    expected_payload.push_back(k.payload_given);
+  }
   for (auto& v : vectors) {
     Code e;
     e.enc = v.enc;
@@ -948,6 +1036,7 @@ int main(int argc, char** argv) {
     lines.push_back(v.line);
     expected_codes.push_back(e);
     expected_given.push_back(true);
+    expected_payload.push_back(true);
   }
   for (int i = 0; i < random_count; i++) lines.push_back(random_line(i % 8));
 
