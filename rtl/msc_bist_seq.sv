@@ -42,12 +42,15 @@ module msc_bist_seq
   logic [10:0]            timer_q;
   logic [2:0]             element_q;
   logic                   empty;
-  logic                   all_done;
+  logic                   all_done_q;
   logic                   finish;
 
   assign empty = !top_busy && slice_idle == 4'b1111;
-  assign all_done = (collar_done | ~mask_q) == '1;
-  assign finish = state_q == SEQ_FINISH && (all_done || timer_q == 11'(TIMEOUT_CYCLES));
+  assign finish = state_q == SEQ_FINISH && (all_done_q || timer_q == 11'(TIMEOUT_CYCLES));
+
+  always_ff @(posedge clk) begin
+    all_done_q <= (collar_done | ~mask_q) == '1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,6 +65,7 @@ module msc_bist_seq
       started <= 1'b0;
       done_bits <= '0;
       fail_bits <= '0;
+      ports_closed <= 1'b0;
     end else begin
       bist_elem_valid <= 1'b0;
       started <= 1'b0;
@@ -69,6 +73,7 @@ module msc_bist_seq
         SEQ_IDLE: begin
           if (start) begin
             state_q <= SEQ_DRAIN;
+            ports_closed <= 1'b1;
             mask_q <= start_mask;
             quiet_q <= '0;
             done_bits <= done_bits & ~start_mask;
@@ -109,6 +114,7 @@ module msc_bist_seq
           timer_q <= timer_q + 1'b1;
           if (finish) begin
             state_q <= SEQ_IDLE;
+            ports_closed <= 1'b0;
             bist_run <= '0;
             done_bits <= done_bits | (mask_q & collar_done);
             fail_bits <= fail_bits | (mask_q & (collar_fail | ~collar_done));
@@ -121,7 +127,6 @@ module msc_bist_seq
     end
   end
 
-  assign ports_closed = state_q != SEQ_IDLE;
   assign draining = state_q == SEQ_DRAIN;
   assign running = state_q == SEQ_MARCH || state_q == SEQ_FINISH;
 

@@ -39,6 +39,12 @@ module msc_cfg
   input  logic [ALL_MACROS-1:0] bist_fail_bits
 );
 
+  logic                 take;
+  logic                 request_valid_q;
+  logic [2:0]           request_opcode_q;
+  logic [ID_BITS-1:0]   request_id_q;
+  logic [ADDR_BITS-1:0] request_addr_q;
+  logic [127:0]         request_data_q;
   logic                 accept;
   logic                 is_write;
   logic [11:0]          register_address;
@@ -71,20 +77,40 @@ module msc_cfg
   logic [3:0][7:0]      stray_count_q;
   logic [31:0]          lookups_q;
   logic [31:0]          second_q;
-  logic [2:0]           reads_now;
-  logic [3:0]           first_now;
+  logic [1:0]           answered_now_q;
+  logic signed [4:0]    delta_q;
 
-  assign accept = req_valid && req_ready;
-  assign req_ready = !normal_valid_q;
-  assign is_write = req_opcode == OP_CFG_WR;
-  assign register_address = req_addr[11:0];
+  // request register, then decode into the answer register
+  assign take = req_valid && req_ready;
+  assign req_ready = !request_valid_q && !normal_valid_q;
+  assign accept = request_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      request_opcode_q <= req_opcode;
+      request_id_q <= req_id;
+      request_addr_q <= req_addr;
+      request_data_q <= req_data;
+    end
+  end
+
+  assign is_write = request_opcode_q == OP_CFG_WR;
+  assign register_address = request_addr_q[11:0];
   assign bist_busy = bist_draining || bist_running;
 
   // sweep length must be 1 to 2^23
-  assign sweep_value_ok = req_data != '0 && req_data <= 128'(24'h80_0000);
+  assign sweep_value_ok = request_data_q != '0 && request_data_q <= 128'(24'h80_0000);
   assign sweep_ok = sweep_value_ok && !sweep_running_q && !bist_busy;
   assign bist_ok = !bist_busy && !defer_wait_q && !defer_ready_q;
-  assign defer = accept && is_write && register_address == CFG_BIST_START && bist_ok && req_data[ALL_MACROS-1:0] != '0;
+  assign defer = accept && is_write && register_address == CFG_BIST_START && bist_ok && request_data_q[ALL_MACROS-1:0] != '0;
 
   always_comb begin
     read_value = '0;
@@ -166,13 +192,13 @@ module msc_cfg
   always_ff @(posedge clk) begin
     if (accept && !defer) begin
       normal_opcode_q <= answer;
-      normal_id_q <= req_id;
-      normal_addr_q <= req_addr;
+      normal_id_q <= request_id_q;
+      normal_addr_q <= request_addr_q;
       normal_data_q <= (is_write || answer == RSP_ERROR) ? '0 : read_value;
     end
     if (defer) begin
-      defer_id_q <= req_id;
-      defer_addr_q <= req_addr;
+      defer_id_q <= request_id_q;
+      defer_addr_q <= request_addr_q;
     end
   end
 
@@ -197,15 +223,15 @@ module msc_cfg
       sweep_start <= 1'b0;
       bist_start <= defer;
       if (accept && is_write && register_address == CFG_INSTANCE) begin
-        instance_number <= req_data[4:0];
+        instance_number <= request_data_q[4:0];
       end
       if (defer) begin
-        bist_mask <= req_data[ALL_MACROS-1:0];
+        bist_mask <= request_data_q[ALL_MACROS-1:0];
       end
       // the slices show sweep done late, so it is ignored for a few cycles after the start
       if (accept && is_write && register_address == CFG_SWEEP && sweep_ok) begin
         sweep_start <= 1'b1;
-        sweep_count <= req_data[23:0];
+        sweep_count <= request_data_q[23:0];
         sweep_running_q <= 1'b1;
         holdoff_q <= 4'd8;
         ports_open <= 1'b0;
@@ -235,8 +261,17 @@ module msc_cfg
     end
   end
 
-  assign reads_now = 3'(read_q[0]) + 3'(read_q[1]) + 3'(read_q[2]) + 3'(read_q[3]);
-  assign first_now = 4'(first_q[0]) + 4'(first_q[1]) + 4'(first_q[2]) + 4'(first_q[3]);
+  // increments summed a cycle ahead of the wide counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answered_now_q <= '0;
+      delta_q <= '0;
+    end else begin
+      answered_now_q <= 2'(answered_q[0]) + 2'(answered_q[1]);
+      delta_q <= 5'(read_q[0]) + 5'(read_q[1]) + 5'(read_q[2]) + 5'(read_q[3])
+               - 5'(first_q[0]) - 5'(first_q[1]) - 5'(first_q[2]) - 5'(first_q[3]);
+    end
+  end
 
   // second probes are the reads beyond what the requests sent account for, exact when the slices are idle
   always_ff @(posedge clk) begin
@@ -250,8 +285,8 @@ module msc_cfg
           stray_count_q[slice] <= stray_count_q[slice] + 1'b1;
         end
       end
-      lookups_q <= lookups_q + 32'(answered_q[0]) + 32'(answered_q[1]);
-      second_q <= second_q + 32'(reads_now) - 32'(first_now);
+      lookups_q <= lookups_q + 32'(answered_now_q);
+      second_q <= second_q + 32'(delta_q);
     end
   end
 

@@ -44,7 +44,6 @@ module msc_ingress
   output logic                 busy
 );
 
-  localparam int SLOT_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int ENTRY_BITS = 3 + ID_BITS + ADDR_BITS + LINE_BITS + HASH_BITS + 2;
 
@@ -52,8 +51,8 @@ module msc_ingress
   localparam logic [1:0] KIND_CFG    = 2'd1;
   localparam logic [1:0] KIND_ANSWER = 2'd2;
 
-  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
-    return (slot == SLOT_BITS'(DEPTH - 1)) ? '0 : slot + 1'b1;
+  function automatic logic [DEPTH-1:0] next_slot(input logic [DEPTH-1:0] slot);
+    return {slot[DEPTH-2:0], slot[DEPTH-1]};
   endfunction
 
   function automatic logic is_cfg(input logic [2:0] opcode);
@@ -69,9 +68,9 @@ module msc_ingress
   logic                  pop;
   logic [COUNT_BITS-1:0] count_q;
   logic [COUNT_BITS-1:0] count_next;
-  logic [SLOT_BITS-1:0]  write_slot_q;
-  logic [SLOT_BITS-1:0]  issue_slot_q;
-  logic [SLOT_BITS-1:0]  read_slot_q;
+  logic [DEPTH-1:0]      write_slot_q;
+  logic [DEPTH-1:0]      issue_slot_q;
+  logic [DEPTH-1:0]      read_slot_q;
 
   logic [HASH_BITS-1:0]  pin_hash;
   logic [1:0]            pin_slice;
@@ -85,8 +84,30 @@ module msc_ingress
   logic [DEPTH-1:0]      pred_q;
   logic [1:0]            kind_q [DEPTH];
   logic [2:0]            code_q [DEPTH];
+  logic [DEPTH-1:0]      valid_d;
+  logic [DEPTH-1:0]      issued_d;
+  logic [DEPTH-1:0]      pred_ok_d;
+  logic [DEPTH-1:0]      pred_d;
+  logic [1:0]            kind_d [DEPTH];
+  logic [2:0]            code_d [DEPTH];
+  logic [DEPTH-1:0]      read_slot_d;
+  logic [1:0]            head_kind_d;
+  logic [2:0]            head_code_d;
   logic [DEPTH-1:0]      not_cfg;
 
+  logic [ENTRY_BITS-1:0] head_entry_q;
+  logic [ENTRY_BITS-1:0] next_stored;
+  logic [DEPTH-1:0]      next_read_slot;
+  logic                  head_load;
+  logic                  head_clk;
+  logic [DEPTH-1:0]      advance_slot;
+  logic [2 + HASH_BITS:0] advance_stored;
+  logic [2 + HASH_BITS:0] advance_value;
+  logic [2 + HASH_BITS:0] stay_value;
+  logic [2 + HASH_BITS:0] pin_candidate;
+  logic [2 + HASH_BITS:0] candidate_q;
+  logic                  candidate_valid_q;
+  logic                  advance_pending;
   logic [2:0]            issue_opcode;
   logic                  issue_pending;
   logic                  issue;
@@ -95,7 +116,7 @@ module msc_ingress
   logic                  issue_waits_pred;
 
   logic [2:0]            pending_valid_q;
-  logic [SLOT_BITS-1:0]  pending_slot_q [3];
+  logic [DEPTH-1:0]      pending_slot_q [3];
 
   logic                  head_present;
   logic [1:0]            head_kind;
@@ -122,8 +143,8 @@ module msc_ingress
     if (!rst_n) begin
       ready_q <= 1'b0;
       count_q <= '0;
-      write_slot_q <= '0;
-      read_slot_q <= '0;
+      write_slot_q <= DEPTH'(1);
+      read_slot_q <= DEPTH'(1);
     end else begin
       ready_q <= clear_done && count_next < COUNT_BITS'(DEPTH);
       count_q <= count_next;
@@ -140,7 +161,7 @@ module msc_ingress
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     msc_clock_gate u_gate (
       .clk    (clk),
-      .en     (push && write_slot_q == SLOT_BITS'(slot)),
+      .en     (push && write_slot_q[slot]),
       .test_en(test_en),
       .gclk   (entry_clk[slot])
     );
@@ -156,10 +177,43 @@ module msc_ingress
     assign not_cfg[slot] = PORT != 0 || !is_cfg(entry_q[slot][ENTRY_BITS-1 -: 3]);
   end
 
+  // The opcode and hash of the entry at the issue slot are kept in their own register, so that the
+  // bank arbitration starts from a register and not from the slot select.
+  assign advance_slot = next_slot(issue_slot_q);
+  assign pin_candidate = {fab_req_opcode, pin_hash};
+
+  always_comb begin
+    advance_stored = '0;
+    next_stored = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      advance_stored = advance_stored | ({entry_q[slot][ENTRY_BITS-1 -: 3], entry_q[slot][2 +: HASH_BITS]} & {(3 + HASH_BITS){advance_slot[slot]}});
+      next_stored = next_stored | (entry_q[slot] & {ENTRY_BITS{next_read_slot[slot]}});
+    end
+  end
+
+  assign advance_value = (push && (write_slot_q & advance_slot) != '0) ? pin_candidate : advance_stored;
+  assign stay_value = (push && (write_slot_q & issue_slot_q) != '0) ? pin_candidate : candidate_q;
+
+  assign advance_pending = (valid_q & ~issued_q & advance_slot) != '0 || (push && (write_slot_q & advance_slot) != '0);
+
+  always_ff @(posedge clk) begin
+    candidate_q <= issue ? advance_value : stay_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+    end else if (issue) begin
+      candidate_valid_q <= advance_pending;
+    end else begin
+      candidate_valid_q <= candidate_valid_q || (push && (write_slot_q & issue_slot_q) != '0);
+    end
+  end
+
   // issue, one entry a cycle in arrival order
-  assign issue_opcode = entry_q[issue_slot_q][ENTRY_BITS-1 -: 3];
-  assign issue_pending = valid_q[issue_slot_q] && !issued_q[issue_slot_q];
-  assign lookup_hash = entry_q[issue_slot_q][2 +: HASH_BITS];
+  assign issue_opcode = candidate_q[HASH_BITS +: 3];
+  assign issue_pending = candidate_valid_q;
+  assign lookup_hash = candidate_q[HASH_BITS-1:0];
   assign lookup_valid = issue_pending && ports_open && issue_opcode == OP_LOOKUP;
   assign issue = issue_pending && (!lookup_valid || lookup_grant);
   assign issue_waits_pred = lookup_valid;
@@ -182,7 +236,7 @@ module msc_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_slot_q <= '0;
+      issue_slot_q <= DEPTH'(1);
     end else if (issue) begin
       issue_slot_q <= next_slot(issue_slot_q);
     end
@@ -203,49 +257,92 @@ module msc_ingress
     pending_slot_q[2] <= pending_slot_q[1];
   end
 
-  // entry state
-  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_state
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_q[slot] <= 1'b0;
-        issued_q[slot] <= 1'b0;
-        pred_ok_q[slot] <= 1'b0;
-      end else begin
-        if (push && write_slot_q == SLOT_BITS'(slot)) begin
-          valid_q[slot] <= 1'b1;
-          issued_q[slot] <= 1'b0;
-          pred_ok_q[slot] <= 1'b0;
-        end else if (pop && read_slot_q == SLOT_BITS'(slot)) begin
-          valid_q[slot] <= 1'b0;
-        end
-        if (issue && issue_slot_q == SLOT_BITS'(slot)) begin
-          issued_q[slot] <= 1'b1;
-          pred_ok_q[slot] <= !issue_waits_pred;
-        end
-        if (pending_valid_q[2] && pending_slot_q[2] == SLOT_BITS'(slot)) begin
-          pred_ok_q[slot] <= 1'b1;
-        end
+  // entry state, with the head's own state registered from the next values
+  always_comb begin
+    valid_d = valid_q;
+    issued_d = issued_q;
+    pred_ok_d = pred_ok_q;
+    pred_d = pred_q;
+    kind_d = kind_q;
+    code_d = code_q;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push && write_slot_q[slot]) begin
+        valid_d[slot] = 1'b1;
+        issued_d[slot] = 1'b0;
+        pred_ok_d[slot] = 1'b0;
+      end else if (pop && read_slot_q[slot]) begin
+        valid_d[slot] = 1'b0;
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (issue && issue_slot_q == SLOT_BITS'(slot)) begin
-        kind_q[slot] <= issue_kind;
-        code_q[slot] <= issue_code;
-        pred_q[slot] <= 1'b0;
+      if (issue && issue_slot_q[slot]) begin
+        issued_d[slot] = 1'b1;
+        pred_ok_d[slot] = !issue_waits_pred;
+        pred_d[slot] = 1'b0;
+        kind_d[slot] = issue_kind;
+        code_d[slot] = issue_code;
       end
-      if (pending_valid_q[2] && pending_slot_q[2] == SLOT_BITS'(slot)) begin
-        pred_q[slot] <= lookup_pred;
+      if (pending_valid_q[2] && pending_slot_q[2][slot]) begin
+        pred_ok_d[slot] = 1'b1;
+        pred_d[slot] = lookup_pred;
       end
     end
   end
 
-  // head of the queue
-  assign head_present = valid_q[read_slot_q] && pred_ok_q[read_slot_q];
-  assign head_kind = kind_q[read_slot_q];
-  assign head_code = code_q[read_slot_q];
-  assign {head_opcode, head_id, head_addr, head_data, head_hash, head_slice} = entry_q[read_slot_q];
-  assign head_pred = pred_q[read_slot_q];
+  assign next_read_slot = next_slot(read_slot_q);
+  assign read_slot_d = pop ? next_read_slot : read_slot_q;
+
+  always_comb begin
+    head_kind_d = '0;
+    head_code_d = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      head_kind_d = head_kind_d | (kind_d[slot] & {2{read_slot_d[slot]}});
+      head_code_d = head_code_d | (code_d[slot] & {3{read_slot_d[slot]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      issued_q <= '0;
+      pred_ok_q <= '0;
+      head_present <= 1'b0;
+    end else begin
+      valid_q <= valid_d;
+      issued_q <= issued_d;
+      pred_ok_q <= pred_ok_d;
+      head_present <= (valid_d & pred_ok_d & read_slot_d) != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pred_q <= pred_d;
+    kind_q <= kind_d;
+    code_q <= code_d;
+    head_kind <= head_kind_d;
+    head_code <= head_code_d;
+  end
+
+  assign head_pred = (pred_q & read_slot_q) != '0;
+
+  // The head entry is copied into its own register ahead of time, so that the crossbar starts from
+  // a register and not from the slot select.
+  assign head_load = pop || (push && (write_slot_q & read_slot_q) != '0);
+
+  msc_clock_gate u_head_gate (
+    .clk    (clk),
+    .en     (head_load),
+    .test_en(test_en),
+    .gclk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (pop) begin
+      head_entry_q <= (push && (write_slot_q & next_read_slot) != '0) ? pin_entry : next_stored;
+    end else begin
+      head_entry_q <= pin_entry;
+    end
+  end
+
+  assign {head_opcode, head_id, head_addr, head_data, head_hash, head_slice} = head_entry_q;
 
   assign head_valid = head_present && head_kind == KIND_XBAR;
   assign cfg_valid = head_present && head_kind == KIND_CFG;

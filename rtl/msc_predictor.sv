@@ -58,6 +58,7 @@ module msc_predictor
   logic [3:0]            update_pick_index;
   logic [3:0]            update_taken;
   logic [3:0]            bank_busy;
+  logic [3:0]            bank_claim;
 
   // clear every word after reset
   assign clear_active = !clear_done;
@@ -93,8 +94,8 @@ module msc_predictor
 
     // two different words in one bank: the port not favoured waits a cycle
     assign conflict[bank] = need_read[bank][0] && need_read[bank][1] && !same_word;
-    assign win[bank][0] = request[bank][0] && !(conflict[bank] && favour_q[bank]);
-    assign win[bank][1] = request[bank][1] && !(conflict[bank] && !favour_q[bank]);
+    assign win[bank][0] = request[bank][0] && !(need_read[bank][0] && bank_claim[bank]) && !(conflict[bank] && favour_q[bank]);
+    assign win[bank][1] = request[bank][1] && !(need_read[bank][1] && bank_claim[bank]) && !(conflict[bank] && !favour_q[bank]);
     assign from_read[bank] = need_read[bank] & win[bank];
     assign read_issue[bank] = from_read[bank] != 2'b00;
     assign read_word[bank] = from_read[bank][0] ? port_word[0] : port_word[1];
@@ -193,6 +194,7 @@ module msc_predictor
     .update_bit     (update_pick[0][8:2]),
     .update_value   (update_pick_index[0]),
     .update_full    (update_full[0]),
+    .claim          (bank_claim[0]),
     .busy           (bank_busy[0]),
     .bist_run       (bist_run[0]),
     .bist_elem_valid(bist_elem_valid),
@@ -219,6 +221,7 @@ module msc_predictor
     .update_bit     (update_pick[1][8:2]),
     .update_value   (update_pick_index[1]),
     .update_full    (update_full[1]),
+    .claim          (bank_claim[1]),
     .busy           (bank_busy[1]),
     .bist_run       (bist_run[1]),
     .bist_elem_valid(bist_elem_valid),
@@ -245,6 +248,7 @@ module msc_predictor
     .update_bit     (update_pick[2][8:2]),
     .update_value   (update_pick_index[2]),
     .update_full    (update_full[2]),
+    .claim          (bank_claim[2]),
     .busy           (bank_busy[2]),
     .bist_run       (bist_run[2]),
     .bist_elem_valid(bist_elem_valid),
@@ -271,6 +275,7 @@ module msc_predictor
     .update_bit     (update_pick[3][8:2]),
     .update_value   (update_pick_index[3]),
     .update_full    (update_full[3]),
+    .claim          (bank_claim[3]),
     .busy           (bank_busy[3]),
     .bist_run       (bist_run[3]),
     .bist_elem_valid(bist_elem_valid),

@@ -21,6 +21,7 @@ module msc_predictor_bank
   input  logic [6:0]       update_bit,
   input  logic             update_value,
   output logic             update_full,
+  output logic             claim,
   output logic             busy,
 
   input  logic             bist_run,
@@ -61,6 +62,7 @@ module msc_predictor_bank
   logic [6:0]        rmw_bit_q;
   logic              rmw_value_q;
   logic              bank_free;
+  logic              rmw_wants;
   logic              start_read;
   logic              start_write;
   logic              changed;
@@ -70,14 +72,16 @@ module msc_predictor_bank
   logic [1:0]        written_q;
 
   logic [2:0][1:0]   from_read_q;
-  logic [2:0][1:0][6:0] select_bit_q;
+  logic [1:0][1:0][6:0] select_bit_q;
+  logic [1:0][15:0]  select_low_q;
+  logic [1:0][7:0]   select_high_q;
   logic [2:0][7:0]   read_word_q;
   logic              load_patch;
 
   logic [127:0]      held_q [2];
   logic [1:0]        held_clk;
   logic [1:0]        held_load;
-  logic [1:0]        held_refresh;
+  logic [1:0]        held_refresh_q;
 
   // update queue
   assign update_full = queue_count_q == 3'(QUEUE_DEPTH);
@@ -105,10 +109,20 @@ module msc_predictor_bank
     end
   end
 
-  // read-modify-write in cycles that no lookup reads
-  assign bank_free = !read_issue && !clear_active && !bist_run;
+  // Read-modify-write claims the cycle after one with no lookup read, and lookups that need a read
+  // of this bank wait that cycle. The claim is a register so that no arbitration path reaches it.
+  assign bank_free = claim && !clear_active && !bist_run;
   assign start_read = rmw_state_q == RMW_IDLE && queue_count_q != '0 && bank_free;
   assign start_write = rmw_state_q == RMW_WRITE && bank_free;
+  assign rmw_wants = (rmw_state_q == RMW_IDLE && queue_count_q != '0) || rmw_state_q == RMW_WRITE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim <= 1'b0;
+    end else begin
+      claim <= rmw_wants && !start_read && !start_write && !read_issue;
+    end
+  end
   assign changed = rdata[rmw_bit_q] != rmw_value_q;
 
   always_comb begin
@@ -178,10 +192,6 @@ module msc_predictor_bank
       ce_q <= 1'b1;
       we_q <= 1'b1;
       addr_q <= clear_addr;
-    end else if (read_issue) begin
-      ce_q <= 1'b1;
-      we_q <= 1'b0;
-      addr_q <= read_word;
     end else if (start_read) begin
       ce_q <= 1'b1;
       we_q <= 1'b0;
@@ -190,13 +200,19 @@ module msc_predictor_bank
       ce_q <= 1'b1;
       we_q <= 1'b1;
       addr_q <= rmw_addr_q;
+    end else if (read_issue) begin
+      ce_q <= 1'b1;
+      we_q <= 1'b0;
+      addr_q <= read_word;
     end else begin
       ce_q <= 1'b0;
       we_q <= 1'b0;
     end
   end
 
-  assign wdata_load = clear_active || (rmw_state_q == RMW_CAPTURE && changed);
+  // the captured word is loaded even when the bit is unchanged, since a capture never falls within
+  // two edges of a write
+  assign wdata_load = clear_active || rmw_state_q == RMW_CAPTURE;
 
   msc_clock_gate u_wdata_gate (
     .clk    (clk),
@@ -233,21 +249,45 @@ module msc_predictor_bank
     end
   end
 
+  // the last stage holds the bit index decoded, so the 128-to-1 select is two short AND-OR levels
   always_ff @(posedge clk) begin
-    select_bit_q <= {select_bit_q[1:0], select_bit};
+    select_bit_q <= {select_bit_q[0], select_bit};
     read_word_q <= {read_word_q[1:0], read_word};
+    for (int port = 0; port < 2; port++) begin
+      select_low_q[port] <= 16'(1) << select_bit_q[1][port][3:0];
+      select_high_q[port] <= 8'(1) << select_bit_q[1][port][6:4];
+    end
   end
 
-  // a write issued after a lookup read but before its load makes the loaded word stale
-  assign load_patch = (start_write && rmw_addr_q == read_word_q[2])
-                   || (written_q[0] && written_addr_q == read_word_q[2])
-                   || (written_q[1] && written_addr_q == read_word_q[2]);
+  // A word read before a write of the same address but loaded after it is stale. Writes refresh the
+  // held words one edge late, which covers a load at the write edge, and the two loads after it
+  // take the written word instead.
+  assign load_patch = written_q != 2'b00 && written_addr_q == read_word_q[2];
 
   // held words, one per port
   for (genvar port = 0; port < 2; port++) begin : g_held
-    assign bit_out[port] = from_read_q[2][port] ? rdata[select_bit_q[2][port]] : held_q[port][select_bit_q[2][port]];
+    logic [7:0] read_group;
+    logic [7:0] held_group;
+    logic       read_bit;
+    logic       held_bit;
+
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      assign read_group[group] = (rdata[16 * group +: 16] & select_low_q[port]) != '0;
+      assign held_group[group] = (held_q[port][16 * group +: 16] & select_low_q[port]) != '0;
+    end
+
+    assign read_bit = (read_group & select_high_q[port]) != '0;
+    assign held_bit = (held_group & select_high_q[port]) != '0;
+    assign bit_out[port] = from_read_q[2][port] ? read_bit : held_bit;
     assign held_load[port] = from_read_q[2][port];
-    assign held_refresh[port] = start_write && held_valid[port] && held_addr[port] == rmw_addr_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_refresh_q[port] <= 1'b0;
+      end else begin
+        held_refresh_q[port] <= start_write && held_valid[port] && held_addr[port] == rmw_addr_q;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || bist_run) begin
@@ -260,7 +300,7 @@ module msc_predictor_bank
 
     msc_clock_gate u_held_gate (
       .clk    (clk),
-      .en     (held_load[port] || held_refresh[port]),
+      .en     (held_load[port] || held_refresh_q[port]),
       .test_en(test_en),
       .gclk   (held_clk[port])
     );
