@@ -35,6 +35,8 @@ module top_tb;
   packet_t rsp_queue [2][$];
   int      accept_cycle [2];
   int      first_cmd_cycle [4];
+  int      first_xrsp_cycle [4];
+  int      response_cycle [2];
   int      accepted [2];
   int      lookups_sent = 0;
   int      second_probes_expected = 0;
@@ -127,6 +129,7 @@ module top_tb;
       end
       if (rsp_valid[port] && rsp_ready[port]) begin
         rsp_queue[port].push_back(rsp_packet[port]);
+        response_cycle[port] = cycle;
       end
     end
 
@@ -149,6 +152,9 @@ module top_tb;
     always @(posedge clk) begin
       if (cmd_valid[slice] && first_cmd_cycle[slice] < 0) begin
         first_cmd_cycle[slice] = cycle;
+      end
+      if (dut.xrsp_valid[slice] && first_xrsp_cycle[slice] < 0) begin
+        first_xrsp_cycle[slice] = cycle;
       end
     end
   end
@@ -306,8 +312,11 @@ module top_tb;
         logic [ADDR_BITS-1:0] addr;
         addr = page_address(17'h0a5 + 17'(slice), 6'(2 * slice));
         foreach (first_cmd_cycle[channel]) first_cmd_cycle[channel] = -1;
+        foreach (first_xrsp_cycle[channel]) first_xrsp_cycle[channel] = -1;
         send(port, OP_LOOKUP, 8'(16 * port + slice), addr, '0);
         receive(port, packet);
+        edges = response_cycle[port] - first_xrsp_cycle[slice_of(addr)];
+        check(edges == 2, $sformatf("slice response to port %0d in %0d edges", port, edges));
         edges = first_cmd_cycle[slice_of(addr)] - accept_cycle[port];
         $display("FIGURE lookup_latency_cycles %0d", edges - SLICE_CMD_EDGES);
         check(edges - SLICE_CMD_EDGES <= (break_expect ? 5 : 6), $sformatf("lookup latency %0d edges", edges - SLICE_CMD_EDGES));
@@ -548,6 +557,7 @@ module top_tb;
     packet_t packet;
     break_expect = $test$plusargs("break_expect");
     foreach (first_cmd_cycle[slice]) first_cmd_cycle[slice] = -1;
+    foreach (first_xrsp_cycle[slice]) first_xrsp_cycle[slice] = -1;
     accepted[0] = 0;
     accepted[1] = 0;
     test_clear();
