@@ -159,6 +159,36 @@ module top_tb;
     end
   end
 
+  // with no read of its own in flight, a held word may differ from its macro word only for the few
+  // edges around a write
+  int stale_cycles [4][2];
+  bit watch_held = 1'b0;
+
+  function automatic void watch(input int bank, input int port, input bit valid, input logic [5:0] loading,
+                                input logic [7:0] addr, input logic [127:0] word, input logic [127:0] stored);
+    if (watch_held && valid && loading[port] == 1'b0 && loading[port + 2] == 1'b0 && loading[port + 4] == 1'b0
+        && word !== stored) begin
+      stale_cycles[bank][port]++;
+      if (stale_cycles[bank][port] == 5) begin
+        errors++;
+        $display("ERROR cycle %0d: bank %0d port %0d held word %h stale", cycle, bank, port, addr);
+      end
+    end else begin
+      stale_cycles[bank][port] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    watch(0, 0, dut.u_predictor.u_bank0.held_valid[0], dut.u_predictor.u_bank0.from_read_q, dut.u_predictor.u_bank0.held_addr[0], dut.u_predictor.u_bank0.g_held[0].word_q, dut.u_predictor.u_bank0.u_sram.u_macro.memory[dut.u_predictor.u_bank0.held_addr[0]]);
+    watch(0, 1, dut.u_predictor.u_bank0.held_valid[1], dut.u_predictor.u_bank0.from_read_q, dut.u_predictor.u_bank0.held_addr[1], dut.u_predictor.u_bank0.g_held[1].word_q, dut.u_predictor.u_bank0.u_sram.u_macro.memory[dut.u_predictor.u_bank0.held_addr[1]]);
+    watch(1, 0, dut.u_predictor.u_bank1.held_valid[0], dut.u_predictor.u_bank1.from_read_q, dut.u_predictor.u_bank1.held_addr[0], dut.u_predictor.u_bank1.g_held[0].word_q, dut.u_predictor.u_bank1.u_sram.u_macro.memory[dut.u_predictor.u_bank1.held_addr[0]]);
+    watch(1, 1, dut.u_predictor.u_bank1.held_valid[1], dut.u_predictor.u_bank1.from_read_q, dut.u_predictor.u_bank1.held_addr[1], dut.u_predictor.u_bank1.g_held[1].word_q, dut.u_predictor.u_bank1.u_sram.u_macro.memory[dut.u_predictor.u_bank1.held_addr[1]]);
+    watch(2, 0, dut.u_predictor.u_bank2.held_valid[0], dut.u_predictor.u_bank2.from_read_q, dut.u_predictor.u_bank2.held_addr[0], dut.u_predictor.u_bank2.g_held[0].word_q, dut.u_predictor.u_bank2.u_sram.u_macro.memory[dut.u_predictor.u_bank2.held_addr[0]]);
+    watch(2, 1, dut.u_predictor.u_bank2.held_valid[1], dut.u_predictor.u_bank2.from_read_q, dut.u_predictor.u_bank2.held_addr[1], dut.u_predictor.u_bank2.g_held[1].word_q, dut.u_predictor.u_bank2.u_sram.u_macro.memory[dut.u_predictor.u_bank2.held_addr[1]]);
+    watch(3, 0, dut.u_predictor.u_bank3.held_valid[0], dut.u_predictor.u_bank3.from_read_q, dut.u_predictor.u_bank3.held_addr[0], dut.u_predictor.u_bank3.g_held[0].word_q, dut.u_predictor.u_bank3.u_sram.u_macro.memory[dut.u_predictor.u_bank3.held_addr[0]]);
+    watch(3, 1, dut.u_predictor.u_bank3.held_valid[1], dut.u_predictor.u_bank3.from_read_q, dut.u_predictor.u_bank3.held_addr[1], dut.u_predictor.u_bank3.g_held[1].word_q, dut.u_predictor.u_bank3.u_sram.u_macro.memory[dut.u_predictor.u_bank3.held_addr[1]]);
+  end
+
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       errors++;
@@ -394,6 +424,37 @@ module top_tb;
   endtask
 
   // same pages, then random pages with each port on its own two slices, then random slices too
+  // lookups and updates mixed on a few words, with the held words watched against the macros
+  task automatic test_predictor_mix();
+    logic [16:0] hash;
+    logic prediction;
+    logic [16:0] pages [16];
+    foreach (pages[index]) pages[index] = {8'h10 + 8'(index / 2 % 4), 7'(index / 8) * 7'd9, 2'(index % 2 + 1)};
+    watch_held = 1'b1;
+    for (int round = 0; round < 1500; round++) begin
+      for (int port = 0; port < 2; port++) begin
+        hash = pages[$urandom % 16];
+        if ($urandom % 4 == 0) begin
+          send(port, OP_INSTALL, 8'h20, page_address(hash, 6'($urandom % 32)), LINE_BITS'($urandom % 2));
+        end else begin
+          send(port, OP_LOOKUP, 8'h21, page_address(hash, 6'($urandom % 32)), '0);
+        end
+      end
+    end
+    while (send_queue[0].size() != 0 || send_queue[1].size() != 0) wait_cycles(1);
+    wait_cycles(200);
+    rsp_queue[0].delete();
+    rsp_queue[1].delete();
+    foreach (pages[index]) begin
+      install_index(index % 2, pages[index], 1'(index % 3 == 0));
+    end
+    foreach (pages[index]) begin
+      lookup_prediction((index + 1) % 2, pages[index], prediction);
+      check(prediction == 1'(index % 3 == 0), $sformatf("page %h predicts %0d after the mixed run", pages[index], prediction));
+    end
+    watch_held = 1'b0;
+  endtask
+
   task automatic test_throughput();
     int start;
     int base [2];
@@ -567,6 +628,7 @@ module top_tb;
     test_latency();
     test_predictor();
     test_bank_conflict();
+    test_predictor_mix();
     test_throughput();
     test_victim();
     test_counters(lookups_sent, second_probes_expected);
