@@ -1,6 +1,10 @@
 TOP_BUILD := build/top/smoke
 VERILATOR ?= verilator
 
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+
 TOP_SOURCES := \
   rtl/msc_pkg.sv \
   tb/sram_fault_pkg.sv \
@@ -46,3 +50,14 @@ test-top: $(TOP_BUILD)/obj/Vtop_tb
 	  echo "break_expect: passed a wrong expectation"; status=1; \
 	fi; \
 	exit $$status
+
+# the same run in four states, where an unknown ready or valid at a fabric port after reset fails
+.PHONY: test-top-four-state
+test-top-four-state: $(TOP_SOURCES) tests/top/top.mk
+	@mkdir -p $(TOP_BUILD)
+	@printf '%s\n' $(abspath $(TOP_SOURCES)) > $(TOP_BUILD)/four_state.f
+	@$(call simulate,$(TOP_BUILD)/four_state.f,top_tb,--seed 1,$(TOP_BUILD)/four_state.log) || true
+	@verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TOP_BUILD)/four_state.log | tail -1); \
+	grep -E '^ERROR' $(TOP_BUILD)/four_state.log | head -5; \
+	echo "four-state: $${verdict:-no verdict}"; \
+	case "$$verdict" in "BENCH PASS"*) ;; *) exit 1 ;; esac

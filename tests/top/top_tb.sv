@@ -189,6 +189,27 @@ module top_tb;
     watch(3, 1, dut.u_predictor.u_bank3.held_valid[1], dut.u_predictor.u_bank3.from_read_q, dut.u_predictor.u_bank3.held_addr[1], dut.u_predictor.u_bank3.g_held[1].word_q, dut.u_predictor.u_bank3.u_sram.u_macro.memory[dut.u_predictor.u_bank3.held_addr[1]]);
   end
 
+  // control outputs known from the fourth edge of reset on, through the synchronizer and reset register
+  bit reset_seen = 1'b0;
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      reset_seen <= reset_seen || reset_edges >= 2;
+    end
+    if (reset_seen && $isunknown({req_ready, rsp_valid})) begin
+      errors++;
+      $display("ERROR cycle %0d: unknown ready or valid at a fabric port", cycle);
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (reset_seen && rsp_valid[port] && $isunknown({rsp_packet[port].opcode, rsp_packet[port].id, rsp_packet[port].addr})) begin
+        errors++;
+        $display("ERROR cycle %0d: unknown response fields on port %0d", cycle, port);
+      end
+    end
+  end
+
   task automatic check(input bit condition, input string what);
     if (!condition) begin
       errors++;
