@@ -2,7 +2,7 @@
 set corners {slow}
 
 # floorplan
-set strip_height 100.0
+set strip_height 110.0
 set die_aspect 3.0
 set slice_channel 8.64
 set port_buffer_band 2.7
