@@ -31,6 +31,7 @@ module msc_cfg
   input  logic [3:0][1:0]      first_reads,
 
   output logic                 bist_start,
+  output logic                 bist_start_taken,
   output logic [ALL_MACROS-1:0] bist_mask,
   input  logic                 bist_draining,
   input  logic                 bist_running,
@@ -218,10 +219,12 @@ module msc_cfg
       holdoff_q <= '0;
       ports_open <= 1'b0;
       bist_start <= 1'b0;
+      bist_start_taken <= 1'b0;
       bist_mask <= '0;
     end else begin
       sweep_start <= 1'b0;
       bist_start <= defer;
+      bist_start_taken <= accept && is_write && register_address == CFG_BIST_START;
       if (accept && is_write && register_address == CFG_INSTANCE) begin
         instance_number <= request_data_q[4:0];
       end

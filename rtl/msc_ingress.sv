@@ -17,6 +17,9 @@ module msc_ingress
 
   input  logic                 clear_done,
   input  logic                 mbist_closed,
+  input  logic                 start_done,
+  input  logic                 start_hold_in,
+  output logic                 start_hold,
   input  logic                 ports_open,
 
   output logic                 lookup_valid,
@@ -130,10 +133,32 @@ module msc_ingress
   assign pin_entry = {fab_req_opcode, fab_req_id, fab_req_addr, fab_req_data, pin_hash, pin_slice};
 
   // ready rules
+  // Both ports close from the edge that accepts a write to BIST_START on port 0 until the
+  // configuration unit has taken it, when the sequencer holds them closed or the start is refused.
   if (PORT == 0) begin : g_ready0
-    assign fab_req_ready = ready_q && (!mbist_closed || is_cfg(fab_req_opcode));
+    logic [2:0] starts_q;
+    logic       start_seen;
+
+    assign start_seen = push && fab_req_opcode == OP_CFG_WR && fab_req_addr[11:0] == CFG_BIST_START;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        starts_q <= '0;
+      end else begin
+        starts_q <= starts_q + 3'(start_seen) - 3'(start_done);
+      end
+    end
+
+    assign start_hold = starts_q != '0;
+    assign fab_req_ready = ready_q && (!(mbist_closed || start_hold || start_hold_in) || is_cfg(fab_req_opcode));
   end else begin : g_ready1
-    assign fab_req_ready = ready_q && !mbist_closed;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_start_done;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_start_done = start_done;
+    assign start_hold = 1'b0;
+    assign fab_req_ready = ready_q && !(mbist_closed || start_hold_in);
   end
 
   assign push = fab_req_valid && fab_req_ready;

@@ -185,6 +185,8 @@ module phoebe_msc
   logic [3:0][1:0]             first_reads;
 
   logic                        bist_start;
+  logic                        bist_start_taken;
+  logic                        start_hold;
   logic [ALL_MACROS-1:0]       bist_mask;
   logic                        bist_draining;
   logic                        bist_running;
@@ -205,6 +207,7 @@ module phoebe_msc
   /* verilator lint_off UNUSEDSIGNAL */
   logic                        unused_cfg_valid;
   logic                        unused_cfg_ready;
+  logic                        unused_start_hold;
   logic [15:0]                 unused_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -259,6 +262,9 @@ module phoebe_msc
     .fab_req_data  (in_data[0]),
     .clear_done    (clear_done),
     .mbist_closed  (ports_closed),
+    .start_done    (bist_start_taken),
+    .start_hold_in (1'b0),
+    .start_hold    (start_hold),
     .ports_open    (ports_open),
     .lookup_valid  (lookup_valid[0]),
     .lookup_hash   (lookup_hash[0]),
@@ -295,6 +301,9 @@ module phoebe_msc
     .fab_req_data  (in_data[1]),
     .clear_done    (clear_done),
     .mbist_closed  (ports_closed),
+    .start_done    (bist_start_taken),
+    .start_hold_in (start_hold),
+    .start_hold    (unused_start_hold),
     .ports_open    (ports_open),
     .lookup_valid  (lookup_valid[1]),
     .lookup_hash   (lookup_hash[1]),
@@ -549,6 +558,7 @@ module phoebe_msc
     .dram_read      (dram_read),
     .first_reads    (first_reads),
     .bist_start     (bist_start),
+    .bist_start_taken(bist_start_taken),
     .bist_mask      (bist_mask),
     .bist_draining  (bist_draining),
     .bist_running   (bist_running),
