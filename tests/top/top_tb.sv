@@ -39,6 +39,8 @@ module top_tb;
   int      response_cycle [2];
   int      accepted [2];
   int      lookups_sent = 0;
+  bit      bist_window = 1'b0;
+  bit      closed_seen = 1'b0;
   int      second_probes_expected = 0;
 
   always #5 clk = !clk;
@@ -126,6 +128,14 @@ module top_tb;
       if (req_valid[port] && req_ready[port]) begin
         accept_cycle[port] = cycle;
         accepted[port]++;
+        if (bist_window && (dut.ports_closed || !closed_seen) && (port == 1 || (req_packet[port].opcode != OP_CFG_WR && req_packet[port].opcode != OP_CFG_RD))) begin
+          errors++;
+          $display("ERROR cycle %0d: port %0d accepted opcode %0d during BIST", cycle, port, req_packet[port].opcode);
+        end
+        if (port == 0 && req_packet[port].opcode == OP_CFG_WR && req_packet[port].addr[11:0] == CFG_BIST_START
+            && req_packet[port].data[ALL_MACROS-1:0] != '0) begin
+          bist_window = 1'b1;
+        end
       end
       if (rsp_valid[port] && rsp_ready[port]) begin
         rsp_queue[port].push_back(rsp_packet[port]);
@@ -144,6 +154,16 @@ module top_tb;
           req_valid[port] <= 1'b0;
         end
       end
+    end
+  end
+
+  // the window closes at the edge the accept of a start is seen and opens when the collars are done
+  always @(posedge clk) begin
+    if (dut.ports_closed) begin
+      closed_seen <= 1'b1;
+    end else if (closed_seen) begin
+      closed_seen <= 1'b0;
+      bist_window = 1'b0;
     end
   end
 
