@@ -40,6 +40,7 @@ module top_tb;
   int      accepted [2];
   int      lookups_sent = 0;
   bit      bist_window = 1'b0;
+  int      bist_window_from = 0;
   bit      closed_seen = 1'b0;
   int      second_probes_expected = 0;
 
@@ -128,13 +129,14 @@ module top_tb;
       if (req_valid[port] && req_ready[port]) begin
         accept_cycle[port] = cycle;
         accepted[port]++;
-        if (bist_window && (dut.ports_closed || !closed_seen) && (port == 1 || (req_packet[port].opcode != OP_CFG_WR && req_packet[port].opcode != OP_CFG_RD))) begin
+        if (bist_window && cycle > bist_window_from && (dut.ports_closed || !closed_seen) && (port == 1 || (req_packet[port].opcode != OP_CFG_WR && req_packet[port].opcode != OP_CFG_RD))) begin
           errors++;
           $display("ERROR cycle %0d: port %0d accepted opcode %0d during BIST", cycle, port, req_packet[port].opcode);
         end
         if (port == 0 && req_packet[port].opcode == OP_CFG_WR && req_packet[port].addr[11:0] == CFG_BIST_START
             && req_packet[port].data[ALL_MACROS-1:0] != '0) begin
           bist_window = 1'b1;
+          bist_window_from = cycle;
         end
       end
       if (rsp_valid[port] && rsp_ready[port]) begin
