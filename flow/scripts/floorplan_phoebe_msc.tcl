@@ -64,8 +64,8 @@ foreach name $slice_instances {
 
 # predictor banks
 # They stand upright, two at each end of the strip and flush with its north edge. Their pins
-# are on one long side: the outer bank of each end faces the die edge across a collar channel,
-# the inner one faces the strip's logic.
+# are on one long side, which faces the die centre: the outer bank of each end looks into a
+# collar channel in front of the inner one, and the inner one into the strip's logic.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $predictor_master} continue
@@ -76,16 +76,15 @@ foreach inst [$block getInsts] {
 }
 set bank_y [expr {$core_margin + $core_height - $predictor_height}]
 set bank_y [expr {floor(($bank_y - $core_margin) / $row_height) * $row_height + $core_margin}]
-set west_edge [expr {$core_margin + $predictor_channel}]
-set east_edge [expr {$die_width - $core_margin - $predictor_channel}]
+set west_edge $core_margin
+set east_edge [expr {$die_width - $core_margin}]
 set bank_x [dict create \
-    0 [list $west_edge R0] \
-    1 [list [expr {$west_edge + $predictor_width}] MY] \
-    2 [list [expr {$east_edge - 2 * $predictor_width}] R0] \
-    3 [list [expr {$east_edge - $predictor_width}] MY]]
+    0 [list $west_edge MY] \
+    1 [list [expr {$west_edge + $predictor_width + $predictor_channel}] MY] \
+    2 [list [expr {$east_edge - 2 * $predictor_width - $predictor_channel}] R0] \
+    3 [list [expr {$east_edge - $predictor_width}] R0]]
 dict for {bank inst} $banks {
     lassign [dict get $bank_x $bank] x orient
-    set x [expr {round($x / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orient
 }
 
