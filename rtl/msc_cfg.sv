@@ -165,7 +165,7 @@ module msc_cfg
     end
   end
 
-  // answer register_address, and the held answer of a start that waits for the drain
+  // answer register, and the held answer of a start that waits for the drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       normal_valid_q <= 1'b0;

@@ -133,8 +133,8 @@ module msc_ingress
   assign pin_entry = {fab_req_opcode, fab_req_id, fab_req_addr, fab_req_data, pin_hash, pin_slice};
 
   // ready rules
-  // Both ports close from the edge that accepts a write to BIST_START on port 0 until the
-  // configuration unit has taken it, when the sequencer holds them closed or the start is refused.
+  // both ports close from the edge that accepts a write to BIST_START on port 0 until the
+  // configuration unit takes it, and from then on the sequencer holds them closed or the start is refused
   if (PORT == 0) begin : g_ready0
     logic [2:0] starts_q;
     logic       start_seen;
@@ -202,8 +202,8 @@ module msc_ingress
     assign not_cfg[slot] = PORT != 0 || !is_cfg(entry_q[slot][ENTRY_BITS-1 -: 3]);
   end
 
-  // The opcode and hash of the entry at the issue slot are kept in their own register, so that the
-  // bank arbitration starts from a register and not from the slot select.
+  // the opcode and hash at the issue slot have their own register, so that the bank arbitration
+  // starts from a register and not from the slot select
   assign advance_slot = next_slot(issue_slot_q);
   assign pin_candidate = {fab_req_opcode, pin_hash};
 
@@ -348,8 +348,8 @@ module msc_ingress
 
   assign head_pred = (pred_q & read_slot_q) != '0;
 
-  // The head entry is copied into its own register ahead of time, so that the crossbar starts from
-  // a register and not from the slot select.
+  // the head entry is copied into its own register ahead of time, so that the crossbar starts from
+  // a register and not from the slot select
   assign head_load = pop || (push && (write_slot_q & read_slot_q) != '0);
 
   msc_clock_gate u_head_gate (
