@@ -110,7 +110,7 @@ module msc_predictor_bank
   end
 
   // read-modify-write claims the cycle after one with no lookup read, and lookups that need a read
-  // of this bank wait that cycle; the claim is a register so that no arbitration path reaches it
+  // of this bank wait that cycle, and the claim is a register so that no arbitration path reaches it
   assign bank_free = claim && !clear_active && !bist_run;
   assign start_read = rmw_state_q == RMW_IDLE && queue_count_q != '0 && bank_free;
   assign start_write = rmw_state_q == RMW_WRITE && bank_free;
@@ -259,9 +259,9 @@ module msc_predictor_bank
     end
   end
 
-  // a word read before a write of the same address but loaded after it is stale: writes refresh the
-  // held words one edge late, which covers a load at the write edge, and the two loads after the
-  // write take the written word instead
+  // a word read before a write of the same address but loaded after it is stale, so writes refresh
+  // the held words one edge late, which covers a load at the write edge, and the two loads after
+  // the write take the written word instead
   assign load_patch = written_q != 2'b00 && written_addr_q == read_word_q[2];
 
   // held words, one per port
