@@ -4,7 +4,8 @@ Phoebe-MSC design review
 The design plan was reviewed before any design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below was shown with a failing case worked through the plan, and
 the plan was then fixed. The changes that followed were reviewed again in the same way, which gave the
-second table. Runs are named as in the Phoebe-MSC design plan, section Verification plan.
+second table, and a further review of the changed plan gave the third. Runs are named as in the
+Phoebe-MSC design plan, section Verification plan.
 
 First review
 ------------
@@ -46,9 +47,9 @@ First review
      - The crossbar's centre cut is about 2,260 wires, not 1,100. Upright predictor macros in the middle
        of the strip leave only M6 over 84 um, about 1,440 tracks.
      - serious
-     - The hub is split into a west and an east half and the strip is about 100 um high. The predictor
-       macros were laid flat along the strip's north edge, and later stood upright at its two ends
-       (S6), which keeps the centre cut free of them.
+     - The hub is split into a west and an east half and the strip is about 100 um high (110 um since
+       T2). The predictor macros were laid flat along the strip's north edge, and later stood upright at
+       its two ends (S6), which keeps the centre cut free of them.
      - global route of the top without overflow, at the first placed and routed top
    * - R5
      - At W = 16 a slice decompresses a line every four cycles, so compressed hits give one lookup a
@@ -162,3 +163,66 @@ Second review
      - The macros stand upright, two at each end of the strip, and the spare lookup cycle pays for the
        longer wires.
      - the floorplan check in CI (macro orientation)
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The slice registered every input at the pin, so it saw ``dram_cmd_ready``, ``dram_wr_ready`` and
+       ``xrsp_ready`` a cycle late. With ready high for two cycles a command in the output register was
+       taken twice. A duplicated read returns four beats for one return buffer entry, and a duplicated
+       write shifts every later write by one command, as in R6. Dropping valid after one cycle instead
+       breaks the transfer rule and halves the rate.
+     - serious
+     - On each channel that a slice sends, ready drives the hold enable of the output register directly,
+       within the inside budget (349 ps for the DRAM channels, 284 ps for ``xrsp``). At the top,
+       ``fabN_rsp_ready`` drives the egress output register and the DRAM ready inputs pass through to
+       the slice.
+     - the DRAM model's ready pattern and its check that every command and beat is taken once, in
+       ``random`` and ``workload``
+   * - T2
+     - The strip's centre cut counted only the four crossbar buses. Scan, test and clock trunks, BIST
+       status of slices 2 and 3, the March bus, configuration, slice status, predictor updates and
+       lookups, victim acknowledges and prediction bits also cross, 2,662 wires in all, which need 104 um
+       at 70% track use against a strip of 100 um.
+     - serious
+     - The strip is 110 um, 66% track use at the cut, and the die about 640 x 232 um (2.76:1). The sizes
+       that follow from it are recomputed.
+     - the top's first global route, overflow at the centre cut
+   * - T3
+     - The best-encoding rule named only the base-delta-immediate and FPC sizes. A line of one repeated
+       8-byte value then took B8D1 (17 bytes) instead of REP8 (8 bytes), and an all-zero line FPC
+       (6 bytes) instead of ZERO.
+     - minor
+     - The best encoding is the smallest of every listed encoding that applies, ZERO and REP8 included,
+       with ties to the lower encoding number.
+     - the codec unit test vectors and the reference model
+   * - T4
+     - A SWEEP written during a BIST drain could be read as accepted, since MBIST was not yet running, or
+       as refused, since MBIST counts from the accept of the start.
+     - minor
+     - SWEEP is also refused while a drain is in progress.
+     - ``config``
+   * - T5
+     - March C- leaves a predictor macro all zero, but a port's held word kept an old 1, so the two ports
+       predicted differently after MBIST. The state of the held words after reset was not stated.
+     - minor
+     - The held words' valid bits are cleared at reset, at the end of the predictor clear and when a
+       bank's collar starts.
+     - ``mbist`` (lookups on both ports after MBIST), and the top's smoke test
+   * - T6
+     - A slice leaves reset one or two edges after the top, so it can present a response while the top is
+       in reset, and the top's ready toward the slices in that window was not stated.
+     - minor
+     - While its reset is active the top holds ``xrsp_ready`` low and ignores ``pupd_valid`` and
+       ``stray_beat``. A slice holds ``xreq_ready`` low while it is in reset.
+     - ``reset``

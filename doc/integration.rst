@@ -84,7 +84,7 @@ controller sets the rate.
 Physical integration
 --------------------
 
-The outline is about 640 x 222 um as a first estimate, fixed at RTL freeze. The fabric pins are on the
+The outline is about 640 x 232 um as a first estimate, fixed at RTL freeze. The fabric pins are on the
 north edge with port 0 in the west half next to the centre line, the DRAM controller pins on the south
 edge in slice order west to east, and clock, reset and scan on the west edge. Signals use M1 to M7, and the
 block's grid uses M8 and M9.

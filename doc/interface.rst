@@ -316,7 +316,7 @@ A configuration request answers ERROR, and changes nothing, in these cases:
 
 * an address that is not listed
 * CFG_WR to a read-only register, or CFG_RD of SWEEP or BIST_START
-* SWEEP with N = 0 or N > 2^23, or while a sweep or MBIST runs
+* SWEEP with N = 0 or N > 2^23, or while a sweep runs, a BIST drain is in progress or MBIST runs
 * BIST_START while any collar runs, while a drain is in progress, or while a sweep runs
 
 The DONE of a CFG_WR to SWEEP is returned when the sweep has started, and the DONE of a BIST_START when
@@ -458,8 +458,11 @@ The processor, as the requester on the fabric ports, must meet these rules. The 
 Slice ports
 -----------
 
-Every input and output of ``msc_slice`` is registered at the pin inside the slice. The top connects
-``dramN_*`` straight to the ``dram_*`` ports of ``u_sliceN``, through port buffers only.
+Every input and output of ``msc_slice`` is registered at the pin inside the slice, except
+``dram_cmd_ready``, ``dram_wr_ready`` and ``xrsp_ready``. Each of these drives the hold enable of its
+channel's output register directly, as given in the Phoebe-MSC design plan, section Budgets between the
+levels. The top connects ``dramN_*`` straight to the ``dram_*`` ports of ``u_sliceN``, through port
+buffers only.
 
 .. list-table::
    :header-rows: 1

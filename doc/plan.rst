@@ -195,9 +195,10 @@ prefix  pattern                                                                 
 
 The FPC size in bytes is ceil((48 + the sum of the data bits) / 8).
 
-The best encoding is the smallest of the base-delta-immediate sizes that apply and the FPC size. On a tie
-the lower encoding number wins. A line whose best size is 32 bytes or less is compressed and placed in a
-pair slot at its BAI set. Any other line is placed raw at its TSI set.
+The best encoding is the smallest of all the encodings above that apply to the line (ZERO, REP8, B8D1,
+B4D1, B8D2 and FPC). On a tie the lower encoding number wins. An all-zero line therefore takes ZERO, and a
+line of one repeated 8-byte value takes REP8. A line whose best size is 32 bytes or less is compressed and
+placed in a pair slot at its BAI set. Any other line is placed raw at its TSI set.
 
 Operations and ordering
 -----------------------
@@ -269,6 +270,10 @@ per bank and are written by read-modify-write in idle bank cycles, which also re
 the word. An update that finds its queue full is dropped. A prediction is only a hint, so a stale or lost
 update costs a probe and never data. After reset the top clears all four macros to zero in 256 cycles
 before any port accepts a request, because an unknown power-up bit must not reach a DRAM address.
+
+The valid bits of the held words are cleared at reset, at the end of the predictor clear and when a
+bank's collar starts. MBIST leaves the macro all zero, and a held copy that survived it would make the two
+ports predict differently.
 
 Reset and sweep
 ---------------
@@ -361,15 +366,15 @@ A read reserves a return buffer entry before its command is issued, because the 
 ready on read data. The return buffer is written per beat with the macros' write mask.
 
 Every register that feeds a macro does so through one collar mux level only, and macro read data is
-registered at once. Latencies are counted in clock edges. Edge 1 is the edge that takes the transfer,
-which is the fabric accept for a lookup and the edge that registers the last read beat at the slice pins
-for a hit. The count ends at the edge after which the result is present.
+registered at once. Latencies are counted in clock edges. Edge 1 is the edge that takes the transfer, and
+the count ends at the edge after which the result is present.
 
-The predictor macros stand at the two ends of the top's strip (see Floorplan), so a lookup uses all six
-edges of its limit, one of them for the longer wires to and from the macros.
+A lookup is counted from the fabric accept to the slice input register. Its limit is 6 edges, and it is
+planned at 6, because the predictor macros stand at the two ends of the top's strip (see Floorplan) and
+one edge goes to the longer wires to and from them.
 
 =====  ========================================================================
-edge   lookup, fabric port to slice input (limit 6)
+edge   lookup, fabric port to slice input
 =====  ========================================================================
 1      port ingress register, page hash computed at the pins
 2      bank arbitration and held-word check, bank address register beside the macro
@@ -380,10 +385,19 @@ edge   lookup, fabric port to slice input (limit 6)
 =====  ========================================================================
 
 From the slice input register a lookup on an idle queue needs two more edges (queue entry and command
-register) to reach the DRAM command pins. This figure is the package constant ``SLICE_CMD_EDGES = 2``.
+register) to reach the DRAM command pins. This figure is the package constant ``SLICE_CMD_EDGES = 2``,
+and the slice must meet it exactly. The testbench cannot see the slice input register, so on an idle
+block it takes the fabric accept at edge a and the edge c after which ``dramN_cmd_valid`` is high, and
+reports c - a + 1 - ``SLICE_CMD_EDGES`` as ``lookup_latency_cycles``.
+
+A hit is counted from the edge that registers a burst's last beat at the slice pins (the edge after the
+beat is on ``dramN_rd``) to the edge after which ``fabN_rsp_valid`` is high with that HIT. It is planned
+at 10 edges at W = 64. Below W = 64 the decompressor adds 64/W - 1 edges, and the limit is 10 + 64/W
+edges (11 at W = 64, 12 at W = 32). The testbench takes the first of these edges as b and the last as r,
+and reports r - b + 1 as ``hit_latency_cycles``.
 
 =====  ========================================================================
-edge   hit at W = 64, last beat at the slice to the fabric port (limit 11)
+edge   hit at W = 64, last beat at the slice to the fabric port
 =====  ========================================================================
 1      last beat registered at the slice pins
 2      return buffer write, read address registered
@@ -396,9 +410,6 @@ edge   hit at W = 64, last beat at the slice to the fabric port (limit 11)
 9      hub register
 10     port output register, ``fabN_rsp_valid`` high
 =====  ========================================================================
-
-Below W = 64 the decompressor adds 64/W - 1 edges, so the hit latency is 10 + (64/W - 1) against a limit
-of 11 + (64/W - 1).
 
 With requests spread over the slices and correct predictions, each slice serves one lookup every two
 cycles, because its channel interface carries one burst every two cycles. The four slices then sustain
@@ -434,7 +445,9 @@ Memories
 
 Buffer macro k of a slice holds burst bits 64k+63 : 64k. Beat 0 fills macros 0 to 3 and the low half of
 macro 4, and beat 1 the high half of macro 4 and macros 5 to 8, which is why the return buffer needs the
-write mask.
+write mask. The banks that beat 0 writes take their mask from a register of the caller that holds the
+inverse of the beat select, not from an inverter on the select, so that every macro input passes one
+collar mux level only.
 
 Every macro sits behind a wrapper that holds its collar. The collar is one 2:1 mux level on address,
 data, enables and mask, and a 64- or 128-bit compare on the registered read data. The functional inputs
@@ -462,6 +475,10 @@ flops are the only ones with an asynchronous reset and are kept off the chains, 
 after ``rst_n`` rises. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. Each slice receives the synchronized reset through a registered port. While reset
 or the predictor clear is active, every ready output of the block is low.
+
+A slice enters and leaves reset one or two edges after the top, so it can still present a response while
+the top is in reset. While its own reset is active the top therefore holds ``xrsp_ready`` low and ignores
+``pupd_valid`` and ``stray_beat``, and a slice holds ``xreq_ready`` low while it is in reset.
 
 Clock gates are instantiated through the wrapper ``msc_clock_gate``, and the reset synchronizer is
 ``msc_reset_sync``.
@@ -519,7 +536,17 @@ run.
 Budgets between the levels
 --------------------------
 
-Every slice port is registered at the pin inside the slice. Budgets count from the mean clock arrival at
+Every slice port is registered at the pin inside the slice, with one exception. On each channel that the
+slice sends (``dram_cmd``, ``dram_wr`` and ``xrsp``) the ready input drives the hold enable of that
+channel's output register directly, with no register between. A registered ready would arrive a cycle
+late, so a command held in the output register would be taken twice while ready stays high, or valid
+would drop after one cycle. The same holds at the top, where ``fabN_rsp_ready`` drives the hold enable
+of the egress output register and ``dramN_cmd_ready`` and ``dramN_wr_ready`` pass through port buffers to
+the slice. Such a ready path must fit in the inside share of the table below (349 ps for the DRAM
+channels, 284 ps for ``xrsp_ready``), and at the top ``fabN_rsp_ready`` has the 459 ps left after its
+250 ps outside delay.
+
+Budgets count from the mean clock arrival at
 the port registers, as sign-off counts them, so the outside is taken to be clocked at the block's mean
 insertion delay. That insertion delay is therefore an integration budget (see the Phoebe-MSC integration
 notes, Clock).
@@ -557,15 +584,35 @@ Slice area. At a first estimate of 0.12 um2 a cell, 62,000 cells take 7,440 um2.
 provides. The width of 150 um gives the north pins 85% of the edge (see Pins below) and holds a row of
 nine buffer macros (75 um) with their collar gaps.
 
-Die. Four slices and three 10 um channels take 630 um, and a 5 um margin on each side gives 640 um. The
-slices' 118 um, the strip's 100 um and 2 um margins give 222 um, a ratio of 2.9:1. The top's 30,000 cells
-(3,600 um2) and predictor macros (4 x 1,404 = 5,618 um2) use only 14% of the strip, which is sized by its
-wiring.
+Strip height. M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per micron, or 25.5 at
+70% use. These wires cross the centre line of the strip:
 
-Strip height. Four buses of about 565 wires (valid, ready, opcode, id, address and 512 data bits) cross
-the centre line, 2,260 wires. M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per
-micron, or 25.5 at 70% use, so the buses need 89 um. The strip is 100 um, which also leaves room for the
-upright predictor macros (84 um) and the supply vias.
+===========================================  =====
+group                                        wires
+===========================================  =====
+crossbar, four buses of about 565            2,260
+scan chains                                  128
+BIST run, done and fail of slices 2 and 3    108
+predictor updates                            76
+far-bank lookups                             34
+configuration to the slices                  30
+east predictor collars                       6
+slice status                                 6
+test, clock and reset trunks                 4
+March element bus                            4
+victim acknowledges                          4
+prediction bits                              2
+total                                        2,662
+===========================================  =====
+
+A crossbar bus is a port's request bus or its merged response bus (valid, ready, opcode, id, address and
+512 data bits). At 70% use the 2,662 wires need 104 um. The strip is 110 um, which puts the track use at
+the cut at 66% and also leaves room for the upright predictor macros (84 um) and the supply vias.
+
+Die. Four slices and three 10 um channels take 630 um, and a 5 um margin on each side gives 640 um. The
+slices' 118 um, the strip's 110 um and 2 um margins give 232 um, a ratio of 2.76:1. The top's 30,000
+cells (3,600 um2) and predictor macros (4 x 1,404 = 5,618 um2) use only 13% of the strip, which is sized
+by its wiring.
 
 Pins. At two tracks a pin on M5 (48 nm pitch) a pin takes 0.096 um of edge. The same figure holds on M4
 for the west edge.
@@ -577,7 +624,7 @@ slice north                       1,332   128 um        150 um       85%
 slice south                       605     58 um         150 um       39%
 top north (fabric ports)          2,260   217 um        640 um       34%
 top south (DRAM controllers)      2,420   232 um        640 um       36%
-top west (clock, reset, scan)     292     28 um         222 um       13%
+top west (clock, reset, scan)     292     28 um         232 um       12%
 ================================  ======  ============  ===========  ====
 
 A slice's north pins are its crossbar ports (584 request and 568 response), the predictor update (19),
@@ -587,9 +634,6 @@ BIST (58), configuration and status (35) and clock, reset and scan (68). Its sou
 March C-. The elements take 10 operations a word, 2,560 cycles for a 256-deep macro without pacing. With
 the fixed pacing the last element starts 5 x 544 = 2,720 cycles after the first and ends 256 cycles
 later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,000.
-
-Hit latency. The hit path above takes 10 edges at W = 64 against a limit of 11, and 11 at W = 32 against
-12.
 
 Throughput. The slice's channel interface carries a burst every two cycles (1.42 ns), faster than the
 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
@@ -620,13 +664,7 @@ Sweep. A slice writes one burst every two cycles, so a sweep of the whole channe
      - 150 x 118 um
      - not yet measured
    * - die
-     - 640 x 222 um
-     - not yet measured
-   * - lookup latency (edges)
-     - 6
-     - not yet measured
-   * - hit latency at W = 64 (edges)
-     - 10
+     - 640 x 232 um
      - not yet measured
    * - lookups per 1,000 cycles, workload
      - 2,000
@@ -656,7 +694,9 @@ manual.
 
 The testbench works at the top level and is written from this specification by someone other than the
 RTL's author. It has a DRAM model per pseudo-channel that returns a burst every two cycles, is reset by
-``rst_n`` and starts empty. The SRAM models read a fault setting from a package of the testbench, so the
+``rst_n`` and starts empty. On the command and write channels the model holds ready high for several
+cycles at a time and drops it at random, and it checks that every command and write beat is taken
+exactly once. The SRAM models read a fault setting from a package of the testbench, so the
 bench never reaches inside the design. Every run configures a nonzero INSTANCE and checks the rebuilt
 VICTIM addresses against the reference model. The slices are tested where they stand, by the top's bench.
 A run is chosen with the plusarg ``+test=NAME``.
@@ -674,8 +714,7 @@ A run is chosen with the plusarg ``+test=NAME``.
      - ``lookups_per_kcycle`` (at least 2,000)
    * - latency
      - single lookups and hits on an idle block
-     - ``lookup_latency_cycles`` (at most 6), ``hit_latency_cycles`` (at most 10 + 64/W),
-       ``width_bytes``
+     - ``lookup_latency_cycles``, ``hit_latency_cycles``, ``width_bytes``
    * - random
      - random traffic on both ports with collisions on one line and on the two lines of a pair, run with
        ``+seed=1`` and ``+seed=2``
@@ -684,15 +723,16 @@ A run is chosen with the plusarg ``+test=NAME``.
      - directed collisions on one line and on one pair, in the orders of the design review
      -
    * - reset
-     - reset in mid-traffic, the sweep, a stray read beat, an access in the first cycle the ports open,
-       and a request left waiting at a port across the reset
+     - reset in mid-traffic with responses pending in the slices, the sweep, a stray read beat, an access
+       in the first cycle the ports open, and a request left waiting at a port across the reset
      -
    * - config
      - every register, configuration on port 1, bad addresses, a start during MBIST, sweep refusals
+       (during a sweep, a BIST drain and MBIST)
      -
    * - mbist
      - the full March C- run with one macro fault injected, which must show in that macro's fail bit
-       alone
+       alone, then lookups on both ports, whose first probes must all use the TSI set
      - ``mbist_cycles`` (at most 20,000)
    * - mbist_traffic
      - MBIST started in mid-traffic on both ports
@@ -701,13 +741,13 @@ A run is chosen with the plusarg ``+test=NAME``.
      - lookups to random pages
      - ``lookups_per_kcycle``, stated in this plan once measured
 
-The bench prints each figure as a line ``FIGURE name value``. The lookup latency is measured from the
-fabric accept to ``dramN_cmd_valid`` on an idle block. With the accept at edge a and the command valid
-after edge c, the figure is c - a + 1 - ``SLICE_CMD_EDGES``. The hit latency is measured from the edge b
-that registers a burst's last beat at the slice pins (the edge after the beat is on ``dramN_rd``) to the
-edge r after which ``fabN_rsp_valid`` is high with that HIT, and the figure is r - b + 1.
-``lookups_per_kcycle`` counts lookups answered per 1,000 cycles in the sustained part of the run, and
-``mbist_cycles`` counts cycles from the accept of the BIST_START to the last done bit.
+The bench prints each figure as a line ``FIGURE name value``. The latency figures and their limits are
+given in Units and pipeline. ``lookups_per_kcycle`` counts lookups answered per 1,000 cycles in the
+sustained part of the run, and ``mbist_cycles`` counts cycles from the accept of the BIST_START to the
+last done bit.
+
+A smoke test of the top alone, with a test model in place of each slice, checks the predictor and its
+held words, the configuration registers, the closed ports and the BIST sequencer apart from the slice RTL.
 
 The remaining checks are a scan shift simulation through every chain, a short four-state simulation in
 which no control output is unknown after reset, a netlist simulation of the full MBIST run, flat timing
