@@ -1,0 +1,1361 @@
+module msc_tb;
+
+  import msc_pkg::*;
+  import msc_tb_pkg::*;
+  import msc_tb_board::*;
+
+  // clock and test pins
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [143:0] scan_in = '0;
+  wire  [143:0] scan_out;
+  real          period_ns = 0.709;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = ~clk;
+    end
+  end
+
+  // fabric ports
+
+  logic [1:0]        req_valid = '0;
+  wire  [1:0]        req_ready;
+  logic [1:0][2:0]   req_opcode = '0;
+  logic [1:0][7:0]   req_id = '0;
+  logic [1:0][39:0]  req_addr = '0;
+  logic [1:0][511:0] req_data = '0;
+  wire  [1:0]        rsp_valid;
+  logic [1:0]        rsp_ready = '0;
+  wire  [1:0][2:0]   rsp_opcode;
+  wire  [1:0][7:0]   rsp_id;
+  wire  [1:0][39:0]  rsp_addr;
+  wire  [1:0][511:0] rsp_data;
+
+  // DRAM controller ports
+
+  wire  [3:0]        cmd_valid;
+  wire  [3:0]        cmd_ready;
+  wire  [3:0]        cmd_write;
+  wire  [3:0][22:0]  cmd_set;
+  wire  [3:0]        rd_valid;
+  wire  [3:0][287:0] rd_data;
+  wire  [3:0]        wr_valid;
+  wire  [3:0]        wr_ready;
+  wire  [3:0][287:0] wr_data;
+  logic [3:0]        stray_request = '0;
+  wire  [3:0]        seen_valid;
+  wire  [3:0]        seen_write;
+  wire  [3:0][22:0]  seen_set;
+  wire  [3:0][575:0] seen_burst;
+  wire  [3:0]        dram_busy;
+  int                dram_errors[4];
+
+  phoebe_msc dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .fab0_req_valid  (req_valid[0]),
+    .fab0_req_ready  (req_ready[0]),
+    .fab0_req_opcode (req_opcode[0]),
+    .fab0_req_id     (req_id[0]),
+    .fab0_req_addr   (req_addr[0]),
+    .fab0_req_data   (req_data[0]),
+    .fab0_rsp_valid  (rsp_valid[0]),
+    .fab0_rsp_ready  (rsp_ready[0]),
+    .fab0_rsp_opcode (rsp_opcode[0]),
+    .fab0_rsp_id     (rsp_id[0]),
+    .fab0_rsp_addr   (rsp_addr[0]),
+    .fab0_rsp_data   (rsp_data[0]),
+    .fab1_req_valid  (req_valid[1]),
+    .fab1_req_ready  (req_ready[1]),
+    .fab1_req_opcode (req_opcode[1]),
+    .fab1_req_id     (req_id[1]),
+    .fab1_req_addr   (req_addr[1]),
+    .fab1_req_data   (req_data[1]),
+    .fab1_rsp_valid  (rsp_valid[1]),
+    .fab1_rsp_ready  (rsp_ready[1]),
+    .fab1_rsp_opcode (rsp_opcode[1]),
+    .fab1_rsp_id     (rsp_id[1]),
+    .fab1_rsp_addr   (rsp_addr[1]),
+    .fab1_rsp_data   (rsp_data[1]),
+    .dram0_cmd_valid (cmd_valid[0]),
+    .dram0_cmd_ready (cmd_ready[0]),
+    .dram0_cmd_write (cmd_write[0]),
+    .dram0_cmd_set   (cmd_set[0]),
+    .dram0_rd_valid  (rd_valid[0]),
+    .dram0_rd_data   (rd_data[0]),
+    .dram0_wr_valid  (wr_valid[0]),
+    .dram0_wr_ready  (wr_ready[0]),
+    .dram0_wr_data   (wr_data[0]),
+    .dram1_cmd_valid (cmd_valid[1]),
+    .dram1_cmd_ready (cmd_ready[1]),
+    .dram1_cmd_write (cmd_write[1]),
+    .dram1_cmd_set   (cmd_set[1]),
+    .dram1_rd_valid  (rd_valid[1]),
+    .dram1_rd_data   (rd_data[1]),
+    .dram1_wr_valid  (wr_valid[1]),
+    .dram1_wr_ready  (wr_ready[1]),
+    .dram1_wr_data   (wr_data[1]),
+    .dram2_cmd_valid (cmd_valid[2]),
+    .dram2_cmd_ready (cmd_ready[2]),
+    .dram2_cmd_write (cmd_write[2]),
+    .dram2_cmd_set   (cmd_set[2]),
+    .dram2_rd_valid  (rd_valid[2]),
+    .dram2_rd_data   (rd_data[2]),
+    .dram2_wr_valid  (wr_valid[2]),
+    .dram2_wr_ready  (wr_ready[2]),
+    .dram2_wr_data   (wr_data[2]),
+    .dram3_cmd_valid (cmd_valid[3]),
+    .dram3_cmd_ready (cmd_ready[3]),
+    .dram3_cmd_write (cmd_write[3]),
+    .dram3_cmd_set   (cmd_set[3]),
+    .dram3_rd_valid  (rd_valid[3]),
+    .dram3_rd_data   (rd_data[3]),
+    .dram3_wr_valid  (wr_valid[3]),
+    .dram3_wr_ready  (wr_ready[3]),
+    .dram3_wr_data   (wr_data[3])
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : gen_dram
+    dram_model #(.CHANNEL(n), .LATENCY(24)) u_dram (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .cmd_valid     (cmd_valid[n]),
+      .cmd_ready     (cmd_ready[n]),
+      .cmd_write     (cmd_write[n]),
+      .cmd_set       (cmd_set[n]),
+      .rd_valid      (rd_valid[n]),
+      .rd_data       (rd_data[n]),
+      .wr_valid      (wr_valid[n]),
+      .wr_ready      (wr_ready[n]),
+      .wr_data       (wr_data[n]),
+      .stray_request (stray_request[n]),
+      .seen_valid    (seen_valid[n]),
+      .seen_write    (seen_write[n]),
+      .seen_set      (seen_set[n]),
+      .seen_burst    (seen_burst[n]),
+      .busy          (dram_busy[n]),
+      .error_count   (dram_errors[n])
+    );
+  end
+
+  // bench state
+
+  scoreboard   board = new();
+  longint      cycle = 0;
+  longint      max_cycles = 200000;
+  longint      request_timeout = 6000;
+  string       test_name = "";
+  port_mode_t  mode = MODE_CLOSED;
+  logic [4:0]  instance_number = '0;
+
+  int          send_queue[2][$];
+  int          presenting[2] = '{-1, -1};
+  bit          id_busy[2][256];
+  int          next_id[2] = '{0, 0};
+  int          ready_mode[2] = '{0, 0};
+  int          ready_percent[2] = '{100, 100};
+  int          gap_percent[2] = '{0, 0};
+
+  int          reset_low_edges = 0;
+  longint      since_release = 1000000;
+  bit          accepted_since_reset = 1;
+
+  bit          sweep_active = 0;
+  int          sweep_sets = 0;
+  int          sweep_expected = 0;
+  bit          sweep_seen[4][int];
+  int          sweep_remaining = 0;
+  longint      sweep_last_write = -1;
+
+  longint      bist_window_from = -1;
+  longint      bist_window_to = -1;
+
+  int          beat_parity[4] = '{0, 0, 0, 0};
+  longint      last_beat_cycle[4] = '{-1, -1, -1, -1};
+  longint      first_cmd_cycle[4] = '{-1, -1, -1, -1};
+  bit          watch_cmd[4] = '{0, 0, 0, 0};
+
+  bit          rsp_waiting[2] = '{0, 0};
+  response_t   rsp_held[2];
+  logic [7:0]  rsp_held_id[2];
+
+  int          watch_rsp[2] = '{-1, -1};
+  longint      first_rsp_cycle[2] = '{-1, -1};
+  longint      bist_started = -1;
+  bit          stop_traffic = 0;
+  bit          traffic_done = 0;
+  int          sweep_commands = 0;
+  int          sweep_beats = 0;
+
+  logic [11:0] unlisted_registers[4] = '{12'h00a, 12'h0ff, 12'h800, 12'hfff};
+  logic [11:0] read_only_registers[7] = '{CFG_ID, CFG_STATUS, CFG_BIST_DONE, CFG_BIST_FAIL, CFG_ERRORS,
+                                          CFG_LOOKUPS, CFG_SECOND_PROBES};
+
+  line_t       latest_written[logic [39:0]];
+  int          dram_write_count = 0;
+  int          dram_read_count = 0;
+
+  function automatic void fail(string text);
+    board.fail(text);
+  endfunction
+
+  // requests
+
+  task automatic send(input int port, input logic [2:0] opcode, input logic [39:0] addr, input line_t data,
+                      output int rq);
+    int id;
+    while (1) begin
+      id = -1;
+      for (int k = 0; k < 256; k++) begin
+        if (!id_busy[port][(next_id[port] + k) % 256]) begin
+          id = (next_id[port] + k) % 256;
+          break;
+        end
+      end
+      if (id >= 0) break;
+      @(posedge clk);
+    end
+    next_id[port] = (id + 1) % 256;
+    id_busy[port][id] = 1;
+    rq = board.new_request(port, opcode, addr, data);
+    board.reqs[rq].id = id[7:0];
+    if (opcode == OP_WRITEBACK) latest_written[addr] = data;
+    send_queue[port].push_back(rq);
+  endtask
+
+  task automatic wait_done(input int rq, input longint limit = 20000);
+    longint start;
+    start = cycle;
+    while (!board.reqs[rq].finished && !board.reqs[rq].dropped) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("no answer after %0d cycles to %s", limit, board.req_text(rq)));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic request(input int port, input logic [2:0] opcode, input logic [39:0] addr, input line_t data,
+                         output int rq);
+    send(port, opcode, addr, data, rq);
+    wait_done(rq);
+  endtask
+
+  function automatic line_t install_data(logic [39:0] addr);
+    if (latest_written.exists(addr)) return latest_written[addr];
+    return board.truth_value(addr);
+  endfunction
+
+  function automatic bit port_idle(int port);
+    return send_queue[port].size() == 0 && presenting[port] < 0 && board.outstanding[port].size() == 0;
+  endfunction
+
+  task automatic wait_quiet(input longint limit = 20000);
+    longint start;
+    int calm;
+    start = cycle;
+    calm = 0;
+    while (calm < 8) begin
+      @(posedge clk);
+      if (port_idle(0) && port_idle(1) && dram_busy == 4'b0000 && rsp_valid == 2'b00) calm++;
+      else calm = 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("block not quiet after %0d cycles (%0d outstanding)", limit, board.outstanding_count()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // configuration
+
+  task automatic cfg_access(input int port, input logic [2:0] opcode, input logic [11:0] register,
+                            input logic [127:0] value, output logic [2:0] answer, output logic [127:0] result,
+                            input logic [27:0] upper = '0);
+    int rq;
+    line_t data;
+    data = '0;
+    data[127:0] = value;
+    send(port, opcode, {upper, register}, data, rq);
+    wait_done(rq);
+    answer = board.reqs[rq].rsp_opcode;
+    result = board.reqs[rq].rsp_data[127:0];
+    if (port == 0 && opcode == OP_CFG_RD && register == CFG_STATUS && answer == RSP_DONE && result[2] &&
+        mode == MODE_UNKNOWN && !sweep_active)
+      mode = MODE_OPEN;
+  endtask
+
+  task automatic cfg_read(input logic [11:0] register, output logic [127:0] result);
+    logic [2:0] answer;
+    cfg_access(0, OP_CFG_RD, register, '0, answer, result);
+    if (answer != RSP_DONE) fail($sformatf("CFG_RD of register %03h answered %0d", register, answer));
+  endtask
+
+  task automatic cfg_write(input logic [11:0] register, input logic [127:0] value);
+    logic [2:0] answer;
+    logic [127:0] result;
+    cfg_access(0, OP_CFG_WR, register, value, answer, result);
+    if (answer != RSP_DONE) fail($sformatf("CFG_WR of register %03h answered %0d", register, answer));
+  endtask
+
+  task automatic cfg_expect(input logic [11:0] register, input logic [127:0] expected, input string what);
+    logic [127:0] result;
+    cfg_read(register, result);
+    if (result !== expected) fail($sformatf("%s: register %03h reads %0h, expected %0h", what, register, result,
+                                            expected));
+  endtask
+
+  task automatic cfg_refused(input int port, input logic [2:0] opcode, input logic [11:0] register,
+                             input logic [127:0] value, input string what);
+    logic [2:0] answer;
+    logic [127:0] result;
+    cfg_access(port, opcode, register, value, answer, result);
+    if (answer != RSP_ERROR) fail($sformatf("%s: answered %0d, expected ERROR", what, answer));
+  endtask
+
+  task automatic wait_open(input longint limit = 4000);
+    logic [127:0] status;
+    longint start;
+    start = cycle;
+    while (1) begin
+      cfg_read(CFG_STATUS, status);
+      if (status[2]) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("ports still closed %0d cycles after the sweep started (STATUS %0h)", limit, status));
+        finish_run();
+      end
+    end
+    if (sweep_active || sweep_remaining != 0)
+      fail($sformatf("STATUS shows ports open with %0d sweep writes still missing", sweep_remaining));
+    mode = MODE_OPEN;
+  endtask
+
+  task automatic start_sweep(input int sets);
+    logic [127:0] value;
+    value = 128'(sets);
+    sweep_expected = sets;
+    cfg_write(CFG_SWEEP, value);
+  endtask
+
+  // reset and bring-up
+
+  task automatic reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_low_edges = 0;
+    board.reset();
+    mode = MODE_CLOSED;
+    sweep_active = 0;
+    sweep_remaining = 0;
+    sweep_expected = 0;
+    latest_written.delete();
+    instance_number = '0;
+    board.instance_number = '0;
+    for (int p = 0; p < 2; p++) begin
+      send_queue[p].delete();
+      for (int k = 0; k < 256; k++) id_busy[p][k] = 0;
+      if (presenting[p] >= 0) id_busy[p][board.reqs[presenting[p]].id] = 1;
+    end
+    for (int n = 0; n < 4; n++) beat_parity[n] = 0;
+  endtask
+
+  task automatic reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_reset(input int cycles);
+    reset_begin();
+    repeat (cycles) @(posedge clk);
+    reset_end();
+  endtask
+
+  task automatic wait_ready(input longint limit = 1000);
+    longint start;
+    start = cycle;
+    while (!(req_ready[0] && req_ready[1])) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("ports not ready %0d cycles after reset", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic bring_up(input logic [4:0] number, input int sets = 64);
+    logic [127:0] status;
+    assert_reset(8);
+    wait_ready();
+    stop_traffic = 0;
+    instance_number = number;
+    board.instance_number = number;
+    cfg_expect(CFG_INSTANCE, 128'd0, "INSTANCE after reset");
+    cfg_write(CFG_INSTANCE, 128'(number));
+    cfg_expect(CFG_INSTANCE, 128'(number), "INSTANCE written");
+    cfg_read(CFG_STATUS, status);
+    if (status[4:0] != 5'b00001) fail($sformatf("STATUS after reset and clear reads %0h, expected 1", status));
+    start_sweep(sets);
+    wait_open();
+  endtask
+
+  // addresses of the swept range: L[22:6] = 0
+
+  function automatic logic [39:0] line_at(int slice, logic [9:0] tag, logic [4:0] group, logic half);
+    lnum_t l;
+    l = {tag, 17'd0, group, half};
+    return line_addr(instance_number, slice[1:0], l);
+  endfunction
+
+  function automatic bit sets_overlap(logic [39:0] a, logic [39:0] b);
+    lnum_t la;
+    lnum_t lb;
+    if (slice_of(a) != slice_of(b)) return 0;
+    la = lnum_of(a);
+    lb = lnum_of(b);
+    return tsi_set(la) == tsi_set(lb) || tsi_set(la) == bai_set(lb) || bai_set(la) == tsi_set(lb) ||
+           bai_set(la) == bai_set(lb);
+  endfunction
+
+  // a writer may not overlap a writer of the other port on a shared set, so that the model knows their order
+  function automatic bit writer_blocked(int port, logic [39:0] addr);
+    int other;
+    int rq;
+    other = 1 - port;
+    foreach (board.outstanding[other][id]) begin
+      rq = board.outstanding[other][id];
+      if (board.reqs[rq].opcode != OP_LOOKUP && sets_overlap(board.reqs[rq].addr, addr)) return 1;
+    end
+    foreach (send_queue[other][i]) begin
+      rq = send_queue[other][i];
+      if (board.reqs[rq].opcode != OP_LOOKUP && sets_overlap(board.reqs[rq].addr, addr)) return 1;
+    end
+    if (presenting[other] >= 0) begin
+      rq = presenting[other];
+      if (board.reqs[rq].opcode != OP_LOOKUP && sets_overlap(board.reqs[rq].addr, addr)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int in_flight(int port);
+    return send_queue[port].size() + (presenting[port] >= 0 ? 1 : 0) + board.outstanding[port].size();
+  endfunction
+
+  // per-cycle bench: handshakes, checks, DRAM observation, drivers
+
+  always @(posedge clk) begin
+    int rq;
+    int slice;
+    bit final_answer;
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      reset_low_edges++;
+      since_release = 0;
+      accepted_since_reset = 0;
+    end else begin
+      since_release++;
+    end
+
+    for (int p = 0; p < 2; p++) begin
+
+      // request handshake
+      if (req_valid[p] && req_ready[p]) begin
+        rq = presenting[p];
+        presenting[p] = -1;
+        if (!rst_n && reset_low_edges >= 2) fail($sformatf("port %0d accepted a request during reset", p));
+        if (rst_n && since_release < 256)
+          fail($sformatf("port %0d accepted a request %0d cycles after reset, during the predictor clear", p,
+                         since_release));
+        if (!rst_n) begin
+          board.reqs[rq].dropped = 1;
+          id_busy[p][board.reqs[rq].id] = 0;
+        end else begin
+          accepted_since_reset = 1;
+          if (sweep_expected != 0 && p == 0 && board.reqs[rq].opcode == OP_CFG_WR &&
+              board.reqs[rq].addr[11:0] == CFG_SWEEP) begin
+            sweep_active = 1;
+            sweep_sets = sweep_expected;
+            sweep_remaining = 4 * sweep_expected;
+            sweep_commands = 0;
+            sweep_beats = 0;
+            for (int n = 0; n < 4; n++) sweep_seen[n].delete();
+            sweep_expected = 0;
+            mode = MODE_CLOSED;
+            board.sweep(sweep_sets);
+          end
+          board.accept(rq, cycle, mode);
+          if (bist_window_from >= 0 && cycle > bist_window_from && (bist_window_to < 0 || cycle < bist_window_to) &&
+              (p == 1 || !is_cfg(board.reqs[rq].opcode)))
+            fail($sformatf("port %0d accepted %s during MBIST", p, board.req_text(rq)));
+        end
+      end
+
+      // response handshake
+      if (rsp_valid[p] && rsp_ready[p]) begin
+        final_answer = is_final(rsp_opcode[p]);
+        board.response(p, cycle, rsp_opcode[p], rsp_id[p], rsp_addr[p], rsp_data[p]);
+        if (final_answer && !board.outstanding[p].exists(int'(rsp_id[p]))) id_busy[p][rsp_id[p]] = 0;
+      end
+
+      if (watch_rsp[p] >= 0 && first_rsp_cycle[p] < 0 && rsp_valid[p] && rsp_opcode[p] == RSP_HIT &&
+          rsp_id[p] == board.reqs[watch_rsp[p]].id)
+        first_rsp_cycle[p] = cycle;
+
+      // handshake rules on the response channel
+      if (rsp_waiting[p] && !(rsp_valid[p] && rsp_held[p] == {rsp_opcode[p], rsp_addr[p], rsp_data[p]} &&
+                              rsp_held_id[p] == rsp_id[p]))
+        fail($sformatf("port %0d response withdrawn or changed before it was accepted", p));
+      rsp_waiting[p] = rsp_valid[p] && !rsp_ready[p];
+      rsp_held[p] = {rsp_opcode[p], rsp_addr[p], rsp_data[p]};
+      rsp_held_id[p] = rsp_id[p];
+
+      // outputs during reset and the predictor clear
+      if ((!rst_n && reset_low_edges >= 2) || (rst_n && since_release < 256)) begin
+        if (req_ready[p] !== 1'b0) fail($sformatf("port %0d ready is %b during reset or the predictor clear", p,
+                                                  req_ready[p]));
+      end
+      if (((!rst_n && reset_low_edges >= 2) || (rst_n && !accepted_since_reset)) && rsp_valid[p] !== 1'b0)
+        fail($sformatf("port %0d response valid is %b after reset with no request accepted", p, rsp_valid[p]));
+      if (rst_n && since_release > 4 && ($isunknown(req_ready[p]) || $isunknown(rsp_valid[p])))
+        fail($sformatf("port %0d ready or response valid unknown after reset", p));
+    end
+
+    // main memory traffic
+    for (int n = 0; n < 4; n++) begin
+      if (rst_n && since_release > 4 && ($isunknown(cmd_valid[n]) || $isunknown(wr_valid[n])))
+        fail($sformatf("DRAM channel %0d valid unknown after reset", n));
+      // the block may open its ports once the last sweep write is on the pins, before the model stores it
+      if (sweep_active && mode == MODE_CLOSED) begin
+        if (cmd_valid[n] && cmd_ready[n] && cmd_write[n]) sweep_commands++;
+        if (wr_valid[n] && wr_ready[n]) sweep_beats++;
+        if (sweep_commands >= 4 * sweep_sets || sweep_beats >= 8 * sweep_sets) begin
+          mode = MODE_UNKNOWN;
+          sweep_last_write = cycle;
+        end
+      end
+      if (seen_valid[n]) begin
+        if (seen_write[n]) begin
+          dram_write_count++;
+          if (sweep_active) begin
+            if (seen_burst[n][1:0] != FMT_INVALID || int'(seen_set[n]) >= sweep_sets ||
+                sweep_seen[n].exists(int'(seen_set[n])))
+              fail($sformatf("sweep wrote %s to slice %0d set %06h", burst_text(seen_burst[n]), n, seen_set[n]));
+            else begin
+              sweep_seen[n][int'(seen_set[n])] = 1;
+              sweep_remaining--;
+            end
+            board.mirror[set_key(n, seen_set[n])] = seen_burst[n];
+            if (sweep_remaining == 0) sweep_active = 0;
+          end else begin
+            board.dram_write(n, seen_set[n], seen_burst[n], cycle);
+          end
+        end else begin
+          dram_read_count++;
+          board.dram_read(n, seen_set[n]);
+        end
+      end
+      if (rd_valid[n]) begin
+        beat_parity[n] = 1 - beat_parity[n];
+        if (beat_parity[n] == 0) last_beat_cycle[n] = cycle;
+      end
+      if (watch_cmd[n] && cmd_valid[n] && first_cmd_cycle[n] < 0) first_cmd_cycle[n] = cycle;
+    end
+
+    // request timeouts
+    if (cycle % 128 == 0) begin
+      for (int p = 0; p < 2; p++) begin
+        foreach (board.outstanding[p][id]) begin
+          rq = board.outstanding[p][id];
+          if (cycle - board.reqs[rq].t_acc > request_timeout) begin
+            fail($sformatf("no answer %0d cycles after accepting %s", request_timeout, board.req_text(rq)));
+            finish_run();
+          end
+        end
+      end
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, max_cycles));
+      finish_run();
+    end
+
+    // drivers
+    for (int p = 0; p < 2; p++) begin
+      if (presenting[p] < 0 && send_queue[p].size() != 0 && $urandom_range(99) >= gap_percent[p]) begin
+        presenting[p] = send_queue[p].pop_front();
+        req_opcode[p] <= board.reqs[presenting[p]].opcode;
+        req_id[p] <= board.reqs[presenting[p]].id;
+        req_addr[p] <= board.reqs[presenting[p]].addr;
+        req_data[p] <= board.reqs[presenting[p]].data;
+      end
+      req_valid[p] <= presenting[p] >= 0;
+      case (ready_mode[p])
+        0: rsp_ready[p] <= rst_n;
+        1: rsp_ready[p] <= rst_n && ($urandom_range(99) < ready_percent[p]);
+        default: rsp_ready[p] <= 1'b0;
+      endcase
+    end
+  end
+
+  // run end
+
+  task automatic finish_run();
+    int total;
+    total = board.errors;
+    for (int n = 0; n < 4; n++) total += dram_errors[n];
+    $display("bench: %s ran %0d cycles, %0d requests, %0d DRAM reads, %0d DRAM writes", test_name, cycle,
+             board.reqs.size(), dram_read_count, dram_write_count);
+    if (board.duplicate_writes != 0)
+      $display("bench: note: %0d DRAM write(s) repeated the slot already written", board.duplicate_writes);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d error(s) in %s", total, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  task automatic end_run();
+    wait_quiet();
+    board.final_check();
+    finish_run();
+  endtask
+
+  // traffic
+
+  task automatic random_port(input int port, input logic [39:0] pool[$], input int operations,
+                             input int lookup_weight, input int install_weight, input int writeback_weight,
+                             input int depth);
+    int rq;
+    int choice;
+    logic [39:0] addr;
+    logic [2:0] opcode;
+    line_t data;
+    for (int k = 0; k < operations; k++) begin
+      while (in_flight(port) >= depth && !stop_traffic) @(posedge clk);
+      if (stop_traffic) break;
+      addr = pool[$urandom_range(pool.size() - 1)];
+      choice = $urandom_range(lookup_weight + install_weight + writeback_weight - 1);
+      if (choice < lookup_weight) opcode = OP_LOOKUP;
+      else if (choice < lookup_weight + install_weight) opcode = OP_INSTALL;
+      else opcode = OP_WRITEBACK;
+      if (opcode != OP_LOOKUP && writer_blocked(port, addr)) opcode = OP_LOOKUP;
+      data = '0;
+      if (opcode == OP_INSTALL) data = install_data(addr);
+      if (opcode == OP_WRITEBACK) data = make_any();
+      send(port, opcode, addr, data, rq);
+      if ($urandom_range(3) == 0) @(posedge clk);
+    end
+  endtask
+
+  task automatic random_traffic(input logic [39:0] pool[$], input int operations, input int lookup_weight,
+                                input int install_weight, input int writeback_weight, input int depth);
+    fork
+      random_port(0, pool, operations, lookup_weight, install_weight, writeback_weight, depth);
+      random_port(1, pool, operations, lookup_weight, install_weight, writeback_weight, depth);
+    join
+  endtask
+
+  function automatic void collision_pool(int slice, logic [4:0] group, ref logic [39:0] pool[$]);
+    logic [9:0] tag;
+    for (int t = 0; t < 4; t++) begin
+      tag = 10'($urandom());
+      tag[0] = t[0];
+      for (int h = 0; h < 2; h++) pool.push_back(line_at(slice, tag, group, h[0]));
+    end
+  endfunction
+
+  function automatic void standard_pool(ref logic [39:0] pool[$]);
+    pool.delete();
+    collision_pool(1, 5'd3, pool);
+    collision_pool(2, 5'd9, pool);
+  endfunction
+
+  // lookups answered per 1000 cycles between two answers of a steady phase
+  function automatic int answer_rate(int first, int last);
+    longint span;
+    span = board.answer_times[last] - board.answer_times[first];
+    if (span <= 0) return 0;
+    return int'(longint'(last - first) * 1000 / span);
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    logic [39:0] slice_lines[4][$];
+    logic [39:0] all_lines[$];
+    logic [39:0] stream[2][$];
+    logic [9:0] base_tag;
+    logic [127:0] before_lookups;
+    logic [127:0] after_lookups;
+    logic [127:0] before_second;
+    logic [127:0] after_second;
+    int rq;
+    int first;
+    int total;
+    bring_up(5'h03);
+
+    // working set: pages of raw lines at TSI sets 32..63, pages of compressed pairs at BAI sets 0..31
+    base_tag = 10'h2a4;
+    for (int s = 0; s < 4; s++) begin
+      for (int g = 16; g < 32; g++) begin
+        for (int h = 0; h < 2; h++) begin
+          slice_lines[s].push_back(line_at(s, base_tag | 10'd2, g[4:0], h[0]));
+          latest_written[slice_lines[s][$]] = make_incompressible();
+        end
+      end
+      for (int t = 0; t < 2; t++) begin
+        for (int g = 0; g < 16; g++) begin
+          for (int h = 0; h < 2; h++) begin
+            slice_lines[s].push_back(line_at(s, base_tag | 10'(t), g[4:0], h[0]));
+            latest_written[slice_lines[s][$]] = make_compressible();
+          end
+        end
+      end
+      all_lines = {all_lines, slice_lines[s]};
+    end
+    foreach (all_lines[i]) begin
+      while (in_flight(i % 2) >= 16) @(posedge clk);
+      send(i % 2, OP_WRITEBACK, all_lines[i], latest_written[all_lines[i]], rq);
+    end
+    wait_quiet();
+    $display("bench: workload wrote %0d lines", all_lines.size());
+
+    // each port walks the slices in turn, so every slice sees a lookup every two cycles
+    for (int k = 0; k < 96; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int p = 0; p < 2; p++) stream[p].push_back(slice_lines[(s + 2 * p) % 4][(k * 37 + p * 11) % 96]);
+      end
+    end
+    cfg_read(CFG_LOOKUPS, before_lookups);
+    cfg_read(CFG_SECOND_PROBES, before_second);
+    total = board.lookups_answered;
+    first = board.answer_times.size();
+    for (int round = 0; round < 4; round++) begin
+      fork
+        for (int i = 0; i < stream[0].size(); i++) begin
+          while (in_flight(0) >= 64) @(posedge clk);
+          send(0, OP_LOOKUP, stream[0][i], '0, rq);
+        end
+        for (int i = 0; i < stream[1].size(); i++) begin
+          while (in_flight(1) >= 64) @(posedge clk);
+          send(1, OP_LOOKUP, stream[1][i], '0, rq);
+        end
+      join
+    end
+    wait_quiet();
+    $display("FIGURE lookups_per_kcycle %0d", answer_rate(first + 500, first + 2500));
+    cfg_read(CFG_LOOKUPS, after_lookups);
+    cfg_read(CFG_SECOND_PROBES, after_second);
+    if (after_lookups - before_lookups != 128'(board.lookups_answered - total))
+      fail($sformatf("LOOKUPS advanced by %0d over %0d lookups", after_lookups - before_lookups,
+                     board.lookups_answered - total));
+    $display("bench: workload second probes %0d of %0d lookups", after_second - before_second,
+             board.lookups_answered - total);
+    if (after_second - before_second > 128'((board.lookups_answered - total) / 20))
+      fail($sformatf("trained lookups took %0d second probes", after_second - before_second));
+
+    // mixed tail: rewrites move lines between the formats and displace pairs
+    random_traffic(all_lines, 150, 6, 1, 3, 16);
+    end_run();
+  endtask
+
+  task automatic run_latency();
+    logic [127:0] id_value;
+    logic [39:0] line;
+    int rq;
+    int width;
+    int lookup_edges;
+    int hit_edges;
+    int worst_lookup;
+    int worst_hit;
+    string kind_name;
+    bring_up(5'h05);
+    codec_self_test();
+    cfg_read(CFG_ID, id_value);
+    if (id_value[31:0] != ID_VALUE || id_value[127:40] != '0)
+      fail($sformatf("ID reads %0h", id_value));
+    width = int'(id_value[39:32]);
+    $display("FIGURE width_bytes %0d", width);
+    if (width != 32 && width != 64) fail($sformatf("ID reports width %0d", width));
+    worst_lookup = 0;
+    worst_hit = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        // the two indexes of these lines coincide, so one probe serves whatever the prediction
+        if (kind == 0) begin
+          line = line_at(s, 10'h155, 5'(s + 3), 1'b1);
+          request(s % 2, OP_WRITEBACK, line, make_incompressible(), rq);
+        end else begin
+          line = line_at(s, 10'h0aa, 5'(s + 9), 1'b0);
+          request(s % 2, OP_WRITEBACK, line, make_compressible(), rq);
+        end
+        for (int p = 0; p < 2; p++) begin
+          wait_quiet();
+          first_cmd_cycle[s] = -1;
+          watch_cmd[s] = 1;
+          first_rsp_cycle[p] = -1;
+          send(p, OP_LOOKUP, line, '0, rq);
+          watch_rsp[p] = rq;
+          wait_done(rq);
+          watch_cmd[s] = 0;
+          watch_rsp[p] = -1;
+          if (board.reqs[rq].rsp_opcode != RSP_HIT) fail("latency lookup did not hit");
+          lookup_edges = int'(first_cmd_cycle[s] - board.reqs[rq].t_acc) - SLICE_CMD_EDGES;
+          hit_edges = int'(first_rsp_cycle[p] - last_beat_cycle[s]);
+          if (kind == 0) kind_name = "raw";
+          else kind_name = "compressed";
+          $display("bench: latency slice %0d port %0d %s line: lookup %0d, hit %0d", s, p, kind_name, lookup_edges,
+                   hit_edges);
+          if (lookup_edges > worst_lookup) worst_lookup = lookup_edges;
+          if (hit_edges > worst_hit) worst_hit = hit_edges;
+        end
+      end
+    end
+    $display("FIGURE lookup_latency_cycles %0d", worst_lookup);
+    $display("FIGURE hit_latency_cycles %0d", worst_hit);
+    end_run();
+  endtask
+
+  task automatic codec_self_test();
+    line_t d;
+    line_t back;
+    logic [3:0] enc;
+    int size;
+    payload_t p;
+    int counts[16];
+    foreach (counts[i]) counts[i] = 0;
+    for (int k = 0; k < 400; k++) begin
+      d = make_data(data_kind_t'(k % int'(DATA_KINDS)));
+      compress(d, enc, size, p);
+      counts[enc]++;
+      if (enc != ENC_RAW) begin
+        back = decompress(enc, p);
+        if (back != d) fail($sformatf("bench codec: encoding %0d does not return the line", enc));
+        if (size > 32 || (size < 32 && (p >> (8 * size)) != '0))
+          fail($sformatf("bench codec: encoding %0d of %0d bytes leaves payload bits set", enc, size));
+      end
+    end
+    foreach (counts[i]) if (i <= 4 || i == 8 || i == 15)
+      if (counts[i] == 0) fail($sformatf("bench codec: no test line took encoding %0d", i));
+  endtask
+
+  task automatic run_random(input int seed);
+    logic [39:0] pool[$];
+    logic [127:0] value;
+    bring_up(seed == 1 ? 5'h09 : 5'h11);
+    collision_pool(seed, 5'(seed * 5), pool);
+    collision_pool(3, 5'(seed * 7 + 1), pool);
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    ready_percent[0] = 70;
+    ready_percent[1] = 60;
+    gap_percent[0] = 20;
+    gap_percent[1] = 30;
+    random_traffic(pool, 260, 5, 2, 3, 6);
+    wait_quiet();
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    cfg_expect(CFG_ERRORS, 128'd0, "ERRORS after random traffic");
+    end_run();
+  endtask
+
+  task automatic run_collide();
+    logic [39:0] x;
+    logic [39:0] partner;
+    logic [39:0] y;
+    logic [127:0] before_second;
+    logic [127:0] after_second;
+    line_t v1;
+    line_t v2;
+    int rq;
+    int rq_lookup;
+    int rq_writeback;
+    int rq_second;
+    bring_up(5'h0a);
+
+    // R1: the lookup misses at its predicted set while the other port moves the line
+    $display("bench: case R1");
+    cfg_read(CFG_SECOND_PROBES, before_second);
+    for (int d = 0; d < 12; d++) begin
+      x = line_at(d % 4, 10'h301, 5'(d), 1'b0);
+      partner = line_at(d % 4, 10'h301, 5'(d), 1'b1);
+      request(0, OP_WRITEBACK, x, make_incompressible(), rq);
+      request(0, OP_INSTALL, partner, make_compressible(), rq);
+      send(0, OP_LOOKUP, x, '0, rq_lookup);
+      while (!board.reqs[rq_lookup].accepted) @(posedge clk);
+      repeat (d) @(posedge clk);
+      send(1, OP_WRITEBACK, x, make_compressible(), rq);
+      wait_done(rq_lookup);
+      wait_done(rq);
+      if (board.reqs[rq_lookup].rsp_opcode != RSP_HIT) fail($sformatf("R1 with delay %0d: lookup missed", d));
+    end
+    wait_quiet();
+    cfg_read(CFG_SECOND_PROBES, after_second);
+    if (after_second == before_second) fail("R1: no lookup took a second probe");
+    $display("bench: R1 second probes %0d", after_second - before_second);
+
+    // R2: the install that follows a miss finds newer dirty data and writes nothing
+    $display("bench: case R2");
+    for (int k = 0; k < 4; k++) begin
+      x = line_at(k, 10'h0c2 + 10'(k), 5'(20 + k), k[0]);
+      v1 = board.memory_value(x);
+      v2 = k[1] ? make_compressible() : make_incompressible();
+      request(0, OP_LOOKUP, x, '0, rq);
+      if (board.reqs[rq].rsp_opcode != RSP_MISS) fail("R2: first lookup did not miss");
+      request(1, OP_WRITEBACK, x, v2, rq);
+      request(0, OP_INSTALL, x, v1, rq);
+      request(0, OP_LOOKUP, x, '0, rq);
+      if (board.reqs[rq].rsp_opcode != RSP_HIT || board.reqs[rq].rsp_data != v2)
+        fail("R2: the stale install replaced the written-back line");
+    end
+
+    // D2: a victim held at a stalled port is not overtaken by a miss on the other port
+    $display("bench: case D2");
+    for (int k = 0; k < 2; k++) begin
+      x = line_at(k + 1, 10'h111, 5'(26 + k), 1'b0);
+      y = line_at(k + 1, 10'h222, 5'(26 + k), 1'b0);
+      v2 = make_incompressible();
+      request(0, OP_WRITEBACK, x, v2, rq);
+      ready_mode[0] = 2;
+      send(0, OP_WRITEBACK, y, make_incompressible(), rq_writeback);
+      repeat (60) @(posedge clk);
+      send(1, OP_LOOKUP, x, '0, rq_lookup);
+      repeat (200) @(posedge clk);
+      if (board.reqs[rq_lookup].finished)
+        fail("D2: lookup answered while the VICTIM of its line waited at the other port");
+      ready_mode[0] = 0;
+      wait_done(rq_writeback);
+      wait_done(rq_lookup);
+      if (board.reqs[rq_lookup].rsp_opcode != RSP_MISS) fail("D2: lookup after the eviction did not miss");
+    end
+
+    // D4: lookup, writeback, lookup of one line from one port
+    $display("bench: case D4");
+    for (int k = 0; k < 4; k++) begin
+      x = line_at(k, 10'h3c0 + 10'(k), 5'(12 + k), k[1]);
+      if (k[0]) request(0, OP_WRITEBACK, x, make_any(), rq);
+      v2 = make_any();
+      send(0, OP_LOOKUP, x, '0, rq_lookup);
+      send(0, OP_WRITEBACK, x, v2, rq_writeback);
+      send(0, OP_LOOKUP, x, '0, rq_second);
+      wait_done(rq_second);
+      if (board.reqs[rq_second].rsp_opcode != RSP_HIT || board.reqs[rq_second].rsp_data != v2)
+        fail("D4: the second lookup did not see the writeback");
+    end
+    end_run();
+  endtask
+
+  task automatic run_reset();
+    logic [39:0] pool[$];
+    logic [39:0] stream_lines[$];
+    int rq_writeback;
+    int rq_lookup;
+    int rq_install;
+    int rq;
+    int first_open;
+    int last_closed;
+    int stream[$];
+    bit seen_open;
+    bring_up(5'h0c);
+    standard_pool(pool);
+
+    // reset in mid-traffic; new requests wait at both ports across it
+    stop_traffic = 0;
+    traffic_done = 0;
+    fork
+      begin
+        random_traffic(pool, 400, 4, 2, 4, 6);
+        traffic_done = 1;
+      end
+    join_none
+    repeat (300) @(posedge clk);
+    stop_traffic = 1;
+    reset_begin();
+    send(0, OP_WRITEBACK, line_at(0, 10'h2f0, 5'd1, 1'b1), make_compressible(), rq_writeback);
+    send(0, OP_INSTALL, line_at(2, 10'h2f1, 5'd2, 1'b0), make_any(), rq_install);
+    send(1, OP_LOOKUP, line_at(3, 10'h2f2, 5'd4, 1'b1), '0, rq_lookup);
+    repeat (5) @(posedge clk);
+    reset_end();
+    while (!traffic_done) @(posedge clk);
+    wait_done(rq_writeback);
+    wait_done(rq_install);
+    wait_done(rq_lookup);
+    if (board.reqs[rq_lookup].rsp_opcode != RSP_MISS) fail("closed port: lookup did not miss");
+    if (board.reqs[rq_writeback].victims_received != 1) fail("closed port: writeback did not return its line");
+    cfg_expect(CFG_INSTANCE, 128'd0, "INSTANCE after reset");
+    cfg_expect(CFG_ERRORS, 128'd0, "ERRORS after reset");
+    cfg_write(CFG_INSTANCE, 128'h13);
+    instance_number = 5'h13;
+    board.instance_number = 5'h13;
+
+    // writebacks stream through the sweep, so one is accepted in the first cycle the ports open
+    for (int s = 0; s < 4; s++)
+      for (int g = 0; g < 32; g++)
+        for (int h = 0; h < 2; h++) stream_lines.push_back(line_at(s, 10'h040 | 10'(h), g[4:0], h[0]));
+    start_sweep(64);
+    seen_open = 0;
+    foreach (stream_lines[i]) begin
+      while (in_flight(1) >= 8) @(posedge clk);
+      foreach (stream[k]) if (board.reqs[stream[k]].finished && board.reqs[stream[k]].mode == MODE_OPEN) seen_open = 1;
+      if (seen_open) break;
+      send(1, OP_WRITEBACK, stream_lines[i], make_any(), rq);
+      stream.push_back(rq);
+    end
+    wait_quiet();
+    wait_open();
+    first_open = -1;
+    last_closed = -1;
+    foreach (stream[k]) begin
+      if (board.reqs[stream[k]].mode == MODE_OPEN && first_open < 0) first_open = k;
+      if (board.reqs[stream[k]].mode == MODE_CLOSED) last_closed = k;
+    end
+    if (first_open < 0) fail("no writeback of the stream met open ports");
+    if (last_closed > first_open) fail("a writeback met closed ports after an earlier one met open ports");
+    if (first_open >= 0) begin
+      if (board.reqs[stream[first_open]].t_acc <= sweep_last_write) fail("ports opened before the last sweep write");
+      $display("bench: first open access accepted %0d cycles after the last sweep write, after %0d closed ones",
+               board.reqs[stream[first_open]].t_acc - sweep_last_write, first_open);
+    end
+
+    // stray read beats are dropped and counted
+    wait_quiet();
+    stray_beat(2);
+    stray_beat(0);
+    stray_beat(0);
+    cfg_expect(CFG_ERRORS, 128'h0001_0002, "ERRORS after stray beats");
+    standard_pool(pool);
+    random_traffic(pool, 150, 4, 2, 4, 6);
+    wait_quiet();
+
+    // a second reset in the middle of a sweep
+    assert_reset(3);
+    wait_ready();
+    cfg_write(CFG_INSTANCE, 128'h1b);
+    instance_number = 5'h1b;
+    board.instance_number = 5'h1b;
+    start_sweep(64);
+    repeat (20) @(posedge clk);
+    assert_reset(4);
+    wait_ready();
+    cfg_write(CFG_INSTANCE, 128'h1b);
+    instance_number = 5'h1b;
+    board.instance_number = 5'h1b;
+    start_sweep(64);
+    wait_open();
+    standard_pool(pool);
+    random_traffic(pool, 100, 4, 2, 4, 6);
+    end_run();
+  endtask
+
+  task automatic stray_beat(input int channel);
+    logic [127:0] value;
+    @(posedge clk);
+    stray_request[channel] <= 1'b1;
+    @(posedge clk);
+    stray_request[channel] <= 1'b0;
+    repeat (4) @(posedge clk);
+    while (dram_busy[channel]) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_config();
+    logic [127:0] value;
+    logic [127:0] status;
+    logic [2:0] answer;
+    logic [39:0] lines[$];
+    longint done_cycle;
+    int second;
+    int rq;
+    bring_up(5'h12);
+
+    $display("bench: registers after bring-up");
+    cfg_read(CFG_ID, value);
+    if (value[31:0] != ID_VALUE || (value[39:32] != 8'd32 && value[39:32] != 8'd64) || value[127:40] != '0)
+      fail($sformatf("ID reads %0h", value));
+    cfg_expect(CFG_STATUS, 128'h5, "STATUS with ports open");
+    cfg_expect(CFG_ERRORS, 128'd0, "ERRORS");
+    cfg_expect(CFG_LOOKUPS, 128'd0, "LOOKUPS");
+    cfg_expect(CFG_SECOND_PROBES, 128'd0, "SECOND_PROBES");
+    cfg_expect(CFG_BIST_DONE, 128'd0, "BIST_DONE");
+    cfg_expect(CFG_BIST_FAIL, 128'd0, "BIST_FAIL");
+    cfg_access(0, OP_CFG_RD, CFG_ID, '0, answer, value, 28'habcdef1);
+    if (answer != RSP_DONE || value[31:0] != ID_VALUE) fail("address bits above 11 change the register read");
+
+    $display("bench: INSTANCE");
+    cfg_write(CFG_INSTANCE, 128'h3f5);
+    cfg_expect(CFG_INSTANCE, 128'h15, "INSTANCE keeps bits 4:0");
+    cfg_write(CFG_INSTANCE, 128'h12);
+    cfg_refused(1, OP_CFG_WR, CFG_INSTANCE, 128'h7, "CFG_WR on port 1");
+    cfg_refused(1, OP_CFG_RD, CFG_ID, '0, "CFG_RD on port 1");
+    cfg_expect(CFG_INSTANCE, 128'h12, "INSTANCE after a refused write on port 1");
+
+    $display("bench: refused accesses");
+    foreach (unlisted_registers[i]) begin
+      cfg_refused(0, OP_CFG_RD, unlisted_registers[i], '0, $sformatf("CFG_RD of unlisted %03h", unlisted_registers[i]));
+      cfg_refused(0, OP_CFG_WR, unlisted_registers[i], 128'h1, $sformatf("CFG_WR of unlisted %03h",
+                                                                          unlisted_registers[i]));
+    end
+    cfg_refused(0, OP_CFG_RD, CFG_SWEEP, '0, "CFG_RD of SWEEP");
+    cfg_refused(0, OP_CFG_RD, CFG_BIST_START, '0, "CFG_RD of BIST_START");
+    foreach (read_only_registers[i])
+      cfg_refused(0, OP_CFG_WR, read_only_registers[i], 128'h1, $sformatf("CFG_WR of read-only %03h",
+                                                                           read_only_registers[i]));
+    for (int p = 0; p < 2; p++) begin
+      for (int op = 3; op < 8; op++) begin
+        if (op == 4 || op == 5) continue;
+        cfg_refused(p, 3'(op), CFG_ID, '0, $sformatf("reserved opcode %0d on port %0d", op, p));
+      end
+    end
+    cfg_refused(0, OP_CFG_WR, CFG_SWEEP, 128'd0, "SWEEP of 0 sets");
+    cfg_refused(0, OP_CFG_WR, CFG_SWEEP, 128'h80_0001, "SWEEP beyond 2^23 sets");
+    cfg_refused(0, OP_CFG_WR, CFG_SWEEP, 128'hff_ffff, "SWEEP of 2^24 - 1 sets");
+
+    $display("bench: SWEEP while a sweep runs");
+    start_sweep(48);
+    cfg_refused(0, OP_CFG_WR, CFG_SWEEP, 128'd16, "SWEEP while a sweep runs");
+    wait_open();
+
+    $display("bench: LOOKUPS and SECOND_PROBES");
+    for (int k = 0; k < 6; k++) lines.push_back(line_at(k % 4, 10'h201 + 10'(k), 5'(k), k[0] ^ k[1]));
+    second = 0;
+    foreach (lines[i]) begin
+      request(i % 2, OP_LOOKUP, lines[i], '0, rq);
+      if (tsi_set(lnum_of(lines[i])) != bai_set(lnum_of(lines[i]))) second++;
+    end
+    cfg_expect(CFG_LOOKUPS, 128'd6, "LOOKUPS after six misses");
+    // every miss of a line whose two sets differ needs its second probe
+    cfg_expect(CFG_SECOND_PROBES, 128'(second), "SECOND_PROBES after six misses");
+
+    $display("bench: ERRORS saturates");
+    for (int k = 0; k < 258; k++) begin
+      @(posedge clk);
+      stray_request[3] <= 1'b1;
+    end
+    @(posedge clk);
+    stray_request[3] <= 1'b0;
+    wait_quiet();
+    cfg_expect(CFG_ERRORS, 128'hff00_0000, "ERRORS after 258 stray beats on slice 3");
+
+    $display("bench: BIST_START");
+    cfg_write(CFG_BIST_START, 128'd0);
+    cfg_expect(CFG_STATUS, 128'h5, "STATUS after an empty BIST start");
+    request(1, OP_LOOKUP, lines[0], '0, rq);
+    bist_start(128'h1);
+    cfg_read(CFG_STATUS, status);
+    if (status[3] != 1'b1) fail($sformatf("STATUS reads %0h during MBIST", status));
+    cfg_refused(0, OP_CFG_WR, CFG_BIST_START, 128'h20, "BIST_START while a collar runs");
+    cfg_refused(0, OP_CFG_WR, CFG_SWEEP, 128'd16, "SWEEP during MBIST");
+    send(1, OP_CFG_RD, {28'd0, CFG_ID}, '0, rq);
+    bist_wait(128'h1, 12000, done_cycle);
+    wait_done(rq);
+    if (board.reqs[rq].t_acc < bist_window_to) fail("port 1 accepted a request during MBIST");
+    cfg_expect(CFG_BIST_DONE, 128'h1, "BIST_DONE after bank 0");
+    cfg_expect(CFG_BIST_FAIL, 128'h0, "BIST_FAIL after bank 0");
+    cfg_expect(CFG_STATUS, 128'h5, "STATUS after MBIST");
+    bist_start(128'h1);
+    cfg_expect(CFG_BIST_DONE, 128'h0, "BIST_DONE cleared by the start that names it");
+    bist_wait(128'h1, 12000, done_cycle);
+    foreach (lines[i]) request(i % 2, OP_INSTALL, lines[i], install_data(lines[i]), rq);
+    foreach (lines[i]) request(1 - i % 2, OP_LOOKUP, lines[i], '0, rq);
+    end_run();
+  endtask
+
+  // MBIST
+
+  task automatic bist_start(input logic [127:0] macros);
+    int rq;
+    line_t data;
+    data = '0;
+    data[127:0] = macros;
+    send(0, OP_CFG_WR, {28'd0, CFG_BIST_START}, data, rq);
+    while (!board.reqs[rq].accepted) @(posedge clk);
+    bist_started = board.reqs[rq].t_acc;
+    bist_window_from = bist_started;
+    bist_window_to = -1;
+    wait_done(rq);
+    if (board.reqs[rq].rsp_opcode != RSP_DONE) fail("BIST_START refused");
+    // the shortest run is one 256-deep March C-: elements 0 to 4 paced, element 5 one pass
+    bist_window_to = board.reqs[rq].t_fin + 5 * MARCH_ELEMENT_CYCLES + 256 - 64;
+    if (macros[75:4] != '0 && macros[3:0] == '0) bist_window_to = board.reqs[rq].t_fin + 5 * MARCH_ELEMENT_CYCLES;
+  endtask
+
+  task automatic bist_wait(input logic [127:0] macros, input longint limit, output longint done_cycle);
+    logic [127:0] value;
+    longint start;
+    start = cycle;
+    while (1) begin
+      cfg_read(CFG_BIST_DONE, value);
+      if ((value & macros) == macros) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("BIST_DONE reads %0h after %0d cycles", value, limit));
+        finish_run();
+      end
+    end
+    done_cycle = cycle;
+  endtask
+
+  task automatic run_mbist();
+    logic [39:0] pool[$];
+    logic [127:0] value;
+    logic [127:0] all_macros;
+    logic [127:0] status;
+    longint done_cycle;
+    int rq;
+    int faulty;
+    bring_up(5'h14);
+    standard_pool(pool);
+    random_traffic(pool, 60, 4, 3, 3, 4);
+    wait_quiet();
+
+    // one stuck bit in write buffer bank 3 of slice 2
+    faulty = 4 + 18 * 2 + 9 + 3;
+    sram_fault_pkg::stuck_path = "u_slice2.u_wbuf.u_bank3.u_macro";
+    sram_fault_pkg::stuck_word = 37;
+    sram_fault_pkg::stuck_bit = 21;
+    sram_fault_pkg::stuck_value = 1'b1;
+    all_macros = '0;
+    all_macros[75:0] = '1;
+    request_timeout = 30000;
+    bist_start(all_macros);
+    send(1, OP_LOOKUP, pool[0], '0, rq);
+    cfg_read(CFG_STATUS, status);
+    if (status[3] != 1'b1) fail($sformatf("STATUS reads %0h during MBIST", status));
+    bist_wait(all_macros, 20000, done_cycle);
+    $display("FIGURE mbist_cycles %0d", done_cycle - bist_started);
+    value = '0;
+    value[faulty] = 1'b1;
+    cfg_expect(CFG_BIST_FAIL, value, "BIST_FAIL with one stuck bit");
+    cfg_expect(CFG_BIST_DONE, all_macros, "BIST_DONE");
+    sram_fault_pkg::stuck_path = "";
+    wait_done(rq);
+    if (board.reqs[rq].t_acc < bist_window_to) fail("port 1 accepted a lookup during MBIST");
+    cfg_expect(CFG_STATUS, 128'h5, "STATUS after MBIST");
+
+    // the predictor reads all zero after March C-, so traffic only costs probes
+    random_traffic(pool, 120, 4, 3, 3, 6);
+    end_run();
+  endtask
+
+  task automatic run_mbist_traffic();
+    logic [39:0] lines[$];
+    logic [127:0] all_macros;
+    logic [127:0] status;
+    longint done_cycle;
+    int rq;
+    int rq_status;
+    int rq_start;
+    line_t data;
+    rq_start = -1;
+    rq_status = -1;
+    bring_up(5'h18);
+    for (int s = 0; s < 4; s++)
+      for (int g = 0; g < 8; g++) lines.push_back(line_at(s, 10'h0f0 + 10'(g % 3), g[4:0], g[0]));
+    foreach (lines[i]) request(i % 2, OP_WRITEBACK, lines[i], make_any(), rq);
+    all_macros = '0;
+    all_macros[75:0] = '1;
+    data = '0;
+    data[127:0] = all_macros;
+    request_timeout = 30000;
+    fork
+      for (int k = 0; k < 400; k++) begin
+        while (in_flight(1) >= 12) @(posedge clk);
+        send(1, OP_LOOKUP, lines[$urandom_range(lines.size() - 1)], '0, rq);
+      end
+      begin
+        for (int k = 0; k < 200; k++) begin
+          while (in_flight(0) >= 12) @(posedge clk);
+          send(0, OP_LOOKUP, lines[$urandom_range(lines.size() - 1)], '0, rq);
+          if (k == 60) begin
+            send(0, OP_CFG_WR, {28'd0, CFG_BIST_START}, data, rq_start);
+            send(0, OP_CFG_RD, {28'd0, CFG_STATUS}, '0, rq_status);
+          end
+        end
+      end
+      begin
+        while (rq_start < 0 || !board.reqs[rq_start].accepted) @(posedge clk);
+        bist_started = board.reqs[rq_start].t_acc;
+        bist_window_from = bist_started;
+        bist_window_to = -1;
+        wait_done(rq_start);
+        if (board.reqs[rq_start].rsp_opcode != RSP_DONE) fail("BIST_START refused during traffic");
+        bist_window_to = board.reqs[rq_start].t_fin + 5 * MARCH_ELEMENT_CYCLES + 256 - 64;
+      end
+    join
+    wait_quiet(40000);
+    status = board.reqs[rq_status].rsp_data[127:0];
+    if (status[4:3] == 2'b00) fail($sformatf("STATUS read behind BIST_START shows neither MBIST nor drain: %0h",
+                                             status));
+    cfg_expect(CFG_BIST_DONE, all_macros, "BIST_DONE after MBIST in traffic");
+    cfg_expect(CFG_BIST_FAIL, 128'd0, "BIST_FAIL after MBIST in traffic");
+    end_run();
+  endtask
+
+  task automatic run_random_pages();
+    logic [39:0] lines[$];
+    lnum_t l;
+    int rq;
+    int first;
+    bring_up(5'h1d);
+    // pages spread over every predictor bank; their sets lie outside the swept range, which is safe only
+    // because the DRAM model starts empty and this run has one reset
+    for (int k = 0; k < 256; k++) begin
+      l = 33'({$urandom(), $urandom()});
+      lines.push_back(line_addr(instance_number, 2'(k % 4), l));
+    end
+    foreach (lines[i]) begin
+      while (in_flight(i % 2) >= 16) @(posedge clk);
+      send(i % 2, OP_WRITEBACK, lines[i], make_any(), rq);
+    end
+    wait_quiet();
+    first = board.answer_times.size();
+    for (int round = 0; round < 4; round++) begin
+      fork
+        for (int i = 0; i < 256; i++) begin
+          while (in_flight(0) >= 64) @(posedge clk);
+          send(0, OP_LOOKUP, lines[(i * 5 + round) % 256], '0, rq);
+        end
+        for (int i = 0; i < 256; i++) begin
+          while (in_flight(1) >= 64) @(posedge clk);
+          send(1, OP_LOOKUP, lines[(i * 7 + 3 + round) % 256], '0, rq);
+        end
+      join
+    end
+    wait_quiet();
+    $display("FIGURE random_page_lookups_per_kcycle %0d", answer_rate(first + 300, first + 1700));
+    end_run();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed * 7919 + test_name.len()));
+    $display("bench: run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random(seed);
+      "collide": run_collide();
+      "reset": run_reset();
+      "config": run_config();
+      "mbist": run_mbist();
+      "mbist_traffic": run_mbist_traffic();
+      "random_pages": run_random_pages();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
