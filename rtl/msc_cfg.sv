@@ -9,7 +9,7 @@ module msc_cfg
   input  logic [2:0]           req_opcode,
   input  logic [ID_BITS-1:0]   req_id,
   input  logic [ADDR_BITS-1:0] req_addr,
-  input  logic [127:0]         req_data,
+  input  logic [ALL_MACROS-1:0] req_data,
 
   output logic                 rsp_valid,
   input  logic                 rsp_ready,
@@ -45,7 +45,7 @@ module msc_cfg
   logic [2:0]           request_opcode_q;
   logic [ID_BITS-1:0]   request_id_q;
   logic [ADDR_BITS-1:0] request_addr_q;
-  logic [127:0]         request_data_q;
+  logic [ALL_MACROS-1:0] request_data_q;
   logic                 accept;
   logic                 is_write;
   logic [11:0]          register_address;
@@ -107,10 +107,10 @@ module msc_cfg
   assign register_address = request_addr_q[11:0];
   assign bist_busy = bist_draining || bist_running;
 
-  // sweep length must be 1 to 2^23
-  assign sweep_value_ok = request_data_q != '0 && request_data_q <= 128'(24'h80_0000);
+  // sweep length must be 1 to 2^23, and bits above 23 are ignored
+  assign sweep_value_ok = request_data_q[23:0] != '0 && request_data_q[23:0] <= 24'h80_0000;
   assign sweep_ok = sweep_value_ok && !sweep_running_q && !bist_busy;
-  assign bist_ok = !bist_busy && !defer_wait_q && !defer_ready_q;
+  assign bist_ok = !bist_busy && !defer_wait_q && !defer_ready_q && !sweep_running_q;
   assign defer = accept && is_write && register_address == CFG_BIST_START && bist_ok && request_data_q[ALL_MACROS-1:0] != '0;
 
   always_comb begin

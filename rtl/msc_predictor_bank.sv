@@ -290,7 +290,7 @@ module msc_predictor_bank
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || bist_run) begin
+      if (!rst_n || clear_active || bist_run) begin
         held_valid[port] <= 1'b0;
       end else if (read_issue && from_read[port]) begin
         held_valid[port] <= 1'b1;

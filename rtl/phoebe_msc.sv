@@ -540,7 +540,7 @@ module phoebe_msc
     .req_opcode     (head_opcode[0]),
     .req_id         (head_id[0]),
     .req_addr       (head_addr[0]),
-    .req_data       (head_data[0][127:0]),
+    .req_data       (head_data[0][ALL_MACROS-1:0]),
     .rsp_valid      (cfg_rsp_valid),
     .rsp_ready      (cfg_rsp_ready),
     .rsp_opcode     (cfg_rsp_opcode),
@@ -587,7 +587,8 @@ module phoebe_msc
   assign dram_read[3] = dram3_cmd_valid && dram3_cmd_ready && !dram3_cmd_write;
 
   // memory test
-  assign top_busy = ingress_busy != 2'b00 || predictor_busy || hub_busy != 2'b00;
+  // the drain also waits until the fabric has taken every response
+  assign top_busy = ingress_busy != 2'b00 || predictor_busy || hub_busy != 2'b00 || out_valid != 2'b00;
   assign collar_done = {slice_bist_done_q, predictor_bist_done};
   assign collar_fail = {slice_bist_fail_q, predictor_bist_fail};
 
