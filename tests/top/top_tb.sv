@@ -288,6 +288,9 @@ module top_tb;
     send(0, OP_CFG_WR, 8'hc1, {28'h0, register_address}, LINE_BITS'(value));
     receive(0, packet);
     answer = packet.opcode;
+    if (register_address == CFG_BIST_START && answer == RSP_ERROR && !dut.ports_closed && !closed_seen) begin
+      bist_window = 1'b0;
+    end
   endtask
 
   function automatic logic [ADDR_BITS-1:0] page_address(input logic [16:0] hash, input logic [5:0] offset);
@@ -341,6 +344,8 @@ module top_tb;
     check(answer == RSP_ERROR, "sweep of 0 sets");
     cfg_write(CFG_SWEEP, 128'h80_0001, answer);
     check(answer == RSP_ERROR, "sweep of more than 2^23 sets");
+    cfg_write(CFG_SWEEP, 128'h1_0000_0000, answer);
+    check(answer == RSP_ERROR, "sweep of zero sets in bits 23:0, upper bits ignored");
     cfg_write(CFG_ID, 128'h1, answer);
     check(answer == RSP_ERROR, "write to a read-only register");
     send(0, 3'd3, 8'h33, 40'h123, '0);
@@ -371,6 +376,8 @@ module top_tb;
     check(packet.data[2:1] == 2'b01, $sformatf("sweep running %b", packet.data[4:0]));
     cfg_write(CFG_SWEEP, 128'd40, answer);
     check(answer == RSP_ERROR, "sweep while a sweep runs");
+    cfg_write(CFG_BIST_START, 128'h1, answer);
+    check(answer == RSP_ERROR, "BIST start while a sweep runs");
     wait_cycles(60);
     cfg_read(0, CFG_STATUS, packet);
     check(packet.data[2:1] == 2'b10, $sformatf("ports open after the sweep %b", packet.data[4:0]));
@@ -565,24 +572,41 @@ module top_tb;
           || dut.u_slice3.victims_acked == 1, "victim acknowledged to its slice");
   endtask
 
-  task automatic run_bist(input logic [ALL_MACROS-1:0] mask, input bit traffic, output int cycles,
+  task automatic run_bist(input logic [ALL_MACROS-1:0] mask, input bit traffic, input bit hold, output int cycles,
                           output logic [ALL_MACROS-1:0] done, output logic [ALL_MACROS-1:0] fail);
     packet_t packet;
     logic [2:0] answer;
     int start;
     int last;
     int accepted_before;
+    int port1_before;
     int traffic_count;
     int held_back;
-    traffic_count = traffic ? 200 : 0;
+    traffic_count = traffic ? 200 : int'(hold);
+    port1_before = accepted[1];
+    rsp_queue[1].delete();
+    // without traffic a single answer waits in the port's output register
+    if (hold && !traffic) begin
+      rsp_ready[1] = 1'b0;
+    end
     for (int index = 0; index < traffic_count; index++) begin
       send(1, OP_LOOKUP, 8'(index), page_address(17'($urandom), 6'(index)), '0);
     end
-    wait_cycles(traffic_count == 0 ? 0 : 30);
+    wait_cycles(30);
     accepted_before = accepted[0];
     send(0, OP_CFG_WR, 8'hb0, {28'h0, CFG_BIST_START}, LINE_BITS'(mask));
     while (accepted[0] == accepted_before) wait_cycles(1);
     start = accept_cycle[0];
+    // responses held back by the fabric must still all be taken before any collar starts
+    if (hold) begin
+      rsp_ready[1] = 1'b0;
+      wait_cycles(300);
+      check(dut.bist_run == '0, "collars started with responses not yet taken");
+      rsp_ready[1] = 1'b1;
+      while (dut.bist_run == '0) wait_cycles(1);
+      check(rsp_queue[1].size() == accepted[1] - port1_before, $sformatf("%0d of %0d port 1 answers taken before the collars start",
+            rsp_queue[1].size(), accepted[1] - port1_before));
+    end
     receive(0, packet);
     check(packet.opcode == RSP_DONE && packet.id == 8'hb0, "BIST start answered DONE after the drain");
     check(req_ready[1] == 1'b0, "port 1 closed during BIST");
@@ -621,7 +645,7 @@ module top_tb;
     int cycles;
     logic [ALL_MACROS-1:0] done;
     logic [ALL_MACROS-1:0] fail;
-    run_bist('1, 1'b0, cycles, done, fail);
+    run_bist('1, 1'b0, 1'b0, cycles, done, fail);
     $display("FIGURE mbist_cycles %0d", cycles);
     check(cycles <= 20000, "full memory test within 20000 cycles");
     check(done == '1 && fail == '0, $sformatf("clean run done %h fail %h", done, fail));
@@ -630,14 +654,14 @@ module top_tb;
     stuck_word = 17;
     stuck_bit = 5;
     stuck_value = 1'b1;
-    run_bist('1, 1'b1, cycles, done, fail);
+    run_bist('1, 1'b1, 1'b1, cycles, done, fail);
     check(done == '1 && fail == ALL_MACROS'(1) << 2, $sformatf("predictor bank 2 fault, fail %h", fail));
 
     stuck_path = "u_slice1.g_macro[5].u_rf.u_macro";
     stuck_word = 63;
     stuck_bit = 60;
     stuck_value = 1'b0;
-    run_bist(ALL_MACROS'(1) << (4 + 18 + 5) | ALL_MACROS'(1), 1'b0, cycles, done, fail);
+    run_bist(ALL_MACROS'(1) << (4 + 18 + 5) | ALL_MACROS'(1), 1'b0, 1'b1, cycles, done, fail);
     // bits of macros not named by the start keep their earlier values
     check(done == '1 && fail == (ALL_MACROS'(1) << (4 + 18 + 5) | ALL_MACROS'(1) << 2),
           $sformatf("slice 1 macro 5 fault, done %h fail %h", done, fail));
