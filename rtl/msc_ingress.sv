@@ -102,7 +102,6 @@ module msc_ingress
   logic [ENTRY_BITS-1:0] next_stored;
   logic [DEPTH-1:0]      next_read_slot;
   logic                  head_load;
-  logic                  head_clk;
   logic [DEPTH-1:0]      advance_slot;
   logic [2 + HASH_BITS:0] advance_stored;
   logic [2 + HASH_BITS:0] advance_value;
@@ -349,20 +348,14 @@ module msc_ingress
   assign head_pred = (pred_q & read_slot_q) != '0;
 
   // the head entry is copied into its own register ahead of time, so that the crossbar starts from
-  // a register and not from the slot select
+  // a register and not from the slot select, and its load follows the slice's ready late in the
+  // cycle, so it takes an enable at the flops and not a clock gate, whose enable is due earlier
   assign head_load = pop || (push && (write_slot_q & read_slot_q) != '0);
 
-  msc_clock_gate u_head_gate (
-    .clk    (clk),
-    .en     (head_load),
-    .test_en(test_en),
-    .gclk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     if (pop) begin
       head_entry_q <= (push && (write_slot_q & next_read_slot) != '0) ? pin_entry : next_stored;
-    end else begin
+    end else if (head_load) begin
       head_entry_q <= pin_entry;
     end
   end
