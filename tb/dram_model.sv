@@ -14,6 +14,7 @@ module dram_model #(
   output logic         wr_ready,
   input  logic [287:0] wr_data,
   input  logic         stray_request,
+  input  int           stall_percent,
   output logic         seen_valid,
   output logic         seen_write,
   output logic [22:0]  seen_set,
@@ -182,8 +183,9 @@ module dram_model #(
         rd_valid <= 1'b0;
       end
 
-      cmd_ready <= commands.size() < COMMAND_DEPTH;
-      wr_ready <= beats.size() < BEAT_DEPTH;
+      // optional backpressure, which the controller may apply on both channels
+      cmd_ready <= commands.size() < COMMAND_DEPTH && $urandom_range(99) >= stall_percent;
+      wr_ready <= beats.size() < BEAT_DEPTH && $urandom_range(99) >= stall_percent;
       busy <= commands.size() != 0 || beats.size() != 0 || returns.size() != 0 || second_beat || strays_pending != 0;
     end
   end

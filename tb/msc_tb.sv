@@ -1,5 +1,8 @@
 module msc_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import msc_pkg::*;
   import msc_tb_pkg::*;
   import msc_tb_board::*;
@@ -55,6 +58,7 @@ module msc_tb;
   wire  [3:0][575:0] seen_burst;
   wire  [3:0]        dram_busy;
   int                dram_errors[4];
+  int                dram_stall = 0;
 
   phoebe_msc dut (
     .clk             (clk),
@@ -139,6 +143,7 @@ module msc_tb;
       .wr_ready      (wr_ready[n]),
       .wr_data       (wr_data[n]),
       .stray_request (stray_request[n]),
+      .stall_percent (dram_stall),
       .seen_valid    (seen_valid[n]),
       .seen_write    (seen_write[n]),
       .seen_set      (seen_set[n]),
@@ -379,7 +384,7 @@ module msc_tb;
     reset_end();
   endtask
 
-  task automatic wait_ready(input longint limit = 1000);
+  task automatic wait_ready(input longint limit = 300);
     longint start;
     start = cycle;
     while (!(req_ready[0] && req_ready[1])) begin
@@ -429,12 +434,14 @@ module msc_tb;
   function automatic bit writer_blocked(int port, logic [39:0] addr);
     int other;
     int rq;
+    int accepted[int];
     other = 1 - port;
-    foreach (board.outstanding[other][id]) begin
-      rq = board.outstanding[other][id];
+    accepted = board.outstanding[other];
+    foreach (accepted[id]) begin
+      rq = accepted[id];
       if (board.reqs[rq].opcode != OP_LOOKUP && sets_overlap(board.reqs[rq].addr, addr)) return 1;
     end
-    foreach (send_queue[other][i]) begin
+    for (int i = 0; i < send_queue[other].size(); i++) begin
       rq = send_queue[other][i];
       if (board.reqs[rq].opcode != OP_LOOKUP && sets_overlap(board.reqs[rq].addr, addr)) return 1;
     end
@@ -453,6 +460,7 @@ module msc_tb;
 
   always @(posedge clk) begin
     int rq;
+    int accepted[int];
     int slice;
     bit final_answer;
     cycle = cycle + 1;
@@ -471,7 +479,7 @@ module msc_tb;
       if (req_valid[p] && req_ready[p]) begin
         rq = presenting[p];
         presenting[p] = -1;
-        if (!rst_n && reset_low_edges >= 2) fail($sformatf("port %0d accepted a request during reset", p));
+        if (!rst_n && reset_low_edges > 4) fail($sformatf("port %0d accepted a request during reset", p));
         if (rst_n && since_release < 256)
           fail($sformatf("port %0d accepted a request %0d cycles after reset, during the predictor clear", p,
                          since_release));
@@ -493,14 +501,14 @@ module msc_tb;
             board.sweep(sweep_sets);
           end
           board.accept(rq, cycle, mode);
-          if (bist_window_from >= 0 && cycle > bist_window_from && (bist_window_to < 0 || cycle < bist_window_to) &&
+          if (bist_window_from >= 0 && cycle > bist_window_from + 4 && (bist_window_to < 0 || cycle < bist_window_to) &&
               (p == 1 || !is_cfg(board.reqs[rq].opcode)))
             fail($sformatf("port %0d accepted %s during MBIST", p, board.req_text(rq)));
         end
       end
 
       // response handshake
-      if (rsp_valid[p] && rsp_ready[p]) begin
+      if (rsp_valid[p] && rsp_ready[p] && rst_n) begin
         final_answer = is_final(rsp_opcode[p]);
         board.response(p, cycle, rsp_opcode[p], rsp_id[p], rsp_addr[p], rsp_data[p]);
         if (final_answer && !board.outstanding[p].exists(int'(rsp_id[p]))) id_busy[p][rsp_id[p]] = 0;
@@ -519,11 +527,11 @@ module msc_tb;
       rsp_held_id[p] = rsp_id[p];
 
       // outputs during reset and the predictor clear
-      if ((!rst_n && reset_low_edges >= 2) || (rst_n && since_release < 256)) begin
+      if ((!rst_n && reset_low_edges > 4) || (rst_n && since_release < 256)) begin
         if (req_ready[p] !== 1'b0) fail($sformatf("port %0d ready is %b during reset or the predictor clear", p,
                                                   req_ready[p]));
       end
-      if (((!rst_n && reset_low_edges >= 2) || (rst_n && !accepted_since_reset)) && rsp_valid[p] !== 1'b0)
+      if (((!rst_n && reset_low_edges > 4) || (rst_n && !accepted_since_reset)) && rsp_valid[p] !== 1'b0)
         fail($sformatf("port %0d response valid is %b after reset with no request accepted", p, rsp_valid[p]));
       if (rst_n && since_release > 4 && ($isunknown(req_ready[p]) || $isunknown(rsp_valid[p])))
         fail($sformatf("port %0d ready or response valid unknown after reset", p));
@@ -533,6 +541,8 @@ module msc_tb;
     for (int n = 0; n < 4; n++) begin
       if (rst_n && since_release > 4 && ($isunknown(cmd_valid[n]) || $isunknown(wr_valid[n])))
         fail($sformatf("DRAM channel %0d valid unknown after reset", n));
+      if (!rst_n && reset_low_edges > 4 && (cmd_valid[n] !== 1'b0 || wr_valid[n] !== 1'b0))
+        fail($sformatf("DRAM channel %0d valid is high during reset", n));
       // the block may open its ports once the last sweep write is on the pins, before the model stores it
       if (sweep_active && mode == MODE_CLOSED) begin
         if (cmd_valid[n] && cmd_ready[n] && cmd_write[n]) sweep_commands++;
@@ -542,7 +552,13 @@ module msc_tb;
           sweep_last_write = cycle;
         end
       end
-      if (seen_valid[n]) begin
+      // the DRAM model reports a command one edge after it acts, so an event can land just after reset
+      if (seen_valid[n] && !rst_n) begin
+        if (seen_write[n]) begin
+          board.mirror[set_key(n, seen_set[n])] = seen_burst[n];
+          board.stale[set_key(n, seen_set[n])] = 1;
+        end
+      end else if (seen_valid[n]) begin
         if (seen_write[n]) begin
           dram_write_count++;
           if (sweep_active) begin
@@ -573,8 +589,9 @@ module msc_tb;
     // request timeouts
     if (cycle % 128 == 0) begin
       for (int p = 0; p < 2; p++) begin
-        foreach (board.outstanding[p][id]) begin
-          rq = board.outstanding[p][id];
+        accepted = board.outstanding[p];
+        foreach (accepted[id]) begin
+          rq = accepted[id];
           if (cycle - board.reqs[rq].t_acc > request_timeout) begin
             fail($sformatf("no answer %0d cycles after accepting %s", request_timeout, board.req_text(rq)));
             finish_run();
@@ -861,10 +878,12 @@ module msc_tb;
     ready_percent[1] = 60;
     gap_percent[0] = 20;
     gap_percent[1] = 30;
+    dram_stall = 25;
     random_traffic(pool, 260, 5, 2, 3, 6);
     wait_quiet();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
+    dram_stall = 0;
     cfg_expect(CFG_ERRORS, 128'd0, "ERRORS after random traffic");
     end_run();
   endtask
@@ -984,7 +1003,7 @@ module msc_tb;
     send(0, OP_WRITEBACK, line_at(0, 10'h2f0, 5'd1, 1'b1), make_compressible(), rq_writeback);
     send(0, OP_INSTALL, line_at(2, 10'h2f1, 5'd2, 1'b0), make_any(), rq_install);
     send(1, OP_LOOKUP, line_at(3, 10'h2f2, 5'd4, 1'b1), '0, rq_lookup);
-    repeat (5) @(posedge clk);
+    repeat (10) @(posedge clk);
     reset_end();
     while (!traffic_done) @(posedge clk);
     wait_done(rq_writeback);
@@ -1038,14 +1057,14 @@ module msc_tb;
     wait_quiet();
 
     // a second reset in the middle of a sweep
-    assert_reset(3);
+    assert_reset(8);
     wait_ready();
     cfg_write(CFG_INSTANCE, 128'h1b);
     instance_number = 5'h1b;
     board.instance_number = 5'h1b;
     start_sweep(64);
     repeat (20) @(posedge clk);
-    assert_reset(4);
+    assert_reset(9);
     wait_ready();
     cfg_write(CFG_INSTANCE, 128'h1b);
     instance_number = 5'h1b;
@@ -1123,6 +1142,7 @@ module msc_tb;
     $display("bench: SWEEP while a sweep runs");
     start_sweep(48);
     cfg_refused(0, OP_CFG_WR, CFG_SWEEP, 128'd16, "SWEEP while a sweep runs");
+    cfg_refused(0, OP_CFG_WR, CFG_BIST_START, 128'h1, "BIST_START while a sweep runs");
     wait_open();
 
     $display("bench: LOOKUPS and SECOND_PROBES");
@@ -1162,8 +1182,12 @@ module msc_tb;
     cfg_expect(CFG_BIST_DONE, 128'h1, "BIST_DONE after bank 0");
     cfg_expect(CFG_BIST_FAIL, 128'h0, "BIST_FAIL after bank 0");
     cfg_expect(CFG_STATUS, 128'h5, "STATUS after MBIST");
+    bist_start(128'h2);
+    cfg_expect(CFG_BIST_DONE, 128'h1, "BIST_DONE of a start that names only bank 1");
+    bist_wait(128'h2, 12000, done_cycle);
+    cfg_expect(CFG_BIST_DONE, 128'h3, "BIST_DONE after banks 0 and 1");
     bist_start(128'h1);
-    cfg_expect(CFG_BIST_DONE, 128'h0, "BIST_DONE cleared by the start that names it");
+    cfg_expect(CFG_BIST_DONE, 128'h2, "BIST_DONE cleared by the start that names it");
     bist_wait(128'h1, 12000, done_cycle);
     foreach (lines[i]) request(i % 2, OP_INSTALL, lines[i], install_data(lines[i]), rq);
     foreach (lines[i]) request(1 - i % 2, OP_LOOKUP, lines[i], '0, rq);

@@ -286,50 +286,46 @@ package msc_tb_pkg;
     return d;
   endfunction
 
-  // best encoding by the install rule; enc is ENC_RAW when nothing fits 32 bytes
+  // best encoding by the install rule: the smallest that applies, the lower number on a tie
   function automatic void compress(line_t d, output logic [3:0] enc, output int size, output payload_t p);
     /*verilator no_inline_task*/
     payload_t candidate;
-    int fpc_size;
+    int candidate_size;
     bit all_equal;
     enc = ENC_RAW;
     size = 64;
     p = '0;
-    if (d == '0) begin
-      enc = ENC_ZERO;
-      size = 0;
-      return;
-    end
     all_equal = 1;
     for (int i = 1; i < 8; i++) begin
       if (d[64 * i +: 64] != d[63:0]) all_equal = 0;
     end
-    if (all_equal) begin
+    if (d == '0) begin
+      enc = ENC_ZERO;
+      size = 0;
+    end else if (all_equal) begin
       enc = ENC_REP8;
       size = 8;
-      p = '0;
       p[63:0] = d[63:0];
-      return;
     end
-    if (bdi_encode(d, 8, 1, candidate)) begin
+    if (bdi_encode(d, 8, 1, candidate) && 17 < size) begin
       enc = ENC_B8D1;
       size = 17;
       p = candidate;
     end
-    if (size > 22 && bdi_encode(d, 4, 1, candidate)) begin
+    if (bdi_encode(d, 4, 1, candidate) && 22 < size) begin
       enc = ENC_B4D1;
       size = 22;
       p = candidate;
     end
-    if (size > 25 && bdi_encode(d, 8, 2, candidate)) begin
+    if (bdi_encode(d, 8, 2, candidate) && 25 < size) begin
       enc = ENC_B8D2;
       size = 25;
       p = candidate;
     end
-    fpc_size = fpc_encode(d, candidate);
-    if (fpc_size < size) begin
+    candidate_size = fpc_encode(d, candidate);
+    if (candidate_size < size) begin
       enc = ENC_FPC;
-      size = fpc_size;
+      size = candidate_size;
       p = candidate;
     end
     if (size > 32) begin
