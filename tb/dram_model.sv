@@ -53,6 +53,7 @@ module dram_model #(
   logic [287:0] wr_held;
   int           strays_pending;
   bit           late_reported;
+  int           orphan_cycles;
 
   initial begin
     cmd_ready = 1'b0;
@@ -72,11 +73,19 @@ module dram_model #(
     wr_waiting = 0;
     strays_pending = 0;
     late_reported = 0;
+    orphan_cycles = 0;
   end
 
   function automatic void fail(string text);
     error_count++;
     $display("BENCH ERROR: DRAM channel %0d at %0d: %s", CHANNEL, cycle, text);
+  endfunction
+
+  function automatic int write_commands();
+    int count;
+    count = 0;
+    foreach (commands[i]) if (commands[i].write) count++;
+    return count;
   endfunction
 
   function automatic bit reads_outstanding();
@@ -99,6 +108,7 @@ module dram_model #(
       cmd_waiting = 0;
       wr_waiting = 0;
       late_reported = 0;
+      orphan_cycles = 0;
       last_due = 0;
       rd_valid <= 1'b0;
       cmd_ready <= 1'b0;
@@ -162,6 +172,12 @@ module dram_model #(
           seen_burst <= burst;
         end
       end
+
+      // beats that no write command claims
+      if (beats.size() > 2 * write_commands()) orphan_cycles++;
+      else orphan_cycles = 0;
+      if (orphan_cycles == WRITE_DATA_WAIT)
+        fail($sformatf("%0d write beat(s) wait %0d cycles with no write command", beats.size(), WRITE_DATA_WAIT));
 
       // read beats, two a burst, no ready
       if (stray_request) strays_pending++;
