@@ -958,6 +958,21 @@ module msc_tb;
       if (board.reqs[rq_lookup].rsp_opcode != RSP_MISS) fail("D2: lookup after the eviction did not miss");
     end
 
+    // predictor: on an idle block a lookup 64 cycles after a write predicts the index that write used
+    $display("bench: case predictor");
+    for (int k = 0; k < 4; k++) begin
+      y = line_at(k, 10'h2c1, 5'(17 + k), 1'b0);
+      // same page, the next slice, two different sets
+      x = line_at((k + 1) % 4, 10'h2c1, 5'(17 + k), 1'b0);
+      check_probes(0, OP_WRITEBACK, y, make_incompressible(), 0);
+      check_probes(1, OP_LOOKUP, y, '0, 0);
+      check_probes(0, OP_WRITEBACK, x, make_compressible(), 0);
+      check_probes(1, OP_LOOKUP, x, '0, 0);
+      check_probes(0, OP_LOOKUP, y, '0, 1);
+      check_probes(1, OP_LOOKUP, x, '0, 1);
+      check_probes(0, OP_LOOKUP, x, '0, 0);
+    end
+
     // D4: lookup, writeback, lookup of one line from one port
     $display("bench: case D4");
     for (int k = 0; k < 4; k++) begin
@@ -972,6 +987,21 @@ module msc_tb;
         fail("D4: the second lookup did not see the writeback");
     end
     end_run();
+  endtask
+
+  task automatic check_probes(input int port, input logic [2:0] opcode, input logic [39:0] addr, input line_t data,
+                              input int expected);
+    logic [127:0] before_count;
+    logic [127:0] after_count;
+    int rq;
+    wait_quiet();
+    repeat (64) @(posedge clk);
+    cfg_read(CFG_SECOND_PROBES, before_count);
+    request(port, opcode, addr, data, rq);
+    cfg_read(CFG_SECOND_PROBES, after_count);
+    if (after_count - before_count != 128'(expected))
+      fail($sformatf("predictor: %s took %0d second probes, expected %0d", board.req_text(rq),
+                     after_count - before_count, expected));
   endtask
 
   task automatic run_reset();
@@ -1191,6 +1221,22 @@ module msc_tb;
     bist_wait(128'h1, 12000, done_cycle);
     foreach (lines[i]) request(i % 2, OP_INSTALL, lines[i], install_data(lines[i]), rq);
     foreach (lines[i]) request(1 - i % 2, OP_LOOKUP, lines[i], '0, rq);
+    wait_quiet();
+
+    $display("bench: MBIST from the closed state");
+    assert_reset(8);
+    wait_ready();
+    bist_start(128'h4);
+    bist_wait(128'h4, 12000, done_cycle);
+    cfg_expect(CFG_STATUS, 128'h1, "STATUS after MBIST in the closed state");
+    request(1, OP_LOOKUP, lines[1], '0, rq);
+    if (board.reqs[rq].rsp_opcode != RSP_MISS) fail("closed state after MBIST: lookup did not miss");
+    cfg_write(CFG_INSTANCE, 128'h12);
+    instance_number = 5'h12;
+    board.instance_number = 5'h12;
+    start_sweep(64);
+    wait_open();
+    foreach (lines[i]) request(i % 2, OP_LOOKUP, lines[i], '0, rq);
     end_run();
   endtask
 
