@@ -1,0 +1,62 @@
+SLICE_BUILD := build/slicectl/smoke
+VERILATOR ?= verilator
+
+SLICE_RTL := \
+  rtl/msc_pkg.sv \
+  rtl/msc_clock_gate.sv \
+  rtl/msc_march_collar.sv \
+  rtl/msc_rf_64x64.sv \
+  rtl/msc_rbuf.sv \
+  rtl/msc_wbuf.sv \
+  $(sort $(wildcard rtl/msc_bdi_*.sv rtl/msc_fpc_*.sv)) \
+  rtl/msc_compressor.sv \
+  rtl/msc_decompressor.sv \
+  rtl/msc_tag_check.sv \
+  rtl/msc_packer.sv \
+  rtl/msc_slice_arb.sv \
+  rtl/msc_slice_rsp.sv \
+  rtl/msc_slice_sweep.sv \
+  rtl/msc_dram_cmd.sv \
+  rtl/msc_dram_rd.sv \
+  rtl/msc_dram_wr.sv \
+  rtl/msc_crq.sv \
+  rtl/msc_slice.sv
+
+SLICE_MODELS := \
+  tb/sram_fault_pkg.sv \
+  tb/models/fakeregfile_64x64.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv
+
+SLICE_SOURCES := $(SLICE_MODELS) $(SLICE_RTL) tests/slice/slice_dram.sv tests/slice/slice_tb.sv
+
+# lint of the slice alone. Waived: PINCONNECTEMPTY, because unused outputs of the codec units stay
+# open; UNUSEDPARAM, for package constants that other levels use; and in lint.vlt the macro and clock
+# gate models, scan_in (it reaches the flops only when the flow stitches the chains), the packer's
+# second victim raw bit (always 0) and the line number bits that the tag check does not compare.
+.PHONY: lint-slice
+lint-slice:
+	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --top-module msc_slice \
+	  tests/slice/lint.vlt $(SLICE_MODELS) $(SLICE_RTL)
+
+$(SLICE_BUILD)/obj/Vslice_tb: $(SLICE_SOURCES) tests/slice/slice.mk
+	mkdir -p $(SLICE_BUILD)
+	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module slice_tb -Mdir $(SLICE_BUILD)/obj $(SLICE_SOURCES) > $(SLICE_BUILD)/build.log 2>&1 \
+	  || (tail -30 $(SLICE_BUILD)/build.log; false)
+
+# the run must pass, and the run with every expected line inverted must fail
+.PHONY: test-slice
+test-slice: $(SLICE_BUILD)/obj/Vslice_tb
+	@status=0; \
+	$(SLICE_BUILD)/obj/Vslice_tb > $(SLICE_BUILD)/smoke.log 2>&1; \
+	grep -E '^(FIGURE|FAIL)' $(SLICE_BUILD)/smoke.log; \
+	verdict=$$(grep -E '^SLICE (PASS|FAIL)' $(SLICE_BUILD)/smoke.log | tail -1); \
+	echo "smoke: $${verdict:-no verdict}"; \
+	case "$$verdict" in "SLICE PASS") ;; *) status=1 ;; esac; \
+	$(SLICE_BUILD)/obj/Vslice_tb +break_expect > $(SLICE_BUILD)/break_expect.log 2>&1; \
+	if grep -q '^SLICE FAIL' $(SLICE_BUILD)/break_expect.log; then \
+	  echo "break_expect: failed as it must"; \
+	else \
+	  echo "break_expect: passed a wrong expectation"; status=1; \
+	fi; \
+	exit $$status

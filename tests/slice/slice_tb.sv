@@ -1,0 +1,560 @@
+module slice_tb;
+  import msc_pkg::*;
+
+  localparam logic [1:0] SLICE    = 2'd1;
+  localparam logic [4:0] INSTANCE = 5'd3;
+
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   sweep_start = 1'b0;
+  logic [23:0]            sweep_count = '0;
+  logic                   sweep_done;
+  logic                   slice_idle;
+  logic                   stray_beat;
+  logic                   xreq_valid = 1'b0;
+  logic                   xreq_ready;
+  logic [2:0]             xreq_opcode = '0;
+  logic [ID_BITS-1:0]     xreq_id = '0;
+  logic [ADDR_BITS-1:0]   xreq_addr = '0;
+  logic [LINE_BITS-1:0]   xreq_data = '0;
+  logic                   xreq_port = 1'b0;
+  logic                   xreq_pred = 1'b0;
+  logic [HASH_BITS-1:0]   xreq_hash = '0;
+  logic                   xrsp_valid;
+  logic                   xrsp_ready = 1'b1;
+  logic [2:0]             xrsp_opcode;
+  logic [ID_BITS-1:0]     xrsp_id;
+  logic [ADDR_BITS-1:0]   xrsp_addr;
+  logic [LINE_BITS-1:0]   xrsp_data;
+  logic                   xrsp_port;
+  logic [1:0]             xrsp_vack = 2'b00;
+  logic                   pupd_valid;
+  logic [HASH_BITS-1:0]   pupd_hash;
+  logic                   pupd_index;
+  logic [SLICE_MACROS-1:0] bist_done;
+  logic [SLICE_MACROS-1:0] bist_fail;
+  logic                   dram_cmd_valid;
+  logic                   dram_cmd_ready;
+  logic                   dram_cmd_write;
+  logic [SET_BITS-1:0]    dram_cmd_set;
+  logic                   model_rd_valid;
+  logic [BEAT_BITS-1:0]   model_rd_data;
+  logic                   dram_wr_valid;
+  logic                   dram_wr_ready;
+  logic [BEAT_BITS-1:0]   dram_wr_data;
+  logic                   stray_inject = 1'b0;
+  logic                   cmd_stall = 1'b0;
+  logic [31:0]            scan_out;
+
+  always #1 clk = !clk;
+
+  msc_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (32'd0),
+    .scan_out       (scan_out),
+    .slice_id       (SLICE),
+    .cfg_instance   (INSTANCE),
+    .sweep_start    (sweep_start),
+    .sweep_count    (sweep_count),
+    .sweep_done     (sweep_done),
+    .slice_idle     (slice_idle),
+    .stray_beat     (stray_beat),
+    .xreq_valid     (xreq_valid),
+    .xreq_ready     (xreq_ready),
+    .xreq_opcode    (xreq_opcode),
+    .xreq_id        (xreq_id),
+    .xreq_addr      (xreq_addr),
+    .xreq_data      (xreq_data),
+    .xreq_port      (xreq_port),
+    .xreq_pred      (xreq_pred),
+    .xreq_hash      (xreq_hash),
+    .xrsp_valid     (xrsp_valid),
+    .xrsp_ready     (xrsp_ready),
+    .xrsp_opcode    (xrsp_opcode),
+    .xrsp_id        (xrsp_id),
+    .xrsp_addr      (xrsp_addr),
+    .xrsp_data      (xrsp_data),
+    .xrsp_port      (xrsp_port),
+    .xrsp_vack      (xrsp_vack),
+    .pupd_valid     (pupd_valid),
+    .pupd_hash      (pupd_hash),
+    .pupd_index     (pupd_index),
+    .bist_run       ('0),
+    .bist_elem_valid(1'b0),
+    .bist_elem      (3'd0),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .dram_cmd_valid (dram_cmd_valid),
+    .dram_cmd_ready (dram_cmd_ready),
+    .dram_cmd_write (dram_cmd_write),
+    .dram_cmd_set   (dram_cmd_set),
+    .dram_rd_valid  (model_rd_valid || stray_inject),
+    .dram_rd_data   (model_rd_data),
+    .dram_wr_valid  (dram_wr_valid),
+    .dram_wr_ready  (dram_wr_ready),
+    .dram_wr_data   (dram_wr_data)
+  );
+
+  slice_dram #(.LATENCY(24)) u_dram (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .cmd_valid(dram_cmd_valid),
+    .cmd_ready(dram_cmd_ready),
+    .cmd_write(dram_cmd_write),
+    .cmd_set  (dram_cmd_set),
+    .rd_valid (model_rd_valid),
+    .rd_data  (model_rd_data),
+    .wr_valid (dram_wr_valid),
+    .wr_ready (dram_wr_ready),
+    .wr_data  (dram_wr_data),
+    .stall    (cmd_stall)
+  );
+
+  // checking
+  int     failures = 0;
+  longint cycle = 0;
+  bit     break_expect;
+  bit     random_ready = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(string what);
+    failures++;
+    $display("FAIL at cycle %0d: %s", cycle, what);
+  endtask
+
+  // responses and victim acknowledges
+  typedef struct {
+    logic [2:0]           opcode;
+    logic [ID_BITS-1:0]   id;
+    logic [ADDR_BITS-1:0] addr;
+    logic [LINE_BITS-1:0] data;
+    logic                 port;
+    longint               cycle;
+  } response_t;
+
+  response_t responses [$];
+  int        stray_count = 0;
+  int        update_count = 0;
+  logic [HASH_BITS-1:0] last_update_hash;
+  logic      last_update_index;
+
+  always @(posedge clk) begin
+    xrsp_vack <= 2'b00;
+    if (xrsp_valid && xrsp_ready) begin
+      responses.push_back('{xrsp_opcode, xrsp_id, xrsp_addr, xrsp_data, xrsp_port, cycle});
+      if (xrsp_opcode == RSP_VICTIM) begin
+        xrsp_vack[xrsp_port] <= 1'b1;
+      end
+    end
+    if (stray_beat) begin
+      stray_count++;
+    end
+    if (pupd_valid) begin
+      update_count++;
+      last_update_hash  <= pupd_hash;
+      last_update_index <= pupd_index;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (random_ready) begin
+      xrsp_ready <= ($urandom_range(0, 1) == 1);
+    end else begin
+      xrsp_ready <= 1'b1;
+    end
+  end
+
+  // latency probes
+  longint accept_cycle;
+  longint command_cycle;
+  longint last_beat_cycle;
+  longint first_valid_cycle;
+  bit     watch_command = 1'b0;
+  bit     watch_hit = 1'b0;
+  bit     beat_phase = 1'b0;
+
+  always @(posedge clk) begin
+    if (xreq_valid && xreq_ready) begin
+      accept_cycle <= cycle;
+    end
+    if (watch_command && dram_cmd_valid && !dram_cmd_write) begin
+      command_cycle <= cycle;
+      watch_command <= 1'b0;
+    end
+    if (model_rd_valid) begin
+      beat_phase <= !beat_phase;
+      if (beat_phase) begin
+        last_beat_cycle <= cycle;
+      end
+    end
+    if (watch_hit && xrsp_valid) begin
+      first_valid_cycle <= cycle;
+      watch_hit <= 1'b0;
+    end
+  end
+
+  // stimulus
+  function automatic logic [ADDR_BITS-1:0] line_address(logic [9:0] tag, logic [21:0] high, logic half);
+    logic [ADDR_BITS-1:0] a;
+    a         = '0;
+    a[39:30]  = tag;
+    a[29:8]   = high;
+    a[0]      = half;
+    a[7:3]    = INSTANCE ^ a[19:15];
+    a[2:1]    = SLICE ^ a[14:13];
+    return a;
+  endfunction
+
+  function automatic logic [LINE_BITS-1:0] raw_line(int seed);
+    logic [LINE_BITS-1:0] d;
+    for (int k = 0; k < 16; k++) begin
+      d[32*k +: 32] = 32'h9e37_79b9 * (seed + k + 1) ^ 32'h5bd1_e995 * (k + 7);
+    end
+    return d;
+  endfunction
+
+  // eight 64-bit words near a common base compress to B8D1
+  function automatic logic [LINE_BITS-1:0] small_line(int seed);
+    logic [LINE_BITS-1:0] d;
+    for (int k = 0; k < 8; k++) begin
+      d[64*k +: 64] = 64'h0000_7f00_1234_0000 + 64'(seed * 16 + k);
+    end
+    return d;
+  endfunction
+
+  task automatic send(logic [2:0] opcode, logic [ID_BITS-1:0] id, logic [ADDR_BITS-1:0] addr,
+                      logic [LINE_BITS-1:0] data, logic pred);
+    @(negedge clk);
+    xreq_valid  <= 1'b1;
+    xreq_opcode <= opcode;
+    xreq_id     <= id;
+    xreq_addr   <= addr;
+    xreq_data   <= data;
+    xreq_pred   <= pred;
+    xreq_port   <= id[0];
+    xreq_hash   <= addr[16:0];
+    @(posedge clk);
+    while (!xreq_ready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    xreq_valid <= 1'b0;
+  endtask
+
+  // requests on consecutive cycles while the slice is ready
+  task automatic send_lookups(int count, logic [ID_BITS-1:0] first_id, int stride);
+    @(negedge clk);
+    for (int k = 0; k < count; k++) begin
+      xreq_valid  <= 1'b1;
+      xreq_opcode <= OP_LOOKUP;
+      xreq_id     <= first_id + ID_BITS'(k);
+      xreq_addr   <= stream[(stride * k) % 16];
+      xreq_data   <= '0;
+      xreq_pred   <= 1'b0;
+      xreq_port   <= k[0];
+      xreq_hash   <= stream[(stride * k) % 16][16:0];
+      @(posedge clk);
+      while (!xreq_ready) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+    end
+    xreq_valid <= 1'b0;
+  endtask
+
+  task automatic expect_response(string name, logic [2:0] opcode, logic [ID_BITS-1:0] id,
+                                 logic [ADDR_BITS-1:0] addr, logic [LINE_BITS-1:0] data);
+    response_t r;
+    int        waited;
+    waited = 0;
+    while (responses.size() == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (responses.size() == 0) begin
+      fail($sformatf("%s: no response", name));
+      return;
+    end
+    r = responses.pop_front();
+    if (break_expect) begin
+      data = ~data;
+    end
+    if (r.opcode != opcode || r.id != id || r.addr != addr || r.port != id[0]) begin
+      fail($sformatf("%s: got opcode %0d id %0d addr %h, expected opcode %0d id %0d addr %h",
+                     name, r.opcode, r.id, r.addr, opcode, id, addr));
+    end else if ((opcode == RSP_HIT || opcode == RSP_VICTIM || opcode == RSP_MISS || opcode == RSP_DONE) && r.data != data) begin
+      fail($sformatf("%s: data differs", name));
+    end
+  endtask
+
+  // responses of different lines may come in any order
+  task automatic expect_hits(string name, int count, logic [ID_BITS-1:0] first_id, int range, int stride);
+    response_t r;
+    int        waited;
+    int        index;
+    for (int k = 0; k < count; k++) begin
+      waited = 0;
+      while (responses.size() == 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (responses.size() == 0) begin
+        fail($sformatf("%s: %0d responses missing", name, count - k));
+        return;
+      end
+      r = responses.pop_front();
+      index = int'(r.id - first_id);
+      if (r.opcode != RSP_HIT || index < 0 || index >= range || r.addr != stream[(stride * index) % 16]) begin
+        fail($sformatf("%s: unexpected opcode %0d id %0d addr %h", name, r.opcode, r.id, r.addr));
+      end else if (r.data != (break_expect ? ~raw_line(100 + (stride * index) % 16) : raw_line(100 + (stride * index) % 16))) begin
+        fail($sformatf("%s: data differs for id %0d", name, r.id));
+      end
+    end
+  endtask
+
+  task automatic expect_quiet(string name, int cycles);
+    repeat (cycles) @(posedge clk);
+    if (responses.size() != 0) begin
+      fail($sformatf("%s: %0d unexpected responses, first opcode %0d", name, responses.size(), responses[0].opcode));
+      responses.delete();
+    end
+  endtask
+
+  task automatic expect_update(string name, int updates_before, logic [HASH_BITS-1:0] hash, logic index);
+    repeat (4) @(posedge clk);
+    if (update_count != updates_before + 1 || last_update_hash != hash || last_update_index != index) begin
+      fail($sformatf("%s: predictor update count %0d hash %h index %0d, expected one with hash %h index %0d",
+                     name, update_count - updates_before, last_update_hash, last_update_index, hash, index));
+    end
+  endtask
+
+  logic [ADDR_BITS-1:0] x1;
+  logic [ADDR_BITS-1:0] x2;
+  logic [ADDR_BITS-1:0] x3;
+  logic [ADDR_BITS-1:0] x4;
+  logic [ADDR_BITS-1:0] p;
+  logic [ADDR_BITS-1:0] q;
+  logic [ADDR_BITS-1:0] r;
+  logic [ADDR_BITS-1:0] x5;
+  logic [ADDR_BITS-1:0] stream [16];
+  int                   updates_before;
+  int                   writes_before;
+  longint               start_cycle;
+  longint               end_cycle;
+
+  initial begin
+    break_expect = $test$plusargs("break_expect");
+
+    // reset: closed until a sweep
+    repeat (4) @(posedge clk);
+    if (xreq_ready) begin
+      fail("ready during reset");
+    end
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (8) @(posedge clk);
+    if (xreq_ready || sweep_done) begin
+      fail("ready or sweep done before any sweep");
+    end
+
+    $display("case sweep");
+    @(negedge clk);
+    sweep_start <= 1'b1;
+    sweep_count <= 24'd64;
+    @(negedge clk);
+    sweep_start <= 1'b0;
+    repeat (4) @(posedge clk);
+    while (!sweep_done) begin
+      @(posedge clk);
+    end
+    if (u_dram.writes != 64) begin
+      fail($sformatf("sweep wrote %0d sets", u_dram.writes));
+    end
+    repeat (4) @(posedge clk);
+    if (!xreq_ready || !slice_idle) begin
+      fail("not ready or not idle after the sweep");
+    end
+
+    $display("case lookup miss");
+    x1 = line_address(10'd2, 22'd3, 1'b1);
+    watch_command = 1'b1;
+    send(OP_LOOKUP, 8'd2, x1, '0, 1'b0);
+    expect_response("lookup miss", RSP_MISS, 8'd2, x1, '0);
+    // a value seen at an edge was loaded at the edge before
+    if (command_cycle - 1 - accept_cycle != SLICE_CMD_EDGES) begin
+      fail($sformatf("command %0d edges after the slice input register, expected %0d", command_cycle - 1 - accept_cycle, SLICE_CMD_EDGES));
+    end
+    $display("FIGURE slice_cmd_edges %0d", command_cycle - 1 - accept_cycle);
+    if (u_dram.reads != 2) begin
+      fail($sformatf("miss read %0d slots, expected 2", u_dram.reads));
+    end
+
+    $display("case install raw");
+    updates_before = update_count;
+    send(OP_INSTALL, 8'd4, x1, raw_line(1), 1'b0);
+    expect_response("install raw", RSP_DONE, 8'd4, x1, '0);
+    expect_update("install raw", updates_before, x1[16:0], 1'b0);
+
+    $display("case hit raw");
+    repeat (10) @(posedge clk);
+    watch_hit = 1'b1;
+    send(OP_LOOKUP, 8'd6, x1, '0, 1'b0);
+    expect_response("hit raw", RSP_HIT, 8'd6, x1, raw_line(1));
+    if (first_valid_cycle - last_beat_cycle != 8) begin
+      fail($sformatf("hit response at edge %0d after the last beat, expected 8", first_valid_cycle - last_beat_cycle));
+    end
+    $display("FIGURE slice_hit_edges %0d", first_valid_cycle - last_beat_cycle);
+
+    $display("case second probe");
+    updates_before = update_count;
+    send(OP_LOOKUP, 8'd8, x1, '0, 1'b1);
+    expect_response("second probe", RSP_HIT, 8'd8, x1, raw_line(1));
+    expect_update("second probe", updates_before, x1[16:0], 1'b0);
+
+    $display("case install compressed");
+    x2 = line_address(10'd4, 22'd5, 1'b1);
+    updates_before = update_count;
+    send(OP_INSTALL, 8'd10, x2, small_line(2), 1'b0);
+    expect_response("install compressed", RSP_DONE, 8'd10, x2, '0);
+    expect_update("install compressed", updates_before, x2[16:0], 1'b1);
+    send(OP_LOOKUP, 8'd12, x2, '0, 1'b1);
+    expect_response("hit compressed", RSP_HIT, 8'd12, x2, small_line(2));
+
+    $display("case install present");
+    writes_before = u_dram.writes;
+    send(OP_INSTALL, 8'd14, x1, raw_line(99), 1'b0);
+    expect_response("install present", RSP_DONE, 8'd14, x1, '0);
+    repeat (10) @(posedge clk);
+    if (u_dram.writes != writes_before) begin
+      fail("install of a present line wrote");
+    end
+    send(OP_LOOKUP, 8'd16, x1, '0, 1'b0);
+    expect_response("install present keeps", RSP_HIT, 8'd16, x1, raw_line(1));
+
+    $display("case clean displaced");
+    x3 = line_address(10'd6, 22'd3, 1'b1);
+    send(OP_WRITEBACK, 8'd18, x3, raw_line(3), 1'b0);
+    expect_response("clean displaced", RSP_DONE, 8'd18, x3, '0);
+    send(OP_LOOKUP, 8'd20, x1, '0, 1'b0);
+    expect_response("displaced line misses", RSP_MISS, 8'd20, x1, '0);
+
+    $display("case dirty victim");
+    x4 = line_address(10'd8, 22'd3, 1'b1);
+    send(OP_WRITEBACK, 8'd22, x4, raw_line(4), 1'b0);
+    expect_response("dirty victim", RSP_VICTIM, 8'd22, x3, raw_line(3));
+    expect_response("dirty victim done", RSP_DONE, 8'd22, x4, '0);
+    send(OP_LOOKUP, 8'd24, x4, '0, 1'b0);
+    expect_response("writeback hit", RSP_HIT, 8'd24, x4, raw_line(4));
+
+    $display("case pair");
+    p = line_address(10'd10, 22'd9, 1'b0);
+    q = line_address(10'd12, 22'd9, 1'b1);
+    r = line_address(10'd14, 22'd9, 1'b0);
+    send(OP_WRITEBACK, 8'd26, p, small_line(5), 1'b0);
+    expect_response("pair p", RSP_DONE, 8'd26, p, '0);
+    send(OP_WRITEBACK, 8'd28, q, small_line(6), 1'b0);
+    expect_response("pair q", RSP_DONE, 8'd28, q, '0);
+    send(OP_LOOKUP, 8'd30, p, '0, 1'b1);
+    expect_response("pair hit p", RSP_HIT, 8'd30, p, small_line(5));
+    send(OP_LOOKUP, 8'd32, q, '0, 1'b1);
+    expect_response("pair hit q", RSP_HIT, 8'd32, q, small_line(6));
+    send(OP_WRITEBACK, 8'd34, r, raw_line(7), 1'b0);
+    expect_response("pair victim p", RSP_VICTIM, 8'd34, p, small_line(5));
+    expect_response("pair victim q", RSP_VICTIM, 8'd34, q, small_line(6));
+    expect_response("pair raw done", RSP_DONE, 8'd34, r, '0);
+
+    $display("case move");
+    x5 = line_address(10'd16, 22'd12, 1'b1);
+    send(OP_WRITEBACK, 8'd36, x5, raw_line(8), 1'b0);
+    expect_response("move raw", RSP_DONE, 8'd36, x5, '0);
+    send(OP_WRITEBACK, 8'd38, x5, small_line(9), 1'b0);
+    expect_response("move compressed", RSP_DONE, 8'd38, x5, '0);
+    updates_before = update_count;
+    send(OP_LOOKUP, 8'd40, x5, '0, 1'b0);
+    expect_response("move hit", RSP_HIT, 8'd40, x5, small_line(9));
+    expect_update("move hit", updates_before, x5[16:0], 1'b1);
+    if (u_dram.peek({12'd0, 10'd12, 1'b1}) != '0) begin
+      fail("old raw copy left at the TSI set");
+    end
+
+    $display("case stray beat");
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    stray_inject <= 1'b1;
+    @(negedge clk);
+    stray_inject <= 1'b0;
+    repeat (4) @(posedge clk);
+    if (stray_count != 1) begin
+      fail($sformatf("%0d stray beats counted, expected 1", stray_count));
+    end
+    send(OP_LOOKUP, 8'd42, x4, '0, 1'b0);
+    expect_response("after stray", RSP_HIT, 8'd42, x4, raw_line(4));
+
+    $display("case stream");
+    for (int k = 0; k < 16; k++) begin
+      stream[k] = line_address(10'd20 + 10'(2 * k), 22'd16 + 22'(k), 1'b0);
+      send(OP_INSTALL, 8'(64 + 2 * k), stream[k], raw_line(100 + k), 1'b0);
+    end
+    repeat (200) @(posedge clk);
+    if (responses.size() != 16) begin
+      fail($sformatf("stream install: %0d responses", responses.size()));
+    end
+    responses.delete();
+    fork
+      begin
+        send_lookups(128, 8'd0, 1);
+      end
+      begin
+        expect_hits("stream hit", 32, 8'd0, 128, 1);
+        start_cycle = cycle;
+        expect_hits("stream hit", 64, 8'd0, 128, 1);
+        end_cycle = cycle;
+        expect_hits("stream hit", 32, 8'd0, 128, 1);
+      end
+    join
+    $display("FIGURE slice_lookups_per_kcycle %0d", 64 * 1000 / (end_cycle - start_cycle));
+    if (64 * 1000 / (end_cycle - start_cycle) < 450) begin
+      fail("stream below 0.45 lookups a cycle");
+    end
+
+    $display("case backpressure");
+    random_ready = 1'b1;
+    fork
+      begin
+        send_lookups(32, 8'd200, 3);
+      end
+      begin
+        expect_hits("backpressure hit", 32, 8'd200, 32, 3);
+      end
+    join
+    random_ready = 1'b0;
+
+    expect_quiet("end", 50);
+    if (!slice_idle) begin
+      fail("slice not idle at the end");
+    end
+    if (u_dram.errors != 0) begin
+      fail($sformatf("%0d DRAM protocol errors", u_dram.errors));
+    end
+
+    if (failures == 0) begin
+      $display("SLICE PASS");
+    end else begin
+      $display("SLICE FAIL (%0d)", failures);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("SLICE FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
