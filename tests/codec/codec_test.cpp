@@ -418,9 +418,10 @@ struct Vector {
   uint8_t payload[32];
 };
 
+// a field is one hex number, most significant byte first
 static bool parse_hex_bytes(const std::string& s, uint8_t* out, int count) {
   if (int(s.size()) != 2 * count) return false;
-  for (int i = 0; i < count; i++) out[i] = uint8_t(std::stoul(s.substr(2 * i, 2), nullptr, 16));
+  for (int i = 0; i < count; i++) out[count - 1 - i] = uint8_t(std::stoul(s.substr(2 * i, 2), nullptr, 16));
   return true;
 }
 
@@ -444,7 +445,7 @@ static std::vector<Vector> read_vectors(const char* path) {
     x.enc = std::stoi(enc, nullptr, 16);
     x.size = std::stoi(size, nullptr, 16);
     x.fits = std::stoi(fits, nullptr, 16) != 0;
-    if (x.fits && !parse_hex_bytes(payload, x.payload, 32)) {
+    if (!parse_hex_bytes(payload, x.payload, 32)) {
       fail("vector file", "cannot parse payload on line " + std::to_string(number));
       continue;
     }
@@ -529,8 +530,8 @@ static std::vector<Code> run_compressor(const std::vector<Line>& lines, bool gap
                                  code_text(ref.enc, ref.size, ref.fits, want));
         if (i < expected_given.size() && expected_given[i]) {
           const Code& e = expected_codes[i];
-          Bits vector_payload = e.fits ? bytes_bits(e.payload, 32) : Bits(256);
-          bool same = bool(top->c_out_fits) == e.fits && (!e.fits || (top->c_out_enc == e.enc && top->c_out_size == e.size)) &&
+          Bits vector_payload = bytes_bits(e.payload, 32);
+          bool same = bool(top->c_out_fits) == e.fits && top->c_out_enc == e.enc && top->c_out_size == e.size &&
                       (!expected_payload[i] || pay == vector_payload);
           if (!same)
             fail("compressor against vector", "line " + line_bits(lines[i]).hex() + " got " +
@@ -1003,8 +1004,7 @@ int main(int argc, char** argv) {
     for (std::size_t i = 0; i < vectors.size(); i++) {
       Code ref = compress(vectors[i].line);
       const Vector& v = vectors[i];
-      bool same = ref.fits == v.fits && (!v.fits || (ref.enc == v.enc && ref.size == v.size &&
-                                                     std::memcmp(ref.payload, v.payload, 32) == 0));
+      bool same = ref.fits == v.fits && ref.enc == v.enc && ref.size == v.size && std::memcmp(ref.payload, v.payload, 32) == 0;
       if (!same)
         fail("vector", "case " + std::to_string(i) + " line " + line_bits(v.line).hex() + " vector " +
                            code_text(v.enc, v.size, v.fits, bytes_bits(v.payload, 32)) + " reference " +
