@@ -18,7 +18,6 @@ module msc_crq
   output logic [4:0]            in_entry,
   output logic                  space,
 
-  input  logic                  comp_fire,
   input  logic                  stash_valid,
   input  logic [4:0]            stash_entry,
   input  logic                  stash_fits,
@@ -328,7 +327,7 @@ module msc_crq
   end
 
   assign rsp_room  = (5'(rsp_inflight) + 5'(rsp_held)) < 5'(RSP_ROOM);
-  assign pack_room = !pack_busy_q && (victim_count <= 3'(VICTIM_DEPTH - 2)) && !comp_fire;
+  assign pack_room = !pack_busy_q && (victim_count <= 3'(VICTIM_DEPTH - 2));
 
   for (genvar e = 0; e < N; e++) begin : g_op
     assign op_req[e] = ((state_q[e] == ST_WR_PACK0) && pack_room && pack_space) ||
@@ -603,9 +602,10 @@ module msc_crq
   assign upd_hash  = s3_hash;
   assign upd_index = (s3_op == OP_DONE) ? s3_update : s3_probe_bai;
 
-  assign new_victims      = (s3_op == OP_PACK) ? (pk_victim_valid & pk_victim_dirty) : 2'b00;
+  // the compressor's stash write takes the write buffer first, and a pack it displaces runs again
+  assign pk_write         = (s3_op == OP_PACK) && !stash_valid;
+  assign new_victims      = pk_write ? (pk_victim_valid & pk_victim_dirty) : 2'b00;
   assign new_victim_count = 2'(new_victims[0]) + 2'(new_victims[1]);
-  assign pk_write         = s3_op == OP_PACK;
   assign pk_waddr         = {s3_entry, s3_other};
 
   always_ff @(posedge clk) begin
@@ -742,7 +742,11 @@ module msc_crq
           end
           ST_WR_PBUSY: begin
             if ((s3_op == OP_PACK) && (s3_entry == 5'(e))) begin
-              state_q[e] <= (!s3_other && other_q[e]) ? ST_WR_PACK1 : ST_WR_WRITE0;
+              if (!pk_write) begin
+                state_q[e] <= s3_other ? ST_WR_PACK1 : ST_WR_PACK0;
+              end else begin
+                state_q[e] <= (!s3_other && other_q[e]) ? ST_WR_PACK1 : ST_WR_WRITE0;
+              end
             end
           end
           ST_WR_WRITE0: begin
@@ -800,7 +804,7 @@ module msc_crq
             found_pair_q[e] <= 1'b1;
           end
         end
-        if ((s3_op == OP_PACK) && (s3_entry == 5'(e))) begin
+        if (pk_write && (s3_entry == 5'(e))) begin
           victims_q[e] <= victims_q[e] + new_victim_count;
         end
         if (victim_sent && (sent_entry == 5'(e))) begin
@@ -831,6 +835,5 @@ module msc_crq
   assert property (@(posedge clk) disable iff (!rst_n) victim_count <= 3'(VICTIM_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) (s3_op == OP_PACK) |-> pk_out_valid);
   assert property (@(posedge clk) disable iff (!rst_n) (s3_op != OP_NONE && s3_op != OP_PACK) |-> tc_out_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(stash_valid && pk_write));
 
 endmodule

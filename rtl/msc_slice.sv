@@ -181,9 +181,6 @@ module msc_slice
   logic [255:0]          comp_payload;
   logic [LINE_BITS-1:0]  comp_data;
   logic [4:0]            comp_entry;
-  logic                  comp_fire;
-
-  assign comp_fire = in_valid_q && in_line && comp_in_ready;
 
   msc_compressor #(.SIDE(5)) u_comp (
     .clk        (clk),
@@ -568,7 +565,6 @@ module msc_slice
     .in_hash         (in_hash_q),
     .in_entry        (in_entry),
     .space           (queue_space),
-    .comp_fire       (comp_fire),
     .stash_valid     (comp_valid),
     .stash_entry     (comp_entry),
     .stash_fits      (comp_fits),

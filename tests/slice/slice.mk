@@ -44,19 +44,27 @@ $(SLICE_BUILD)/obj/Vslice_tb: $(SLICE_SOURCES) tests/slice/slice.mk
 	  --top-module slice_tb -Mdir $(SLICE_BUILD)/obj $(SLICE_SOURCES) > $(SLICE_BUILD)/build.log 2>&1 \
 	  || (tail -30 $(SLICE_BUILD)/build.log; false)
 
-# the run must pass, and the run with every expected line inverted must fail
+# the directed run and two random runs must pass, and each with every expected line inverted must fail
+SLICE_RUNS := directed random_1 random_2
+
 .PHONY: test-slice
 test-slice: $(SLICE_BUILD)/obj/Vslice_tb
 	@status=0; \
-	$(SLICE_BUILD)/obj/Vslice_tb > $(SLICE_BUILD)/smoke.log 2>&1; \
-	grep -E '^(FIGURE|FAIL)' $(SLICE_BUILD)/smoke.log; \
-	verdict=$$(grep -E '^SLICE (PASS|FAIL)' $(SLICE_BUILD)/smoke.log | tail -1); \
-	echo "smoke: $${verdict:-no verdict}"; \
-	case "$$verdict" in "SLICE PASS") ;; *) status=1 ;; esac; \
-	$(SLICE_BUILD)/obj/Vslice_tb +break_expect > $(SLICE_BUILD)/break_expect.log 2>&1; \
-	if grep -q '^SLICE FAIL' $(SLICE_BUILD)/break_expect.log; then \
-	  echo "break_expect: failed as it must"; \
-	else \
-	  echo "break_expect: passed a wrong expectation"; status=1; \
-	fi; \
+	for run in $(SLICE_RUNS); do \
+	  case $$run in \
+	    random_*) plusargs="+random +verilator+seed+$${run#random_}" ;; \
+	    *) plusargs="" ;; \
+	  esac; \
+	  $(SLICE_BUILD)/obj/Vslice_tb $$plusargs > $(SLICE_BUILD)/$$run.log 2>&1; \
+	  grep -E '^(FIGURE|FAIL|random:)' $(SLICE_BUILD)/$$run.log; \
+	  verdict=$$(grep -E '^SLICE (PASS|FAIL)' $(SLICE_BUILD)/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SLICE PASS") ;; *) status=1 ;; esac; \
+	  $(SLICE_BUILD)/obj/Vslice_tb $$plusargs +break_expect > $(SLICE_BUILD)/$$run.break_expect.log 2>&1; \
+	  if grep -q '^SLICE FAIL' $(SLICE_BUILD)/$$run.break_expect.log; then \
+	    echo "$$run with a wrong expectation: failed as it must"; \
+	  else \
+	    echo "$$run with a wrong expectation: passed"; status=1; \
+	  fi; \
+	done; \
 	exit $$status

@@ -165,8 +165,10 @@ module slice_tb;
   always @(negedge clk) begin
     if (random_ready) begin
       xrsp_ready <= ($urandom_range(0, 1) == 1);
+      cmd_stall  <= ($urandom_range(0, 3) == 0);
     end else begin
       xrsp_ready <= 1'b1;
+      cmd_stall  <= 1'b0;
     end
   end
 
@@ -334,6 +336,239 @@ module slice_tb;
     end
   endtask
 
+
+  // reference of the cache semantics, executed in the order the slice accepts requests
+  typedef struct {
+    logic [1:0]           format;
+    logic [9:0]           raw_tag;
+    logic                 raw_dirty;
+    logic [LINE_BITS-1:0] raw_data;
+    logic [1:0]           half_valid;
+    logic [9:0]           half_tag [2];
+    logic [1:0]           half_dirty;
+    logic [LINE_BITS-1:0] half_data [2];
+  } slot_t;
+
+  typedef struct {
+    logic [2:0]           opcode;
+    logic [ADDR_BITS-1:0] addr;
+    logic [LINE_BITS-1:0] data;
+  } expect_t;
+
+  slot_t   slots [int];
+  expect_t expected [int][$];
+  int      outstanding = 0;
+
+  function automatic logic [LNUM_BITS-1:0] line_number(logic [ADDR_BITS-1:0] a);
+    return {a[39:8], a[0]};
+  endfunction
+
+  function automatic int tsi_set(logic [LNUM_BITS-1:0] l);
+    return int'(l[22:0]);
+  endfunction
+
+  function automatic int bai_set(logic [LNUM_BITS-1:0] l);
+    return int'({l[22:1], l[23]});
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] rebuild(logic [LNUM_BITS-1:0] l);
+    logic [ADDR_BITS-1:0] a;
+    a[39:8] = l[32:1];
+    a[0]    = l[0];
+    a[7:3]  = INSTANCE ^ a[19:15];
+    a[2:1]  = SLICE ^ a[14:13];
+    return a;
+  endfunction
+
+  function automatic slot_t empty_slot();
+    slot_t empty;
+    empty = '{default: '0, half_tag: '{default: '0}, half_data: '{default: '0}};
+    return empty;
+  endfunction
+
+  function automatic slot_t slot_at(int set);
+    if (slots.exists(set)) begin
+      return slots[set];
+    end
+    return empty_slot();
+  endfunction
+
+  task automatic model_victim(int id, logic [LNUM_BITS-1:0] l, logic dirty, logic [LINE_BITS-1:0] data, logic [LNUM_BITS-1:0] own);
+    if (dirty && l != own) begin
+      expected[id].push_back('{RSP_VICTIM, rebuild(l), data});
+    end
+  endtask
+
+  task automatic model_request(int id, logic [2:0] opcode, logic [ADDR_BITS-1:0] a, logic [LINE_BITS-1:0] data, bit fits);
+    logic [LNUM_BITS-1:0] l;
+    logic [9:0]           tag;
+    logic                 half;
+    int                   tsi;
+    int                   bai;
+    slot_t                ts;
+    slot_t                bs;
+    bit                   found_tsi;
+    bit                   found_bai;
+    bit                   dirty;
+
+    l    = line_number(a);
+    tag  = l[32:23];
+    half = l[0];
+    tsi  = tsi_set(l);
+    bai  = bai_set(l);
+    ts   = slot_at(tsi);
+    bs   = slot_at(bai);
+    found_tsi = (ts.format == FMT_RAW) && (ts.raw_tag == tag);
+    found_bai = (bs.format == FMT_PAIR) && bs.half_valid[half] && (bs.half_tag[half] == tag);
+    expected[id] = {};
+
+    if (opcode == OP_LOOKUP) begin
+      if (found_tsi) begin
+        expected[id].push_back('{RSP_HIT, a, ts.raw_data});
+      end else if (found_bai) begin
+        expected[id].push_back('{RSP_HIT, a, bs.half_data[half]});
+      end else begin
+        expected[id].push_back('{RSP_MISS, a, '0});
+      end
+      return;
+    end
+
+    if (opcode == OP_INSTALL && (found_tsi || found_bai)) begin
+      expected[id].push_back('{RSP_DONE, a, '0});
+      return;
+    end
+
+    dirty = opcode == OP_WRITEBACK;
+    if (fits) begin
+      if (bs.format == FMT_RAW) begin
+        model_victim(id, {bs.raw_tag, 23'(bai)}, bs.raw_dirty, bs.raw_data, l);
+        bs.format     = FMT_PAIR;
+        bs.half_valid = 2'b00;
+      end else if (bs.format != FMT_PAIR) begin
+        bs.format     = FMT_PAIR;
+        bs.half_valid = 2'b00;
+      end else if (bs.half_valid[0] && !half) begin
+        model_victim(id, {bs.half_tag[0], 22'(bai >> 1), 1'b0}, bs.half_dirty[0], bs.half_data[0], l);
+      end else if (bs.half_valid[1] && half) begin
+        model_victim(id, {bs.half_tag[1], 22'(bai >> 1), 1'b1}, bs.half_dirty[1], bs.half_data[1], l);
+      end
+      bs.half_valid[half] = 1'b1;
+      bs.half_tag[half]   = tag;
+      bs.half_dirty[half] = dirty;
+      bs.half_data[half]  = data;
+      slots[bai] = bs;
+      if (dirty && tsi != bai && found_tsi) begin
+        slots[tsi] = empty_slot();
+      end
+    end else begin
+      if (ts.format == FMT_RAW) begin
+        model_victim(id, {ts.raw_tag, 23'(tsi)}, ts.raw_dirty, ts.raw_data, l);
+      end else if (ts.format == FMT_PAIR) begin
+        for (int h = 0; h < 2; h++) begin
+          if (ts.half_valid[h]) begin
+            model_victim(id, {ts.half_tag[h], 22'(tsi >> 1), 1'(h)}, ts.half_dirty[h], ts.half_data[h], l);
+          end
+        end
+      end
+      ts = empty_slot();
+      ts.format    = FMT_RAW;
+      ts.raw_tag   = tag;
+      ts.raw_dirty = dirty;
+      ts.raw_data  = data;
+      slots[tsi] = ts;
+      if (dirty && tsi != bai && found_bai) begin
+        bs.half_valid[half] = 1'b0;
+        if (bs.half_valid == 2'b00) begin
+          bs = empty_slot();
+        end
+        slots[bai] = bs;
+      end
+    end
+    expected[id].push_back('{RSP_DONE, a, '0});
+  endtask
+
+  task automatic random_check(int total);
+    response_t r;
+    expect_t   e;
+    int        seen;
+    int        waited;
+    int        count [8];
+    seen  = 0;
+    count = '{default: 0};
+    while (seen < total) begin
+      waited = 0;
+      while (responses.size() == 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (responses.size() == 0) begin
+        fail($sformatf("random: %0d responses missing", total - seen));
+        return;
+      end
+      r = responses.pop_front();
+      if (!expected.exists(int'(r.id)) || expected[int'(r.id)].size() == 0) begin
+        fail($sformatf("random: response opcode %0d for id %0d that expects none", r.opcode, r.id));
+        continue;
+      end
+      e = expected[int'(r.id)].pop_front();
+      if (break_expect) begin
+        e.data = ~e.data;
+      end
+      if (r.opcode != e.opcode || r.addr != e.addr || r.data != e.data) begin
+        fail($sformatf("random: id %0d got opcode %0d addr %h, expected opcode %0d addr %h%s", r.id, r.opcode, r.addr,
+                       e.opcode, e.addr, (r.data != e.data) ? ", data differs" : ""));
+      end
+      count[r.opcode]++;
+      if (r.opcode != RSP_VICTIM) begin
+        seen++;
+        outstanding--;
+      end
+    end
+    $display("random: %0d HIT, %0d MISS, %0d VICTIM, %0d DONE", count[RSP_HIT], count[RSP_MISS], count[RSP_VICTIM], count[RSP_DONE]);
+  endtask
+
+  // random lines of two slot pairs, from both ports, with up to 12 requests outstanding
+  task automatic random_traffic(int count);
+    logic [ADDR_BITS-1:0] a;
+    logic [2:0]           opcode;
+    logic [LINE_BITS-1:0] data;
+    bit                   fits;
+    int                   id;
+    int                   choice;
+    id = 0;
+    for (int k = 0; k < count; k++) begin
+      while (outstanding >= 12 || (expected.exists(id) && expected[id].size() != 0)) begin
+        @(negedge clk);
+      end
+      a      = line_address(10'($urandom_range(0, 5)), 22'($urandom_range(20, 21)), 1'($urandom_range(0, 1)));
+      choice = $urandom_range(0, 9);
+      opcode = (choice < 5) ? OP_LOOKUP : (choice < 7) ? OP_INSTALL : OP_WRITEBACK;
+      fits   = $urandom_range(0, 1) == 1;
+      data   = fits ? small_line($urandom_range(0, 1000)) : raw_line($urandom_range(0, 1000));
+      @(negedge clk);
+      xreq_valid  <= 1'b1;
+      xreq_opcode <= opcode;
+      xreq_id     <= ID_BITS'(id);
+      xreq_addr   <= a;
+      xreq_data   <= data;
+      xreq_pred   <= 1'($urandom_range(0, 1));
+      xreq_port   <= 1'(id);
+      xreq_hash   <= a[16:0];
+      @(posedge clk);
+      while (!xreq_ready) begin
+        @(posedge clk);
+      end
+      model_request(id, opcode, a, data, fits);
+      outstanding++;
+      @(negedge clk);
+      xreq_valid <= 1'b0;
+      if ($urandom_range(0, 3) == 0) begin
+        repeat ($urandom_range(1, 20)) @(negedge clk);
+      end
+      id = (id + 1) % 64;
+    end
+  endtask
+
   logic [ADDR_BITS-1:0] x1;
   logic [ADDR_BITS-1:0] x2;
   logic [ADDR_BITS-1:0] x3;
@@ -381,6 +616,34 @@ module slice_tb;
       fail("not ready or not idle after the sweep");
     end
 
+    if ($test$plusargs("random")) begin
+      $display("case random");
+      random_ready = 1'b1;
+      fork
+        random_traffic(600);
+        random_check(600);
+      join
+      random_ready = 1'b0;
+      expect_quiet("random end", 50);
+      if (!slice_idle) begin
+        fail("slice not idle after the random run");
+      end
+      if (u_dram.errors != 0) begin
+        fail($sformatf("%0d DRAM protocol errors", u_dram.errors));
+      end
+    end else begin
+      directed();
+    end
+
+    if (failures == 0) begin
+      $display("SLICE PASS");
+    end else begin
+      $display("SLICE FAIL (%0d)", failures);
+    end
+    $finish;
+  end
+
+  task automatic directed();
     $display("case lookup miss");
     x1 = line_address(10'd2, 22'd3, 1'b1);
     watch_command = 1'b1;
@@ -542,14 +805,7 @@ module slice_tb;
     if (u_dram.errors != 0) begin
       fail($sformatf("%0d DRAM protocol errors", u_dram.errors));
     end
-
-    if (failures == 0) begin
-      $display("SLICE PASS");
-    end else begin
-      $display("SLICE FAIL (%0d)", failures);
-    end
-    $finish;
-  end
+  endtask
 
   initial begin
     #200000;
