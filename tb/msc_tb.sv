@@ -1030,6 +1030,8 @@ module msc_tb;
     repeat (300) @(posedge clk);
     stop_traffic = 1;
     reset_begin();
+    // ready may stay high for three edges of reset, and a request taken then is lost
+    repeat (5) @(posedge clk);
     send(0, OP_WRITEBACK, line_at(0, 10'h2f0, 5'd1, 1'b1), make_compressible(), rq_writeback);
     send(0, OP_INSTALL, line_at(2, 10'h2f1, 5'd2, 1'b0), make_any(), rq_install);
     send(1, OP_LOOKUP, line_at(3, 10'h2f2, 5'd4, 1'b1), '0, rq_lookup);
