@@ -33,6 +33,10 @@ read_rtl -top $top -ignore_assertions {*}$blackboxes {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Port budgets count from the registers' mean clock arrival, as sign-off counts them, so
+# the ports here must not gain or lose the depth of the tree that synthesis foresees.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $::env(SYNTH_STAGES)
 
 report_results > $reports/synth_results.txt
