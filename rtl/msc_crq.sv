@@ -73,7 +73,6 @@ module msc_crq
   output logic [ADDR_BITS-1:0]  rsp_addr,
   output logic                  rsp_port,
   output logic [4:0]            rsp_entry,
-  input  logic [3:0]            rsp_held,
   input  logic                  sent_valid,
   input  logic [2:0]            sent_opcode,
   input  logic                  sent_port,
@@ -153,7 +152,7 @@ module msc_crq
   logic [N-1:0]         lookup;
   logic [N-1:0]         writeback;
   logic [N-1:0]         same;
-  logic [N-1:0]         depend_clear;
+  logic [N-1:0]         depend_clear_q;
   logic [N-1:0]         acked;
 
   for (genvar e = 0; e < N; e++) begin : g_flags
@@ -162,7 +161,6 @@ module msc_crq
     assign lookup[e]       = kind_q[e] == 2'd0;
     assign writeback[e]    = kind_q[e] == 2'd2;
     assign same[e]         = addr_q[e][0] == addr_q[e][30];
-    assign depend_clear[e] = depend_q[e] == '0;
 
     // victims of one port are acknowledged in the order they were sent
     assign distance = ack_count_q[port_q[e]] - seq_q[e];
@@ -229,19 +227,26 @@ module msc_crq
   logic [N-1:0]        cmd_is_write;
   logic [N-1:0]        cmd_use_bai;
   logic [N-1:0]        cmd_slot;
-  logic                write_room;
+  logic                write_room_q;
   logic                cmd_sel_write;
   logic                cmd_sel_slot;
   logic [SET_BITS-1:0] cmd_sel_set;
   logic [4:0]          cmd_sel_entry;
 
-  assign write_room = (5'(cmd_writes_held) + 5'(wr_count)) < 5'(WRITE_ROOM);
+  // counted one cycle late, so it leaves room for a write granted in the cycle between
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_room_q <= 1'b0;
+    end else begin
+      write_room_q <= (5'(cmd_writes_held) + 5'(wr_count) + 5'd2) <= 5'(WRITE_ROOM);
+    end
+  end
 
   for (genvar e = 0; e < N; e++) begin : g_cmd
     logic reading;
     assign reading         = (state_q[e] == ST_LK_READ) || (state_q[e] == ST_WR_READ0) || (state_q[e] == ST_WR_READ1);
     assign cmd_is_write[e] = (state_q[e] == ST_WR_WRITE0) || (state_q[e] == ST_WR_WRITE1);
-    assign cmd_req[e]      = cmd_space && ((reading && depend_clear[e]) || (cmd_is_write[e] && write_room));
+    assign cmd_req[e]      = cmd_space && ((reading && depend_clear_q[e]) || (cmd_is_write[e] && write_room_q));
     assign cmd_use_bai[e]  = (state_q[e] == ST_LK_READ)   ? (probe_q[e] ^ pred_q[e]) :
                              (state_q[e] == ST_WR_READ1)  ? 1'b1 :
                              (state_q[e] == ST_WR_WRITE0) ? fits_q[e] :
@@ -272,7 +277,7 @@ module msc_crq
   end
 
   // the sweep takes command cycles that no entry wants
-  assign sweep_grant = sweep_req && !cmd_any && cmd_space && write_room;
+  assign sweep_grant = sweep_req && !cmd_any && cmd_space && write_room_q;
   assign cmd_valid   = cmd_any || sweep_grant;
   assign cmd_write   = cmd_any ? cmd_sel_write : 1'b1;
   assign cmd_set     = cmd_any ? cmd_sel_set : sweep_set;
@@ -304,14 +309,20 @@ module msc_crq
   assign victim_waiting = victim_count != 3'd0;
 
   // operation arbitration: bursts first, then victims, then packs and DONEs of entries
-  logic [5:0]   rsp_pipe_q;
-  logic [3:0]   rsp_inflight;
+  logic [3:0]   rsp_slots_q;
   logic         rsp_room;
+  logic         rsp_issue;
   logic         pack_busy_q;
   logic         pack_room;
   logic [N-1:0] op_req;
   logic [N-1:0] op_grant;
   logic         op_any;
+  logic         pick_valid_q;
+  logic [4:0]   pick_entry_q;
+  logic         pick_pack_q;
+  logic         pick_other_q;
+  logic         pick_next;
+  logic         pick_ready;
   logic [4:0]   op_entry;
   logic         op_pack0;
   logic         op_pack1;
@@ -319,45 +330,58 @@ module msc_crq
   logic         take_victim;
   logic         take_entry;
 
-  always_comb begin
-    rsp_inflight = '0;
-    for (int k = 0; k < 6; k++) begin
-      rsp_inflight = rsp_inflight + 4'(rsp_pipe_q[k]);
-    end
-  end
-
-  assign rsp_room  = (5'(rsp_inflight) + 5'(rsp_held)) < 5'(RSP_ROOM);
+  // response slots are taken at issue and given back when the response leaves the slice
+  assign rsp_room  = rsp_slots_q < 4'(RSP_ROOM);
   assign pack_room = !pack_busy_q && (victim_count <= 3'(VICTIM_DEPTH - 2));
 
+  // an entry's pack or DONE is picked a cycle ahead and waits in the pick register
   for (genvar e = 0; e < N; e++) begin : g_op
-    assign op_req[e] = ((state_q[e] == ST_WR_PACK0) && pack_room && pack_space) ||
-                       ((state_q[e] == ST_WR_PACK1) && pack_room) ||
-                       ((state_q[e] == ST_WR_DONE) && rsp_room);
+    assign op_req[e] = ((state_q[e] == ST_WR_PACK0) || (state_q[e] == ST_WR_PACK1) || (state_q[e] == ST_WR_DONE)) &&
+                       !(pick_valid_q && (pick_entry_q == 5'(e)));
   end
 
+  assign pick_ready  = pick_pack_q ? (pack_room && (pick_other_q || pack_space)) : rsp_room;
   assign take_burst  = (burst_waiting || burst_valid) && (!burst_lookup || rsp_room);
   assign take_victim = !take_burst && victim_waiting && rsp_room;
-  assign take_entry  = !take_burst && !take_victim && op_any;
+  assign take_entry  = !take_burst && !take_victim && pick_valid_q && pick_ready;
+  assign pick_next   = !pick_valid_q || take_entry;
+  assign rsp_issue   = (take_burst && burst_lookup) || take_victim || (take_entry && !pick_pack_q);
 
   msc_slice_arb #(.N(N)) u_op_arb (
     .clk    (clk),
     .rst_n  (rst_n),
     .req    (op_req),
-    .advance(take_entry),
+    .advance(pick_next),
     .grant  (op_grant),
     .any    (op_any)
   );
 
-  always_comb begin
-    op_entry = '0;
-    op_pack0 = 1'b0;
-    op_pack1 = 1'b0;
-    for (int e = 0; e < N; e++) begin
-      op_entry = op_entry | ({5{op_grant[e]}} & 5'(e));
-      op_pack0 = op_pack0 | (op_grant[e] & (state_q[e] == ST_WR_PACK0));
-      op_pack1 = op_pack1 | (op_grant[e] & (state_q[e] == ST_WR_PACK1));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+    end else if (pick_next) begin
+      pick_valid_q <= op_any;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (pick_next) begin
+      pick_entry_q <= '0;
+      pick_pack_q  <= 1'b0;
+      pick_other_q <= 1'b0;
+      for (int e = 0; e < N; e++) begin
+        if (op_grant[e]) begin
+          pick_entry_q <= 5'(e);
+          pick_pack_q  <= state_q[e] != ST_WR_DONE;
+          pick_other_q <= state_q[e] == ST_WR_PACK1;
+        end
+      end
+    end
+  end
+
+  assign op_entry = pick_entry_q;
+  assign op_pack0 = pick_pack_q && !pick_other_q;
+  assign op_pack1 = pick_pack_q && pick_other_q;
 
   always_ff @(posedge clk) begin
     if (burst_valid && (burst_waiting || !take_burst)) begin
@@ -408,7 +432,7 @@ module msc_crq
       next_entry = victim_owner_q[victim_read_q[1:0]];
       next_slot  = victim_slot_q[victim_read_q[1:0]];
     end else if (take_entry) begin
-      next_op    = (op_pack0 || op_pack1) ? OP_PACK : OP_DONE;
+      next_op    = pick_pack_q ? OP_PACK : OP_DONE;
       next_entry = op_entry;
       next_slot  = op_pack1 ? !target_slot : target_slot;
     end
@@ -419,13 +443,11 @@ module msc_crq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s0_op       <= OP_NONE;
-      re_q        <= 1'b0;
-      rsp_pipe_q  <= '0;
+      s0_op <= OP_NONE;
+      re_q  <= 1'b0;
     end else begin
-      s0_op       <= next_op;
-      re_q        <= (next_op != OP_NONE) && (next_op != OP_DONE);
-      rsp_pipe_q  <= {rsp_pipe_q[4:0], (take_burst && burst_lookup) || take_victim || (take_entry && !op_pack0 && !op_pack1)};
+      s0_op <= next_op;
+      re_q  <= (next_op != OP_NONE) && (next_op != OP_DONE);
     end
   end
 
@@ -611,7 +633,7 @@ module msc_crq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_busy_q <= 1'b0;
-    end else if (take_entry && (op_pack0 || op_pack1)) begin
+    end else if (take_entry && pick_pack_q) begin
       pack_busy_q <= 1'b1;
     end else if (s3_op == OP_PACK) begin
       pack_busy_q <= 1'b0;
@@ -680,10 +702,20 @@ module msc_crq
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (alloc_vec[e]) begin
-        depend_q[e] <= conflict;
+        depend_q[e]       <= conflict;
+        depend_clear_q[e] <= conflict == '0;
       end else begin
-        depend_q[e] <= depend_q[e] & ~free_vec;
+        depend_q[e]       <= depend_q[e] & ~free_vec;
+        depend_clear_q[e] <= (depend_q[e] & ~free_vec) == '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_slots_q <= '0;
+    end else begin
+      rsp_slots_q <= rsp_slots_q + 4'(rsp_issue) - 4'(sent_valid) - 4'(probe_retry);
     end
   end
 
@@ -736,7 +768,7 @@ module msc_crq
             end
           end
           ST_WR_PACK0, ST_WR_PACK1: begin
-            if (take_entry && op_grant[e]) begin
+            if (take_entry && (pick_entry_q == 5'(e))) begin
               state_q[e] <= ST_WR_PBUSY;
             end
           end
@@ -765,7 +797,7 @@ module msc_crq
             end
           end
           ST_WR_DONE: begin
-            if (take_entry && op_grant[e]) begin
+            if (take_entry && (pick_entry_q == 5'(e))) begin
               state_q[e] <= ST_WR_LEAVE;
             end
           end
@@ -827,7 +859,7 @@ module msc_crq
   end
 
   assign idle = (valid_q == '0) && (s0_op == OP_NONE) && (s1_op == OP_NONE) && (s2_op == OP_NONE) &&
-                (s3_op == OP_NONE) && (rsp_pipe_q == '0) && !pack_busy_q && !burst_waiting && !victim_waiting;
+                (s3_op == OP_NONE) && (rsp_slots_q == '0) && !pack_busy_q && !pick_valid_q && !burst_waiting && !victim_waiting;
 
   // every burst finds its entry waiting for it
   assert property (@(posedge clk) disable iff (!rst_n) burst_valid |-> valid_q[burst_entry[5:1]]);

@@ -6,6 +6,7 @@ module msc_dram_wr
 )(
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,
 
   input  logic                  push_valid,
   input  logic                  push_zero,
@@ -60,6 +61,10 @@ module msc_dram_wr
   logic                load_zero;
   logic                load_slot;
   logic                last_taken;
+  logic                beat_load;
+  logic                beat_shift;
+  logic                beat_clock;
+  logic                hold_clock;
 
   assign head_valid  = head_ptr_q != write_ptr_q;
   assign head_zero   = zero_q[head_ptr_q[PTR_BITS-1:0]];
@@ -136,17 +141,42 @@ module msc_dram_wr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_zero) begin
-      beat_data_q <= '0;
-      hold_data_q <= '0;
-      beat_side_q <= side_q[head_ptr_q[PTR_BITS-1:0]];
-    end else if (load_slot) begin
-      beat_data_q <= wbuf_rdata[BEAT_BITS-1:0];
-      hold_data_q <= wbuf_rdata[BURST_BITS-1:BEAT_BITS];
-      beat_side_q <= side_q[head_ptr_q[PTR_BITS-1:0]];
-    end else if (beat_valid_q && !beat_q && dram_wr_ready) begin
+  // The write ready reaches only the clock gate enables, and the data muxes select by state alone,
+  // so that the ready does not fan out to the 576 data flops.
+  assign beat_load  = load_zero || load_slot;
+  assign beat_shift = beat_valid_q && !beat_q && dram_wr_ready;
+
+  msc_clock_gate u_beat_gate (
+    .clk    (clk),
+    .en     (beat_load || beat_shift),
+    .test_en(test_en),
+    .gclk   (beat_clock)
+  );
+
+  msc_clock_gate u_hold_gate (
+    .clk    (clk),
+    .en     (beat_load),
+    .test_en(test_en),
+    .gclk   (hold_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    if (beat_valid_q && !beat_q) begin
       beat_data_q <= hold_data_q;
+    end else if (head_zero) begin
+      beat_data_q <= '0;
+    end else begin
+      beat_data_q <= wbuf_rdata[BEAT_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge hold_clock) begin
+    hold_data_q <= head_zero ? '0 : wbuf_rdata[BURST_BITS-1:BEAT_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_side_q <= side_q[head_ptr_q[PTR_BITS-1:0]];
     end
   end
 

@@ -367,6 +367,7 @@ module msc_slice
   msc_dram_wr #(.SIDE(CMD_SIDE-1)) u_dram_wr (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_en      (test_en),
     .push_valid   (cmd_accept && cmd_accept_write),
     .push_zero    (cmd_accept_side[6]),
     .push_entry   (cmd_accept_side[5:0]),
@@ -614,7 +615,6 @@ module msc_slice
     .rsp_addr        (rsp_addr),
     .rsp_port        (rsp_port),
     .rsp_entry       (rsp_entry),
-    .rsp_held        (rsp_held),
     .sent_valid      (sent_valid),
     .sent_opcode     (sent_opcode),
     .sent_port       (sent_port),

@@ -20,15 +20,27 @@ module msc_slice_arb #(
   // requests above the last grant go first
   assign masked = req & above_q;
 
-  assign masked_below[0]  = 1'b0;
-  assign req_below[0]     = 1'b0;
-  assign granted_below[0] = 1'b0;
+  // or of all lower bits, as a prefix tree of log2(N) levels
+  localparam int LEVELS = $clog2(N);
 
-  for (genvar i = 1; i < N; i++) begin : g_below
-    assign masked_below[i]  = masked_below[i-1] | masked[i-1];
-    assign req_below[i]     = req_below[i-1] | req[i-1];
-    assign granted_below[i] = granted_below[i-1] | grant[i-1];
+  logic [N-1:0] masked_scan [LEVELS+1];
+  logic [N-1:0] req_scan [LEVELS+1];
+  logic [N-1:0] granted_scan [LEVELS+1];
+
+  assign masked_scan[0]  = {masked[N-2:0], 1'b0};
+  assign req_scan[0]     = {req[N-2:0], 1'b0};
+  assign granted_scan[0] = {grant[N-2:0], 1'b0};
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int STEP = 1 << level;
+    assign masked_scan[level+1]  = masked_scan[level] | (masked_scan[level] << STEP);
+    assign req_scan[level+1]     = req_scan[level] | (req_scan[level] << STEP);
+    assign granted_scan[level+1] = granted_scan[level] | (granted_scan[level] << STEP);
   end
+
+  assign masked_below  = masked_scan[LEVELS];
+  assign req_below     = req_scan[LEVELS];
+  assign granted_below = granted_scan[LEVELS];
 
   assign masked_grant = masked & ~masked_below;
   assign plain_grant  = req & ~req_below;

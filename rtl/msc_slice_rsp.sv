@@ -41,7 +41,11 @@ module msc_slice_rsp
   logic [DEPTH-1:0]     entry_clock;
 
   logic                 out_valid_q;
-  logic [WORD_BITS-1:0] out_word_q;
+  logic                 held_valid_q;
+  logic [WORD_BITS-1:SIDE] out_word_q;
+  logic [2:0]           held_opcode_q;
+  logic                 held_port_q;
+  logic [SIDE-1:0]      held_side_q;
   logic [LINE_BITS-1:0] out_data_q;
   logic                 out_clock;
 
@@ -55,7 +59,7 @@ module msc_slice_rsp
 
   assign in_word    = {in_opcode, in_id, in_addr, in_port, in_side};
   assign fifo_valid = write_ptr_q != read_ptr_q;
-  assign out_load   = !out_valid_q || xrsp_ready;
+  assign out_load   = !held_valid_q || xrsp_ready;
   assign pop        = out_load && fifo_valid;
   assign push       = in_valid && (fifo_valid || !out_load);
   assign head_word  = words[read_ptr_q[PTR_BITS-1:0]];
@@ -96,12 +100,15 @@ module msc_slice_rsp
     end
   end
 
-  // output register at the pins
+  // output register at the pins, with a copy for the logic inside so that the pin flops drive
+  // the pins alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
+      out_valid_q  <= 1'b0;
+      held_valid_q <= 1'b0;
     end else if (out_load) begin
-      out_valid_q <= fifo_valid || in_valid;
+      out_valid_q  <= fifo_valid || in_valid;
+      held_valid_q <= fifo_valid || in_valid;
     end
   end
 
@@ -113,19 +120,23 @@ module msc_slice_rsp
   );
 
   always_ff @(posedge out_clock) begin
-    out_word_q <= fifo_valid ? head_word : in_word;
+    out_word_q <= fifo_valid ? head_word[WORD_BITS-1:SIDE] : in_word[WORD_BITS-1:SIDE];
     out_data_q <= fifo_valid ? head_data : in_data;
   end
 
+  always_ff @(posedge out_clock) begin
+    {held_opcode_q, held_port_q, held_side_q} <= fifo_valid ? {head_word[WORD_BITS-1 -: 3], head_word[SIDE +: 1], head_word[SIDE-1:0]} : {in_opcode, in_port, in_side};
+  end
+
   assign xrsp_valid  = out_valid_q;
-  assign {xrsp_opcode, xrsp_id, xrsp_addr, xrsp_port} = out_word_q[WORD_BITS-1:SIDE];
+  assign {xrsp_opcode, xrsp_id, xrsp_addr, xrsp_port} = out_word_q;
   assign xrsp_data   = out_data_q;
 
-  assign sent_valid  = out_valid_q && xrsp_ready;
-  assign sent_opcode = xrsp_opcode;
-  assign sent_port   = xrsp_port;
-  assign sent_side   = out_word_q[SIDE-1:0];
-  assign held        = ($clog2(DEPTH+1)+1)'(write_ptr_q - read_ptr_q) + {{$clog2(DEPTH+1){1'b0}}, out_valid_q};
+  assign sent_valid  = held_valid_q && xrsp_ready;
+  assign sent_opcode = held_opcode_q;
+  assign sent_port   = held_port_q;
+  assign sent_side   = held_side_q;
+  assign held        = ($clog2(DEPTH+1)+1)'(write_ptr_q - read_ptr_q) + {{$clog2(DEPTH+1){1'b0}}, held_valid_q};
 
   assert property (@(posedge clk) disable iff (!rst_n) push |-> (write_ptr_q - read_ptr_q) < (PTR_BITS+1)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) xrsp_valid && !xrsp_ready |=> xrsp_valid && $stable(xrsp_id) && $stable(xrsp_opcode));
