@@ -364,18 +364,26 @@ module msc_crq
     end
   end
 
+  logic [4:0] grant_entry;
+  logic       grant_pack;
+  logic       grant_other;
+
+  always_comb begin
+    grant_entry = '0;
+    grant_pack  = 1'b0;
+    grant_other = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      grant_entry = grant_entry | ({5{op_grant[e]}} & 5'(e));
+      grant_pack  = grant_pack | (op_grant[e] & (state_q[e] != ST_WR_DONE));
+      grant_other = grant_other | (op_grant[e] & (state_q[e] == ST_WR_PACK1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pick_next) begin
-      pick_entry_q <= '0;
-      pick_pack_q  <= 1'b0;
-      pick_other_q <= 1'b0;
-      for (int e = 0; e < N; e++) begin
-        if (op_grant[e]) begin
-          pick_entry_q <= 5'(e);
-          pick_pack_q  <= state_q[e] != ST_WR_DONE;
-          pick_other_q <= state_q[e] == ST_WR_PACK1;
-        end
-      end
+      pick_entry_q <= grant_entry;
+      pick_pack_q  <= grant_pack;
+      pick_other_q <= grant_other;
     end
   end
 
@@ -668,8 +676,25 @@ module msc_crq
     end
   end
 
-  // victim acknowledges, counted per port
-  assign victim_sent = sent_valid && (sent_opcode == RSP_VICTIM);
+  // responses that left the slice, a cycle later, and victim acknowledges counted per port
+  logic       sent_q_valid;
+  logic [4:0] sent_q_entry;
+  logic       sent_q_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q_valid <= 1'b0;
+    end else begin
+      sent_q_valid <= sent_valid && (sent_opcode == RSP_VICTIM);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_q_entry <= sent_entry;
+    sent_q_port  <= sent_port;
+  end
+
+  assign victim_sent = sent_q_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -679,7 +704,7 @@ module msc_crq
       ack_count_q[1]  <= '0;
     end else begin
       if (victim_sent) begin
-        sent_count_q[sent_port] <= sent_count_q[sent_port] + 7'd1;
+        sent_count_q[sent_q_port] <= sent_count_q[sent_q_port] + 7'd1;
       end
       if (vack[0]) begin
         ack_count_q[0] <= ack_count_q[0] + 7'd1;
@@ -839,9 +864,9 @@ module msc_crq
         if (pk_write && (s3_entry == 5'(e))) begin
           victims_q[e] <= victims_q[e] + new_victim_count;
         end
-        if (victim_sent && (sent_entry == 5'(e))) begin
+        if (victim_sent && (sent_q_entry == 5'(e))) begin
           sent_q[e] <= sent_q[e] + 2'd1;
-          seq_q[e]  <= sent_count_q[sent_port];
+          seq_q[e]  <= sent_count_q[sent_q_port];
         end
         writes_q[e] <= writes_q[e] + 2'(cmd_grant[e] && cmd_is_write[e]) - 2'(wdone_valid && (wdone_entry == 5'(e)));
       end
