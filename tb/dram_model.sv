@@ -15,6 +15,7 @@ module dram_model #(
   input  logic [287:0] wr_data,
   input  logic         stray_request,
   input  int           stall_percent,
+  input  int           read_delay,
   output logic         seen_valid,
   output logic         seen_write,
   output logic [22:0]  seen_set,
@@ -161,7 +162,7 @@ module dram_model #(
         end else if (returns.size() < RETURN_DEPTH) begin
           burst = storage.exists(int'(head.set)) ? storage[int'(head.set)] : '0;
           entry.burst = burst;
-          entry.due = head.t + LATENCY;
+          entry.due = head.t + LATENCY + read_delay;
           if (entry.due < last_due + 2) entry.due = last_due + 2;
           last_due = entry.due;
           returns.push_back(entry);

@@ -59,6 +59,7 @@ module msc_tb;
   wire  [3:0]        dram_busy;
   int                dram_errors[4];
   int                dram_stall = 0;
+  int                read_delay[4] = '{0, 0, 0, 0};
 
   phoebe_msc dut (
     .clk             (clk),
@@ -144,6 +145,7 @@ module msc_tb;
       .wr_data       (wr_data[n]),
       .stray_request (stray_request[n]),
       .stall_percent (dram_stall),
+      .read_delay    (read_delay[n]),
       .seen_valid    (seen_valid[n]),
       .seen_write    (seen_write[n]),
       .seen_set      (seen_set[n]),
@@ -195,6 +197,8 @@ module msc_tb;
   logic [7:0]  rsp_held_id[2];
 
   int          watch_rsp[2] = '{-1, -1};
+  bit          watch_idle = 0;
+  longint      idle_cycles[$];
   longint      first_rsp_cycle[2] = '{-1, -1};
   longint      bist_started = -1;
   bit          stop_traffic = 0;
@@ -209,6 +213,7 @@ module msc_tb;
   line_t       latest_written[logic [39:0]];
   int          dram_write_count = 0;
   int          dram_read_count = 0;
+  int          channel_reads[4] = '{0, 0, 0, 0};
 
   function automatic void fail(string text);
     board.fail(text);
@@ -420,6 +425,13 @@ module msc_tb;
     return line_addr(instance_number, slice[1:0], l);
   endfunction
 
+  // the two lines of a pair: P has one set under both indexes, Q has its own TSI set
+  function automatic logic [39:0] pair_line(int slice, logic [9:0] tag, logic [4:0] group, bit p_half);
+    logic half;
+    half = p_half ? tag[0] : !tag[0];
+    return line_at(slice, tag, group, half);
+  endfunction
+
   function automatic bit sets_overlap(logic [39:0] a, logic [39:0] b);
     lnum_t la;
     lnum_t lb;
@@ -576,6 +588,7 @@ module msc_tb;
           end
         end else begin
           dram_read_count++;
+          channel_reads[n]++;
           board.dram_read(n, seen_set[n]);
         end
       end
@@ -603,6 +616,8 @@ module msc_tb;
       fail($sformatf("watchdog: %s still running after %0d cycles", test_name, max_cycles));
       finish_run();
     end
+
+    if (watch_idle && !req_valid[1]) idle_cycles.push_back(cycle);
 
     // drivers
     for (int p = 0; p < 2; p++) begin
@@ -892,6 +907,11 @@ module msc_tb;
     logic [39:0] x;
     logic [39:0] partner;
     logic [39:0] y;
+    logic [39:0] p_line;
+    logic [39:0] q_line;
+    logic [39:0] r_line;
+    line_t v0;
+    int reads_before;
     logic [127:0] before_second;
     logic [127:0] after_second;
     line_t v1;
@@ -971,6 +991,86 @@ module msc_tb;
       check_probes(0, OP_LOOKUP, y, '0, 1);
       check_probes(1, OP_LOOKUP, x, '0, 1);
       check_probes(0, OP_LOOKUP, x, '0, 0);
+    end
+
+    // counterexample 1: a miss on port 0 waits for the VICTIM held at port 1
+    $display("bench: case victim_before_miss");
+    for (int k = 0; k < 2; k++) begin
+      p_line = pair_line(k + 2, 10'h137, 5'(28 + k), 1);
+      q_line = pair_line(k + 2, 10'h137, 5'(28 + k), 0);
+      v1 = make_incompressible();
+      request(0, OP_WRITEBACK, p_line, v1, rq);
+      ready_mode[1] = 2;
+      send(1, OP_WRITEBACK, q_line, make_compressible(), rq_writeback);
+      repeat (100) @(posedge clk);
+      send(0, OP_LOOKUP, p_line, '0, rq_lookup);
+      repeat (200) @(posedge clk);
+      if (board.reqs[rq_lookup].finished) fail("victim_before_miss: lookup answered before the VICTIM was accepted");
+      ready_mode[1] = 0;
+      wait_done(rq_writeback);
+      wait_done(rq_lookup);
+      if (board.reqs[rq_writeback].victims_received != 1) fail("victim_before_miss: no VICTIM of P");
+      if (board.reqs[rq_lookup].rsp_opcode != RSP_MISS) fail("victim_before_miss: lookup did not miss");
+    end
+
+    // counterexample 2: a lookup behind a waiting writeback of its line
+    $display("bench: case lookup_behind_waiting_writeback");
+    for (int k = 0; k < 2; k++) begin
+      p_line = pair_line(k, 10'h14b, 5'(30 + k), 1);
+      q_line = pair_line(k, 10'h14b, 5'(30 + k), 0);
+      v1 = make_any();
+      wait_quiet();
+      reads_before = channel_reads[k];
+      read_delay[k] = 50;
+      send(0, OP_LOOKUP, q_line, '0, rq_lookup);
+      send(0, OP_WRITEBACK, p_line, v1, rq_writeback);
+      send(0, OP_LOOKUP, p_line, '0, rq_second);
+      while (channel_reads[k] == reads_before) @(posedge clk);
+      read_delay[k] = 0;
+      wait_done(rq_second);
+      wait_done(rq_writeback);
+      wait_done(rq_lookup);
+      if (board.reqs[rq_lookup].rsp_opcode != RSP_MISS) fail("lookup_behind_waiting_writeback: Q did not miss");
+      if (board.reqs[rq_second].rsp_opcode != RSP_HIT || board.reqs[rq_second].rsp_data != v1)
+        fail("lookup_behind_waiting_writeback: P did not hit with the written-back line");
+      if (!(board.reqs[rq_lookup].t_fin < board.reqs[rq_writeback].t_fin &&
+            board.reqs[rq_writeback].t_fin < board.reqs[rq_second].t_fin))
+        fail("lookup_behind_waiting_writeback: answers not in the order MISS Q, DONE P, HIT P");
+    end
+
+    // counterexample 4: an install after a writeback on one port writes nothing
+    $display("bench: case install_after_writeback");
+    for (int k = 0; k < 2; k++) begin
+      p_line = pair_line(k + 1, 10'h1a3, 5'(24 + k), 1);
+      v0 = board.memory_value(p_line);
+      v2 = k[0] ? make_compressible() : make_incompressible();
+      request(0, OP_LOOKUP, p_line, '0, rq);
+      if (board.reqs[rq].rsp_opcode != RSP_MISS) fail("install_after_writeback: first lookup did not miss");
+      request(0, OP_WRITEBACK, p_line, v2, rq);
+      request(0, OP_INSTALL, p_line, v0, rq);
+      request(0, OP_LOOKUP, p_line, '0, rq);
+      if (board.reqs[rq].rsp_opcode != RSP_HIT || board.reqs[rq].rsp_data != v2)
+        fail("install_after_writeback: the install replaced the written-back line");
+    end
+
+    // counterexample 5: two lookups of one line around a predictor change
+    $display("bench: case lookups_in_any_order");
+    for (int k = 0; k < 2; k++) begin
+      q_line = pair_line(k + 2, 10'h0d9, 5'(22 + k), 0);
+      r_line = pair_line((k + 3) % 4, 10'h0d9, 5'(22 + k), 1);
+      v1 = make_incompressible();
+      request(0, OP_INSTALL, q_line, v1, rq);
+      request(0, OP_INSTALL, r_line, make_compressible(), rq);
+      wait_quiet();
+      repeat (64) @(posedge clk);
+      send(0, OP_LOOKUP, q_line, '0, rq_lookup);
+      send(0, OP_WRITEBACK, r_line, make_incompressible(), rq_writeback);
+      send(0, OP_LOOKUP, q_line, '0, rq_second);
+      wait_done(rq_lookup);
+      wait_done(rq_second);
+      if (board.reqs[rq_lookup].rsp_opcode != RSP_HIT || board.reqs[rq_lookup].rsp_data != v1 ||
+          board.reqs[rq_second].rsp_opcode != RSP_HIT || board.reqs[rq_second].rsp_data != v1)
+        fail("lookups_in_any_order: a lookup of Q did not hit");
     end
 
     // D4: lookup, writeback, lookup of one line from one port
@@ -1055,13 +1155,16 @@ module msc_tb;
         for (int h = 0; h < 2; h++) stream_lines.push_back(line_at(s, 10'h040 | 10'(h), g[4:0], h[0]));
     start_sweep(64);
     seen_open = 0;
+    idle_cycles.delete();
+    watch_idle = 1;
     foreach (stream_lines[i]) begin
-      while (in_flight(1) >= 8) @(posedge clk);
+      while (in_flight(1) >= 64) @(posedge clk);
       foreach (stream[k]) if (board.reqs[stream[k]].finished && board.reqs[stream[k]].mode == MODE_OPEN) seen_open = 1;
       if (seen_open) break;
       send(1, OP_WRITEBACK, stream_lines[i], make_any(), rq);
       stream.push_back(rq);
     end
+    watch_idle = 0;
     wait_quiet();
     wait_open();
     first_open = -1;
@@ -1074,6 +1177,10 @@ module msc_tb;
     if (last_closed > first_open) fail("a writeback met closed ports after an earlier one met open ports");
     if (first_open >= 0) begin
       if (board.reqs[stream[first_open]].t_acc <= sweep_last_write) fail("ports opened before the last sweep write");
+      foreach (idle_cycles[k])
+        if (first_open > 0 && idle_cycles[k] > board.reqs[stream[first_open - 1]].t_acc &&
+            idle_cycles[k] < board.reqs[stream[first_open]].t_acc)
+          fail("bench left port 1 without a request while the ports opened");
       $display("bench: first open access accepted %0d cycles after the last sweep write, after %0d closed ones",
                board.reqs[stream[first_open]].t_acc - sweep_last_write, first_open);
     end
