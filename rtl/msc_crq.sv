@@ -73,6 +73,7 @@ module msc_crq
   output logic [ADDR_BITS-1:0]  rsp_addr,
   output logic                  rsp_port,
   output logic [4:0]            rsp_entry,
+  output logic                  rsp_last,
   input  logic                  sent_valid,
   input  logic [2:0]            sent_opcode,
   input  logic                  sent_port,
@@ -341,9 +342,15 @@ module msc_crq
   end
 
   assign pick_ready  = pick_pack_q ? (pack_room && (pick_other_q || pack_space)) : rsp_room;
-  assign take_burst  = (burst_waiting || burst_valid) && (!burst_lookup || rsp_room);
-  assign take_victim = !take_burst && victim_waiting && rsp_room;
-  assign take_entry  = !take_burst && !take_victim && pick_valid_q && pick_ready;
+  // Below W = 64 the decompressor takes a line over two cycles with its inputs held, so every
+  // operation that ends in a response is issued twice in a row and only the second copy counts.
+  localparam bit REPEAT = W != 64;
+
+  logic repeat_q;
+
+  assign take_burst  = !repeat_q && (burst_waiting || burst_valid) && (!burst_lookup || rsp_room);
+  assign take_victim = !repeat_q && !take_burst && victim_waiting && rsp_room;
+  assign take_entry  = !repeat_q && !take_burst && !take_victim && pick_valid_q && pick_ready;
   assign pick_next   = !pick_valid_q || take_entry;
   assign rsp_issue   = (take_burst && burst_lookup) || take_victim || (take_entry && !pick_pack_q);
 
@@ -425,13 +432,26 @@ module msc_crq
   logic                 re_q;
   logic [5:0]           raddr_q;
 
+  logic [2:0]           repeat_op_q;
+  logic [4:0]           repeat_entry_q;
+  logic                 repeat_slot_q;
+  logic [LNUM_BITS-1:0] repeat_lnum_q;
+  logic                 repeat_raw_q;
+  logic                 first;
+  logic                 s0_first;
+
   assign target_slot = fits_q[op_entry] && !same[op_entry];
+  assign first       = REPEAT && rsp_issue;
 
   always_comb begin
     next_op    = OP_NONE;
     next_entry = '0;
     next_slot  = 1'b0;
-    if (take_burst) begin
+    if (repeat_q) begin
+      next_op    = repeat_op_q;
+      next_entry = repeat_entry_q;
+      next_slot  = repeat_slot_q;
+    end else if (take_burst) begin
       next_op    = burst_lookup ? OP_PROBE : OP_SLOT;
       next_entry = burst_head[5:1];
       next_slot  = burst_head[0];
@@ -451,21 +471,34 @@ module msc_crq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s0_op <= OP_NONE;
-      re_q  <= 1'b0;
+      s0_op    <= OP_NONE;
+      re_q     <= 1'b0;
+      repeat_q <= 1'b0;
     end else begin
-      s0_op <= next_op;
-      re_q  <= (next_op != OP_NONE) && (next_op != OP_DONE);
+      s0_op    <= next_op;
+      re_q     <= (next_op != OP_NONE) && (next_op != OP_DONE);
+      repeat_q <= first;
     end
   end
 
   always_ff @(posedge clk) begin
     s0_entry <= next_entry;
     s0_slot  <= next_slot;
-    s0_lnum  <= victim_lnum_q[victim_read_q[1:0]];
-    s0_raw   <= victim_raw_q[victim_read_q[1:0]];
+    s0_lnum  <= repeat_q ? repeat_lnum_q : victim_lnum_q[victim_read_q[1:0]];
+    s0_raw   <= repeat_q ? repeat_raw_q : victim_raw_q[victim_read_q[1:0]];
     s0_other <= op_pack1;
+    s0_first <= first;
     raddr_q  <= {next_entry, next_slot};
+  end
+
+  always_ff @(posedge clk) begin
+    if (first) begin
+      repeat_op_q    <= next_op;
+      repeat_entry_q <= next_entry;
+      repeat_slot_q  <= next_slot;
+      repeat_lnum_q  <= victim_lnum_q[victim_read_q[1:0]];
+      repeat_raw_q   <= victim_raw_q[victim_read_q[1:0]];
+    end
   end
 
   assign rbuf_re    = re_q;
@@ -478,6 +511,7 @@ module msc_crq
   logic [LNUM_BITS-1:0] s1_lnum;
   logic                 s1_raw;
   logic                 s1_other;
+  logic                 s1_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,6 +527,7 @@ module msc_crq
     s1_lnum  <= s0_lnum;
     s1_raw   <= s0_raw;
     s1_other <= s0_other;
+    s1_first <= s0_first;
   end
 
   // stage 2: tag check and packer inputs, beside the return buffer read data
@@ -500,6 +535,7 @@ module msc_crq
   logic [4:0]           s2_entry;
   logic                 s2_slot;
   logic                 s2_other;
+  logic                 s2_first;
   logic [LNUM_BITS-1:0] s2_lnum;
   logic                 tc_valid_q;
   logic                 tc_is_tsi_q;
@@ -538,6 +574,7 @@ module msc_crq
     s2_entry    <= s1_entry;
     s2_slot     <= s1_slot;
     s2_other    <= s1_other;
+    s2_first    <= s1_first;
     s2_lnum     <= (s1_op == OP_VICTIM) ? s1_lnum : s1_entry_lnum;
     tc_is_tsi_q <= (s1_op == OP_VICTIM) ? s1_raw :
                    (s1_op == OP_PROBE)  ? (!s1_probe_bai || s1_same) :
@@ -567,6 +604,7 @@ module msc_crq
   logic [4:0]           s3_entry;
   logic                 s3_slot;
   logic                 s3_other;
+  logic                 s3_first;
   logic                 s3_second;
   logic                 s3_retry;
   logic                 s3_probe_bai;
@@ -598,6 +636,7 @@ module msc_crq
     s3_entry     <= s2_entry;
     s3_slot      <= s2_slot;
     s3_other     <= s2_other;
+    s3_first     <= s2_first;
     s3_second    <= probe_q[s2_entry];
     s3_retry     <= !probe_q[s2_entry] && !same[s2_entry];
     s3_probe_bai <= probe_q[s2_entry] ^ pred_q[s2_entry];
@@ -616,19 +655,20 @@ module msc_crq
   logic [1:0]   new_victim_count;
 
   assign probe_hit   = (s3_op == OP_PROBE) && tc_out_found;
-  assign probe_retry = (s3_op == OP_PROBE) && !tc_out_found && s3_retry;
+  assign probe_retry = (s3_op == OP_PROBE) && !tc_out_found && s3_retry && !s3_first;
   assign probe_miss  = (s3_op == OP_PROBE) && !tc_out_found && !s3_retry;
-  assign s3_free     = probe_hit || probe_miss || (s3_op == OP_DONE);
+  assign s3_free     = (probe_hit || probe_miss || (s3_op == OP_DONE)) && !s3_first;
   assign free_vec    = s3_free ? (N'(1) << s3_entry) : '0;
 
   assign rsp_valid  = probe_hit || probe_miss || (s3_op == OP_VICTIM) || (s3_op == OP_DONE);
+  assign rsp_last   = !s3_first;
   assign rsp_opcode = probe_hit ? RSP_HIT : probe_miss ? RSP_MISS : (s3_op == OP_VICTIM) ? RSP_VICTIM : RSP_DONE;
   assign rsp_id     = s3_id;
   assign rsp_addr   = s3_addr;
   assign rsp_port   = s3_port;
   assign rsp_entry  = s3_entry;
 
-  assign upd_valid = (probe_hit && s3_second) || (s3_op == OP_DONE);
+  assign upd_valid = ((probe_hit && s3_second) || (s3_op == OP_DONE)) && !s3_first;
   assign upd_hash  = s3_hash;
   assign upd_index = (s3_op == OP_DONE) ? s3_update : s3_probe_bai;
 

@@ -489,6 +489,7 @@ module msc_slice
   logic [ADDR_BITS-1:0] rsp_addr;
   logic                 rsp_port;
   logic [RSP_SIDE-1:0]  rsp_entry;
+  logic                 rsp_last;
   logic                 dec_in_ready;
   logic                 dec_valid;
   logic [LINE_BITS-1:0] dec_data;
@@ -509,8 +510,8 @@ module msc_slice
     .out_side (dec_side)
   );
 
-  // the decompressor takes a line a cycle at W = 64
-  assert property (@(posedge clk) disable iff (!reset_n) rsp_valid |-> dec_in_ready);
+  // the decompressor takes each response in the cycle of its last copy
+  assert property (@(posedge clk) disable iff (!reset_n) rsp_valid |-> (dec_in_ready == rsp_last));
 
   // responses
   logic                 sent_valid;
@@ -615,6 +616,7 @@ module msc_slice
     .rsp_addr        (rsp_addr),
     .rsp_port        (rsp_port),
     .rsp_entry       (rsp_entry),
+    .rsp_last        (rsp_last),
     .sent_valid      (sent_valid),
     .sent_opcode     (sent_opcode),
     .sent_port       (sent_port),

@@ -29,6 +29,11 @@ SLICE_MODELS := \
 
 SLICE_SOURCES := $(SLICE_MODELS) $(SLICE_RTL) tests/slice/slice_dram.sv tests/slice/slice_tb.sv
 
+# the same test at W = 32, built with a copy of the package that differs in W alone
+SLICE_NARROW := $(SLICE_BUILD)/narrow
+SLICE_NARROW_SOURCES := $(SLICE_MODELS) $(SLICE_NARROW)/msc_pkg.sv $(filter-out rtl/msc_pkg.sv,$(SLICE_RTL)) \
+  tests/slice/slice_dram.sv tests/slice/slice_tb.sv
+
 # lint of the slice alone. Waived: PINCONNECTEMPTY, because unused outputs of the codec units stay
 # open; UNUSEDPARAM, for package constants that other levels use; and in lint.vlt the macro and clock
 # gate models, scan_in (it reaches the flops only when the flow stitches the chains), the packer's
@@ -44,27 +49,42 @@ $(SLICE_BUILD)/obj/Vslice_tb: $(SLICE_SOURCES) tests/slice/slice.mk
 	  --top-module slice_tb -Mdir $(SLICE_BUILD)/obj $(SLICE_SOURCES) > $(SLICE_BUILD)/build.log 2>&1 \
 	  || (tail -30 $(SLICE_BUILD)/build.log; false)
 
-# the directed run and two random runs must pass, and each with every expected line inverted must fail
+$(SLICE_NARROW)/msc_pkg.sv: rtl/msc_pkg.sv
+	mkdir -p $(@D)
+	sed 's/localparam int W *= *64;/localparam int W = 32;/' $< > $@
+	grep -q 'localparam int W = 32;' $@
+
+$(SLICE_NARROW)/obj/Vslice_tb: $(SLICE_NARROW_SOURCES) tests/slice/slice.mk
+	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module slice_tb -Mdir $(SLICE_NARROW)/obj $(SLICE_NARROW_SOURCES) > $(SLICE_NARROW)/build.log 2>&1 \
+	  || (tail -30 $(SLICE_NARROW)/build.log; false)
+
+# the directed run and two random runs must pass at both widths, and each with every expected line
+# inverted must fail
 SLICE_RUNS := directed random_1 random_2
 
 .PHONY: test-slice
-test-slice: $(SLICE_BUILD)/obj/Vslice_tb
+test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb
 	@status=0; \
-	for run in $(SLICE_RUNS); do \
-	  case $$run in \
-	    random_*) plusargs="+random +verilator+seed+$${run#random_}" ;; \
-	    *) plusargs="" ;; \
-	  esac; \
-	  $(SLICE_BUILD)/obj/Vslice_tb $$plusargs > $(SLICE_BUILD)/$$run.log 2>&1; \
-	  grep -E '^(FIGURE|FAIL|random:)' $(SLICE_BUILD)/$$run.log; \
-	  verdict=$$(grep -E '^SLICE (PASS|FAIL)' $(SLICE_BUILD)/$$run.log | tail -1); \
-	  echo "$$run: $${verdict:-no verdict}"; \
-	  case "$$verdict" in "SLICE PASS") ;; *) status=1 ;; esac; \
-	  $(SLICE_BUILD)/obj/Vslice_tb $$plusargs +break_expect > $(SLICE_BUILD)/$$run.break_expect.log 2>&1; \
-	  if grep -q '^SLICE FAIL' $(SLICE_BUILD)/$$run.break_expect.log; then \
-	    echo "$$run with a wrong expectation: failed as it must"; \
-	  else \
-	    echo "$$run with a wrong expectation: passed"; status=1; \
-	  fi; \
+	for width in 64 32; do \
+	  folder=$(SLICE_BUILD); \
+	  [ $$width = 32 ] && folder=$(SLICE_NARROW); \
+	  for run in $(SLICE_RUNS); do \
+	    case $$run in \
+	      random_*) plusargs="+random +verilator+seed+$${run#random_}" ;; \
+	      *) plusargs="" ;; \
+	    esac; \
+	    $$folder/obj/Vslice_tb $$plusargs > $$folder/$$run.log 2>&1; \
+	    grep -E '^(FIGURE|FAIL|random:)' $$folder/$$run.log; \
+	    verdict=$$(grep -E '^SLICE (PASS|FAIL)' $$folder/$$run.log | tail -1); \
+	    echo "W = $$width, $$run: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "SLICE PASS") ;; *) status=1 ;; esac; \
+	    $$folder/obj/Vslice_tb $$plusargs +break_expect > $$folder/$$run.break_expect.log 2>&1; \
+	    if grep -q '^SLICE FAIL' $$folder/$$run.break_expect.log; then \
+	      echo "W = $$width, $$run with a wrong expectation: failed as it must"; \
+	    else \
+	      echo "W = $$width, $$run with a wrong expectation: passed"; status=1; \
+	    fi; \
+	  done; \
 	done; \
 	exit $$status

@@ -669,8 +669,9 @@ module slice_tb;
     watch_hit = 1'b1;
     send(OP_LOOKUP, 8'd6, x1, '0, 1'b0);
     expect_response("hit raw", RSP_HIT, 8'd6, x1, raw_line(1));
-    if (first_valid_cycle - last_beat_cycle != 8) begin
-      fail($sformatf("hit response at edge %0d after the last beat, expected 8", first_valid_cycle - last_beat_cycle));
+    // edge 8 at W = 64, one more for each halving of W
+    if (first_valid_cycle - last_beat_cycle != 7 + 64 / W) begin
+      fail($sformatf("hit response at edge %0d after the last beat, expected %0d", first_valid_cycle - last_beat_cycle, 7 + 64 / W));
     end
     $display("FIGURE slice_hit_edges %0d", first_valid_cycle - last_beat_cycle);
 
