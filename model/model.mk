@@ -47,13 +47,15 @@ $(eval $(call model_variant,msg,msg_no_d2,USE_D2))
 $(eval $(call model_variant,msg,msg_no_d4,USE_D4))
 $(eval $(call model_variant,msg,msg_no_fabric_order,FABRIC_ORDER))
 $(eval $(call model_variant,msg,msg_no_fill_rule,FILL_RULE))
+$(eval $(call model_variant,msg,msg_strict_order,LOOKUPS_IN_ANY_ORDER))
 $(eval $(call model_run,msg,$(MODEL_DIR)/msg.m,))
 $(eval $(call model_run,msg_no_d2,$(MODEL_BUILD)/msg_no_d2.m,MISS while DDR5 holds an older version))
 $(eval $(call model_run,msg_no_d4,$(MODEL_BUILD)/msg_no_d4.m,MISS while DDR5 holds an older version))
 $(eval $(call model_run,msg_no_fabric_order,$(MODEL_BUILD)/msg_no_fabric_order.m,MISS while DDR5 holds an older version))
 $(eval $(call model_run,msg_no_fill_rule,$(MODEL_BUILD)/msg_no_fill_rule.m,clean copies equal DDR5" failed))
+$(eval $(call model_run,msg_strict_order,$(MODEL_BUILD)/msg_strict_order.m,completed out of order))
 
-model-msg: $(addprefix $(MODEL_BUILD)/,msg.log msg_no_d2.log msg_no_d4.log msg_no_fabric_order.log msg_no_fill_rule.log)
+model-msg: $(addprefix $(MODEL_BUILD)/,msg.log msg_no_d2.log msg_no_d4.log msg_no_fabric_order.log msg_no_fill_rule.log msg_strict_order.log)
 
 # pipeline model
 $(eval $(call model_variant,pipe,pipe_no_d2,USE_D2))

@@ -7,6 +7,7 @@ const
   USE_D4 : true;
   FABRIC_ORDER : true;
   FILL_RULE : true;
+  LOOKUPS_IN_ANY_ORDER : true;
 
   BUDGET : 3;
   TOTAL : 4;
@@ -290,7 +291,7 @@ begin
     if r < rid then
       if request[p][r].busy then
         if request[p][r].line = request[p][rid].line then
-          if !(request[p][r].opcode = LOOKUP & request[p][rid].opcode = LOOKUP) then
+          if !(LOOKUPS_IN_ANY_ORDER & request[p][r].opcode = LOOKUP & request[p][rid].opcode = LOOKUP) then
             error "same-line requests of one port completed out of order";
           end;
         end;

@@ -819,9 +819,9 @@ begin
       if queue[j].stage = PACK then
         if !(queue[j].opcode = INSTALL & present_in_seen(j)) then
           pack(j);
-          update_next.valid := true;
-          update_next.value := queue[j].compressible ? 1 : 0;
         end;
+        update_next.valid := true;
+        update_next.value := queue[j].compressible ? 1 : 0;
         undefine queue[j].seen;
         queue[j].done := true;
         queue[j].stage := WRITING;
