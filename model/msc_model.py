@@ -1,6 +1,3 @@
-"""Reference model of Phoebe-MSC: compression, index mapping, burst format,
-predictor and the functional cache behaviour of one block."""
-
 LINE_BYTES = 64
 PAYLOAD_BYTES = 32
 BURST_BITS = 576
@@ -508,6 +505,6 @@ class Block:
         for index in (INDEX_TSI, INDEX_BAI):
             set_index = set_of(lnum, index)
             if find_in_slot(self.read(s, set_index), set_index, lnum):
-                if (set_index, index) not in held and set_index not in [x for x, _ in held]:
+                if set_index not in [x for x, _ in held]:
                     held.append((set_index, index))
         return held
