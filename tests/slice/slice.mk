@@ -1,3 +1,5 @@
+include tools/tools.mk
+
 SLICE_BUILD := build/slicectl/smoke
 VERILATOR ?= verilator
 
@@ -59,12 +61,16 @@ $(SLICE_NARROW)/obj/Vslice_tb: $(SLICE_NARROW_SOURCES) tests/slice/slice.mk
 	  --top-module slice_tb -Mdir $(SLICE_NARROW)/obj $(SLICE_NARROW_SOURCES) > $(SLICE_NARROW)/build.log 2>&1 \
 	  || (tail -30 $(SLICE_NARROW)/build.log; false)
 
+$(SLICE_BUILD)/files.f: $(SLICE_SOURCES) tests/slice/slice.mk
+	mkdir -p $(@D)
+	printf '%s\n' --timescale 1ns/1ps $(SLICE_SOURCES) > $@
+
 # the directed run and two random runs must pass at both widths, and each with every expected line
-# inverted must fail
+# inverted must fail; the directed run and one random run also pass in four states
 SLICE_RUNS := directed random_1 random_2
 
 .PHONY: test-slice
-test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb
+test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb $(SLICE_BUILD)/files.f
 	@status=0; \
 	for width in 64 32; do \
 	  folder=$(SLICE_BUILD); \
@@ -86,5 +92,15 @@ test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb
 	      echo "W = $$width, $$run with a wrong expectation: passed"; status=1; \
 	    fi; \
 	  done; \
+	done; \
+	for run in directed random_1; do \
+	  case $$run in \
+	    random_*) plusargs="+random" ;; \
+	    *) plusargs="" ;; \
+	  esac; \
+	  $(call simulate,$(SLICE_BUILD)/files.f,slice_tb,--seed 1 $$plusargs,$(SLICE_BUILD)/$$run.four_state.log); \
+	  verdict=$$(grep -E '^SLICE (PASS|FAIL)' $(SLICE_BUILD)/$$run.four_state.log | tail -1); \
+	  echo "four states, $$run: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SLICE PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status

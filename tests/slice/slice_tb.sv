@@ -113,6 +113,8 @@ module slice_tb;
     .stall    (cmd_stall)
   );
 
+  logic [ADDR_BITS-1:0] stream [16];
+
   // checking
   int     failures = 0;
   longint cycle = 0;
@@ -577,7 +579,6 @@ module slice_tb;
   logic [ADDR_BITS-1:0] q;
   logic [ADDR_BITS-1:0] r;
   logic [ADDR_BITS-1:0] x5;
-  logic [ADDR_BITS-1:0] stream [16];
   int                   updates_before;
   int                   writes_before;
   longint               start_cycle;
