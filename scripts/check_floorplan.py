@@ -215,7 +215,7 @@ def check_slice_pins(check, design, boxes, settings):
         check.expect(abs(clock["x"] - (x0 + x1) / 2) <= 0.05 * (x1 - x0), "the clock pin is not at the middle of the north edge")
     width = (x1 - x0) / design["dbu"]
     height = (y1 - y0) / design["dbu"]
-    check.expect(0.6 <= width / height <= 1.67, f"the slice is {width:.1f} x {height:.1f} um, not roughly square")
+    check.expect(0.75 <= width / height <= 1.34, f"the slice is {width:.1f} x {height:.1f} um, not roughly square")
     for row, prefix in (("u_rbuf", "rbuf"), ("u_wbuf", "wbuf")):
         members = [box for name, box in boxes.items() if name.startswith(row)]
         check.expect(len(members) == int(settings["macros_per_row"]), f"{len(members)} macros in the {prefix} row")

@@ -9,9 +9,10 @@ set row_height 0.27
 
 # sizes from the netlist
 # The core holds the cells, the scan flops' growth over the plain ones and the macros at
-# the start utilization. The slice is square unless two rows of nine macros need more width:
-# each pair of macros faces one collar channel, which must stay 14 um wide inside its halos
-# because narrower rows beside a macro get no taps.
+# the start utilization. Four slices in a row under a 110 um strip make a die of about 3:1
+# only if a slice is a little wider than high, so its aspect is 1.25. Its width must also
+# take two rows of nine macros, each pair facing one collar channel, which must stay 14 um
+# wide inside its halos because narrower rows beside a macro get no taps.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -36,7 +37,7 @@ set channels [expr {($macros_per_row + 1) / 2}]
 set band_width [expr {$macros_per_row * $macro_width + $channels * $collar_channel + ($channels - 1) * $macro_gap}]
 set band_height [expr {$macro_south_margin + 2 * $macro_height + $macro_row_gap}]
 
-set core_width [expr {max(sqrt($core_area), $band_width)}]
+set core_width [expr {max(sqrt($core_area * $slice_aspect), $band_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, $band_height + $macro_north_margin)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]

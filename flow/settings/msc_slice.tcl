@@ -3,6 +3,7 @@ set corners {slow}
 
 # floorplan
 set core_utilization 0.66
+set slice_aspect 1.25
 set core_margin 1.08
 set macro_master fakeregfile_64x64
 set macro_rows {u_rbuf u_wbuf}
