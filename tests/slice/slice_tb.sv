@@ -31,6 +31,9 @@ module slice_tb;
   logic                   pupd_valid;
   logic [HASH_BITS-1:0]   pupd_hash;
   logic                   pupd_index;
+  logic [SLICE_MACROS-1:0] bist_run = '0;
+  logic                   bist_elem_valid = 1'b0;
+  logic [2:0]             bist_elem = '0;
   logic [SLICE_MACROS-1:0] bist_done;
   logic [SLICE_MACROS-1:0] bist_fail;
   logic                   dram_cmd_valid;
@@ -82,9 +85,9 @@ module slice_tb;
     .pupd_valid     (pupd_valid),
     .pupd_hash      (pupd_hash),
     .pupd_index     (pupd_index),
-    .bist_run       ('0),
-    .bist_elem_valid(1'b0),
-    .bist_elem      (3'd0),
+    .bist_run       (bist_run),
+    .bist_elem_valid(bist_elem_valid),
+    .bist_elem      (bist_elem),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .dram_cmd_valid (dram_cmd_valid),
@@ -617,7 +620,9 @@ module slice_tb;
       fail("not ready or not idle after the sweep");
     end
 
-    if ($test$plusargs("random")) begin
+    if ($test$plusargs("mbist")) begin
+      mbist();
+    end else if ($test$plusargs("random")) begin
       $display("case random");
       random_ready = 1'b1;
       fork
@@ -643,6 +648,47 @@ module slice_tb;
     end
     $finish;
   end
+
+  // March C- on all 18 buffer macros, one of them with a stuck bit
+  task automatic mbist();
+    $display("case mbist");
+    sram_fault_pkg::stuck_path  = "dut.u_wbuf.u_bank3.u_macro";
+    sram_fault_pkg::stuck_word  = 17;
+    sram_fault_pkg::stuck_bit   = 5;
+    sram_fault_pkg::stuck_value = 1'b1;
+    @(negedge clk);
+    bist_run <= '1;
+    repeat (4) @(posedge clk);
+    if (xreq_ready) begin
+      fail("ready while the collars run");
+    end
+    for (int element = 0; element < 6; element++) begin
+      @(negedge clk);
+      bist_elem_valid <= 1'b1;
+      bist_elem       <= 3'(element);
+      @(negedge clk);
+      bist_elem_valid <= 1'b0;
+      repeat (MARCH_ELEMENT_CYCLES - 2) @(negedge clk);
+    end
+    repeat (100) @(posedge clk);
+    if (bist_done != '1) begin
+      fail($sformatf("done bits %h", bist_done));
+    end
+    if (bist_fail != SLICE_MACROS'(1) << 12) begin
+      fail($sformatf("fail bits %h, expected only macro 12 (write buffer bank 3)", bist_fail));
+    end
+    @(negedge clk);
+    bist_run <= '0;
+    sram_fault_pkg::stuck_path = "";
+    repeat (4) @(posedge clk);
+    if (!xreq_ready) begin
+      fail("not ready after the collars stop");
+    end
+    send(OP_INSTALL, 8'd1, line_address(10'd2, 22'd7, 1'b1), raw_line(5), 1'b0);
+    expect_response("install after mbist", RSP_DONE, 8'd1, line_address(10'd2, 22'd7, 1'b1), '0);
+    send(OP_LOOKUP, 8'd3, line_address(10'd2, 22'd7, 1'b1), '0, 1'b0);
+    expect_response("lookup after mbist", RSP_HIT, 8'd3, line_address(10'd2, 22'd7, 1'b1), raw_line(5));
+  endtask
 
   task automatic directed();
     $display("case lookup miss");
