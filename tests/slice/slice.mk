@@ -67,7 +67,7 @@ $(SLICE_BUILD)/files.f: $(SLICE_SOURCES) tests/slice/slice.mk
 
 # the directed run and two random runs must pass at both widths, and each with every expected line
 # inverted must fail; the directed run and one random run also pass in four states
-SLICE_RUNS := directed random_1 random_2 mbist
+SLICE_RUNS := directed random_1 random_2 mbist reset
 
 .PHONY: test-slice
 test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb $(SLICE_BUILD)/files.f
@@ -79,6 +79,7 @@ test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb $(SLICE_B
 	    case $$run in \
 	      random_*) plusargs="+random +verilator+seed+$${run#random_}" ;; \
 	      mbist) plusargs="+mbist" ;; \
+	      reset) plusargs="+reset +verilator+seed+3" ;; \
 	      *) plusargs="" ;; \
 	    esac; \
 	    $$folder/obj/Vslice_tb $$plusargs > $$folder/$$run.log 2>&1; \

@@ -622,6 +622,8 @@ module slice_tb;
 
     if ($test$plusargs("mbist")) begin
       mbist();
+    end else if ($test$plusargs("reset")) begin
+      reset_in_traffic();
     end else if ($test$plusargs("random")) begin
       $display("case random");
       random_ready = 1'b1;
@@ -688,6 +690,55 @@ module slice_tb;
     expect_response("install after mbist", RSP_DONE, 8'd1, line_address(10'd2, 22'd7, 1'b1), '0);
     send(OP_LOOKUP, 8'd3, line_address(10'd2, 22'd7, 1'b1), '0, 1'b0);
     expect_response("lookup after mbist", RSP_HIT, 8'd3, line_address(10'd2, 22'd7, 1'b1), raw_line(5));
+  endtask
+
+  // reset while random traffic runs, then a sweep, then random traffic again
+  task automatic reset_in_traffic();
+    $display("case reset in traffic");
+    random_ready = 1'b1;
+    fork
+      random_traffic(400);
+      random_check(400);
+      begin
+        repeat (700) @(posedge clk);
+      end
+    join_any
+    disable fork;
+    @(negedge clk);
+    xreq_valid <= 1'b0;
+    rst_n      <= 1'b0;
+    repeat (3) @(posedge clk);
+    if (xreq_ready || xrsp_valid || dram_cmd_valid || dram_wr_valid) begin
+      fail("ready or valid during reset");
+    end
+    @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    if (xreq_ready || sweep_done) begin
+      fail("ready or sweep done after reset before a sweep");
+    end
+    responses.delete();
+    expected.delete();
+    slots.delete();
+    outstanding = 0;
+    @(negedge clk);
+    sweep_start <= 1'b1;
+    sweep_count <= 24'd64;
+    @(negedge clk);
+    sweep_start <= 1'b0;
+    repeat (4) @(posedge clk);
+    while (!sweep_done) begin
+      @(posedge clk);
+    end
+    fork
+      random_traffic(300);
+      random_check(300);
+    join
+    random_ready = 1'b0;
+    expect_quiet("reset end", 50);
+    if (stray_count != 0) begin
+      fail($sformatf("%0d stray beats after the reset", stray_count));
+    end
   endtask
 
   task automatic directed();
