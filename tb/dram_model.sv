@@ -121,7 +121,8 @@ module dram_model #(
       // handshake rules
       if (cmd_waiting && !(cmd_valid && cmd_write == cmd_held.write && cmd_set == cmd_held.set))
         fail("command withdrawn or changed before it was accepted");
-      if (wr_waiting && !(wr_valid && wr_data == wr_held)) fail("write beat withdrawn or changed before it was accepted");
+      if (wr_waiting && !(wr_valid && wr_data == wr_held))
+        fail("write beat withdrawn or changed before it was accepted");
       if ($isunknown(cmd_valid) || $isunknown(wr_valid)) fail("unknown valid on the command or write channel");
       cmd_waiting = cmd_valid && !cmd_ready;
       cmd_held.write = cmd_write;

@@ -473,7 +473,6 @@ module msc_tb;
   always @(posedge clk) begin
     int rq;
     int accepted[int];
-    int slice;
     bit final_answer;
     cycle = cycle + 1;
 
@@ -883,7 +882,6 @@ module msc_tb;
 
   task automatic run_random(input int seed);
     logic [39:0] pool[$];
-    logic [127:0] value;
     bring_up(seed == 1 ? 5'h09 : 5'h11);
     collision_pool(seed, 5'(seed * 5), pool);
     collision_pool(3, 5'(seed * 7 + 1), pool);
@@ -1216,7 +1214,6 @@ module msc_tb;
   endtask
 
   task automatic stray_beat(input int channel);
-    logic [127:0] value;
     @(posedge clk);
     stray_request[channel] <= 1'b1;
     @(posedge clk);
@@ -1429,7 +1426,6 @@ module msc_tb;
     logic [39:0] lines[$];
     logic [127:0] all_macros;
     logic [127:0] status;
-    longint done_cycle;
     int rq;
     int rq_status;
     int rq_start;

@@ -232,7 +232,6 @@ package msc_tb_board;
       bit writeback;
       bit changed;
       event_t e;
-      int count;
       l = lnum_of(reqs[rq].addr);
       slice = slice_of(reqs[rq].addr);
       key_t = set_key(slice, tsi_set(l));
@@ -341,8 +340,6 @@ package msc_tb_board;
 
     // reset drops every accepted request and the cache; main memory stays
     function void reset();
-      logic [39:0] a;
-      int key;
       foreach (reqs[i]) begin
         if (reqs[i].accepted && !reqs[i].finished) reqs[i].dropped = 1;
       end
@@ -496,7 +493,6 @@ package msc_tb_board;
       int ev;
       bit seen;
       bit ok;
-      bit closed_set;
       slot_t slots[2];
       int latest;
       line_copy_t found;
@@ -760,7 +756,6 @@ package msc_tb_board;
 
     // quiescent checks: every version written, main memory holds what the model holds
     function void final_check();
-      int key;
       burst_t expected;
       foreach (history[key]) begin
         if (!written.exists(key) || written[key] < history[key].size())

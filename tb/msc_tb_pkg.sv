@@ -2,6 +2,9 @@ package msc_tb_pkg;
 
   import msc_pkg::*;
 
+  // every function here is kept out of line, because inlined at each call they made the bench build take
+  // a quarter of an hour
+
   typedef logic [511:0] line_t;
   typedef logic [575:0] burst_t;
   typedef logic [255:0] payload_t;
