@@ -342,7 +342,7 @@ module msc_crq
   end
 
   assign pick_ready  = pick_pack_q ? (pack_room && (pick_other_q || pack_space)) : rsp_room;
-  // Below W = 64 the decompressor takes a line over two cycles with its inputs held, so every
+  // below W = 64 the decompressor takes a line over two cycles with its inputs held, so every
   // operation that ends in a response is issued twice in a row and only the second copy counts.
   localparam bit REPEAT = W != 64;
 

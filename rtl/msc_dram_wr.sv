@@ -141,7 +141,7 @@ module msc_dram_wr
     end
   end
 
-  // The write ready reaches only the clock gate enables, and the data muxes select by state alone,
+  // the write ready reaches only the clock gate enables, and the data muxes select by state alone,
   // so that the ready does not fan out to the 576 data flops.
   assign beat_load  = load_zero || load_slot;
   assign beat_shift = beat_valid_q && !beat_q && dram_wr_ready;
