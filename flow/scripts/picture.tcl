@@ -3,8 +3,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
 read_def $::env(DEF)
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
+
+# cells and macros over the signal layers, without the supply grid
+save_image -width $::env(WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+    $::env(IMAGE)

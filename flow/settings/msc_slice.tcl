@@ -31,6 +31,7 @@ set tap_distance 25
 # placement
 set place_density 0.72
 set place_seed 1
+set place_routability 0
 
 # scan
 set scan_chains 32

@@ -32,6 +32,7 @@ set tap_distance 25
 # placement
 set place_density 0.65
 set place_seed 1
+set place_routability 1
 
 # scan
 set scan_chains 16
