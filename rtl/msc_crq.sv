@@ -51,7 +51,6 @@ module msc_crq
   output logic                  tc_is_bai,
   input  logic                  tc_out_valid,
   input  logic                  tc_out_found,
-  input  logic                  tc_out_raw,
 
   output logic                  pk_valid,
   output logic [1:0]            pk_action,
@@ -137,7 +136,6 @@ module msc_crq
   logic [3:0]           enc_q [N];
   logic [1:0]           seen_q [N];
   logic [1:0]           found_q [N];
-  logic [N-1:0]         found_pair_q;
   logic [N-1:0]         other_q;
   logic [N-1:0]         update_q;
   logic [1:0]           victims_q [N];
@@ -881,7 +879,6 @@ module msc_crq
         stash_q[e]      <= 1'b0;
         seen_q[e]       <= 2'b00;
         found_q[e]      <= 2'b00;
-        found_pair_q[e] <= 1'b0;
         victims_q[e]    <= 2'd0;
         sent_q[e]       <= 2'd0;
         writes_q[e]     <= 2'd0;
@@ -897,9 +894,6 @@ module msc_crq
         if ((s3_op == OP_SLOT) && (s3_entry == 5'(e))) begin
           seen_q[e][s3_slot]  <= 1'b1;
           found_q[e][s3_slot] <= tc_out_found;
-          if (tc_out_found && !tc_out_raw) begin
-            found_pair_q[e] <= 1'b1;
-          end
         end
         if (pk_write && (s3_entry == 5'(e))) begin
           victims_q[e] <= victims_q[e] + new_victim_count;
@@ -918,7 +912,7 @@ module msc_crq
     for (int e = 0; e < N; e++) begin
       if ((state_q[e] == ST_WR_WAIT) && seen_q[e][0] && (same[e] || seen_q[e][1]) && stash_q[e]) begin
         other_q[e]  <= writeback[e] && !same[e] && (fits_q[e] ? found_q[e][0] : found_q[e][1]);
-        update_q[e] <= (!writeback[e] && (found_q[e] != 2'b00)) ? found_pair_q[e] : fits_q[e];
+        update_q[e] <= fits_q[e];
       end
     end
   end

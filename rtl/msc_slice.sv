@@ -596,7 +596,6 @@ module msc_slice
     .tc_is_bai       (tc_is_bai),
     .tc_out_valid    (tc_out_valid),
     .tc_out_found    (tc_out_found),
-    .tc_out_raw      (tc_out_raw),
     .pk_valid        (pk_valid),
     .pk_action       (pk_action),
     .pk_set          (pk_set),

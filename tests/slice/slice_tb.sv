@@ -790,8 +790,10 @@ module slice_tb;
 
     $display("case install present");
     writes_before = u_dram.writes;
-    send(OP_INSTALL, 8'd14, x1, raw_line(99), 1'b0);
+    updates_before = update_count;
+    send(OP_INSTALL, 8'd14, x1, small_line(99), 1'b0);
     expect_response("install present", RSP_DONE, 8'd14, x1, '0);
+    expect_update("install present", updates_before, x1[16:0], 1'b1);
     repeat (10) @(posedge clk);
     if (u_dram.writes != writes_before) begin
       fail("install of a present line wrote");
