@@ -1,7 +1,7 @@
 package msc_pkg;
 
   // sizes
-  localparam int W          = 64;
+  localparam int W          = 32;
   localparam int LINE_BITS  = 512;
   localparam int BURST_BITS = 576;
   localparam int BEAT_BITS  = 288;

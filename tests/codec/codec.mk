@@ -10,20 +10,20 @@ CODEC_FLAGS    = --cc --exe --build -j 2 -O2 --top-module codec_harness -Wno-fat
 
 .PHONY: test-codec
 
-# the package is copied with W = 32 so that the narrow build is tested from the same sources
-$(CODEC_BUILD)/w32/msc_pkg.sv: rtl/msc_pkg.sv
+# the package is copied at each width so that both builds are tested from the same sources
+$(CODEC_BUILD)/w%/msc_pkg.sv: rtl/msc_pkg.sv
 	mkdir -p $(dir $@)
-	sed 's/localparam int W *= *64;/localparam int W          = 32;/' $< > $@
-	grep -q 'int W          = 32;' $@
+	sed 's/localparam int W *= *[0-9]*;/localparam int W          = $*;/' $< > $@
+	grep -q 'int W          = $*;' $@
 
-$(CODEC_BUILD)/w64/Vcodec_harness: rtl/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
+$(CODEC_BUILD)/w64/Vcodec_harness: $(CODEC_BUILD)/w64/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
 	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/w64 -o Vcodec_harness $^
 
 $(CODEC_BUILD)/w32/Vcodec_harness: $(CODEC_BUILD)/w32/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_test.cpp
 	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/w32 -o Vcodec_harness $^
 
 # four-state reset check, with every data input unknown
-$(CODEC_BUILD)/w64/reset.f: rtl/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_reset_tb.sv
+$(CODEC_BUILD)/w64/reset.f: $(CODEC_BUILD)/w64/msc_pkg.sv $(CODEC_RTL) tests/codec/codec_reset_tb.sv
 	mkdir -p $(dir $@)
 	printf '%s\n' $^ > $@
 

@@ -31,8 +31,8 @@ SLICE_MODELS := \
 
 SLICE_SOURCES := $(SLICE_MODELS) $(SLICE_RTL) tests/slice/slice_dram.sv tests/slice/slice_tb.sv
 
-# the same test at W = 32, built with a copy of the package that differs in W alone
-SLICE_NARROW := $(SLICE_BUILD)/narrow
+# the same test at W = 64, built with a copy of the package that differs in W alone
+SLICE_NARROW := $(SLICE_BUILD)/wide
 SLICE_NARROW_SOURCES := $(SLICE_MODELS) $(SLICE_NARROW)/msc_pkg.sv $(filter-out rtl/msc_pkg.sv,$(SLICE_RTL)) \
   tests/slice/slice_dram.sv tests/slice/slice_tb.sv
 
@@ -53,8 +53,8 @@ $(SLICE_BUILD)/obj/Vslice_tb: $(SLICE_SOURCES) tests/slice/slice.mk
 
 $(SLICE_NARROW)/msc_pkg.sv: rtl/msc_pkg.sv
 	mkdir -p $(@D)
-	sed 's/localparam int W *= *64;/localparam int W = 32;/' $< > $@
-	grep -q 'localparam int W = 32;' $@
+	sed 's/localparam int W *= *[0-9]*;/localparam int W = 64;/' $< > $@
+	grep -q 'localparam int W = 64;' $@
 
 $(SLICE_NARROW)/obj/Vslice_tb: $(SLICE_NARROW_SOURCES) tests/slice/slice.mk
 	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
@@ -74,7 +74,7 @@ test-slice: $(SLICE_BUILD)/obj/Vslice_tb $(SLICE_NARROW)/obj/Vslice_tb $(SLICE_B
 	@status=0; \
 	for width in 64 32; do \
 	  folder=$(SLICE_BUILD); \
-	  [ $$width = 32 ] && folder=$(SLICE_NARROW); \
+	  [ $$width = 64 ] && folder=$(SLICE_NARROW); \
 	  for run in $(SLICE_RUNS); do \
 	    case $$run in \
 	      random_*) plusargs="+random +verilator+seed+$${run#random_}" ;; \
