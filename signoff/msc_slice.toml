@@ -18,6 +18,74 @@ sdc = ["flow/sdc/msc_slice.sdc"]
 name = "shift"
 sdc = ["flow/sdc/msc_slice.sdc"]
 
+# port budgets, as derived in the plan's budgets between the levels
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "xreq_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "xrsp_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "pupd_*"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "cfg_instance*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "sweep_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "slice_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "stray_beat"
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "dram_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "dram_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
