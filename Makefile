@@ -137,7 +137,7 @@ check-floorplan-%: $(BUILD)/%/detail_place.odb
 
 picture-%: $(BUILD)/%/detail_place.odb
 	mkdir -p doc/images
-	$(call picture,flow/scripts/picture.tcl,$(BUILD)/$*/picture.log,$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=doc/images/$*.png RESOLUTION=0.25)
+	$(call picture,flow/scripts/picture.tcl,$(BUILD)/$*/picture.log,$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=doc/images/$*.png WIDTH=800)
 
 model:
 	$(MAKE) -f model/model.mk
