@@ -1,0 +1,9 @@
+run,level,commit,width_bytes,stage_reached,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+synth_w64,msc_slice,0f79355,64,synthesis,89275,,,,,,16716,first_synthesis.rst
+synth_w32,msc_slice,b30346c,32,synthesis,78270,,,,,,15319,first_synthesis.rst
+synth,phoebe_msc,b30346c,32,synthesis,46212,,,,,,13925,first_synthesis.rst
+place_w64,msc_slice,0f79355,64,detailed placement,,-33.7,-283.8,,,,18907,placed_timing.rst
+place_w32,msc_slice,b30346c,32,detailed placement,,0.0,0.0,,,,17379,placed_timing.rst
+route_top_plain,phoebe_msc,0f79355,64,global route,,-221.3,-15786.3,,57270,,129976,top_global_route.rst
+route_top_routability,phoebe_msc,9e3c3e3,64,global route,,-234.5,-28637.9,,0,,130013,top_global_route.rst
+route_top,phoebe_msc,b30346c,32,global route,,-185.3,-18077.7,,0,,121299,placed_timing.rst
