@@ -32,4 +32,5 @@ depth of the foreseen tree. The synthesis script now takes the clock as ideal at
 as sign-off counts budgets from the registers' mean arrival.
 
 Unchecked: the counts are of the synthesized netlist without scan, port buffers or the
-clock tree. Placement added 4% to the slice's cell area.
+clock tree. By detailed placement the slice's cell area at W = 32 grew by 19%, from
+11,106 to 13,166 um2: 12% for the scan flops and 7% for port buffers and repair.
