@@ -1,10 +1,14 @@
 include = "signoff/msc_slice.limits.toml"
 design = "designs/msc_slice.json"
 
+# the build folder, which a run may point elsewhere with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/msc_slice/synth.v"
-def = "build/msc_slice/final.def"
-gds = "build/msc_slice/final.gds"
+synth = "$build/msc_slice/synth.v"
+def = "$build/msc_slice/final.def"
+gds = "$build/msc_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = "signoff/phoebe_msc.limits.toml"
 design = "design.json"
 
+# the build folder, which a run may point elsewhere with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/phoebe_msc/synth.v"
-def = "build/phoebe_msc/final.def"
-gds = "build/phoebe_msc/final.gds"
+synth = "$build/phoebe_msc/synth.v"
+def = "$build/phoebe_msc/final.def"
+gds = "$build/phoebe_msc/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +36,9 @@ model = ["tb/sram_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "msc_slice"
-lef = "build/msc_slice/views/msc_slice.lef"
-gds = "build/msc_slice/final.gds"
-lib = { slow = "build/msc_slice/views/msc_slice_slow.lib", typical = "build/msc_slice/views/msc_slice_typical.lib", fast = "build/msc_slice/views/msc_slice_fast.lib" }
+lef = "$build/msc_slice/views/msc_slice.lef"
+gds = "$build/msc_slice/final.gds"
+lib = { slow = "$build/msc_slice/views/msc_slice_slow.lib", typical = "$build/msc_slice/views/msc_slice_typical.lib", fast = "$build/msc_slice/views/msc_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
