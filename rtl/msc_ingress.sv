@@ -117,8 +117,9 @@ module msc_ingress
   logic [2:0]            issue_code;
   logic                  issue_waits_pred;
 
-  logic [2:0]            pending_valid_q;
-  logic [DEPTH-1:0]      pending_slot_q [3];
+  logic [1:0]            pending_valid_q;
+  logic [DEPTH-1:0]      pending_slot_q [2];
+  logic [DEPTH-1:0]      pred_load_q;
 
   logic                  head_present;
   logic [1:0]            head_kind;
@@ -266,19 +267,20 @@ module msc_ingress
     end
   end
 
-  // prediction returns a fixed three edges after the grant
+  // prediction returns a fixed three edges after the grant, into the slot decoded a cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid_q <= '0;
+      pred_load_q <= '0;
     end else begin
-      pending_valid_q <= {pending_valid_q[1:0], issue && issue_waits_pred};
+      pending_valid_q <= {pending_valid_q[0], issue && issue_waits_pred};
+      pred_load_q <= pending_slot_q[1] & {DEPTH{pending_valid_q[1]}};
     end
   end
 
   always_ff @(posedge clk) begin
     pending_slot_q[0] <= issue_slot_q;
     pending_slot_q[1] <= pending_slot_q[0];
-    pending_slot_q[2] <= pending_slot_q[1];
   end
 
   // entry state, with the head's own state registered from the next values
@@ -304,7 +306,7 @@ module msc_ingress
         kind_d[slot] = issue_kind;
         code_d[slot] = issue_code;
       end
-      if (pending_valid_q[2] && pending_slot_q[2][slot]) begin
+      if (pred_load_q[slot]) begin
         pred_ok_d[slot] = 1'b1;
         pred_d[slot] = lookup_pred;
       end

@@ -45,20 +45,26 @@ module msc_predictor
   logic [3:0][1:0]       bank_bit;
   logic [3:0][1:0][7:0]  held_addr;
   logic [3:0][1:0]       held_valid;
-  logic [1:0][2:0][1:0]  port_bank_q;
 
-  logic [3:0]            update_q;
-  logic [3:0][HASH_BITS-1:0] update_hash_q;
-  logic [3:0]            update_index_q;
-  logic [3:0][3:0]       update_request;
-  logic [3:0][3:0]       update_grant;
-  logic [3:0]            update_full;
-  logic [3:0]            update_push;
-  logic [3:0][HASH_BITS-1:0] update_pick;
-  logic [3:0]            update_pick_index;
-  logic [3:0]            update_taken;
+  logic [3:0]            ce_q;
+  logic [3:0]            we_q;
+  logic [3:0][7:0]       addr_q;
+  logic [3:0][1:0]       look_here_q;
+  logic [3:0][1:0]       look_read_q;
+  logic [1:0][6:0]       look_bit_q;
+  logic [3:0]            claim_q;
+  logic [3:0]            rmw_request;
+  logic [3:0]            rmw_write;
+  logic [3:0][7:0]       rmw_addr;
   logic [3:0]            bank_busy;
-  logic [3:0]            bank_claim;
+
+  logic [1:0][3:0]       update_q;
+  logic [1:0][3:0][HASH_BITS-2:0] update_hash_q;
+  logic [1:0][3:0]       update_index_q;
+  logic [3:0][3:0]       bank_update;
+  logic [3:0][3:0][7:0]  bank_update_word;
+  logic [3:0][3:0][6:0]  bank_update_bit;
+  logic [3:0][3:0]       bank_update_value;
 
   // clear every word after reset
   assign clear_active = !clear_done;
@@ -90,12 +96,21 @@ module msc_predictor
       assign request[bank][port] = lookup_valid[port] && port_bank[port] == 2'(bank) && bank_ready[bank];
       assign held_hit[bank][port] = held_valid[bank][port] && held_addr[bank][port] == port_word[port];
       assign need_read[bank][port] = request[bank][port] && !held_hit[bank][port];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear_active || bist_run[bank]) begin
+          held_valid[bank][port] <= 1'b0;
+        end else if (read_issue[bank] && from_read[bank][port]) begin
+          held_valid[bank][port] <= 1'b1;
+          held_addr[bank][port] <= read_word[bank];
+        end
+      end
     end
 
     // two different words in one bank: the port not favoured waits a cycle
     assign conflict[bank] = need_read[bank][0] && need_read[bank][1] && !same_word;
-    assign win[bank][0] = request[bank][0] && !(need_read[bank][0] && bank_claim[bank]) && !(conflict[bank] && favour_q[bank]);
-    assign win[bank][1] = request[bank][1] && !(need_read[bank][1] && bank_claim[bank]) && !(conflict[bank] && !favour_q[bank]);
+    assign win[bank][0] = request[bank][0] && !(need_read[bank][0] && claim_q[bank]) && !(conflict[bank] && favour_q[bank]);
+    assign win[bank][1] = request[bank][1] && !(need_read[bank][1] && claim_q[bank]) && !(conflict[bank] && !favour_q[bank]);
     assign from_read[bank] = need_read[bank] & win[bank];
     assign read_issue[bank] = from_read[bank] != 2'b00;
     assign read_word[bank] = from_read[bank][0] ? port_word[0] : port_word[1];
@@ -107,94 +122,119 @@ module msc_predictor
         favour_q[bank] <= !favour_q[bank];
       end
     end
+
+    // A bank's read-modify-write asks for a cycle and gets the cycle after one with no lookup
+    // read. Lookups that need a read of the bank wait in that cycle. Claims are never back to
+    // back, because the bank drops its request only after it has seen the claim.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        claim_q[bank] <= 1'b0;
+      end else begin
+        claim_q[bank] <= rmw_request[bank] && !claim_q[bank] && !read_issue[bank] && bank_ready[bank];
+      end
+    end
+
+    // macro access registers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ce_q[bank] <= 1'b0;
+        we_q[bank] <= 1'b0;
+        addr_q[bank] <= '0;
+      end else if (clear_active) begin
+        ce_q[bank] <= 1'b1;
+        we_q[bank] <= 1'b1;
+        addr_q[bank] <= clear_count_q[7:0];
+      end else if (claim_q[bank]) begin
+        ce_q[bank] <= 1'b1;
+        we_q[bank] <= rmw_write[bank];
+        addr_q[bank] <= rmw_addr[bank];
+      end else if (read_issue[bank]) begin
+        ce_q[bank] <= 1'b1;
+        we_q[bank] <= 1'b0;
+        addr_q[bank] <= read_word[bank];
+      end else begin
+        ce_q[bank] <= 1'b0;
+        we_q[bank] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        look_here_q[bank] <= '0;
+        look_read_q[bank] <= '0;
+      end else begin
+        look_here_q[bank] <= win[bank];
+        look_read_q[bank] <= from_read[bank];
+      end
+    end
   end
 
+  always_ff @(posedge clk) begin
+    look_bit_q <= port_bit;
+  end
+
+  // each bank drives its bit only for the lookups it served, so the bits of the four banks are ored
   for (genvar port = 0; port < 2; port++) begin : g_grant
     assign lookup_grant[port] = win[port_bank[port]][port];
-
-    always_ff @(posedge clk) begin
-      port_bank_q[port] <= {port_bank_q[port][1:0], port_bank[port]};
-    end
-
-    assign lookup_pred[port] = bank_bit[port_bank_q[port][2]][port];
+    assign lookup_pred[port] = bank_bit[0][port] || bank_bit[1][port] || bank_bit[2][port] || bank_bit[3][port];
   end
 
-  // updates from the slices, one register each, overwritten by a newer one
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_q <= '0;
-    end else begin
-      update_q <= pupd_valid | (update_q & ~update_taken);
-    end
-  end
+  // updates from the slices
+  // Each end of the strip registers the updates for its two banks on the way from the slices,
+  // because a slice can be the width of the die away from a bank.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          update_q[side][slice] <= 1'b0;
+        end else begin
+          update_q[side][slice] <= pupd_valid[slice] && pupd_hash[slice][1] == 1'(side);
+        end
+      end
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_update_in
-    always_ff @(posedge clk) begin
-      if (pupd_valid[slice]) begin
-        update_hash_q[slice] <= pupd_hash[slice];
-        update_index_q[slice] <= pupd_index[slice];
+      always_ff @(posedge clk) begin
+        if (pupd_valid[slice] && pupd_hash[slice][1] == 1'(side)) begin
+          update_hash_q[side][slice] <= {pupd_hash[slice][16:2], pupd_hash[slice][0]};
+          update_index_q[side][slice] <= pupd_index[slice];
+        end
       end
     end
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_update_bank
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-      assign update_request[bank][slice] = update_q[slice] && update_hash_q[slice][1:0] == 2'(bank);
-    end
-
-    msc_top_arbiter #(
-      .N(4)
-    ) u_update_arbiter (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .request(update_request[bank]),
-      .advance(update_push[bank]),
-      .grant  (update_grant[bank])
-    );
-
-    assign update_push[bank] = update_request[bank] != 4'b0000 && !update_full[bank];
-
-    always_comb begin
-      update_pick[bank] = '0;
-      update_pick_index[bank] = 1'b0;
-      for (int slice = 0; slice < 4; slice++) begin
-        if (update_grant[bank][slice]) begin
-          update_pick[bank] = update_hash_q[slice];
-          update_pick_index[bank] = update_index_q[slice];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    update_taken = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (update_push[bank]) begin
-        update_taken = update_taken | update_grant[bank];
-      end
+      assign bank_update[bank][slice] = update_q[bank / 2][slice] && update_hash_q[bank / 2][slice][0] == 1'(bank % 2);
+      assign bank_update_word[bank][slice] = update_hash_q[bank / 2][slice][15:8];
+      assign bank_update_bit[bank][slice] = update_hash_q[bank / 2][slice][7:1];
     end
   end
 
   // banks
+  for (genvar bank = 0; bank < 4; bank++) begin : g_value
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      assign bank_update_value[bank][slice] = update_index_q[bank / 2][slice];
+    end
+  end
+
   msc_predictor_bank u_bank0 (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
-    .clear_active   (clear_active),
-    .clear_addr     (clear_count_q[7:0]),
-    .read_issue     (read_issue[0]),
-    .read_word      (read_word[0]),
-    .from_read      (from_read[0]),
-    .select_bit     (port_bit),
+    .ce             (ce_q[0]),
+    .we             (we_q[0]),
+    .addr           (addr_q[0]),
+    .look_here      (look_here_q[0]),
+    .look_read      (look_read_q[0]),
+    .look_bit       (look_bit_q),
     .bit_out        (bank_bit[0]),
-    .held_addr      (held_addr[0]),
-    .held_valid     (held_valid[0]),
-    .update_push    (update_push[0]),
-    .update_word    (update_pick[0][16:9]),
-    .update_bit     (update_pick[0][8:2]),
-    .update_value   (update_pick_index[0]),
-    .update_full    (update_full[0]),
-    .claim          (bank_claim[0]),
+    .update_valid   (bank_update[0]),
+    .update_word    (bank_update_word[0]),
+    .update_bit     (bank_update_bit[0]),
+    .update_value   (bank_update_value[0]),
+    .rmw_request    (rmw_request[0]),
+    .rmw_write      (rmw_write[0]),
+    .rmw_addr       (rmw_addr[0]),
+    .claim          (claim_q[0]),
     .busy           (bank_busy[0]),
     .bist_run       (bist_run[0]),
     .bist_elem_valid(bist_elem_valid),
@@ -207,21 +247,21 @@ module msc_predictor
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
-    .clear_active   (clear_active),
-    .clear_addr     (clear_count_q[7:0]),
-    .read_issue     (read_issue[1]),
-    .read_word      (read_word[1]),
-    .from_read      (from_read[1]),
-    .select_bit     (port_bit),
+    .ce             (ce_q[1]),
+    .we             (we_q[1]),
+    .addr           (addr_q[1]),
+    .look_here      (look_here_q[1]),
+    .look_read      (look_read_q[1]),
+    .look_bit       (look_bit_q),
     .bit_out        (bank_bit[1]),
-    .held_addr      (held_addr[1]),
-    .held_valid     (held_valid[1]),
-    .update_push    (update_push[1]),
-    .update_word    (update_pick[1][16:9]),
-    .update_bit     (update_pick[1][8:2]),
-    .update_value   (update_pick_index[1]),
-    .update_full    (update_full[1]),
-    .claim          (bank_claim[1]),
+    .update_valid   (bank_update[1]),
+    .update_word    (bank_update_word[1]),
+    .update_bit     (bank_update_bit[1]),
+    .update_value   (bank_update_value[1]),
+    .rmw_request    (rmw_request[1]),
+    .rmw_write      (rmw_write[1]),
+    .rmw_addr       (rmw_addr[1]),
+    .claim          (claim_q[1]),
     .busy           (bank_busy[1]),
     .bist_run       (bist_run[1]),
     .bist_elem_valid(bist_elem_valid),
@@ -234,21 +274,21 @@ module msc_predictor
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
-    .clear_active   (clear_active),
-    .clear_addr     (clear_count_q[7:0]),
-    .read_issue     (read_issue[2]),
-    .read_word      (read_word[2]),
-    .from_read      (from_read[2]),
-    .select_bit     (port_bit),
+    .ce             (ce_q[2]),
+    .we             (we_q[2]),
+    .addr           (addr_q[2]),
+    .look_here      (look_here_q[2]),
+    .look_read      (look_read_q[2]),
+    .look_bit       (look_bit_q),
     .bit_out        (bank_bit[2]),
-    .held_addr      (held_addr[2]),
-    .held_valid     (held_valid[2]),
-    .update_push    (update_push[2]),
-    .update_word    (update_pick[2][16:9]),
-    .update_bit     (update_pick[2][8:2]),
-    .update_value   (update_pick_index[2]),
-    .update_full    (update_full[2]),
-    .claim          (bank_claim[2]),
+    .update_valid   (bank_update[2]),
+    .update_word    (bank_update_word[2]),
+    .update_bit     (bank_update_bit[2]),
+    .update_value   (bank_update_value[2]),
+    .rmw_request    (rmw_request[2]),
+    .rmw_write      (rmw_write[2]),
+    .rmw_addr       (rmw_addr[2]),
+    .claim          (claim_q[2]),
     .busy           (bank_busy[2]),
     .bist_run       (bist_run[2]),
     .bist_elem_valid(bist_elem_valid),
@@ -261,21 +301,21 @@ module msc_predictor
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
-    .clear_active   (clear_active),
-    .clear_addr     (clear_count_q[7:0]),
-    .read_issue     (read_issue[3]),
-    .read_word      (read_word[3]),
-    .from_read      (from_read[3]),
-    .select_bit     (port_bit),
+    .ce             (ce_q[3]),
+    .we             (we_q[3]),
+    .addr           (addr_q[3]),
+    .look_here      (look_here_q[3]),
+    .look_read      (look_read_q[3]),
+    .look_bit       (look_bit_q),
     .bit_out        (bank_bit[3]),
-    .held_addr      (held_addr[3]),
-    .held_valid     (held_valid[3]),
-    .update_push    (update_push[3]),
-    .update_word    (update_pick[3][16:9]),
-    .update_bit     (update_pick[3][8:2]),
-    .update_value   (update_pick_index[3]),
-    .update_full    (update_full[3]),
-    .claim          (bank_claim[3]),
+    .update_valid   (bank_update[3]),
+    .update_word    (bank_update_word[3]),
+    .update_bit     (bank_update_bit[3]),
+    .update_value   (bank_update_value[3]),
+    .rmw_request    (rmw_request[3]),
+    .rmw_write      (rmw_write[3]),
+    .rmw_addr       (rmw_addr[3]),
+    .claim          (claim_q[3]),
     .busy           (bank_busy[3]),
     .bist_run       (bist_run[3]),
     .bist_elem_valid(bist_elem_valid),

@@ -5,23 +5,25 @@ module msc_predictor_bank
   input  logic             rst_n,
   input  logic             test_en,
 
-  input  logic             clear_active,
-  input  logic [7:0]       clear_addr,
+  // access registers of the arbiter, straight into the collar
+  input  logic             ce,
+  input  logic             we,
+  input  logic [7:0]       addr,
 
-  input  logic             read_issue,
-  input  logic [7:0]       read_word,
-  input  logic [1:0]       from_read,
-  input  logic [1:0][6:0]  select_bit,
+  input  logic [1:0]       look_here,
+  input  logic [1:0]       look_read,
+  input  logic [1:0][6:0]  look_bit,
   output logic [1:0]       bit_out,
-  output logic [1:0][7:0]  held_addr,
-  output logic [1:0]       held_valid,
 
-  input  logic             update_push,
-  input  logic [7:0]       update_word,
-  input  logic [6:0]       update_bit,
-  input  logic             update_value,
-  output logic             update_full,
-  output logic             claim,
+  input  logic [3:0]       update_valid,
+  input  logic [3:0][7:0]  update_word,
+  input  logic [3:0][6:0]  update_bit,
+  input  logic [3:0]       update_value,
+
+  output logic             rmw_request,
+  output logic             rmw_write,
+  output logic [7:0]       rmw_addr,
+  input  logic             claim,
   output logic             busy,
 
   input  logic             bist_run,
@@ -35,24 +37,32 @@ module msc_predictor_bank
 
   typedef enum logic [2:0] {
     RMW_IDLE,
+    RMW_READ,
     RMW_WAIT1,
     RMW_WAIT2,
     RMW_CAPTURE,
     RMW_WRITE
   } rmw_state_t;
 
-  logic              ce_q;
-  logic              we_q;
-  logic [7:0]        addr_q;
-  logic [127:0]      wdata_q;
-  logic [127:0]      rdata;
-  logic              wdata_clk;
-  logic              wdata_load;
+  logic              bist_run_q;
+  logic              bist_elem_valid_q;
+  logic [2:0]        bist_elem_q;
+  logic              collar_done;
+  logic              collar_fail;
+
+  logic [3:0]        pending_q;
+  logic [15:0]       pending_entry_q [4];
+  logic [3:0]        pending_grant;
+  logic [3:0]        pending_taken;
+  logic [15:0]       pending_pick;
+  logic              push;
 
   logic [15:0]       queue_q [QUEUE_DEPTH];
   logic [1:0]        queue_write_q;
   logic [1:0]        queue_read_q;
   logic [2:0]        queue_count_q;
+  logic              queue_full;
+  logic              pop;
   logic [7:0]        head_word;
   logic [6:0]        head_bit;
   logic              head_value;
@@ -61,31 +71,86 @@ module msc_predictor_bank
   logic [7:0]        rmw_addr_q;
   logic [6:0]        rmw_bit_q;
   logic              rmw_value_q;
-  logic              bank_free;
-  logic              rmw_wants;
-  logic              start_read;
   logic              start_write;
   logic              changed;
   logic [127:0]      patched_word;
+  logic [127:0]      wdata_q;
+  logic [127:0]      rdata;
+  logic              wdata_clk;
 
   logic [7:0]        written_addr_q;
   logic [1:0]        written_q;
 
-  logic [2:0][1:0]   from_read_q;
-  logic [1:0][1:0][6:0] select_bit_q;
+  logic [1:0][1:0]   from_read_q;
+  logic [1:0][1:0]   here_q;
+  logic [1:0][6:0]   select_bit_q;
   logic [1:0][15:0]  select_low_q;
   logic [1:0][7:0]   select_high_q;
-  logic [2:0][7:0]   read_word_q;
+  logic [1:0][7:0]   read_word_q;
   logic              load_patch;
 
-  logic [127:0]      held_q [2];
-  logic [1:0]        held_clk;
-  logic [1:0]        held_load;
+  logic [1:0][7:0]   held_addr;
+  logic [1:0]        held_valid;
   logic [1:0]        held_refresh_q;
 
+  // memory test inputs and results, registered at the bank like those of a slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_run_q <= 1'b0;
+      bist_elem_valid_q <= 1'b0;
+      bist_elem_q <= '0;
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_run_q <= bist_run;
+      bist_elem_valid_q <= bist_elem_valid;
+      bist_elem_q <= bist_elem;
+      bist_done <= collar_done;
+      bist_fail <= collar_fail;
+    end
+  end
+
+  // updates, one slot per slice, a newer one replaces a waiting one
+  msc_top_arbiter #(
+    .N(4)
+  ) u_update_arbiter (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .request(pending_q),
+    .advance(push),
+    .grant  (pending_grant)
+  );
+
+  assign push = pending_q != 4'b0000 && !queue_full;
+  assign pending_taken = push ? pending_grant : 4'b0000;
+
+  always_comb begin
+    pending_pick = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      pending_pick = pending_pick | (pending_entry_q[slice] & {16{pending_grant[slice]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else begin
+      pending_q <= update_valid | (pending_q & ~pending_taken);
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (update_valid[slice]) begin
+        pending_entry_q[slice] <= {update_word[slice], update_bit[slice], update_value[slice]};
+      end
+    end
+  end
+
   // update queue
-  assign update_full = queue_count_q == 3'(QUEUE_DEPTH);
+  assign queue_full = queue_count_q == 3'(QUEUE_DEPTH);
   assign {head_word, head_bit, head_value} = queue_q[queue_read_q];
+  assign pop = rmw_state_q == RMW_IDLE && queue_count_q != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,36 +158,29 @@ module msc_predictor_bank
       queue_read_q <= '0;
       queue_count_q <= '0;
     end else begin
-      if (update_push) begin
+      if (push) begin
         queue_write_q <= queue_write_q + 1'b1;
       end
-      if (start_read) begin
+      if (pop) begin
         queue_read_q <= queue_read_q + 1'b1;
       end
-      queue_count_q <= queue_count_q + 3'(update_push) - 3'(start_read);
+      queue_count_q <= queue_count_q + 3'(push) - 3'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_push) begin
-      queue_q[queue_write_q] <= {update_word, update_bit, update_value};
+    if (push) begin
+      queue_q[queue_write_q] <= pending_pick;
     end
   end
 
-  // read-modify-write claims the cycle after one with no lookup read, and lookups that need a read
-  // of this bank wait that cycle, and the claim is a register so that no arbitration path reaches it
-  assign bank_free = claim && !clear_active && !bist_run;
-  assign start_read = rmw_state_q == RMW_IDLE && queue_count_q != '0 && bank_free;
-  assign start_write = rmw_state_q == RMW_WRITE && bank_free;
-  assign rmw_wants = (rmw_state_q == RMW_IDLE && queue_count_q != '0) || rmw_state_q == RMW_WRITE;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      claim <= 1'b0;
-    end else begin
-      claim <= rmw_wants && !start_read && !start_write && !read_issue;
-    end
-  end
+  // read-modify-write
+  // The arbiter claims a macro cycle for a request and shows the claim in that cycle. The
+  // macro reads two edges later, so the word is in rdata three cycles after the claim.
+  assign rmw_request = rmw_state_q == RMW_READ || rmw_state_q == RMW_WRITE;
+  assign rmw_write = rmw_state_q == RMW_WRITE;
+  assign rmw_addr = rmw_addr_q;
+  assign start_write = claim && rmw_state_q == RMW_WRITE;
   assign changed = rdata[rmw_bit_q] != rmw_value_q;
 
   always_comb begin
@@ -136,7 +194,12 @@ module msc_predictor_bank
     end else begin
       case (rmw_state_q)
         RMW_IDLE: begin
-          if (start_read) begin
+          if (pop) begin
+            rmw_state_q <= RMW_READ;
+          end
+        end
+        RMW_READ: begin
+          if (claim) begin
             rmw_state_q <= RMW_WAIT1;
           end
         end
@@ -150,7 +213,7 @@ module msc_predictor_bank
           rmw_state_q <= changed ? RMW_WRITE : RMW_IDLE;
         end
         RMW_WRITE: begin
-          if (start_write) begin
+          if (claim) begin
             rmw_state_q <= RMW_IDLE;
           end
         end
@@ -162,7 +225,7 @@ module msc_predictor_bank
   end
 
   always_ff @(posedge clk) begin
-    if (start_read) begin
+    if (pop) begin
       rmw_addr_q <= head_word;
       rmw_bit_q <= head_bit;
       rmw_value_q <= head_value;
@@ -180,106 +243,89 @@ module msc_predictor_bank
     end
   end
 
-  assign busy = rmw_state_q != RMW_IDLE || queue_count_q != '0;
-
-  // macro access registers, straight into the collar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ce_q <= 1'b0;
-      we_q <= 1'b0;
-      addr_q <= '0;
-    end else if (clear_active) begin
-      ce_q <= 1'b1;
-      we_q <= 1'b1;
-      addr_q <= clear_addr;
-    end else if (start_read) begin
-      ce_q <= 1'b1;
-      we_q <= 1'b0;
-      addr_q <= head_word;
-    end else if (start_write) begin
-      ce_q <= 1'b1;
-      we_q <= 1'b1;
-      addr_q <= rmw_addr_q;
-    end else if (read_issue) begin
-      ce_q <= 1'b1;
-      we_q <= 1'b0;
-      addr_q <= read_word;
+      busy <= 1'b0;
     end else begin
-      ce_q <= 1'b0;
-      we_q <= 1'b0;
+      busy <= pending_q != '0 || queue_count_q != '0 || rmw_state_q != RMW_IDLE;
     end
   end
 
-  // the captured word is loaded even when the bit is unchanged, since a capture never falls within
-  // two edges of a write
-  assign wdata_load = clear_active || rmw_state_q == RMW_CAPTURE;
-
+  // write data, zero from reset so that the clear writes zeros
   msc_clock_gate u_wdata_gate (
     .clk    (clk),
-    .en     (wdata_load),
+    .en     (rmw_state_q == RMW_CAPTURE || !rst_n),
     .test_en(test_en),
     .gclk   (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    wdata_q <= clear_active ? '0 : patched_word;
+    if (!rst_n) begin
+      wdata_q <= '0;
+    end else begin
+      wdata_q <= patched_word;
+    end
   end
 
   msc_sram_256x128 u_sram (
     .clk            (clk),
     .rst_n          (rst_n),
-    .ce             (ce_q),
-    .we             (we_q),
-    .addr           (addr_q),
+    .ce             (ce),
+    .we             (we),
+    .addr           (addr),
     .wdata          (wdata_q),
     .rdata          (rdata),
-    .bist_run       (bist_run),
-    .bist_elem_valid(bist_elem_valid),
-    .bist_elem      (bist_elem),
-    .bist_done      (bist_done),
-    .bist_fail      (bist_fail)
+    .bist_run       (bist_run_q),
+    .bist_elem_valid(bist_elem_valid_q),
+    .bist_elem      (bist_elem_q),
+    .bist_done      (collar_done),
+    .bist_fail      (collar_fail)
   );
 
   // lookup read pipeline, the word is in rdata two edges after the access register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       from_read_q <= '0;
+      here_q <= '0;
     end else begin
-      from_read_q <= {from_read_q[1:0], from_read & {2{read_issue}}};
+      from_read_q <= {from_read_q[0], look_read};
+      here_q <= {here_q[0], look_here};
     end
   end
 
   // the last stage holds the bit index decoded, so the 128-to-1 select is two short AND-OR levels
   always_ff @(posedge clk) begin
-    select_bit_q <= {select_bit_q[0], select_bit};
-    read_word_q <= {read_word_q[1:0], read_word};
+    select_bit_q <= look_bit;
+    read_word_q <= {read_word_q[0], addr};
     for (int port = 0; port < 2; port++) begin
-      select_low_q[port] <= 16'(1) << select_bit_q[1][port][3:0];
-      select_high_q[port] <= 8'(1) << select_bit_q[1][port][6:4];
+      select_low_q[port] <= 16'(1) << select_bit_q[port][3:0];
+      select_high_q[port] <= 8'(1) << select_bit_q[port][6:4];
     end
   end
 
   // a word read before a write of the same address but loaded after it is stale, so writes refresh
-  // the held words one edge late, which covers a load at the write edge, and the two loads after
-  // the write take the written word instead
-  assign load_patch = written_q != 2'b00 && written_addr_q == read_word_q[2];
+  // the held words at the write edge, and the two loads after the write take the written word instead
+  assign load_patch = written_q != 2'b00 && written_addr_q == read_word_q[1];
 
-  // held words, one per port
+  // held words, one per port, with their own copy of the addresses for the refresh
   for (genvar port = 0; port < 2; port++) begin : g_held
-    logic [7:0] read_group;
-    logic [7:0] held_group;
-    logic       read_bit;
-    logic       held_bit;
+    logic [7:0]   read_group;
+    logic [7:0]   held_group;
+    logic         read_bit;
+    logic         held_bit;
+    logic         held_load;
+    logic         held_clk;
+    logic [127:0] word_q;
 
     for (genvar group = 0; group < 8; group++) begin : g_group
       assign read_group[group] = (rdata[16 * group +: 16] & select_low_q[port]) != '0;
-      assign held_group[group] = (held_q[port][16 * group +: 16] & select_low_q[port]) != '0;
+      assign held_group[group] = (word_q[16 * group +: 16] & select_low_q[port]) != '0;
     end
 
     assign read_bit = (read_group & select_high_q[port]) != '0;
     assign held_bit = (held_group & select_high_q[port]) != '0;
-    assign bit_out[port] = from_read_q[2][port] ? read_bit : held_bit;
-    assign held_load[port] = from_read_q[2][port];
+    assign bit_out[port] = here_q[1][port] && (from_read_q[1][port] ? read_bit : held_bit);
+    assign held_load = from_read_q[1][port];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -290,28 +336,24 @@ module msc_predictor_bank
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || clear_active || bist_run) begin
+      if (!rst_n || bist_run_q) begin
         held_valid[port] <= 1'b0;
-      end else if (read_issue && from_read[port]) begin
+      end else if (look_read[port]) begin
         held_valid[port] <= 1'b1;
-        held_addr[port] <= read_word;
+        held_addr[port] <= addr;
       end
     end
 
     msc_clock_gate u_held_gate (
       .clk    (clk),
-      .en     (held_load[port] || held_refresh_q[port]),
+      .en     (held_load || held_refresh_q[port]),
       .test_en(test_en),
-      .gclk   (held_clk[port])
+      .gclk   (held_clk)
     );
 
-    logic [127:0] word_q;
-
-    always_ff @(posedge held_clk[port]) begin
-      word_q <= (held_load[port] && !load_patch) ? rdata : wdata_q;
+    always_ff @(posedge held_clk) begin
+      word_q <= (held_load && !load_patch) ? rdata : wdata_q;
     end
-
-    assign held_q[port] = word_q;
   end
 
 endmodule
