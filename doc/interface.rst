@@ -520,7 +520,7 @@ buffers only.
    * - ``xreq_valid``, ``xreq_ready``
      - in, out
      - 1 each
-     -
+     - a request that is always taken, and permission for one in the next cycle
    * - ``xreq_opcode``
      - in
      - 3
@@ -627,3 +627,12 @@ macro index above. The VICTIMs of one slice to one port reach that port in the o
 so the slice can match each ``xrsp_vack`` pulse to its oldest unacknowledged VICTIM on that port. The top
 sends no request to a slice while that slice's ``sweep_done`` is low or any of its ``bist_run`` bits is
 high.
+
+The request channel does not follow the transfer rule of the fabric ports. The top drives ``xreq_valid``
+in a cycle only if ``xreq_ready`` was high in the cycle before, and the slice takes every request for which
+``xreq_valid`` is high, whatever ``xreq_ready`` shows in that cycle. The top registers ``xreq_ready`` next
+to its hub, so that a slice's ready never reaches the ingress queues in the cycle it changes. The slice
+keeps ``xreq_ready`` high only while its queue has room for three requests beyond those it has counted:
+the one on its pins and the two that the top can send before it sees ``xreq_ready`` fall. At W = 32 the
+slice's input register holds an INSTALL or WRITEBACK for two cycles while the compressor reads the line,
+so the top sends nothing to that slice in the cycle after one.

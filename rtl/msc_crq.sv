@@ -208,7 +208,7 @@ module msc_crq
   end
 
   assign free_count_next = free_count_q - 6'(alloc) + 6'(|free_vec);
-  assign space           = free_count_next >= 6'd2;
+  assign space           = free_count_next >= 6'd3;
   assign in_entry        = entry_q;
 
   always_ff @(posedge clk) begin

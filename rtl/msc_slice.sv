@@ -127,7 +127,7 @@ module msc_slice
   logic                   sweep_idle;
   logic                   sweep_active;
 
-  assign capture = xreq_valid && ready_q;
+  assign capture = xreq_valid;
   assign in_line = in_opcode_q != OP_LOOKUP;
   assign in_hold = in_valid_q && in_line && !comp_in_ready;
 
@@ -163,16 +163,20 @@ module msc_slice
     in_data_q <= xreq_data;
   end
 
-  // an install held for a second compressor cycle closes the port for one cycle
+  // The top sends a request only in the cycle after it saw ready, and every request on the pins
+  // is taken. Ready therefore leaves room for the requests the top sends before it sees it fall.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= queue_space && sweep_idle && !sweep_start_q && !(|bist_run_q) && !(capture && (xreq_opcode != OP_LOOKUP) && (W != 64));
+      ready_q <= queue_space && sweep_idle && !sweep_start_q && !(|bist_run_q);
     end
   end
 
   assign xreq_ready = ready_q;
+
+  // the top leaves the cycle after a line request empty while the compressor reads the line
+  assert property (@(posedge clk) disable iff (!reset_n) xreq_valid |-> !in_hold);
 
   // compressor and the write buffer stash
   logic                  comp_valid;

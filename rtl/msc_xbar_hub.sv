@@ -6,6 +6,7 @@ module msc_xbar_hub
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       test_en,
+  input  logic                       hold,
 
   input  logic [1:0]                 head_valid,
   input  logic [1:0][1:0]            head_slice,
@@ -57,10 +58,9 @@ module msc_xbar_hub
 
   logic [1:0][1:0]          want;
   logic [1:0]               select;
-  logic [1:0]               lock_q;
-  logic [1:0]               lock_port_q;
+  logic [1:0]               ready_q;
+  logic [1:0]               gap_q;
   logic [1:0]               favour_q;
-  logic [1:0]               transfer;
 
   logic [1:0][RSP_BITS-1:0] buffer_in;
   logic [1:0][RSP_BITS-1:0] buffer_out;
@@ -76,23 +76,16 @@ module msc_xbar_hub
   logic                     far_favour_q;
 
   // requests to the two slices of this hub
+  // The slice's ready is registered here and allows a request in the next cycle. Every request
+  // sent is taken, since the slice keeps room for those sent before the top sees its ready fall.
   for (genvar local_slice = 0; local_slice < 2; local_slice++) begin : g_request
     for (genvar port = 0; port < 2; port++) begin : g_want
       assign want[local_slice][port] = head_valid[port] && head_slice[port] == 2'(2 * HUB + local_slice);
     end
 
-    // a request shown to a slice stays until it is taken
-    always_comb begin
-      if (lock_q[local_slice]) begin
-        select[local_slice] = lock_port_q[local_slice];
-      end else if (want[local_slice] == 2'b11) begin
-        select[local_slice] = favour_q[local_slice];
-      end else begin
-        select[local_slice] = want[local_slice][1];
-      end
-    end
+    assign select[local_slice] = (want[local_slice] == 2'b11) ? favour_q[local_slice] : want[local_slice][1];
 
-    assign xreq_valid[local_slice] = want[local_slice] != 2'b00;
+    assign xreq_valid[local_slice] = want[local_slice] != 2'b00 && ready_q[local_slice] && !gap_q[local_slice] && !hold;
     assign xreq_opcode[local_slice] = head_opcode[select[local_slice]];
     assign xreq_id[local_slice] = head_id[select[local_slice]];
     assign xreq_addr[local_slice] = head_addr[select[local_slice]];
@@ -100,17 +93,18 @@ module msc_xbar_hub
     assign xreq_hash[local_slice] = head_hash[select[local_slice]];
     assign xreq_pred[local_slice] = head_pred[select[local_slice]];
     assign xreq_port[local_slice] = select[local_slice];
-    assign transfer[local_slice] = xreq_valid[local_slice] && xreq_ready[local_slice];
 
+    // below full width the slice's input register holds a line for two cycles, so the cycle
+    // after an install or writeback carries no request
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lock_q[local_slice] <= 1'b0;
-        lock_port_q[local_slice] <= 1'b0;
+        ready_q[local_slice] <= 1'b0;
+        gap_q[local_slice] <= 1'b0;
         favour_q[local_slice] <= 1'b0;
       end else begin
-        lock_q[local_slice] <= xreq_valid[local_slice] && !xreq_ready[local_slice];
-        lock_port_q[local_slice] <= select[local_slice];
-        if (transfer[local_slice]) begin
+        ready_q[local_slice] <= xreq_ready[local_slice];
+        gap_q[local_slice] <= xreq_valid[local_slice] && xreq_opcode[local_slice] != OP_LOOKUP && W != 64;
+        if (xreq_valid[local_slice]) begin
           favour_q[local_slice] <= !select[local_slice];
         end
       end
@@ -118,7 +112,7 @@ module msc_xbar_hub
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_pop
-    assign head_pop[port] = (transfer[0] && select[0] == 1'(port)) || (transfer[1] && select[1] == 1'(port));
+    assign head_pop[port] = (xreq_valid[0] && select[0] == 1'(port)) || (xreq_valid[1] && select[1] == 1'(port));
   end
 
   // responses from the two slices of this hub

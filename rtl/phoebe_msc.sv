@@ -356,6 +356,7 @@ module phoebe_msc
     .clk        (clk),
     .rst_n      (rst_top_q),
     .test_en    (test_en),
+    .hold       (!ports_open),
     .head_valid (head_valid),
     .head_slice (head_slice),
     .head_opcode(head_opcode),
@@ -403,6 +404,7 @@ module phoebe_msc
     .clk        (clk),
     .rst_n      (rst_top_q),
     .test_en    (test_en),
+    .hold       (!ports_open),
     .head_valid (head_valid),
     .head_slice (head_slice),
     .head_opcode(head_opcode),
@@ -571,7 +573,7 @@ module phoebe_msc
   for (genvar slice = 0; slice < 4; slice++) begin : g_first_reads
     always_comb begin
       first_reads[slice] = 2'd0;
-      if (xreq_valid[slice] && xreq_ready[slice]) begin
+      if (xreq_valid[slice]) begin
         if (xreq_opcode[slice] == OP_LOOKUP || xreq_addr[slice][0] == xreq_addr[slice][30]) begin
           first_reads[slice] = 2'd1;
         end else begin

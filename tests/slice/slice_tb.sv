@@ -186,8 +186,25 @@ module slice_tb;
   bit     watch_hit = 1'b0;
   bit     beat_phase = 1'b0;
 
+  // the channel rule: a request only in the cycle after ready, and below full width none in
+  // the cycle after an install or writeback
+  logic ready_seen = 1'b0;
+  logic gap_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (xreq_valid && xreq_ready) begin
+    ready_seen <= xreq_ready;
+    gap_seen <= xreq_valid && xreq_opcode != OP_LOOKUP && W != 64;
+  end
+
+  task automatic wait_slot();
+    while (!ready_seen || gap_seen) begin
+      xreq_valid <= 1'b0;
+      @(negedge clk);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (xreq_valid) begin
       accept_cycle <= cycle;
     end
     if (watch_command && dram_cmd_valid && !dram_cmd_write) begin
@@ -238,6 +255,7 @@ module slice_tb;
   task automatic send(logic [2:0] opcode, logic [ID_BITS-1:0] id, logic [ADDR_BITS-1:0] addr,
                       logic [LINE_BITS-1:0] data, logic pred);
     @(negedge clk);
+    wait_slot();
     xreq_valid  <= 1'b1;
     xreq_opcode <= opcode;
     xreq_id     <= id;
@@ -246,10 +264,6 @@ module slice_tb;
     xreq_pred   <= pred;
     xreq_port   <= id[0];
     xreq_hash   <= addr[16:0];
-    @(posedge clk);
-    while (!xreq_ready) begin
-      @(posedge clk);
-    end
     @(negedge clk);
     xreq_valid <= 1'b0;
   endtask
@@ -258,6 +272,7 @@ module slice_tb;
   task automatic send_lookups(int count, logic [ID_BITS-1:0] first_id, int stride);
     @(negedge clk);
     for (int k = 0; k < count; k++) begin
+      wait_slot();
       xreq_valid  <= 1'b1;
       xreq_opcode <= OP_LOOKUP;
       xreq_id     <= first_id + ID_BITS'(k);
@@ -266,10 +281,6 @@ module slice_tb;
       xreq_pred   <= 1'b0;
       xreq_port   <= k[0];
       xreq_hash   <= stream[(stride * k) % 16][16:0];
-      @(posedge clk);
-      while (!xreq_ready) begin
-        @(posedge clk);
-      end
       @(negedge clk);
     end
     xreq_valid <= 1'b0;
@@ -551,6 +562,7 @@ module slice_tb;
       fits   = $urandom_range(0, 1) == 1;
       data   = fits ? small_line($urandom_range(0, 1000)) : raw_line($urandom_range(0, 1000));
       @(negedge clk);
+      wait_slot();
       xreq_valid  <= 1'b1;
       xreq_opcode <= opcode;
       xreq_id     <= ID_BITS'(id);
@@ -560,9 +572,6 @@ module slice_tb;
       xreq_port   <= 1'(id);
       xreq_hash   <= a[16:0];
       @(posedge clk);
-      while (!xreq_ready) begin
-        @(posedge clk);
-      end
       model_request(id, opcode, a, data, fits);
       outstanding++;
       @(negedge clk);

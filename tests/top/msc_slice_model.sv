@@ -1,5 +1,6 @@
 // test model of a slice for the top's smoke test, not the design: a lookup is answered MISS with its
-// prediction in data bit 0, and an install or writeback sends a predictor update with index data bit 0
+// prediction in data bit 0, and an install or writeback sends a predictor update with index data bit 0.
+// It holds at most CAPACITY requests and fails the run on a request that breaks the channel rule.
 module msc_slice
   import msc_pkg::*;
 (
@@ -70,7 +71,12 @@ module msc_slice
     logic                 port;
   } response_t;
 
+  localparam int CAPACITY = 6;
+
   logic      rst_q;
+  logic      ready_seen;
+  logic      gap_seen;
+  int        held;
   logic      sweep_start_q;
   logic [23:0] sweep_count_q;
   logic [2:0] bist_elem_q;
@@ -87,6 +93,8 @@ module msc_slice
   int        victims_sent;
   int        victims_acked;
   int        requests_seen;
+  int        errors_seen = 0;
+  int        margin;
 
   assign scan_out = '0;
   assign dram_cmd_write = 1'b0;
@@ -104,14 +112,43 @@ module msc_slice
   end
 
   // input register, then the queue, then the command register
+  // Every request on the pins is taken, so ready is kept only while the one on the pins now and
+  // the two that the top can send before it sees ready fall all fit.
+  assign held = queue.size() + int'(in_valid_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
       xreq_ready <= 1'b0;
+      ready_seen <= 1'b0;
+      gap_seen <= 1'b0;
     end else begin
-      in_valid_q <= xreq_valid && xreq_ready;
+      in_valid_q <= xreq_valid;
       in_q <= '{xreq_opcode, xreq_id, xreq_addr, xreq_data, xreq_port, xreq_pred, xreq_hash};
-      xreq_ready <= queue.size() < 2;
+      xreq_ready <= held + int'(xreq_valid) + margin <= CAPACITY;
+      ready_seen <= xreq_ready;
+      gap_seen <= xreq_valid && xreq_opcode != OP_LOOKUP && W != 64;
+    end
+  end
+
+  // a margin one short, for the run that shows the capacity check fails
+  initial begin
+    margin = $test$plusargs("break_credit") ? 1 : 2;
+  end
+
+  // the channel rule
+  always @(posedge clk) begin
+    if (rst_n && xreq_valid && !ready_seen) begin
+      $display("ERROR slice %0d: request without ready in the cycle before", slice_id);
+      errors_seen++;
+    end
+    if (rst_n && xreq_valid && gap_seen) begin
+      $display("ERROR slice %0d: request in the cycle after a line request", slice_id);
+      errors_seen++;
+    end
+    if (held > CAPACITY) begin
+      $display("ERROR slice %0d: %0d requests held, room for %0d", slice_id, held, CAPACITY);
+      errors_seen++;
     end
   end
 

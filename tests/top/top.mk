@@ -34,7 +34,8 @@ $(TOP_BUILD)/obj/Vtop_tb: $(TOP_SOURCES) tests/top/top.mk
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module top_tb \
 	  -Mdir $(TOP_BUILD)/obj $(TOP_SOURCES) > $(TOP_BUILD)/build.log 2>&1 || (tail -30 $(TOP_BUILD)/build.log; false)
 
-# the run must pass, and the run with a tightened latency limit must fail
+# the run must pass, and the runs with a tightened latency limit or a slice model that keeps too
+# little room must fail
 .PHONY: test-top
 test-top: $(TOP_BUILD)/obj/Vtop_tb
 	@status=0; \
@@ -48,6 +49,12 @@ test-top: $(TOP_BUILD)/obj/Vtop_tb
 	  echo "break_expect: failed as it must"; \
 	else \
 	  echo "break_expect: passed a wrong expectation"; status=1; \
+	fi; \
+	$(TOP_BUILD)/obj/Vtop_tb +break_credit > $(TOP_BUILD)/break_credit.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(TOP_BUILD)/break_credit.log; then \
+	  echo "break_credit: failed as it must"; \
+	else \
+	  echo "break_credit: passed a slice model with too little room"; status=1; \
 	fi; \
 	exit $$status
 

@@ -25,6 +25,7 @@ module top_tb;
   packet_t                    rsp_packet [2];
 
   logic [3:0]                 cmd_valid;
+  logic [3:0]                 cmd_ready = '1;
   logic [3:0]                 cmd_write;
   logic [3:0][SET_BITS-1:0]   cmd_set;
   logic [3:0]                 rd_valid = '0;
@@ -82,7 +83,7 @@ module top_tb;
     .fab1_rsp_addr  (rsp_packet[1].addr),
     .fab1_rsp_data  (rsp_packet[1].data),
     .dram0_cmd_valid(cmd_valid[0]),
-    .dram0_cmd_ready(1'b1),
+    .dram0_cmd_ready(cmd_ready[0]),
     .dram0_cmd_write(cmd_write[0]),
     .dram0_cmd_set  (cmd_set[0]),
     .dram0_rd_valid (rd_valid[0]),
@@ -91,7 +92,7 @@ module top_tb;
     .dram0_wr_ready (1'b1),
     .dram0_wr_data  (wr_data[0]),
     .dram1_cmd_valid(cmd_valid[1]),
-    .dram1_cmd_ready(1'b1),
+    .dram1_cmd_ready(cmd_ready[1]),
     .dram1_cmd_write(cmd_write[1]),
     .dram1_cmd_set  (cmd_set[1]),
     .dram1_rd_valid (rd_valid[1]),
@@ -100,7 +101,7 @@ module top_tb;
     .dram1_wr_ready (1'b1),
     .dram1_wr_data  (wr_data[1]),
     .dram2_cmd_valid(cmd_valid[2]),
-    .dram2_cmd_ready(1'b1),
+    .dram2_cmd_ready(cmd_ready[2]),
     .dram2_cmd_write(cmd_write[2]),
     .dram2_cmd_set  (cmd_set[2]),
     .dram2_rd_valid (rd_valid[2]),
@@ -109,7 +110,7 @@ module top_tb;
     .dram2_wr_ready (1'b1),
     .dram2_wr_data  (wr_data[2]),
     .dram3_cmd_valid(cmd_valid[3]),
-    .dram3_cmd_ready(1'b1),
+    .dram3_cmd_ready(cmd_ready[3]),
     .dram3_cmd_write(cmd_write[3]),
     .dram3_cmd_set  (cmd_set[3]),
     .dram3_rd_valid (rd_valid[3]),
@@ -544,6 +545,33 @@ module top_tb;
     end
   endtask
 
+  // both ports on one slice whose DRAM channel stalls fill its queue, and the slice then takes
+  // the requests the top sends after its ready falls
+  task automatic test_slice_full();
+    packet_t packet;
+    int full_cycles;
+    full_cycles = 0;
+    cmd_ready[0] = 1'b0;
+    for (int index = 0; index < 100; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        send(port, OP_LOOKUP, 8'(index), page_address(17'(2 * index + port), 6'h20), '0);
+      end
+    end
+    wait_cycles(60);
+    @(negedge clk);
+    cmd_ready[0] = 1'b1;
+    for (int index = 0; index < 100; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        receive(port, packet);
+        check(packet.opcode == RSP_MISS && packet.id == 8'(index), $sformatf("lookup %0d on port %0d to a full slice", index, port));
+        if (!dut.u_slice0.xreq_ready) begin
+          full_cycles++;
+        end
+      end
+    end
+    check(full_cycles > 0, "slice 0 never closed its ready");
+  endtask
+
   task automatic test_counters(input int lookups, input int second_probes);
     packet_t packet;
     for (int beat = 0; beat < 3; beat++) begin
@@ -698,9 +726,11 @@ module top_tb;
     test_predictor_mix();
     test_throughput();
     test_victim();
+    test_slice_full();
     test_counters(lookups_sent, second_probes_expected);
     test_bist();
     test_reset_mid_traffic();
+    errors += dut.u_slice0.errors_seen + dut.u_slice1.errors_seen + dut.u_slice2.errors_seen + dut.u_slice3.errors_seen;
     $display("BENCH %s errors %0d", errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
