@@ -44,7 +44,8 @@ module msc_egress
   output logic [LINE_BITS-1:0]      fab_rsp_data,
 
   output logic [3:0]                victim_ack,
-  output logic                      lookup_answered
+  output logic                      lookup_answered,
+  output logic                      busy
 );
 
   localparam int SOURCES = 5;
@@ -63,11 +64,23 @@ module msc_egress
   logic [1:0]         out_slice_q;
   logic               payload_clk;
   logic               accepted;
+  logic               free;
+  logic               skid_valid_q;
+  logic [2:0]         skid_opcode_q;
+  logic [ID_BITS-1:0] skid_id_q;
+  logic [ADDR_BITS-1:0] skid_addr_q;
+  logic [LINE_BITS-1:0] skid_data_q;
+  logic               skid_from_slice_q;
+  logic [1:0]         skid_slice_q;
+  logic               skid_clk;
 
   // sources: two near slices, the merged far slices, local answers, configuration
+  // A source is taken whenever the skid register is empty, so the fabric's ready reaches only
+  // the output register and the skid, never the hubs.
   assign source_valid = {cfg_valid, answer_valid, far_valid, near_valid};
-  assign load = !fab_rsp_valid || fab_rsp_ready;
+  assign load = !skid_valid_q;
   assign take = load && source_valid != '0;
+  assign free = !fab_rsp_valid || fab_rsp_ready;
 
   msc_top_arbiter #(
     .N(SOURCES)
@@ -121,18 +134,45 @@ module msc_egress
     end
   end
 
-  // fabric response register at the pins
+  // skid register, loaded with every item taken and valid when the output register was held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid_q <= 1'b0;
+    end else if (skid_valid_q) begin
+      skid_valid_q <= !free;
+    end else begin
+      skid_valid_q <= take && !free;
+    end
+  end
+
+  msc_clock_gate u_skid_gate (
+    .clk    (clk),
+    .en     (take),
+    .test_en(test_en),
+    .gclk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_opcode_q <= pick_opcode;
+    skid_id_q <= pick_id;
+    skid_addr_q <= pick_addr;
+    skid_data_q <= pick_data;
+    skid_from_slice_q <= pick_from_slice;
+    skid_slice_q <= pick_slice;
+  end
+
+  // fabric response register at the pins, refilled from the skid first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_rsp_valid <= 1'b0;
-    end else if (load) begin
-      fab_rsp_valid <= take;
+    end else if (free) begin
+      fab_rsp_valid <= skid_valid_q || take;
     end
   end
 
   msc_clock_gate u_payload_gate (
     .clk    (clk),
-    .en     (take || !rst_n),
+    .en     ((free && (skid_valid_q || take)) || !rst_n),
     .test_en(test_en),
     .gclk   (payload_clk)
   );
@@ -144,6 +184,12 @@ module msc_egress
       fab_rsp_addr <= '0;
       out_from_slice_q <= 1'b0;
       out_slice_q <= '0;
+    end else if (skid_valid_q) begin
+      fab_rsp_opcode <= skid_opcode_q;
+      fab_rsp_id <= skid_id_q;
+      fab_rsp_addr <= skid_addr_q;
+      out_from_slice_q <= skid_from_slice_q;
+      out_slice_q <= skid_slice_q;
     end else begin
       fab_rsp_opcode <= pick_opcode;
       fab_rsp_id <= pick_id;
@@ -154,8 +200,10 @@ module msc_egress
   end
 
   always_ff @(posedge payload_clk) begin
-    fab_rsp_data <= pick_data;
+    fab_rsp_data <= skid_valid_q ? skid_data_q : pick_data;
   end
+
+  assign busy = fab_rsp_valid || skid_valid_q;
 
   // acknowledge each accepted slice victim to its slice
   assign accepted = fab_rsp_valid && fab_rsp_ready;

@@ -158,6 +158,7 @@ module phoebe_msc
   logic [1:0][LINE_BITS-1:0]   out_data;
   logic [1:0][3:0]             victim_ack;
   logic [1:0]                  lookup_answered;
+  logic [1:0]                  egress_busy;
 
   logic                        cfg_rsp_valid;
   logic                        cfg_rsp_ready;
@@ -485,7 +486,8 @@ module phoebe_msc
     .fab_rsp_addr   (out_addr[0]),
     .fab_rsp_data   (out_data[0]),
     .victim_ack     (victim_ack[0]),
-    .lookup_answered(lookup_answered[0])
+    .lookup_answered(lookup_answered[0]),
+    .busy           (egress_busy[0])
   );
 
   msc_egress #(
@@ -526,7 +528,8 @@ module phoebe_msc
     .fab_rsp_addr   (out_addr[1]),
     .fab_rsp_data   (out_data[1]),
     .victim_ack     (victim_ack[1]),
-    .lookup_answered(lookup_answered[1])
+    .lookup_answered(lookup_answered[1]),
+    .busy           (egress_busy[1])
   );
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_vack
@@ -590,7 +593,7 @@ module phoebe_msc
 
   // memory test
   // the drain also waits until the fabric has taken every response
-  assign top_busy = ingress_busy != 2'b00 || predictor_busy || hub_busy != 2'b00 || out_valid != 2'b00;
+  assign top_busy = ingress_busy != 2'b00 || predictor_busy || hub_busy != 2'b00 || egress_busy != 2'b00;
   assign collar_done = {slice_bist_done_q, predictor_bist_done};
   assign collar_fail = {slice_bist_fail_q, predictor_bist_fail};
 
