@@ -42,14 +42,26 @@ module msc_bist_seq
   logic [10:0]            timer_q;
   logic [2:0]             element_q;
   logic                   empty;
+  logic [4:0]             group_done;
+  logic [4:0]             group_done_q;
   logic                   all_done_q;
   logic                   finish;
 
   assign empty = !top_busy && slice_idle == 4'b1111;
   assign finish = state_q == SEQ_FINISH && (all_done_q || timer_q == 11'(TIMEOUT_CYCLES));
 
+  // the done bits come from five places on the die, so each group is reduced a cycle ahead
+  assign group_done = {
+    (collar_done[75:58] | ~mask_q[75:58]) == '1,
+    (collar_done[57:40] | ~mask_q[57:40]) == '1,
+    (collar_done[39:22] | ~mask_q[39:22]) == '1,
+    (collar_done[21:4] | ~mask_q[21:4]) == '1,
+    (collar_done[3:0] | ~mask_q[3:0]) == '1
+  };
+
   always_ff @(posedge clk) begin
-    all_done_q <= (collar_done | ~mask_q) == '1;
+    group_done_q <= group_done;
+    all_done_q <= group_done_q == '1;
   end
 
   always_ff @(posedge clk) begin

@@ -80,6 +80,8 @@ module msc_cfg
   logic [31:0]          second_q;
   logic [1:0]           answered_now_q;
   logic signed [4:0]    delta_q;
+  logic [17:0]          second_low_sum;
+  logic signed [1:0]    second_carry_q;
 
   // request register, then decode into the answer register
   assign take = req_valid && req_ready;
@@ -250,18 +252,13 @@ module msc_cfg
   end
 
   // counters
+  // The first stage samples events that are low in reset, so it has no reset of its own and the
+  // reset net need not reach the DRAM pins.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stray_q <= '0;
-      answered_q <= '0;
-      read_q <= '0;
-      first_q <= '0;
-    end else begin
-      stray_q <= stray_beat;
-      answered_q <= lookup_answered;
-      read_q <= dram_read;
-      first_q <= first_reads;
-    end
+    stray_q <= stray_beat;
+    answered_q <= lookup_answered;
+    read_q <= dram_read;
+    first_q <= first_reads;
   end
 
   // increments summed a cycle ahead of the wide counters
@@ -276,12 +273,17 @@ module msc_cfg
     end
   end
 
-  // second probes are the reads beyond what the requests sent account for, exact when the slices are idle
+  // Second probes are the reads beyond what the requests sent account for, exact when the slices
+  // are idle. The count changes by a signed step, so its upper half takes the carry or borrow of
+  // the lower half a cycle later, to keep both adders short.
+  assign second_low_sum = {2'b00, second_q[15:0]} + 18'(delta_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stray_count_q <= '0;
       lookups_q <= '0;
       second_q <= '0;
+      second_carry_q <= '0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         if (stray_q[slice] && stray_count_q[slice] != 8'hff) begin
@@ -289,7 +291,9 @@ module msc_cfg
         end
       end
       lookups_q <= lookups_q + 32'(answered_now_q);
-      second_q <= second_q + 32'(delta_q);
+      second_q[15:0] <= second_low_sum[15:0];
+      second_carry_q <= second_low_sum[17:16];
+      second_q[31:16] <= second_q[31:16] + 16'(second_carry_q);
     end
   end
 

@@ -49,6 +49,7 @@ module msc_ingress
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int ENTRY_BITS = 3 + ID_BITS + ADDR_BITS + LINE_BITS + HASH_BITS + 2;
+  localparam int SELECT_COPIES = 4;
 
   localparam logic [1:0] KIND_XBAR   = 2'd0;
   localparam logic [1:0] KIND_CFG    = 2'd1;
@@ -101,6 +102,7 @@ module msc_ingress
   logic [ENTRY_BITS-1:0] head_entry_q;
   logic [ENTRY_BITS-1:0] next_stored;
   logic [DEPTH-1:0]      next_read_slot;
+  logic [DEPTH-1:0]      select_copy_q [SELECT_COPIES];
   logic                  head_load;
   logic [DEPTH-1:0]      advance_slot;
   logic [2 + HASH_BITS:0] advance_stored;
@@ -212,7 +214,9 @@ module msc_ingress
     next_stored = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       advance_stored = advance_stored | ({entry_q[slot][ENTRY_BITS-1 -: 3], entry_q[slot][2 +: HASH_BITS]} & {(3 + HASH_BITS){advance_slot[slot]}});
-      next_stored = next_stored | (entry_q[slot] & {ENTRY_BITS{next_read_slot[slot]}});
+      for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+        next_stored[bit_index] = next_stored[bit_index] | (entry_q[slot][bit_index] & select_copy_q[bit_index * SELECT_COPIES / ENTRY_BITS][slot]);
+      end
     end
   end
 
@@ -315,6 +319,18 @@ module msc_ingress
 
   assign next_read_slot = next_slot(read_slot_q);
   assign read_slot_d = pop ? next_read_slot : read_slot_q;
+
+  // the slot that the head copy loads from is kept in several registers, each driving a share of
+  // the entry bits, because one register cannot drive all 582 multiplexers in time
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      if (!rst_n) begin
+        select_copy_q[copy] <= next_slot(DEPTH'(1));
+      end else if (pop) begin
+        select_copy_q[copy] <= next_slot(next_read_slot);
+      end
+    end
+  end
 
   always_comb begin
     head_kind_d = '0;
