@@ -22,6 +22,25 @@ sdc = ["flow/sdc/phoebe_msc.sdc"]
 name = "shift"
 sdc = ["flow/sdc/phoebe_msc.sdc"]
 
+# budgets that the locked limits leave to the project: the test ports in every mode, and
+# the fabric and DRAM ports in the shift mode
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "fab*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "dram*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
