@@ -57,7 +57,7 @@ script_route = flow/scripts/route.tcl
 script_views = flow/scripts/views.tcl
 
 # the slice stage that the top's views come from
-VIEW_STAGE ?= detail_place
+VIEW_STAGE ?= route
 
 extra_key_msc_slice :=
 extra_key_phoebe_msc = $(KEY_msc_slice_views)
@@ -128,8 +128,15 @@ cts: msc_slice-clock_tree phoebe_msc-clock_tree
 route: msc_slice-route phoebe_msc-route
 
 # reports and checks
-timing-%: $(BUILD)/%/detail_place.odb
-	$(call layout,flow/scripts/timing.tcl,$(BUILD)/$*/timing.log,$(call level_env,$*))
+TIMING_STAGE ?= detail_place
+timing-%: $(BUILD)/%/$(TIMING_STAGE).odb
+	$(call layout,flow/scripts/timing.tcl,$(BUILD)/$*/timing_$(TIMING_STAGE).log,$(call level_env,$*) TIMING_STAGE=$(TIMING_STAGE))
+
+# flat timing across both levels, one session a corner and mode
+flat-timing: $(BUILD)/msc_slice/route.odb $(BUILD)/phoebe_msc/route.odb
+	$(foreach mode,func mbist,$(foreach corner,slow fast,\
+	$(call layout,flow/scripts/flat_timing.tcl,$(BUILD)/flat_$(mode)_$(corner).log,BUILD=$(BUILD) FLAT_CORNER=$(corner) SIGNOFF_MODE=$(mode))
+	))
 
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
@@ -147,5 +154,5 @@ test:
 
 FORCE:
 
-.PHONY: FORCE synth floorplan place cts route model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route flat-timing model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

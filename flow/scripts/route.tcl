@@ -19,3 +19,7 @@ check_placement
 save_stage route
 write_def $build/final.def
 write_verilog $build/final.v
+
+# parasitics for the level's own report and for flat timing across both levels
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef

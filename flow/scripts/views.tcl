@@ -1,7 +1,13 @@
+set stage $::env(VIEW_STAGE)
 source flow/scripts/open.tcl
-open_stage $::env(VIEW_STAGE)
-estimate_parasitics -placement
+open_stage $stage
+if {$stage eq "route"} {
+    read_spef $build/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
+# one corner a session, so that each view keeps its own clock-to-output
 set corner [lindex $corners 0]
 file mkdir $build/views
 write_timing_model -corner $corner -library_name ${level}_$corner $build/views/${level}_$corner.lib
