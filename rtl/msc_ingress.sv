@@ -306,14 +306,14 @@ module msc_ingress
       if (issue && issue_slot_q[slot]) begin
         issued_d[slot] = 1'b1;
         pred_ok_d[slot] = !issue_waits_pred;
-        pred_d[slot] = 1'b0;
         kind_d[slot] = issue_kind;
         code_d[slot] = issue_code;
       end
       if (pred_load_q[slot]) begin
         pred_ok_d[slot] = 1'b1;
-        pred_d[slot] = lookup_pred;
       end
+      // the prediction comes from the far end of the strip, so it passes a single AND-OR
+      pred_d[slot] = (pred_load_q[slot] && lookup_pred) || (!pred_load_q[slot] && !(issue && issue_slot_q[slot]) && pred_q[slot]);
     end
   end
 

@@ -41,6 +41,7 @@ module msc_predictor_bank
     RMW_WAIT1,
     RMW_WAIT2,
     RMW_CAPTURE,
+    RMW_DECIDE,
     RMW_WRITE
   } rmw_state_t;
 
@@ -72,7 +73,7 @@ module msc_predictor_bank
   logic [6:0]        rmw_bit_q;
   logic              rmw_value_q;
   logic              start_write;
-  logic              changed;
+  logic              changed_q;
   logic [127:0]      patched_word;
   logic [127:0]      wdata_q;
   logic [127:0]      rdata;
@@ -82,10 +83,11 @@ module msc_predictor_bank
   logic [1:0]        written_q;
 
   logic [1:0][1:0]   from_read_q;
-  logic [1:0][1:0]   here_q;
+  logic [1:0]        here_q;
   logic [1:0][6:0]   select_bit_q;
-  logic [1:0][15:0]  select_low_q;
-  logic [1:0][7:0]   select_high_q;
+  logic [1:0][127:0] read_select_q;
+  logic [1:0][15:0]  held_low_q;
+  logic [1:0][7:0]   held_high_q;
   logic [1:0][7:0]   read_word_q;
   logic              load_patch;
 
@@ -181,7 +183,12 @@ module msc_predictor_bank
   assign rmw_write = rmw_state_q == RMW_WRITE;
   assign rmw_addr = rmw_addr_q;
   assign start_write = claim && rmw_state_q == RMW_WRITE;
-  assign changed = rdata[rmw_bit_q] != rmw_value_q;
+
+  // the bit is compared in the capture cycle and the decision taken in the next, so the state
+  // register need not sit at the macro
+  always_ff @(posedge clk) begin
+    changed_q <= rdata[rmw_bit_q] != rmw_value_q;
+  end
 
   always_comb begin
     patched_word = rdata;
@@ -210,7 +217,10 @@ module msc_predictor_bank
           rmw_state_q <= RMW_CAPTURE;
         end
         RMW_CAPTURE: begin
-          rmw_state_q <= changed ? RMW_WRITE : RMW_IDLE;
+          rmw_state_q <= RMW_DECIDE;
+        end
+        RMW_DECIDE: begin
+          rmw_state_q <= changed_q ? RMW_WRITE : RMW_IDLE;
         end
         RMW_WRITE: begin
           if (claim) begin
@@ -289,17 +299,20 @@ module msc_predictor_bank
       here_q <= '0;
     end else begin
       from_read_q <= {from_read_q[0], look_read};
-      here_q <= {here_q[0], look_here};
+      here_q <= look_here;
     end
   end
 
-  // the last stage holds the bit index decoded, so the 128-to-1 select is two short AND-OR levels
+  // The select of the word read and the wire to the ingress are the whole of the lookup's longest
+  // cycle, so that select is held fully decoded, one register a bit, and is zero unless this bank
+  // reads for the port. The held word's select is decoded in two parts and zero likewise.
   always_ff @(posedge clk) begin
     select_bit_q <= look_bit;
     read_word_q <= {read_word_q[0], addr};
     for (int port = 0; port < 2; port++) begin
-      select_low_q[port] <= 16'(1) << select_bit_q[port][3:0];
-      select_high_q[port] <= 8'(1) << select_bit_q[port][6:4];
+      read_select_q[port] <= (here_q[port] && from_read_q[0][port]) ? 128'(1) << select_bit_q[port] : '0;
+      held_low_q[port] <= 16'(1) << select_bit_q[port][3:0];
+      held_high_q[port] <= (here_q[port] && !from_read_q[0][port]) ? 8'(1) << select_bit_q[port][6:4] : '0;
     end
   end
 
@@ -309,7 +322,6 @@ module msc_predictor_bank
 
   // held words, one per port, with their own copy of the addresses for the refresh
   for (genvar port = 0; port < 2; port++) begin : g_held
-    logic [7:0]   read_group;
     logic [7:0]   held_group;
     logic         read_bit;
     logic         held_bit;
@@ -318,13 +330,12 @@ module msc_predictor_bank
     logic [127:0] word_q;
 
     for (genvar group = 0; group < 8; group++) begin : g_group
-      assign read_group[group] = (rdata[16 * group +: 16] & select_low_q[port]) != '0;
-      assign held_group[group] = (word_q[16 * group +: 16] & select_low_q[port]) != '0;
+      assign held_group[group] = (word_q[16 * group +: 16] & held_low_q[port]) != '0;
     end
 
-    assign read_bit = (read_group & select_high_q[port]) != '0;
-    assign held_bit = (held_group & select_high_q[port]) != '0;
-    assign bit_out[port] = here_q[1][port] && (from_read_q[1][port] ? read_bit : held_bit);
+    assign read_bit = (rdata & read_select_q[port]) != '0;
+    assign held_bit = (held_group & held_high_q[port]) != '0;
+    assign bit_out[port] = read_bit || held_bit;
     assign held_load = from_read_q[1][port];
 
     always_ff @(posedge clk) begin
