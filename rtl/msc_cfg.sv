@@ -73,6 +73,7 @@ module msc_cfg
 
   logic [3:0]           stray_q;
   logic [1:0]           answered_q;
+  logic [3:0]           read_pin_q;
   logic [3:0]           read_q;
   logic [3:0][1:0]      first_q;
   logic [3:0][7:0]      stray_count_q;
@@ -80,8 +81,7 @@ module msc_cfg
   logic [31:0]          second_q;
   logic [1:0]           answered_now_q;
   logic signed [4:0]    delta_q;
-  logic [17:0]          second_low_sum;
-  logic signed [1:0]    second_carry_q;
+  logic [3:0][1:0]      second_carry_q;
 
   // request register, then decode into the answer register
   assign take = req_valid && req_ready;
@@ -253,11 +253,13 @@ module msc_cfg
 
   // counters
   // The first stage samples events that are low in reset, so it has no reset of its own and the
-  // reset net need not reach the DRAM pins.
+  // reset net need not reach the DRAM pins. DRAM reads take a second stage on their way from the
+  // south edge.
   always_ff @(posedge clk) begin
     stray_q <= stray_beat;
     answered_q <= lookup_answered;
-    read_q <= dram_read;
+    read_pin_q <= dram_read;
+    read_q <= read_pin_q;
     first_q <= first_reads;
   end
 
@@ -274,16 +276,35 @@ module msc_cfg
   end
 
   // Second probes are the reads beyond what the requests sent account for, exact when the slices
-  // are idle. The count changes by a signed step, so its upper half takes the carry or borrow of
-  // the lower half a cycle later, to keep both adders short.
-  assign second_low_sum = {2'b00, second_q[15:0]} + 18'(delta_q);
+  // are idle. The count changes by a signed step, so it is kept in bytes, each taking the carry or
+  // borrow of the byte below a cycle later, to keep every adder short.
+  for (genvar part = 0; part < 4; part++) begin : g_second
+    logic [9:0] step;
+    logic [9:0] sum;
+
+    if (part == 0) begin : g_low
+      assign step = {{5{delta_q[4]}}, delta_q};
+    end else begin : g_high
+      assign step = {{8{second_carry_q[part - 1][1]}}, second_carry_q[part - 1]};
+    end
+
+    assign sum = {2'b00, second_q[8 * part +: 8]} + step;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_q[8 * part +: 8] <= '0;
+        second_carry_q[part] <= '0;
+      end else begin
+        second_q[8 * part +: 8] <= sum[7:0];
+        second_carry_q[part] <= sum[9:8];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stray_count_q <= '0;
       lookups_q <= '0;
-      second_q <= '0;
-      second_carry_q <= '0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         if (stray_q[slice] && stray_count_q[slice] != 8'hff) begin
@@ -291,9 +312,6 @@ module msc_cfg
         end
       end
       lookups_q <= lookups_q + 32'(answered_now_q);
-      second_q[15:0] <= second_low_sum[15:0];
-      second_carry_q <= second_low_sum[17:16];
-      second_q[31:16] <= second_q[31:16] + 16'(second_carry_q);
     end
   end
 
