@@ -7,3 +7,5 @@ place_w32,msc_slice,b30346c,32,detailed placement,,0.0,0.0,,,,17379,placed_timin
 route_top_plain,phoebe_msc,0f79355,64,global route,,-221.3,-15786.3,,57270,,129976,top_global_route.rst
 route_top_routability,phoebe_msc,9e3c3e3,64,global route,,-234.5,-28637.9,,0,,130013,top_global_route.rst
 route_top,phoebe_msc,b30346c,32,global route,,-185.3,-18077.7,,0,,121299,placed_timing.rst
+place_top_rtl1,phoebe_msc,a4b0d86,32,detailed placement,,-169.1,-2523.8,,,,122158,top_timing_rtl.rst
+place_top_rtl3,phoebe_msc,4c7ded4,32,detailed placement,54101,8.2,0.0,,,,122892,top_timing_rtl.rst
