@@ -84,10 +84,10 @@ controller sets the rate.
 Physical integration
 --------------------
 
-The outline is about 640 x 232 um as a first estimate, fixed at RTL freeze. The fabric pins are on the
-north edge with port 0 in the west half next to the centre line, the DRAM controller pins on the south
-edge in slice order west to east, and clock, reset and scan on the west edge. Signals use M1 to M7, and the
-block's grid uses M8 and M9.
+The placed outline is 747.8 x 259.5 um (run place_top_rtl3, commit 4c7ded4), to be fixed at RTL
+freeze. The fabric pins are on the north edge with port 0 in the west half next to the centre line, the
+DRAM controller pins on the south edge in slice order west to east, and clock, reset and scan on the
+west edge. Signals use M1 to M7, and the block's grid uses M8 and M9.
 
 Feed points are assumed on M9 at a 50 um pitch. This is an assumption about the processor's grid that
 integration must confirm, because the static drop of 3% per rail inside the block (2% in the top and 1%

@@ -236,8 +236,13 @@ Ordering and set conflicts are decided in one place, the channel request queue o
 request is compared with every older request still in the queue, waiting or active. It waits for any
 older request that shares a candidate set with it, unless both are lookups. A lookup holds both of its
 candidate sets from its first probe until it answers. An install or writeback holds both of its sets
-until its writes are issued and every VICTIM it produced has been accepted on the fabric port. The top
-returns a one-cycle acknowledge to the slice for every VICTIM that the fabric accepts.
+until its write bursts have been sent on the DRAM write channel and every VICTIM it produced has been
+accepted on the fabric port. The top returns a one-cycle acknowledge to the slice for every VICTIM that
+the fabric accepts.
+
+Every response of a slice (HIT, MISS, VICTIM and DONE) leaves through one in-order path, the
+decompressor stages and the output register. The VICTIMs of a request come before its DONE, and the DONE
+is sent only after every one of them has been acknowledged.
 
 Requests of one port reach a slice in their port order, so requests of one line from one port take
 effect in that order, and a second probe can never be overtaken by a write of the same line. A lookup
@@ -260,16 +265,32 @@ bit        ``h[8:2]``   bit of the 128-bit word
 =========  ===========  =====================
 
 Each bank keeps, for each port, the last 128-bit word that it read and serves a lookup to that word
-without a read. Two lookups to the same word share one read. Only two different words in one bank in
-one cycle make one port wait a cycle. Lookups that stay within pages therefore run at two a cycle
+without a read. Two lookups to the same word share one read. A lookup that needs a read waits a cycle
+only when the other port needs a different word of the same bank in that cycle, or when the bank's
+read-modify-write has claimed the cycle. Lookups that stay within pages therefore run at two a cycle
 whatever their banks.
 
-Updates come back from the slices at every install or writeback that writes a line (1 when compressed)
-and at every hit found by the second probe (the index where it was found). They wait in a small queue
-per bank and are written by read-modify-write in idle bank cycles, which also refreshes a held copy of
-the word. An update that finds its queue full is dropped. A prediction is only a hint, so a stale or lost
-update costs a probe and never data. After reset the top clears all four macros to zero in 256 cycles
-before any port accepts a request, because an unknown power-up bit must not reach a DRAM address.
+The bank arbitration, the held-word check and the macro access registers are at the centre of the
+strip, next to the ingress units. Everything else of a bank sits beside its macro: the update slots and
+queue, the read-modify-write state, the held words and the registers of the memory test. The bank sees
+the arbiter's claim and access registers only through registers, so none of its own loops crosses the
+strip. For a lookup the bank selects the bit of the word read, or of the held word, through a decoded
+select that is zero unless the bank serves that port, and the ingress registers the OR of the four
+banks. That hop across the strip is the lookup's longest cycle.
+
+A slice sends an update at every install or writeback, with the index that the install rule chooses
+(1 when the line compresses), also for an install that finds its line present and writes nothing. It
+also sends one at every hit found by the second probe, with the index where the line was found. A
+slice sends at most one update a cycle and drops one of two that arise together. Updates are
+registered once at each end of the strip and wait at their bank in a slot per slice, where a newer
+update from the same slice replaces one still waiting, and then in a queue of four. The bank asks the
+arbiter for a macro cycle and is given the cycle after one with no lookup read. It reads the word,
+compares the bit in the cycle the word arrives, decides a cycle later and writes the word back only
+when the bit changes. The write refreshes a held copy of the word, and a word read for a lookup just
+before the write is replaced by the written one as it is loaded. A prediction is only a hint, so a
+stale or lost update costs a probe and never data. After reset the top clears all four macros to zero
+in 256 cycles before any port accepts a request, because an unknown power-up bit must not reach a DRAM
+address.
 
 The valid bits of the held words are cleared at reset, at the end of the predictor clear and when a
 bank's collar starts. MBIST leaves the macro all zero, and a held copy that survived it would make the two
@@ -341,29 +362,36 @@ Units and pipeline
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 15 85
 
    * - level
-     - cells (estimate)
      - units
    * - top
-     - 30,000
-     - two port ingress and egress units, the predictor, the port-to-slice crossbar (requests with
-       512-bit data to four slices, responses with 512-bit data to two ports, round-robin per output,
-       split into a west and an east half), the configuration registers, the reset synchronizer and the
-       BIST sequencer
+     - two port ingress units, two egress units with a skid register each, the predictor, the
+       port-to-slice crossbar (requests with 512-bit data to four slices, responses with 512-bit data to
+       two ports, round-robin per output, split into a west and an east half), the configuration
+       registers, the reset synchronizer and the BIST sequencer
    * - slice
-     - 62,000
      - the channel request queue, the DRAM command, read and write interfaces, the return buffer, the
        write buffer, the compressor, the decompressor and the burst packer with tag check
 
-The compressor and decompressor process W bytes a cycle, so a slice compresses or decompresses a line
-every 64/W cycles. W is a package parameter, planned at 64 and chosen from 32 and 64, because a slice
-must decompress a line every two cycles to keep up with its channel. W = 16 is used only if the size
-forces it, and compressed hits then run at half rate.
+Their cell counts are given in Main sizes and margins.
 
-A read reserves a return buffer entry before its command is issued, because the DRAM controller has no
-ready on read data. The return buffer is written per beat with the macros' write mask.
+The compressor and decompressor process W bytes a cycle, so a slice compresses or decompresses a line
+every 64/W cycles. W is a package parameter and is set to 32. At the first synthesis a slice took
+89,275 cells at W = 64 and 78,270 at W = 32 (runs synth_w64, commit 0f79355, and synth_w32, commit
+b30346c). Both are above the estimate of 62,000, and W = 32 is the nearer. At W = 32 a line is
+compressed or decompressed every two cycles, which is the channel's burst rate, so compressed hits keep
+the full rate. The cost is one edge more on a hit, because the decompressor takes the line in two halves,
+and a gap on the request channel. The compressor reads an installed line from the slice input register
+over two cycles, so the top leaves the cycle after an INSTALL or WRITEBACK to a slice empty, as given in
+the Phoebe-MSC interface specification, Slice ports. W = 16 would halve the rate of compressed hits and
+is not used.
+
+The channel request queue has 32 entries. Entry e owns return buffer entries 2e and 2e+1 and write
+buffer entries 2e and 2e+1, one for each probe or slot of its request. A read therefore has its return
+buffer entry before its command is issued, which it must, because the DRAM controller has no ready on
+read data. The return buffer is written per beat with the macros' write mask.
 
 Every register that feeds a macro does so through one collar mux level only, and macro read data is
 registered at once. Latencies are counted in clock edges. Edge 1 is the edge that takes the transfer, and
@@ -371,17 +399,17 @@ the count ends at the edge after which the result is present.
 
 A lookup is counted from the fabric accept to the slice input register. Its limit is 6 edges, and it is
 planned at 6, because the predictor macros stand at the two ends of the top's strip (see Floorplan) and
-one edge goes to the longer wires to and from them.
+the bit read must cross the strip to the ingress in a cycle of its own.
 
 =====  ========================================================================
 edge   lookup, fabric port to slice input
 =====  ========================================================================
 1      port ingress register, page hash computed at the pins
-2      bank arbitration and held-word check, bank address register beside the macro
+2      bank arbitration and held-word check, macro access register
 3      collar mux, SRAM captures the address
 4      128-bit word registered at once
-5      bit select, prediction registered beside the macro
-6      prediction and request cross the strip and the crossbar, slice input register
+5      bit selected beside the macro, prediction registered in the ingress
+6      request and prediction cross the crossbar, slice input register
 =====  ========================================================================
 
 From the slice input register a lookup on an idle queue needs two more edges (queue entry and command
@@ -391,25 +419,31 @@ block it takes the fabric accept at edge a and the edge c after which ``dramN_cm
 reports c - a + 1 - ``SLICE_CMD_EDGES`` as ``lookup_latency_cycles``.
 
 A hit is counted from the edge that registers a burst's last beat at the slice pins (the edge after the
-beat is on ``dramN_rd``) to the edge after which ``fabN_rsp_valid`` is high with that HIT. It is planned
-at 10 edges at W = 64. Below W = 64 the decompressor adds 64/W - 1 edges, and the limit is 10 + 64/W
-edges (11 at W = 64, 12 at W = 32). The testbench takes the first of these edges as b and the last as r,
-and reports r - b + 1 as ``hit_latency_cycles``.
+beat is on ``dramN_rd``) to the edge after which ``fabN_rsp_valid`` is high with that HIT. Its limit is
+10 + 64/W edges, 12 at W = 32, and it is planned at 11. The testbench takes the first of these edges as
+b and the last as r, and reports r - b + 1 as ``hit_latency_cycles``.
 
 =====  ========================================================================
-edge   hit at W = 64, last beat at the slice to the fabric port
+edge   hit at W = 32, last beat at the slice to the fabric port
 =====  ========================================================================
 1      last beat registered at the slice pins
 2      return buffer write, read address registered
 3      collar mux, return buffer macros capture the read address
 4      576 bits registered at once
 5      tag check and payload select
-6      decompress 1
-7      decompress 2, output registered
-8      slice output register at the pins
-9      hub register
-10     port output register, ``fabN_rsp_valid`` high
+6      decompress 1 of the low 32 bytes
+7      decompress 2 of the low 32 bytes, decompress 1 of the high 32 bytes
+8      decompress 2 of the high 32 bytes, line registered
+9      slice output register at the pins
+10     hub register
+11     port output register, ``fabN_rsp_valid`` high
 =====  ========================================================================
+
+At W = 64 the decompressor takes the whole line at edges 6 and 7 and the hit takes 10 edges.
+
+A response that the fabric does not take waits in the egress skid register. The egress takes a new
+response whenever its skid register is empty, so ``fabN_rsp_ready`` drives only the output register and
+the skid, and an unstalled response still leaves two edges after the slice output register.
 
 With requests spread over the slices and correct predictions, each slice serves one lookup every two
 cycles, because its channel interface carries one burst every two cycles. The four slices then sustain
@@ -540,9 +574,9 @@ Every slice port is registered at the pin inside the slice, with one exception. 
 slice sends (``dram_cmd``, ``dram_wr`` and ``xrsp``) the ready input drives the hold enable of that
 channel's output register directly, with no register between. A registered ready would arrive a cycle
 late, so a command held in the output register would be taken twice while ready stays high, or valid
-would drop after one cycle. The same holds at the top, where ``fabN_rsp_ready`` drives the hold enable
-of the egress output register and ``dramN_cmd_ready`` and ``dramN_wr_ready`` pass through port buffers to
-the slice. Such a ready path must fit in the inside share of the table below (349 ps for the DRAM
+would drop after one cycle. The same holds at the top, where ``fabN_rsp_ready`` drives the hold enables
+of the egress output and skid registers, and ``dramN_cmd_ready`` and ``dramN_wr_ready`` pass through port
+buffers to the slice. Such a ready path must fit in the inside share of the table below (349 ps for the DRAM
 channels, 284 ps for ``xrsp_ready``), and at the top ``fabN_rsp_ready`` has the 459 ps left after its
 250 ps outside delay.
 
@@ -579,10 +613,14 @@ these budgets.
 Main sizes and margins
 ----------------------
 
-Slice area. At a first estimate of 0.12 um2 a cell, 62,000 cells take 7,440 um2. The 18 buffer macros take
-18 x 8.36 x 28 = 4,213 um2. At 66% utilization this needs 17,660 um2, which a 150 x 118 um outline
-provides. The width of 150 um gives the north pins 85% of the edge (see Pins below) and holds a row of
-nine buffer macros (75 um) with their collar gaps.
+Slice area. The first estimate was 0.12 um2 a cell, so 62,000 cells took 7,440 um2, and with the 18
+buffer macros (18 x 8.36 x 28 = 4,213 um2) at 66% utilization a slice needed 17,660 um2, about
+150 x 118 um. The floorplan now sizes the slice from its synthesized netlist. For the slice that run
+place_top_rtl3 (commit 4c7ded4) placed, 11,182 um2 of cells, 1,289 um2 more for the scan flops that
+replace plain ones, and the macros' 4,213 um2 give a core of 25,280 um2 at 66%. At an aspect of 1.25 the
+core is 177.8 x 142.3 um, and the outline with its 1.08 um margins is 179.9 x 144.5 um. The aspect
+makes four slices under the strip a die of about 3:1. The width also holds a row of nine buffer macros
+with a collar channel at least 16 um wide for each pair facing each other (157 um in all).
 
 Strip height. M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per micron, or 25.5 at
 70% use. These wires cross the centre line of the strip:
@@ -609,10 +647,18 @@ A crossbar bus is a port's request bus or its merged response bus (valid, ready,
 512 data bits). At 70% use the 2,662 wires need 104 um. The strip is 110 um, which puts the track use at
 the cut at 66% and also leaves room for the upright predictor macros (84 um) and the supply vias.
 
-Die. Four slices and three 10 um channels take 630 um, and a 5 um margin on each side gives 640 um. The
-slices' 118 um, the strip's 110 um and 2 um margins give 232 um, a ratio of 2.76:1. The top's 30,000
-cells (3,600 um2) and predictor macros (4 x 1,404 = 5,618 um2) use only 13% of the strip, which is sized
-by its wiring.
+The first global route of the top bore this out. After timing-driven placement alone 57,270 gcell edges
+overflowed (run route_top_plain, commit 0f79355), because the placer packed the hub and the ingress and
+egress units near the centre line, where the pins rather than the cut exceeded the tracks. With
+routability-driven placement no edge overflowed, and M4 and M6 carry about a third of their tracks
+(run route_top, commit b30346c).
+
+Die. Four slices of 179.9 um and three channels of 8.64 um take 745.6 um, and with 1.08 um margins the
+die is 747.8 um wide. A 2.7 um band of DRAM port buffers under the slices, the slices' 144.5 um and the
+strip's 110 um, rounded up to whole rows and with the margins, make it 259.5 um high, a ratio of 2.88:1
+(run place_top_rtl3, commit 4c7ded4). The top's cells (11,153 um2 with the scan flops' growth) and the
+predictor macros (4 x 1,404 = 5,618 um2) would fill 34 um of the strip at 66%, so the strip is sized by
+its wiring.
 
 Pins. At two tracks a pin on M5 (48 nm pitch) a pin takes 0.096 um of edge. The same figure holds on M4
 for the west edge.
@@ -620,11 +666,11 @@ for the west edge.
 ================================  ======  ============  ===========  ====
 edge                              pins    length used   edge length  use
 ================================  ======  ============  ===========  ====
-slice north                       1,332   128 um        150 um       85%
-slice south                       605     58 um         150 um       39%
-top north (fabric ports)          2,260   217 um        640 um       34%
-top south (DRAM controllers)      2,420   232 um        640 um       36%
-top west (clock, reset, scan)     292     28 um         232 um       12%
+slice north                       1,332   128 um        179.9 um     71%
+slice south                       605     58 um         179.9 um     32%
+top north (fabric ports)          2,260   217 um        747.8 um     29%
+top south (DRAM controllers)      2,420   232 um        747.8 um     31%
+top west (clock, reset, scan)     292     28 um         259.5 um     11%
 ================================  ======  ============  ===========  ====
 
 A slice's north pins are its crossbar ports (584 request and 568 response), the predictor update (19),
@@ -635,36 +681,67 @@ March C-. The elements take 10 operations a word, 2,560 cycles for a 256-deep ma
 the fixed pacing the last element starts 5 x 544 = 2,720 cycles after the first and ends 256 cycles
 later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,000.
 
-Throughput. The slice's channel interface carries a burst every two cycles (1.42 ns), faster than the
-2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
-returns bursts at that rate. The predictor sustains two a cycle for lookups within pages. For random
-pages both ports' lookups fall in one bank with probability 1/4, and one of them then waits a cycle, so
-the estimate is 1.75 lookups a cycle.
+Throughput. The slice's channel interface carries a read burst every two cycles (1.42 ns), faster than
+the 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
+returns bursts at that rate. Write bursts of installs and writebacks leave at one every three cycles
+(see Known deviations). The predictor sustains two lookups a cycle within pages. For random pages both
+ports' lookups fall in one bank with probability 1/4, and one of them then waits a cycle, so the
+estimate is 1.75 lookups a cycle.
 
-Return buffer. With 64 entries and a burst every two cycles, the buffer covers a read round trip of up to
-128 cycles (91 ns) at full rate.
+Request queue. An entry is held from the slice input register to the tag check of its last read, about
+ten cycles longer than the read round trip from the command's accept to the last beat. The 32 entries
+therefore keep a slice at one lookup every two cycles while the round trip stays under about 50 cycles
+(35 ns). A longer round trip lowers the rate to 32 lookups per entry lifetime. The first estimate, 128
+cycles (91 ns), assumed that return buffer entries were shared among the reads in flight.
 
-Sweep. A slice writes one burst every two cycles, so a sweep of the whole channel takes 2^24 cycles, about
-11.9 ms.
+Sweep. A slice writes one zero burst every two cycles, so a sweep of the whole channel takes 2^24 cycles,
+about 11.9 ms.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 30 22 48
 
    * - quantity
      - first estimate
      - measured
    * - cells per slice
      - 62,000
-     - not yet measured
+     - 78,270 at synthesis (run synth_w32, commit b30346c)
    * - cells at the top
      - 30,000
-     - not yet measured
+     - 46,212 at synthesis (run synth, commit b30346c), 54,101 placed (run place_top_rtl3, commit
+       4c7ded4)
    * - slice outline
      - 150 x 118 um
-     - not yet measured
+     - 179.9 x 144.5 um (run place_top_rtl3, commit 4c7ded4)
+   * - slice utilization
+     - 66%
+     - 69% placed (run place_w32, commit b30346c)
    * - die
      - 640 x 232 um
+     - 747.8 x 259.5 um (run place_top_rtl3, commit 4c7ded4)
+   * - strip height
+     - 110 um
+     - 110 um (run place_top_rtl3, commit 4c7ded4)
+   * - top global route, overflowed gcell edges
+     - none
+     - none (run route_top, commit b30346c)
+   * - slice WNS placed, slow corner
+     -
+     - 0.0 ps (run place_w32, commit b30346c), -2.6 ps on five codec paths with the changed request
+       queue (run record Top timing after the RTL changes, commit 0084573)
+   * - top WNS placed, slow corner
+     -
+     - +8.2 ps (run place_top_rtl3, commit 4c7ded4)
+   * - WNS routed, both levels
+     -
+     - not yet measured
+   * - lookup latency
+     - 6 edges
+     - 6 in the top's smoke test with slice models (run record Top timing after the RTL changes, commit
+       0084573), not yet measured by the testbench
+   * - hit latency at W = 32
+     - 11 edges
      - not yet measured
    * - lookups per 1,000 cycles, workload
      - 2,000
@@ -674,12 +751,19 @@ Sweep. A slice writes one burst every two cycles, so a sweep of the whole channe
      - not yet measured
    * - MBIST cycles
      - 2,980 plus the drain
-     - not yet measured
+     - 3,010 in the top's smoke test with slice models (run record Top timing after the RTL changes,
+       commit a4b0d86), not yet measured by the testbench
    * - clock insertion delay, slow corner
      - 300 ps
      - not yet measured
    * - SLVT share of cells
      - under 35%
+     - 15% in a slice and 2% at the top at synthesis (runs synth_w32 and synth, commit b30346c)
+   * - power
+     - macros 160 mW
+     - not yet measured
+   * - static IR drop
+     - 1% in a slice, 2% in the top
      - not yet measured
 
 Verification plan
@@ -755,5 +839,24 @@ across both levels with extracted parasitics, an equivalence check of every netl
 sign-off of each level. A check in CI holds the placed design and the flow's settings to the floorplan and
 scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
 
-None of these runs had been made when this plan was written. Their results are kept in the run records,
-and the measured column above is filled in from them.
+The results of these runs and of the layout are kept in the run records, and the measured column of
+Main sizes and margins is filled in from them. None of the testbench's runs has yet been made at W = 32.
+
+Known deviations
+----------------
+
+These points of the design do not meet the requirements as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requirement
+     - design
+   * - a burst every two cycles on the write channel
+     - Write bursts of installs and writebacks leave at one every three cycles, because the write buffer
+       is read one burst at a time into a read register that must be empty first. Sweep bursts, which
+       need no read, leave at one every two cycles. Lookups and their read bursts keep the full rate.
+   * - two lookups a cycle with bursts returned at the channel's rate
+     - Met only while the DRAM round trip stays under about 50 cycles, because each of the 32 queue
+       entries owns its return buffer entries (see Main sizes and margins, Request queue).
