@@ -310,7 +310,8 @@ written. All registers are zero after reset unless listed otherwise.
    * - 0x009
      - SECOND_PROBES
      - RO
-     - number of second probes, modulo 2^32
+     - number of second probes, modulo 2^32. It counts the read commands beyond those that the requests
+       sent to the slices account for, so it is exact only while every slice is idle.
 
 A configuration request answers ERROR, and changes nothing, in these cases:
 
