@@ -24,6 +24,9 @@ define layout
 	|| { tail -30 $(2); exit 1; }
 endef
 
+# the same as one shell command, for loops: $(1) script, $(2) log, $(3) more environment
+layout_command = $(3) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
 # a picture of a DEF: $(1) script, $(2) log, $(3) more environment
 define picture
 	@$(3) QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
