@@ -134,9 +134,11 @@ timing-%: $(BUILD)/%/$(TIMING_STAGE).odb
 
 # flat timing across both levels, one session a corner and mode
 flat-timing: $(BUILD)/msc_slice/route.odb $(BUILD)/phoebe_msc/route.odb
-	$(foreach mode,func mbist,$(foreach corner,slow fast,\
-	$(call layout,flow/scripts/flat_timing.tcl,$(BUILD)/flat_$(mode)_$(corner).log,BUILD=$(BUILD) FLAT_CORNER=$(corner) SIGNOFF_MODE=$(mode))
-	))
+	@for mode in func mbist; do for corner in slow fast; do \
+		echo "flat timing, $$mode at $$corner"; \
+		$(call layout_command,flow/scripts/flat_timing.tcl,$(BUILD)/flat_$${mode}_$${corner}.log,BUILD=$(BUILD) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode) \
+		|| { tail -30 $(BUILD)/flat_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
 
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \

@@ -12,7 +12,7 @@ foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] {
 }
 read_verilog $build/msc_slice/final.v
 read_verilog $build/phoebe_msc/final.v
-link_design phoebe_msc
+link_design -hier phoebe_msc
 
 # the top's constraints after the tree, and each level's extracted wires
 set ::clock_tree_built 1

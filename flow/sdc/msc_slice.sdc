@@ -83,6 +83,13 @@ set_input_delay {*}$outside -max $test_share $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $test_share $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+# With scan_en held low the scan flops ignore SI, but their library checks SI without a
+# condition. The scan data is therefore not timed in the functional and BIST modes, where
+# no chain shifts, and the shift mode times the same pins at their own clock.
+if {$mode in {func mbist}} {
+    set_false_path -to [get_pins -hierarchical */SI]
+    set_false_path -to $test_outputs
+}
 # The flow's own mode leaves the scan enable free so that shift paths get hold repair. The test
 # ports then keep the ten-nanosecond window of the shift clock, and repair spends nothing on them.
 if {$mode eq "flow"} {
