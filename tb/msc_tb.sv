@@ -910,6 +910,8 @@ module msc_tb;
     logic [39:0] r_line;
     line_t v0;
     int reads_before;
+    int order;
+    int orders[2];
     logic [127:0] before_second;
     logic [127:0] after_second;
     line_t v1;
@@ -1070,6 +1072,29 @@ module msc_tb;
           board.reqs[rq_second].rsp_opcode != RSP_HIT || board.reqs[rq_second].rsp_data != v1)
         fail("lookups_in_any_order: a lookup of Q did not hit");
     end
+
+    // the two lines of a pair written back from both ports at once, from several starting slots
+    $display("bench: case pair_writers_both_ports");
+    orders = '{0, 0};
+    for (int k = 0; k < 16; k++) begin
+      p_line = pair_line(k % 4, 10'h2e5 + 10'(2 * (k / 8)), 5'(k % 8), 1);
+      q_line = pair_line(k % 4, 10'h2e5 + 10'(2 * (k / 8)), 5'(k % 8), 0);
+      if (k[1]) request(0, OP_WRITEBACK, p_line, k[0] ? make_compressible() : make_incompressible(), rq);
+      if (k[2]) request(1, OP_WRITEBACK, q_line, k[0] ? make_incompressible() : make_compressible(), rq);
+      wait_quiet();
+      send(0, OP_WRITEBACK, p_line, k[3] ^ k[0] ? make_compressible() : make_incompressible(), rq_writeback);
+      send(1, OP_WRITEBACK, q_line, k[3] ? make_compressible() : make_incompressible(), rq_second);
+      board.hold_keys(rq_writeback, rq_second);
+      wait_done(rq_writeback);
+      wait_done(rq_second);
+      wait_quiet();
+      order = board.resolve_pair(rq_writeback, rq_second);
+      if (order >= 0) orders[order]++;
+      request(1, OP_LOOKUP, p_line, '0, rq);
+      request(0, OP_LOOKUP, q_line, '0, rq);
+    end
+    $display("bench: pair_writers_both_ports took port 0 first %0d times, port 1 first %0d times", orders[0],
+             orders[1]);
 
     // D4: lookup, writeback, lookup of one line from one port
     $display("bench: case D4");

@@ -30,6 +30,12 @@ package msc_tb_board;
     int               victims_received;
     logic [2:0]       rsp_opcode;
     line_t            rsp_data;
+    bit               deferred;
+    int               got_count;
+    logic [39:0]      got_addr0;
+    logic [39:0]      got_addr1;
+    line_t            got_data0;
+    line_t            got_data1;
   } request_t;
 
   typedef struct {
@@ -95,6 +101,8 @@ package msc_tb_board;
     longint      answer_times[$];
     int          duplicate_writes;
     bit          verbose;
+    bit          held_key[int];
+    burst_t      held_writes[int][$];
 
     function new();
       errors = 0;
@@ -166,6 +174,12 @@ package msc_tb_board;
       r.victims_received = 0;
       r.rsp_opcode = '0;
       r.rsp_data = '0;
+      r.deferred = 0;
+      r.got_count = 0;
+      r.got_addr0 = '0;
+      r.got_addr1 = '0;
+      r.got_data0 = '0;
+      r.got_data1 = '0;
       reqs.push_back(r);
       return reqs.size() - 1;
     endfunction
@@ -215,7 +229,7 @@ package msc_tb_board;
         return;
       end
       count_candidates(rq, 1);
-      if (reqs[rq].opcode != OP_LOOKUP) apply(rq);
+      if (reqs[rq].opcode != OP_LOOKUP && !reqs[rq].deferred) apply(rq);
     endfunction
 
     function void apply(int rq);
@@ -388,6 +402,10 @@ package msc_tb_board;
       burst_t expected;
       key = set_key(slice, set);
       mirror[key] = b;
+      if (held_key.exists(key)) begin
+        held_writes[key].push_back(b);
+        return;
+      end
       if (!written.exists(key)) written[key] = 0;
       position = written[key];
       found = -1;
@@ -623,7 +641,7 @@ package msc_tb_board;
       string answer;
       bit matched;
       if (!outstanding[port].exists(int'(id))) begin
-        fail($sformatf("response opcode %0d id %0d on port %0d at %0d matches no outstanding request", opcode, id,
+        fail($sformatf("response opcode %0d id %0d on port %0d at %0d consistent no outstanding request", opcode, id,
                        port, t));
         return;
       end
@@ -645,6 +663,19 @@ package msc_tb_board;
           if (reqs[rq].opcode != OP_WRITEBACK || addr != reqs[rq].addr || data != reqs[rq].data ||
               reqs[rq].victims_received != 0)
             fail($sformatf("closed port: VICTIM at %0d for %s is not its own line", t, req_text(rq)));
+          reqs[rq].victims_received++;
+          mem[addr] = data;
+          return;
+        end
+        if (reqs[rq].deferred) begin
+          if (reqs[rq].got_count == 0) begin
+            reqs[rq].got_addr0 = addr;
+            reqs[rq].got_data0 = data;
+          end else begin
+            reqs[rq].got_addr1 = addr;
+            reqs[rq].got_data1 = data;
+          end
+          reqs[rq].got_count++;
           reqs[rq].victims_received++;
           mem[addr] = data;
           return;
@@ -717,7 +748,7 @@ package msc_tb_board;
           if (reqs[rq].mode == MODE_CLOSED) begin
             if (reqs[rq].opcode == OP_WRITEBACK && reqs[rq].victims_received != 1)
               fail($sformatf("closed port: WRITEBACK done at %0d without its own VICTIM: %s", t, req_text(rq)));
-          end else if (reqs[rq].victims_received != reqs[rq].victims_expected) begin
+          end else if (!reqs[rq].deferred && reqs[rq].victims_received != reqs[rq].victims_expected) begin
             fail($sformatf("%s done at %0d after %0d VICTIM(s), expected %0d", req_text(rq), t,
                            reqs[rq].victims_received, reqs[rq].victims_expected));
           end
@@ -752,6 +783,121 @@ package msc_tb_board;
 
     function int outstanding_count();
       return outstanding[0].size() + outstanding[1].size();
+    endfunction
+
+    // two writers of a shared set from the two ports: the order is taken from what the block did
+    function bit same_victims(int rq, line_copy_t victim0, line_copy_t victim1);
+      int expected;
+      bit [1:0] used;
+      logic [39:0] a;
+      logic [39:0] got_addr;
+      line_t got_data;
+      line_copy_t v;
+      expected = int'(victim0.valid) + int'(victim1.valid);
+      if (reqs[rq].got_count != expected) return 0;
+      used = '0;
+      for (int g = 0; g < reqs[rq].got_count; g++) begin
+        got_addr = (g == 0) ? reqs[rq].got_addr0 : reqs[rq].got_addr1;
+        got_data = (g == 0) ? reqs[rq].got_data0 : reqs[rq].got_data1;
+        for (int k = 0; k < 2; k++) begin
+          v = (k == 0) ? victim0 : victim1;
+          a = line_addr(instance_number, slice_of(reqs[rq].addr), v.lnum);
+          if (v.valid && !used[k] && a == got_addr && v.data == got_data) begin
+            used[k] = 1'b1;
+            break;
+          end
+        end
+      end
+      return used == (victim1.valid ? 2'b11 : (victim0.valid ? 2'b01 : 2'b00));
+    endfunction
+
+    function void hold_keys(int rq_a, int rq_b);
+      int count;
+      int key0;
+      int key1;
+      reqs[rq_a].deferred = 1;
+      reqs[rq_b].deferred = 1;
+      candidate_keys(rq_a, count, key0, key1);
+      held_key[key0] = 1;
+      held_key[key1] = 1;
+      candidate_keys(rq_b, count, key0, key1);
+      held_key[key0] = 1;
+      held_key[key1] = 1;
+    endfunction
+
+    function int resolve_pair(int rq_a, int rq_b);
+      int order_found;
+      int first;
+      int second;
+      int key;
+      slot_t saved[int];
+      burst_t replay[int][$];
+      line_copy_t victims[2][2];
+      bit consistent;
+      burst_t expected;
+      order_found = -1;
+      foreach (held_key[k]) saved[k] = slot_at(k);
+      for (int order = 0; order < 2 && order_found < 0; order++) begin
+        first = (order == 0) ? rq_a : rq_b;
+        second = (order == 0) ? rq_b : rq_a;
+        foreach (saved[k]) state[k] = saved[k];
+        victims[0][0] = trial(first, victims[0][1]);
+        victims[1][0] = trial(second, victims[1][1]);
+        consistent = same_victims(first, victims[0][0], victims[0][1]) &&
+                  same_victims(second, victims[1][0], victims[1][1]);
+        foreach (saved[k]) begin
+          expected = slot_burst(slot_at(k));
+          if (mirror.exists(k) ? mirror[k] != expected : expected != '0) consistent = 0;
+        end
+        if (consistent) order_found = order;
+      end
+      foreach (saved[k]) state[k] = saved[k];
+      if (order_found < 0) begin
+        fail($sformatf("no order of %s and %s gives the VICTIMs and slots that the block produced", req_text(rq_a),
+                       req_text(rq_b)));
+        held_key.delete();
+        held_writes.delete();
+        return -1;
+      end
+
+      // replay in the order found, then check the held writes against the versions
+      first = (order_found == 0) ? rq_a : rq_b;
+      second = (order_found == 0) ? rq_b : rq_a;
+      replay = held_writes;
+      held_key.delete();
+      held_writes.delete();
+      reqs[first].deferred = 0;
+      reqs[second].deferred = 0;
+      apply(first);
+      apply(second);
+      reqs[first].victims_received = reqs[first].victims_expected;
+      reqs[second].victims_received = reqs[second].victims_expected;
+      foreach (replay[k]) begin
+        key = k;
+        for (int i = 0; i < replay[k].size(); i++) dram_write(key >> 23, 23'(key & 32'h7f_ffff), replay[k][i], -1);
+      end
+      return order_found;
+    endfunction
+
+    // the effect of one writer on the model state, without an event
+    function line_copy_t trial(int rq, output line_copy_t victim1);
+      lnum_t l;
+      int slice;
+      int key_t;
+      int key_b;
+      slot_t slot_tsi;
+      slot_t slot_bai;
+      line_copy_t victim0;
+      l = lnum_of(reqs[rq].addr);
+      slice = slice_of(reqs[rq].addr);
+      key_t = set_key(slice, tsi_set(l));
+      key_b = set_key(slice, bai_set(l));
+      slot_tsi = slot_at(key_t);
+      slot_bai = slot_at(key_b);
+      void'(apply_writer(reqs[rq].opcode == OP_WRITEBACK, l, reqs[rq].data, slot_tsi, slot_bai, victim0, victim1));
+      state[key_t] = slot_tsi;
+      state[key_b] = slot_bai;
+      return victim0;
     endfunction
 
     // quiescent checks: every version written, main memory holds what the model holds
