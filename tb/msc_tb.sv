@@ -58,7 +58,7 @@ module msc_tb;
   wire  [3:0][575:0] seen_burst;
   wire  [3:0]        dram_busy;
   int                dram_errors[4];
-  int                dram_stall = 0;
+  int                dram_stall[4] = '{0, 0, 0, 0};
   int                read_delay[4] = '{0, 0, 0, 0};
 
   phoebe_msc dut (
@@ -144,7 +144,7 @@ module msc_tb;
       .wr_ready      (wr_ready[n]),
       .wr_data       (wr_data[n]),
       .stray_request (stray_request[n]),
-      .stall_percent (dram_stall),
+      .stall_percent (dram_stall[n]),
       .read_delay    (read_delay[n]),
       .seen_valid    (seen_valid[n]),
       .seen_write    (seen_write[n]),
@@ -203,6 +203,7 @@ module msc_tb;
   longint      bist_started = -1;
   bit          stop_traffic = 0;
   bit          traffic_done = 0;
+  int          sweep_slow_channel = 0;
   int          sweep_commands = 0;
   int          sweep_beats = 0;
 
@@ -295,6 +296,7 @@ module msc_tb;
     line_t data;
     data = '0;
     data[127:0] = value;
+    if ($urandom_range(1)) @(posedge clk);
     send(port, opcode, {upper, register}, data, rq);
     wait_done(rq);
     answer = board.reqs[rq].rsp_opcode;
@@ -332,7 +334,7 @@ module msc_tb;
     if (answer != RSP_ERROR) fail($sformatf("%s: answered %0d, expected ERROR", what, answer));
   endtask
 
-  task automatic wait_open(input longint limit = 4000);
+  task automatic wait_open(input longint limit = 6000);
     logic [127:0] status;
     longint start;
     start = cycle;
@@ -347,12 +349,17 @@ module msc_tb;
     if (sweep_active || sweep_remaining != 0)
       fail($sformatf("STATUS shows ports open with %0d sweep writes still missing", sweep_remaining));
     mode = MODE_OPEN;
+    dram_stall[sweep_slow_channel] = 0;
   endtask
 
+  // one channel runs slow during the sweep, so that its slice finishes last
   task automatic start_sweep(input int sets);
     logic [127:0] value;
     value = 128'(sets);
     sweep_expected = sets;
+    sweep_slow_channel = (sweep_slow_channel + 1 + int'(instance_number)) % 4;
+    dram_stall = '{0, 0, 0, 0};
+    dram_stall[sweep_slow_channel] = 60;
     cfg_write(CFG_SWEEP, value);
   endtask
 
@@ -767,6 +774,13 @@ module msc_tb;
         for (int p = 0; p < 2; p++) stream[p].push_back(slice_lines[(s + 2 * p) % 4][(k * 37 + p * 11) % 96]);
       end
     end
+    // one slow pass over every line corrects any prediction whose update was dropped while writing
+    for (int i = 0; i < slice_lines[0].size(); i += 2) begin
+      while (in_flight(0) >= 4) @(posedge clk);
+      send(0, OP_LOOKUP, slice_lines[0][i], '0, rq);
+    end
+    wait_quiet();
+    repeat (64) @(posedge clk);
     cfg_read(CFG_LOOKUPS, before_lookups);
     cfg_read(CFG_SECOND_PROBES, before_second);
     total = board.lookups_answered;
@@ -792,7 +806,7 @@ module msc_tb;
                      board.lookups_answered - total));
     $display("bench: workload second probes %0d of %0d lookups", after_second - before_second,
              board.lookups_answered - total);
-    if (after_second - before_second > 128'((board.lookups_answered - total) / 20))
+    if (after_second != before_second)
       fail($sformatf("trained lookups took %0d second probes", after_second - before_second));
 
     // mixed tail: rewrites move lines between the formats and displace pairs
@@ -810,6 +824,7 @@ module msc_tb;
     int worst_lookup;
     int worst_hit;
     string kind_name;
+    logic [39:0] codec_lines[$];
     bring_up(5'h05);
     codec_self_test();
     cfg_read(CFG_ID, id_value);
@@ -854,6 +869,19 @@ module msc_tb;
     end
     $display("FIGURE lookup_latency_cycles %0d", worst_lookup);
     $display("FIGURE hit_latency_cycles %0d", worst_hit);
+
+    // lines on the edges of every encoding, through the compressor and back
+    for (int i = 0; i < 128; i++) begin
+      line = line_at(i % 4, 10'h300 + 10'(i / 64), 5'((i / 4) % 16), 1'((i / 4) / 16));
+      while (in_flight(i % 2) >= 8) @(posedge clk);
+      send(i % 2, OP_WRITEBACK, line, make_data(i % 3 == 0 ? DATA_FPC_EDGE : DATA_EDGE), rq);
+      codec_lines.push_back(line);
+    end
+    wait_quiet();
+    foreach (codec_lines[i]) begin
+      while (in_flight(1 - i % 2) >= 8) @(posedge clk);
+      send(1 - i % 2, OP_LOOKUP, codec_lines[i], '0, rq);
+    end
     end_run();
   endtask
 
@@ -883,20 +911,19 @@ module msc_tb;
   task automatic run_random(input int seed);
     logic [39:0] pool[$];
     bring_up(seed == 1 ? 5'h09 : 5'h11);
-    collision_pool(seed, 5'(seed * 5), pool);
-    collision_pool(3, 5'(seed * 7 + 1), pool);
+    for (int s = 0; s < 4; s++) collision_pool(s, 5'(seed * 5 + s), pool);
     ready_mode[0] = 1;
     ready_mode[1] = 1;
     ready_percent[0] = 70;
     ready_percent[1] = 60;
     gap_percent[0] = 20;
     gap_percent[1] = 30;
-    dram_stall = 25;
-    random_traffic(pool, 260, 5, 2, 3, 6);
+    dram_stall = '{25, 25, 25, 25};
+    random_traffic(pool, 420, 5, 2, 4, 10);
     wait_quiet();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
-    dram_stall = 0;
+    dram_stall = '{0, 0, 0, 0};
     cfg_expect(CFG_ERRORS, 128'd0, "ERRORS after random traffic");
     end_run();
   endtask
@@ -912,6 +939,7 @@ module msc_tb;
     int reads_before;
     int order;
     int orders[2];
+    lnum_t l;
     logic [127:0] before_second;
     logic [127:0] after_second;
     line_t v1;
@@ -980,10 +1008,14 @@ module msc_tb;
 
     // predictor: on an idle block a lookup 64 cycles after a write predicts the index that write used
     $display("bench: case predictor");
-    for (int k = 0; k < 4; k++) begin
-      y = line_at(k, 10'h2c1, 5'(17 + k), 1'b0);
+    // pages outside the swept range reach every bank, and the DRAM model starts empty there
+    for (int k = 0; k < 8; k++) begin
+      l = 33'({$urandom(), $urandom()});
+      l[0] = !l[23];
+      l[2:1] = 2'(k);
+      y = line_addr(instance_number, 2'(k), l);
       // same page, the next slice, two different sets
-      x = line_at((k + 1) % 4, 10'h2c1, 5'(17 + k), 1'b0);
+      x = line_addr(instance_number, 2'(k + 1), l);
       check_probes(0, OP_WRITEBACK, y, make_incompressible(), 0);
       check_probes(1, OP_LOOKUP, y, '0, 0);
       check_probes(0, OP_WRITEBACK, x, make_compressible(), 0);

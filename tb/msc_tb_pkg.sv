@@ -577,7 +577,7 @@ package msc_tb_pkg;
   // test data
 
   typedef enum int {
-    DATA_ZERO, DATA_REP8, DATA_B8D1, DATA_B4D1, DATA_B8D2, DATA_FPC, DATA_RAW, DATA_KINDS
+    DATA_ZERO, DATA_REP8, DATA_B8D1, DATA_B4D1, DATA_B8D2, DATA_FPC, DATA_RAW, DATA_EDGE, DATA_FPC_EDGE, DATA_KINDS
   } data_kind_t;
 
   function automatic logic [63:0] random64();
@@ -633,6 +633,10 @@ package msc_tb_pkg;
           d[32 * i +: 32] = w;
         end
       end
+      DATA_EDGE: d = edge_data();
+      DATA_FPC_EDGE: begin
+        for (int i = 0; i < 16; i++) d[32 * i +: 32] = fpc_edge_word();
+      end
       default: begin
         for (int i = 0; i < 16; i++) d[32 * i +: 32] = $urandom();
       end
@@ -640,11 +644,76 @@ package msc_tb_pkg;
     return d;
   endfunction
 
+  // base-delta lines whose deltas sit on the edge of their range, one element perhaps one step beyond it
+  function automatic line_t edge_data();
+    /*verilator no_inline_task*/
+    line_t d;
+    int k;
+    int dd;
+    int n;
+    int odd;
+    logic [63:0] base;
+    logic [63:0] limit;
+    logic [63:0] e;
+    case ($urandom_range(2))
+      0: begin
+        k = 8;
+        dd = 1;
+      end
+      1: begin
+        k = 4;
+        dd = 1;
+      end
+      default: begin
+        k = 8;
+        dd = 2;
+      end
+    endcase
+    n = 64 / k;
+    odd = $urandom_range(n - 1);
+    base = random64() | 64'h4000_0000_4000_0000;
+    limit = 64'd1 << (8 * dd - 1);
+    d = '0;
+    for (int i = 0; i < n; i++) begin
+      case ($urandom_range(3))
+        0: e = base + limit - 1;
+        1: e = base - limit;
+        2: e = limit - 1;
+        default: e = base;
+      endcase
+      if (i == 0) e = base;
+      if (i == odd && $urandom_range(1)) e = $urandom_range(1) ? base + limit : base - limit - 1;
+      for (int b = 0; b < 8 * k; b++) d[8 * k * i + b] = e[b];
+    end
+    return d;
+  endfunction
+
+  // words on the edges of the frequent-pattern classes
+  function automatic logic [31:0] fpc_edge_word();
+    /*verilator no_inline_task*/
+    logic [7:0] x;
+    x = 8'($urandom());
+    case ($urandom_range(11))
+      0: return 32'h0000_0007;
+      1: return 32'hffff_fff8;
+      2: return 32'h0000_0008;
+      3: return 32'h0000_007f;
+      4: return 32'hffff_ff80;
+      5: return 32'h0000_0080;
+      6: return 32'h0000_7fff;
+      7: return 32'hffff_8000;
+      8: return {16'($urandom()), 16'h0000};
+      9: return {8'(x[7] ? 8'hff : 8'h00), x, 8'h80 ^ x, 8'h00};
+      10: return {4{x}};
+      default: return $urandom();
+    endcase
+  endfunction
+
   function automatic line_t make_compressible();
     /*verilator no_inline_task*/
     line_t d;
     for (int tries = 0; tries < 50; tries++) begin
-      d = make_data(data_kind_t'($urandom_range(int'(DATA_FPC))));
+      d = make_data(data_kind_t'($urandom_range(int'(DATA_FPC_EDGE))));
       if (fits_half(d)) return d;
     end
     return {8{random64()}};
@@ -663,8 +732,12 @@ package msc_tb_pkg;
 
   function automatic line_t make_any();
     /*verilator no_inline_task*/
-    if ($urandom_range(1)) return make_compressible();
-    return make_incompressible();
+    case ($urandom_range(3))
+      0: return make_incompressible();
+      1: return make_data(DATA_EDGE);
+      2: return make_data(DATA_FPC_EDGE);
+      default: return make_compressible();
+    endcase
   endfunction
 
   // line that the processor reads from main memory before any write of it
