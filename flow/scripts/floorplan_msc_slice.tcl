@@ -109,8 +109,17 @@ foreach term [$block getBTerms] {
         lappend north $name
     }
 }
+# The DRAM pins are spread evenly along the whole south edge, command, read and write in
+# bus order, so that the top's port buffers and stubs under them do not crowd.
+set south [lsort -dictionary $south]
+set track 0.048
+set pitch [expr {floor(($die_width - 4 * $core_margin) / [llength $south] / $track) * $track}]
+set x [expr {2 * $core_margin}]
+foreach name $south {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+}
 set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal \
     -min_distance 2 -min_distance_in_tracks
 

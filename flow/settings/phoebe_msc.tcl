@@ -5,7 +5,7 @@ set corners {slow}
 set strip_height 110.0
 set die_aspect 3.0
 set slice_channel 8.64
-set port_buffer_band 2.7
+set port_buffer_band 4.32
 set slice_master msc_slice
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set predictor_master fakeram_256x128
