@@ -96,6 +96,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/sram_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
+# the predictor macro stands in the top's RTL, which the slice's bench runs around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
