@@ -27,7 +27,8 @@ module dram_model #(
   localparam int COMMAND_DEPTH = 8;
   localparam int BEAT_DEPTH = 8;
   localparam int RETURN_DEPTH = 8;
-  localparam int WRITE_DATA_WAIT = 64;
+  // beats may trail their command without bound; this only catches beats that never come
+  localparam int WRITE_DATA_WAIT = 1000;
 
   typedef struct packed {
     logic        write;

@@ -172,6 +172,8 @@ module msc_tb;
   int          ready_mode[2] = '{0, 0};
   int          ready_percent[2] = '{100, 100};
   int          gap_percent[2] = '{0, 0};
+  int          ready_hold[2] = '{0, 0};
+  bit          ready_phase[2] = '{1, 1};
 
   int          reset_low_edges = 0;
   longint      since_release = 1000000;
@@ -635,9 +637,15 @@ module msc_tb;
         req_data[p] <= board.reqs[presenting[p]].data;
       end
       req_valid[p] <= presenting[p] >= 0;
+      if (ready_hold[p] > 0) ready_hold[p]--;
+      else begin
+        ready_hold[p] = $urandom_range(40, 5);
+        ready_phase[p] = !ready_phase[p];
+      end
       case (ready_mode[p])
         0: rsp_ready[p] <= rst_n;
         1: rsp_ready[p] <= rst_n && ($urandom_range(99) < ready_percent[p]);
+        3: rsp_ready[p] <= rst_n && ready_phase[p];
         default: rsp_ready[p] <= 1'b0;
       endcase
     end
@@ -921,6 +929,17 @@ module msc_tb;
     dram_stall = '{25, 25, 25, 25};
     random_traffic(pool, 420, 5, 2, 4, 10);
     wait_quiet();
+
+    // then two slices only, with long response stalls, so their queues and response paths fill
+    pool.delete();
+    collision_pool((seed + 1) % 4, 5'(seed * 5 + 11), pool);
+    collision_pool((seed + 2) % 4, 5'(seed * 5 + 13), pool);
+    ready_mode[0] = 3;
+    ready_mode[1] = 3;
+    gap_percent[0] = 0;
+    gap_percent[1] = 0;
+    random_traffic(pool, 260, 4, 2, 5, 16);
+    wait_quiet();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
     dram_stall = '{0, 0, 0, 0};
@@ -940,6 +959,7 @@ module msc_tb;
     int order;
     int orders[2];
     lnum_t l;
+    logic [39:0] acked_lines[$];
     logic [127:0] before_second;
     logic [127:0] after_second;
     line_t v1;
@@ -1012,7 +1032,8 @@ module msc_tb;
     for (int k = 0; k < 8; k++) begin
       l = 33'({$urandom(), $urandom()});
       l[0] = !l[23];
-      l[2:1] = 2'(k);
+      // bank = h[1:0] = A[7:6] ^ A[24:23], two pages in each bank
+      l[17:16] = 2'(k) ^ instance_number[4:3] ^ l[12:11];
       y = line_addr(instance_number, 2'(k), l);
       // same page, the next slice, two different sets
       x = line_addr(instance_number, 2'(k + 1), l);
@@ -1127,6 +1148,25 @@ module msc_tb;
     end
     $display("bench: pair_writers_both_ports took port 0 first %0d times, port 1 first %0d times", orders[0],
              orders[1]);
+
+    // several VICTIMs of one slice wait at one port; each acknowledge must free only its own request
+    $display("bench: case victim_acks");
+    for (int s = 0; s < 4; s++) begin
+      acked_lines.delete();
+      for (int g = 0; g < 4; g++) begin
+        x = line_at(s, 10'h0e1, 5'(8 + g), 1'b1);
+        request(0, OP_WRITEBACK, x, make_incompressible(), rq);
+        acked_lines.push_back(x);
+      end
+      ready_mode[0] = 2;
+      for (int g = 0; g < 4; g++) send(0, OP_WRITEBACK, line_at(s, 10'h1e1, 5'(8 + g), 1'b1), make_any(), rq);
+      repeat (80) @(posedge clk);
+      foreach (acked_lines[g]) send(1, OP_LOOKUP, acked_lines[g], '0, rq);
+      repeat (80) @(posedge clk);
+      ready_mode[0] = 3;
+      wait_quiet();
+      ready_mode[0] = 0;
+    end
 
     // D4: lookup, writeback, lookup of one line from one port
     $display("bench: case D4");

@@ -506,7 +506,10 @@ package msc_tb_board;
       int cand[$];
       bit must_in[$];
       bit must_out[$];
-      bit rel[16][16];
+      bit rel[64][64];
+      int chain_position[2][64];
+      int chain_length[2];
+      bit in_d[64];
       int n;
       int ev;
       bit seen;
@@ -517,7 +520,6 @@ package msc_tb_board;
       line_t expected_truth;
       int wb;
       int index;
-      bit in_set;
       string outcomes;
       l = lnum_of(reqs[rq].addr);
       slice = slice_of(reqs[rq].addr);
@@ -553,7 +555,7 @@ package msc_tb_board;
       end
       cand.sort();
       n = cand.size();
-      if (n > 12) begin
+      if (n > 64) begin
         why = $sformatf("bench: %0d concurrent writers, too many to order", n);
         return 0;
       end
@@ -581,15 +583,32 @@ package msc_tb_board;
           if (rel[i][j] && must_out[i]) must_out[j] = 1;
         end
 
+      // writers of one set are ordered, so an allowed state takes a prefix of each set's writers
+      for (int k = 0; k < 2; k++) begin
+        chain_length[k] = 0;
+        for (int i = 0; i < n; i++) begin
+          chain_position[k][i] = -1;
+          if (k < key_count && event_writes(cand[i], keys[k])) begin
+            chain_position[k][i] = chain_length[k];
+            chain_length[k]++;
+          end
+        end
+      end
       outcomes = "";
-      for (int mask = 0; mask < (1 << n); mask++) begin
+      for (int prefix = 0; prefix < (chain_length[0] + 1) * (chain_length[1] + 1); prefix++) begin
         ok = 1;
         for (int i = 0; i < n; i++) begin
-          in_set = mask[i];
-          if (must_in[i] && !in_set) ok = 0;
-          if (must_out[i] && in_set) ok = 0;
-          if (in_set) begin
-            for (int j = 0; j < n; j++) if (rel[j][i] && !mask[j]) ok = 0;
+          in_d[i] = (chain_position[0][i] >= 0 && chain_position[0][i] < prefix % (chain_length[0] + 1)) ||
+                    (chain_position[1][i] >= 0 && chain_position[1][i] < prefix / (chain_length[0] + 1));
+          if (chain_position[0][i] >= 0 && chain_position[1][i] >= 0 &&
+              (chain_position[0][i] < prefix % (chain_length[0] + 1)) !=
+              (chain_position[1][i] < prefix / (chain_length[0] + 1))) ok = 0;
+        end
+        for (int i = 0; i < n; i++) begin
+          if (must_in[i] && !in_d[i]) ok = 0;
+          if (must_out[i] && in_d[i]) ok = 0;
+          if (in_d[i]) begin
+            for (int j = 0; j < n; j++) if (rel[j][i] && !in_d[j]) ok = 0;
           end
         end
         if (!ok) continue;
@@ -597,7 +616,7 @@ package msc_tb_board;
           slots[k] = base_slot[k];
           latest = -1;
           for (int i = 0; i < n; i++) begin
-            if (mask[i] && event_writes(cand[i], keys[k])) latest = i;
+            if (in_d[i] && event_writes(cand[i], keys[k])) latest = i;
           end
           if (latest >= 0) slots[k] = event_slot(cand[latest], keys[k]);
         end
@@ -615,7 +634,7 @@ package msc_tb_board;
               wb = wb_events[reqs[rq].addr][w];
               index = -1;
               for (int i = 0; i < n; i++) if (cand[i] == wb) index = i;
-              if (index >= 0 && !mask[index]) continue;
+              if (index >= 0 && !in_d[index]) continue;
               if (index < 0 && !event_precedes_base(wb, keys, key_count, base_event)) continue;
               expected_truth = events[wb].data;
               break;

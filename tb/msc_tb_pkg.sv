@@ -592,6 +592,7 @@ package msc_tb_pkg;
     logic [31:0] base32;
     logic [31:0] w;
     int choice;
+    int lead;
     d = '0;
     base = random64();
     base32 = $urandom() | 32'h4000_0000;
@@ -599,23 +600,29 @@ package msc_tb_pkg;
       DATA_ZERO: d = '0;
       DATA_REP8: d = {8{base}};
       DATA_B8D1: begin
+        lead = $urandom_range(3);
         for (int i = 0; i < 8; i++) begin
-          if ($urandom_range(3) == 0) d[64 * i +: 64] = 64'(signed'(8'($urandom())));
+          if ($urandom_range(3) == 0 || i < lead) d[64 * i +: 64] = 64'(signed'(8'($urandom())));
           else d[64 * i +: 64] = base + 64'(signed'(8'($urandom())));
         end
-        d[63:0] = base;
+        d[64 * lead +: 64] = base;
       end
       DATA_B4D1: begin
+        lead = $urandom_range(5);
         for (int i = 0; i < 16; i++) begin
-          if ($urandom_range(4) == 0) d[32 * i +: 32] = 32'(signed'(8'($urandom())));
+          if ($urandom_range(4) == 0 || i < lead) d[32 * i +: 32] = 32'(signed'(8'($urandom())));
           else d[32 * i +: 32] = base32 + 32'(signed'(8'($urandom())));
         end
-        d[31:0] = base32;
+        d[32 * lead +: 32] = base32;
       end
       DATA_B8D2: begin
-        for (int i = 0; i < 8; i++) d[64 * i +: 64] = base + 64'(signed'(16'($urandom())));
-        d[63:0] = base;
-        d[127:64] = base + 64'h1234;
+        lead = $urandom_range(3);
+        for (int i = 0; i < 8; i++) begin
+          if (i < lead) d[64 * i +: 64] = 64'(signed'(16'($urandom())));
+          else d[64 * i +: 64] = base + 64'(signed'(16'($urandom())));
+        end
+        d[64 * lead +: 64] = base;
+        d[64 * ((lead + 1) % 8) +: 64] = base + 64'h1234;
       end
       DATA_FPC: begin
         for (int i = 0; i < 16; i++) begin
@@ -652,6 +659,7 @@ package msc_tb_pkg;
     int dd;
     int n;
     int odd;
+    int first_base;
     logic [63:0] base;
     logic [63:0] limit;
     logic [63:0] e;
@@ -671,6 +679,7 @@ package msc_tb_pkg;
     endcase
     n = 64 / k;
     odd = $urandom_range(n - 1);
+    first_base = $urandom_range(n / 2);
     base = random64() | 64'h4000_0000_4000_0000;
     limit = 64'd1 << (8 * dd - 1);
     d = '0;
@@ -681,7 +690,8 @@ package msc_tb_pkg;
         2: e = limit - 1;
         default: e = base;
       endcase
-      if (i == 0) e = base;
+      if (i < first_base) e = limit - 1;
+      if (i == first_base) e = base;
       if (i == odd && $urandom_range(1)) e = $urandom_range(1) ? base + limit : base - limit - 1;
       for (int b = 0; b < 8 * k; b++) d[8 * k * i + b] = e[b];
     end
