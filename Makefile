@@ -151,8 +151,18 @@ picture-%: $(BUILD)/%/detail_place.odb
 model:
 	$(MAKE) -f model/model.mk
 
+# unit tests of the codec, memories, slice and top, and the reference model's own tests
 test:
-	@for fragment in $(wildcard tests/*/*.mk); do $(MAKE) -f $$fragment || exit 1; done
+	$(MAKE) -f tests/codec/codec.mk test-codec
+	$(MAKE) -f tests/mem/mem.mk test-mem
+	$(MAKE) -f tests/slice/slice.mk test-slice
+	$(MAKE) -f tests/top/top.mk test-top
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# equivalence, early sign-off and stage checks of each level
+include tools/equiv.mk
+include flow/early.mk
+include flow/ci.mk
 
 FORCE:
 
