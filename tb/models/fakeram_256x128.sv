@@ -1,5 +1,4 @@
 module fakeram_256x128
-  import sram_fault_pkg::*;
 (
   input  logic         clk,
   input  logic         ce_in,
@@ -8,6 +7,8 @@ module fakeram_256x128
   input  logic [127:0] wd_in,
   output logic [127:0] rd_out
 );
+
+  import sram_fault_pkg::*;
 
   logic [127:0] memory [256];
   logic [127:0] word;

@@ -1,5 +1,4 @@
 module fakeregfile_64x64
-  import sram_fault_pkg::*;
 (
   input  logic        rclk,
   input  logic        wclk,
@@ -11,6 +10,8 @@ module fakeregfile_64x64
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  import sram_fault_pkg::*;
 
   logic [63:0] memory [64];
   logic [63:0] word;
