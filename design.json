@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=collide",
       "+test=reset",
       "+test=config",
