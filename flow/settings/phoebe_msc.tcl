@@ -30,7 +30,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # placement
-set place_density 0.65
+set place_density 0.45
 set place_seed 1
 set place_routability 1
 
