@@ -9,3 +9,10 @@ route_top_routability,phoebe_msc,9e3c3e3,64,global route,,-234.5,-28637.9,,0,,13
 route_top,phoebe_msc,b30346c,32,global route,,-185.3,-18077.7,,0,,121299,placed_timing.rst
 place_top_rtl1,phoebe_msc,a4b0d86,32,detailed placement,,-169.1,-2523.8,,,,122158,top_timing_rtl.rst
 place_top_rtl3,phoebe_msc,4c7ded4,32,detailed placement,54101,8.2,0.0,,,,122892,top_timing_rtl.rst
+route_top_first,phoebe_msc,2326da0,32,detailed route,,-71.1,-7246.2,-23.5,0,0,126354,routing.rst
+route_top_band,phoebe_msc,ec42234,32,detailed route,,,,,,4374,,routing.rst
+route_top_dense,phoebe_msc,9977083,32,detailed route,,,,,,430,,routing.rst
+route_slice,msc_slice,a7682ed,32,detailed route,,-58.7,-1906.5,7.1,0,0,18497,routing.rst
+route_top,phoebe_msc,a7682ed,32,detailed route,,-95.2,-7851.2,-21.0,0,0,126954,routing.rst
+flat_func_slow,both,a7682ed,32,flat timing,,-61.0,-12552.4,-25.3,,,,routing.rst
+flat_func_fast,both,a7682ed,32,flat timing,,0.0,0.0,-19.8,,,,routing.rst
