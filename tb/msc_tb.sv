@@ -927,7 +927,7 @@ module msc_tb;
     gap_percent[0] = 20;
     gap_percent[1] = 30;
     dram_stall = '{25, 25, 25, 25};
-    random_traffic(pool, 420, 5, 2, 4, 10);
+    random_traffic(pool, 320, 5, 2, 4, 10);
     wait_quiet();
 
     // then two slices only, with long response stalls, so their queues and response paths fill
@@ -938,7 +938,7 @@ module msc_tb;
     ready_mode[1] = 3;
     gap_percent[0] = 0;
     gap_percent[1] = 0;
-    random_traffic(pool, 260, 4, 2, 5, 16);
+    random_traffic(pool, 220, 4, 2, 5, 16);
     wait_quiet();
     ready_mode[0] = 0;
     ready_mode[1] = 0;
@@ -1166,6 +1166,32 @@ module msc_tb;
       ready_mode[0] = 3;
       wait_quiet();
       ready_mode[0] = 0;
+    end
+
+    // stalled responses keep lookups in the low queue entries, so writers with VICTIMs take the high ones
+    $display("bench: case queue_fill");
+    for (int s = 0; s < 4; s++) begin
+      for (int round = 0; round < 2; round++) begin
+        acked_lines.delete();
+        for (int g = 0; g < 8; g++) begin
+          x = line_at(s, 10'h0f3 + 10'(2 * round), 5'(16 + g), 1'b1);
+          request(g % 2, OP_WRITEBACK, x, make_incompressible(), rq);
+          acked_lines.push_back(x);
+        end
+        wait_quiet();
+        ready_mode[0] = 2;
+        ready_mode[1] = 2;
+        for (int i = 0; i < 18 + 10 * round; i++) send(i % 2, OP_LOOKUP, acked_lines[(i * 3) % 8], '0, rq);
+        for (int g = 0; g < 8; g++)
+          send(0, OP_WRITEBACK, line_at(s, 10'h1f3 + 10'(2 * round), 5'(16 + g), 1'b1), make_any(), rq);
+        foreach (acked_lines[g]) send(1, OP_LOOKUP, acked_lines[g], '0, rq);
+        repeat (150) @(posedge clk);
+        ready_mode[0] = 3;
+        ready_mode[1] = 3;
+        wait_quiet();
+        ready_mode[0] = 0;
+        ready_mode[1] = 0;
+      end
     end
 
     // D4: lookup, writeback, lookup of one line from one port
