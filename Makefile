@@ -159,6 +159,10 @@ test:
 	$(MAKE) -f tests/top/top.mk test-top
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
+# every check of a landing, as CI runs it
+ci:
+	bash scripts/ci.sh
+
 # equivalence, early sign-off and stage checks of each level
 include tools/equiv.mk
 include flow/early.mk
@@ -166,5 +170,7 @@ include flow/ci.mk
 
 FORCE:
 
+
+.PHONY: ci
 .PHONY: FORCE synth floorplan place cts route flat-timing model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

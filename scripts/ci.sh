@@ -1,0 +1,70 @@
+#!/bin/bash
+# Checks of every landing: the sources, the bench and its mutants at both levels, the unit and model
+# tests, the flow of both levels at full size through detailed routing, equivalence of each level's
+# last netlist with its RTL, the early sign-off of both placed levels, and the floorplan and scan
+# targets. Every step runs, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+check() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name"
+        failed=$((failed + 1))
+    fi
+}
+
+# a sign-off run in the background, judged later by its exit code
+function_run() {
+    local level=$1
+    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/ci/function_$level -j 3 \
+        > build/ci/function_$level.log 2>&1
+}
+
+# sources, bench and mutants of both levels, beside the flow
+function_run msc_slice &
+slice_function=$!
+function_run phoebe_msc &
+top_function=$!
+
+# unit and reference-model tests, beside the flow
+make test > build/ci/unit_tests.log 2>&1 &
+unit_tests=$!
+
+# both levels to detailed routing; the top takes the routed slice's views
+check flow make route THREADS=8
+check timing make timing-msc_slice timing-phoebe_msc TIMING_STAGE=route THREADS=8
+check stage-slice make check-stage-msc_slice
+check stage-top make check-stage-phoebe_msc
+check route-slice python3 scripts/check_route.py --level msc_slice
+check route-top python3 scripts/check_route.py --level phoebe_msc
+check floorplan-slice make check-floorplan-msc_slice
+check floorplan-top make check-floorplan-phoebe_msc
+check equivalence make equiv EQUIV_STAGE=route THREADS=4
+
+# constraints and taps of both levels, side by side
+make early-msc_slice THREADS=3 > build/ci/early_msc_slice.log 2>&1 &
+slice_early=$!
+make early-phoebe_msc THREADS=3 > build/ci/early_phoebe_msc.log 2>&1 &
+top_early=$!
+check early-slice wait $slice_early
+check early-top wait $top_early
+tail -n 3 build/ci/early_msc_slice.log build/ci/early_phoebe_msc.log
+
+check unit-tests wait $unit_tests
+tail -n 5 build/ci/unit_tests.log
+
+check function-slice wait $slice_function
+check function-top wait $top_function
+tail -n 4 build/ci/function_msc_slice.log build/ci/function_phoebe_msc.log
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
