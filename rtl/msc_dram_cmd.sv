@@ -75,7 +75,7 @@ module msc_dram_cmd
   assign busy        = out_valid_q || skid_valid_q;
 
   // a request is presented only with space for it
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_space);
-  assert property (@(posedge clk) disable iff (!rst_n) dram_cmd_valid && !dram_cmd_ready |=> dram_cmd_valid && $stable(dram_cmd_set) && $stable(dram_cmd_write));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> in_space);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dram_cmd_valid && !dram_cmd_ready |=> dram_cmd_valid && $stable(dram_cmd_set) && $stable(dram_cmd_write));
 
 endmodule

@@ -106,6 +106,6 @@ module msc_dram_rd
   assign busy        = outstanding || we_q;
 
   // never more reads outstanding than return buffer entries
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (write_ptr_q - read_ptr_q) < 7'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> (write_ptr_q - read_ptr_q) < 7'(DEPTH));
 
 endmodule

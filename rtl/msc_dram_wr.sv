@@ -190,7 +190,7 @@ module msc_dram_wr
   assign done_side     = beat_side_q;
   assign busy          = head_valid || beat_valid_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pack_re |-> pack_space);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pack_re |-> pack_space);
 
 endmodule

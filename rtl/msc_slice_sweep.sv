@@ -73,6 +73,6 @@ module msc_slice_sweep
   assign done      = done_q;
   assign active    = active_q || (pending_q != 5'd0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) req_grant |-> req_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_grant |-> req_valid);
 
 endmodule
