@@ -542,7 +542,8 @@ module msc_tb;
       if (rsp_waiting[p] && !(rsp_valid[p] && rsp_held[p] == {rsp_opcode[p], rsp_addr[p], rsp_data[p]} &&
                               rsp_held_id[p] == rsp_id[p]))
         fail($sformatf("port %0d response withdrawn or changed before it was accepted", p));
-      rsp_waiting[p] = rsp_valid[p] && !rsp_ready[p];
+      // judged only once reset has acted, since a netlist starts from random state
+      rsp_waiting[p] = (rst_n || reset_low_edges > 4) && rsp_valid[p] && !rsp_ready[p];
       rsp_held[p] = {rsp_opcode[p], rsp_addr[p], rsp_data[p]};
       rsp_held_id[p] = rsp_id[p];
 
