@@ -920,11 +920,17 @@ module msc_crq
   assign idle = (valid_q == '0) && (s0_op == OP_NONE) && (s1_op == OP_NONE) && (s2_op == OP_NONE) &&
                 (s3_op == OP_NONE) && (rsp_slots_q == '0) && !pack_busy_q && !pick_valid_q && !burst_waiting && !victim_waiting;
 
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
   // every burst finds its entry waiting for it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) burst_valid |-> valid_q[burst_entry[5:1]]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> !valid_q[entry_q]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) victim_count <= 3'(VICTIM_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (s3_op == OP_PACK) |-> pk_out_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (s3_op != OP_NONE && s3_op != OP_PACK) |-> tc_out_valid);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) burst_valid |-> valid_q[burst_entry[5:1]]);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) alloc |-> !valid_q[entry_q]);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) victim_count <= 3'(VICTIM_DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op == OP_PACK) |-> pk_out_valid);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op != OP_NONE && s3_op != OP_PACK) |-> tc_out_valid);
 
 endmodule

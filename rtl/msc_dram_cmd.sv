@@ -74,8 +74,14 @@ module msc_dram_cmd
   assign writes_held = {1'b0, out_valid_q && out_write_q} + {1'b0, skid_valid_q && skid_write_q};
   assign busy        = out_valid_q || skid_valid_q;
 
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
   // a request is presented only with space for it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> in_space);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dram_cmd_valid && !dram_cmd_ready |=> dram_cmd_valid && $stable(dram_cmd_set) && $stable(dram_cmd_write));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) in_valid |-> in_space);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) dram_cmd_valid && !dram_cmd_ready |=> dram_cmd_valid && $stable(dram_cmd_set) && $stable(dram_cmd_write));
 
 endmodule

@@ -105,7 +105,13 @@ module msc_dram_rd
   assign stray       = stray_q;
   assign busy        = outstanding || we_q;
 
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
   // never more reads outstanding than return buffer entries
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> (write_ptr_q - read_ptr_q) < 7'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> (write_ptr_q - read_ptr_q) < 7'(DEPTH));
 
 endmodule

@@ -190,7 +190,13 @@ module msc_dram_wr
   assign done_side     = beat_side_q;
   assign busy          = head_valid || beat_valid_q;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pack_re |-> pack_space);
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) pack_re |-> pack_space);
 
 endmodule

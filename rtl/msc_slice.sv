@@ -175,8 +175,14 @@ module msc_slice
 
   assign xreq_ready = ready_q;
 
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) checking <= 1'b1;
+  end
+
   // the top leaves the cycle after a line request empty while the compressor reads the line
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) xreq_valid |-> !in_hold);
+  assert property (@(posedge clk) disable iff (!checking || reset_n !== 1'b1) xreq_valid |-> !in_hold);
 
   // compressor and the write buffer stash
   logic                  comp_valid;
@@ -515,7 +521,7 @@ module msc_slice
   );
 
   // the decompressor takes each response in the cycle of its last copy
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) rsp_valid |-> (dec_in_ready == rsp_last));
+  assert property (@(posedge clk) disable iff (!checking || reset_n !== 1'b1) rsp_valid |-> (dec_in_ready == rsp_last));
 
   // responses
   logic                 sent_valid;

@@ -138,7 +138,13 @@ module msc_slice_rsp
   assign sent_side   = held_side_q;
   assign held        = ($clog2(DEPTH+1)+1)'(write_ptr_q - read_ptr_q) + {{$clog2(DEPTH+1){1'b0}}, held_valid_q};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (write_ptr_q - read_ptr_q) < (PTR_BITS+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) xrsp_valid && !xrsp_ready |=> xrsp_valid && $stable(xrsp_id) && $stable(xrsp_opcode));
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push |-> (write_ptr_q - read_ptr_q) < (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) xrsp_valid && !xrsp_ready |=> xrsp_valid && $stable(xrsp_id) && $stable(xrsp_opcode));
 
 endmodule

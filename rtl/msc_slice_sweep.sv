@@ -73,6 +73,12 @@ module msc_slice_sweep
   assign done      = done_q;
   assign active    = active_q || (pending_q != 5'd0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_grant |-> req_valid);
+  // Assertions start at this unit's first reset, because a run may start from random state.
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) req_grant |-> req_valid);
 
 endmodule

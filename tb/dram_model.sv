@@ -162,7 +162,9 @@ module dram_model #(
             late_reported = 1;
           end
         end else if (returns.size() < RETURN_DEPTH) begin
-          burst = storage.exists(int'(head.set)) ? storage[int'(head.set)] : '0;
+          // an if, not ?:, because the simulator reads a missing key's default, which random start fills
+          if (storage.exists(int'(head.set))) burst = storage[int'(head.set)];
+          else burst = '0;
           entry.burst = burst;
           entry.due = head.t + LATENCY + read_delay;
           if (entry.due < last_due + 2) entry.due = last_due + 2;

@@ -866,7 +866,11 @@ package msc_tb_board;
                   same_victims(second, victims[1][0], victims[1][1]);
         foreach (saved[k]) begin
           expected = slot_burst(slot_at(k));
-          if (mirror.exists(k) ? mirror[k] != expected : expected != '0) consistent = 0;
+          if (mirror.exists(k)) begin
+            if (mirror[k] != expected) consistent = 0;
+          end else if (expected != '0) begin
+            consistent = 0;
+          end
         end
         if (consistent) order_found = order;
       end
@@ -923,16 +927,24 @@ package msc_tb_board;
     function void final_check();
       burst_t expected;
       foreach (history[key]) begin
-        if (!written.exists(key) || written[key] < history[key].size())
+        int versions;
+        versions = 0;
+        if (written.exists(key)) versions = written[key];
+        if (versions < history[key].size())
           fail($sformatf("slice %0d set %06h: %0d version(s) never written to DRAM", key >> 23, key & 32'h7f_ffff,
-                         history[key].size() - (written.exists(key) ? written[key] : 0)));
+                         history[key].size() - versions));
       end
       foreach (state[key]) begin
         if (stale.exists(key)) continue;
         expected = slot_burst(state[key]);
-        if (mirror.exists(key) ? (mirror[key] != expected) : (expected != '0))
+        if (!mirror.exists(key)) begin
+          if (expected != '0)
+            fail($sformatf("slice %0d set %06h holds nothing, expected %s", key >> 23, key & 32'h7f_ffff,
+                           burst_text(expected)));
+        end else if (mirror[key] != expected) begin
           fail($sformatf("slice %0d set %06h holds %s, expected %s", key >> 23, key & 32'h7f_ffff,
-                         mirror.exists(key) ? burst_text(mirror[key]) : "nothing", burst_text(expected)));
+                         burst_text(mirror[key]), burst_text(expected)));
+        end
       end
       foreach (mirror[key]) begin
         if (!state.exists(key) && !stale.exists(key) && mirror[key] != '0)
