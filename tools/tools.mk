@@ -38,6 +38,12 @@ define simulate
 	$(SIM_TOOL) sim -f $(1) --top $(2) $(3) > $(4) 2>&1
 endef
 
+# a routed netlist with the kit's cell models, specify blocks off: $(1) file list, $(2) top,
+# $(3) plusargs, $(4) log, $(5) threads
+define simulate_netlist
+	$(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(5) --seed 1 $(3) > $(4) 2>&1
+endef
+
 # equivalence of a netlist with the RTL: $(1) job file, $(2) log
 define prove
 	$(EQUIV_TOOL) --config $(1) > $(2) 2>&1
