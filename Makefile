@@ -167,6 +167,7 @@ ci:
 include tools/equiv.mk
 include flow/early.mk
 include flow/ci.mk
+include tests/gate/gate.mk
 
 FORCE:
 
