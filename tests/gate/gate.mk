@@ -60,20 +60,24 @@ gate-scan-fault: $(GATE)/cells.v $(GATE)/fault/scan_cut.v
 gate-scan-cut: $(GATE)/cells.v $(GATE)/fault/scan_cut.v
 	$(call scan_shift,cut,msc_slice,$(GATE)/fault/scan_cut.v,scan_slice_tb)
 
-# the top-level bench's MBIST run on the routed netlists
-# $(1) run name, $(2) slice netlist, $(3) top netlist
+# the top-level bench's MBIST run: $(1) run name, $(2) design files
 define mbist_run
 	@mkdir -p $(GATE)
-	@printf '%s\n' $(abspath $(BENCH_FILES) $(GATE)/cells.v $(GATE_MODELS) $(2) $(3)) > $(GATE)/$(1).f
-	@echo "netlist simulation, bench run mbist ($(1))"
+	@printf '%s\n' $(abspath $(BENCH_FILES) $(2)) > $(GATE)/$(1).f
+	@echo "bench run mbist ($(1))"
 	@start=$$(date +%s); \
 	$(call simulate_netlist,$(GATE)/$(1).f,msc_tb,+test=mbist +seed=1,$(GATE)/$(1).log,$(GATE_THREADS)); \
 	status=$$?; echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(GATE)/$(1).log; \
 	grep -E '^(FIGURE|BENCH|bench: mbist ran|ERROR)|^exit' $(GATE)/$(1).log | head -20
 endef
 
+# the RTL runs first with the same command and seed, for the cycle count to compare
+RTL_FILES = $(filter-out rtl/msc_pkg.sv,$(SOURCES_phoebe_msc)) $(GATE_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv
+netlist_files = $(GATE)/cells.v $(GATE_MODELS) $(1) $(2)
+
 gate-mbist: $(GATE)/cells.v $(SLICE_NETLIST) $(TOP_NETLIST)
-	$(call mbist_run,mbist,$(SLICE_NETLIST),$(TOP_NETLIST))
+	$(call mbist_run,mbist_rtl,$(RTL_FILES))
+	$(call mbist_run,mbist,$(call netlist_files,$(SLICE_NETLIST),$(TOP_NETLIST)))
 	@grep -q '^exit 0 ' $(GATE)/mbist.log && grep -q '^BENCH PASS' $(GATE)/mbist.log \
 		&& grep -q '^FIGURE mbist_cycles' $(GATE)/mbist.log
 
@@ -87,7 +91,7 @@ $(GATE)/fault/mbist_stuck.v: $(TOP_NETLIST) tests/gate/gate.mk
 	! cmp -s $< $@
 
 gate-mbist-fault: $(GATE)/cells.v $(GATE)/fault/mbist_stuck.v $(SLICE_NETLIST)
-	$(call mbist_run,mbist_fault,$(SLICE_NETLIST),$(GATE)/fault/mbist_stuck.v)
+	$(call mbist_run,mbist_fault,$(call netlist_files,$(SLICE_NETLIST),$(GATE)/fault/mbist_stuck.v))
 	@grep -q '^BENCH FAIL' $(GATE)/mbist_fault.log || { echo "the bench passed a predictor macro with a stuck bit"; exit 1; }
 
 # Vt mix and utilization
