@@ -14,6 +14,8 @@ import netlist  # noqa: E402
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+OFF_CHAIN = "u_reset_sync."
 LEVELS = {"msc_slice": (32, 0), "phoebe_msc": (16, 128)}
 SLICE_CHAINS = 32
 
@@ -137,13 +139,18 @@ def trace_level(level, chains, first_port, blocks, own=True):
     missing = [name for name in flops if name not in visited]
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    # only the reset synchronizer keeps flops without a scan input
+    plain = sorted(name for name, (cell, _) in module.instances.items() if PLAIN_FLOP.match(cell))
+    strays = [name for name in plain if not name.startswith(OFF_CHAIN)]
+    if strays:
+        problems.append(f"{len(strays)} flops without a scan input, first {strays[0]}")
     lengths = [len(record["flops"]) for record in results]
     base, extra = divmod(len(flops), chains)
     expected = sorted([base + 1] * extra + [base] * (chains - extra))
     if sorted(lengths) != expected:
         problems.append(f"chain lengths {min(lengths)} to {max(lengths)} are not the balanced split of {len(flops)} flops "
                         f"into {chains} chains ({base} or {base + 1})")
-    return results, problems, len(flops)
+    return results, problems, (len(flops), len(plain))
 
 
 def trace(args):
@@ -158,7 +165,7 @@ def trace(args):
         blocks, slice_problems, _ = trace_level(slice_level, SLICE_CHAINS, 0, [])
         problems.extend(f"msc_slice {text}" for text in slice_problems)
     level = Level(modules[args.level])
-    own, own_problems, flop_count = trace_level(level, chains, first_port, blocks)
+    own, own_problems, (flop_count, plain_count) = trace_level(level, chains, first_port, blocks)
     problems.extend(own_problems)
 
     results = list(own)
@@ -176,7 +183,8 @@ def trace(args):
     rows = [{"port": record["port"], "length": record["length"], "inverted": record["inverted"],
              "through": record["through"]} for record in sorted(results, key=lambda record: record["port"])]
     lengths = [row["length"] for row in rows if row["length"] is not None]
-    summary = {"level": args.level, "scan_flops": flop_count, "chains": rows, "problems": problems}
+    summary = {"level": args.level, "scan_flops": flop_count, "plain_flops": plain_count, "chains": rows,
+               "problems": problems}
     pathlib.Path(args.out).write_text(json.dumps(summary, indent=1) + "\n")
 
     ports = max(LEVELS[args.level][1] + LEVELS[args.level][0], len(rows))
@@ -186,7 +194,7 @@ def trace(args):
     with open(args.pattern, "w") as handle:
         for _ in range(cycles):
             handle.write("".join(generator.choice("01") for _ in range(ports)) + "\n")
-    print(f"scan trace {args.level}: {flop_count} own scan flops, {len(rows)} chains of "
+    print(f"scan trace {args.level}: {flop_count} own scan flops and {plain_count} off the chains, {len(rows)} chains of "
           f"{min(lengths, default=0)} to {longest} flops, {sum(row['inverted'] for row in rows)} inverting, "
           f"{cycles} shift cycles")
     for text in problems:
