@@ -51,11 +51,16 @@ $(GATE)/fault/scan_cut.v: $(SLICE_NETLIST) tests/gate/gate.mk
 	awk '/\.SI\(/ && ++count == $(SCAN_CUT) { sub(/\.SI\([^)]*\)/, ".SI()") } 1' $< > $@
 	! cmp -s $< $@
 
-gate-scan-fault: $(GATE)/cells.v $(GATE)/fault/scan_cut.v
+gate-scan-fault: $(GATE)/cells.v $(GATE)/fault/scan_cut.v gate-scan-msc_slice
 	@if $(MAKE) -s --no-print-directory gate-scan-cut > /dev/null 2>&1; then \
 		echo "scan shift passed a netlist with an open scan input"; exit 1; fi
 	@grep -E 'scan (trace|shift) msc_slice: chain|SCAN FAIL' $(GATE)/scan_cut.log | head -8
 	@grep -q 'SCAN FAIL' $(GATE)/scan_cut.log
+	@echo "slice shift result against a trace that makes chain 0 one flop longer"
+	@sed '0,/"length": 553/s//"length": 554/' $(GATE)/scan_msc_slice.json > $(GATE)/fault/scan_long.json
+	@! $(PYTHON) tests/gate/scan_chains.py check --trace $(GATE)/fault/scan_long.json \
+		--pattern $(GATE)/scan_msc_slice_pattern.txt --result $(GATE)/scan_msc_slice_result.txt \
+		--report $(GATE)/fault/scan_long_chains.txt
 
 gate-scan-cut: $(GATE)/cells.v $(GATE)/fault/scan_cut.v
 	$(call scan_shift,cut,msc_slice,$(GATE)/fault/scan_cut.v,scan_slice_tb)

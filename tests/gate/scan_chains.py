@@ -201,6 +201,18 @@ def trace(args):
         print(f"scan trace {args.level}: {text}")
 
 
+def measure(output, given, shortest):
+    """Delay and inversion under which a scan output repeats its scan input, or None."""
+    inverse = given.translate(str.maketrans("01", "10"))
+    for delay in range(len(output) - shortest + 1):
+        seen = output[delay:]
+        if seen == given[:len(seen)]:
+            return delay, 0
+        if seen == inverse[:len(seen)]:
+            return delay, 1
+    return None
+
+
 def check(args):
     summary = json.loads(pathlib.Path(args.trace).read_text())
     pattern = [line.strip() for line in open(args.pattern) if line.strip()]
@@ -214,30 +226,24 @@ def check(args):
         bit = width - 1 - row["port"]
         output = "".join(line[bit] for line in result)
         given = "".join(line[bit] for line in pattern)
-        known = re.search(r"[01]", output)
-        measured = known.start() if known else None
-        expected = row["length"]
-        if expected is None:
-            expected = measured
-        verdict = "ok"
-        if measured is None:
-            verdict = "scan_out never known"
-        elif measured != expected:
-            verdict = f"first known after {measured} cycles, traced {expected}"
+        found = measure(output, given, args.shortest)
+        traced = (row["length"], row["inverted"])
+        if found is None:
+            verdict = "scan_out never repeats scan_in"
+        elif row["length"] is None:
+            verdict = "broken in the netlist"
+        elif found != traced:
+            verdict = f"shifts through {found[0]} flops{' inverting' * found[1]}, traced {traced[0]}"
         else:
-            flip = "10" if row["inverted"] else "01"
-            wanted = given[: len(output) - expected].translate(str.maketrans("01", flip))
-            seen = output[expected:]
-            if seen != wanted:
-                first = next(index for index, (a, b) in enumerate(zip(seen, wanted)) if a != b)
-                verdict = (f"bit {first} after the chain filled reads {seen[first]}, expected {wanted[first]} "
-                           f"({len(seen)} bits compared)")
+            verdict = "ok"
         if verdict != "ok":
             problems.append(f"chain {row['port']}: {verdict}")
-        lines.append(f"{row['port']:4d} {str(row['length']):>6} {str(measured):>6} "
-                     f"{'yes' if row['inverted'] else 'no':>8}  {verdict}")
+        simulated = found or (None, None)
+        lines.append(f"{row['port']:5d} {str(row['length']):>7} {str(simulated[0]):>9} "
+                     f"{'yes' if row['inverted'] else 'no':>8} {str({0: 'no', 1: 'yes'}.get(simulated[1])):>9}  "
+                     f"{verdict}")
     with open(args.report, "w") as handle:
-        handle.write("chain traced simulated inverted  result\n")
+        handle.write("chain  traced simulated inverted simulated  result\n")
         handle.write("\n".join(lines) + "\n")
     lengths = [row["length"] for row in summary["chains"] if row["length"] is not None]
     print(f"scan shift {summary['level']}: {len(summary['chains'])} chains of {min(lengths, default=0)} to "
@@ -265,6 +271,7 @@ def main():
     checker.add_argument("--pattern", required=True)
     checker.add_argument("--result", required=True)
     checker.add_argument("--report", required=True)
+    checker.add_argument("--shortest", type=int, default=64, help="fewest bits that a match must cover")
     args = parser.parse_args()
     trace(args) if args.command == "trace" else check(args)
 
