@@ -1,0 +1,121 @@
+Gate-level runs on the routed netlists
+======================================
+
+The routed netlists and layouts of commit a7682ed (``make route``) were simulated and counted
+with the targets of ``tests/gate/gate.mk``. The RTL has changed since then only in its
+assertions. Each target reads ``final.v`` and ``final.def`` of both levels from the build
+folder ``BUILD`` and writes its logs under ``GATE`` (by default ``$(BUILD)/gate``).
+
+=====================  ============================================================
+target                 what it runs
+=====================  ============================================================
+``gate-scan``          shift simulation through every chain of the slice and the top
+``gate-mbist``         the top-level bench's MBIST run, on the RTL and on the netlists
+``gate-vt``            SLVT share and utilization of both routed layouts
+``gate-faults``        each of the three on a broken input, which must fail
+=====================  ============================================================
+
+The netlists run from unknown values, four-state, with the kit's cell models and their
+specify blocks off, so every gate has zero delay. The kit has functional models of the RVT
+cells only. The LVT and SLVT cells share their function and are simulated with the same
+models under their own names. Flop outputs change 20 ps after the clock, to avoid a race
+through the zero-delay clock tree. Runs with that delay removed gave the same results on both
+scan levels and on the MBIST run. The SRAMs are the bench's behavioural models.
+
+Scan shift
+----------
+
+The chains are first traced in the netlist from each ``scan_in`` pin, through buffers and
+inverters, to the next scan input and finally to ``scan_out``. At the top a chain that enters a
+slice continues with that slice's traced chain. The trace fails on a path that ends anywhere but
+its own ``scan_out`` bit, on a scan flop that is on no chain, on a flop without a scan input
+outside the reset synchronizer, and on chains that are not the balanced split of the level's scan
+flops. Then each chain shifts a seeded random pattern for its length plus 200 cycles at 10 ns,
+with ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` held high. The shift constraints leave
+``rst_n`` free, and every flop on a chain has a synchronous reset or none. The length and
+inversion of each chain are measured from the simulated ``scan_out`` alone, as the delay at which
+it repeats its ``scan_in`` for every remaining cycle, and must equal the traced ones.
+
+========================  =======  =====================  =========  ======  =======
+level                     chains   flops a chain          inverting  cycles  result
+========================  =======  =====================  =========  ======  =======
+``msc_slice``             32       553 (24), 552 (8)      24         753     pass
+``phoebe_msc``, slices    128      553 (96), 552 (32)     96         1,512   pass
+``phoebe_msc``, own       16       1,312 (15), 1,311 (1)  1          1,512   pass
+========================  =======  =====================  =========  ======  =======
+
+The slice has 17,688 scan flops and the top 20,991, with the two flops of the reset
+synchronizer off the chains. A chain inverts exactly when its flop count is odd, so no scan path
+holds an inverter. The slice ran in about 3 s and the top with the four slices in about 7 s::
+
+    scan trace phoebe_msc: 20991 own scan flops and 2 off the chains, 144 chains of 552 to 1312 flops, 97 inverting, 1512 shift cycles
+    scan shift phoebe_msc: 144 chains of 552 to 1312 flops, 1512 cycles compared
+    SCAN PASS
+
+Two broken inputs fail as they must. In a copy of the slice netlist the 5,000th scan input
+(chain 1, after its 138th flop) was left open, and the check of the good slice's shift was given
+a trace in which chain 0 is one flop longer::
+
+    scan trace msc_slice: chain 1: after 138 flops the scan path reaches nothing
+    scan shift msc_slice: chain 1: scan_out never repeats scan_in
+    scan shift msc_slice: chain 0: shifts through 553 flops inverting, traced 554
+
+MBIST run
+---------
+
+The bench's MBIST run (``+test=mbist``) starts March C- on all 76 macros with one stuck bit
+injected in write buffer macro 3 of slice 2, then checks BIST_DONE and BIST_FAIL. It ran on the
+routed top netlist with the four routed slices and on the RTL, with the same simulator command
+and seed.
+
+===============================  ============  ============  ========  ======  =======
+design                           MBIST cycles  bench cycles  requests  time    result
+===============================  ============  ============  ========  ======  =======
+RTL                              3,015         10,144        812       2 s     pass
+routed netlists                  3,015         10,144        812       8 s     pass
+routed, predictor bit stuck      3,015         10,144        812       10 s    fail
+===============================  ============  ============  ========  ======  =======
+
+The netlist run matches the RTL run cycle for cycle. The figure of 3,018 cycles in the README
+comes from the sign-off command's bench run, whose simulator draws the bench's random delays
+differently. In the broken input, bit 0 of the write data of predictor bank 1 is tied low in a
+copy of the top netlist. Function only loses predictions, but March C- fails that macro::
+
+    BENCH ERROR: BIST_FAIL with one stuck bit: register 006 reads 10000000000002, expected 10000000000000
+
+The other nine bench runs of ``design.json`` were also run once on the same netlists, outside
+any target, and all passed, with 2,000 lookups per 1,000 cycles in the workload, lookup and hit
+latencies of 6 and 11 edges and 1,730 lookups per 1,000 cycles on random pages.
+
+SLVT share and utilization
+--------------------------
+
+Cells are counted as instances in the DEF's components, by the Vt flavour in the master's name
+(``_SL``, ``_L``, ``_R``). Fill cells (``FILLER``), tap cells (``TAPCELL``) and decaps (``DECAP``)
+are counted apart and left out of the share and of the cell area, as are the SRAM macros and the
+slices. The share of the whole block counts four slices and the top. Utilization is the area of
+the counted cells and the macros over the core, which is the box of the placement rows.
+
+=======================  =======  ======  =======  ===  ======  ======  =====  =======  ===========
+level                    cells    SLVT    LVT      RVT  SLVT    fill    tap    decap    utilization
+=======================  =======  ======  =======  ===  ======  ======  =====  =======  ===========
+``msc_slice``            98,439   10,374  88,055   10   10.5%   37,361  3,920  34,011   72.7%
+``phoebe_msc``           113,723  13,283  100,404  36   11.7%   47,492  7,467  207,800  66.1%
+block, four slices       507,479  54,779  452,624  76   10.8%
+=======================  =======  ======  =======  ===  ======  ======  =====  =======  ===========
+
+Every level is well under the limit of 35%. The slice's floorplan starts at 66%, and the routed
+slice holds 14,170 um2 of cells and 4,213 um2 of macros in a core of 25,295 um2 (72.7%). The top's
+figure counts each slice as a macro. With every second LVT cell of the slice turned SLVT in a copy of its DEF, the
+check fails::
+
+    vt share: msc_slice: SLVT share 55.3% is over 35%
+    vt share: block: SLVT share 45.5% is over 35%
+
+Unchecked
+---------
+
+The simulations have zero delay, so they show function only. Shift timing is left to the shift
+mode's timing analysis, and no SDF-annotated run was made. Only the shift was simulated, not a
+capture cycle or test patterns. The four slices are one netlist, so a fault in a single slice
+instance cannot be made this way. The SLVT share counts instances, not area or leakage.
