@@ -46,7 +46,8 @@ level                     chains   flops a chain          inverting  cycles  res
 
 The slice has 17,688 scan flops and the top 20,991, with the two flops of the reset
 synchronizer off the chains. A chain inverts exactly when its flop count is odd, so no scan path
-holds an inverter. The slice ran in about 3 s and the top with the four slices in about 7 s::
+holds an inverter. A run of the top with ``rst_n`` held low, outside the targets, gave the same
+result. The slice ran in about 3 s and the top with the four slices in about 7 s::
 
     scan trace phoebe_msc: 20991 own scan flops and 2 off the chains, 144 chains of 552 to 1312 flops, 97 inverting, 1512 shift cycles
     scan shift phoebe_msc: 144 chains of 552 to 1312 flops, 1512 cycles compared
@@ -111,6 +112,8 @@ check fails::
 
     vt share: msc_slice: SLVT share 55.3% is over 35%
     vt share: block: SLVT share 45.5% is over 35%
+
+The three targets and their broken inputs take under a minute together, in about 1.3 GB.
 
 Unchecked
 ---------
