@@ -10,7 +10,7 @@ TOP_DEF = $(BUILD)/phoebe_msc/final.def
 # the slice view is read, never built here, because its rule would rerun the flow in BUILD
 SLICE_LEF = $(BUILD)/msc_slice/views/msc_slice.lef
 
-GATE_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x128.sv
+SRAM_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x128.sv
 BENCH_FILES := rtl/msc_pkg.sv tb/sram_fault_pkg.sv tb/msc_tb_pkg.sv tb/msc_tb_board.sv tb/dram_model.sv tb/msc_tb.sv
 SCAN_FILES := tests/gate/scan_shift.sv
 
@@ -23,7 +23,7 @@ define scan_shift
 	@mkdir -p $(GATE)
 	$(PYTHON) tests/gate/scan_chains.py trace --level $(2) --netlist $(3) \
 		--out $(GATE)/scan_$(1).json --pattern $(GATE)/scan_$(1)_pattern.txt > $(GATE)/scan_$(1).log
-	@printf '%s\n' $(abspath tb/sram_fault_pkg.sv $(GATE)/cells.v $(GATE_MODELS) $(3) $(SCAN_FILES) \
+	@printf '%s\n' $(abspath tb/sram_fault_pkg.sv $(GATE)/cells.v $(SRAM_MODELS) $(3) $(SCAN_FILES) \
 		tests/gate/$(4).sv) > $(GATE)/scan_$(1).f
 	@cycles=$$(wc -l < $(GATE)/scan_$(1)_pattern.txt); \
 	$(call simulate_netlist,$(GATE)/scan_$(1).f,$(4),+pattern=$(abspath $(GATE))/scan_$(1)_pattern.txt \
@@ -57,7 +57,8 @@ gate-scan-fault: $(GATE)/cells.v $(GATE)/fault/scan_cut.v gate-scan-msc_slice
 	@grep -E 'scan (trace|shift) msc_slice: chain|SCAN FAIL' $(GATE)/scan_cut.log | head -8
 	@grep -q 'SCAN FAIL' $(GATE)/scan_cut.log
 	@echo "slice shift result against a trace that makes chain 0 one flop longer"
-	@sed '0,/"length": 553/s//"length": 554/' $(GATE)/scan_msc_slice.json > $(GATE)/fault/scan_long.json
+	@$(PYTHON) -c 'import json, sys; trace = json.load(open(sys.argv[1])); trace["chains"][0]["length"] += 1; \
+		json.dump(trace, open(sys.argv[2], "w"))' $(GATE)/scan_msc_slice.json $(GATE)/fault/scan_long.json
 	@! $(PYTHON) tests/gate/scan_chains.py check --trace $(GATE)/fault/scan_long.json \
 		--pattern $(GATE)/scan_msc_slice_pattern.txt --result $(GATE)/scan_msc_slice_result.txt \
 		--report $(GATE)/fault/scan_long_chains.txt
@@ -77,8 +78,8 @@ define mbist_run
 endef
 
 # the RTL runs first with the same command and seed, for the cycle count to compare
-RTL_FILES = $(filter-out rtl/msc_pkg.sv,$(SOURCES_phoebe_msc)) $(GATE_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv
-netlist_files = $(GATE)/cells.v $(GATE_MODELS) $(1) $(2)
+RTL_FILES = $(filter-out rtl/msc_pkg.sv,$(SOURCES_phoebe_msc)) $(SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv
+netlist_files = $(GATE)/cells.v $(SRAM_MODELS) $(1) $(2)
 
 gate-mbist: $(GATE)/cells.v $(SLICE_NETLIST) $(TOP_NETLIST)
 	$(call mbist_run,mbist_rtl,$(RTL_FILES))
