@@ -16,11 +16,11 @@ target                 what it runs
 =====================  ============================================================
 
 The netlists run from unknown values, four-state, with the kit's cell models and their
-specify blocks off, so every gate has zero delay. The kit has functional models of the RVT
-cells only. The LVT and SLVT cells share their function and are simulated with the same
-models under their own names. Flop outputs change 20 ps after the clock, to avoid a race
-through the zero-delay clock tree. Runs with that delay removed gave the same results on both
-scan levels and on the MBIST run. The SRAMs are the bench's behavioural models.
+specify blocks off, so every gate has zero delay. The kit's Verilog models cover the RVT cells
+only. The LVT and SLVT cells share their function and are simulated with the same models under
+their own names. Flop outputs change 20 ps after the clock, to avoid a race through the
+zero-delay clock tree. Runs with that delay removed gave the same results on the slice's shift
+and on the MBIST run. The SRAMs are the bench's behavioural models.
 
 Scan shift
 ----------
