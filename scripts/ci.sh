@@ -1,8 +1,9 @@
 #!/bin/bash
 # Checks of every landing: the sources, the bench and its mutants at both levels, the unit and model
 # tests, the flow of both levels at full size through detailed routing, equivalence of each level's
-# last netlist with its RTL, the early sign-off of both placed levels, and the floorplan and scan
-# targets. Every step runs, and the last line counts them.
+# last netlist with its RTL, scan shift, MBIST and Vt share on the routed netlists, the early
+# sign-off of both placed levels, and the floorplan and scan targets. Every step runs, and the last
+# line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,6 +50,7 @@ check route-top python3 scripts/check_route.py --level phoebe_msc
 check floorplan-slice make check-floorplan-msc_slice
 check floorplan-top make check-floorplan-phoebe_msc
 check equivalence make equiv EQUIV_STAGE=route THREADS=4
+check gate-level make gate
 
 # constraints and taps of both levels, side by side
 make early-msc_slice THREADS=3 > build/ci/early_msc_slice.log 2>&1 &
