@@ -39,20 +39,46 @@ proc output_net {inst} {
     return $net
 }
 
+# The RTL ties each scan output low, through a tie cell and often a buffer. That constant cone
+# is removed back to the first cell that drives anything else, so the port keeps one driver.
+proc drop_constant {net} {
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            error "scan stitch: [$inst getName] drives [$net getName], which is not a tied scan output"
+        }
+        set inputs {}
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                lappend inputs [$term getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            set loads 0
+            foreach term [$input getITerms] {
+                if {[$term isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0 && [llength [$input getBTerms]] == 0} {
+                drop_constant $input
+            }
+        }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
 proc port_net {name} {
     set block [ord::get_db_block]
     set port [$block findBTerm $name]
     set net [$port getNet]
     if {$net ne "NULL"} {
         $port disconnect
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$pin getInst]
-            }
-        }
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
+        drop_constant $net
     }
     return $port
 }
