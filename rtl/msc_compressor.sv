@@ -27,24 +27,36 @@ module msc_compressor
   localparam int FPC_BITS   = 208;
 
   // chunk sequence: a line is read W bytes a cycle, in_ready on the last chunk
-  logic [CW-1:0] chunk;
-  logic          chunk_first;
-  logic          chunk_last;
+  // Each 32-bit group of the chunk select has its own copy of the count, because one register
+  // would reach the whole chunk only through a buffer tree that the first stage cannot afford.
+  localparam int GROUPS = CHUNK_BITS / 32;
+
+  logic [CW-1:0]             chunk;
+  logic [GROUPS-1:0][CW-1:0] chunk_copy;
+  logic                      chunk_first;
+  logic                      chunk_last;
 
   if (CHUNKS == 1) begin : g_single
-    assign chunk = '0;
+    assign chunk      = '0;
+    assign chunk_copy = '0;
   end else begin : g_multi
-    logic [CW-1:0] chunk_q;
+    logic [CW-1:0]             chunk_q;
+    logic [GROUPS-1:0][CW-1:0] copy_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !in_valid || chunk_last) begin
         chunk_q <= '0;
+        copy_q  <= '0;
       end else begin
         chunk_q <= chunk_q + 1'b1;
+        for (int g = 0; g < GROUPS; g++) begin
+          copy_q[g] <= chunk_q + 1'b1;
+        end
       end
     end
 
-    assign chunk = chunk_q;
+    assign chunk      = chunk_q;
+    assign chunk_copy = copy_q;
   end
 
   assign chunk_first = (chunk == '0);
@@ -98,10 +110,12 @@ module msc_compressor
   assign in_chunks = in_data;
 
   always_comb begin
-    a_chunk = in_chunks[0];
-    for (int c = 1; c < CHUNKS; c++) begin
-      if (chunk == CW'(c)) begin
-        a_chunk = in_chunks[c];
+    for (int g = 0; g < GROUPS; g++) begin
+      a_chunk[32*g +: 32] = in_chunks[0][32*g +: 32];
+      for (int c = 1; c < CHUNKS; c++) begin
+        if (chunk_copy[g] == CW'(c)) begin
+          a_chunk[32*g +: 32] = in_chunks[c][32*g +: 32];
+        end
       end
     end
   end

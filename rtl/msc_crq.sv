@@ -223,6 +223,12 @@ module msc_crq
   logic [N-1:0]        cmd_req;
   logic [N-1:0]        cmd_grant;
   logic                cmd_any;
+  logic                cmd_upper;
+  logic [1:0][N-1:0]   cmd_choice;
+  logic [1:0]          cmd_choice_write;
+  logic [1:0]          cmd_choice_slot;
+  logic [1:0][SET_BITS-1:0] cmd_choice_set;
+  logic [1:0][4:0]     cmd_choice_entry;
   logic [N-1:0]        cmd_is_write;
   logic [N-1:0]        cmd_use_bai;
   logic [N-1:0]        cmd_slot;
@@ -254,26 +260,37 @@ module msc_crq
   end
 
   msc_slice_arb #(.N(N)) u_cmd_arb (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .req    (cmd_req),
-    .advance(1'b1),
-    .grant  (cmd_grant),
-    .any    (cmd_any)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req        (cmd_req),
+    .advance    (1'b1),
+    .grant      (cmd_grant),
+    .any        (cmd_any),
+    .upper      (cmd_upper),
+    .upper_grant(cmd_choice[1]),
+    .lower_grant(cmd_choice[0])
   );
 
+  // the command is selected by both candidate grants and chosen at the end
   always_comb begin
-    cmd_sel_write = 1'b0;
-    cmd_sel_slot  = 1'b0;
-    cmd_sel_set   = '0;
-    cmd_sel_entry = '0;
-    for (int e = 0; e < N; e++) begin
-      cmd_sel_write = cmd_sel_write | (cmd_grant[e] & cmd_is_write[e]);
-      cmd_sel_slot  = cmd_sel_slot | (cmd_grant[e] & cmd_slot[e]);
-      cmd_sel_set   = cmd_sel_set | ({SET_BITS{cmd_grant[e]}} & {addr_q[e][29:8], cmd_use_bai[e] ? addr_q[e][30] : addr_q[e][0]});
-      cmd_sel_entry = cmd_sel_entry | ({5{cmd_grant[e]}} & 5'(e));
+    for (int k = 0; k < 2; k++) begin
+      cmd_choice_write[k] = 1'b0;
+      cmd_choice_slot[k]  = 1'b0;
+      cmd_choice_set[k]   = '0;
+      cmd_choice_entry[k] = '0;
+      for (int e = 0; e < N; e++) begin
+        cmd_choice_write[k] = cmd_choice_write[k] | (cmd_choice[k][e] & cmd_is_write[e]);
+        cmd_choice_slot[k]  = cmd_choice_slot[k] | (cmd_choice[k][e] & cmd_slot[e]);
+        cmd_choice_set[k]   = cmd_choice_set[k] | ({SET_BITS{cmd_choice[k][e]}} & {addr_q[e][29:8], cmd_use_bai[e] ? addr_q[e][30] : addr_q[e][0]});
+        cmd_choice_entry[k] = cmd_choice_entry[k] | ({5{cmd_choice[k][e]}} & 5'(e));
+      end
     end
   end
+
+  assign cmd_sel_write = cmd_choice_write[cmd_upper];
+  assign cmd_sel_slot  = cmd_choice_slot[cmd_upper];
+  assign cmd_sel_set   = cmd_choice_set[cmd_upper];
+  assign cmd_sel_entry = cmd_choice_entry[cmd_upper];
 
   // the sweep takes command cycles that no entry wants
   assign sweep_grant = sweep_req && !cmd_any && cmd_space && write_room_q;
@@ -314,7 +331,8 @@ module msc_crq
   logic         pack_busy_q;
   logic         pack_room;
   logic [N-1:0] op_req;
-  logic [N-1:0] op_grant;
+  logic         op_upper;
+  logic [1:0][N-1:0] op_choice;
   logic         op_any;
   logic         pick_valid_q;
   logic [4:0]   pick_entry_q;
@@ -353,12 +371,15 @@ module msc_crq
   assign rsp_issue   = (take_burst && burst_lookup) || take_victim || (take_entry && !pick_pack_q);
 
   msc_slice_arb #(.N(N)) u_op_arb (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .req    (op_req),
-    .advance(pick_next),
-    .grant  (op_grant),
-    .any    (op_any)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req        (op_req),
+    .advance    (pick_next),
+    .grant      (),
+    .any        (op_any),
+    .upper      (op_upper),
+    .upper_grant(op_choice[1]),
+    .lower_grant(op_choice[0])
   );
 
   always_ff @(posedge clk) begin
@@ -369,26 +390,28 @@ module msc_crq
     end
   end
 
-  logic [4:0] grant_entry;
-  logic       grant_pack;
-  logic       grant_other;
+  logic [1:0][4:0] choice_entry;
+  logic [1:0]      choice_pack;
+  logic [1:0]      choice_other;
 
   always_comb begin
-    grant_entry = '0;
-    grant_pack  = 1'b0;
-    grant_other = 1'b0;
-    for (int e = 0; e < N; e++) begin
-      grant_entry = grant_entry | ({5{op_grant[e]}} & 5'(e));
-      grant_pack  = grant_pack | (op_grant[e] & (state_q[e] != ST_WR_DONE));
-      grant_other = grant_other | (op_grant[e] & (state_q[e] == ST_WR_PACK1));
+    for (int k = 0; k < 2; k++) begin
+      choice_entry[k] = '0;
+      choice_pack[k]  = 1'b0;
+      choice_other[k] = 1'b0;
+      for (int e = 0; e < N; e++) begin
+        choice_entry[k] = choice_entry[k] | ({5{op_choice[k][e]}} & 5'(e));
+        choice_pack[k]  = choice_pack[k] | (op_choice[k][e] & (state_q[e] != ST_WR_DONE));
+        choice_other[k] = choice_other[k] | (op_choice[k][e] & (state_q[e] == ST_WR_PACK1));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_next) begin
-      pick_entry_q <= grant_entry;
-      pick_pack_q  <= grant_pack;
-      pick_other_q <= grant_other;
+      pick_entry_q <= choice_entry[op_upper];
+      pick_pack_q  <= choice_pack[op_upper];
+      pick_other_q <= choice_other[op_upper];
     end
   end
 
@@ -774,11 +797,18 @@ module msc_crq
     end
   end
 
+  // sent_valid carries xrsp_ready, which arrives late, so it only picks one of two sums
+  logic [3:0] rsp_slots_kept;
+
+  assign rsp_slots_kept = rsp_slots_q + 4'(rsp_issue) - 4'(probe_retry);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_slots_q <= '0;
+    end else if (sent_valid) begin
+      rsp_slots_q <= rsp_slots_kept - 4'd1;
     end else begin
-      rsp_slots_q <= rsp_slots_q + 4'(rsp_issue) - 4'(sent_valid) - 4'(probe_retry);
+      rsp_slots_q <= rsp_slots_kept;
     end
   end
 

@@ -25,23 +25,33 @@ module msc_decompressor
   localparam int FPC_BITS   = 208;
 
   // chunk sequence: W output bytes a cycle, in_ready on the last chunk
-  logic [CW-1:0] chunk;
-  logic          chunk_last;
+  // Each 32-bit word of the chunk has its own copy of the count for its selects, because one
+  // register would reach them only through a buffer tree that decompress 1 cannot afford.
+  logic [CW-1:0]         chunk;
+  logic [E4-1:0][CW-1:0] chunk_copy;
+  logic                  chunk_last;
 
   if (CHUNKS == 1) begin : g_single
-    assign chunk = '0;
+    assign chunk      = '0;
+    assign chunk_copy = '0;
   end else begin : g_multi
-    logic [CW-1:0] chunk_q;
+    logic [CW-1:0]         chunk_q;
+    logic [E4-1:0][CW-1:0] copy_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !in_valid || chunk_last) begin
         chunk_q <= '0;
+        copy_q  <= '0;
       end else begin
         chunk_q <= chunk_q + 1'b1;
+        for (int j = 0; j < E4; j++) begin
+          copy_q[j] <= chunk_q + 1'b1;
+        end
       end
     end
 
-    assign chunk = chunk_q;
+    assign chunk      = chunk_q;
+    assign chunk_copy = copy_q;
   end
 
   assign chunk_last = (chunk == CW'(CHUNKS - 1));
@@ -94,25 +104,34 @@ module msc_decompressor
   assign offset_chunks  = offset;
   assign prefix_chunks  = payload[47:0];
 
+  // 64-bit element i takes the count copy of its low word
   always_comb begin
-    raw_chunk    = raw_chunks[0];
-    delta81      = delta81_chunks[0];
-    delta82      = delta82_chunks[0];
-    mask8        = mask8_chunks[0];
-    delta41      = delta41_chunks[0];
-    mask41       = mask41_chunks[0];
-    chunk_offset = offset_chunks[0];
-    chunk_prefix = prefix_chunks[0];
-    for (int c = 1; c < CHUNKS; c++) begin
-      if (chunk == CW'(c)) begin
-        raw_chunk    = raw_chunks[c];
-        delta81      = delta81_chunks[c];
-        delta82      = delta82_chunks[c];
-        mask8        = mask8_chunks[c];
-        delta41      = delta41_chunks[c];
-        mask41       = mask41_chunks[c];
-        chunk_offset = offset_chunks[c];
-        chunk_prefix = prefix_chunks[c];
+    for (int j = 0; j < E4; j++) begin
+      raw_chunk[32*j +: 32] = raw_chunks[0][32*j +: 32];
+      delta41[j]            = delta41_chunks[0][j];
+      mask41[j]             = mask41_chunks[0][j];
+      chunk_offset[j]       = offset_chunks[0][j];
+      chunk_prefix[j]       = prefix_chunks[0][j];
+      for (int c = 1; c < CHUNKS; c++) begin
+        if (chunk_copy[j] == CW'(c)) begin
+          raw_chunk[32*j +: 32] = raw_chunks[c][32*j +: 32];
+          delta41[j]            = delta41_chunks[c][j];
+          mask41[j]             = mask41_chunks[c][j];
+          chunk_offset[j]       = offset_chunks[c][j];
+          chunk_prefix[j]       = prefix_chunks[c][j];
+        end
+      end
+    end
+    for (int i = 0; i < E8; i++) begin
+      delta81[i] = delta81_chunks[0][i];
+      delta82[i] = delta82_chunks[0][i];
+      mask8[i]   = mask8_chunks[0][i];
+      for (int c = 1; c < CHUNKS; c++) begin
+        if (chunk_copy[2*i] == CW'(c)) begin
+          delta81[i] = delta81_chunks[c][i];
+          delta82[i] = delta82_chunks[c][i];
+          mask8[i]   = mask8_chunks[c][i];
+        end
       end
     end
   end

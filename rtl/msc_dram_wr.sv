@@ -50,6 +50,8 @@ module msc_dram_wr
   logic [BEAT_BITS-1:0] beat_data_q;
   logic [BEAT_BITS-1:0] hold_data_q;
   logic [SIDE-1:0]     beat_side_q;
+  logic                done_valid_q;
+  logic [SIDE-1:0]     done_side_q;
 
   logic                head_valid;
   logic                head_zero;
@@ -62,7 +64,9 @@ module msc_dram_wr
   logic                load_slot;
   logic                last_taken;
   logic                beat_load;
-  logic                beat_shift;
+  logic                burst_ready;
+  logic                beat_next;
+  logic [BEAT_BITS-1:0] beat_data;
   logic                beat_clock;
   logic                hold_clock;
 
@@ -141,32 +145,33 @@ module msc_dram_wr
     end
   end
 
-  // the write ready reaches only the clock gate enables, and the data muxes select by state alone,
-  // so that the ready does not fan out to the 576 data flops.
-  assign beat_load  = load_zero || load_slot;
-  assign beat_shift = beat_valid_q && !beat_q && dram_wr_ready;
+  // The clock gates open by state alone, because the tree reaches them well before the registers
+  // and dram_wr_ready arrives too late for their enables. The ready selects the hold path of the
+  // beat register instead. The second beat is taken into the hold register whenever it is free,
+  // also while the last beat waits, and again in the cycle the burst is loaded.
+  assign beat_load   = load_zero || load_slot;
+  assign burst_ready = head_valid && (head_zero || slot_full_q);
+  assign beat_next   = !beat_valid_q || dram_wr_ready;
+  assign beat_data   = (beat_valid_q && !beat_q) ? hold_data_q :
+                       head_zero                 ? '0 : wbuf_rdata[BEAT_BITS-1:0];
 
   msc_clock_gate u_beat_gate (
     .clk    (clk),
-    .en     (beat_load || beat_shift),
+    .en     (beat_valid_q || burst_ready),
     .test_en(test_en),
     .gclk   (beat_clock)
   );
 
   msc_clock_gate u_hold_gate (
     .clk    (clk),
-    .en     (beat_load),
+    .en     (burst_ready && (!beat_valid_q || beat_q)),
     .test_en(test_en),
     .gclk   (hold_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    if (beat_valid_q && !beat_q) begin
-      beat_data_q <= hold_data_q;
-    end else if (head_zero) begin
-      beat_data_q <= '0;
-    end else begin
-      beat_data_q <= wbuf_rdata[BEAT_BITS-1:0];
+    if (beat_next) begin
+      beat_data_q <= beat_data;
     end
   end
 
@@ -180,15 +185,29 @@ module msc_dram_wr
     end
   end
 
+  // a burst is reported done a cycle after its last beat leaves, to keep the ready off the
+  // counters of the queue and the sweep
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+    end else begin
+      done_valid_q <= last_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_side_q <= beat_side_q;
+  end
+
   assign count         = 4'(write_ptr_q - head_ptr_q);
   assign pack_space    = !slot_full_q && (fetch_pipe_q == 2'b00);
   assign wbuf_re       = re_q;
   assign wbuf_raddr    = raddr_q;
   assign dram_wr_valid = beat_valid_q;
   assign dram_wr_data  = beat_data_q;
-  assign done_valid    = last_taken;
-  assign done_side     = beat_side_q;
-  assign busy          = head_valid || beat_valid_q;
+  assign done_valid    = done_valid_q;
+  assign done_side     = done_side_q;
+  assign busy          = head_valid || beat_valid_q || done_valid_q;
 
   // Assertions start at this unit's first reset, because a run may start from random state.
   logic checking = 1'b0;

@@ -141,8 +141,10 @@ module msc_slice
     end
   end
 
+  // The request fields load in every cycle that does not hold a line for the compressor, since
+  // no request arrives in those cycles. xreq_valid then drives only the valid and the data gate.
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (!in_hold) begin
       in_opcode_q <= xreq_opcode;
       in_id_q     <= xreq_id;
       in_addr_q   <= xreq_addr;

@@ -66,10 +66,13 @@ module msc_slice_rsp
   assign head_data  = lines[read_ptr_q[PTR_BITS-1:0]];
 
   // waiting responses
+  // An entry takes every arriving response, pushed or not, so that xrsp_ready stays off the clock
+  // gate enables, which the tree reaches well before the registers. The entry at the write pointer
+  // is free whenever a response can arrive.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     msc_clock_gate u_gate (
       .clk    (clk),
-      .en     (push && (write_ptr_q[PTR_BITS-1:0] == PTR_BITS'(k))),
+      .en     (in_valid && (write_ptr_q[PTR_BITS-1:0] == PTR_BITS'(k))),
       .test_en(test_en),
       .gclk   (entry_clock[k])
     );
@@ -101,7 +104,8 @@ module msc_slice_rsp
   end
 
   // output register at the pins, with a copy for the logic inside so that the pin flops drive
-  // the pins alone
+  // the pins alone. The ready input selects the hold path of the data registers and is kept off
+  // their clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q  <= 1'b0;
@@ -114,18 +118,22 @@ module msc_slice_rsp
 
   msc_clock_gate u_out_gate (
     .clk    (clk),
-    .en     (out_load && (fifo_valid || in_valid)),
+    .en     (fifo_valid || in_valid),
     .test_en(test_en),
     .gclk   (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_word_q <= fifo_valid ? head_word[WORD_BITS-1:SIDE] : in_word[WORD_BITS-1:SIDE];
-    out_data_q <= fifo_valid ? head_data : in_data;
+    if (out_load) begin
+      out_word_q <= fifo_valid ? head_word[WORD_BITS-1:SIDE] : in_word[WORD_BITS-1:SIDE];
+      out_data_q <= fifo_valid ? head_data : in_data;
+    end
   end
 
   always_ff @(posedge out_clock) begin
-    {held_opcode_q, held_port_q, held_side_q} <= fifo_valid ? {head_word[WORD_BITS-1 -: 3], head_word[SIDE +: 1], head_word[SIDE-1:0]} : {in_opcode, in_port, in_side};
+    if (out_load) begin
+      {held_opcode_q, held_port_q, held_side_q} <= fifo_valid ? {head_word[WORD_BITS-1 -: 3], head_word[SIDE +: 1], head_word[SIDE-1:0]} : {in_opcode, in_port, in_side};
+    end
   end
 
   assign xrsp_valid  = out_valid_q;
