@@ -47,7 +47,6 @@ module msc_slice_rsp
   logic                 held_port_q;
   logic [SIDE-1:0]      held_side_q;
   logic [LINE_BITS-1:0] out_data_q;
-  logic                 out_clock;
 
   logic                 fifo_valid;
   logic                 out_load;
@@ -104,8 +103,7 @@ module msc_slice_rsp
   end
 
   // output register at the pins, with a copy for the logic inside so that the pin flops drive
-  // the pins alone. The ready input selects the hold path of the data registers and is kept off
-  // their clock gate.
+  // the pins alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q  <= 1'b0;
@@ -116,21 +114,17 @@ module msc_slice_rsp
     end
   end
 
-  msc_clock_gate u_out_gate (
-    .clk    (clk),
-    .en     (fifo_valid || in_valid),
-    .test_en(test_en),
-    .gclk   (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
+  // These registers take the plain clock and hold by an enable mux on xrsp_ready. A clock gate's
+  // branch reaches them before the mean arrival that the input budget counts from, which the ready
+  // path cannot afford.
+  always_ff @(posedge clk) begin
     if (out_load) begin
       out_word_q <= fifo_valid ? head_word[WORD_BITS-1:SIDE] : in_word[WORD_BITS-1:SIDE];
       out_data_q <= fifo_valid ? head_data : in_data;
     end
   end
 
-  always_ff @(posedge out_clock) begin
+  always_ff @(posedge clk) begin
     if (out_load) begin
       {held_opcode_q, held_port_q, held_side_q} <= fifo_valid ? {head_word[WORD_BITS-1 -: 3], head_word[SIDE +: 1], head_word[SIDE-1:0]} : {in_opcode, in_port, in_side};
     end
