@@ -10,7 +10,7 @@ detailed_placement
 
 # setup before the clock tree
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement

@@ -1,6 +1,9 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
+
+# setup slack that repairs keep in hand for the later stages; a level's settings may raise it
+set setup_margin 0
 source flow/settings/$level.tcl
 if {[info exists stage_corners]} {
     set corners $stage_corners
