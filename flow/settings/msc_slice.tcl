@@ -9,7 +9,9 @@ set macro_master fakeregfile_64x64
 set macro_rows {u_rbuf u_wbuf}
 set macros_per_row 9
 set macro_south_margin 10.8
-set macro_row_gap 2.16
+# The rows stand 8.1 um apart, so that buses along the rows have a channel with every layer
+# between them. Over the macros only M4 to M6 are free, and detailed routing did not converge there.
+set macro_row_gap 8.1
 set macro_north_margin 20.0
 set collar_channel 16.0
 set macro_gap 0.5
@@ -32,6 +34,9 @@ set tap_distance 25
 set place_density 0.72
 set place_seed 1
 set place_routability 0
+# Setup repair keeps 30 ps in hand after placement and after the tree, about what the route and
+# extraction took from the slice's paths. Global routing reads wires pessimistically, so it gets none.
+set setup_margin 30
 
 # scan
 set scan_chains 32
@@ -43,7 +48,7 @@ set clock_estimate_layers {M5 M6}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 10
+set hold_margin 8
 
 # routing
 set fill_cells {
