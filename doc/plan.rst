@@ -540,8 +540,11 @@ below that slice's own DRAM pins on its south edge. Clock, reset and scan pins a
 
 Inside a slice the data flows north to south. The crossbar pins, the request queue and the compressor are
 at the north. The 18 buffer macros stand upright in two rows of nine near the south edge, the return
-buffer above the write buffer, each with its collar cells in a gap at its pin edge. The DRAM interface
-registers are between the rows and the south pins. The 576-bit read path runs from the return buffer row
+buffer above the write buffer, each with its collar cells in a gap at its pin edge. The rows stand 8.1 um
+apart. Only M4 to M6 pass over a macro, and the return buffer's read data, the write buffer's read data
+and the DRAM read beats all run along the rows, so the channel between them carries part of that traffic
+on every layer. With the rows 2.16 um apart the detailed route did not converge over the middle macros
+(run record Slice timing closure). The DRAM interface registers are between the rows and the south pins. The 576-bit read path runs from the return buffer row
 straight north into the decompressor. The slice's clock pin is at the middle of its north edge.
 
 The clock runs from the west pin along the strip to the centre and then as a balanced tree to the top's

@@ -16,3 +16,8 @@ route_slice,msc_slice,a7682ed,32,detailed route,,-58.7,-1906.5,7.1,0,0,18497,rou
 route_top,phoebe_msc,a7682ed,32,detailed route,,-95.2,-7851.2,-21.0,0,0,126954,routing.rst
 flat_func_slow,both,a7682ed,32,flat timing,,-61.0,-12552.4,-25.3,,,,routing.rst
 flat_func_fast,both,a7682ed,32,flat timing,,0.0,0.0,-19.8,,,,routing.rst
+place_slice_rtl,msc_slice,b067ee0,32,detailed placement,80625,-1.4,-1.4,,,,17604,slice_closure.rst
+place_slice_margin,msc_slice,b067ee0,32,clock tree,80625,-5.0,-46.7,9.9,,,18550,slice_closure.rst
+route_slice_margin_gr,msc_slice,ce3c8ea,32,detailed route,80625,,,,0,4730,,slice_closure.rst
+route_slice_no_gr_margin,msc_slice,ce3c8ea,32,detailed route,80625,,,,0,5389,,slice_closure.rst
+route_slice_closed,msc_slice,607f2fd,32,detailed route,80625,7.1,0.0,7.1,0,0,18699,slice_closure.rst
