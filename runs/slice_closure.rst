@@ -107,6 +107,11 @@ shift  +3,738           +12.8            +3,835           +6.5
 The electrical check passes. The slack check passes every item but one, which asks to remove the
 pending row of the slice's slack, since nothing fails under it any more.
 
+The top-level testbench passes all 13 items with the changed RTL (sign-off's bench check of
+the top on the RTL of commit ce3c8ea): 2,000 lookups per 1,000 cycles in the workload, 1,715 for random
+pages, lookup latency 6 edges, hit latency 11 edges and MBIST in 3,015 cycles. The routed netlist
+is equivalent to the RTL. The slice's unit tests and the codec and memory tests pass.
+
 Not checked
 -----------
 
