@@ -108,7 +108,8 @@ The electrical check passes, and so does the clocks check (15 items): the mean c
 the registers is 244 ps at the slow corner, 151 ps at the fast corner, the skew 29.7 ps, the
 registers on port paths lie within 18.5 ps of the mean and the clock pins' slew is at most 31 ps.
 The slack check passed every item but one, which asked to remove the pending row of the slice's
-slack, since nothing failed under it any more. The row is gone.
+slack, since nothing failed under it any more. With the row gone, the slack check passes all 54
+items and the electrical check all 19.
 
 The top-level testbench passes all 13 items with the changed RTL (sign-off's bench check of
 the top on the RTL of commit ce3c8ea): 2,000 lookups per 1,000 cycles in the workload, 1,715 for random
