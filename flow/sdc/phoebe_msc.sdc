@@ -74,7 +74,10 @@ set_output_delay {*}$outside -max $test_share $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 # With scan_en held low the scan flops ignore SI, but their library checks SI without a
 # condition. The scan data is therefore not timed in the functional and BIST modes, where
-# no chain shifts, and the shift mode times the same pins at their own clock.
+# no chain shifts, and the shift mode times the same pins at their own clock. The equivalence
+# check proves the routed netlist with scan_en at 0 equal to the RTL, which has no scan path, so
+# no SI value reaches a register or an output in these modes. scan_out carries chain data only
+# while the chains shift, and the tester reads it only then.
 if {$mode in {func mbist}} {
     set_false_path -to [get_pins -hierarchical */SI]
     set_false_path -to $test_outputs
