@@ -10,11 +10,19 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
+# antennas, kept 20% under the technology's ratios
+repair_antennas -ratio_margin 20
+
 detailed_route -output_drc $build/reports/route_drc.rpt \
     -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
 filler_placement $fill_cells
 global_connect
 check_placement
+
+set antennas [check_antennas]
+if {$antennas > 0} {
+    error "$antennas antenna violations after detailed routing"
+}
 
 save_stage route
 write_def $build/final.def
