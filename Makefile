@@ -168,6 +168,7 @@ include tools/equiv.mk
 include flow/early.mk
 include flow/ci.mk
 include tests/gate/gate.mk
+include flow/handoff.mk
 
 FORCE:
 
