@@ -10,6 +10,13 @@ synth = "$build/msc_slice/synth.v"
 def = "$build/msc_slice/final.def"
 gds = "$build/msc_slice/final.gds"
 
+# Static drop at the power of the sustained workload. The specification's estimate for a
+# buffer macro is added to the power that its Liberty view already states, because a
+# macro's power can only be raised here. The top's M7 straps feed the M6 supply pins, so
+# the pins are the feed points.
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/msc_slice.sdc"]
