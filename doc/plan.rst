@@ -570,6 +570,28 @@ the drops of the two levels add. Each ``fakeregfile_64x64`` is counted at 2.0 mW
 all. Both figures are estimates, and the cells' power comes from the activity of the sustained workload
 run.
 
+A slice has cell rails on M1 and M2, M5 straps (0.12 um) and M6 straps (0.288 um), each rail's straps
+5.4 um apart, and its M6 straps are its supply pins. The buffer macros' M4 supply bars take their
+current from the M5 straps that cross them. The top repeats this in the strip and adds M7 straps
+(0.544 um, 10.8 um apart), which also cross the slices and join their M6 pins, and M8 and M9 straps
+(1.6 um, 25 um apart) across the whole die. Each rail is fed from 75 bumps on M9, 15 columns 50 um
+apart in rows 50 um apart. The VDD bumps stand at x = 33.28 um and y = 33.28 um plus multiples of
+50 um, and the VSS bumps at x = 30.08 um and y = 55.08 um plus multiples of 50 um.
+
+The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
+for each predictor macro, mostly on the clock pins), and sign-off adds the estimates above to it. On
+the sustained workload at the typical corner a slice then draws 214.7 mW, 174.9 mW of it in its
+macros, and the top draws 67.0 mW without its slices. The static drop measured so is given below,
+at the top without the slices' current.
+The limits are not met yet (see the run record Layout checks, GDS and static drop).
+
+==========  ============  ======  ======  =============================================
+level       limit         VDD     VSS     worst place
+==========  ============  ======  ======  =============================================
+slice       1%            2.09%   2.11%   return buffer macros, fed by one M5 strap each
+top         2%            2.22%   1.99%   predictor macros at the strip's ends
+==========  ============  ======  ======  =============================================
+
 Budgets between the levels
 --------------------------
 
@@ -764,10 +786,12 @@ about 11.9 ms.
      - 15% in a slice and 2% at the top at synthesis (runs synth_w32 and synth, commit b30346c)
    * - power
      - macros 160 mW
-     - not yet measured
+     - 214.7 mW a slice and 67.0 mW at the top alone, typical corner, macros as in Power grid and
+       IR drop (run layout_slice and layout_top, commit 1444754)
    * - static IR drop
      - 1% in a slice, 2% in the top
-     - not yet measured
+     - slice 2.09% (VDD) and 2.11% (VSS) (run layout_slice, commit 1444754), top 2.22% and 1.99%
+       without the slices' power (run layout_top_bumps, commit 3bea103)
 
 Verification plan
 -----------------

@@ -21,3 +21,8 @@ place_slice_margin,msc_slice,b067ee0,32,clock tree,80625,-5.0,-46.7,9.9,,,18550,
 route_slice_margin_gr,msc_slice,ce3c8ea,32,detailed route,80625,,,,0,4730,,slice_closure.rst
 route_slice_no_gr_margin,msc_slice,ce3c8ea,32,detailed route,80625,,,,0,5389,,slice_closure.rst
 route_slice_closed,msc_slice,607f2fd,32,detailed route,80625,7.1,0.0,7.1,0,0,18699,slice_closure.rst
+layout_slice,msc_slice,1444754,32,sign-off layout checks,98439,-58.7,-1906.5,7.1,0,0,18497,layout_checks.rst
+layout_top,phoebe_msc,1444754,32,sign-off layout checks,113682,-95.2,-7851.2,-21.0,0,0,126954,layout_checks.rst
+route_slice_m5_2p16,msc_slice,1444754,32,detailed route,,,,,,5881,,layout_checks.rst
+decks_slice,msc_slice,1444754,32,DRC and LVS,,,,,,0,,layout_checks.rst
+layout_top_bumps,phoebe_msc,3bea103,32,sign-off power and drop,,,,,,,,layout_checks.rst

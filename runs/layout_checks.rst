@@ -1,0 +1,122 @@
+Layout checks, GDS and static drop
+==================================
+
+Both levels were rebuilt from synthesis with antenna repair in the route stage (commit
+1444754), streamed to GDS and run through the sign-off command's layout checks
+(placement, macros, grid, routing, antenna, power and ir) in runs layout_slice and
+layout_top, and through its DRC and LVS in run decks_slice and decks_top. The rebuilt
+levels route as before, with no violation, and their slacks are unchanged: setup -58.7 ps
+at the slice and -95.2 ps at the top, hold +7.1 ps and -21.0 ps. Placement, macros, grid
+and routing pass at both levels.
+
+Antennas
+--------
+
+The route stage repairs antennas with a 20% ratio margin before detailed routing and fails
+if check_antennas finds a violation afterwards. Both levels end with none::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+This check cannot fail on this kit. The ASAP7 technology LEF states no antenna rule and no
+cell or macro states a gate or diffusion area, so the repair has nothing to do and the
+sign-off command reports its antenna check as not applicable. The missing antenna values
+of the slice's abstract at the top therefore change nothing here either. Antennas are
+unchecked until the kit gives rules.
+
+GDS
+---
+
+Each level's GDS is merged from its routed DEF and the kit's cell layouts, and at the top
+also from the slice's own GDS. The SRAM macros have no layout in the kit and stay empty
+cells, which the checks treat as black boxes drawn by their LEF pins.
+
+========= ========== ============ ======= =======
+level     size       instances    DRC     LVS
+========= ========== ============ ======= =======
+slice     150.7 MB   1,315,609    pass    pass
+top       383.2 MB   2,088,055    running pass
+========= ========== ============ ======= =======
+
+The slice's DRC ran on 54 of its 270 windows of 10 um, as the command samples a die of that
+size, and found nothing outside the classes that stock blocks break too::
+
+    PASS  drc          3 of 3 items passed, 557 s
+            note: 31061 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  lvs          7 of 7 items passed, 125 s
+
+Static drop
+-----------
+
+The first runs failed the drop at both levels::
+
+    msc_slice  fail drop/VDD: 2.093 % (at most 1), 14.7 mV at u_rbuf.u_bank1.u_macro (33.726, 56.064)
+    msc_slice  fail drop/VSS: 2.1073 % (at most 1), 14.8 mV at u_rbuf.u_bank3.u_macro (71.051, 56.064)
+    phoebe_msc fail drop/VDD: 2.2163 % (at most 2), 15.5 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 217.68)
+    phoebe_msc fail drop/VSS: 3.289 % (at most 2), 23 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 217.68)
+
+The slice draws 214.7 mW on the sustained workload, of which 174.9 mW are its 18 buffer
+macros. The macros' Liberty views already carry 7.7 mW each, nearly all of it internal power
+on the two clock pins, and the sign-off command adds the specification's 2.0 mW to that,
+because it can only raise a macro's power. Each buffer macro therefore counts with 9.7 mW,
+almost five times the specification's estimate. The predictor macros count with 3.9 mW of
+their own and 4.0 mW added.
+
+The drop is local. The average over the slice's cells is 0.5 mV. The solver draws a
+macro's whole current at its centre, from the M4 supply bars, which take it from the one or
+two M5 straps that cross the macro through single vias. Cells in the short rows beside the
+macros come next, because their rails are fed from one side only, through M5 straps 5.4 um
+apart. The worst of those is a clock leaf buffer at (168.9, 37.5), 11.7 mV down when the
+macros are taken at 2.0 mW alone.
+
+Denser M5 straps in the slice cure the drop but not the route. With straps every 2.16 um (run
+route_slice_m5_2p16)
+the slice no longer routed: the router stopped at 5,881 violations, mostly over the buffer
+macros, where only M5 and M6 are free and the supply vias now stood in every crossing, and
+extraction refused the layout::
+
+    Violations left: 1623 Short on M6, 753 Cut Spacing on V5, 560 Lef58EolKeepOut on M6, ...
+    [ERROR RCX-0577] 1299 faults of the layout; no parasitics are kept.
+
+The setting was therefore put back to 5.4 um. Other straps were judged without routing, by
+rerunning the sign-off command's own drop script for VDD on the routed slice with its grid
+rebuilt, at the same instance powers:
+
+============================ ============================ ============================
+M5 straps (pitch, width)     macros 9.7 mW (as signed)    macros 2.0 mW
+============================ ============================ ============================
+5.4 um, 0.12 um (routed)     2.09%                        1.67%
+5.4 um, 0.312 um             1.45%
+3.6 um, 0.216 um             0.79%
+2.7 um, 0.12 um              1.01%                        0.85%
+2.7 um, 0.216 um             0.63%
+2.16 um, 0.12 um             0.80% (does not route)       0.65%
+============================ ============================ ============================
+
+At the top the first VSS bumps began 55 um from the west edge, so the west predictor
+macros had none near them. The VSS array now has 15 columns at 30.08 um plus multiples of
+50 um, like the VDD array (run layout_top_bumps, commit 3bea103)::
+
+    fail drop/VDD: 2.2163 % (at most 2), 15.5 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 217.68)
+    pass drop/VSS: 1.9867 % (at most 2), 13.9 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 217.68)
+
+The remaining drop at the top sits at the predictor macros, which the strip feeds through
+the same M5 straps, 5.4 um apart, as the slice.
+
+The top was judged without the slices' own power, because the sign-off command finds a
+slice's power only in a run that also read the slice's GDS, and the slice's layout run did
+not. With each slice's 214.7 mW added to the same script, the top read 9.8%, all of it at
+the slices' centres, where the solver draws a block's whole current. A whole sign-off run of
+the slice followed by the top will count the slices so and fail the same way, although the
+slices take their current through 81 M6 pin shapes each.
+
+============================== ============ ============ ============ ============
+run                            slice VDD    slice VSS    top VDD      top VSS
+============================== ============ ============ ============ ============
+layout_slice, layout_top       2.09%        2.11%        2.22%        3.29%
+layout_top_bumps                                         2.22%        1.99%
+============================== ============ ============ ============ ============
+
+Unchecked: antennas, for want of rules; the DRC windows that the command did not draw; the
+slices' current at the top as it really spreads; current density, which the command does not
+judge.
