@@ -379,9 +379,14 @@ Q is S with bit 0 inverted.
    * - case
      - outcome
    * - same line from both ports
-     - Either order. A LOOKUP and a WRITEBACK of X presented together answer either the old state (HIT
-       with the old line, or MISS) or HIT with the new line. A lookup never answers MISS when X is
-       present both before and after the writeback.
+     - The order is free while both requests are outstanding, and is that of their entry into the
+       queue. A request presented after the final response of the other is taken after it. A LOOKUP
+       and a WRITEBACK of X that overlap answer either the old state (HIT with the old line, or MISS) or
+       HIT with the new line, also when the WRITEBACK was presented first, and the lookup never answers
+       MISS when X is present both before and after the writeback. An INSTALL and a WRITEBACK of X that
+       overlap leave the written-back line cached in either order. Of two WRITEBACKs of X that overlap,
+       the one taken last stays cached and the other is lost without a VICTIM (see Requester
+       obligations).
    * - two lines of one pair
      - They share S, so they are taken in queue order. A compressed P and a compressed Q share the slot,
        each keeping the other. A compressed Q placed while P is raw at S displaces P, and a raw P placed
@@ -446,7 +451,9 @@ Requester obligations
 The processor, as the requester on the fabric ports, must meet these rules. The block cannot check them.
 
 * Send each line only to its own instance. The block never checks ``A[7:3]``.
-* Send every request for one line on one port.
+* Send a request of a line that must see the outcome of a request of that line on the other port only
+  after the final response of that request. In particular, never let two WRITEBACKs of one line on
+  different ports overlap.
 * Drop an INSTALL of a line when a WRITEBACK of that line was sent after the LOOKUP that missed.
 * Write every VICTIM line to DDR5, and order a later DDR5 read of a line behind the DDR5 write of its
   VICTIM.

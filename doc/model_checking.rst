@@ -83,7 +83,8 @@ and the interface specification state.
 Properties
 ----------
 
-The processor in both models keeps the fabric obligations listed under Decisions. The checks are:
+The processor in both models keeps the fabric obligations and the traffic restriction listed under
+Decisions. The checks are:
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +205,16 @@ These rules were needed to make the models pass, or were chosen where the design
    install rule chooses, also an install that finds its line present. The top writes a queued update in
    a cycle in which that bank is not read and refreshes the held words of that bank in the same cycle.
 8. The block orders requests of one line from different ports only from their entry into the channel
-   request queue. The fabric must therefore not send a LOOKUP or INSTALL of a line on one port while a
-   WRITEBACK of that line is outstanding on the other port, and must not send a WRITEBACK while an
-   INSTALL or WRITEBACK of that line is outstanding on the other port. A LOOKUP and a WRITEBACK of one
-   line on different ports may overlap, and the lookup then returns either version.
+   request queue, so their order is free until one of them has its final response. A lookup that
+   overlaps a WRITEBACK of its line on the other port returns either version, whichever of the two was
+   presented first, as the Phoebe-MSC interface specification states under Outcome of colliding
+   requests. The data check is stricter, since it measures a HIT against every version written back
+   before the lookup was issued. The processor of both models therefore sends no LOOKUP or INSTALL of a
+   line on one port while a WRITEBACK of that line is outstanding on the other port, and no WRITEBACK
+   while an INSTALL or WRITEBACK of that line is outstanding there. This restricts the checked traffic
+   and is not a rule for the fabric, apart from the two overlapping WRITEBACKs that the specification
+   forbids. A LOOKUP issued before a WRITEBACK on the other port is still checked, and may return
+   either version.
 9. The fabric must not send the INSTALL that follows a MISS when it has sent a WRITEBACK of that line
    after the LOOKUP. An install that finds its line present writes nothing, but this protects only while
    the written-back copy is still cached. After that copy is evicted, or answered as a VICTIM by a
@@ -239,9 +246,9 @@ predictor cleared (every entry TSI), and V0, V1 and V2 are distinct line values.
        LOOKUP Q, WRITEBACK P with V1, LOOKUP P.
      - On port 0: MISS for Q (after two probes), DONE for P, HIT for P with V1, in this order.
    * - writeback_then_lookup_across_ports (counterexample 3)
-     - A fabric obligation, not a block case: the bench's random traffic must not send LOOKUP P on port 1
-       while a WRITEBACK P is outstanding on port 0.
-     - none
+     - An allowed outcome, not a fault (decision 8). The random runs send LOOKUP P on port 1 while a
+       WRITEBACK P is outstanding on port 0.
+     - HIT with the old or the new line, or MISS only when P was absent before the writeback.
    * - install_after_writeback (counterexample 4 and review finding R2)
      - Port 0: LOOKUP P (MISS), WRITEBACK P with V2, then INSTALL P with V0, each after the previous
        response. Then LOOKUP P.
