@@ -67,7 +67,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=collide",
+      "+test=reset",
+      "+test=config",
+      "+test=mbist",
+      "+test=mbist_traffic",
+      "+test=random_pages"
     ],
     "instance": "dut.u_slice0"
   },
