@@ -75,7 +75,8 @@
       "+test=config",
       "+test=mbist",
       "+test=mbist_traffic",
-      "+test=random_pages"
+      "+test=random_pages",
+      "+test=queue_entries"
     ]
   },
   "spec": "doc/interface.rst",

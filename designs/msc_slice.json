@@ -76,7 +76,8 @@
       "+test=config",
       "+test=mbist",
       "+test=mbist_traffic",
-      "+test=random_pages"
+      "+test=random_pages",
+      "+test=queue_entries"
     ],
     "instance": "dut.u_slice0"
   },

@@ -203,6 +203,7 @@ module msc_tb;
   longint      idle_cycles[$];
   longint      first_rsp_cycle[2] = '{-1, -1};
   longint      bist_started = -1;
+  longint      bist_answered = -1;
   bit          stop_traffic = 0;
   bit          traffic_done = 0;
   int          sweep_slow_channel = 0;
@@ -385,6 +386,8 @@ module msc_tb;
       if (presenting[p] >= 0) id_busy[p][board.reqs[presenting[p]].id] = 1;
     end
     for (int n = 0; n < 4; n++) beat_parity[n] = 0;
+    bist_window_from = -1;
+    bist_window_to = -1;
   endtask
 
   task automatic reset_end();
@@ -1009,9 +1012,9 @@ module msc_tb;
 
     // D2: a victim held at a stalled port is not overtaken by a miss on the other port
     $display("bench: case D2");
-    for (int k = 0; k < 2; k++) begin
-      x = line_at(k + 1, 10'h111, 5'(26 + k), 1'b0);
-      y = line_at(k + 1, 10'h222, 5'(26 + k), 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      x = line_at((k + 1) % 4, 10'h111, 5'(26 + k % 2), 1'b0);
+      y = line_at((k + 1) % 4, 10'h222, 5'(26 + k % 2), 1'b0);
       v2 = make_incompressible();
       request(0, OP_WRITEBACK, x, v2, rq);
       ready_mode[0] = 2;
@@ -1049,9 +1052,9 @@ module msc_tb;
 
     // counterexample 1: a miss on port 0 waits for the VICTIM held at port 1
     $display("bench: case victim_before_miss");
-    for (int k = 0; k < 2; k++) begin
-      p_line = pair_line(k + 2, 10'h137, 5'(28 + k), 1);
-      q_line = pair_line(k + 2, 10'h137, 5'(28 + k), 0);
+    for (int k = 0; k < 4; k++) begin
+      p_line = pair_line((k + 2) % 4, 10'h137, 5'(28 + k % 2), 1);
+      q_line = pair_line((k + 2) % 4, 10'h137, 5'(28 + k % 2), 0);
       v1 = make_incompressible();
       request(0, OP_WRITEBACK, p_line, v1, rq);
       ready_mode[1] = 2;
@@ -1483,6 +1486,7 @@ module msc_tb;
     bist_window_from = bist_started;
     bist_window_to = -1;
     wait_done(rq);
+    bist_answered = board.reqs[rq].t_fin;
     if (board.reqs[rq].rsp_opcode != RSP_DONE) fail("BIST_START refused");
     // the shortest run is one 256-deep March C-: elements 0 to 4 paced, element 5 one pass
     bist_window_to = board.reqs[rq].t_fin + 5 * MARCH_ELEMENT_CYCLES + 256 - 64;
@@ -1543,6 +1547,41 @@ module msc_tb;
 
     // the predictor reads all zero after March C-, so traffic only costs probes
     random_traffic(pool, 120, 4, 3, 3, 6);
+    wait_quiet();
+
+    // word 0 stuck in every macro at once
+    $display("bench: case every_collar_fails");
+    sram_fault_pkg::stuck_path = "u_macro";
+    sram_fault_pkg::stuck_word = 0;
+    sram_fault_pkg::stuck_bit = 5;
+    sram_fault_pkg::stuck_value = 1'b1;
+    bist_start(all_macros);
+    bist_wait(all_macros, 20000, done_cycle);
+    cfg_expect(CFG_BIST_FAIL, all_macros, "BIST_FAIL with word 0 stuck at 1 in every macro");
+    sram_fault_pkg::stuck_path = "";
+
+    // element 5 reads a 64-deep macro once a word, so a buffer-only run ends 64 cycles after it starts;
+    // the predictor bits keep the values of the run before
+    $display("bench: case buffer_run_length");
+    value = all_macros;
+    value[3:0] = '0;
+    bist_start(value);
+    while (cycle < bist_answered + 5 * MARCH_ELEMENT_CYCLES + 64 + 30) @(posedge clk);
+    cfg_expect(CFG_BIST_DONE, all_macros, "BIST_DONE 94 cycles after element 5 of a buffer-only run");
+    cfg_expect(CFG_BIST_FAIL, 128'hf, "BIST_FAIL of a buffer-only run");
+
+    // a reset in element 3 leaves the macros half written, and the next run starts from there
+    $display("bench: case reset_during_mbist");
+    bist_start(all_macros);
+    while (cycle < bist_answered + 3 * MARCH_ELEMENT_CYCLES + 100) @(posedge clk);
+    bring_up(5'h14);
+    cfg_expect(CFG_BIST_DONE, 128'd0, "BIST_DONE after a reset during MBIST");
+    cfg_expect(CFG_BIST_FAIL, 128'd0, "BIST_FAIL after a reset during MBIST");
+    bist_start(all_macros);
+    bist_wait(all_macros, 20000, done_cycle);
+    cfg_expect(CFG_BIST_FAIL, 128'd0, "BIST_FAIL of the run after a reset during MBIST");
+    cfg_expect(CFG_STATUS, 128'h5, "STATUS after the run that followed a reset during MBIST");
+    random_traffic(pool, 60, 4, 3, 3, 6);
     end_run();
   endtask
 
@@ -1599,6 +1638,57 @@ module msc_tb;
     end_run();
   endtask
 
+  // A writer whose VICTIM waits at a stalled port is placed at each queue entry of each slice in turn,
+  // behind lookups of its own port that hold the entries below it. The writer's own reads are delayed
+  // so that those lookups have answered before its port stalls.
+  task automatic run_queue_entries();
+    logic [39:0] holder[4];
+    logic [39:0] writer;
+    longint delayed_at;
+    int reads_before;
+    int rq;
+    int rq_writer;
+    int rq_lookup;
+    int fillers[$];
+    bring_up(5'h06);
+    for (int s = 0; s < 4; s++) begin
+      holder[s] = line_at(s, 10'h2c0, 5'd31, 1'b0);
+      request(s % 2, OP_WRITEBACK, holder[s], make_incompressible(), rq);
+    end
+    for (int entries = 0; entries < 32; entries++) begin
+      for (int s = 0; s < 4; s++) begin
+        wait_quiet();
+        reads_before = channel_reads[s];
+        read_delay[s] = entries + 60;
+        fillers.delete();
+        for (int f = 0; f < entries; f++) begin
+          send(1, OP_LOOKUP, pair_line(s, 10'h3a0 + 10'(2 * (f / 16)), 5'(f % 16), 1), '0, rq);
+          fillers.push_back(rq);
+        end
+        writer = line_at(s, 10'h2c1 + 10'(entries), 5'd31, 1'b0);
+        send(1, OP_WRITEBACK, writer, make_incompressible(), rq_writer);
+        while (channel_reads[s] < reads_before + entries) @(posedge clk);
+        read_delay[s] = 150;
+        delayed_at = cycle;
+        foreach (fillers[i]) wait_done(fillers[i]);
+        ready_mode[1] = 2;
+        read_delay[s] = 0;
+        send(0, OP_LOOKUP, holder[s], '0, rq_lookup);
+        while (cycle < delayed_at + 300) @(posedge clk);
+        if (board.reqs[rq_lookup].finished)
+          fail($sformatf("queue_entries: slice %0d answered a lookup while the VICTIM of its line waited, writer behind %0d lookups",
+                         s, entries));
+        ready_mode[1] = 0;
+        wait_done(rq_writer);
+        wait_done(rq_lookup);
+        if (board.reqs[rq_lookup].rsp_opcode != RSP_MISS)
+          fail($sformatf("queue_entries: slice %0d did not miss on the victim line", s));
+        holder[s] = writer;
+      end
+    end
+    end_run();
+  endtask
+
   task automatic run_random_pages();
     logic [39:0] lines[$];
     lnum_t l;
@@ -1650,6 +1740,7 @@ module msc_tb;
       "mbist": run_mbist();
       "mbist_traffic": run_mbist_traffic();
       "random_pages": run_random_pages();
+      "queue_entries": run_queue_entries();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
