@@ -157,6 +157,8 @@ Unchecked
 
 The eleven runs and the four-state check also pass on the RTL of 5964aa8, which changed the
 slice's queue, response unit and command arbiter after these runs. The mutant and coverage
-checks were not repeated on it. The four-state check runs on the RTL only, not on a netlist. The collar address order is
-not tested, for the reason given above. The five survivors at the top have no test, so the
-top meets its all-modules bar with no margin.
+checks were not repeated on it.
+
+The four-state check runs on the RTL only, not on a netlist. The collar address order is not
+tested, for the reason given above. The five survivors at the top have no test, so the top
+meets its all-modules bar with no margin.
