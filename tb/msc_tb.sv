@@ -1230,6 +1230,8 @@ module msc_tb;
   endtask
 
   task automatic run_reset();
+    longint opened;
+    longint opened_bypassed;
     logic [39:0] pool[$];
     logic [39:0] stream_lines[$];
     int rq_writeback;
@@ -1337,6 +1339,23 @@ module msc_tb;
     wait_open();
     standard_pool(pool);
     random_traffic(pool, 100, 4, 2, 4, 6);
+    wait_quiet();
+
+    // with test_mode high the synchronizer's output follows rst_n, so the ports open two cycles sooner
+    $display("bench: case test_mode_reset");
+    assert_reset(8);
+    wait_ready();
+    opened = since_release;
+    test_mode = 1'b1;
+    assert_reset(8);
+    wait_ready();
+    opened_bypassed = since_release;
+    test_mode = 1'b0;
+    if (opened_bypassed != opened - 2)
+      fail($sformatf("ports opened %0d cycles after reset with test_mode high and %0d without", opened_bypassed,
+                     opened));
+    bring_up(5'h1b);
+    random_traffic(pool, 40, 4, 2, 4, 6);
     end_run();
   endtask
 
