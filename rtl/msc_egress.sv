@@ -62,7 +62,7 @@ module msc_egress
   logic [1:0]         pick_slice;
   logic               out_from_slice_q;
   logic [1:0]         out_slice_q;
-  logic               payload_clk;
+  logic               refill;
   logic               accepted;
   logic               free;
   logic               skid_valid_q;
@@ -145,9 +145,10 @@ module msc_egress
     end
   end
 
+  // an empty skid register follows the pick, so its gate needs no source valid from the hubs
   msc_clock_gate u_skid_gate (
     .clk    (clk),
-    .en     (take),
+    .en     (load),
     .test_en(test_en),
     .gclk   (skid_clk)
   );
@@ -170,37 +171,38 @@ module msc_egress
     end
   end
 
-  msc_clock_gate u_payload_gate (
-    .clk    (clk),
-    .en     ((free && (skid_valid_q || take)) || !rst_n),
-    .test_en(test_en),
-    .gclk   (payload_clk)
-  );
+  // The output register is loaded through an enable at its flops and not through a clock gate,
+  // because fab_rsp_ready arrives from the pins too late for a gate's enable.
+  assign refill = free && (skid_valid_q || take);
 
-  always_ff @(posedge payload_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_rsp_opcode <= RSP_DONE;
       fab_rsp_id <= '0;
       fab_rsp_addr <= '0;
       out_from_slice_q <= 1'b0;
       out_slice_q <= '0;
-    end else if (skid_valid_q) begin
-      fab_rsp_opcode <= skid_opcode_q;
-      fab_rsp_id <= skid_id_q;
-      fab_rsp_addr <= skid_addr_q;
-      out_from_slice_q <= skid_from_slice_q;
-      out_slice_q <= skid_slice_q;
-    end else begin
-      fab_rsp_opcode <= pick_opcode;
-      fab_rsp_id <= pick_id;
-      fab_rsp_addr <= pick_addr;
-      out_from_slice_q <= pick_from_slice;
-      out_slice_q <= pick_slice;
+    end else if (refill) begin
+      if (skid_valid_q) begin
+        fab_rsp_opcode <= skid_opcode_q;
+        fab_rsp_id <= skid_id_q;
+        fab_rsp_addr <= skid_addr_q;
+        out_from_slice_q <= skid_from_slice_q;
+        out_slice_q <= skid_slice_q;
+      end else begin
+        fab_rsp_opcode <= pick_opcode;
+        fab_rsp_id <= pick_id;
+        fab_rsp_addr <= pick_addr;
+        out_from_slice_q <= pick_from_slice;
+        out_slice_q <= pick_slice;
+      end
     end
   end
 
-  always_ff @(posedge payload_clk) begin
-    fab_rsp_data <= skid_valid_q ? skid_data_q : pick_data;
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      fab_rsp_data <= skid_valid_q ? skid_data_q : pick_data;
+    end
   end
 
   assign busy = fab_rsp_valid || skid_valid_q;

@@ -185,10 +185,12 @@ module msc_ingress
   end
 
   // request storage
+  // The write slot is free whenever ready_q is high, so it takes the pins on ready_q alone and a
+  // push only advances the slot. The fabric's valid comes too late for a clock gate's enable.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     msc_clock_gate u_gate (
       .clk    (clk),
-      .en     (push && write_slot_q[slot]),
+      .en     (ready_q && write_slot_q[slot]),
       .test_en(test_en),
       .gclk   (entry_clk[slot])
     );

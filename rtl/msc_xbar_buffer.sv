@@ -42,10 +42,12 @@ module msc_xbar_buffer #(
     end
   end
 
+  // The write slot is empty whenever ready is high, so it is clocked on ready alone: the
+  // slice's valid arrives too late for a clock gate's enable, which is due before the gate's clock.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     msc_clock_gate u_gate (
       .clk    (clk),
-      .en     (push && write_slot_q == 1'(slot)),
+      .en     (in_ready && write_slot_q == 1'(slot)),
       .test_en(test_en),
       .gclk   (entry_clk[slot])
     );
