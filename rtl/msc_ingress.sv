@@ -357,15 +357,15 @@ module msc_ingress
     end
   end
 
+  // the head's prediction is registered like its kind, since it crosses the die to the far hub
   always_ff @(posedge clk) begin
     pred_q <= pred_d;
     kind_q <= kind_d;
     code_q <= code_d;
     head_kind <= head_kind_d;
     head_code <= head_code_d;
+    head_pred <= (pred_d & read_slot_d) != '0;
   end
-
-  assign head_pred = (pred_q & read_slot_q) != '0;
 
   // the head entry is copied into its own register ahead of time, so that the crossbar starts from
   // a register and not from the slot select, and its load follows the slice's ready late in the
