@@ -52,7 +52,8 @@ script_global_place = flow/scripts/global_place.tcl
 script_scan_stitch = flow/scripts/scan_stitch.tcl
 script_detail_place = flow/scripts/detail_place.tcl
 script_global_route = flow/scripts/global_route.tcl
-script_clock_tree = flow/scripts/clock_tree.tcl
+# the top builds its own clock structure around the slices' pins
+script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scripts/clock_tree_$(1).tcl,flow/scripts/clock_tree.tcl)
 script_route = flow/scripts/route.tcl
 script_views = flow/scripts/views.tcl
 
@@ -70,7 +71,7 @@ KEY_$(1)_global_place := $$(call digest,$$(script_global_place),$$(KEY_$(1)_scan
 KEY_$(1)_scan_stitch := $$(call digest,$$(script_scan_stitch),$$(KEY_$(1)_global_place))
 KEY_$(1)_detail_place := $$(call digest,$$(script_detail_place),$$(KEY_$(1)_scan_stitch))
 KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
-KEY_$(1)_clock_tree := $$(call digest,$$(script_clock_tree),$$(KEY_$(1)_detail_place))
+KEY_$(1)_clock_tree := $$(call digest,$$(call script_clock_tree,$(1)),$$(KEY_$(1)_detail_place))
 KEY_$(1)_route := $$(call digest,$$(script_route),$$(KEY_$(1)_clock_tree))
 KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_$$(VIEW_STAGE)) $$(VIEW_STAGE))
 
@@ -105,7 +106,7 @@ $(foreach level,$(LEVELS),\
 	$(eval $(call stage_rule,$(level),scan_stitch,$(BUILD)/$(level)/global_place.odb,flow/scripts/scan_stitch.tcl))\
 	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,flow/scripts/detail_place.tcl))\
 	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl))\
-	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,flow/scripts/clock_tree.tcl))\
+	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,$(call script_clock_tree,$(level))))\
 	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl)))
 
 export SIGNOFF_MODE = flow
@@ -132,13 +133,31 @@ TIMING_STAGE ?= detail_place
 timing-%: $(BUILD)/%/$(TIMING_STAGE).odb
 	$(call layout,flow/scripts/timing.tcl,$(BUILD)/$*/timing_$(TIMING_STAGE).log,$(call level_env,$*) TIMING_STAGE=$(TIMING_STAGE))
 
-# flat timing across both levels, one session a corner and mode
+# clock arrival at each level's routed registers and, at the top, at the slices' pins; each
+# report fails when a limit of flow/settings/clock_report.tcl is missed
+CLOCK_CORNERS := slow fast
+$(BUILD)/msc_slice/reports/clock_%.rpt: $(BUILD)/msc_slice/route.odb
+	$(call layout,flow/scripts/clock_report.tcl,$(BUILD)/msc_slice/clock_$*.log,$(call level_env,msc_slice) CLOCK_CORNER=$*)
+
+# order-only, since a new report follows a new slice route, which already rebuilds the top
+$(BUILD)/phoebe_msc/clock_tree.odb: | $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/msc_slice/reports/clock_$(corner).rpt)
+
+clock-report-%: $(BUILD)/%/route.odb
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+		$(call layout_command,flow/scripts/clock_report.tcl,$(BUILD)/$*/clock_$${corner}.log,$(call level_env,$*) CLOCK_CORNER=$$corner) \
+		|| failed="$$failed $$corner"; \
+		cat $(BUILD)/$*/reports/clock_$${corner}.rpt; \
+	done; test -z "$$failed" || { echo "clock report of $* missed at:$$failed"; exit 1; }
+
+# flat timing across both levels, one session a corner and mode; setup is judged at the slow
+# corner and hold at the fast, and every pair runs before the rule fails
+FLAT_MODES := func mbist shift
 flat-timing: $(BUILD)/msc_slice/route.odb $(BUILD)/phoebe_msc/route.odb
-	@for mode in func mbist; do for corner in slow fast; do \
-		echo "flat timing, $$mode at $$corner"; \
+	@failed=""; for mode in $(FLAT_MODES); do for corner in slow fast; do \
 		$(call layout_command,flow/scripts/flat_timing.tcl,$(BUILD)/flat_$${mode}_$${corner}.log,BUILD=$(BUILD) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode) \
-		|| { tail -30 $(BUILD)/flat_$${mode}_$${corner}.log; exit 1; }; \
-	done; done
+		|| { tail -3 $(BUILD)/flat_$${mode}_$${corner}.log; failed="$$failed $$mode/$$corner"; }; \
+		echo "flat timing, $$mode at $$corner: $$(tr '\n' ' ' < $(BUILD)/flat/$${mode}_$${corner}/summary.rpt)"; \
+	done; done; test -z "$$failed" || { echo "flat timing missed:$$failed"; exit 1; }
 
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \

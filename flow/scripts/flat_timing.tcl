@@ -30,3 +30,13 @@ report_worst_slack -min >> $reports/summary.rpt
 report_tns -min >> $reports/summary.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap} -digits 1 > $reports/hold.rpt
+
+# setup counts at the slow corner and hold at the fast
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$corner eq "slow" && $setup < 0} {
+    error "flat timing: setup slack [format %.1f $setup] ps in $::env(SIGNOFF_MODE) at the slow corner"
+}
+if {$corner eq "fast" && $hold < 0} {
+    error "flat timing: hold slack [format %.1f $hold] ps in $::env(SIGNOFF_MODE) at the fast corner"
+}
