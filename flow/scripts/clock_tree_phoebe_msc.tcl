@@ -42,9 +42,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 
 # slice branch
 # It leaves the register tree's trunk where the trunk first splits, so the trunk from the west pin
-# is common to both and its variation cancels on paths between the levels. From there it runs to
-# the die centre, where one half turns to each pair of slices, and a drop reaches each slice's pin,
-# so the four pins see equal lengths wherever the split lies.
+# is common to both and its variation cancels on paths between the levels. From there one half
+# runs to each pair of slices and a drop reaches each slice's pin. The halves differ in length
+# wherever the split lies, so each is balanced on its own.
 proc place_buffer {master name x y input output} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -107,15 +107,13 @@ foreach iterm $slice_pins {
     dict set pin_points [$inst getName] [list $x $y]
 }
 
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set centre_net [buffered_line [list $tap_x $tap_y] [list $centre_x $tap_y] $tap_net clk_slice_trunk]
-set slice_head [[$block findInst clk_slice_trunk_buf1] findITerm A]
+set half_heads {}
 foreach pair [list [lrange $slice_instances 0 1] [lrange $slice_instances 2 3]] half {west east} {
     lassign [dict get $pin_points [lindex $pair 0]] first_x pin_y
     lassign [dict get $pin_points [lindex $pair 1]] second_x
     set half_x [expr {($first_x + $second_x) / 2.0}]
-    set half_net [buffered_line [list $centre_x $tap_y] [list $half_x $tap_y] $centre_net clk_slice_$half]
+    set half_net [buffered_line [list $tap_x $tap_y] [list $half_x $tap_y] $tap_net clk_slice_$half]
+    dict set half_heads $half [[$block findInst clk_slice_${half}_buf1] findITerm A]
     foreach name $pair {
         set pin_x [lindex [dict get $pin_points $name] 0]
         set drop_net [buffered_line [list $half_x $tap_y] [list $pin_x [expr {$pin_y + 2.0}]] $half_net clk_$name]
@@ -137,10 +135,10 @@ proc routed_estimate {} {
 routed_estimate
 
 # balance
-# The slices are matched to the top's registers on the mean of both corners: slices that come
-# early get delay at the head of their branch, and slices that come late get delay at the head
-# of the register tree below the tap. Rounds stop when the gap is within the tolerance or its
-# sign turns, since another buffer would only move it the other way.
+# Each half is matched to the top's registers on the mean of both corners: a half whose slices
+# come early gets delay at its head, and slices that come late get delay at the head of the
+# register tree below the tap. Rounds stop when the gap is within the tolerance or its sign
+# turns, since another buffer would only move it the other way.
 proc arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -156,8 +154,12 @@ proc gap {names corner} {
     return [expr {$slices - $registers}]
 }
 
-proc corner_gap {} {
-    expr {([gap $::slice_instances slow] + [gap $::slice_instances fast]) / 2.0}
+proc half_slices {half} {
+    expr {$half eq "west" ? [lrange $::slice_instances 0 1] : [lrange $::slice_instances 2 3]}
+}
+
+proc corner_gap {half} {
+    expr {([gap [half_slices $half] slow] + [gap [half_slices $half] fast]) / 2.0}
 }
 
 proc delay_loads {net iterms name} {
@@ -172,41 +174,46 @@ proc delay_loads {net iterms name} {
 
 proc report_gaps {} {
     set text "clock tree: slices' registers from the top's"
-    foreach corner {slow fast} {
-        append text [format " %+.1f ps %s (west %+.1f, east %+.1f);" [gap $::slice_instances $corner] $corner \
-            [gap [lrange $::slice_instances 0 1] $corner] [gap [lrange $::slice_instances 2 3] $corner]]
+    foreach half {west east} {
+        append text [format " %s %+.1f ps slow, %+.1f fast;" $half [gap [half_slices $half] slow] [gap [half_slices $half] fast]]
     }
     puts $text
 }
 
 set ::clock_tree_built 1
-set register_heads [lsearch -all -inline -not -exact [loads $tap_net] $slice_head]
+set register_heads [lsearch -all -inline -not -exact [loads $tap_net] [dict get $half_heads west]]
+set register_heads [lsearch -all -inline -not -exact $register_heads [dict get $half_heads east]]
 set delay_count 0
-set first_gap [corner_gap]
-set gap $first_gap
-while {abs($gap) > $clock_balance_tolerance && $gap * $first_gap > 0 && $delay_count < $clock_balance_rounds} {
+set late [tcl::mathfunc::max [corner_gap west] [corner_gap east]]
+set first_late $late
+while {$late > $clock_balance_tolerance && $late * $first_late > 0 && $delay_count < $clock_balance_rounds} {
     report_gaps
-    if {$gap > 0} {
-        delay_loads [[lindex $register_heads 0] getNet] $register_heads clk_register_delay$delay_count
-    } else {
-        delay_loads [$slice_head getNet] [list $slice_head] clk_slice_delay$delay_count
-    }
+    delay_loads [[lindex $register_heads 0] getNet] $register_heads clk_register_delay$delay_count
     incr delay_count
     routed_estimate
-    set gap [corner_gap]
+    set late [tcl::mathfunc::max [corner_gap west] [corner_gap east]]
+}
+foreach half {west east} {
+    set head [dict get $half_heads $half]
+    set early [corner_gap $half]
+    set first_early $early
+    while {$early < -$clock_balance_tolerance && $early * $first_early > 0 && $delay_count < $clock_balance_rounds} {
+        report_gaps
+        delay_loads [$head getNet] [list $head] clk_${half}_delay$delay_count
+        incr delay_count
+        routed_estimate
+        set early [corner_gap $half]
+    }
 }
 report_gaps
 puts "clock tree: $delay_count delay buffers"
 
 # budgets again, now from the tree's mean arrival, then setup and hold at both corners
-# Hold repair keeps a setup margin, because a hold buffer at a register's input also lies on its
-# setup paths, which routing lengthens further.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
-    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 

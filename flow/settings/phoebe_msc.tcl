@@ -46,15 +46,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 10
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
-set clock_branch_step 90.0
+set clock_branch_step 130.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10.0
-set clock_balance_rounds 12
+set clock_balance_rounds 20
 # Inputs are timed from one register's early arrival against each capture's late one, which
 # leaves about 10% of the tree's insertion to pad on every input, more than the default cap of
 # hold buffers allows.
 set hold_buffer_percent 60
-set hold_setup_margin 30
 
 # routing
 set fill_cells {
