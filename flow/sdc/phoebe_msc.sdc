@@ -82,6 +82,11 @@ if {$mode in {func mbist}} {
     set_false_path -to [get_pins -hierarchical */SI]
     set_false_path -to $test_outputs
 }
+# The same holds for a slice's scan inputs, which reach only its scan flops' SI pins, and which
+# the top sees as pins of the slice's timing view.
+if {$mode in {func mbist}} {
+    set_false_path -to [get_pins -quiet u_slice*/scan_in*]
+}
 # The flow's own mode leaves the scan enable free so that shift paths get hold repair. The test
 # ports then keep the ten-nanosecond window of the shift clock, and repair spends nothing on them.
 if {$mode eq "flow"} {
