@@ -13,8 +13,85 @@ Clock
 ``clk`` runs at 1.41 GHz and enters on the west edge. The mesh stop and the DRAM controllers share it, so
 there is no asynchronous crossing at the block's ports. Port budgets are counted from the mean clock
 arrival at the block's port registers, so the processor must clock the registers outside the block at the
-block's mean insertion delay. That insertion delay is an integration budget, about 300 ps aimed at, not
-yet measured. The measured figure at the slow corner will be given here from the first routed top.
+block's mean insertion delay, which is given below as an integration budget.
+
+Inside the block the clock runs from the west pin along the strip as the trunk of the top's register tree,
+which also clocks the predictor macros. Where that trunk first splits, a branch leaves it for the four
+slices. One half of the branch runs to each pair of slices and a drop reaches each slice's clock pin at
+the middle of its north edge. A slice clocks its own registers about 250 ps behind its pin at the slow
+corner, so the branch delivers the clock that much earlier than the top's tree delivers it to the top's
+registers. The flow reads the slice's insertion from the slice's routed database and adds delay buffers
+at the head of whichever side comes early, until the slices' registers meet the top's on the mean of the
+slow and fast corners.
+
+.. list-table:: Clock arrival after routing, with extracted parasitics, midway between early and late
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - sinks
+     - corner
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - count
+   * - top registers
+     - slow
+     - 552.5
+     - 594.2
+     - 628.9
+     - 20,995
+   * - slice registers, from the west pin
+     - slow
+     - 601.8
+     - 623.2
+     - 662.3
+     - 4 x 17,688
+   * - slice clock pins
+     - slow
+     - 362.7
+     - 375.6
+     - 390.3
+     - 4
+   * - slice registers, from the slice pin
+     - slow
+     - 239.1
+     - 247.6
+     - 272.0
+     - 17,688
+   * - top registers
+     - fast
+     - 359.0
+     - 392.3
+     - 436.6
+     - 20,995
+   * - slice registers, from the west pin
+     - fast
+     - 389.6
+     - 406.7
+     - 428.8
+     - 4 x 17,688
+   * - slice clock pins
+     - fast
+     - 250.1
+     - 257.4
+     - 263.8
+     - 4
+   * - slice registers, from the slice pin
+     - fast
+     - 139.5
+     - 149.3
+     - 165.0
+     - 17,688
+
+The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
+west pin to the mean of the top's registers (594 ps and 392 ps in run route_top_clock6). The aim of about
+300 ps is not met. The slices' pins are reached 363 to 390 ps after the west pin at the slow corner, most
+of it on the 650 um of wire to the far slices, and a slice adds its own 248 ps, so the top's registers
+cannot come much before 610 ps and still meet the slices' registers. The top's registers lie up to 44 ps
+from their mean, and the slices' registers come 29 ps after the top's at the slow corner and 15 ps after
+at the fast corner. ``make clock-report-LEVEL`` gives these figures for each routed level and fails when a
+register lies more than 5% of the period from the mean, when the top's mean at the slow corner exceeds the
+budget, or when the slices' registers lie more than 30 ps from the top's.
 
 .. list-table::
    :header-rows: 1

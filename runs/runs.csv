@@ -26,3 +26,17 @@ layout_top,phoebe_msc,1444754,32,sign-off layout checks,113682,-95.2,-7851.2,-21
 route_slice_m5_2p16,msc_slice,1444754,32,detailed route,,,,,,5881,,layout_checks.rst
 decks_slice,msc_slice,1444754,32,DRC and LVS,,,,,,0,,layout_checks.rst
 layout_top_bumps,phoebe_msc,3bea103,32,sign-off power and drop,,,,,,,,layout_checks.rst
+route_top_clock1,phoebe_msc,49066c0,32,detailed route,,-112.1,-22285.0,-4.5,,0,128849,top_clock.rst
+flat_clock1_func_slow,both,49066c0,32,flat timing,,-108.7,-49777.6,-5.4,,,,top_clock.rst
+flat_clock1_func_fast,both,49066c0,32,flat timing,,0.0,0.0,-24.1,,,,top_clock.rst
+route_top_clock2,phoebe_msc,2cb2bc7,32,detailed route,,,,,,37,,top_clock.rst
+route_top_clock3,phoebe_msc,6e7766f,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
+route_top_clock4,phoebe_msc,6e7766f,32,clock tree,,-132.7,,-52.3,,,,top_clock.rst
+route_top_clock5,phoebe_msc,6e7766f,32,detailed route,,,,,,1429,,top_clock.rst
+route_top_clock6,phoebe_msc,1a0ea67,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
+flat_clock6_func_slow,both,1a0ea67,32,flat timing,,-124.0,-53992.7,-13.9,,,,top_clock.rst
+flat_clock6_func_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
+flat_clock6_mbist_slow,both,1a0ea67,32,flat timing,,-124.0,-53851.4,-13.9,,,,top_clock.rst
+flat_clock6_mbist_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
+flat_clock6_shift_slow,both,1a0ea67,32,flat timing,,0.0,0.0,-13.9,,,,top_clock.rst
+flat_clock6_shift_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
