@@ -24,7 +24,7 @@ puts "clock tree: slice insertion [dict get $inside slow] ps slow, [dict get $in
 
 # slice clock pins off the register tree
 # A slice clocks its registers about 250 ps behind its pin, so the pins get a branch of their own
-# that starts at the port, and the register tree is built without them.
+# and the register tree is built without them.
 set port_net [[$block findBTerm clk] getNet]
 set slice_net [odb::dbNet_create $block clk_slices]
 $slice_net setSigType CLOCK
