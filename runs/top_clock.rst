@@ -4,8 +4,8 @@ Top clock structure and routed timing
 The first routed top (First detailed routes and flat timing) missed setup by 95.2 ps and hold by
 21.0 ps, and flat timing across both levels missed setup by 61.0 ps and hold by 25.3 ps. That record
 put the cause in the slices' clock pins, which hung on the top's tree like any register. Measured on
-its clock tree database, the tree builder had in fact already allowed for the slice's insertion from
-its timing view: the top's registers came at 624 ps on average at the slow corner, the slices' pins at
+its clock tree database with placement estimates, the tree builder had in fact already allowed for the
+slice's insertion from its timing view: the top's registers came at 624 ps on average at the slow corner, the slices' pins at
 361 ps and so the slices' registers at 606 ps. The spread of 319 to 616 ps in that record ran from the
 slices' pins to the top's registers. What the tree did not give was a structure of its own, a
 measured insertion for integration, or a way to hold the slices against the top after routing.
@@ -21,6 +21,10 @@ clock report on its routed database (247.6 ps slow, 149.3 ps fast). Each half is
 top's registers on the mean of both corners by delay buffers at the head of the earlier side. The
 balance is judged on global routes, since placement estimates left the longer half about 30 ps short
 once routed (run route_top_clock1).
+
+The slice's timing views, which the top's tree reads through the slice's pins, are written one corner
+a session (each view's log reads that corner's libraries alone) and from the slice's constraints with
+``FLOW_VIEWS`` set, which leaves out the port drivers.
 
 The clock report of each routed level gives the arrival at its registers, macros and, at the top, the
 slices' pins, and fails on a limit. It was seen to fail on a corner that does not exist, on a missing
@@ -110,8 +114,8 @@ capture at its late arrival, with no common clock path between them. On a tree o
 corner and 392 ps at the fast, the 5% derates alone take about 40 ps at the fast corner from every
 input's hold, and the register tree reaches its registers 77 ps apart once routed. Hold repair pays
 for both with buffers at the inputs of the port registers, where they also lie on the setup paths,
-and each costs twice as much at the slow corner as it gains at the fast. The top took 50,000 hold
-buffers at the clock tree and 22,000 more after global routing.
+and each costs twice as much at the slow corner as it gains at the fast. The top took 47,500 hold
+buffers at the clock tree and 27,900 more in the routing stage.
 
 The DRAM controllers' ready inputs reach clock-gate enables inside the slices, which the slice's own
 timing shows (``xrsp_ready`` and ``dram_wr_ready`` into gate enables, -69.0 ps). The top only passes
@@ -121,7 +125,7 @@ which fails at the top's minimum-period check.
 Unchecked and open
 ------------------
 
-The hold misses at the fast corner in flat timing lie on the DRAM read inputs of the slices that
-came late, and on the fabric inputs. A tree with less spread after routing, or a tree whose gated
+The hold misses at the fast corner in flat timing lie on the DRAM inputs of the east slices, whose
+pins come 11 ps after the west pair's at that corner, and on the fabric inputs. A tree with less spread after routing, or a tree whose gated
 branches are matched on global routes as the slices' branch is, is the next step. The insertion aim
 of about 300 ps is out of reach with the slice's 248 ps and a clock pin on the west edge.
