@@ -136,8 +136,11 @@ timing-%: $(BUILD)/%/$(TIMING_STAGE).odb
 # clock arrival at each level's routed registers and, at the top, at the slices' pins; each
 # report fails when a limit of flow/settings/clock_report.tcl is missed
 CLOCK_CORNERS := slow fast
+# The top's tree needs only the slice's figures, so a slice that misses a limit of its own
+# still gives them here; clock-report-msc_slice judges the limits.
 $(BUILD)/msc_slice/reports/clock_%.rpt: $(BUILD)/msc_slice/route.odb
-	$(call layout,flow/scripts/clock_report.tcl,$(BUILD)/msc_slice/clock_$*.log,$(call level_env,msc_slice) CLOCK_CORNER=$*)
+	@$(call layout_command,flow/scripts/clock_report.tcl,$(BUILD)/msc_slice/clock_$*.log,$(call level_env,msc_slice) CLOCK_CORNER=$*) \
+		|| grep -q '^registers' $@ || { tail -20 $(BUILD)/msc_slice/clock_$*.log; exit 1; }
 
 # order-only, since a new report follows a new slice route, which already rebuilds the top
 $(BUILD)/phoebe_msc/clock_tree.odb: | $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/msc_slice/reports/clock_$(corner).rpt)
