@@ -122,6 +122,31 @@ timing shows (``xrsp_ready`` and ``dram_wr_ready`` into gate enables, -69.0 ps).
 them through port buffers. The slice's timing view also asks for a period of 742 ps at its clock pin,
 which fails at the top's minimum-period check.
 
+Sign-off timing
+---------------
+
+The sign-off command was run on route_top_clock6 with ``--only slack,clocks,electrical``. Its first run,
+on route_top_clock3, timed the top's scan inputs into slice 3's scan inputs at 709 ps in the functional
+and BIST modes and missed by 560 ps. The constraints left every SI pin untimed in those modes but not a
+slice's scan inputs, which the top sees as pins of the slice's timing view. They now leave those
+untimed too, with the same reason. On route_top_clock6:
+
+=========================== ========================================================================
+item                        result
+=========================== ========================================================================
+setup, func and mbist, SS   -118.5 ps, ``fab0_rsp_ready`` to ``u_egress0.fab_rsp_data``, 1,441 of
+                            25,301 endpoints
+setup, TT and FF            met
+hold, func, SS / TT / FF    -13.6 / -13.3 / -21.2 ps, DRAM ready inputs into the slices, 3 to 9
+                            endpoints
+hold, shift                 the same DRAM ready inputs
+minimum period              -33.1 ps at each slice's clock pin (the slice view asks for 742 ps)
+electrical                  18 of 19 items, ``fab1_req_data[324]`` has no port buffer
+=========================== ========================================================================
+
+Sign-off reads the slice through its Liberty view, which hides the slices' own late clock from the
+DRAM paths, so its hold misses are smaller than those of flat timing.
+
 Unchecked and open
 ------------------
 
