@@ -38,16 +38,15 @@ sequencer's running flag in its finish state.
 
 After the bench changes below (26ea82f) the top caught 26 of 30 and 19 of 20. The new
 ``queue_entries`` run caught the three queue mutants, and the ``mbist`` run caught the
-running flag and the collar's element 5. Five survivors remain:
+running flag and the collar's element 5. The reset run's test-mode case (4bf64af) then
+caught the synchronizer's bypass, which gave 27 of 30. Four survivors remain:
 
-* the test-mode bypass of the reset synchronizer stuck off, which no functional run can see
-  because every run holds ``test_mode`` low
 * ``in_action != DROP_HALF`` compared with CLEAR in slice 2's packer. A raw slot is cleared
   only to remove an older copy of the line being written, which is not a VICTIM either way, so
   the mutant appears to change nothing that can be reached. The proof did not finish within
   its minute.
-* bit 7 of the word address with which predictor bank 0 refreshes the held words after an
-  update. It costs second probes only, and the predictor case did not meet it.
+* bit 7 of the word address with which predictor bank 0 patches a word read in the two cycles
+  after an update's write. It costs second probes only, and no run met that timing.
 * one bit of the round-robin mask of slice 0's command arbiter, which changes only the order
   in which ready entries get the command register
 * the write grant of queue entry 5 in slice 3 stuck on while that entry packs its second slot
@@ -64,6 +63,9 @@ Bench changes
   every round, and the unchanged RTL passes it (64,505 cycles). It caught the slice's
   acknowledge mutant.
 * ``collide``: the D2 and ``victim_before_miss`` cases run in all four slices.
+* ``reset``: a reset with ``test_mode`` high, after which the ports must open two cycles
+  sooner than after one with ``test_mode`` low, because the synchronizer's output then
+  follows ``rst_n``. A top whose bypass is stuck off fails it (260 cycles both times).
 * ``mbist``: a run with word 0 stuck at 1 in every macro, which must set all 76 fail bits; a
   run of the 72 buffer macros alone, in which STATUS must show MBIST running during element 5
   and the done bits must be set 64 cycles plus 30 after element 5 starts, as element 5 reads
@@ -89,18 +91,18 @@ Results
    * - slice mutants, control logic
      - 14 of 20
      - 10
-     - 19, 19
+     - 19 (ten runs), 19 (eleven runs, 26ea82f)
    * - top mutants, all modules
      - 26 of 30
      - 26
-     - 26 (26ea82f)
+     - 26 (26ea82f), 27 (4bf64af)
    * - top mutants, control logic
      - 14 of 20
      - 14
-     - 19
+     - 19 (26ea82f), 19 (4bf64af)
 
-Coverage with all runs of each level gave the same figures with ten runs and with eleven
-(26ea82f), both bars met:
+Coverage with all runs of each level, both bars met (the slice's figures are the same with
+ten runs and with eleven, the top's are those of 4bf64af):
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +119,12 @@ Coverage with all runs of each level gave the same figures with ten runs and wit
    * - top
      - 90%
      - 99.9% (1,630 of 1,632)
-     - 99.6% (805 of 808)
+     - 99.8% (806 of 808)
 
 The points not reached are a branch of the request queue's pack step in which the first
-slot needs no write and the other slot is still to be packed (``msc_crq.sv`` line 841), the default arm of the predictor bank's state
-case, and the test-mode arm of the reset synchronizer, which no functional run drives.
+slot needs no write and the other slot is still to be packed (``msc_crq.sv`` line 841), and
+the default arm of the predictor bank's state case. The test-mode arm of the reset
+synchronizer was the third until the test-mode case.
 
 Four-state reset check
 ----------------------
@@ -160,5 +163,5 @@ slice's queue, response unit and command arbiter after these runs. The mutant an
 checks were not repeated on it.
 
 The four-state check runs on the RTL only, not on a netlist. The collar address order is not
-tested, for the reason given above. The five survivors at the top have no test, so the top
-meets its all-modules bar with no margin.
+tested, for the reason given above. The four survivors at the top have no test, and the top
+meets its all-modules bar by one mutant.
