@@ -173,12 +173,14 @@ picture-%: $(BUILD)/%/detail_place.odb
 model:
 	$(MAKE) -f model/model.mk
 
-# unit tests of the codec, memories, slice and top, and the reference model's own tests
+# unit tests of the codec, memories, slice and top, the four-state reset check of the top with its
+# bad input, and the reference model's own tests
 test:
 	$(MAKE) -f tests/codec/codec.mk test-codec
 	$(MAKE) -f tests/mem/mem.mk test-mem
 	$(MAKE) -f tests/slice/slice.mk test-slice
 	$(MAKE) -f tests/top/top.mk test-top
+	$(MAKE) -f tests/fourstate/fourstate.mk test-fourstate test-fourstate-bad
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # every check of a landing, as CI runs it
