@@ -294,7 +294,7 @@ written. All registers are zero after reset unless listed otherwise.
    * - 0x005
      - BIST_DONE
      - RO
-     - bits 75:0, set when that macro's run has ended
+     - bits 75:0, set for every started macro when the whole run has ended
    * - 0x006
      - BIST_FAIL
      - RO
@@ -323,7 +323,9 @@ A configuration request answers ERROR, and changes nothing, in these cases:
 The DONE of a CFG_WR to SWEEP is returned when the sweep has started, and the DONE of a BIST_START when
 the drain has ended and the collars have started. A BIST_START with all bits zero answers DONE and starts
 nothing. A start clears the done and fail bits of the macros it names, and a read after its DONE shows
-them clear until each macro finishes. The bits of the other macros keep their values. STATUS bit 3 is
+them clear until the whole run ends. The sequencer then sets the done and fail bits of all started
+macros in one cycle, since every collar of a run steps the same March elements. A collar that has not
+reported done when the time-out ends is marked done and failed. The bits of the other macros keep their values. STATUS bit 3 is
 set while the collars run and bit 4 during the drain.
 
 INSTANCE can be written in any state. The slices rebuild a VICTIM address with the value that INSTANCE
