@@ -161,8 +161,7 @@ controller sets the rate.
 Physical integration
 --------------------
 
-The placed outline is 747.8 x 259.5 um (run place_top_rtl3, commit 4c7ded4), to be fixed at RTL
-freeze. The fabric pins are on the north edge with port 0 in the west half next to the centre line, the
+The outline is 752.76 x 262.17 um, fixed at RTL freeze (Phoebe-MSC design plan, RTL freeze). The fabric pins are on the north edge with port 0 in the west half next to the centre line, the
 DRAM controller pins on the south edge in slice order west to east, and clock, reset and scan on the
 west edge. Signals use M1 to M7, and the block's grid uses M8 and M9.
 

@@ -851,6 +851,10 @@ A run is chosen with the plusarg ``+test=NAME``.
    * - random_pages
      - lookups to random pages
      - ``lookups_per_kcycle``, stated in this plan once measured
+   * - queue_entries
+     - in every slice, a WRITEBACK whose VICTIM waits at a stalled port 1 at each queue entry in turn,
+       and a LOOKUP of the victim line on port 0 that must wait for the VICTIM's accept and then miss
+     -
 
 The bench prints each figure as a line ``FIGURE name value``. The latency figures and their limits are
 given in Units and pipeline. ``lookups_per_kcycle`` counts lookups answered per 1,000 cycles in the
@@ -867,7 +871,33 @@ sign-off of each level. A check in CI holds the placed design and the flow's set
 scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
 
 The results of these runs and of the layout are kept in the run records, and the measured column of
-Main sizes and margins is filled in from them. None of the testbench's runs has yet been made at W = 32.
+Main sizes and margins is filled in from them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7481eef, the last change of ``rtl/``, after the first whole pass of both
+levels through layout and sign-off. A later change of the RTL needs a reason from a report, a review or a
+failing test, and is recorded with that reason in the run records.
+
+The outline follows from the frozen netlists. The slice floorplan sizes its core for 66% utilization of
+its synthesized cells (11,408 um2), the growth of its scan flops (1,291 um2) and its 18 buffer macros
+(4,213 um2), which gives a core of 179.01 x 143.37 um at an aspect of 1.25 and an outline of 181.17 x
+145.53 um with its 1.08 um margins. Four slices and three plain channels of 8.64 um (the limit is 10 um)
+take 750.60 um, so the die is 752.76 um wide with its margins. The band of DRAM port buffers (4.32 um),
+the slices' 145.53 um and the strip's 110 um, rounded up to whole rows of 0.27 um and with the margins,
+make it 262.17 um high.
+
+=====================  ===========================
+item                   outline at RTL freeze
+=====================  ===========================
+die                    752.76 x 262.17 um
+die area               0.1974 mm2
+aspect                 2.87 : 1
+slice outline          181.17 x 145.53 um
+slice channels         8.64 um
+strip height           110.00 um
+=====================  ===========================
 
 Known deviations
 ----------------
