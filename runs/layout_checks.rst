@@ -69,11 +69,10 @@ macros come next, because their rails are fed from one side only, through M5 str
 apart. The worst of those is a clock leaf buffer at (168.9, 37.5), 11.7 mV down when the
 macros are taken at 2.0 mW alone.
 
-Denser M5 straps in the slice cure the drop but not the route. With straps every 2.16 um (run
-route_slice_m5_2p16)
-the slice no longer routed: the router stopped at 5,881 violations, mostly over the buffer
-macros, where only M5 and M6 are free and the supply vias now stood in every crossing, and
-extraction refused the layout::
+Denser M5 straps in the slice cure the drop but not the route. With straps every 2.16 um
+(run route_slice_m5_2p16) the slice no longer routed. The router stopped at 5,881
+violations, mostly over the buffer macros, where only M5 and M6 are free and a supply via
+now stood in every crossing, and extraction refused the layout::
 
     Violations left: 1623 Short on M6, 753 Cut Spacing on V5, 560 Lef58EolKeepOut on M6, ...
     [ERROR RCX-0577] 1299 faults of the layout; no parasitics are kept.
@@ -92,6 +91,21 @@ M5 straps (pitch, width)     macros 9.7 mW (as signed)    macros 2.0 mW
 2.7 um, 0.216 um             0.63%
 2.16 um, 0.12 um             0.80% (does not route)       0.65%
 ============================ ============================ ============================
+
+One of these was then built in full in a copy of the project: M5 straps of 0.216 um every
+3.6 um in both the slice and the top's strip (runs route_slice_m5_3p6 and route_top_m5_3p6,
+not committed). Both levels routed with no violation, and the slice's layout checks all
+passed but the drop::
+
+    fail drop/VDD: 1.0539 % (at most 1), 7.38 mV at clkbuf_leaf_165_clk (85.698, 67.77)
+    pass drop/VSS: 0.74471 % (at most 1), 5.21 mV at u_rbuf.u_bank5.u_macro (108.377, 56.064)
+
+The worst VDD point is now a clock leaf buffer rather than a macro. The new placement moved
+the slice's routed setup from -58.7 ps to -69.0 ps (TNS from -1,906 ps to -2,046 ps). The top
+built on it routed with setup at -69.6 ps (from -95.2 ps) and hold at -23.3 ps (from
+-21.0 ps). The change was kept out of the flow, because it halves the drop without meeting
+the limit and costs the slice setup slack that the timing work is closing. It is the next
+step for the drop, together with a better feed for the clock leaf buffers.
 
 At the top the first VSS bumps began 55 um from the west edge, so the west predictor
 macros had none near them. The VSS array now has 15 columns at 30.08 um plus multiples of
@@ -115,6 +129,7 @@ run                            slice VDD    slice VSS    top VDD      top VSS
 ============================== ============ ============ ============ ============
 layout_slice, layout_top       2.09%        2.11%        2.22%        3.29%
 layout_top_bumps                                         2.22%        1.99%
+route_slice_m5_3p6             1.05%        0.74%
 ============================== ============ ============ ============ ============
 
 Unchecked: antennas, for want of rules; the DRC windows that the command did not draw; the
