@@ -4,7 +4,7 @@ Layout checks, GDS and static drop
 Both levels were rebuilt from synthesis with antenna repair in the route stage (commit
 1444754), streamed to GDS and run through the sign-off command's layout checks
 (placement, macros, grid, routing, antenna, power and ir) in runs layout_slice and
-layout_top, and through its DRC and LVS in run decks_slice and decks_top. The rebuilt
+layout_top, and through its DRC and LVS in runs decks_slice and decks_top. The rebuilt
 levels route as before, with no violation, and their slacks are unchanged: setup -58.7 ps
 at the slice and -95.2 ps at the top, hold +7.1 ps and -21.0 ps. Placement, macros, grid
 and routing pass at both levels.
@@ -35,7 +35,7 @@ cells, which the checks treat as black boxes drawn by their LEF pins.
 level     size       instances    DRC     LVS
 ========= ========== ============ ======= =======
 slice     150.7 MB   1,315,609    pass    pass
-top       383.2 MB   2,088,055    running pass
+top       383.2 MB   2,088,055    open    pass
 ========= ========== ============ ======= =======
 
 The slice's DRC ran on 54 of its 270 windows of 10 um, as the command samples a die of that
@@ -44,6 +44,17 @@ size, and found nothing outside the classes that stock blocks break too::
     PASS  drc          3 of 3 items passed, 557 s
             note: 31061 markers lie in 12 rules that stock blocks break too, and are not judged
     PASS  lvs          7 of 7 items passed, 125 s
+
+The top's LVS passes, with the slice traced to its pins. Its DRC draws 405 windows, and at
+two jobs it had finished 205 of them after 70 minutes, when the session ended, so it has no
+verdict. Among the deck's raw markers in those windows, M2.S.2 and M2.S.6 (two of each) are
+rules that the slice's windows did not show. Whether they lie in the classes that the
+command leaves out was not judged.
+
+The merge script fails when a placed master has no layout, unless it is one of the SRAM
+macros. With the SLVT cell layouts left out it stopped as it should::
+
+    no layout for 90 masters: AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL ...
 
 Static drop
 -----------
@@ -100,11 +111,13 @@ passed but the drop::
     fail drop/VDD: 1.0539 % (at most 1), 7.38 mV at clkbuf_leaf_165_clk (85.698, 67.77)
     pass drop/VSS: 0.74471 % (at most 1), 5.21 mV at u_rbuf.u_bank5.u_macro (108.377, 56.064)
 
-The worst VDD point is now a clock leaf buffer rather than a macro. The new placement moved
+The worst VDD point is now a clock leaf buffer rather than a macro. At the top the same
+straps brought the drop at the predictor macros within the limit, 1.88% for VDD and 1.68%
+for VSS, again without the slices' power. The new placement moved
 the slice's routed setup from -58.7 ps to -69.0 ps (TNS from -1,906 ps to -2,046 ps). The top
 built on it routed with setup at -69.6 ps (from -95.2 ps) and hold at -23.3 ps (from
--21.0 ps). The change was kept out of the flow, because it halves the drop without meeting
-the limit and costs the slice setup slack that the timing work is closing. It is the next
+-21.0 ps). The change was kept out of the flow, because it leaves the slice over its limit and
+costs the slice setup slack that the timing work is closing. It is the next
 step for the drop, together with a better feed for the clock leaf buffers.
 
 At the top the first VSS bumps began 55 um from the west edge, so the west predictor
@@ -129,9 +142,9 @@ run                            slice VDD    slice VSS    top VDD      top VSS
 ============================== ============ ============ ============ ============
 layout_slice, layout_top       2.09%        2.11%        2.22%        3.29%
 layout_top_bumps                                         2.22%        1.99%
-route_slice_m5_3p6             1.05%        0.74%
+runs with M5 every 3.6 um     1.05%        0.74%        1.88%        1.68%
 ============================== ============ ============ ============ ============
 
-Unchecked: antennas, for want of rules; the DRC windows that the command did not draw; the
-slices' current at the top as it really spreads; current density, which the command does not
-judge.
+Unchecked: antennas, for want of rules; the top's DRC, which did not finish, and the
+windows that the command does not draw at either level; the slices' current at the top as it
+really spreads; current density, which the command does not judge.

@@ -42,3 +42,5 @@ flat_clock6_shift_slow,both,1a0ea67,32,flat timing,,0.0,0.0,-13.9,,,,top_clock.r
 flat_clock6_shift_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
 route_slice_m5_3p6,msc_slice,4174b36,32,sign-off layout checks,,-69.0,-2046.0,7.9,0,0,18518,layout_checks.rst
 route_top_m5_3p6,phoebe_msc,4174b36,32,detailed route,,-69.6,-4631.1,-23.3,0,0,127061,layout_checks.rst
+layout_top_m5_3p6,phoebe_msc,4174b36,32,sign-off power and drop,,,,,,,,layout_checks.rst
+decks_top,phoebe_msc,1444754,32,DRC and LVS (DRC unfinished),,,,,,,,layout_checks.rst
