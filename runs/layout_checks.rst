@@ -142,7 +142,7 @@ run                            slice VDD    slice VSS    top VDD      top VSS
 ============================== ============ ============ ============ ============
 layout_slice, layout_top       2.09%        2.11%        2.22%        3.29%
 layout_top_bumps                                         2.22%        1.99%
-runs with M5 every 3.6 um     1.05%        0.74%        1.88%        1.68%
+runs with M5 every 3.6 um      1.05%        0.74%        1.88%        1.68%
 ============================== ============ ============ ============ ============
 
 Unchecked: antennas, for want of rules; the top's DRC, which did not finish, and the
