@@ -75,8 +75,13 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 SIGNOFF_DIR := $(BUILD)/signoff
 # four jobs, so that a whole run of a slice fits in memory
 SIGNOFF_JOBS ?= 4
-PROJECT_CHECKS := check-scan-shift check-four-state flat-timing check-clock-tree \
-	check-bist-netlist check-slvt-share check-utilization
+# scan shift of every chain, the four-state reset check, flat timing in every mode, each level's
+# clock arrivals against their limits, the netlist MBIST run, and the SLVT share and utilization
+PROJECT_CHECKS := gate-scan four-state flat-timing clock-report-msc_slice clock-report-phoebe_msc \
+	gate-mbist gate-vt
+
+four-state:
+	$(MAKE) -f tests/fourstate/fourstate.mk test-fourstate test-fourstate-bad
 
 signoff: gds
 	@mkdir -p $(SIGNOFF_DIR)
@@ -95,4 +100,4 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every level and project check passed"
 
-.PHONY: gds images handoff signoff $(foreach level,$(LEVELS),gds-$(level) image-$(level) handoff-$(level))
+.PHONY: gds images handoff signoff four-state $(foreach level,$(LEVELS),gds-$(level) image-$(level) handoff-$(level))
