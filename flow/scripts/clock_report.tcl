@@ -42,13 +42,12 @@ proc summary {times} {
     return [dict create count $count min $low mean $mean max $high skew [expr {$high - $low}] spread $spread]
 }
 
-# sinks by kind: registers, clock gates, macros and hardened blocks
+# sinks by kind: registers, macros and hardened blocks
 set db_block [ord::get_db_block]
 if {![info exists slice_master]} {
     set slice_master ""
 }
 set registers {}
-set gates {}
 set macros {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [$pin instance]
@@ -58,11 +57,6 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     }
     if {[$master isBlock]} {
         lappend macros [arrival $pin]
-        continue
-    }
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    if {1 in [lmap out $outputs {sta::is_clock $out}]} {
-        lappend gates [arrival $pin]
         continue
     }
     lappend registers [arrival $pin]
@@ -79,9 +73,6 @@ if {![llength $registers]} {
 
 # each hardened block's registers, from that block's own report at this corner
 set figures [dict create registers [summary $registers]]
-if {[llength $gates]} {
-    dict set figures gates [summary $gates]
-}
 if {[llength $macros]} {
     dict set figures macros [summary $macros]
 }
