@@ -147,6 +147,11 @@ electrical                  18 of 19 items, ``fab1_req_data[324]`` has no port b
 Sign-off reads the slice through its Liberty view, which hides the slices' own late clock from the
 DRAM paths, so its hold misses are smaller than those of flat timing.
 
+The clocks group did not finish. Its audit of the functional and BIST modes at the slow corner was
+still running after 40 minutes and was stopped, so that group has no verdict. The clock report's own
+figures (a register up to 44 ps from the mean) suggest it would fail on the port registers' window of
+5% of the period.
+
 Unchecked and open
 ------------------
 
