@@ -213,6 +213,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup
+# Every input needs about 10% of the tree's insertion of hold delay, which one of the kit's delay
+# cells gives where plain buffers take three, so they are freed for this repair.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement

@@ -54,6 +54,7 @@ set clock_balance_rounds 20
 # leaves about 10% of the tree's insertion to pad on every input, more than the default cap of
 # hold buffers allows.
 set hold_buffer_percent 60
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # routing
 set fill_cells {
