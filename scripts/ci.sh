@@ -1,9 +1,9 @@
 #!/bin/bash
-# Checks of every landing: the sources, the bench and its mutants at both levels, the unit and model
-# tests, the flow of both levels at full size through detailed routing, equivalence of each level's
-# last netlist with its RTL, scan shift, MBIST and Vt share on the routed netlists, the early
-# sign-off of both placed levels, and the floorplan and scan targets. Every step runs, and the last
-# line counts them.
+# Checks of every landing: the sources, the bench, its mutants and its coverage at both levels, the
+# unit and model tests, the flow of both levels at full size through detailed routing, equivalence of
+# each level's last netlist with its RTL, scan shift, MBIST and Vt share on the routed netlists, the
+# early sign-off of both placed levels, and the floorplan and scan targets. Every step runs, and the
+# last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,7 +26,7 @@ check() {
 # a sign-off run in the background, judged later by its exit code
 function_run() {
     local level=$1
-    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/ci/function_$level -j 3 \
+    signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$level -j 3 \
         > build/ci/function_$level.log 2>&1
 }
 
