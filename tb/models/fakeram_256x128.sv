@@ -16,13 +16,16 @@ module fakeram_256x128
 
   initial instance_path = $sformatf("%m");
 
+  // the path is compared again only when the bench names another fault site
+  string matched_path = "";
+  bit    matched = 1'b0;
+
   function automatic bit faulty(logic [7:0] address);
-    int length;
-    length = stuck_path.len();
-    if (length == 0 || length > instance_path.len() || address != stuck_word) begin
-      return 1'b0;
+    if (stuck_path != matched_path) begin
+      matched_path = stuck_path;
+      matched = at_stuck_path(instance_path);
     end
-    return instance_path.substr(instance_path.len() - length, instance_path.len() - 1) == stuck_path;
+    return matched && address == stuck_word;
   endfunction
 
   // single port, a write cycle does not read and the output holds
