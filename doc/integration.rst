@@ -24,7 +24,7 @@ registers. The flow reads the slice's insertion from the slice's routed database
 at the head of whichever side comes early, until the slices' registers meet the top's on the mean of the
 slow and fast corners.
 
-.. list-table:: Clock arrival after routing, with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing at RTL freeze, with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -36,62 +36,64 @@ slow and fast corners.
      - count
    * - top registers
      - slow
-     - 552.5
-     - 594.2
-     - 628.9
+     - 608.8
+     - 636.7
+     - 680.8
      - 20,995
    * - slice registers, from the west pin
      - slow
-     - 601.8
-     - 623.2
-     - 662.3
-     - 4 x 17,688
+     - 634.5
+     - 664.8
+     - 702.6
+     - 4 x 17,711
    * - slice clock pins
      - slow
-     - 362.7
-     - 375.6
-     - 390.3
+     - 397.1
+     - 417.8
+     - 438.5
      - 4
    * - slice registers, from the slice pin
      - slow
-     - 239.1
-     - 247.6
-     - 272.0
-     - 17,688
+     - 237.4
+     - 247.0
+     - 264.1
+     - 17,711
    * - top registers
      - fast
-     - 359.0
-     - 392.3
-     - 436.6
+     - 408.3
+     - 427.0
+     - 462.5
      - 20,995
    * - slice registers, from the west pin
      - fast
-     - 389.6
-     - 406.7
-     - 428.8
-     - 4 x 17,688
+     - 418.9
+     - 432.2
+     - 447.5
+     - 4 x 17,711
    * - slice clock pins
      - fast
-     - 250.1
-     - 257.4
-     - 263.8
+     - 281.1
+     - 286.1
+     - 290.9
      - 4
    * - slice registers, from the slice pin
      - fast
-     - 139.5
-     - 149.3
-     - 165.0
-     - 17,688
+     - 137.8
+     - 146.1
+     - 156.6
+     - 17,711
 
 The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
-west pin to the mean of the top's registers (594 ps and 392 ps in run route_top_clock6). The aim of about
-300 ps is not met. The slices' pins are reached 363 to 390 ps after the west pin at the slow corner, most
-of it on the 650 um of wire to the far slices, and a slice adds its own 248 ps, so the top's registers
-cannot come much before 610 ps and still meet the slices' registers. The top's registers lie up to 44 ps
-from their mean, and the slices' registers come 29 ps after the top's at the slow corner and 15 ps after
-at the fast corner. ``make clock-report-LEVEL`` gives these figures for each routed level and fails when a
-register lies more than 5% of the period from the mean, when the top's mean at the slow corner exceeds the
-budget, or when the slices' registers lie more than 30 ps from the top's.
+west pin to the mean of the top's registers. The layout at RTL freeze misses it, with 637 ps and 427 ps
+(``make clock-report-phoebe_msc``, listed as open in the sign-off pending list), and the aim of about 300 ps
+is out of reach. The slices' pins are reached 397 to 439 ps after the west pin at the slow corner, most of
+it on the 650 um of wire to the far slices, and a slice adds its own 247 ps, so the top's registers cannot
+come much before 640 ps and still meet the slices' registers. The top's registers lie up to 44 ps from
+their mean at the slow corner and 36 ps at the fast corner, and the slices' registers come 28 ps after the
+top's at the slow corner and 5 ps after at the fast corner. ``make clock-report-LEVEL`` gives these figures
+for each routed level and fails when a register lies more than 5% of the period from the mean, when the
+top's mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from
+the top's.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +176,8 @@ Test
 ----
 
 Scan uses 144 chains through ``scan_in`` and ``scan_out``, shifted at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. ``test_mode`` must stay 0 in function. MBIST is run entirely through configuration
+``test_mode`` at 1. ``test_mode`` and ``scan_en`` must stay 0 in function and in MBIST, and ``scan_out``
+carries chain data only while the chains shift, so the tester reads it only then. MBIST is run entirely through configuration
 packets on port 0 and covers all 76 macros within 20,000 cycles.
 
 Hand-off views
@@ -199,15 +202,16 @@ Hand-off views
    * - Liberty
      - per corner
      - per corner
-     - slow (SS, 0.63 V, 100 C) and fast (FF), produced by make handoff
+     - slow (SS, 0.63 V, 100 C), typical and fast (FF), each written in a session of its own, produced by
+       make handoff
    * - netlist
      - routed
      - routed
      - produced by make handoff
    * - SPEF
-     - per corner
-     - per corner
-     - slow and fast, produced by make handoff
+     - one
+     - one
+     - the kit's extraction rules hold a single corner, produced by make handoff
    * - SDC
      - per mode
      - per mode
