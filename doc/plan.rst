@@ -787,11 +787,11 @@ about 11.9 ms.
    * - power
      - macros 160 mW
      - 214.7 mW a slice and 67.0 mW at the top alone, typical corner, macros as in Power grid and
-       IR drop (run layout_slice and layout_top, commit 1444754)
+       IR drop (run layout_slice and layout_top, commit bfb7dc6)
    * - static IR drop
      - 1% in a slice, 2% in the top
-     - slice 2.09% (VDD) and 2.11% (VSS) (run layout_slice, commit 1444754), top 2.22% and 1.99%
-       without the slices' power (run layout_top_bumps, commit 3bea103)
+     - slice 2.09% (VDD) and 2.11% (VSS) (run layout_slice, commit bfb7dc6), top 2.22% and 1.99%
+       without the slices' power (run layout_top_bumps, commit dfd47dc)
 
 Verification plan
 -----------------

@@ -2,7 +2,7 @@ Layout checks, GDS and static drop
 ==================================
 
 Both levels were rebuilt from synthesis with antenna repair in the route stage (commit
-1444754), streamed to GDS and run through the sign-off command's layout checks
+bfb7dc6), streamed to GDS and run through the sign-off command's layout checks
 (placement, macros, grid, routing, antenna, power and ir) in runs layout_slice and
 layout_top, and through its DRC and LVS in runs decks_slice and decks_top. The rebuilt
 levels route as before, with no violation, and their slacks are unchanged: setup -58.7 ps
@@ -122,7 +122,7 @@ step for the drop, together with a better feed for the clock leaf buffers.
 
 At the top the first VSS bumps began 55 um from the west edge, so the west predictor
 macros had none near them. The VSS array now has 15 columns at 30.08 um plus multiples of
-50 um, like the VDD array (run layout_top_bumps, commit 3bea103)::
+50 um, like the VDD array (run layout_top_bumps, commit dfd47dc)::
 
     fail drop/VDD: 2.2163 % (at most 2), 15.5 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 217.68)
     pass drop/VSS: 1.9867 % (at most 2), 13.9 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 217.68)

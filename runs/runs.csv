@@ -16,31 +16,31 @@ route_slice,msc_slice,a7682ed,32,detailed route,,-58.7,-1906.5,7.1,0,0,18497,rou
 route_top,phoebe_msc,a7682ed,32,detailed route,,-95.2,-7851.2,-21.0,0,0,126954,routing.rst
 flat_func_slow,both,a7682ed,32,flat timing,,-61.0,-12552.4,-25.3,,,,routing.rst
 flat_func_fast,both,a7682ed,32,flat timing,,0.0,0.0,-19.8,,,,routing.rst
-place_slice_rtl,msc_slice,b067ee0,32,detailed placement,80625,-1.4,-1.4,,,,17604,slice_closure.rst
-place_slice_margin,msc_slice,b067ee0,32,clock tree,80625,-5.0,-46.7,9.9,,,18550,slice_closure.rst
-route_slice_margin_gr,msc_slice,ce3c8ea,32,detailed route,80625,,,,0,4730,,slice_closure.rst
-route_slice_no_gr_margin,msc_slice,ce3c8ea,32,detailed route,80625,,,,0,5389,,slice_closure.rst
-route_slice_closed,msc_slice,607f2fd,32,detailed route,80625,7.1,0.0,7.1,0,0,18699,slice_closure.rst
-layout_slice,msc_slice,1444754,32,sign-off layout checks,98439,-58.7,-1906.5,7.1,0,0,18497,layout_checks.rst
-layout_top,phoebe_msc,1444754,32,sign-off layout checks,113682,-95.2,-7851.2,-21.0,0,0,126954,layout_checks.rst
-route_slice_m5_2p16,msc_slice,1444754,32,detailed route,,,,,,5881,,layout_checks.rst
-decks_slice,msc_slice,1444754,32,DRC and LVS,,,,,,0,,layout_checks.rst
-layout_top_bumps,phoebe_msc,3bea103,32,sign-off power and drop,,,,,,,,layout_checks.rst
-route_top_clock1,phoebe_msc,49066c0,32,detailed route,,-112.1,-22285.0,-4.5,,0,128849,top_clock.rst
-flat_clock1_func_slow,both,49066c0,32,flat timing,,-108.7,-49777.6,-5.4,,,,top_clock.rst
-flat_clock1_func_fast,both,49066c0,32,flat timing,,0.0,0.0,-24.1,,,,top_clock.rst
-route_top_clock2,phoebe_msc,2cb2bc7,32,detailed route,,,,,,37,,top_clock.rst
-route_top_clock3,phoebe_msc,6e7766f,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
-route_top_clock4,phoebe_msc,6e7766f,32,clock tree,,-132.7,,-52.3,,,,top_clock.rst
-route_top_clock5,phoebe_msc,6e7766f,32,detailed route,,,,,,1429,,top_clock.rst
-route_top_clock6,phoebe_msc,1a0ea67,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
-flat_clock6_func_slow,both,1a0ea67,32,flat timing,,-124.0,-53992.7,-13.9,,,,top_clock.rst
-flat_clock6_func_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
-flat_clock6_mbist_slow,both,1a0ea67,32,flat timing,,-124.0,-53851.4,-13.9,,,,top_clock.rst
-flat_clock6_mbist_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
-flat_clock6_shift_slow,both,1a0ea67,32,flat timing,,0.0,0.0,-13.9,,,,top_clock.rst
-flat_clock6_shift_fast,both,1a0ea67,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
-route_slice_m5_3p6,msc_slice,4174b36,32,sign-off layout checks,,-69.0,-2046.0,7.9,0,0,18518,layout_checks.rst
-route_top_m5_3p6,phoebe_msc,4174b36,32,detailed route,,-69.6,-4631.1,-23.3,0,0,127061,layout_checks.rst
-layout_top_m5_3p6,phoebe_msc,4174b36,32,sign-off power and drop,,,,,,,,layout_checks.rst
-decks_top,phoebe_msc,1444754,32,DRC and LVS (DRC unfinished),,,,,,,,layout_checks.rst
+place_slice_rtl,msc_slice,2c2db62,32,detailed placement,80625,-1.4,-1.4,,,,17604,slice_closure.rst
+place_slice_margin,msc_slice,2c2db62,32,clock tree,80625,-5.0,-46.7,9.9,,,18550,slice_closure.rst
+route_slice_margin_gr,msc_slice,6d7cd5e,32,detailed route,80625,,,,0,4730,,slice_closure.rst
+route_slice_no_gr_margin,msc_slice,6d7cd5e,32,detailed route,80625,,,,0,5389,,slice_closure.rst
+route_slice_closed,msc_slice,70045b9,32,detailed route,80625,7.1,0.0,7.1,0,0,18699,slice_closure.rst
+layout_slice,msc_slice,bfb7dc6,32,sign-off layout checks,98439,-58.7,-1906.5,7.1,0,0,18497,layout_checks.rst
+layout_top,phoebe_msc,bfb7dc6,32,sign-off layout checks,113682,-95.2,-7851.2,-21.0,0,0,126954,layout_checks.rst
+route_slice_m5_2p16,msc_slice,bfb7dc6,32,detailed route,,,,,,5881,,layout_checks.rst
+decks_slice,msc_slice,bfb7dc6,32,DRC and LVS,,,,,,0,,layout_checks.rst
+layout_top_bumps,phoebe_msc,dfd47dc,32,sign-off power and drop,,,,,,,,layout_checks.rst
+route_top_clock1,phoebe_msc,ca3deaf,32,detailed route,,-112.1,-22285.0,-4.5,,0,128849,top_clock.rst
+flat_clock1_func_slow,both,ca3deaf,32,flat timing,,-108.7,-49777.6,-5.4,,,,top_clock.rst
+flat_clock1_func_fast,both,ca3deaf,32,flat timing,,0.0,0.0,-24.1,,,,top_clock.rst
+route_top_clock2,phoebe_msc,8f7f58e,32,detailed route,,,,,,37,,top_clock.rst
+route_top_clock3,phoebe_msc,354c8a2,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
+route_top_clock4,phoebe_msc,354c8a2,32,clock tree,,-132.7,,-52.3,,,,top_clock.rst
+route_top_clock5,phoebe_msc,354c8a2,32,detailed route,,,,,,1429,,top_clock.rst
+route_top_clock6,phoebe_msc,d98e923,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
+flat_clock6_func_slow,both,d98e923,32,flat timing,,-124.0,-53992.7,-13.9,,,,top_clock.rst
+flat_clock6_func_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
+flat_clock6_mbist_slow,both,d98e923,32,flat timing,,-124.0,-53851.4,-13.9,,,,top_clock.rst
+flat_clock6_mbist_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
+flat_clock6_shift_slow,both,d98e923,32,flat timing,,0.0,0.0,-13.9,,,,top_clock.rst
+flat_clock6_shift_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
+route_slice_m5_3p6,msc_slice,596451f,32,sign-off layout checks,,-69.0,-2046.0,7.9,0,0,18518,layout_checks.rst
+route_top_m5_3p6,phoebe_msc,596451f,32,detailed route,,-69.6,-4631.1,-23.3,0,0,127061,layout_checks.rst
+layout_top_m5_3p6,phoebe_msc,596451f,32,sign-off power and drop,,,,,,,,layout_checks.rst
+decks_top,phoebe_msc,bfb7dc6,32,DRC and LVS (DRC unfinished),,,,,,,,layout_checks.rst

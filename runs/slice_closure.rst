@@ -77,11 +77,11 @@ run                                         placed     after the  routed     rou
                                             setup (ps) tree (ps)  setup (ps) violations
 =========================================== ========== ========== ========== ===========
 a7682ed, before                                                   -58.7      0
-b067ee0, RTL changes                        -1.4       0.0
-b067ee0, margin 30                          +28.5      -5.0
-ce3c8ea, margin also at global routing      +28.2      +0.9                  4,730
-ce3c8ea, no margin at global routing        +28.2      +0.9                  5,389
-607f2fd, rows 8.1 um apart                  +20.5      +2.3       +7.1       0
+2c2db62, RTL changes                        -1.4       0.0
+2c2db62, margin 30                          +28.5      -5.0
+6d7cd5e, margin also at global routing      +28.2      +0.9                  4,730
+6d7cd5e, no margin at global routing        +28.2      +0.9                  5,389
+70045b9, rows 8.1 um apart                  +20.5      +2.3       +7.1       0
 =========================================== ========== ========== ========== ===========
 
 The two failed routes were not extracted. In the final run the worst path after the tree is the
@@ -112,7 +112,7 @@ slack, since nothing failed under it any more. With the row gone, the slack chec
 items and the electrical check all 19.
 
 The top-level testbench passes all 13 items with the changed RTL (sign-off's bench check of
-the top on the RTL of commit ce3c8ea): 2,000 lookups per 1,000 cycles in the workload, 1,715 for random
+the top on the RTL of commit 6d7cd5e): 2,000 lookups per 1,000 cycles in the workload, 1,715 for random
 pages, lookup latency 6 edges, hit latency 11 edges and MBIST in 3,015 cycles. The routed netlist
 is equivalent to the RTL. The slice's unit tests and the codec and memory tests pass.
 

@@ -14,7 +14,7 @@ mutant check missed both bars::
     msc_slice:mutants  25 of 30 mutants caught (83%) and 10 of 20 in control logic (50%)
 
 Every other run of the top's testbench also reaches the slices, so ``designs/msc_slice.json``
-now lists all of them. With the ten runs the check caught 28 of 30 and 19 of 20 (4afdc1c),
+now lists all of them. With the ten runs the check caught 28 of 30 and 19 of 20 (8830589),
 and the row left ``signoff/pending``.
 
 Three mutants survived. Two sit in the March collars of single write buffer banks: a
@@ -36,9 +36,9 @@ The others are a bit of the predictor's held-word address, a constant in the pac
 test-mode bypass of the reset synchronizer, one bit of a command arbiter's scan and the
 sequencer's running flag in its finish state.
 
-After the bench changes below (26ea82f) the top caught 26 of 30 and 19 of 20. The new
+After the bench changes below (3420984) the top caught 26 of 30 and 19 of 20. The new
 ``queue_entries`` run caught the three queue mutants, and the ``mbist`` run caught the
-running flag and the collar's element 5. The reset run's test-mode case (4bf64af) then
+running flag and the collar's element 5. The reset run's test-mode case (cd6a9e4) then
 caught the synchronizer's bypass, which gave 27 of 30. Four survivors remain:
 
 * ``in_action != DROP_HALF`` compared with CLEAR in slice 2's packer. A raw slot is cleared
@@ -87,22 +87,22 @@ Results
    * - slice mutants, all modules
      - 26 of 30
      - 25 (workload run only)
-     - 28 (ten runs), 29 (eleven runs, 26ea82f)
+     - 28 (ten runs), 29 (eleven runs, 3420984)
    * - slice mutants, control logic
      - 14 of 20
      - 10
-     - 19 (ten runs), 19 (eleven runs, 26ea82f)
+     - 19 (ten runs), 19 (eleven runs, 3420984)
    * - top mutants, all modules
      - 26 of 30
      - 26
-     - 26 (26ea82f), 27 (4bf64af)
+     - 26 (3420984), 27 (cd6a9e4)
    * - top mutants, control logic
      - 14 of 20
      - 14
-     - 19 (26ea82f), 19 (4bf64af)
+     - 19 (3420984), 19 (cd6a9e4)
 
 Coverage with all runs of each level, both bars met (the slice's figures are the same with
-ten runs and with eleven, the top's are those of 4bf64af):
+ten runs and with eleven, the top's are those of cd6a9e4):
 
 .. list-table::
    :header-rows: 1
