@@ -273,6 +273,7 @@ def trace_chains(check, design, settings):
             driver_net[(inst, pin)] = net
     scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
 
+    # a chain that ends at the far end of the strip reaches its west pin through a dozen repeaters
     def next_flops(net, depth=0):
         found = []
         for inst, pin in loads.get(net, []):
@@ -280,7 +281,7 @@ def trace_chains(check, design, settings):
                 found.append(("PIN", pin))
             elif inst in scan_flops and pin == "SI":
                 found.append((inst, "SI"))
-            elif depth < 8 and PASS_THROUGH.match(components.get(inst, {}).get("master", "")) and pin == "A":
+            elif depth < 32 and PASS_THROUGH.match(components.get(inst, {}).get("master", "")) and pin == "A":
                 output = driver_net.get((inst, "Y"))
                 if output:
                     found.extend(next_flops(output, depth + 1))
