@@ -1,6 +1,10 @@
 include = "signoff/phoebe_msc.limits.toml"
 design = "design.json"
 
+# the top with four slices runs far longer than a block of its own cell count, so every tool
+# gets three times its usual time
+patience = 3
+
 # the build folder, which a run may point elsewhere with -D build=FOLDER
 [vars]
 build = "build"
