@@ -580,17 +580,18 @@ apart in rows 50 um apart. The VDD bumps stand at x = 33.28 um and y = 33.28 um 
 
 The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
 for each predictor macro, mostly on the clock pins), and sign-off adds the estimates above to it. On
-the sustained workload at the typical corner a slice then draws 214.7 mW, 174.9 mW of it in its
-macros, and the top draws 67.0 mW without its slices. The static drop measured so is given below,
-at the top without the slices' current.
-The limits are not met yet (see the run record Layout checks, GDS and static drop).
+the sustained workload at the typical corner a slice then draws 217.1 mW at RTL freeze. The static drop
+measured by the sign-off runs at RTL freeze is given below. At the top the analysis draws each slice's
+whole power at one point, so the top is also given without the slices' current (run record Layout
+checks, GDS and static drop). The limits are not met.
 
-==========  ============  ======  ======  =============================================
+==========  ============  ======  ======  ==================================================
 level       limit         VDD     VSS     worst place
-==========  ============  ======  ======  =============================================
-slice       1%            2.09%   2.11%   return buffer macros, fed by one M5 strap each
-top         2%            2.22%   1.99%   predictor macros at the strip's ends
-==========  ============  ======  ======  =============================================
+==========  ============  ======  ======  ==================================================
+slice       1%            2.19%   2.11%   buffer macros, fed by one M5 strap each
+top         2%            8.55%   9.90%   the points where the slices' power is drawn
+top alone   2%            2.22%   1.99%   predictor macros at the strip's ends
+==========  ============  ======  ======  ==================================================
 
 Budgets between the levels
 --------------------------
@@ -731,67 +732,62 @@ about 11.9 ms.
      - measured
    * - cells per slice
      - 62,000
-     - 78,270 at synthesis (run synth_w32, commit b30346c)
+     - 80,625 at synthesis, 99,625 routed without fill, tap and decap cells (run record Sign-off at RTL
+       freeze)
    * - cells at the top
      - 30,000
-     - 46,212 at synthesis (run synth, commit b30346c), 54,101 placed (run place_top_rtl3, commit
-       4c7ded4)
+     - 55,506 at synthesis, 130,335 routed, 26,462 of them hold delay at the clock tree (run record
+       Sign-off at RTL freeze)
    * - slice outline
      - 150 x 118 um
-     - 179.9 x 144.5 um (run place_top_rtl3, commit 4c7ded4)
+     - 181.17 x 145.53 um (run record Sign-off at RTL freeze)
    * - slice utilization
      - 66%
-     - 69% placed (run place_w32, commit b30346c)
+     - 66% at the floorplan, 72.3% routed (run record Sign-off at RTL freeze)
    * - die
      - 640 x 232 um
-     - 747.8 x 259.5 um (run place_top_rtl3, commit 4c7ded4)
+     - 752.76 x 262.17 um (run record Sign-off at RTL freeze)
    * - strip height
      - 110 um
-     - 110 um (run place_top_rtl3, commit 4c7ded4)
+     - 110 um (run record Sign-off at RTL freeze)
    * - top global route, overflowed gcell edges
      - none
      - none (run route_top, commit b30346c)
-   * - slice WNS placed, slow corner
+   * - slack after routing, sign-off
      -
-     - 0.0 ps (run place_w32, commit b30346c), -2.6 ps on five codec paths with the changed request
-       queue (run record Top timing after the RTL changes, commit 0084573)
-   * - top WNS placed, slow corner
+     - slice setup +17.3 ps and hold +7.7 ps, top setup -104.1 ps and hold -16.2 ps (run record Sign-off
+       at RTL freeze)
+   * - slack across both levels, flat
      -
-     - +8.2 ps (run place_top_rtl3, commit 4c7ded4)
-   * - WNS routed, both levels
-     -
-     - not yet measured
+     - setup -108.6 ps, hold -18.4 ps (run record Sign-off at RTL freeze)
    * - lookup latency
      - 6 edges
-     - 6 in the top's smoke test with slice models (run record Top timing after the RTL changes, commit
-       0084573), not yet measured by the testbench
+     - 6 (run record Sign-off at RTL freeze)
    * - hit latency at W = 32
      - 11 edges
-     - not yet measured
+     - 11 (run record Sign-off at RTL freeze)
    * - lookups per 1,000 cycles, workload
      - 2,000
-     - not yet measured
+     - 2,000 (run record Sign-off at RTL freeze)
    * - lookups per 1,000 cycles, random pages
      - 1,750
-     - not yet measured
+     - 1,715 (run record Sign-off at RTL freeze)
    * - MBIST cycles
      - 2,980 plus the drain
-     - 3,010 in the top's smoke test with slice models (run record Top timing after the RTL changes,
-       commit a4b0d86), not yet measured by the testbench
+     - 3,015 on the RTL and on the routed netlists (run record Sign-off at RTL freeze)
    * - clock insertion delay, slow corner
      - 300 ps
-     - not yet measured
+     - 636.7 ps to the top's registers, 247.0 ps inside a slice (run record Sign-off at RTL freeze)
    * - SLVT share of cells
      - under 35%
-     - 15% in a slice and 2% at the top at synthesis (runs synth_w32 and synth, commit b30346c)
+     - 13.0% in a slice and 13.8% at the top, routed (run record Sign-off at RTL freeze)
    * - power
      - macros 160 mW
-     - 214.7 mW a slice and 67.0 mW at the top alone, typical corner, macros as in Power grid and
-       IR drop (run layout_slice and layout_top, commit bfb7dc6)
+     - 217.1 mW a slice and 67.0 mW at the top alone (run layout_top, before RTL freeze), typical corner, macros as in Power grid and IR drop (run record
+       Sign-off at RTL freeze)
    * - static IR drop
      - 1% in a slice, 2% in the top
-     - slice 2.09% (VDD) and 2.11% (VSS) (run layout_slice, commit bfb7dc6), top 2.22% and 1.99%
-       without the slices' power (run layout_top_bumps, commit dfd47dc)
+     - slice 2.19% (VDD) and 2.11% (VSS), top 8.55% (VDD) and 9.90% (VSS) with each slice's power drawn at one point, 2.22% (VDD) without the slices' power (run record Sign-off at RTL freeze)
 
 Verification plan
 -----------------

@@ -44,3 +44,8 @@ route_slice_m5_3p6,msc_slice,596451f,32,sign-off layout checks,,-69.0,-2046.0,7.
 route_top_m5_3p6,phoebe_msc,596451f,32,detailed route,,-69.6,-4631.1,-23.3,0,0,127061,layout_checks.rst
 layout_top_m5_3p6,phoebe_msc,596451f,32,sign-off power and drop,,,,,,,,layout_checks.rst
 decks_top,phoebe_msc,bfb7dc6,32,DRC and LVS (DRC unfinished),,,,,,,,layout_checks.rst
+route_slice_freeze,msc_slice,1d2f7cd,32,detailed route,80625,0.0,0.0,7.7,0,0,18675,freeze_signoff.rst
+route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.1,0,0,129698,freeze_signoff.rst
+flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
+flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
