@@ -41,8 +41,8 @@ route_top (before)          -95.2        -21.0        -61.0        -25.3        
 route_top_clock1            -112.1       -4.5         -108.7       -24.1        0           +5.6 / +6.9
 route_top_clock2            not timed    not timed    not timed    not timed    37
 route_top_clock3            -98.3        -34.7        -124.0       -36.6        0           +29.0 / +14.5
-route_top_clock4            stopped at the clock tree, hold -52.3 ps after 52,552 buffers
-route_top_clock5            stopped in detailed routing                         1,429
+route_top_clock4            not routed   not routed   not timed    not timed    not routed
+route_top_clock5            not timed    not timed    not timed    not timed    1,429
 route_top_clock6            -98.3        -34.7        -124.0       -36.6        0           +29.0 / +14.5
 =========================== ============ ============ ============ ============ =========== ============
 
