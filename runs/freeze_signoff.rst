@@ -62,10 +62,10 @@ the kit's delay cells, which give that delay in one cell where buffers took thre
 inserted 26,462 cells and ended at -12.4 ps of hold before routing.
 
 The top's whole run (eight jobs, three times the tools' time-outs) had not ended when this record was
-written: its DRC had drawn 166 windows and its exception audits were still running after 50 minutes. Of
-the checks that had finished, lock, size, structure, placement, design, bench, equiv, grid, crossings,
-coverage, rtl, macros, gatesim (22 of 22), parasitics, electrical, power, corners and lvs pass, and two
-are open::
+last written: its exception audits were still running after 68 minutes. Of the checks that had finished,
+lock, size, structure, placement, design, bench, equiv, grid, crossings, coverage, rtl, macros, gatesim
+(22 of 22), parasitics, electrical, power, corners, lvs, routing, mutants (26 of 30 and 19 of 20 in
+control logic) and drc (the deck on 411 of 2,052 windows) pass, and two are open::
 
     OPEN  slack        55 of 63 items passed, 1013 s
             fail setup/func/SS: -0.10407 ns (at least 0), fab1_req_valid to
