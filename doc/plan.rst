@@ -783,8 +783,8 @@ about 11.9 ms.
      - 13.0% in a slice and 13.8% at the top, routed (run record Sign-off at RTL freeze)
    * - power
      - macros 160 mW
-     - 217.1 mW a slice and 67.0 mW at the top alone (run layout_top, before RTL freeze), typical corner, macros as in Power grid and IR drop (run record
-       Sign-off at RTL freeze)
+     - 217.1 mW a slice and 946.2 mW for the whole block, typical corner, macros as in Power grid and IR
+       drop (run record Sign-off at RTL freeze)
    * - static IR drop
      - 1% in a slice, 2% in the top
      - slice 2.19% (VDD) and 2.11% (VSS), top 8.55% (VDD) and 9.90% (VSS) with each slice's power drawn at one point, 2.22% (VDD) without the slices' power (run record Sign-off at RTL freeze)

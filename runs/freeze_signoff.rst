@@ -61,11 +61,8 @@ one register's early arrival against each capture's late arrival. Hold repair at
 the kit's delay cells, which give that delay in one cell where buffers took three: the same stage then
 inserted 26,462 cells and ended at -12.4 ps of hold before routing.
 
-The top's whole run (eight jobs, three times the tools' time-outs) had not ended when this record was
-last written: its exception audits were still running after 68 minutes. Of the checks that had finished,
-lock, size, structure, placement, design, bench, equiv, grid, crossings, coverage, rtl, macros, gatesim
-(22 of 22), parasitics, electrical, power, corners, lvs, routing, mutants (26 of 30 and 19 of 20 in
-control logic) and drc (the deck on 411 of 2,052 windows) pass, and two are open::
+The top's whole run (eight jobs, three times the tools' time-outs) took 108 minutes, most of it in the
+exception audits of the three modes, and ended open::
 
     OPEN  slack        55 of 63 items passed, 1013 s
             fail setup/func/SS: -0.10407 ns (at least 0), fab1_req_valid to
@@ -75,6 +72,25 @@ control logic) and drc (the deck on 411 of 2,052 windows) pass, and two are open
     OPEN  ir           0 of 2 items passed, 1700 s
             fail drop/VDD: 8.5547 % (at most 2), 59.9 mV at u_slice3 (661.113, 78.064)
             fail drop/VSS: 9.9016 % (at most 2), 69.3 mV at u_slice0 (91.689, 77.68)
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN phoebe_msc (not signed off): 26 passed; open: ir, slack, levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+============================================  ==========================================================
+check                                         figure
+============================================  ==========================================================
+setup and hold                                -104.1 ps and -16.2 ps, open
+clocks                                        port registers within 24.7 ps of the mean (limit 35.5 ps),
+                                              mean insertion 641.8 ps
+mutants                                       26 of 30, 19 of 20 in control logic
+coverage                                      lines 99.9% (1,676 of 1,678), branches 99.8% (838 of 840)
+gate-level runs                               22 of 22, from three random starts and all ones
+DRC, LVS                                      pass (the deck on 411 of 2,052 windows)
+goals                                         4 of 4 (lookups, lookup and hit latency, MBIST cycles)
+power, sustained workload                     946.2 mW for the block, slices included
+static drop                                   8.55% (VDD), 9.90% (VSS), open
+levels                                        open, since the slice's run is open
+============================================  ==========================================================
 
 The analysis draws each slice's whole power at one point of the slice, which the worst places show.
 Without the slices' power the top's own drop was 2.22% (VDD) on the layout before RTL freeze (run record
