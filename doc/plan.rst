@@ -538,14 +538,15 @@ The fabric ports' pins are on the north edge, port 0 in the west half next to th
 mirrored in the east half. The DRAM controller pins are on the south edge, each slice's group straight
 below that slice's own DRAM pins on its south edge. Clock, reset and scan pins are on the west edge.
 
-Inside a slice the data flows north to south. The crossbar pins, the request queue and the compressor are
-at the north. The 18 buffer macros stand upright in two rows of nine near the south edge, the return
-buffer above the write buffer, each with its collar cells in a gap at its pin edge. The rows stand 8.1 um
-apart. Only M4 to M6 pass over a macro, and the return buffer's read data, the write buffer's read data
-and the DRAM read beats all run along the rows, so the channel between them carries part of that traffic
-on every layer. With the rows 2.16 um apart the detailed route did not converge over the middle macros
-(run record Slice timing closure). The DRAM interface registers are between the rows and the south pins. The 576-bit read path runs from the return buffer row
-straight north into the decompressor. The slice's clock pin is at the middle of its north edge.
+Inside a slice the data flows north to south. The crossbar pins, the request queue and the compressor
+are at the north. The 18 buffer macros stand upright in two rows of nine near the south edge, the return
+buffer above the write buffer, each with its collar cells in a gap at its pin edge. The rows stand 8.1
+um apart. Only M4 to M6 pass over a macro, and the return buffer's read data, the write buffer's read
+data and the DRAM read beats all run along the rows, so the channel between them carries part of that
+traffic on every layer. With the rows 2.16 um apart the detailed route did not converge over the middle
+macros (run record Slice timing closure). The DRAM interface registers are between the rows and the
+south pins. The 576-bit read path runs from the return buffer row straight north into the decompressor.
+The slice's clock pin is at the middle of its north edge.
 
 The clock runs from the west pin along the strip to the centre and then as a balanced tree to the top's
 sinks and to each slice's clock pin.
@@ -787,7 +788,8 @@ about 11.9 ms.
        drop (run record Sign-off at RTL freeze)
    * - static IR drop
      - 1% in a slice, 2% in the top
-     - slice 2.19% (VDD) and 2.11% (VSS), top 8.55% (VDD) and 9.90% (VSS) with each slice's power drawn at one point, 2.22% (VDD) without the slices' power (run record Sign-off at RTL freeze)
+     - slice 2.19% (VDD) and 2.11% (VSS), top 8.55% (VDD) and 9.90% (VSS) with each slice's power drawn
+       at one point, 2.22% (VDD) without the slices' power (run record Sign-off at RTL freeze)
 
 Verification plan
 -----------------

@@ -1,12 +1,12 @@
 Sign-off at RTL freeze
 ======================
 
-Both levels were built from the frozen RTL at commit 1d2f7cd from synthesis to GDS with the flow's own scripts (slice in
-6 minutes, top in 7, at 6 and 10 threads), and each went through one whole run of the sign-off command,
-the slice first (``signoff run signoff/msc_slice.toml --record``, four jobs), then the top. The
-project's own checks then ran on the same databases: the scan shift of every chain, the netlist MBIST
-run and the SLVT share (``make gate``), the clock reports of both levels, flat timing in the three modes
-and the four-state reset check.
+Both levels were built from the frozen RTL at commit 1d2f7cd from synthesis to GDS with the flow's own
+scripts (slice in 6 minutes, top in 7, at 6 and 10 threads), and each went through one whole run of the
+sign-off command, the slice first (``signoff run signoff/msc_slice.toml --record``, four jobs), then the
+top. The project's own checks then ran on the same databases: the scan shift of every chain, the netlist
+MBIST run and the SLVT share (``make gate``), the clock reports of both levels, flat timing in the three
+modes and the four-state reset check.
 
 Slice
 -----
