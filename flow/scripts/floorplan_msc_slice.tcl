@@ -37,14 +37,17 @@ set channels [expr {($macros_per_row + 1) / 2}]
 set band_width [expr {$macros_per_row * $macro_width + $channels * $collar_channel + ($channels - 1) * $macro_gap}]
 set band_height [expr {$macro_south_margin + 2 * $macro_height + $macro_row_gap}]
 
-set core_width [expr {max(sqrt($core_area * $slice_aspect), $band_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {max($core_area / $core_width, $band_height + $macro_north_margin)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The outline is fixed at RTL freeze, so that a netlist change moves the utilization and
+# never the die. The start utilization it was set from is reported against it.
+set die_width $slice_die_width
+set die_height $slice_die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {$core_width < $band_width || $core_height < $band_height + $macro_north_margin} {
+    error "slice: the fixed outline does not hold the macro rows"
+}
 puts "slice: cells [format %.0f $cell_area] um2, scan growth [format %.0f $scan_growth] um2, macros [format %.0f $macro_area] um2"
-puts "slice: core [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "slice: core [format %.2f $core_width] x [format %.2f $core_height] um, start utilization [format %.1f [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]%, [format %.0f $core_area] um2 of core at $core_utilization"
 
 # outline, rows and tracks
 initialize_floorplan -site asap7sc7p5t \

@@ -38,10 +38,15 @@ set slice_count [llength $slice_instances]
 set core_width [expr {$slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set strip_needed [expr {($cell_area + $macro_area) / 0.66 / $core_width}]
-set strip [expr {max($strip_height, $strip_needed)}]
-set core_height [expr {ceil(($port_buffer_band + $slice_height + $strip) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+
+# The outline is fixed at RTL freeze. The slices' row and the strip's height must still fit it.
+set die_width $top_die_width
+set die_height $top_die_height
+set core_height [expr {$die_height - 2 * $core_margin}]
+set strip [expr {$core_height - $port_buffer_band - $slice_height}]
+if {abs($core_width + 2 * $core_margin - $die_width) > $site_width || $strip < max($strip_height, $strip_needed) - $row_height} {
+    error "top: the fixed outline does not hold the slices and the strip"
+}
 puts "top: cells [format %.0f $cell_area] um2, predictor [format %.0f $macro_area] um2, strip [format %.1f $strip] um ([format %.1f $strip_needed] um for the cells)"
 puts "top: die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.2f [expr {$die_width / $die_height}]]"
 

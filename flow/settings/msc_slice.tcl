@@ -2,8 +2,10 @@
 set corners {slow}
 
 # floorplan
+# outline at RTL freeze, from a start utilization of 66% at an aspect of 1.25
+set slice_die_width 181.17
+set slice_die_height 145.53
 set core_utilization 0.66
-set slice_aspect 1.25
 set core_margin 1.08
 set macro_master fakeregfile_64x64
 set macro_rows {u_rbuf u_wbuf}

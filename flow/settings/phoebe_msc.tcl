@@ -2,8 +2,10 @@
 set corners {slow}
 
 # floorplan
+# outline at RTL freeze: four slices with their channels, the port buffer band and a 110 um strip
+set top_die_width 752.76
+set top_die_height 262.17
 set strip_height 110.0
-set die_aspect 3.0
 set slice_channel 8.64
 set port_buffer_band 4.32
 set slice_master msc_slice
