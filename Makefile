@@ -57,8 +57,12 @@ script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scrip
 script_route = flow/scripts/route.tcl
 script_views = flow/scripts/views.tcl
 
+# the last stage of the layout, whose database and final.def, final.v and final.spef
+# the reports and hand-off views read
+FINAL_STAGE ?= route
+
 # the slice stage that the top's views come from
-VIEW_STAGE ?= route
+VIEW_STAGE ?= $(FINAL_STAGE)
 
 extra_key_msc_slice :=
 extra_key_phoebe_msc = $(KEY_msc_slice_views)
@@ -162,6 +166,22 @@ flat-timing: $(BUILD)/msc_slice/route.odb $(BUILD)/phoebe_msc/route.odb
 		echo "flat timing, $$mode at $$corner: $$(tr '\n' ' ' < $(BUILD)/flat/$${mode}_$${corner}/summary.rpt)"; \
 	done; done; test -z "$$failed" || { echo "flat timing missed:$$failed"; exit 1; }
 
+# worst setup and hold slack of every path class at the memory macros of each level, one session
+# a level, mode and corner; every session runs before the rule fails
+MEMORY_MODES := func mbist
+MEMORY_TIGHTEN ?= 0
+memory_session = rm -f $(BUILD)/$(1)/reports/memory_paths/$(2)_$(3)_summary.rpt; \
+	$(call layout_command,flow/scripts/memory_paths.tcl,$(BUILD)/$(1)/memory_$(2)_$(3).log,$(call level_env,$(1)) \
+	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_MODE=$(2) MEMORY_CORNER=$(3) MEMORY_TIGHTEN=$(MEMORY_TIGHTEN)) \
+	|| { grep -A 30 '^\[ERROR\|^Error' $(BUILD)/$(1)/memory_$(2)_$(3).log | head -30; failed="$$failed $(1)/$(2)/$(3)"; }; \
+	cat $(BUILD)/$(1)/reports/memory_paths/$(2)_$(3)_summary.rpt 2>/dev/null;
+
+memory-paths: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).odb)
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(MEMORY_MODES),$(foreach corner,slow fast,$(call memory_session,$(level),$(mode),$(corner))))) \
+	test -z "$$failed" || { echo "memory paths missed:$$failed"; exit 1; }; \
+	echo "memory paths met at every macro, class, mode and corner"
+
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)
@@ -198,5 +218,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route flat-timing model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route flat-timing memory-paths model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:
