@@ -186,10 +186,6 @@ check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)
 
-picture-%: $(BUILD)/%/detail_place.odb
-	mkdir -p doc/images
-	$(call picture,flow/scripts/picture.tcl,$(BUILD)/$*/picture.log,$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=doc/images/$*.png WIDTH=800)
-
 model:
 	$(MAKE) -f model/model.mk
 

@@ -27,14 +27,26 @@ gds: $(foreach level,$(LEVELS),gds-$(level))
 IMAGE_WIDTH_msc_slice := 480
 IMAGE_WIDTH_phoebe_msc := 900
 define image_rule
-image-$(1): $(BUILD)/$(1)/route.odb
+image-$(1): $(BUILD)/$(1)/$(FINAL_STAGE).odb
 	@mkdir -p doc/images
 	$$(call picture,flow/scripts/picture_routed.tcl,$(BUILD)/$(1)/image.log,$$(call level_env,$(1)) DEF=$(BUILD)/$(1)/final.def IMAGE=doc/images/$(1)_routed.png WIDTH=$(IMAGE_WIDTH_$(1)))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+# placed pictures from the final layout without wires; the cells show only when drawn at about
+# 0.2 um a pixel, so the top is drawn wide and scaled down
+PLACED_DRAW_WIDTH_msc_slice := 800
+PLACED_DRAW_WIDTH_phoebe_msc := 4200
+define placed_image_rule
+placed-image-$(1): $(BUILD)/$(1)/$(FINAL_STAGE).odb
+	@mkdir -p doc/images $(BUILD)/$(1)/images
+	$$(call picture,flow/scripts/picture.tcl,$(BUILD)/$(1)/placed_image.log,$$(call level_env,$(1)) DEF=$(BUILD)/$(1)/final.def IMAGE=$(BUILD)/$(1)/images/placed.png WIDTH=$(PLACED_DRAW_WIDTH_$(1)))
+	convert $(BUILD)/$(1)/images/placed.png -resize $(IMAGE_WIDTH_$(1))x doc/images/$(1)_placed.png
+endef
 
-images: $(foreach level,$(LEVELS),image-$(level))
+$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call placed_image_rule,$(level))))
+
+images: $(foreach level,$(LEVELS),image-$(level) placed-image-$(level))
 
 # the top's own views, written as the slice's are
 TOP_VIEWS := $(BUILD)/phoebe_msc/views
@@ -100,4 +112,4 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every level and project check passed"
 
-.PHONY: gds images handoff signoff four-state $(foreach level,$(LEVELS),gds-$(level) image-$(level) handoff-$(level))
+.PHONY: gds images handoff signoff four-state $(foreach level,$(LEVELS),gds-$(level) image-$(level) placed-image-$(level) handoff-$(level))

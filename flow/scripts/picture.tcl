@@ -4,8 +4,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 }
 read_def $::env(DEF)
 
-# cells and macros over the signal layers, without the supply grid
+# cells, macros and pins without any wire, so that the macros, the gaps at their pin edges and
+# the pin sides stay in view
 save_image -width $::env(WIDTH) \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+    -display_option {{Shape Types/Routing/Segments} false} -display_option {{Shape Types/Routing/Vias} false} \
+    -display_option {{Shape Types/Special Routing/Segments} false} -display_option {{Shape Types/Special Routing/Vias} false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Instances/Physical/Fill cell} false} \
     $::env(IMAGE)
