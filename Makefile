@@ -182,6 +182,11 @@ memory-paths: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).odb)
 	test -z "$$failed" || { echo "memory paths missed:$$failed"; exit 1; }; \
 	echo "memory paths met at every macro, class, mode and corner"
 
+# top nets with M7 wires over a slice, with their endpoints
+top-m7-crossings: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb
+	$(call layout,flow/scripts/m7_crossings.tcl,$(BUILD)/phoebe_msc/m7_crossings.log,$(call level_env,phoebe_msc) FINAL_STAGE=$(FINAL_STAGE))
+	@tail -1 $(BUILD)/phoebe_msc/m7_crossings.log
+
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)
@@ -214,5 +219,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route flat-timing memory-paths model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route flat-timing memory-paths top-m7-crossings model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:
