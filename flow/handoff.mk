@@ -8,7 +8,7 @@ BLOCK_GDS_msc_slice :=
 BLOCK_GDS_phoebe_msc := $(BUILD)/msc_slice/final.gds
 
 define gds_rule
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/route.odb $$(BLOCK_GDS_$(1)) flow/scripts/gds.py
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/$(FINAL_STAGE).odb $$(BLOCK_GDS_$(1)) flow/scripts/gds.py
 	@echo "gds of $(1)"
 	@LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def GDS=$$@ BLOCK_LEFS='$$(BLOCK_LEFS_$(1))' \
 		BLOCK_GDS='$$(BLOCK_GDS_$(1))' CELL_GDS='$(CELL_GDS)' GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
@@ -50,21 +50,25 @@ images: $(foreach level,$(LEVELS),image-$(level) placed-image-$(level))
 
 # the top's own views, written as the slice's are
 TOP_VIEWS := $(BUILD)/phoebe_msc/views
-TOP_VIEW_ENV = $(call level_env,phoebe_msc) FLOW_VIEWS=1 SIGNOFF_MODE=func VIEW_STAGE=route
-$(TOP_VIEWS)/phoebe_msc.lef: $(BUILD)/phoebe_msc/route.odb $(script_views)
+TOP_VIEW_ENV = $(call level_env,phoebe_msc) FLOW_VIEWS=1 SIGNOFF_MODE=func VIEW_STAGE=$(FINAL_STAGE)
+$(TOP_VIEWS)/phoebe_msc.lef: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb $(script_views)
 	@mkdir -p $(TOP_VIEWS)
 	$(call layout,$(script_views),$(BUILD)/phoebe_msc/views_fast.log,$(TOP_VIEW_ENV) VIEW_CORNER=fast)
 	$(call layout,$(script_views),$(BUILD)/phoebe_msc/views_typical.log,$(TOP_VIEW_ENV) VIEW_CORNER=typical)
 	$(call layout,$(script_views),$(BUILD)/phoebe_msc/views_slow.log,$(TOP_VIEW_ENV) VIEW_CORNER=slow)
 
 # hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
+# The kit's extraction rules hold one corner, so one SPEF serves the slow, typical and fast views.
 HANDOFF := $(BUILD)/handoff
-handoff_env = $(call level_env,$(1)) HANDOFF_DIR=$(HANDOFF)/$(1)
+handoff_env = $(call level_env,$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) FINAL_STAGE=$(FINAL_STAGE)
 VIEWS_msc_slice := $(SLICE_VIEWS)
 VIEWS_phoebe_msc := $(TOP_VIEWS)
+# the modes that handoff.tcl writes, one session each
+HANDOFF_MODES := func mbist shift
+HANDOFF_CORNERS := slow typical fast
 
 define handoff_rule
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/route.odb flow/scripts/handoff.tcl $$(BLOCK_LEFS_$(1))
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(FINAL_STAGE).odb flow/scripts/handoff.tcl $$(BLOCK_LEFS_$(1))
 	@mkdir -p $(HANDOFF)/$(1)
 	$$(call layout,flow/scripts/handoff.tcl,$(BUILD)/$(1)/handoff_func.log,$$(call handoff_env,$(1)) SIGNOFF_MODE=func)
 	$$(call layout,flow/scripts/handoff.tcl,$(BUILD)/$(1)/handoff_mbist.log,$$(call handoff_env,$(1)) SIGNOFF_MODE=mbist)
@@ -74,7 +78,12 @@ handoff-$(1): $(BUILD)/$(1)/final.gds $(VIEWS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(VIEWS_$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	cp $(VIEWS_$(1))/$(1)_slow.lib $(VIEWS_$(1))/$(1)_typical.lib $(VIEWS_$(1))/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_$(1))/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	@cd $(HANDOFF)/$(1) && for file in $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+		$(1).v $(1).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc); do \
+		test -s $$$$file || { echo "hand-off view $$$$file of $(1) is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF)/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))

@@ -1,5 +1,10 @@
 source flow/scripts/open.tcl
-open_stage route
+
+# The final stage may come after the tree under any name, so the constraints are read
+# here with the tree's port budgets rather than through open_stage.
+read_db $build/$::env(FINAL_STAGE).odb
+set ::clock_tree_built 1
+read_constraints
 read_spef $build/final.spef
 
 set out $::env(HANDOFF_DIR)
