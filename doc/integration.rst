@@ -24,7 +24,7 @@ registers. The flow reads the slice's insertion from the slice's routed database
 at the head of whichever side comes early, until the slices' registers meet the top's on the mean of the
 slow and fast corners.
 
-.. list-table:: Clock arrival after routing at RTL freeze, with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing at RTL freeze (commit 5ae9b2d), with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -95,7 +95,7 @@ for each routed level and fails when a register lies more than 5% of the period 
 top's mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from
 the top's.
 
-.. list-table::
+.. list-table:: Port budgets of the block in function and MBIST
    :header-rows: 1
    :widths: 40 30 30
 
@@ -108,6 +108,34 @@ the top's.
    * - DRAM controller ports (``dram0_*`` to ``dram3_*``)
      - 320 ps
      - BUFx4, 10 fF
+
+In the shift mode every port takes 40% of the 10 ns period outside. The minimum delay is 0 at every
+port, so hold is checked against an outside register clocked at the block's mean insertion.
+
+Mesh stop
+---------
+
+The mesh stop abuts the north edge. The block expects of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - expectation
+   * - clock
+     - its port registers clocked at the block's mean insertion delay (600 ps budget at the slow corner)
+   * - timing
+     - at most 250 ps of its own at each fabric input and output, and at least 0 ps for hold
+   * - electrical
+     - inputs driven as by a BUFx4, outputs loaded with at most 4 fF
+   * - protocol
+     - valid and ready as in the Phoebe-MSC interface specification, Transfers, with valid never
+       waiting for ready, and ``fabN_rsp_ready`` kept high often enough to drain responses
+   * - configuration
+     - packets on port 0 only, the sequence of Configuration after reset below
+   * - reset
+     - requests held until ``fabN_req_ready`` rises, which is low during reset and the predictor clear
 
 Reset
 -----
@@ -155,10 +183,37 @@ DRAM controllers
 ----------------
 
 Each DRAM controller must meet the rules of the Phoebe-MSC interface specification, DRAM controller
-ports. In short, it executes commands in the order accepted, pairs write beats with write commands in
-order, returns two read beats per read in command order with no ready, and is reset by ``rst_n``. A
-slice can issue one burst every two cycles, more than a pseudo-channel's one burst per 2.5 ns, so the
-controller sets the rate.
+ports. The obligations that set the block's rate and correctness are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - obligation
+   * - round trip
+     - A read returns its last beat at most about 50 cycles (35 ns) after the command is accepted. Each
+       of a slice's 32 request queue entries owns its return buffer entries from the slice input to the
+       tag check of its last read, about ten cycles more than the round trip, so 32 entries carry one
+       lookup every two cycles only up to that round trip. A longer round trip lowers a slice to 32
+       lookups per entry lifetime (Phoebe-MSC design plan, Main sizes and margins).
+   * - rate
+     - A slice issues at most one read burst every two cycles (1.42 ns) and one write burst of an
+       install or writeback every three cycles. The pseudo-channel's one burst per 2.5 ns is slower, so
+       the controller sets the rate through ``dramN_cmd_ready`` and ``dramN_wr_ready``.
+   * - read data
+     - Two beats a read, in command order, with no ready. A beat with no read outstanding is dropped and
+       counted.
+   * - order
+     - Commands take effect in the order accepted, and the nth write command takes the nth pair of beats.
+   * - reset
+     - ``rst_n`` is also the controller's reset. It drops every command and beat not yet completed and
+       returns no beat for a command accepted before the reset.
+   * - clock
+     - ``clk`` itself, with the controller's port registers clocked at the block's mean insertion delay.
+   * - timing
+     - at most 320 ps of its own at each ``dramN_*`` pin, and at least 0 ps for hold, inputs driven as by
+       a BUFx4 and outputs loaded with at most 10 fF
 
 Physical integration
 --------------------
@@ -175,44 +230,166 @@ figure.
 Test
 ----
 
-Scan uses 144 chains through ``scan_in`` and ``scan_out``, shifted at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. ``test_mode`` and ``scan_en`` must stay 0 in function and in MBIST, and ``scan_out``
-carries chain data only while the chains shift, so the tester reads it only then. MBIST is run entirely through configuration
-packets on port 0 and covers all 76 macros within 20,000 cycles.
+Scan uses 144 chains through ``scan_in`` and ``scan_out`` (bits 32n to 32n+31 for slice n, 128 to 143 for
+the top), shifted at 100 MHz. MBIST is run entirely through configuration packets on port 0 and covers
+all 76 macros within 20,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - port
+     - function
+     - MBIST
+     - scan shift
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - held at 1
+   * - ``test_mode``
+     - held at 0
+     - held at 0
+     - held at 1
+   * - ``scan_in``
+     - ignored, not timed
+     - ignored, not timed
+     - chain data, 4 ns outside
+   * - ``scan_out``
+     - not valid, not timed
+     - not valid, not timed
+     - chain data, 4 ns outside
+   * - fabric port 0
+     - requests and configuration
+     - configuration only, from BIST_START until every started collar is done
+     - not used
+
+Partition msc_slice
+-------------------
+
+The four slices are one hardened partition, ``msc_slice``, placed four times in R0 along the south edge.
+Every slice port is registered at the pin inside the slice. The budgets below are the slice's own
+constraints, written per mode by ``make handoff``. Delays count from the mean clock arrival at the
+slice's registers, and the outside is the top's register, clocked at the same mean.
+
+.. list-table:: Port budgets of the slice
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - ports
+     - func, mbist max (ps)
+     - shift max (ps)
+     - min (ps)
+     - outside the slice
+   * - crossbar, predictor update, configuration, BIST and reset (``xreq_*``, ``xrsp_*``, ``pupd_*``,
+       ``cfg_*``, ``sweep_*``, ``slice_id``, ``slice_idle``, ``stray_beat``, ``bist_*``, ``rst_n``)
+     - 425.4 in and out
+     - 6,000
+     - 0
+     - the top's 60% of the period, from its register or to its register in the strip
+   * - DRAM controller (``dram_cmd_*``, ``dram_rd_*``, ``dram_wr_*``)
+     - 360 in and out
+     - 4,000
+     - 0
+     - the chip's 320 ps and 40 ps of the top's stub (port buffer about 25 ps, outside edge about
+       10 ps, under 10 um of M5)
+   * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - 283.6, case analysis or not timed
+     - 4,000
+     - 0
+     - 40% of the period. In func and mbist ``scan_en`` and ``test_mode`` are held at 0, and the scan
+       data is not timed because no chain shifts.
+
+Inputs are driven as by a BUFx4 and outputs loaded with 4 fF in the slice's own runs. The timing views
+are written without the drivers, which would count in every arc.
+
+.. list-table:: Clock pin of the slice, from the pin to the mean of the slice's registers
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - corner
+     - insertion budget (ps)
+     - insertion (ps)
+     - spread budget (ps)
+     - spread (ps)
+   * - slow
+     - 300
+     - 247.0
+     - 35
+     - 17.1
+   * - fast
+     - none of its own
+     - 146.1
+     - 35
+     - 10.6
+
+The spread is the largest distance of a register from the mean. The top's branch delivers the clock to
+each slice pin early by the slice's insertion, so that the slices' registers meet the top's within 30 ps
+at each corner. The figures are from ``make clock-report-msc_slice`` on the routed slice of commit 5ae9b2d
+(``runs/handoff.rst``).
+
+.. list-table:: Physical data of the slice
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - value
+   * - outline
+     - 181.17 x 145.53 um, R0 in every copy, 8.64 um channels between copies
+   * - layers
+     - M1 to M6. The top routes over the slices on M7 only and has its grid on M8 and M9.
+   * - signal pins
+     - 1,937 on M5. North edge: 1,332 (crossbar, predictor update, configuration, BIST, test and
+       ``clk`` at the middle). South edge: 605 (DRAM controller, in bus order over the whole edge).
+   * - supply pins
+     - ``VDD`` and ``VSS``, 82 shapes each on M6, reached from the top's M7 straps
+   * - static drop share
+     - 1% per rail inside the slice, of the block's 3% (2% in the top). The whole sign-off run at RTL
+       freeze measured 2.19% (``VDD``) and 2.11% (``VSS``), which is open (``runs/freeze_signoff.rst``).
+   * - macros
+     - 18 two-port 64x64 register files, typical view only, so timing through them is an estimate
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from each level's final
+database, named by ``FINAL_STAGE`` in the Makefile. Every view of a level is written from the same
+database, and the rule fails when one is missing or empty.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 20 42
+   :widths: 14 26 20 40
 
    * - view
-     - ``phoebe_msc``
-     - ``msc_slice``
-     - corners, modes and status
+     - file
+     - corner or mode
+     - how it is made
    * - GDS
-     - merged, slices included
-     - one
-     - produced by make handoff
+     - ``LEVEL.gds``
+     - none
+     - the final DEF merged with the cells' layouts, the slices' GDS placed in the top's. The SRAM
+       macros have no layout in the kit and stay empty cells.
    * - LEF
-     - abstract
-     - abstract
-     - produced by make handoff
+     - ``LEVEL.lef``
+     - none
+     - abstract of the final database, written in the slow session of the timing views
    * - Liberty
-     - per corner
-     - per corner
-     - slow (SS, 0.63 V, 100 C), typical and fast (FF), each written in a session of its own, produced by
-       make handoff
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - slow (SS, 0.63 V, 100 C), typical (TT), fast (FF)
+     - timing model of the final database with its SPEF, one session a corner with only that corner's
+       libraries loaded, from the func constraints without port drivers
    * - netlist
-     - routed
-     - routed
-     - produced by make handoff
+     - ``LEVEL.v``
+     - none
+     - the final database's netlist, without tap and fill cells
    * - SPEF
-     - one
-     - one
-     - the kit's extraction rules hold a single corner, produced by make handoff
+     - ``LEVEL.spef``
+     - every corner
+     - extraction of the routed database. The kit's extraction rules hold one corner, so the one SPEF
+       serves the slow, typical and fast views, as it does in sign-off.
    * - SDC
-     - per mode
-     - per mode
-     - ``func``, ``mbist`` and ``shift``, produced by make handoff
+     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
+     - func, mbist, shift
+     - the level's constraints read in one session a mode on the final database and written out, so
+       that each port budget names the register at the tree's mean arrival as its reference
+
+The list of files written by one run is in ``runs/handoff.rst``.

@@ -49,3 +49,7 @@ route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.
 flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
 flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
 flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+memory_paths,both,5ae9b2d,32,memory path report,,0.0,0.0,13.9,,,,memory_paths.rst
+memory_paths_tight100,both,5ae9b2d,32,memory path report (setup uncertainty +100 ps),,-57.0,,13.9,,,,memory_paths.rst
+top_m7_crossings,phoebe_msc,5ae9b2d,32,M7 crossing report,,,,,,,,top_m7_crossings.rst
+handoff,both,5ae9b2d,32,hand-off views,,,,,,,,handoff.rst
