@@ -96,9 +96,10 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 SIGNOFF_DIR := $(BUILD)/signoff
 # four jobs, so that a whole run of a slice fits in memory
 SIGNOFF_JOBS ?= 4
-# scan shift of every chain, the four-state reset check, flat timing in every mode, each level's
-# clock arrivals against their limits, the netlist MBIST run, and the SLVT share and utilization
-PROJECT_CHECKS := gate-scan four-state flat-timing clock-report-msc_slice clock-report-phoebe_msc \
+# scan shift of every chain, the four-state reset check, flat timing in every mode, the memory paths,
+# each level's clock arrivals against their limits, the netlist MBIST run, and the SLVT share and
+# utilization
+PROJECT_CHECKS := gate-scan four-state flat-timing memory-paths clock-report-msc_slice clock-report-phoebe_msc \
 	gate-mbist gate-vt
 
 four-state:

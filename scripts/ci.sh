@@ -1,9 +1,9 @@
 #!/bin/bash
 # Checks of every landing: the sources, the bench, its mutants and its coverage at both levels, the
-# unit and model tests, the flow of both levels at full size through detailed routing, equivalence of
-# each level's last netlist with its RTL, scan shift, MBIST and Vt share on the routed netlists, the
-# early sign-off of both placed levels, and the floorplan and scan targets. Every step runs, and the
-# last line counts them.
+# unit and model tests, the flow of both levels at full size through detailed routing, the memory
+# paths, equivalence of each level's last netlist with its RTL, scan shift, MBIST and Vt share on the
+# routed netlists, the early sign-off of both placed levels, and the floorplan and scan targets. Every
+# step runs, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,6 +43,7 @@ unit_tests=$!
 # both levels to detailed routing; the top takes the routed slice's views
 check flow make route THREADS=8
 check timing make timing-msc_slice timing-phoebe_msc TIMING_STAGE=route THREADS=8
+check memory-paths make memory-paths THREADS=8
 check stage-slice make check-stage-msc_slice
 check stage-top make check-stage-phoebe_msc
 check route-slice python3 scripts/check_route.py --level msc_slice
