@@ -39,12 +39,25 @@ Cause
 -----
 
 The south band is 4.32 um of free rows across the whole die under the slices, held for the DRAM port
-buffers. At the centre of the strip the hub's cells are crowded, and global placement spreads some of
-them over the slices, which it treats as fixed blocks. Legalization then moves each cell to the nearest
-free row, which for a cell left over the south half of a slice is the band. Timing repair follows with
-buffers for the 145 um wires, and the tree with buffers for the registers that landed there. So these
-wires do not belong there: they cost two crossings of the slice for a response bit, and their buffers
-and the hub registers' clock lie where the plan has none.
+buffers. At the centre of the strip the hub's cells are crowded, and global placement spreads the
+surplus into the nearest free area, which below the strip's centre is the band under slices 1 and 2.
+Following the 160 cells of the report through the stages' DEF:
+
+============== ========= ================ ========== ===============================
+stage          in band   over the slices  in strip   of them, hub registers in band
+============== ========= ================ ========== ===============================
+global place   38        13               1          37 of 50
+detail place   114       0                6          50 of 50
+clock tree     153       0                0          50 of 50
+route          160       0                0          50 of 50
+============== ========= ================ ========== ===============================
+
+Global placement already put 37 of the 50 hub registers into the band and left 13 over the slices,
+which it treats as fixed blocks. Legalization moved those 13 to the nearest free rows, the band again.
+Timing repair then added buffers for the 145 um wires and hold repair its cells beside them, and the
+tree drove the registers there from three buffers of its own. So these wires do not belong there: a
+response bit crosses the slice twice, and the hub's registers and their clock lie where the plan has
+no logic of the strip.
 
 What would move them
 --------------------
