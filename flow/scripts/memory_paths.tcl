@@ -166,6 +166,9 @@ foreach memory $memories {
 # The return buffer's read data registers feed the tag check, the packer and through them the
 # decompressor, 576 bits wide. Their paths into the collar's own compare are left out.
 set buffer_memories [lsearch -all -inline $memories u_rbuf.*]
+if {$level eq "msc_slice" && [llength $buffer_memories] == 0} {
+    lappend failures "return: no return buffer macro"
+}
 if {[llength $buffer_memories] > 0} {
     set buffer_registers {}
     foreach memory $buffer_memories {
@@ -181,8 +184,13 @@ if {[llength $buffer_memories] > 0} {
     }
     set register_count [llength [lsort -unique [lmap cell $buffer_registers {get_full_name $cell}]]]
     puts "return buffer: $register_count read data registers, [llength $endpoints] endpoints outside the buffer"
-    record return u_rbuf setup [worst max -from $buffer_registers -to $endpoints]
-    record return u_rbuf hold [worst min -from $buffer_registers -to $endpoints]
+    if {[llength $endpoints] == 0} {
+        record return u_rbuf setup {}
+        record return u_rbuf hold {}
+    } else {
+        record return u_rbuf setup [worst max -from $buffer_registers -to $endpoints]
+        record return u_rbuf hold [worst min -from $buffer_registers -to $endpoints]
+    }
 }
 close $detail
 
