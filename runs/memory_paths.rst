@@ -30,10 +30,10 @@ high as well. A pin without a driver is not taken for a constant.
 Run
 ---
 
-Run on the routed databases of commit 5ae9b2d with the script of commit ee148da, 32 seconds for the
-eight sessions. Every class of every macro meets timing in both modes and at both corners. Setup is
-given at the slow corner and hold at the fast one, where each is worst, except that the read data
-hold is 134.1 ps at the slow corner.
+Run on the routed databases of commit 5ae9b2d with the script of commit ee148da, and again with that
+of commit 57840ac with the same figures, in 32 seconds for the eight sessions. Every class of every
+macro meets timing in both modes and at both corners. Setup is given at the slow corner and hold at
+the fast one, where each is worst, except that the read data hold is 134.1 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
