@@ -173,7 +173,7 @@ MEMORY_TIGHTEN ?= 0
 memory_session = rm -f $(BUILD)/$(1)/reports/memory_paths/$(2)_$(3)_summary.rpt; \
 	$(call layout_command,flow/scripts/memory_paths.tcl,$(BUILD)/$(1)/memory_$(2)_$(3).log,$(call level_env,$(1)) \
 	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_MODE=$(2) MEMORY_CORNER=$(3) MEMORY_TIGHTEN=$(MEMORY_TIGHTEN)) \
-	|| { grep -A 30 '^\[ERROR\|^Error' $(BUILD)/$(1)/memory_$(2)_$(3).log | head -30; failed="$$failed $(1)/$(2)/$(3)"; }; \
+	|| { tail -n 25 $(BUILD)/$(1)/memory_$(2)_$(3).log; failed="$$failed $(1)/$(2)/$(3)"; }; \
 	cat $(BUILD)/$(1)/reports/memory_paths/$(2)_$(3)_summary.rpt 2>/dev/null;
 
 memory-paths: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).odb)
