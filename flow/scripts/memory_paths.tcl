@@ -194,17 +194,17 @@ if {[llength $buffer_memories] > 0} {
 }
 close $detail
 
-set brief [open $reports/${mode}_${corner}_summary.rpt w]
+set summary_file [open $reports/${mode}_${corner}_summary.rpt w]
 foreach key [lsort [array names summary]] {
     lassign [split $key ,] class check
     lassign $summary($key) slack macro start end
-    puts $brief [format "%-5s %-6s %-8s %-5s %8.1f  %s -> %s" $mode $corner $class $check $slack $start $end]
+    puts $summary_file [format "%-5s %-6s %-8s %-5s %8.1f  %s -> %s" $mode $corner $class $check $slack $start $end]
 }
 foreach class [lsort [array names constants]] {
-    puts $brief [format "%-5s %-6s %-8s held constant at %d macros" $mode $corner $class $constants($class)]
+    puts $summary_file [format "%-5s %-6s %-8s held constant at %d macros" $mode $corner $class $constants($class)]
 }
-puts $brief "$mode $corner: [llength $memories] macros, tightened by $tighten ps"
-close $brief
+puts $summary_file "$mode $corner: [llength $memories] macros, tightened by $tighten ps"
+close $summary_file
 
 if {[llength $failures] > 0} {
     error "memory paths in $mode at $corner:\n[join $failures \n]"
