@@ -44,7 +44,7 @@ BLOCK_LIBS_phoebe_msc = $(SLICE_VIEWS)/msc_slice_$(1).lib
 # A stage's key is a digest of its own scripts and of the key of the stage before it.
 digest = $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 COMMON_SCRIPTS := flow/scripts/open.tcl
-STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route clock_tree route
+STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route clock_tree route eco
 
 script_floorplan = flow/scripts/floorplan_$(1).tcl flow/scripts/grid_$(1).tcl
 script_scan_swap = flow/scripts/scan_swap.tcl
@@ -55,10 +55,11 @@ script_global_route = flow/scripts/global_route.tcl
 # the top builds its own clock structure around the slices' pins
 script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scripts/clock_tree_$(1).tcl,flow/scripts/clock_tree.tcl)
 script_route = flow/scripts/route.tcl
+script_eco = flow/scripts/eco.tcl
 script_views = flow/scripts/views.tcl
 
 # the slice stage that the top's views come from
-VIEW_STAGE ?= route
+VIEW_STAGE ?= eco
 
 extra_key_msc_slice :=
 extra_key_phoebe_msc = $(KEY_msc_slice_views)
@@ -73,6 +74,7 @@ KEY_$(1)_detail_place := $$(call digest,$$(script_detail_place),$$(KEY_$(1)_scan
 KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
 KEY_$(1)_clock_tree := $$(call digest,$$(call script_clock_tree,$(1)),$$(KEY_$(1)_detail_place))
 KEY_$(1)_route := $$(call digest,$$(script_route),$$(KEY_$(1)_clock_tree))
+KEY_$(1)_eco := $$(call digest,$$(script_eco),$$(KEY_$(1)_route))
 KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_$$(VIEW_STAGE)) $$(VIEW_STAGE))
 
 $(BUILD)/$(1)/%.key: FORCE
@@ -107,7 +109,8 @@ $(foreach level,$(LEVELS),\
 	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,flow/scripts/detail_place.tcl))\
 	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl))\
 	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,$(call script_clock_tree,$(level))))\
-	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl)))
+	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl))\
+	$(eval $(call stage_rule,$(level),eco,$(BUILD)/$(level)/route.odb,flow/scripts/eco.tcl)))
 
 export SIGNOFF_MODE = flow
 
@@ -127,6 +130,7 @@ floorplan: msc_slice-floorplan phoebe_msc-floorplan
 place: msc_slice-detail_place phoebe_msc-detail_place
 cts: msc_slice-clock_tree phoebe_msc-clock_tree
 route: msc_slice-route phoebe_msc-route
+eco: msc_slice-eco phoebe_msc-eco
 
 # reports and checks
 TIMING_STAGE ?= detail_place
@@ -138,14 +142,14 @@ timing-%: $(BUILD)/%/$(TIMING_STAGE).odb
 CLOCK_CORNERS := slow fast
 # The top's tree needs only the slice's figures, so a slice that misses a limit of its own
 # still gives them here; clock-report-msc_slice judges the limits.
-$(BUILD)/msc_slice/reports/clock_%.rpt: $(BUILD)/msc_slice/route.odb
+$(BUILD)/msc_slice/reports/clock_%.rpt: $(BUILD)/msc_slice/eco.odb
 	@$(call layout_command,flow/scripts/clock_report.tcl,$(BUILD)/msc_slice/clock_$*.log,$(call level_env,msc_slice) CLOCK_CORNER=$*) \
 		|| grep -q '^registers' $@ || { tail -20 $(BUILD)/msc_slice/clock_$*.log; exit 1; }
 
-# order-only, since a new report follows a new slice route, which already rebuilds the top
+# order-only, since a new report follows a new slice layout, which already rebuilds the top
 $(BUILD)/phoebe_msc/clock_tree.odb: | $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/msc_slice/reports/clock_$(corner).rpt)
 
-clock-report-%: $(BUILD)/%/route.odb
+clock-report-%: $(BUILD)/%/eco.odb
 	@failed=""; for corner in $(CLOCK_CORNERS); do \
 		$(call layout_command,flow/scripts/clock_report.tcl,$(BUILD)/$*/clock_$${corner}.log,$(call level_env,$*) CLOCK_CORNER=$$corner) \
 		|| failed="$$failed $$corner"; \
@@ -155,7 +159,7 @@ clock-report-%: $(BUILD)/%/route.odb
 # flat timing across both levels, one session a corner and mode; setup is judged at the slow
 # corner and hold at the fast, and every pair runs before the rule fails
 FLAT_MODES := func mbist shift
-flat-timing: $(BUILD)/msc_slice/route.odb $(BUILD)/phoebe_msc/route.odb
+flat-timing: $(BUILD)/msc_slice/eco.odb $(BUILD)/phoebe_msc/eco.odb
 	@failed=""; for mode in $(FLAT_MODES); do for corner in slow fast; do \
 		$(call layout_command,flow/scripts/flat_timing.tcl,$(BUILD)/flat_$${mode}_$${corner}.log,BUILD=$(BUILD) FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode) \
 		|| { tail -3 $(BUILD)/flat_$${mode}_$${corner}.log; failed="$$failed $$mode/$$corner"; }; \
@@ -198,5 +202,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route flat-timing model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route eco flat-timing model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

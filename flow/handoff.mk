@@ -8,7 +8,7 @@ BLOCK_GDS_msc_slice :=
 BLOCK_GDS_phoebe_msc := $(BUILD)/msc_slice/final.gds
 
 define gds_rule
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/route.odb $$(BLOCK_GDS_$(1)) flow/scripts/gds.py
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/eco.odb $$(BLOCK_GDS_$(1)) flow/scripts/gds.py
 	@echo "gds of $(1)"
 	@LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def GDS=$$@ BLOCK_LEFS='$$(BLOCK_LEFS_$(1))' \
 		BLOCK_GDS='$$(BLOCK_GDS_$(1))' CELL_GDS='$(CELL_GDS)' GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
@@ -27,7 +27,7 @@ gds: $(foreach level,$(LEVELS),gds-$(level))
 IMAGE_WIDTH_msc_slice := 480
 IMAGE_WIDTH_phoebe_msc := 900
 define image_rule
-image-$(1): $(BUILD)/$(1)/route.odb
+image-$(1): $(BUILD)/$(1)/eco.odb
 	@mkdir -p doc/images
 	$$(call picture,flow/scripts/picture_routed.tcl,$(BUILD)/$(1)/image.log,$$(call level_env,$(1)) DEF=$(BUILD)/$(1)/final.def IMAGE=doc/images/$(1)_routed.png WIDTH=$(IMAGE_WIDTH_$(1)))
 endef
@@ -38,8 +38,8 @@ images: $(foreach level,$(LEVELS),image-$(level))
 
 # the top's own views, written as the slice's are
 TOP_VIEWS := $(BUILD)/phoebe_msc/views
-TOP_VIEW_ENV = $(call level_env,phoebe_msc) FLOW_VIEWS=1 SIGNOFF_MODE=func VIEW_STAGE=route
-$(TOP_VIEWS)/phoebe_msc.lef: $(BUILD)/phoebe_msc/route.odb $(script_views)
+TOP_VIEW_ENV = $(call level_env,phoebe_msc) FLOW_VIEWS=1 SIGNOFF_MODE=func VIEW_STAGE=eco
+$(TOP_VIEWS)/phoebe_msc.lef: $(BUILD)/phoebe_msc/eco.odb $(script_views)
 	@mkdir -p $(TOP_VIEWS)
 	$(call layout,$(script_views),$(BUILD)/phoebe_msc/views_fast.log,$(TOP_VIEW_ENV) VIEW_CORNER=fast)
 	$(call layout,$(script_views),$(BUILD)/phoebe_msc/views_typical.log,$(TOP_VIEW_ENV) VIEW_CORNER=typical)
@@ -52,7 +52,7 @@ VIEWS_msc_slice := $(SLICE_VIEWS)
 VIEWS_phoebe_msc := $(TOP_VIEWS)
 
 define handoff_rule
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/route.odb flow/scripts/handoff.tcl $$(BLOCK_LEFS_$(1))
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/eco.odb flow/scripts/handoff.tcl $$(BLOCK_LEFS_$(1))
 	@mkdir -p $(HANDOFF)/$(1)
 	$$(call layout,flow/scripts/handoff.tcl,$(BUILD)/$(1)/handoff_func.log,$$(call handoff_env,$(1)) SIGNOFF_MODE=func)
 	$$(call layout,flow/scripts/handoff.tcl,$(BUILD)/$(1)/handoff_mbist.log,$$(call handoff_env,$(1)) SIGNOFF_MODE=mbist)

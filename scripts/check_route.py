@@ -40,6 +40,7 @@ def slacks(summary):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", default="eco", help="routed stage: route or eco")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -48,17 +49,17 @@ def main():
     rows = pending_rows(args.pending)
     failures = []
 
-    route_log = level_build / "route.log"
+    route_log = level_build / f"{args.stage}.log"
     if not route_log.exists() or "Complete detail routing" not in route_log.read_text():
-        failures.append("the level was not routed to its end")
-    count = violations(level_build / "reports" / "route_drc.rpt")
+        failures.append(f"the level was not routed to the end of its {args.stage} stage")
+    count = violations(level_build / "reports" / f"{args.stage}_drc.rpt")
     if count is None:
         count = 0 if route_log.exists() and "violations are left" not in route_log.read_text() else -1
-    print(f"{args.level}: {count} router violations")
+    print(f"{args.level}, {args.stage}: {count} router violations")
     if count != 0 and not listed(rows, args.level, "routing"):
         failures.append(f"{count} router violations")
 
-    summary = level_build / "reports" / "route" / "timing_summary.rpt"
+    summary = level_build / "reports" / args.stage / "timing_summary.rpt"
     if not summary.exists():
         failures.append("no timing report of the routed level")
     else:

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Checks of every landing: the sources, the bench, its mutants and its coverage at both levels, the
-# unit and model tests, the flow of both levels at full size through detailed routing, equivalence of
-# each level's last netlist with its RTL, scan shift, MBIST and Vt share on the routed netlists, the
+# unit and model tests, the flow of both levels at full size through detailed routing and the ECO
+# stage, equivalence of each level's last netlist with its RTL, scan shift, MBIST and Vt share on the routed netlists, the
 # early sign-off of both placed levels, and the floorplan and scan targets. Every step runs, and the
 # last line counts them.
 set -uo pipefail
@@ -40,16 +40,19 @@ top_function=$!
 make test > build/ci/unit_tests.log 2>&1 &
 unit_tests=$!
 
-# both levels to detailed routing; the top takes the routed slice's views
-check flow make route THREADS=8
-check timing make timing-msc_slice timing-phoebe_msc TIMING_STAGE=route THREADS=8
+# both levels through detailed routing and the ECO stage; the top takes the slice's views after
+# its ECO
+check flow make eco THREADS=8
+check timing make timing-msc_slice timing-phoebe_msc TIMING_STAGE=eco THREADS=8
 check stage-slice make check-stage-msc_slice
 check stage-top make check-stage-phoebe_msc
-check route-slice python3 scripts/check_route.py --level msc_slice
-check route-top python3 scripts/check_route.py --level phoebe_msc
+check eco-stage-slice make check-stage-msc_slice CHECK_STAGE=eco
+check eco-stage-top make check-stage-phoebe_msc CHECK_STAGE=eco
+check route-slice python3 scripts/check_route.py --level msc_slice --stage eco
+check route-top python3 scripts/check_route.py --level phoebe_msc --stage eco
 check floorplan-slice make check-floorplan-msc_slice
 check floorplan-top make check-floorplan-phoebe_msc
-check equivalence make equiv EQUIV_STAGE=route THREADS=4
+check equivalence make equiv EQUIV_STAGE=eco THREADS=4
 check gate-level make gate
 
 # constraints and taps of both levels, side by side

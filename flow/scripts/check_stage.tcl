@@ -1,7 +1,7 @@
 set stage $::env(CHECK_STAGE)
 source flow/scripts/open.tcl
 open_stage $stage
-estimate_parasitics -placement
+read_stage_parasitics $stage
 set failures {}
 
 # constraints: every endpoint timed, every clock defined, no loop

@@ -2,7 +2,7 @@ set corner $::env(CLOCK_CORNER)
 if {$corner ni {slow typical fast}} {
     error "clock report: no corner $corner, name slow, typical or fast"
 }
-set stage route
+set stage eco
 if {[info exists ::env(CLOCK_STAGE)]} {
     set stage $::env(CLOCK_STAGE)
 }
@@ -12,14 +12,7 @@ if {![file exists $build/$stage.odb]} {
     error "clock report: $build/$stage.odb is missing"
 }
 open_stage $stage
-if {$stage eq "route"} {
-    if {![file exists $build/final.spef]} {
-        error "clock report: $build/final.spef is missing"
-    }
-    read_spef $build/final.spef
-} else {
-    estimate_parasitics -placement
-}
+read_stage_parasitics $stage
 
 # arrival of the rising clock at a pin, midway between early and late, as sign-off takes it
 proc arrival {pin} {

@@ -1,6 +1,6 @@
 source flow/scripts/open.tcl
-open_stage route
-read_spef $build/final.spef
+open_stage eco
+read_stage_parasitics eco
 
 set out $::env(HANDOFF_DIR)
 set mode $::env(SIGNOFF_MODE)

@@ -38,7 +38,7 @@ proc read_constraints {} {
 # After the clock tree, port budgets count from the tree's mean arrival.
 proc open_stage {name} {
     read_db $::build/$name.odb
-    if {$name in {clock_tree route}} {
+    if {$name in {clock_tree route eco}} {
         set ::clock_tree_built 1
     }
     read_constraints
@@ -47,4 +47,21 @@ proc open_stage {name} {
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
+}
+
+# Routed stages are timed on their extracted parasitics, read for each corner, the others on
+# wires estimated from the placement. The last stage writes final.spef for the later steps.
+proc read_stage_parasitics {name} {
+    set files {route route.spef eco final.spef}
+    if {![dict exists $files $name]} {
+        estimate_parasitics -placement
+        return
+    }
+    set spef $::build/[dict get $files $name]
+    if {![file exists $spef]} {
+        error "$spef is missing"
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
 }

@@ -25,9 +25,7 @@ if {$antennas > 0} {
 }
 
 save_stage route
-write_def $build/final.def
-write_verilog $build/final.v
 
-# parasitics for the level's own report and for flat timing across both levels
+# parasitics for the ECO stage
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/route.spef

@@ -1,14 +1,10 @@
 set stage $::env(TIMING_STAGE)
-if {$stage in {clock_tree route}} {
+if {$stage in {clock_tree route eco}} {
     set stage_corners {slow fast}
 }
 source flow/scripts/open.tcl
 open_stage $stage
-if {$stage eq "route"} {
-    read_spef $build/final.spef
-} else {
-    estimate_parasitics -placement
-}
+read_stage_parasitics $stage
 
 set reports $build/reports/$stage
 file mkdir $reports

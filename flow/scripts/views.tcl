@@ -1,11 +1,7 @@
 set stage $::env(VIEW_STAGE)
 source flow/scripts/open.tcl
 open_stage $stage
-if {$stage eq "route"} {
-    read_spef $build/final.spef
-} else {
-    estimate_parasitics -placement
-}
+read_stage_parasitics $stage
 
 # one corner a session, so that each view keeps its own clock-to-output
 set corner [lindex $corners 0]

@@ -63,3 +63,10 @@ set fill_cells {
 }
 set bottom_routing_layer M2
 set top_routing_layer M6
+
+# eco
+# Small margins on extracted wires: sign-off extracts again and times each corner alone.
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_hold_cell HB1xp67_ASAP7_75t_L
+set eco_patch_setup_slack 50

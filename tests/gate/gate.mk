@@ -2,7 +2,7 @@ GATE ?= $(BUILD)/gate
 GATE_THREADS ?= 3
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 
-# routed netlists and layouts, as make route leaves them
+# routed netlists and layouts, as the ECO stage leaves them
 SLICE_NETLIST = $(BUILD)/msc_slice/final.v
 TOP_NETLIST = $(BUILD)/phoebe_msc/final.v
 SLICE_DEF = $(BUILD)/msc_slice/final.def
