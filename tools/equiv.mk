@@ -1,7 +1,7 @@
 EQUIV ?= $(BUILD)/equiv
 
 # the flow's last netlist
-EQUIV_STAGE ?= route
+EQUIV_STAGE ?= eco
 EQUIV_WALL ?= 1200
 EQUIV_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 empty :=
