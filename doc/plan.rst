@@ -637,6 +637,45 @@ the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in a
 across both levels, with each level's extracted parasitics and the same convention, is the check of
 these budgets.
 
+Layout flow
+-----------
+
+Both levels are built by the same stages, each a script of its own that starts from the database of
+the stage before. The slice is built first, and the top reads the slice's LEF and Liberty views, which
+are written from the slice's last stage, one corner a session.
+
+==============  ===========================================================================
+stage           what it does
+==============  ===========================================================================
+floorplan       outline, macros, pins, taps and power grid
+scan_swap       plain flops become their scan twins
+global_place    timing-driven global placement
+scan_stitch     chains stitched by location
+detail_place    port buffers, repair of limits and setup, legal placement
+global_route    trial global route of the placed level for its congestion report, off the chain
+clock_tree      clock tree on the placed level, then setup and hold repair against the tree's
+                mean arrival
+route           global route, setup and hold repair on the global routes, antennas, detailed
+                route, fill and extraction
+eco             repair of what extraction shows on the routed layout, incremental reroute, the
+                final DEF, netlist and SPEF
+==============  ===========================================================================
+
+Each stage has a key, a digest of its scripts, the level's settings and the key of the stage before,
+and it runs again only when its key changes.
+
+The ECO stage opens the routed database and reads its extracted parasitics for the slow and the fast
+corner. It repairs slew, capacitance and fanout first, then setup at the slow corner and hold at the fast
+corner, each only where the level's margin (``eco_setup_margin``, ``eco_hold_margin``) is missed, so
+that a level that meets its margins is left as it was routed. A hold end that the repair leaves and
+that has at least ``eco_patch_setup_slack`` of setup gets one delay cell in front of its pin. Cells that
+the repairs did not touch are locked while the new and resized cells are legalized. Every net whose pins
+changed or moved loses its wires and is routed again, after an incremental global route. The stage then
+fills the rows, checks antennas and the router's violations, extracts again and writes ``final.def``,
+``final.v`` and ``final.spef``, which GDS, views, equivalence, sign-off and the hand-off read. Its
+counts and the slack of each corner before and after go to ``reports/eco.rpt`` in the level's build
+folder.
+
 Main sizes and margins
 ----------------------
 
