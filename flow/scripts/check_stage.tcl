@@ -8,8 +8,11 @@ set failures {}
 with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
-if {[string trim $setup_report] ne ""} {
-    puts $setup_report
+# The timer's own notes can land in the captured text, since timing the check may estimate
+# the wires of nets that the routed parasitics leave out. Only the check's findings count.
+set findings [lsearch -all -inline -not -regexp [split $setup_report \n] {^\[INFO |^\s*$}]
+if {[llength $findings]} {
+    puts [join $findings \n]
     lappend failures "timing constraints"
 }
 
