@@ -49,3 +49,7 @@ route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.
 flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
 flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
 flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+eco_slice,msc_slice,8b50cf1,32,eco,80625,0.0,0.0,7.7,0,0,18675,eco.rst
+eco_top,phoebe_msc,8b50cf1,32,eco,55506,-71.4,-27709.0,-6.3,0,0,130642,eco.rst
+flat_eco_func_slow,both,8b50cf1,32,flat timing,,-71.4,-43314.9,5.2,,,,eco.rst
+flat_eco_func_fast,both,8b50cf1,32,flat timing,,0.0,0.0,-8.7,,,,eco.rst
