@@ -53,3 +53,7 @@ memory_paths,both,5ae9b2d,32,memory path report,,0.0,0.0,13.9,,,,memory_paths.rs
 memory_paths_tight100,both,5ae9b2d,32,memory path report (setup uncertainty +100 ps),,-57.0,,13.9,,,,memory_paths.rst
 top_m7_crossings,phoebe_msc,5ae9b2d,32,M7 crossing report,,,,,,,,top_m7_crossings.rst
 handoff,both,5ae9b2d,32,hand-off views,,,,,,,,handoff.rst
+eco_slice,msc_slice,8b50cf1,32,eco,80625,0.0,0.0,7.7,0,0,18675,eco.rst
+eco_top,phoebe_msc,8b50cf1,32,eco,55506,-71.4,-27709.0,-6.3,0,0,130642,eco.rst
+flat_eco_func_slow,both,8b50cf1,32,flat timing,,-71.4,-43314.9,5.2,,,,eco.rst
+flat_eco_func_fast,both,8b50cf1,32,flat timing,,0.0,0.0,-8.7,,,,eco.rst

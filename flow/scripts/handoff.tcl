@@ -1,11 +1,7 @@
 source flow/scripts/open.tcl
 
-# The final stage may come after the tree under any name, so the constraints are read
-# here with the tree's port budgets rather than through open_stage.
-read_db $build/$::env(FINAL_STAGE).odb
-set ::clock_tree_built 1
-read_constraints
-read_spef $build/final.spef
+open_stage $::env(FINAL_STAGE)
+read_stage_parasitics $::env(FINAL_STAGE)
 
 set out $::env(HANDOFF_DIR)
 set mode $::env(SIGNOFF_MODE)
