@@ -129,7 +129,8 @@ Transfers
 Every channel but the DRAM read channel uses valid and ready. A transfer takes place at a rising edge of
 ``clk`` at which valid and ready are both high. Once a sender raises valid, it keeps valid high and the
 payload stable until the transfer, and a sender never waits for ready before raising valid. The only
-exception is reset, which drops every valid output of the block.
+exception is reset, which drops every valid output of the block. While valid is low the payload has no
+meaning, and the block's response payload can change in any such cycle.
 
 The block's valid outputs do not depend on its ready inputs in the same cycle. A ready output of the
 block can depend on the request presented at the port. During MBIST, ``fab0_req_ready`` is low while the

@@ -172,8 +172,10 @@ module msc_egress
   end
 
   // The output register is loaded through an enable at its flops and not through a clock gate,
-  // because fab_rsp_ready arrives from the pins too late for a gate's enable.
-  assign refill = free && (skid_valid_q || take);
+  // because fab_rsp_ready arrives from the pins too late for a gate's enable. It follows the pick
+  // whenever it is free, taken or not, so that fab_rsp_ready passes only the accept gate and the
+  // load mux, and no source valid from the hubs reaches the select of its 600 flops.
+  assign refill = free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

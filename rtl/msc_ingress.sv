@@ -71,7 +71,8 @@ module msc_ingress
   logic                  push;
   logic                  pop;
   logic [COUNT_BITS-1:0] count_q;
-  logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] count_stay;
+  logic [COUNT_BITS-1:0] count_push;
   logic [DEPTH-1:0]      write_slot_q;
   logic [DEPTH-1:0]      issue_slot_q;
   logic [DEPTH-1:0]      read_slot_q;
@@ -88,6 +89,8 @@ module msc_ingress
   logic [DEPTH-1:0]      pred_q;
   logic [1:0]            kind_q [DEPTH];
   logic [2:0]            code_q [DEPTH];
+  logic [DEPTH-1:0]      valid_kept;
+  logic [DEPTH-1:0]      pred_ok_kept;
   logic [DEPTH-1:0]      valid_d;
   logic [DEPTH-1:0]      issued_d;
   logic [DEPTH-1:0]      pred_ok_d;
@@ -112,6 +115,9 @@ module msc_ingress
   logic [2 + HASH_BITS:0] candidate_q;
   logic                  candidate_valid_q;
   logic                  advance_pending;
+  logic                  advance_write;
+  logic                  stay_write;
+  logic                  head_follows_pins;
   logic [2:0]            issue_opcode;
   logic                  issue_pending;
   logic                  issue;
@@ -163,8 +169,12 @@ module msc_ingress
     assign fab_req_ready = ready_q && !(mbist_closed || start_hold_in);
   end
 
+  // The accept selects between values formed from registers alone, so that a fabric input
+  // passes only the accept gate and a load mux before its first register. The hold delay that
+  // the input budgets need then lies on legs without logic.
   assign push = fab_req_valid && fab_req_ready;
-  assign count_next = count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign count_stay = count_q - COUNT_BITS'(pop);
+  assign count_push = count_q + COUNT_BITS'(!pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,8 +183,13 @@ module msc_ingress
       write_slot_q <= DEPTH'(1);
       read_slot_q <= DEPTH'(1);
     end else begin
-      ready_q <= clear_done && count_next < COUNT_BITS'(DEPTH);
-      count_q <= count_next;
+      if (push) begin
+        ready_q <= clear_done && count_push < COUNT_BITS'(DEPTH);
+        count_q <= count_push;
+      end else begin
+        ready_q <= clear_done && count_stay < COUNT_BITS'(DEPTH);
+        count_q <= count_stay;
+      end
       if (push) begin
         write_slot_q <= next_slot(write_slot_q);
       end
@@ -222,10 +237,14 @@ module msc_ingress
     end
   end
 
-  assign advance_value = (push && (write_slot_q & advance_slot) != '0) ? pin_candidate : advance_stored;
-  assign stay_value = (push && (write_slot_q & issue_slot_q) != '0) ? pin_candidate : candidate_q;
+  // A slot that the write slot reaches holds nothing yet, so the candidate takes the pins there
+  // whether or not the fabric pushes, and only its valid follows the push.
+  assign advance_write = (write_slot_q & advance_slot) != '0;
+  assign stay_write = !candidate_valid_q && (write_slot_q & issue_slot_q) != '0;
+  assign advance_value = advance_write ? pin_candidate : advance_stored;
+  assign stay_value = stay_write ? pin_candidate : candidate_q;
 
-  assign advance_pending = (valid_q & ~issued_q & advance_slot) != '0 || (push && (write_slot_q & advance_slot) != '0);
+  assign advance_pending = (valid_q & ~issued_q & advance_slot) != '0;
 
   always_ff @(posedge clk) begin
     candidate_q <= issue ? advance_value : stay_value;
@@ -234,10 +253,10 @@ module msc_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid_q <= 1'b0;
-    end else if (issue) begin
-      candidate_valid_q <= advance_pending;
+    end else if (push) begin
+      candidate_valid_q <= issue ? advance_pending || advance_write : candidate_valid_q || stay_write;
     end else begin
-      candidate_valid_q <= candidate_valid_q || (push && (write_slot_q & issue_slot_q) != '0);
+      candidate_valid_q <= issue ? advance_pending : candidate_valid_q;
     end
   end
 
@@ -290,34 +309,38 @@ module msc_ingress
   end
 
   // entry state, with the head's own state registered from the next values
+  // The write slot is free, and issue and prediction never reach it in the cycle of a push, so
+  // the push only overrides the values kept without it.
   always_comb begin
-    valid_d = valid_q;
+    valid_kept = valid_q;
+    pred_ok_kept = pred_ok_q;
     issued_d = issued_q;
-    pred_ok_d = pred_ok_q;
     pred_d = pred_q;
     kind_d = kind_q;
     code_d = code_q;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push && write_slot_q[slot]) begin
-        valid_d[slot] = 1'b1;
-        issued_d[slot] = 1'b0;
-        pred_ok_d[slot] = 1'b0;
-      end else if (pop && read_slot_q[slot]) begin
-        valid_d[slot] = 1'b0;
+      if (pop && read_slot_q[slot]) begin
+        valid_kept[slot] = 1'b0;
       end
       if (issue && issue_slot_q[slot]) begin
         issued_d[slot] = 1'b1;
-        pred_ok_d[slot] = !issue_waits_pred;
+        pred_ok_kept[slot] = !issue_waits_pred;
         kind_d[slot] = issue_kind;
         code_d[slot] = issue_code;
       end
       if (pred_load_q[slot]) begin
-        pred_ok_d[slot] = 1'b1;
+        pred_ok_kept[slot] = 1'b1;
+      end
+      if (push && write_slot_q[slot]) begin
+        issued_d[slot] = 1'b0;
       end
       // the prediction comes from the far end of the strip, so it passes a single AND-OR
       pred_d[slot] = (pred_load_q[slot] && lookup_pred) || (!pred_load_q[slot] && !(issue && issue_slot_q[slot]) && pred_q[slot]);
     end
   end
+
+  assign valid_d = push ? valid_kept | write_slot_q : valid_kept;
+  assign pred_ok_d = push ? pred_ok_kept & ~write_slot_q : pred_ok_kept;
 
   assign next_read_slot = next_slot(read_slot_q);
   assign read_slot_d = pop ? next_read_slot : read_slot_q;
@@ -353,7 +376,7 @@ module msc_ingress
       valid_q <= valid_d;
       issued_q <= issued_d;
       pred_ok_q <= pred_ok_d;
-      head_present <= (valid_d & pred_ok_d & read_slot_d) != '0;
+      head_present <= (valid_kept & pred_ok_kept & read_slot_d) != '0;
     end
   end
 
@@ -370,11 +393,14 @@ module msc_ingress
   // the head entry is copied into its own register ahead of time, so that the crossbar starts from
   // a register and not from the slot select, and its load follows the slice's ready late in the
   // cycle, so it takes an enable at the flops and not a clock gate, whose enable is due earlier
-  assign head_load = pop || (push && (write_slot_q & read_slot_q) != '0);
+  // An empty queue's head follows the pins in every cycle and keeps what the push brings, so the
+  // fabric's valid never reaches this register's select.
+  assign head_follows_pins = ready_q && write_slot_q == read_slot_q;
+  assign head_load = pop || head_follows_pins;
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_entry_q <= (push && (write_slot_q & next_read_slot) != '0) ? pin_entry : next_stored;
+      head_entry_q <= (write_slot_q & next_read_slot) != '0 ? pin_entry : next_stored;
     end else if (head_load) begin
       head_entry_q <= pin_entry;
     end

@@ -12,12 +12,14 @@ module msc_xbar_buffer #(
   input  logic             out_pop
 );
 
+  localparam int SELECT_COPIES = 4;
+
   logic [WIDTH-1:0] entry_q [2];
   logic [1:0]       entry_clk;
   logic [1:0]       count_q;
   logic [1:0]       count_next;
   logic             write_slot_q;
-  logic             read_slot_q;
+  logic [SELECT_COPIES-1:0] select_copy_q;
   logic             push;
 
   assign push = in_valid && in_ready;
@@ -28,16 +30,12 @@ module msc_xbar_buffer #(
     if (!rst_n) begin
       count_q <= 2'd0;
       write_slot_q <= 1'b0;
-      read_slot_q <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       count_q <= count_next;
       in_ready <= count_next < 2'd2;
       if (push) begin
         write_slot_q <= !write_slot_q;
-      end
-      if (out_pop) begin
-        read_slot_q <= !read_slot_q;
       end
     end
   end
@@ -61,7 +59,24 @@ module msc_xbar_buffer #(
     assign entry_q[slot] = stored_q;
   end
 
+  // The read slot is kept in several registers, each selecting a share of the bits, because
+  // one register's buffer tree across a wide bus took most of the cycle to the egress.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      if (!rst_n) begin
+        select_copy_q[copy] <= 1'b0;
+      end else if (out_pop) begin
+        select_copy_q[copy] <= !select_copy_q[copy];
+      end
+    end
+  end
+
   assign out_valid = count_q != 2'd0;
-  assign out_data = entry_q[read_slot_q];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      out_data[bit_index] = entry_q[select_copy_q[bit_index * SELECT_COPIES / WIDTH]][bit_index];
+    end
+  end
 
 endmodule
