@@ -54,7 +54,8 @@ script_detail_place = flow/scripts/detail_place.tcl
 script_global_route = flow/scripts/global_route.tcl
 # the top builds its own clock structure around the slices' pins
 script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scripts/clock_tree_$(1).tcl,flow/scripts/clock_tree.tcl)
-script_route = flow/scripts/route.tcl
+# and routes with its own hold repair
+script_route = $(if $(wildcard flow/scripts/route_$(1).tcl),flow/scripts/route_$(1).tcl,flow/scripts/route.tcl)
 script_views = flow/scripts/views.tcl
 
 # the slice stage that the top's views come from
@@ -72,7 +73,7 @@ KEY_$(1)_scan_stitch := $$(call digest,$$(script_scan_stitch),$$(KEY_$(1)_global
 KEY_$(1)_detail_place := $$(call digest,$$(script_detail_place),$$(KEY_$(1)_scan_stitch))
 KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
 KEY_$(1)_clock_tree := $$(call digest,$$(call script_clock_tree,$(1)),$$(KEY_$(1)_detail_place))
-KEY_$(1)_route := $$(call digest,$$(script_route),$$(KEY_$(1)_clock_tree))
+KEY_$(1)_route := $$(call digest,$$(call script_route,$(1)),$$(KEY_$(1)_clock_tree))
 KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_$$(VIEW_STAGE)) $$(VIEW_STAGE))
 
 $(BUILD)/$(1)/%.key: FORCE
@@ -107,7 +108,7 @@ $(foreach level,$(LEVELS),\
 	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,flow/scripts/detail_place.tcl))\
 	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl))\
 	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,$(call script_clock_tree,$(level))))\
-	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl)))
+	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,$(call script_route,$(level)))))
 
 export SIGNOFF_MODE = flow
 
