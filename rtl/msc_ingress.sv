@@ -2,7 +2,8 @@ module msc_ingress
   import msc_pkg::*;
 #(
   parameter int PORT  = 0,
-  parameter int DEPTH = 6
+  parameter int DEPTH = 6,
+  parameter int ROUTE_COPIES = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -36,6 +37,8 @@ module msc_ingress
   output logic [HASH_BITS-1:0] head_hash,
   output logic                 head_pred,
   input  logic                 head_pop,
+  output logic [ROUTE_COPIES-1:0]      head_route_valid,
+  output logic [ROUTE_COPIES-1:0][1:0] head_route_slice,
 
   output logic                 cfg_valid,
   input  logic                 cfg_ready,
@@ -130,6 +133,9 @@ module msc_ingress
   logic [DEPTH-1:0]      pred_load_q;
 
   logic                  head_present;
+  logic [ROUTE_COPIES-1:0]      route_present_q;
+  logic [ROUTE_COPIES-1:0][1:0] route_kind_q;
+  logic [ROUTE_COPIES-1:0][1:0] route_slice_q;
   logic [1:0]            head_kind;
   logic [2:0]            head_code;
   logic                  victim_sent_q;
@@ -407,6 +413,30 @@ module msc_ingress
   end
 
   assign {head_opcode, head_id, head_addr, head_data, head_hash, head_slice} = head_entry_q;
+
+  // copies of the head's valid, kind and slice
+  // Each copy steers a share of the payload in the hubs, because one select tree across the strip
+  // to 600 multiplexers at the far slice took most of the cycle.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < ROUTE_COPIES; copy++) begin
+      if (!rst_n) begin
+        route_present_q[copy] <= 1'b0;
+      end else begin
+        route_present_q[copy] <= (valid_kept & pred_ok_kept & read_slot_d) != '0;
+      end
+      route_kind_q[copy] <= head_kind_d;
+      if (pop) begin
+        route_slice_q[copy] <= (write_slot_q & next_read_slot) != '0 ? pin_slice : next_stored[1:0];
+      end else if (head_load) begin
+        route_slice_q[copy] <= pin_slice;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < ROUTE_COPIES; copy++) begin : g_route
+    assign head_route_valid[copy] = route_present_q[copy] && route_kind_q[copy] == KIND_XBAR;
+    assign head_route_slice[copy] = route_slice_q[copy];
+  end
 
   assign head_valid = head_present && head_kind == KIND_XBAR;
   assign cfg_valid = head_present && head_kind == KIND_CFG;

@@ -1,7 +1,8 @@
 module msc_xbar_hub
   import msc_pkg::*;
 #(
-  parameter int HUB = 0
+  parameter int HUB = 0,
+  parameter int ROUTE_COPIES = 4
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -17,6 +18,8 @@ module msc_xbar_hub
   input  logic [1:0][HASH_BITS-1:0]  head_hash,
   input  logic [1:0]                 head_pred,
   output logic [1:0]                 head_pop,
+  input  logic [1:0][ROUTE_COPIES-1:0]      head_route_valid,
+  input  logic [1:0][ROUTE_COPIES-1:0][1:0] head_route_slice,
 
   output logic [1:0]                 xreq_valid,
   input  logic [1:0]                 xreq_ready,
@@ -55,6 +58,11 @@ module msc_xbar_hub
 );
 
   localparam int RSP_BITS = 3 + ID_BITS + ADDR_BITS + LINE_BITS + 1;
+  localparam int REQ_BITS = 3 + ID_BITS + ADDR_BITS + LINE_BITS + HASH_BITS + 1;
+
+  logic [1:0][REQ_BITS-1:0]     head_payload;
+  logic [1:0][REQ_BITS-1:0]     request_payload;
+  logic [1:0][ROUTE_COPIES-1:0] route_select;
 
   logic [1:0][1:0]          want;
   logic [1:0]               select;
@@ -86,13 +94,26 @@ module msc_xbar_hub
     assign select[local_slice] = (want[local_slice] == 2'b11) ? favour_q[local_slice] : want[local_slice][1];
 
     assign xreq_valid[local_slice] = want[local_slice] != 2'b00 && ready_q[local_slice] && !gap_q[local_slice] && !hold;
-    assign xreq_opcode[local_slice] = head_opcode[select[local_slice]];
-    assign xreq_id[local_slice] = head_id[select[local_slice]];
-    assign xreq_addr[local_slice] = head_addr[select[local_slice]];
-    assign xreq_data[local_slice] = head_data[select[local_slice]];
-    assign xreq_hash[local_slice] = head_hash[select[local_slice]];
-    assign xreq_pred[local_slice] = head_pred[select[local_slice]];
     assign xreq_port[local_slice] = select[local_slice];
+
+    // payload steered by the copies, each the same select as the one above
+    for (genvar copy = 0; copy < ROUTE_COPIES; copy++) begin : g_route
+      logic [1:0] route_want;
+
+      for (genvar port = 0; port < 2; port++) begin : g_want
+        assign route_want[port] = head_route_valid[port][copy] && head_route_slice[port][copy] == 2'(2 * HUB + local_slice);
+      end
+
+      assign route_select[local_slice][copy] = (route_want == 2'b11) ? favour_q[local_slice] : route_want[1];
+    end
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < REQ_BITS; bit_index++) begin
+        request_payload[local_slice][bit_index] = head_payload[route_select[local_slice][bit_index * ROUTE_COPIES / REQ_BITS]][bit_index];
+      end
+    end
+
+    assign {xreq_opcode[local_slice], xreq_id[local_slice], xreq_addr[local_slice], xreq_data[local_slice], xreq_hash[local_slice], xreq_pred[local_slice]} = request_payload[local_slice];
 
     // below full width the slice's input register holds a line for two cycles, so the cycle
     // after an install or writeback carries no request
@@ -109,6 +130,10 @@ module msc_xbar_hub
         end
       end
     end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_payload
+    assign head_payload[port] = {head_opcode[port], head_id[port], head_addr[port], head_data[port], head_hash[port], head_pred[port]};
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_pop

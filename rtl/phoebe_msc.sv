@@ -108,6 +108,8 @@ module phoebe_msc
   logic [1:0][HASH_BITS-1:0]   head_hash;
   logic [1:0]                  head_pred;
   logic [1:0]                  head_pop;
+  logic [1:0][3:0]             head_route_valid;
+  logic [1:0][3:0][1:0]        head_route_slice;
   logic [1:0][1:0]             hub_pop;
   logic [1:0]                  ingress_busy;
 
@@ -280,6 +282,8 @@ module phoebe_msc
     .head_hash     (head_hash[0]),
     .head_pred     (head_pred[0]),
     .head_pop      (head_pop[0]),
+    .head_route_valid(head_route_valid[0]),
+    .head_route_slice(head_route_slice[0]),
     .cfg_valid     (cfg_valid),
     .cfg_ready     (cfg_ready),
     .answer_valid  (answer_valid[0]),
@@ -319,6 +323,8 @@ module phoebe_msc
     .head_hash     (head_hash[1]),
     .head_pred     (head_pred[1]),
     .head_pop      (head_pop[1]),
+    .head_route_valid(head_route_valid[1]),
+    .head_route_slice(head_route_slice[1]),
     .cfg_valid     (unused_cfg_valid),
     .cfg_ready     (1'b0),
     .answer_valid  (answer_valid[1]),
@@ -367,6 +373,8 @@ module phoebe_msc
     .head_hash  (head_hash),
     .head_pred  (head_pred),
     .head_pop   (hub_pop[0]),
+    .head_route_valid(head_route_valid),
+    .head_route_slice(head_route_slice),
     .xreq_valid (xreq_valid[1:0]),
     .xreq_ready (xreq_ready[1:0]),
     .xreq_opcode(xreq_opcode[1:0]),
@@ -415,6 +423,8 @@ module phoebe_msc
     .head_hash  (head_hash),
     .head_pred  (head_pred),
     .head_pop   (hub_pop[1]),
+    .head_route_valid(head_route_valid),
+    .head_route_slice(head_route_slice),
     .xreq_valid (xreq_valid[3:2]),
     .xreq_ready (xreq_ready[3:2]),
     .xreq_opcode(xreq_opcode[3:2]),
