@@ -3,6 +3,26 @@ source flow/scripts/open.tcl
 open_stage clock_tree
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_routing_layers
 
+# port buffers
+# Repairs before the tree take out the buffer of an input that meets a single gate (the accept
+# gate of fab1_req_valid), and every port that switches must have its buffer.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] eq "clk"} {
+        continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $load] ref_name]
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            puts "route: buffer for [get_full_name $port]"
+            insert_buffer -net $net -buffer_cell $port_buffer_cell -buffer_name port_buffer
+            break
+        }
+    }
+}
+detailed_placement
+
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
