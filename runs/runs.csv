@@ -49,3 +49,6 @@ route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.
 flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
 flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
 flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+route_top_inputs1,phoebe_msc,1dfa4d0,32,detailed route,54142,-81.3,-20051.8,-5.1,0,0,127595,fabric_inputs.rst
+route_top_inputs2,phoebe_msc,7e27de9,32,detailed route,54655,-72.0,-21737.5,-11.8,0,0,127888,fabric_inputs.rst
+route_top_inputs3,phoebe_msc,e0476fa,32,detailed route,54655,-103.2,-40002.9,-28.5,0,0,127240,fabric_inputs.rst
