@@ -140,10 +140,12 @@ route_top_inputs2        7e27de9               -72.0 /        -11.8      not run
                                                -21,737.5
 route_top_inputs3        e0476fa               -103.2 /       -28.5      not run     not run
                                                -40,002.9
+route_top_inputs4        d20a9a8               -63.6 /        -11.4      not run     not run
+                                               -12,006.2
 =======================  ====================  =============  =========  ==========  =========  ===========
 
 Every run took the top from synthesis to detailed routing with no router violations and no overflow.
-Synthesis gave 54,142 cells in run route_top_inputs1 and 54,655 in runs route_top_inputs2 and 3
+Synthesis gave 54,142 cells in run route_top_inputs1 and 54,655 in runs route_top_inputs2 to 4
 (55,506 at freeze). The route stage added 2,313 hold buffers in run route_top_inputs1, against 16,765
 on global-route estimates with the same RTL. The clock tree stage still adds about 25,000, as at
 freeze.
@@ -180,58 +182,74 @@ way. Run route_top_inputs3 repeated its route stage from the same clock tree dat
 buffers put back, and ended 31 ps worse in the flow's report. Its worst paths run through chains of
 small buffers (BUFx2 stages of 60 to 100 ps) that the route stage's setup repair left, and hold
 repair put three buffers on the accept path of port 0 into the queue count, which now misses by
-94.0 ps. The cause of the difference between the two route stages is not found. Its sign-off run was
-queued behind other sign-off runs and had not started at the time limit, so it has no sign-off
-figure.
+94.0 ps. The port buffers are therefore put back at the start of the clock tree stage (commit
+d20a9a8), so that the repairs of the tree and the route stage see them. Run route_top_inputs4 took
+the same detailed placement through both stages with that change, and the route stage then found no
+input without its buffer. Neither run 3 nor run 4 went through sign-off: their runs were queued
+behind the team's other sign-off runs and had not started at the time limit.
 
 The bench (all eleven runs, ``--only lock,design,bench``) passed on commits bb99331 and 7e27de9 (the
 RTL is unchanged since) with the lookup at 6 edges and the hit at 11. ``make test`` passed on both.
-The routed netlists of all three runs were proved equal to the RTL (``make equiv-phoebe_msc
+The routed netlists of all four runs were proved equal to the RTL (``make equiv-phoebe_msc
 EQUIV_STAGE=route``, exit 0).
 
 Worst paths after
 -----------------
 
-In run route_top_inputs2 the head register's worst path comes from the other port's head kind through
-the hubs' pop and no longer from the fabric, and the worst fabric data leg misses by 34.1 ps where it
-missed by 99.1. The response path through the read slot copies misses by 50.1 ps through the egress
-pick (5.9 ps in run route_top_inputs1, with the same RTL on that path), and the worst request path
-now starts at the hub's round-robin register::
+The worst path of each group in the flow's report of run route_top_inputs4 (slow corner, extracted):
 
-    0.7975 v u_hub_east.favour_q[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-    0.9011 ^ remap81115/Y (AND2x6_ASAP7_75t_SL)
+===============================================  ==========  ==============================================
+endpoints                                        slack (ps)  start of the worst path
+===============================================  ==========  ==============================================
+ingress queue slots                              -5.4        ``fab1_req_data[252]``
+ingress issue candidate                          -7.1        ``fab0_req_addr[37]``
+ingress queue count                              +10.7       ``fab0_req_opcode[1]``
+ingress head register                            -47.3       the east hub's response buffer, through the pop
+ingress head prediction                          +25.8       predictor bank 3
+egress output register                           -28.0       ``u_ingress1.head_kind``, through the pick
+``fab0_req_ready``                               -40.8       ``fab0_req_opcode[1]``
+slice 3 crossbar inputs                          -63.6       ``u_ingress0.route_kind_q``
+===============================================  ==========  ==============================================
+
+No fabric input reaches a register on a path that misses by more than 7.1 ps, where they missed by up
+to 104.1 ps at freeze. The worst path of the run takes the request payload from a copy of the west
+ingress's head to slice 3. The copy's select reaches its 150 multiplexers through four buffers, and
+the multiplexer stands 155 ps of wire from the slice's pin::
+
+    0.7945 ^ u_ingress0.route_kind_q[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    0.8989 v remap34721/Y (AND2x6_ASAP7_75t_SL)
     ...
-    1.0605 ^ remap33122/Y (AO22x2_ASAP7_75t_SL)
-    1.1088 ^ load_slew27579/Y (BUFx3_ASAP7_75t_SL)
-    1.1566 ^ rebuffer8985/Y (BUFx3_ASAP7_75t_SL)
-    1.2105 ^ rebuffer34028/Y (BUFx2_ASAP7_75t_SL)
-    -0.0720   slack (VIOLATED)
+    1.0114 ^ rebuffer32248/Y (BUFx6f_ASAP7_75t_SL)
+    1.0539 ^ remap33880/Y (AO22x2_ASAP7_75t_SL)
+    1.0997 ^ rebuffer10852/Y (BUFx3_ASAP7_75t_SL)
+    1.1563 ^ load_slew27162/Y (BUFx3_ASAP7_75t_SL)
+    1.2095 ^ rebuffer34622/Y (BUFx3_ASAP7_75t_SL)
+    -0.0636   slack (VIOLATED)
 
-The lookup path from predictor bank 3 to the ingress's head prediction meets with 25.0 ps, and the
-issue candidate with 2.4 ps.
+In run route_top_inputs1, before the copies, the same group began at the head register itself and
+its select tree took nine buffers (212 ps).
 
 Open
 ----
 
-The route stage still pads some input legs that a session of the same steps finds met: before its
-hold repair, ``u_ingress1.g_entry[2].stored_q[536]`` met hold at the fast corner by 130.5 ps, yet the
-stage put four buffers at its D pin and the routed path meets hold by 110.1 ps and misses setup by
-34.1 ps. The cause is not found.
+The route stage still pads some input legs that a session of the same steps finds met. In run
+route_top_inputs2, before the route stage's hold repair, ``u_ingress1.g_entry[2].stored_q[536]`` met
+hold at the fast corner by 130.5 ps, yet the stage put four buffers at its D pin, and the routed path
+meets hold by 110.1 ps and misses setup by 34.1 ps. The cause is not found.
 
 The head register's data leg from the pins and its select leg from the hubs' pop still share the
 flop's D pin, and the hold delay of the data leg (five cells in the worst case) delays the pop.
 
-The multiplexers that steer the request payload to slice 3 stand about 150 ps of wire from the
-slice's pins, and the payload's select reaches them from the round-robin register through four
-levels of buffers.
+The multiplexers that steer the request payload to slice 3 stand about 155 ps of wire from the
+slice's pins, and nothing in the floorplan holds them near the slice.
 
 ``fab0_req_ready`` depends on the opcode presented, as the interface allows, so the path from
-``fab0_req_opcode`` to it crosses the block in 209 ps less the clock's variation. It missed by 35.9 ps
-in the flow's report of run route_top_inputs2.
+``fab0_req_opcode`` to it crosses the block in 209 ps less the clock's variation. It missed by 40.8 ps
+in the flow's report of run route_top_inputs4.
 
 Three pins of the response buffers of the east hub exceed the slew limit (0.330 ns against 0.320 ns)
 in run route_top_inputs1, and 91 scan inputs miss hold by up to 4.7 ps in the shift mode. Neither
-was checked on runs route_top_inputs2 and 3.
+was checked on runs route_top_inputs2 to 4, which had no sign-off run.
 
 The run with the RTL changes alone, on the route stage of freeze, was not timed, because the route
 stage was rebuilt with the new hold repair before its report was taken. Its route stage added 16,765

@@ -52,3 +52,4 @@ flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_sign
 route_top_inputs1,phoebe_msc,1dfa4d0,32,detailed route,54142,-81.3,-20051.8,-5.1,0,0,127595,fabric_inputs.rst
 route_top_inputs2,phoebe_msc,7e27de9,32,detailed route,54655,-72.0,-21737.5,-11.8,0,0,127888,fabric_inputs.rst
 route_top_inputs3,phoebe_msc,e0476fa,32,detailed route,54655,-103.2,-40002.9,-28.5,0,0,127240,fabric_inputs.rst
+route_top_inputs4,phoebe_msc,d20a9a8,32,detailed route,54655,-63.6,-12006.2,-11.4,0,0,127632,fabric_inputs.rst
