@@ -70,9 +70,9 @@ valids.
 The eight BUFx2 cells of the second path came from the route stage, which repaired hold on
 parasitics estimated from global routes. On the freeze database those estimates put the gated clock
 of an ingress queue slot about 100 ps later than extraction does, at both corners, while at the fast
-corner the placement estimates came within 2 ps of it. The fast corner's clock arrival at one register of the
-slot (bit 278 on the clock tree database, bit 279 of the same slot after routing) and the hold slack of
-its fabric input before the route stage's repair were:
+corner the placement estimates came within 2 ps of it. The fast corner's clock arrival at one
+register of the slot (bit 278 on the clock tree database, bit 279 of the same slot after routing) and
+the hold slack of its fabric input before the route stage's repair were:
 
 ==============================  ===============  =========
 parasitics                      clock (ps)       hold (ps)
