@@ -57,3 +57,7 @@ eco_slice,msc_slice,8b50cf1,32,eco,80625,0.0,0.0,7.7,0,0,18675,eco.rst
 eco_top,phoebe_msc,8b50cf1,32,eco,55506,-71.4,-27709.0,-6.3,0,0,130642,eco.rst
 flat_eco_func_slow,both,8b50cf1,32,flat timing,,-71.4,-43314.9,5.2,,,,eco.rst
 flat_eco_func_fast,both,8b50cf1,32,flat timing,,0.0,0.0,-8.7,,,,eco.rst
+route_top_inputs1,phoebe_msc,1dfa4d0,32,detailed route,54142,-81.3,-20051.8,-5.1,0,0,127595,fabric_inputs.rst
+route_top_inputs2,phoebe_msc,7e27de9,32,detailed route,54655,-72.0,-21737.5,-11.8,0,0,127888,fabric_inputs.rst
+route_top_inputs3,phoebe_msc,e0476fa,32,detailed route,54655,-103.2,-40002.9,-28.5,0,0,127240,fabric_inputs.rst
+route_top_inputs4,phoebe_msc,d20a9a8,32,detailed route,54655,-63.6,-12006.2,-11.4,0,0,127632,fabric_inputs.rst

@@ -7,6 +7,13 @@ file mkdir $build/reports
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+
+# Global routes price the top's gated clock branches about 100 ps later than extraction does,
+# where placement estimates come within a few ps of it, so the top repairs hold on placement
+# estimates. On global routes it padded fabric inputs that already met hold.
+if {$hold_parasitics eq "placement"} {
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -51,6 +51,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 8
+set hold_parasitics global_routing
 
 # routing
 set fill_cells {

@@ -47,6 +47,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 10
+set hold_parasitics placement
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
 set clock_branch_step 130.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
