@@ -16,6 +16,7 @@ module dram_model #(
   input  logic         stray_request,
   input  int           stall_percent,
   input  int           read_delay,
+  input  int           extra_latency,
   output logic         seen_valid,
   output logic         seen_write,
   output logic [22:0]  seen_set,
@@ -161,12 +162,13 @@ module dram_model #(
                            beats.size(), WRITE_DATA_WAIT));
             late_reported = 1;
           end
-        end else if (returns.size() < RETURN_DEPTH) begin
+        // a longer round trip gets a deeper return queue, so that bursts still return one every two cycles
+        end else if (returns.size() < RETURN_DEPTH + extra_latency / 2) begin
           // an if, not ?:, because the simulator reads a missing key's default, which random start fills
           if (storage.exists(int'(head.set))) burst = storage[int'(head.set)];
           else burst = '0;
           entry.burst = burst;
-          entry.due = head.t + LATENCY + read_delay;
+          entry.due = head.t + LATENCY + extra_latency + read_delay;
           if (entry.due < last_due + 2) entry.due = last_due + 2;
           last_due = entry.due;
           returns.push_back(entry);

@@ -60,6 +60,7 @@ module msc_tb;
   int                dram_errors[4];
   int                dram_stall[4] = '{0, 0, 0, 0};
   int                read_delay[4] = '{0, 0, 0, 0};
+  int                extra_latency[4] = '{0, 0, 0, 0};
 
   phoebe_msc dut (
     .clk             (clk),
@@ -130,6 +131,10 @@ module msc_tb;
     .dram3_wr_data   (wr_data[3])
   );
 
+  // added read latency that takes the round trip from about 26 cycles to about 50
+  localparam int LONG_ROUND_TRIP_EXTRA = 24;
+  localparam int WRITE_RATE_REQUESTS = 256;
+
   for (genvar n = 0; n < 4; n++) begin : gen_dram
     dram_model #(.CHANNEL(n), .LATENCY(24)) u_dram (
       .clk           (clk),
@@ -146,6 +151,7 @@ module msc_tb;
       .stray_request (stray_request[n]),
       .stall_percent (dram_stall[n]),
       .read_delay    (read_delay[n]),
+      .extra_latency (extra_latency[n]),
       .seen_valid    (seen_valid[n]),
       .seen_write    (seen_write[n]),
       .seen_set      (seen_set[n]),
@@ -193,6 +199,15 @@ module msc_tb;
   longint      last_beat_cycle[4] = '{-1, -1, -1, -1};
   longint      first_cmd_cycle[4] = '{-1, -1, -1, -1};
   bit          watch_cmd[4] = '{0, 0, 0, 0};
+
+  // write burst starts and read round trips on the DRAM pins
+  int          write_parity[4] = '{0, 0, 0, 0};
+  bit          watch_writes = 0;
+  longint      write_starts[4][$];
+  longint      read_accepts[4][$];
+  bit          watch_round_trip = 0;
+  longint      round_trip_sum = 0;
+  int          round_trip_count = 0;
 
   bit          rsp_waiting[2] = '{0, 0};
   response_t   rsp_held[2];
@@ -385,7 +400,11 @@ module msc_tb;
       for (int k = 0; k < 256; k++) id_busy[p][k] = 0;
       if (presenting[p] >= 0) id_busy[p][board.reqs[presenting[p]].id] = 1;
     end
-    for (int n = 0; n < 4; n++) beat_parity[n] = 0;
+    for (int n = 0; n < 4; n++) begin
+      beat_parity[n] = 0;
+      write_parity[n] = 0;
+      read_accepts[n].delete();
+    end
     bist_window_from = -1;
     bist_window_to = -1;
   endtask
@@ -604,9 +623,23 @@ module msc_tb;
           board.dram_read(n, seen_set[n]);
         end
       end
+      if (rst_n && cmd_valid[n] && cmd_ready[n] && !cmd_write[n]) read_accepts[n].push_back(cycle);
       if (rd_valid[n]) begin
         beat_parity[n] = 1 - beat_parity[n];
-        if (beat_parity[n] == 0) last_beat_cycle[n] = cycle;
+        if (beat_parity[n] == 0) begin
+          last_beat_cycle[n] = cycle;
+          if (read_accepts[n].size() != 0) begin
+            if (watch_round_trip) begin
+              round_trip_sum += cycle - read_accepts[n][0];
+              round_trip_count++;
+            end
+            void'(read_accepts[n].pop_front());
+          end
+        end
+      end
+      if (rst_n && wr_valid[n] && wr_ready[n]) begin
+        if (write_parity[n] == 0 && watch_writes) write_starts[n].push_back(cycle);
+        write_parity[n] = 1 - write_parity[n];
       end
       if (watch_cmd[n] && cmd_valid[n] && first_cmd_cycle[n] < 0) first_cmd_cycle[n] = cycle;
     end
@@ -749,6 +782,7 @@ module msc_tb;
     logic [127:0] after_lookups;
     logic [127:0] before_second;
     logic [127:0] after_second;
+    line_t first_data[logic [39:0]];
     int rq;
     int first;
     int total;
@@ -774,6 +808,7 @@ module msc_tb;
       all_lines = {all_lines, slice_lines[s]};
     end
     foreach (all_lines[i]) begin
+      first_data[all_lines[i]] = latest_written[all_lines[i]];
       while (in_flight(i % 2) >= 16) @(posedge clk);
       send(i % 2, OP_WRITEBACK, all_lines[i], latest_written[all_lines[i]], rq);
     end
@@ -786,17 +821,72 @@ module msc_tb;
         for (int p = 0; p < 2; p++) stream[p].push_back(slice_lines[(s + 2 * p) % 4][(k * 37 + p * 11) % 96]);
       end
     end
-    // one slow pass over every line corrects any prediction whose update was dropped while writing
-    for (int i = 0; i < slice_lines[0].size(); i += 2) begin
-      while (in_flight(0) >= 4) @(posedge clk);
-      send(0, OP_LOOKUP, slice_lines[0][i], '0, rq);
-    end
-    wait_quiet();
-    repeat (64) @(posedge clk);
+    workload_training(slice_lines[0]);
     cfg_read(CFG_LOOKUPS, before_lookups);
     cfg_read(CFG_SECOND_PROBES, before_second);
     total = board.lookups_answered;
     first = board.answer_times.size();
+    round_trip_sum = 0;
+    round_trip_count = 0;
+    watch_round_trip = 1;
+    workload_stream(stream);
+    watch_round_trip = 0;
+    $display("FIGURE lookups_per_kcycle %0d", answer_rate(first + 500, first + 2500));
+    $display("bench: workload DRAM round trip %0d cycles", round_trip_sum / round_trip_count);
+    cfg_read(CFG_LOOKUPS, after_lookups);
+    cfg_read(CFG_SECOND_PROBES, after_second);
+    if (after_lookups - before_lookups != 128'(board.lookups_answered - total))
+      fail($sformatf("LOOKUPS advanced by %0d over %0d lookups", after_lookups - before_lookups,
+                     board.lookups_answered - total));
+    $display("bench: workload second probes %0d of %0d lookups", after_second - before_second,
+             board.lookups_answered - total);
+    if (after_second != before_second)
+      fail($sformatf("trained lookups took %0d second probes", after_second - before_second));
+
+    // mixed tail: rewrites move lines between the formats and displace pairs
+    random_traffic(all_lines, 150, 6, 1, 3, 16);
+    wait_quiet();
+    // the activity for power ends here, before the phase at the long round trip
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+
+    // The same stream with every read taking about 50 cycles from the command's accept to its last
+    // beat, where 32 queue entries are just enough for a lookup every two cycles in each slice.
+    foreach (all_lines[i]) begin
+      while (in_flight(i % 2) >= 16) @(posedge clk);
+      send(i % 2, OP_WRITEBACK, all_lines[i], first_data[all_lines[i]], rq);
+    end
+    wait_quiet();
+    extra_latency = '{LONG_ROUND_TRIP_EXTRA, LONG_ROUND_TRIP_EXTRA, LONG_ROUND_TRIP_EXTRA, LONG_ROUND_TRIP_EXTRA};
+    workload_training(slice_lines[0]);
+    cfg_read(CFG_SECOND_PROBES, before_second);
+    first = board.answer_times.size();
+    round_trip_sum = 0;
+    round_trip_count = 0;
+    watch_round_trip = 1;
+    workload_stream(stream);
+    watch_round_trip = 0;
+    cfg_read(CFG_SECOND_PROBES, after_second);
+    extra_latency = '{0, 0, 0, 0};
+    $display("FIGURE round_trip_cycles_long %0d", round_trip_sum / round_trip_count);
+    $display("FIGURE lookups_per_kcycle_long_round_trip %0d", answer_rate(first + 500, first + 2500));
+    if (after_second != before_second)
+      fail($sformatf("trained lookups at the long round trip took %0d second probes", after_second - before_second));
+    end_run();
+  endtask
+
+  // one slow pass over every line corrects any prediction whose update was dropped while writing
+  task automatic workload_training(input logic [39:0] lines[$]);
+    int rq;
+    for (int i = 0; i < lines.size(); i += 2) begin
+      while (in_flight(0) >= 4) @(posedge clk);
+      send(0, OP_LOOKUP, lines[i], '0, rq);
+    end
+    wait_quiet();
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic workload_stream(input logic [39:0] stream[2][$]);
+    int rq;
     for (int round = 0; round < 4; round++) begin
       fork
         for (int i = 0; i < stream[0].size(); i++) begin
@@ -810,20 +900,68 @@ module msc_tb;
       join
     end
     wait_quiet();
-    $display("FIGURE lookups_per_kcycle %0d", answer_rate(first + 500, first + 2500));
-    cfg_read(CFG_LOOKUPS, after_lookups);
-    cfg_read(CFG_SECOND_PROBES, after_second);
-    if (after_lookups - before_lookups != 128'(board.lookups_answered - total))
-      fail($sformatf("LOOKUPS advanced by %0d over %0d lookups", after_lookups - before_lookups,
-                     board.lookups_answered - total));
-    $display("bench: workload second probes %0d of %0d lookups", after_second - before_second,
-             board.lookups_answered - total);
-    if (after_second != before_second)
-      fail($sformatf("trained lookups took %0d second probes", after_second - before_second));
+  endtask
 
-    // mixed tail: rewrites move lines between the formats and displace pairs
-    random_traffic(all_lines, 150, 6, 1, 3, 16);
+  // Installs and writebacks back to back, each slice taking one every two cycles from the two ports in
+  // turn. Every line has one set under both indexes and a set of its own, so each request reads one
+  // burst and writes one, and the write channel must then carry a burst every two cycles.
+  task automatic run_write_rate();
+    logic [39:0] lines[4][$];
+    logic [22:0] set;
+    logic [9:0] tag;
+    int count;
+    int interval;
+    int worst;
+    bring_up(5'h0c, WRITE_RATE_REQUESTS);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < WRITE_RATE_REQUESTS; k++) begin
+        set = 23'(k);
+        tag = 10'(37 * k + 101 * s);
+        tag[0] = set[0];
+        lines[s].push_back(line_addr(instance_number, 2'(s), raw_lnum(tag, set)));
+      end
+    end
+    watch_writes = 1;
+    for (int n = 0; n < 4; n++) write_starts[n].delete();
+    fork
+      write_rate_port(0, lines);
+      write_rate_port(1, lines);
+    join
+    wait_quiet();
+    watch_writes = 0;
+
+    // mean interval over the middle of each channel's bursts, in hundredths of a cycle
+    worst = 0;
+    for (int n = 0; n < 4; n++) begin
+      count = write_starts[n].size();
+      if (count != WRITE_RATE_REQUESTS) begin
+        fail($sformatf("write_rate: channel %0d carried %0d write bursts, expected %0d", n, count,
+                       WRITE_RATE_REQUESTS));
+        continue;
+      end
+      interval = int'((write_starts[n][count - 33] - write_starts[n][32]) * 100 / (count - 65));
+      $display("bench: write_rate channel %0d, %0d bursts, %0d.%02d cycles between bursts", n, count,
+               interval / 100, interval % 100);
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE write_burst_interval_cycles %0d.%02d", worst / 100, worst % 100);
+    if (worst > 200)
+      fail($sformatf("write_rate: write bursts %0d.%02d cycles apart, against one every two cycles",
+                     worst / 100, worst % 100));
     end_run();
+  endtask
+
+  task automatic write_rate_port(input int port, input logic [39:0] lines[4][$]);
+    logic [39:0] line;
+    int rq;
+    for (int k = port; k < WRITE_RATE_REQUESTS; k += 2) begin
+      for (int s = 0; s < 4; s++) begin
+        line = lines[(s + 2 * port) % 4][k];
+        while (in_flight(port) >= 64) @(posedge clk);
+        if (k % 4 < 2) send(port, OP_WRITEBACK, line, make_any(), rq);
+        else send(port, OP_INSTALL, line, install_data(line), rq);
+      end
+    end
   endtask
 
   task automatic run_latency();
@@ -1527,6 +1665,17 @@ module msc_tb;
     done_cycle = cycle;
   endtask
 
+  task automatic bist_coupling(input string name, input int aggressor, input int victim, input bit trigger,
+                               input logic [127:0] macros);
+    longint done_cycle;
+    $display("bench: case %s", name);
+    sram_fault_pkg::add_coupling("u_macro", aggressor, victim, 13, trigger, 1'b1);
+    bist_start(macros);
+    bist_wait(macros, 20000, done_cycle);
+    cfg_expect(CFG_BIST_FAIL, macros, $sformatf("BIST_FAIL with a coupling fault in every macro (%s)", name));
+    sram_fault_pkg::clear_couplings();
+  endtask
+
   task automatic run_mbist();
     logic [39:0] pool[$];
     logic [127:0] value;
@@ -1540,12 +1689,15 @@ module msc_tb;
     random_traffic(pool, 60, 4, 3, 3, 4);
     wait_quiet();
 
-    // one stuck bit in write buffer bank 3 of slice 2
+    // one stuck bit in write buffer bank 3 of slice 2, and coupling faults in predictor bank 1
+    // (aggressor above its victim) and return buffer bank 6 of slice 0 (aggressor below)
     faulty = 4 + 18 * 2 + 9 + 3;
     sram_fault_pkg::stuck_path = "u_slice2.u_wbuf.u_bank3.u_macro";
     sram_fault_pkg::stuck_word = 37;
     sram_fault_pkg::stuck_bit = 21;
     sram_fault_pkg::stuck_value = 1'b1;
+    sram_fault_pkg::add_coupling("u_predictor.u_bank1.u_sram.u_macro", 203, 58, 77, 1'b1, 1'b1);
+    sram_fault_pkg::add_coupling("u_slice0.u_rbuf.u_bank6.u_macro", 9, 50, 40, 1'b1, 1'b1);
     all_macros = '0;
     all_macros[75:0] = '1;
     request_timeout = 30000;
@@ -1557,9 +1709,12 @@ module msc_tb;
     $display("FIGURE mbist_cycles %0d", done_cycle - bist_started);
     value = '0;
     value[faulty] = 1'b1;
-    cfg_expect(CFG_BIST_FAIL, value, "BIST_FAIL with one stuck bit");
+    value[1] = 1'b1;
+    value[4 + 6] = 1'b1;
+    cfg_expect(CFG_BIST_FAIL, value, "BIST_FAIL with one stuck bit and two coupling faults");
     cfg_expect(CFG_BIST_DONE, all_macros, "BIST_DONE");
     sram_fault_pkg::stuck_path = "";
+    sram_fault_pkg::clear_couplings();
     wait_done(rq);
     if (board.reqs[rq].t_acc < bist_window_to) fail("port 1 accepted a lookup during MBIST");
     cfg_expect(CFG_STATUS, 128'h5, "STATUS after MBIST");
@@ -1578,6 +1733,13 @@ module msc_tb;
     bist_wait(all_macros, 20000, done_cycle);
     cfg_expect(CFG_BIST_FAIL, all_macros, "BIST_FAIL with word 0 stuck at 1 in every macro");
     sram_fault_pkg::stuck_path = "";
+
+    // Each coupling fault below sits in every macro and is found by one March element alone: a rise
+    // of a lower aggressor by element 1 (up), a rise of a higher one by element 3 (down), and a fall
+    // of a lower one by the final read of element 5, which must read every word.
+    bist_coupling("coupling_rise_below", 20, 41, 1'b1, all_macros);
+    bist_coupling("coupling_rise_above", 41, 20, 1'b1, all_macros);
+    bist_coupling("coupling_fall_below", 20, 41, 1'b0, all_macros);
 
     // element 5 reads a 64-deep macro once a word, so a buffer-only run ends 64 cycles after it starts;
     // the predictor bits keep the values of the run before
@@ -1755,6 +1917,7 @@ module msc_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "write_rate": run_write_rate();
       "random": run_random(seed);
       "collide": run_collide();
       "reset": run_reset();

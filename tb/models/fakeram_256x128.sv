@@ -28,6 +28,14 @@ module fakeram_256x128
     return matched && address == stuck_word;
   endfunction
 
+  // coupling faults of this instance, matched again when the bench changes them
+  int coupling_seen = -1;
+  int coupling_here[$];
+  bit coupled;
+  int coupled_word;
+  int coupled_bit;
+  bit coupled_value;
+
   // single port, a write cycle does not read and the output holds
   always @(posedge clk) begin
     if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
@@ -37,6 +45,24 @@ module fakeram_256x128
       rd_out <= 'x;
     end else if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+      if (coupling_seen != coupling_version) begin
+        coupling_seen = coupling_version;
+        couplings_at(instance_path, coupling_here);
+      end
+      coupled = 1'b0;
+      foreach (coupling_here[i]) begin
+        int fault;
+        fault = coupling_here[i];
+        if (int'(addr_in) == coupling_aggressor[fault] &&
+            memory[addr_in][coupling_bit[fault]] === !coupling_trigger[fault] &&
+            wd_in[coupling_bit[fault]] === coupling_trigger[fault]) begin
+          coupled = 1'b1;
+          coupled_word = coupling_victim[fault];
+          coupled_bit = coupling_bit[fault];
+          coupled_value = coupling_forced[fault];
+        end
+      end
+      if (coupled) memory[coupled_word][coupled_bit] <= coupled_value;
     end else if (ce_in) begin
       word = memory[addr_in];
       if (faulty(addr_in)) begin

@@ -31,6 +31,15 @@ module fakeregfile_64x64
     return matched && address == stuck_word;
   endfunction
 
+  // coupling faults of this instance, matched again when the bench changes them
+  int          coupling_seen = -1;
+  int          coupling_here[$];
+  logic [63:0] written;
+  bit          coupled;
+  int          coupled_word;
+  int          coupled_bit;
+  bit          coupled_value;
+
   // masked write
   always @(posedge wclk) begin
     if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
@@ -38,7 +47,26 @@ module fakeregfile_64x64
         memory[entry] <= 'x;
       end
     end else if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      written = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= written;
+      if (coupling_seen != coupling_version) begin
+        coupling_seen = coupling_version;
+        couplings_at(instance_path, coupling_here);
+      end
+      coupled = 1'b0;
+      foreach (coupling_here[i]) begin
+        int fault;
+        fault = coupling_here[i];
+        if (int'(waddr_in) == coupling_aggressor[fault] &&
+            memory[waddr_in][coupling_bit[fault]] === !coupling_trigger[fault] &&
+            written[coupling_bit[fault]] === coupling_trigger[fault]) begin
+          coupled = 1'b1;
+          coupled_word = coupling_victim[fault];
+          coupled_bit = coupling_bit[fault];
+          coupled_value = coupling_forced[fault];
+        end
+      end
+      if (coupled) memory[coupled_word][coupled_bit] <= coupled_value;
     end
   end
 
