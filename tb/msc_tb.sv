@@ -134,6 +134,8 @@ module msc_tb;
   // added read latency that takes the round trip from about 26 cycles to about 50
   localparam int LONG_ROUND_TRIP_EXTRA = 24;
   localparam int WRITE_RATE_REQUESTS = 256;
+  localparam int HELD_WORD_FIRST = 64;
+  localparam int HELD_WORD_LAST = 77;
 
   for (genvar n = 0; n < 4; n++) begin : gen_dram
     dram_model #(.CHANNEL(n), .LATENCY(24)) u_dram (
@@ -1188,6 +1190,32 @@ module msc_tb;
       check_probes(0, OP_LOOKUP, x, '0, 0);
     end
 
+    // A word read for a lookup just before an update writes it is replaced by the written word as it
+    // is loaded. Port 1 reads the word of a page that a writeback on port 0 moves to its BAI index, at
+    // each offset around that update, and its next lookup of the moved line must then predict BAI.
+    $display("bench: case held_word_around_update");
+    for (int b = 0; b < 4; b++) begin
+      for (int d = HELD_WORD_FIRST; d <= HELD_WORD_LAST; d++) begin
+        l = 33'({$urandom(), $urandom()});
+        l[0] = !l[23];
+        x = line_addr(instance_number, 2'(d), l);
+        l[17:16] = l[17:16] ^ page_hash(x)[1:0] ^ 2'(b);
+        x = line_addr(instance_number, 2'(d), l);
+        // the neighbouring page of the same word, one probe whatever its prediction
+        y = x;
+        y[8] = !y[8];
+        y[0] = y[30];
+        wait_quiet();
+        send(0, OP_WRITEBACK, x, make_compressible(), rq_writeback);
+        while (!board.reqs[rq_writeback].accepted) @(posedge clk);
+        repeat (d) @(posedge clk);
+        send(1, OP_LOOKUP, y, '0, rq_lookup);
+        wait_done(rq_writeback);
+        wait_done(rq_lookup);
+        check_probes(1, OP_LOOKUP, x, '0, 0);
+      end
+    end
+
     // counterexample 1: a miss on port 0 waits for the VICTIM held at port 1
     $display("bench: case victim_before_miss");
     for (int k = 0; k < 4; k++) begin
@@ -1689,14 +1717,14 @@ module msc_tb;
     random_traffic(pool, 60, 4, 3, 3, 4);
     wait_quiet();
 
-    // one stuck bit in write buffer bank 3 of slice 2, and coupling faults in predictor bank 1
+    // one stuck bit in write buffer bank 3 of slice 2, and coupling faults in predictor bank 2
     // (aggressor above its victim) and return buffer bank 6 of slice 0 (aggressor below)
     faulty = 4 + 18 * 2 + 9 + 3;
     sram_fault_pkg::stuck_path = "u_slice2.u_wbuf.u_bank3.u_macro";
     sram_fault_pkg::stuck_word = 37;
     sram_fault_pkg::stuck_bit = 21;
     sram_fault_pkg::stuck_value = 1'b1;
-    sram_fault_pkg::add_coupling("u_predictor.u_bank1.u_sram.u_macro", 203, 58, 77, 1'b1, 1'b1);
+    sram_fault_pkg::add_coupling("u_predictor.u_bank2.u_sram.u_macro", 203, 58, 77, 1'b1, 1'b1);
     sram_fault_pkg::add_coupling("u_slice0.u_rbuf.u_bank6.u_macro", 9, 50, 40, 1'b1, 1'b1);
     all_macros = '0;
     all_macros[75:0] = '1;
@@ -1709,7 +1737,7 @@ module msc_tb;
     $display("FIGURE mbist_cycles %0d", done_cycle - bist_started);
     value = '0;
     value[faulty] = 1'b1;
-    value[1] = 1'b1;
+    value[2] = 1'b1;
     value[4 + 6] = 1'b1;
     cfg_expect(CFG_BIST_FAIL, value, "BIST_FAIL with one stuck bit and two coupling faults");
     cfg_expect(CFG_BIST_DONE, all_macros, "BIST_DONE");
