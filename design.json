@@ -67,6 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=write_rate",
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -16,6 +16,8 @@ gds = "$build/msc_slice/final.gds"
 # the pins are the feed points.
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+# the workload run ends with a phase at a longer DRAM round trip, which is left out
+to_ns = "workload_end_ns"
 
 [[mode]]
 name = "func"

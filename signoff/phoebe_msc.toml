@@ -22,6 +22,8 @@ gds = "$build/phoebe_msc/final.gds"
 # strip's ends.
 [power]
 macro_mw.fakeram_256x128 = 4.0
+# the workload run ends with a phase at a longer DRAM round trip, which is left out
+to_ns = "workload_end_ns"
 sources.VDD = [
     ["M9", 33.28, 33.28], ["M9", 83.28, 33.28], ["M9", 133.28, 33.28], ["M9", 183.28, 33.28], ["M9", 233.28, 33.28], ["M9", 283.28, 33.28], ["M9", 333.28, 33.28], ["M9", 383.28, 33.28], ["M9", 433.28, 33.28], ["M9", 483.28, 33.28], ["M9", 533.28, 33.28], ["M9", 583.28, 33.28], ["M9", 633.28, 33.28], ["M9", 683.28, 33.28], ["M9", 733.28, 33.28],
     ["M9", 33.28, 83.28], ["M9", 83.28, 83.28], ["M9", 133.28, 83.28], ["M9", 183.28, 83.28], ["M9", 233.28, 83.28], ["M9", 283.28, 83.28], ["M9", 333.28, 83.28], ["M9", 383.28, 83.28], ["M9", 433.28, 83.28], ["M9", 483.28, 83.28], ["M9", 533.28, 83.28], ["M9", 583.28, 83.28], ["M9", 633.28, 83.28], ["M9", 683.28, 83.28], ["M9", 733.28, 83.28],
