@@ -1377,6 +1377,27 @@ module msc_tb;
       if (board.reqs[rq_second].rsp_opcode != RSP_HIT || board.reqs[rq_second].rsp_data != v2)
         fail("D4: the second lookup did not see the writeback");
     end
+
+    // Every queue entry of a slice holds a request while its command channel is stalled, and the
+    // channel then takes commands at random, so many entries want a command in the same cycles.
+    $display("bench: case full_queue_commands");
+    for (int s = 0; s < 4; s++) begin
+      acked_lines.delete();
+      for (int g = 0; g < 32; g++) begin
+        x = line_at(s, 10'h154, 5'(g), g[0]);
+        acked_lines.push_back(x);
+        send(g % 2, OP_WRITEBACK, x, g % 3 == 0 ? make_compressible() : make_incompressible(), rq);
+      end
+      wait_quiet();
+      for (int round = 0; round < 2; round++) begin
+        dram_stall[s] = 100;
+        for (int i = 0; i < 48; i++) send(i % 2, OP_LOOKUP, acked_lines[(i * 7 + round) % 32], '0, rq);
+        repeat (120) @(posedge clk);
+        dram_stall[s] = 40 + 30 * round;
+        wait_quiet();
+      end
+      dram_stall[s] = 0;
+    end
     end_run();
   endtask
 
