@@ -853,8 +853,10 @@ module msc_tb;
 
     // The same stream with every read taking about 50 cycles from the command's accept to its last
     // beat, where 32 queue entries are just enough for a lookup every two cycles in each slice.
+    // lines are now present in either format, so a writer waits for a writer of a shared set on the
+    // other port, whose order against it the scoreboard could not know
     foreach (all_lines[i]) begin
-      while (in_flight(i % 2) >= 16) @(posedge clk);
+      while (in_flight(i % 2) >= 16 || writer_blocked(i % 2, all_lines[i])) @(posedge clk);
       send(i % 2, OP_WRITEBACK, all_lines[i], first_data[all_lines[i]], rq);
     end
     wait_quiet();
