@@ -1036,6 +1036,39 @@ module msc_tb;
       while (in_flight(1 - i % 2) >= 8) @(posedge clk);
       send(1 - i % 2, OP_LOOKUP, codec_lines[i], '0, rq);
     end
+
+    // B8D2 lines whose 16-bit deltas carry or borrow from bit 16 up to bit j, in every element after
+    // the base, so that the elements of the second half are measured against a base of the first
+    $display("bench: case b8d2_long_carry");
+    wait_quiet();
+    codec_lines.delete();
+    for (int i = 0; i < 16; i++) begin
+      line_t d;
+      logic [63:0] base;
+      logic [3:0] enc;
+      int size;
+      payload_t payload;
+      int j;
+      j = 17 + (i * 11) % 47;
+      base = {$urandom(), $urandom()};
+      base = (base >> j) << j;
+      if (i % 2 == 0) base = base | ((64'd1 << j) - 64'h1234);
+      else base = base | 64'h0321;
+      d = '0;
+      d[63:0] = base;
+      for (int e = 1; e < 8; e++) begin
+        logic [63:0] delta;
+        delta = 64'h1300 + 64'(e * 'h0d00);
+        d[64 * e +: 64] = i % 2 == 0 ? base + delta : base - delta;
+      end
+      compress(d, enc, size, payload);
+      if (enc != ENC_B8D2) fail($sformatf("b8d2_long_carry: test line %0d takes encoding %0d, not B8D2", i, enc));
+      line = line_at(i % 4, 10'h3e0 + 10'(i / 4), 5'(16 + i), 1'b0);
+      request(i % 2, OP_WRITEBACK, line, d, rq);
+      request(1 - i % 2, OP_LOOKUP, line, '0, rq);
+      if (board.reqs[rq].rsp_opcode != RSP_HIT || board.reqs[rq].rsp_data != d)
+        fail($sformatf("b8d2_long_carry: line %0d did not hit with its data", i));
+    end
     end_run();
   endtask
 
