@@ -42,7 +42,8 @@ First review
      - The hash is computed at the ingress. Each bank holds the last word read for each port, reads of
        one word are merged, and updates are written by read-modify-write in idle cycles, refreshing the
        held words.
-     - ``workload`` (``lookups_per_kcycle``), and ``random_pages`` with its rate stated in the plan
+     - ``workload`` (``lookups_per_kcycle``), ``random_pages`` with its rate stated in the plan, and
+       ``collide`` with a lookup at each offset around an update of its word (``held_word_around_update``)
    * - R4
      - The crossbar's centre cut is about 2,260 wires, not 1,100. Upright predictor macros in the middle
        of the strip leave only M6 over 84 um, about 1,440 tracks.

@@ -710,10 +710,10 @@ later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,0
 
 Throughput. The slice's channel interface carries a read burst every two cycles (1.42 ns), faster than
 the 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
-returns bursts at that rate. Write bursts of installs and writebacks leave at one every three cycles
-(see Known deviations). The predictor sustains two lookups a cycle within pages. For random pages both
-ports' lookups fall in one bank with probability 1/4, and one of them then waits a cycle, so the
-estimate is 1.75 lookups a cycle.
+returns bursts at that rate. Write bursts of installs and writebacks leave on average 8.01 cycles apart
+when installs come back to back (see Known deviations). The predictor sustains two lookups a cycle within
+pages. For random pages both ports' lookups fall in one bank with probability 1/4, and one of them then
+waits a cycle, so the estimate is 1.75 lookups a cycle.
 
 Request queue. An entry is held from the slice input register to the tag check of its last read, about
 ten cycles longer than the read round trip from the command's accept to the last beat. The 32 entries
@@ -769,7 +769,12 @@ about 11.9 ms.
      - 11 (run record Sign-off at RTL freeze)
    * - lookups per 1,000 cycles, workload
      - 2,000
-     - 2,000 (run record Sign-off at RTL freeze)
+     - 2,000 (run record Sign-off at RTL freeze), 1,798 at a DRAM round trip of 50 cycles (run record
+       Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
+   * - write channel, cycles between bursts of installs
+     - 2
+     - 8.01 (run record Mutants, coverage and the four-state reset check, section Write rate and
+       coupling faults)
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
@@ -803,12 +808,15 @@ manual.
 
 The testbench works at the top level and is written from this specification by someone other than the
 RTL's author. It has a DRAM model per pseudo-channel that returns a burst every two cycles, is reset by
-``rst_n`` and starts empty. On the command and write channels the model holds ready high for several
-cycles at a time and drops it at random, and it checks that every command and write beat is taken
-exactly once. The SRAM models read a fault setting from a package of the testbench, so the
-bench never reaches inside the design. Every run configures a nonzero INSTANCE and checks the rebuilt
-VICTIM addresses against the reference model. The slices are tested where they stand, by the top's bench.
-A run is chosen with the plusarg ``+test=NAME``.
+``rst_n`` and starts empty. Its round trip, from the accept of a read command to the last beat of its
+burst, is 26 cycles, and a run can add latency to every read, with a deeper return queue so that bursts
+still return at the full rate. On the command and write channels the model holds ready high for several
+cycles at a time and drops it at random, and it checks that every command and write beat is taken exactly
+once. The SRAM models read their faults from a package of the testbench, so the bench never reaches
+inside the design. A fault is a stuck bit, or a coupling fault in which a write that takes a bit of the
+aggressor word to a set value forces the same bit of the victim word. Every run configures a nonzero
+INSTANCE and checks the rebuilt VICTIM addresses against the reference model. The slices are tested where
+they stand, by the top's bench. A run is chosen with the plusarg ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -819,8 +827,15 @@ A run is chosen with the plusarg ``+test=NAME``.
      - figures
    * - workload
      - sustained lookups spread over the slices with correct predictions and compressible data, with
-       activity for power
-     - ``lookups_per_kcycle`` (at least 2,000)
+       activity for power up to ``workload_end_ns``, then the same stream at a DRAM round trip of 50
+       cycles
+     - ``lookups_per_kcycle`` (at least 2,000), ``lookups_per_kcycle_long_round_trip``,
+       ``round_trip_cycles_long``
+   * - write_rate
+     - installs and writebacks back to back, a request every two cycles for each slice, each line at a
+       set of its own that is the same under both indexes
+     - ``write_burst_interval_cycles``, the mean over the middle of each channel's 256 bursts (at
+       most 2)
    * - latency
      - single lookups and hits on an idle block
      - ``lookup_latency_cycles``, ``hit_latency_cycles``, ``width_bytes``
@@ -829,7 +844,9 @@ A run is chosen with the plusarg ``+test=NAME``.
        ``+seed=1`` and ``+seed=2``
      -
    * - collide
-     - directed collisions on one line and on one pair, in the orders of the design review
+     - directed collisions on one line and on one pair, in the orders of the design review, a
+       lookup of the neighbouring page at each offset around a predictor update, and every queue
+       entry of a slice waiting on a stalled command channel
      -
    * - reset
      - reset in mid-traffic with responses pending in the slices, the sweep, a stray read beat, an access
@@ -840,8 +857,10 @@ A run is chosen with the plusarg ``+test=NAME``.
        (during a sweep, a BIST drain and MBIST)
      -
    * - mbist
-     - the full March C- run with one macro fault injected, which must show in that macro's fail bit
-       alone, then lookups on both ports, whose first probes must all use the TSI set
+     - the full March C- run with a stuck bit in one macro and coupling faults in two others, which
+       must show in those macros' fail bits alone, then lookups on both ports, whose first probes must
+       all use the TSI set, and three runs each with a coupling fault in every macro that one March
+       element alone finds (a lower aggressor rising, a higher one rising, a lower one falling)
      - ``mbist_cycles`` (at most 20,000)
    * - mbist_traffic
      - MBIST started in mid-traffic on both ports
@@ -909,9 +928,12 @@ These points of the design do not meet the requirements as stated.
    * - requirement
      - design
    * - a burst every two cycles on the write channel
-     - Write bursts of installs and writebacks leave at one every three cycles, because the write buffer
-       is read one burst at a time into a read register that must be empty first. Sweep bursts, which
-       need no read, leave at one every two cycles. Lookups and their read bursts keep the full rate.
+     - Write bursts of installs and writebacks leave on average 8.01 cycles apart when installs come
+       back to back (run ``write_rate``). The estimate was one every three cycles, because the write
+       buffer is read one burst at a time into a read register that must be empty first, and the
+       measured rate is lower still. Sweep bursts, which need no read, leave at one every two cycles.
+       Lookups and their read bursts keep the full rate.
    * - two lookups a cycle with bursts returned at the channel's rate
      - Met only while the DRAM round trip stays under about 50 cycles, because each of the 32 queue
-       entries owns its return buffer entries (see Main sizes and margins, Request queue).
+       entries owns its return buffer entries (see Main sizes and margins, Request queue). At a round
+       trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.

@@ -165,3 +165,138 @@ checks were not repeated on it.
 The four-state check runs on the RTL only, not on a netlist. The collar address order is not
 tested, for the reason given above. The four survivors at the top have no test, and the top
 meets its all-modules bar by one mutant.
+
+Write rate and coupling faults
+==============================
+
+The testbench gained a run, a phase of the workload run, coupling faults in the SRAM models and
+directed cases for the mutants that survived at RTL freeze. The runs below were made on the bench
+of commit 0db43da with the simulator as sign-off builds it (Verilator, from a copy of its command)
+and with the four-state simulator (``poppy sim -f tb/bench.f``), and the function checks of the
+sign-off command at both levels (``--only lock,design,bench,mutants,coverage``, three threads).
+The RTL is unchanged.
+
+Write channel
+-------------
+
+The ``write_rate`` run sweeps 256 sets and sends installs and writebacks back to back, each slice
+taking one request every two cycles from the two ports in turn. Every line has one set under both
+indexes and a set of its own, so each request reads one burst and writes one. The run takes the
+cycle of the first beat of every write burst on each ``dramN_wr`` channel and reports the mean
+interval over the middle 191 intervals of the 256 bursts. The DRAM model's ready stayed high
+throughout. The run fails, as the specification's rate is one burst every two cycles::
+
+    bench: write_rate channel 0, 256 bursts, 8.01 cycles between bursts
+    FIGURE write_burst_interval_cycles 8.01
+    BENCH ERROR: write_rate: write bursts 8.01 cycles apart, against one every two cycles
+
+All four channels give 8.01 cycles, in both simulators. The pins show the cause's shape, not the
+cause. While the queue is full of installs, write commands leave 5 to 6 cycles apart with the
+command channel idle between them, and phases of read commands one every two cycles alternate
+with them. The run stays in and fails, and ``signoff/pending`` lists it at both levels. While
+it fails, the sign-off command measures neither coverage nor mutants, which stand in
+``signoff/pending`` too.
+
+DRAM round trip of 50 cycles
+----------------------------
+
+The DRAM model measures its own round trip, from the accept of a read command to the last beat of
+its burst, in the bench. It is 26 cycles in the workload. The workload run now repeats its
+stream after its own tail, with 24 cycles added to every read and a return queue deep enough for a
+burst every two cycles. The lines are first written back again with their first data, one writer
+at a time per shared set, and the predictor is trained as before. Power keeps the activity of the
+run up to ``workload_end_ns``, the point before this phase, which is the whole run as it was.
+
+================================  ==============  ==================
+round trip (cycles, measured)     26              50
+================================  ==============  ==================
+lookups per 1,000 cycles          2,000           1,798
+second probes                     0               0
+================================  ==============  ==================
+
+The block does not sustain 2,000 lookups per 1,000 cycles at a round trip of 50 cycles, which the
+plan's estimate of the queue entry's lifetime (round trip plus about ten cycles, 32 entries) puts
+just at its edge.
+
+Coupling faults
+---------------
+
+``tb/sram_fault_pkg.sv`` now holds a list of coupling faults beside the stuck bit. A write that
+takes bit b of the aggressor word to the trigger value forces bit b of the victim word to the
+forced value, in every model instance whose path ends as the fault's site. The ``mbist`` run
+injects them in two ways:
+
+* with the stuck bit of write buffer macro 3 of slice 2, a rising aggressor above its victim in
+  predictor bank 2 (words 203 and 58) and a rising aggressor below its victim in return buffer macro
+  6 of slice 0 (words 9 and 50). BIST_FAIL must show these three macros and no other.
+* three full runs, each with one fault in every macro at once, which one March element alone finds:
+  a lower aggressor rising (element 1, up), a higher aggressor rising (element 3, down) and a lower
+  aggressor falling (the final read of element 5). All 76 fail bits must be set. The clean full run
+  after the reset in element 3 must leave them all clear.
+
+A copy of the RTL outside the repository in which every collar walks every element upwards fails
+the run, where the unchanged RTL passes it::
+
+    BENCH ERROR: BIST_FAIL with a coupling fault in every macro (coupling_rise_above): register 006 reads 0, expected fffffffffffffffffff
+    BENCH ERROR: BIST_FAIL with a coupling fault in every macro (coupling_fall_below): register 006 reads 0, expected fffffffffffffffffff
+
+The run costs 32,740 bench cycles against 23,646. ``make gate-mbist`` runs it on the routed
+netlists of RTL freeze (from the build of 5ae9b2d), where the coupling faults land in the
+renamed macro instances as well.
+
+======================================  ============  ============  ======  ======
+design                                  MBIST cycles  bench cycles  time    result
+======================================  ============  ============  ======  ======
+RTL                                     3,015         32,664        3 s     pass
+routed netlists                         3,015         32,664        52 s    pass
+routed, predictor bank 1 bit stuck      3,015         32,664        25 s    fail
+======================================  ============  ============  ======  ======
+
+Directed cases
+--------------
+
+Each case is written from the specification and was first seen to fail on a copy of the RTL
+outside the repository that carries the fault in every instance.
+
+* ``held_word_around_update`` (``collide``). The plan states that a word read for a lookup just
+  before an update writes it is replaced by the written word as it is loaded. In each bank a
+  WRITEBACK on port 0 moves the page of a line to its BAI index, and port 1 looks up the
+  neighbouring page of the same word 64 to 77 cycles after the WRITEBACK is accepted. On the idle
+  block that follows, port 1's lookup of the moved line must take no second probe. With the patch
+  of the loaded word removed, the case fails at offsets 70 and 71 in all four banks.
+* ``full_queue_commands`` (``collide``). In each slice 32 lines are written back, then 48 lookups
+  fill the queue while the slice's command channel is stalled, and the channel then takes commands
+  at random. With an arbiter that grants entry 16 beside a lower entry, the writebacks already
+  fail.
+* ``b8d2_long_carry`` (``latency``). Sixteen B8D2 lines whose deltas carry or borrow from bit 16
+  up to a bit between 17 and 63, in every element after the base, so that the second half of the
+  line is measured against the base of the first. The bench's own compressor must choose B8D2 for
+  each. With the carry into bit 20 of the 16-bit delta check stuck at 1, the lines are written raw
+  and the run fails 22 times.
+
+The workload phase first failed in the four-state simulator and in the sign-off command's mutant
+bench, not in Verilator. Its rewrite sent the two lines of a pair from both ports at once, whose
+order the scoreboard cannot know, and the simulators took them in the other order. A writer now
+waits while the other port has a writer of a shared set, as in the random runs.
+
+A mutant that changes nothing
+-----------------------------
+
+The survivor in the packer of slice 2 changes the constant of ``in_action != DROP_HALF`` to CLEAR,
+so that a raw old slot counts as displaced for DROP_HALF and not for CLEAR. It changes no output
+that the slice uses:
+
+* The queue asks for DROP_HALF or CLEAR only for the write of the other slot, and only when the
+  request is a WRITEBACK that found its own line there (``other_q``). The old burst given to the
+  packer is the burst read from that slot, whose sets the request has held since the read.
+* DROP_HALF is asked for only when the line does not fit and was found in its BAI slot, which is
+  then a pair. The old slot is not raw, so the changed term is zero in both designs.
+* CLEAR is asked for only when the line fits and was found raw in its TSI slot. The raw line is the
+  line itself, so in the design it is displaced and equal to the request's line, and
+  ``out_victim_valid`` is zero. In the mutant it is not displaced, and ``out_victim_valid`` is zero
+  as well. The burst written is zero in both.
+* The two outputs that do differ, ``out_same_valid`` and ``out_same_dirty``, are left unconnected
+  in the slice.
+* For PLACE_RAW and PLACE_HALF the compare is true in both designs.
+
+The sign-off command's proof of it did not finish within its minute, so it stays a survivor.
