@@ -263,7 +263,8 @@ outside the repository that carries the fault in every instance.
   WRITEBACK on port 0 moves the page of a line to its BAI index, and port 1 looks up the
   neighbouring page of the same word 64 to 77 cycles after the WRITEBACK is accepted. On the idle
   block that follows, port 1's lookup of the moved line must take no second probe. With the patch
-  of the loaded word removed, the case fails at offsets 70 and 71 in all four banks.
+  of the loaded word removed, and again with bit 7 of the written word's address inverted, the case
+  fails at offsets 70 and 71 in all four banks.
 * ``full_queue_commands`` (``collide``). In each slice 32 lines are written back, then 48 lookups
   fill the queue while the slice's command channel is stalled, and the channel then takes commands
   at random. With an arbiter that grants entry 16 beside a lower entry, the writebacks already
@@ -273,6 +274,12 @@ outside the repository that carries the fault in every instance.
   line is measured against the base of the first. The bench's own compressor must choose B8D2 for
   each. With the carry into bit 20 of the 16-bit delta check stuck at 1, the lines are written raw
   and the run fails 22 times.
+
+The collar mutants were also put into every collar of a copy. With ``start_down`` stuck at 1 the
+run fails on ``coupling_rise_below`` and on the single-macro case. With ``down_q`` loaded in every
+cycle but the start, the final read element reads one word, and ``coupling_fall_below`` fails. In
+every collar at once that also ends the run early, which older checks catch, but in one collar it
+does not, since the sequencer waits for the whole run.
 
 The workload phase first failed in the four-state simulator and in the sign-off command's mutant
 bench, not in Verilator. Its rewrite sent the two lines of a pair from both ports at once, whose
@@ -300,3 +307,29 @@ that the slice uses:
 * For PLACE_RAW and PLACE_HALF the compare is true in both designs.
 
 The sign-off command's proof of it did not finish within its minute, so it stays a survivor.
+
+Mutants and coverage
+--------------------
+
+The function checks of the sign-off command measure neither coverage nor mutants while a run
+fails, so the figures before the change come from its runs without ``write_rate``: the slice on
+5ae9b2d and the top on 27edea0, whose bench already had the coupling faults and the long round
+trip.
+
+==========================  ==========  ====================  ====================
+check                       bar         slice                 top
+==========================  ==========  ====================  ====================
+mutants, all modules        26 of 30    29 (5ae9b2d)          26 (27edea0)
+mutants, control logic      14 of 20    19 (5ae9b2d)          20 (27edea0)
+lines                       90%         100% (994 of 994)     99.9% (1,676 of 1,678)
+branches                    90%         99.8% (550 of 551)    99.9% (839 of 840)
+==========================  ==========  ====================  ====================
+
+The survivors were, in the slice, ``down_q`` of write buffer macro 4's collar loaded in every
+cycle but the start and ``start_down`` of macro 5's collar stuck at 1, and at the top bit 16 of
+the lower grant of slice 3's command arbiter stuck at 1, the carry into bit 20 of the B8D2 delta
+check of element 0 in slice 1's compressor stuck at 1, bit 7 of the address that predictor bank 0
+patches inverted, and the packer's DROP_HALF compare of slice 2 made a CLEAR compare. The
+VICTIM acknowledge window of the earlier draws did not survive in these draws, because the
+``queue_entries`` run catches it. Each survivor but the packer's now has a case above.
+
