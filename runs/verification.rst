@@ -172,7 +172,7 @@ Write rate and coupling faults
 The testbench gained a run, a phase of the workload run, coupling faults in the SRAM models and
 directed cases for the mutants that survived at RTL freeze. The runs below were made on the bench
 of commit 0db43da with the simulator as sign-off builds it (Verilator, from a copy of its command)
-and with the four-state simulator (``poppy sim -f tb/bench.f``), and the function checks of the
+and with the four-state simulator on the file list ``tb/bench.f``, and the function checks of the
 sign-off command at both levels (``--only lock,design,bench,mutants,coverage``, three threads).
 The RTL is unchanged.
 
