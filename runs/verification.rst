@@ -242,15 +242,20 @@ the run, where the unchanged RTL passes it::
 
 The run costs 32,740 bench cycles against 23,646. ``make gate-mbist`` runs it on the routed
 netlists of RTL freeze (from the build of 5ae9b2d), where the coupling faults land in the
-renamed macro instances as well.
+renamed macro instances as well, and ``make gate-mbist-fault`` on a copy of the top netlist with
+bit 0 of predictor bank 1's write data tied low (bench of commit 0db43da).
 
 ======================================  ============  ============  ======  ======
 design                                  MBIST cycles  bench cycles  time    result
 ======================================  ============  ============  ======  ======
-RTL                                     3,015         32,664        3 s     pass
-routed netlists                         3,015         32,664        52 s    pass
-routed, predictor bank 1 bit stuck      3,015         32,664        25 s    fail
+RTL                                     3,015         32,664        2 s     pass
+routed netlists                         3,015         32,664        18 s    pass
+routed, predictor bank 1 bit stuck      3,015         32,664        31 s    fail
 ======================================  ============  ============  ======  ======
+
+The broken netlist fails the first case and the clean run after the reset::
+
+    BENCH ERROR: BIST_FAIL with one stuck bit and two coupling faults: register 006 reads 10000000000406, expected 10000000000404
 
 Directed cases
 --------------
