@@ -214,6 +214,10 @@ lookups per 1,000 cycles          2,000           1,798
 second probes                     0               0
 ================================  ==============  ==================
 
+The workload run passes on the routed netlists of RTL freeze as well, with the same figures, and
+the ``write_rate`` run gives 8.01 cycles there too (the four-state simulator, with the command of
+``make gate-mbist``).
+
 The block does not sustain 2,000 lookups per 1,000 cycles at a round trip of 50 cycles, which the
 plan's estimate of the queue entry's lifetime (round trip plus about ten cycles, 32 entries) puts
 just at its edge.
