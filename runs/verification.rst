@@ -342,3 +342,13 @@ patches inverted, and the packer's DROP_HALF compare of slice 2 made a CLEAR com
 VICTIM acknowledge window of the earlier draws did not survive in these draws, because the
 ``queue_entries`` run catches it. Each survivor but the packer's now has a case above.
 
+
+Unchecked
+---------
+
+The mutant and coverage checks were not repeated at the top on the new cases, with ``write_rate``
+left out, within this work, so the survivors above are answered by the copies of the RTL only. The
+sign-off command's netlist runs (gatesim) were not made. In a whole run they will also fail
+``write_rate``, and ``signoff/pending`` will then need its rows for them. Only the ``workload``,
+``write_rate`` and ``mbist`` runs were made on the routed netlists by hand. The memory unit test
+has no coupling fault.
