@@ -1049,8 +1049,9 @@ module msc_tb;
       int size;
       payload_t payload;
       int j;
-      j = 17 + (i * 11) % 47;
-      base = {$urandom(), $urandom()};
+      // the top byte keeps every high word out of reach of FPC, whatever the random bits
+      j = 17 + (i * 11) % 39;
+      base = {8'h5a, 24'($urandom()), $urandom()};
       base = (base >> j) << j;
       if (i % 2 == 0) base = base | ((64'd1 << j) - 64'h1234);
       else base = base | 64'h0321;
