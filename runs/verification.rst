@@ -171,7 +171,7 @@ Write rate and coupling faults
 
 The testbench gained a run, a phase of the workload run, coupling faults in the SRAM models and
 directed cases for the mutants that survived at RTL freeze. The runs below were made on the bench
-of commit 0db43da with the simulator as sign-off builds it (Verilator, from a copy of its command)
+of commit 897a4d4 with the simulator as sign-off builds it (Verilator, from a copy of its command)
 and with the four-state simulator on the file list ``tb/bench.f``, and the function checks of the
 sign-off command at both levels (``--only lock,design,bench,mutants,coverage``, three threads).
 The RTL is unchanged.
@@ -279,7 +279,7 @@ outside the repository that carries the fault in every instance.
   at random. With an arbiter that grants entry 16 beside a lower entry, the writebacks already
   fail.
 * ``b8d2_long_carry`` (``latency``). Sixteen B8D2 lines whose deltas carry or borrow from bit 16
-  up to a bit between 17 and 63, in every element after the base, so that the second half of the
+  up to a bit between 17 and 55, in every element after the base, so that the second half of the
   line is measured against the base of the first. The bench's own compressor must choose B8D2 for
   each. With the carry into bit 20 of the 16-bit delta check stuck at 1, the lines are written raw
   and the run fails 22 times.
@@ -293,7 +293,14 @@ does not, since the sequencer waits for the whole run.
 The workload phase first failed in the four-state simulator and in the sign-off command's mutant
 bench, not in Verilator. Its rewrite sent the two lines of a pair from both ports at once, whose
 order the scoreboard cannot know, and the simulators took them in the other order. A writer now
-waits while the other port has a writer of a shared set, as in the random runs.
+waits while the other port has a writer of a shared set, as in the random runs. The slice's
+mutant bench then drew a ``b8d2_long_carry`` line whose base was nearly all ones, which FPC took
+before B8D2, and the case's own check of the encoding failed::
+
+    BENCH ERROR: b8d2_long_carry: test line 4 takes encoding 8, not B8D2
+
+Each base now keeps a fixed top byte (0x5a), so that no high word fits FPC, and the carries reach
+bits 17 to 55.
 
 A mutant that changes nothing
 -----------------------------
