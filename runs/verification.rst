@@ -350,11 +350,18 @@ VICTIM acknowledge window of the earlier draws did not survive in these draws, b
 ``queue_entries`` run catches it. Each survivor but the packer's now has a case above.
 
 
+A copy of commit 0db43da outside the repository, with ``write_rate`` left out of the runs and of
+``signoff/pending``, gave at the slice every bench run passing and 100% of lines (994 of 994) and
+99.8% of branches (550 of 551), the figures before the change. Its mutant check did not draw, on
+the ``b8d2_long_carry`` line that FPC took. The same check of the slice at 897a4d4 and both checks
+of the top waited for the sign-off command's shared lock past the end of this work.
+
 Unchecked
 ---------
 
-The mutant and coverage checks were not repeated at the top on the new cases, with ``write_rate``
-left out, within this work, so the survivors above are answered by the copies of the RTL only. The
+The mutant check was not repeated at either level on the new cases, with ``write_rate`` left out,
+so the survivors above are answered by the copies of the RTL only, and the coverage of the top was
+not repeated. The
 sign-off command's netlist runs (gatesim) were not made. In a whole run they will also fail
 ``write_rate``, and ``signoff/pending`` will then need its rows for them. Only the ``workload``,
 ``write_rate`` and ``mbist`` runs were made on the routed netlists by hand. The memory unit test
