@@ -24,8 +24,14 @@ set pin_layer_horizontal M4
 # power grid
 set rail_width 0.018
 set strap_layer_vertical M5
-set strap_width_vertical 0.12
-set strap_pitch_vertical 5.4
+set strap_width_vertical 0.216
+set strap_spacing_vertical 0.072
+set strap_pitch_vertical 3.6
+set strap_offset_vertical 1.0
+set row_end_inset 0.2
+set row_end_reach 1.2
+set macro_strap_pitch 2.5
+set macro_strap_offset 1.35
 set strap_layer_horizontal M6
 set strap_width_horizontal 0.288
 set strap_pitch_horizontal 5.4
