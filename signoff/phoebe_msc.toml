@@ -15,26 +15,36 @@ def = "$build/phoebe_msc/final.def"
 gds = "$build/phoebe_msc/final.gds"
 
 # Static drop at the power of the sustained workload, with the specification's estimate
-# added to each predictor macro's Liberty power and each slice at its own run's power. The processor feeds each
-# rail from bumps at a 50 um pitch, an assumption that integration must confirm. Each rail
-# has 15 columns of 5 bumps on its own M9 straps, where its own M8 straps cross them. The
-# VSS rows lie 21.8 um above the VDD rows, and both arrays reach the predictor macros at the
-# strip's ends.
+# added to each predictor macro's Liberty power and each slice at its own run's power. The
+# processor feeds each rail from bumps at a 50 um pitch, an assumption that integration must
+# confirm. Each rail has 15 columns of 5 bumps on its own M9 straps, the VSS array offset from
+# the VDD array by 12.5 um west and 25 um north. A bump is a 16 um pad, which feeds the M9
+# strap under it at three points 5.6 um apart.
 [power]
 macro_mw.fakeram_256x128 = 4.0
 sources.VDD = [
-    ["M9", 33.28, 33.28], ["M9", 83.28, 33.28], ["M9", 133.28, 33.28], ["M9", 183.28, 33.28], ["M9", 233.28, 33.28], ["M9", 283.28, 33.28], ["M9", 333.28, 33.28], ["M9", 383.28, 33.28], ["M9", 433.28, 33.28], ["M9", 483.28, 33.28], ["M9", 533.28, 33.28], ["M9", 583.28, 33.28], ["M9", 633.28, 33.28], ["M9", 683.28, 33.28], ["M9", 733.28, 33.28],
-    ["M9", 33.28, 83.28], ["M9", 83.28, 83.28], ["M9", 133.28, 83.28], ["M9", 183.28, 83.28], ["M9", 233.28, 83.28], ["M9", 283.28, 83.28], ["M9", 333.28, 83.28], ["M9", 383.28, 83.28], ["M9", 433.28, 83.28], ["M9", 483.28, 83.28], ["M9", 533.28, 83.28], ["M9", 583.28, 83.28], ["M9", 633.28, 83.28], ["M9", 683.28, 83.28], ["M9", 733.28, 83.28],
-    ["M9", 33.28, 133.28], ["M9", 83.28, 133.28], ["M9", 133.28, 133.28], ["M9", 183.28, 133.28], ["M9", 233.28, 133.28], ["M9", 283.28, 133.28], ["M9", 333.28, 133.28], ["M9", 383.28, 133.28], ["M9", 433.28, 133.28], ["M9", 483.28, 133.28], ["M9", 533.28, 133.28], ["M9", 583.28, 133.28], ["M9", 633.28, 133.28], ["M9", 683.28, 133.28], ["M9", 733.28, 133.28],
-    ["M9", 33.28, 183.28], ["M9", 83.28, 183.28], ["M9", 133.28, 183.28], ["M9", 183.28, 183.28], ["M9", 233.28, 183.28], ["M9", 283.28, 183.28], ["M9", 333.28, 183.28], ["M9", 383.28, 183.28], ["M9", 433.28, 183.28], ["M9", 483.28, 183.28], ["M9", 533.28, 183.28], ["M9", 583.28, 183.28], ["M9", 633.28, 183.28], ["M9", 683.28, 183.28], ["M9", 733.28, 183.28],
-    ["M9", 33.28, 233.28], ["M9", 83.28, 233.28], ["M9", 133.28, 233.28], ["M9", 183.28, 233.28], ["M9", 233.28, 233.28], ["M9", 283.28, 233.28], ["M9", 333.28, 233.28], ["M9", 383.28, 233.28], ["M9", 433.28, 233.28], ["M9", 483.28, 233.28], ["M9", 533.28, 233.28], ["M9", 583.28, 233.28], ["M9", 633.28, 233.28], ["M9", 683.28, 233.28], ["M9", 733.28, 233.28],
+    ["M9", 32.63, 12.98], ["M9", 32.63, 18.58], ["M9", 32.63, 24.18], ["M9", 82.63, 12.98], ["M9", 82.63, 18.58], ["M9", 82.63, 24.18], ["M9", 132.63, 12.98], ["M9", 132.63, 18.58], ["M9", 132.63, 24.18], ["M9", 182.63, 12.98], ["M9", 182.63, 18.58], ["M9", 182.63, 24.18], ["M9", 232.63, 12.98], ["M9", 232.63, 18.58], ["M9", 232.63, 24.18], ["M9", 282.63, 12.98], ["M9", 282.63, 18.58], ["M9", 282.63, 24.18], ["M9", 332.63, 12.98], ["M9", 332.63, 18.58], ["M9", 332.63, 24.18], ["M9", 382.63, 12.98], ["M9", 382.63, 18.58], ["M9", 382.63, 24.18],
+    ["M9", 432.63, 12.98], ["M9", 432.63, 18.58], ["M9", 432.63, 24.18], ["M9", 482.63, 12.98], ["M9", 482.63, 18.58], ["M9", 482.63, 24.18], ["M9", 532.63, 12.98], ["M9", 532.63, 18.58], ["M9", 532.63, 24.18], ["M9", 582.63, 12.98], ["M9", 582.63, 18.58], ["M9", 582.63, 24.18], ["M9", 632.63, 12.98], ["M9", 632.63, 18.58], ["M9", 632.63, 24.18], ["M9", 682.63, 12.98], ["M9", 682.63, 18.58], ["M9", 682.63, 24.18], ["M9", 732.63, 12.98], ["M9", 732.63, 18.58], ["M9", 732.63, 24.18],
+    ["M9", 32.63, 62.98], ["M9", 32.63, 68.58], ["M9", 32.63, 74.18], ["M9", 82.63, 62.98], ["M9", 82.63, 68.58], ["M9", 82.63, 74.18], ["M9", 132.63, 62.98], ["M9", 132.63, 68.58], ["M9", 132.63, 74.18], ["M9", 182.63, 62.98], ["M9", 182.63, 68.58], ["M9", 182.63, 74.18], ["M9", 232.63, 62.98], ["M9", 232.63, 68.58], ["M9", 232.63, 74.18], ["M9", 282.63, 62.98], ["M9", 282.63, 68.58], ["M9", 282.63, 74.18], ["M9", 332.63, 62.98], ["M9", 332.63, 68.58], ["M9", 332.63, 74.18], ["M9", 382.63, 62.98], ["M9", 382.63, 68.58], ["M9", 382.63, 74.18],
+    ["M9", 432.63, 62.98], ["M9", 432.63, 68.58], ["M9", 432.63, 74.18], ["M9", 482.63, 62.98], ["M9", 482.63, 68.58], ["M9", 482.63, 74.18], ["M9", 532.63, 62.98], ["M9", 532.63, 68.58], ["M9", 532.63, 74.18], ["M9", 582.63, 62.98], ["M9", 582.63, 68.58], ["M9", 582.63, 74.18], ["M9", 632.63, 62.98], ["M9", 632.63, 68.58], ["M9", 632.63, 74.18], ["M9", 682.63, 62.98], ["M9", 682.63, 68.58], ["M9", 682.63, 74.18], ["M9", 732.63, 62.98], ["M9", 732.63, 68.58], ["M9", 732.63, 74.18],
+    ["M9", 32.63, 112.98], ["M9", 32.63, 118.58], ["M9", 32.63, 124.18], ["M9", 82.63, 112.98], ["M9", 82.63, 118.58], ["M9", 82.63, 124.18], ["M9", 132.63, 112.98], ["M9", 132.63, 118.58], ["M9", 132.63, 124.18], ["M9", 182.63, 112.98], ["M9", 182.63, 118.58], ["M9", 182.63, 124.18], ["M9", 232.63, 112.98], ["M9", 232.63, 118.58], ["M9", 232.63, 124.18], ["M9", 282.63, 112.98], ["M9", 282.63, 118.58], ["M9", 282.63, 124.18], ["M9", 332.63, 112.98], ["M9", 332.63, 118.58], ["M9", 332.63, 124.18], ["M9", 382.63, 112.98], ["M9", 382.63, 118.58], ["M9", 382.63, 124.18],
+    ["M9", 432.63, 112.98], ["M9", 432.63, 118.58], ["M9", 432.63, 124.18], ["M9", 482.63, 112.98], ["M9", 482.63, 118.58], ["M9", 482.63, 124.18], ["M9", 532.63, 112.98], ["M9", 532.63, 118.58], ["M9", 532.63, 124.18], ["M9", 582.63, 112.98], ["M9", 582.63, 118.58], ["M9", 582.63, 124.18], ["M9", 632.63, 112.98], ["M9", 632.63, 118.58], ["M9", 632.63, 124.18], ["M9", 682.63, 112.98], ["M9", 682.63, 118.58], ["M9", 682.63, 124.18], ["M9", 732.63, 112.98], ["M9", 732.63, 118.58], ["M9", 732.63, 124.18],
+    ["M9", 32.63, 162.98], ["M9", 32.63, 168.58], ["M9", 32.63, 174.18], ["M9", 82.63, 162.98], ["M9", 82.63, 168.58], ["M9", 82.63, 174.18], ["M9", 132.63, 162.98], ["M9", 132.63, 168.58], ["M9", 132.63, 174.18], ["M9", 182.63, 162.98], ["M9", 182.63, 168.58], ["M9", 182.63, 174.18], ["M9", 232.63, 162.98], ["M9", 232.63, 168.58], ["M9", 232.63, 174.18], ["M9", 282.63, 162.98], ["M9", 282.63, 168.58], ["M9", 282.63, 174.18], ["M9", 332.63, 162.98], ["M9", 332.63, 168.58], ["M9", 332.63, 174.18], ["M9", 382.63, 162.98], ["M9", 382.63, 168.58], ["M9", 382.63, 174.18],
+    ["M9", 432.63, 162.98], ["M9", 432.63, 168.58], ["M9", 432.63, 174.18], ["M9", 482.63, 162.98], ["M9", 482.63, 168.58], ["M9", 482.63, 174.18], ["M9", 532.63, 162.98], ["M9", 532.63, 168.58], ["M9", 532.63, 174.18], ["M9", 582.63, 162.98], ["M9", 582.63, 168.58], ["M9", 582.63, 174.18], ["M9", 632.63, 162.98], ["M9", 632.63, 168.58], ["M9", 632.63, 174.18], ["M9", 682.63, 162.98], ["M9", 682.63, 168.58], ["M9", 682.63, 174.18], ["M9", 732.63, 162.98], ["M9", 732.63, 168.58], ["M9", 732.63, 174.18],
+    ["M9", 32.63, 212.98], ["M9", 32.63, 218.58], ["M9", 32.63, 224.18], ["M9", 82.63, 212.98], ["M9", 82.63, 218.58], ["M9", 82.63, 224.18], ["M9", 132.63, 212.98], ["M9", 132.63, 218.58], ["M9", 132.63, 224.18], ["M9", 182.63, 212.98], ["M9", 182.63, 218.58], ["M9", 182.63, 224.18], ["M9", 232.63, 212.98], ["M9", 232.63, 218.58], ["M9", 232.63, 224.18], ["M9", 282.63, 212.98], ["M9", 282.63, 218.58], ["M9", 282.63, 224.18], ["M9", 332.63, 212.98], ["M9", 332.63, 218.58], ["M9", 332.63, 224.18], ["M9", 382.63, 212.98], ["M9", 382.63, 218.58], ["M9", 382.63, 224.18],
+    ["M9", 432.63, 212.98], ["M9", 432.63, 218.58], ["M9", 432.63, 224.18], ["M9", 482.63, 212.98], ["M9", 482.63, 218.58], ["M9", 482.63, 224.18], ["M9", 532.63, 212.98], ["M9", 532.63, 218.58], ["M9", 532.63, 224.18], ["M9", 582.63, 212.98], ["M9", 582.63, 218.58], ["M9", 582.63, 224.18], ["M9", 632.63, 212.98], ["M9", 632.63, 218.58], ["M9", 632.63, 224.18], ["M9", 682.63, 212.98], ["M9", 682.63, 218.58], ["M9", 682.63, 224.18], ["M9", 732.63, 212.98], ["M9", 732.63, 218.58], ["M9", 732.63, 224.18],
 ]
 sources.VSS = [
-    ["M9", 30.08, 55.08], ["M9", 80.08, 55.08], ["M9", 130.08, 55.08], ["M9", 180.08, 55.08], ["M9", 230.08, 55.08], ["M9", 280.08, 55.08], ["M9", 330.08, 55.08], ["M9", 380.08, 55.08], ["M9", 430.08, 55.08], ["M9", 480.08, 55.08], ["M9", 530.08, 55.08], ["M9", 580.08, 55.08], ["M9", 630.08, 55.08], ["M9", 680.08, 55.08], ["M9", 730.08, 55.08],
-    ["M9", 30.08, 105.08], ["M9", 80.08, 105.08], ["M9", 130.08, 105.08], ["M9", 180.08, 105.08], ["M9", 230.08, 105.08], ["M9", 280.08, 105.08], ["M9", 330.08, 105.08], ["M9", 380.08, 105.08], ["M9", 430.08, 105.08], ["M9", 480.08, 105.08], ["M9", 530.08, 105.08], ["M9", 580.08, 105.08], ["M9", 630.08, 105.08], ["M9", 680.08, 105.08], ["M9", 730.08, 105.08],
-    ["M9", 30.08, 155.08], ["M9", 80.08, 155.08], ["M9", 130.08, 155.08], ["M9", 180.08, 155.08], ["M9", 230.08, 155.08], ["M9", 280.08, 155.08], ["M9", 330.08, 155.08], ["M9", 380.08, 155.08], ["M9", 430.08, 155.08], ["M9", 480.08, 155.08], ["M9", 530.08, 155.08], ["M9", 580.08, 155.08], ["M9", 630.08, 155.08], ["M9", 680.08, 155.08], ["M9", 730.08, 155.08],
-    ["M9", 30.08, 205.08], ["M9", 80.08, 205.08], ["M9", 130.08, 205.08], ["M9", 180.08, 205.08], ["M9", 230.08, 205.08], ["M9", 280.08, 205.08], ["M9", 330.08, 205.08], ["M9", 380.08, 205.08], ["M9", 430.08, 205.08], ["M9", 480.08, 205.08], ["M9", 530.08, 205.08], ["M9", 580.08, 205.08], ["M9", 630.08, 205.08], ["M9", 680.08, 205.08], ["M9", 730.08, 205.08],
-    ["M9", 30.08, 255.08], ["M9", 80.08, 255.08], ["M9", 130.08, 255.08], ["M9", 180.08, 255.08], ["M9", 230.08, 255.08], ["M9", 280.08, 255.08], ["M9", 330.08, 255.08], ["M9", 380.08, 255.08], ["M9", 430.08, 255.08], ["M9", 480.08, 255.08], ["M9", 530.08, 255.08], ["M9", 580.08, 255.08], ["M9", 630.08, 255.08], ["M9", 680.08, 255.08], ["M9", 730.08, 255.08],
+    ["M9", 20.13, 37.98], ["M9", 20.13, 43.58], ["M9", 20.13, 49.18], ["M9", 70.13, 37.98], ["M9", 70.13, 43.58], ["M9", 70.13, 49.18], ["M9", 120.13, 37.98], ["M9", 120.13, 43.58], ["M9", 120.13, 49.18], ["M9", 170.13, 37.98], ["M9", 170.13, 43.58], ["M9", 170.13, 49.18], ["M9", 220.13, 37.98], ["M9", 220.13, 43.58], ["M9", 220.13, 49.18], ["M9", 270.13, 37.98], ["M9", 270.13, 43.58], ["M9", 270.13, 49.18], ["M9", 320.13, 37.98], ["M9", 320.13, 43.58], ["M9", 320.13, 49.18], ["M9", 370.13, 37.98], ["M9", 370.13, 43.58], ["M9", 370.13, 49.18],
+    ["M9", 420.13, 37.98], ["M9", 420.13, 43.58], ["M9", 420.13, 49.18], ["M9", 470.13, 37.98], ["M9", 470.13, 43.58], ["M9", 470.13, 49.18], ["M9", 520.13, 37.98], ["M9", 520.13, 43.58], ["M9", 520.13, 49.18], ["M9", 570.13, 37.98], ["M9", 570.13, 43.58], ["M9", 570.13, 49.18], ["M9", 620.13, 37.98], ["M9", 620.13, 43.58], ["M9", 620.13, 49.18], ["M9", 670.13, 37.98], ["M9", 670.13, 43.58], ["M9", 670.13, 49.18], ["M9", 720.13, 37.98], ["M9", 720.13, 43.58], ["M9", 720.13, 49.18],
+    ["M9", 20.13, 87.98], ["M9", 20.13, 93.58], ["M9", 20.13, 99.18], ["M9", 70.13, 87.98], ["M9", 70.13, 93.58], ["M9", 70.13, 99.18], ["M9", 120.13, 87.98], ["M9", 120.13, 93.58], ["M9", 120.13, 99.18], ["M9", 170.13, 87.98], ["M9", 170.13, 93.58], ["M9", 170.13, 99.18], ["M9", 220.13, 87.98], ["M9", 220.13, 93.58], ["M9", 220.13, 99.18], ["M9", 270.13, 87.98], ["M9", 270.13, 93.58], ["M9", 270.13, 99.18], ["M9", 320.13, 87.98], ["M9", 320.13, 93.58], ["M9", 320.13, 99.18], ["M9", 370.13, 87.98], ["M9", 370.13, 93.58], ["M9", 370.13, 99.18],
+    ["M9", 420.13, 87.98], ["M9", 420.13, 93.58], ["M9", 420.13, 99.18], ["M9", 470.13, 87.98], ["M9", 470.13, 93.58], ["M9", 470.13, 99.18], ["M9", 520.13, 87.98], ["M9", 520.13, 93.58], ["M9", 520.13, 99.18], ["M9", 570.13, 87.98], ["M9", 570.13, 93.58], ["M9", 570.13, 99.18], ["M9", 620.13, 87.98], ["M9", 620.13, 93.58], ["M9", 620.13, 99.18], ["M9", 670.13, 87.98], ["M9", 670.13, 93.58], ["M9", 670.13, 99.18], ["M9", 720.13, 87.98], ["M9", 720.13, 93.58], ["M9", 720.13, 99.18],
+    ["M9", 20.13, 137.98], ["M9", 20.13, 143.58], ["M9", 20.13, 149.18], ["M9", 70.13, 137.98], ["M9", 70.13, 143.58], ["M9", 70.13, 149.18], ["M9", 120.13, 137.98], ["M9", 120.13, 143.58], ["M9", 120.13, 149.18], ["M9", 170.13, 137.98], ["M9", 170.13, 143.58], ["M9", 170.13, 149.18], ["M9", 220.13, 137.98], ["M9", 220.13, 143.58], ["M9", 220.13, 149.18], ["M9", 270.13, 137.98], ["M9", 270.13, 143.58], ["M9", 270.13, 149.18], ["M9", 320.13, 137.98], ["M9", 320.13, 143.58], ["M9", 320.13, 149.18], ["M9", 370.13, 137.98], ["M9", 370.13, 143.58], ["M9", 370.13, 149.18],
+    ["M9", 420.13, 137.98], ["M9", 420.13, 143.58], ["M9", 420.13, 149.18], ["M9", 470.13, 137.98], ["M9", 470.13, 143.58], ["M9", 470.13, 149.18], ["M9", 520.13, 137.98], ["M9", 520.13, 143.58], ["M9", 520.13, 149.18], ["M9", 570.13, 137.98], ["M9", 570.13, 143.58], ["M9", 570.13, 149.18], ["M9", 620.13, 137.98], ["M9", 620.13, 143.58], ["M9", 620.13, 149.18], ["M9", 670.13, 137.98], ["M9", 670.13, 143.58], ["M9", 670.13, 149.18], ["M9", 720.13, 137.98], ["M9", 720.13, 143.58], ["M9", 720.13, 149.18],
+    ["M9", 20.13, 187.98], ["M9", 20.13, 193.58], ["M9", 20.13, 199.18], ["M9", 70.13, 187.98], ["M9", 70.13, 193.58], ["M9", 70.13, 199.18], ["M9", 120.13, 187.98], ["M9", 120.13, 193.58], ["M9", 120.13, 199.18], ["M9", 170.13, 187.98], ["M9", 170.13, 193.58], ["M9", 170.13, 199.18], ["M9", 220.13, 187.98], ["M9", 220.13, 193.58], ["M9", 220.13, 199.18], ["M9", 270.13, 187.98], ["M9", 270.13, 193.58], ["M9", 270.13, 199.18], ["M9", 320.13, 187.98], ["M9", 320.13, 193.58], ["M9", 320.13, 199.18], ["M9", 370.13, 187.98], ["M9", 370.13, 193.58], ["M9", 370.13, 199.18],
+    ["M9", 420.13, 187.98], ["M9", 420.13, 193.58], ["M9", 420.13, 199.18], ["M9", 470.13, 187.98], ["M9", 470.13, 193.58], ["M9", 470.13, 199.18], ["M9", 520.13, 187.98], ["M9", 520.13, 193.58], ["M9", 520.13, 199.18], ["M9", 570.13, 187.98], ["M9", 570.13, 193.58], ["M9", 570.13, 199.18], ["M9", 620.13, 187.98], ["M9", 620.13, 193.58], ["M9", 620.13, 199.18], ["M9", 670.13, 187.98], ["M9", 670.13, 193.58], ["M9", 670.13, 199.18], ["M9", 720.13, 187.98], ["M9", 720.13, 193.58], ["M9", 720.13, 199.18],
+    ["M9", 20.13, 237.98], ["M9", 20.13, 243.58], ["M9", 20.13, 249.18], ["M9", 70.13, 237.98], ["M9", 70.13, 243.58], ["M9", 70.13, 249.18], ["M9", 120.13, 237.98], ["M9", 120.13, 243.58], ["M9", 120.13, 249.18], ["M9", 170.13, 237.98], ["M9", 170.13, 243.58], ["M9", 170.13, 249.18], ["M9", 220.13, 237.98], ["M9", 220.13, 243.58], ["M9", 220.13, 249.18], ["M9", 270.13, 237.98], ["M9", 270.13, 243.58], ["M9", 270.13, 249.18], ["M9", 320.13, 237.98], ["M9", 320.13, 243.58], ["M9", 320.13, 249.18], ["M9", 370.13, 237.98], ["M9", 370.13, 243.58], ["M9", 370.13, 249.18],
+    ["M9", 420.13, 237.98], ["M9", 420.13, 243.58], ["M9", 420.13, 249.18], ["M9", 470.13, 237.98], ["M9", 470.13, 243.58], ["M9", 470.13, 249.18], ["M9", 520.13, 237.98], ["M9", 520.13, 243.58], ["M9", 520.13, 249.18], ["M9", 570.13, 237.98], ["M9", 570.13, 243.58], ["M9", 570.13, 249.18], ["M9", 620.13, 237.98], ["M9", 620.13, 243.58], ["M9", 620.13, 249.18], ["M9", 670.13, 237.98], ["M9", 670.13, 243.58], ["M9", 670.13, 249.18], ["M9", 720.13, 237.98], ["M9", 720.13, 243.58], ["M9", 720.13, 249.18],
 ]
 
 [[mode]]

@@ -19,15 +19,24 @@ set pin_layer_horizontal M6
 
 # power grid
 set rail_width 0.018
+set strap_width_m5 0.216
+set strap_spacing_m5 0.072
+set strap_pitch_m5 3.6
+set predictor_strap_pitch 2.5
+set predictor_strap_offset 0.608
 set strap_layer_vertical M7
 set strap_width_vertical 0.544
 set strap_pitch_vertical 10.8
+set slice_strap_offset 0.272
+set slice_strap_intervals 16
 set strap_layer_m8 M8
 set strap_width_m8 1.6
-set strap_pitch_m8 25.0
+set strap_pitch_m8 6.25
+set strap_offset_m8 2.0
 set strap_layer_m9 M9
-set strap_width_m9 1.6
+set strap_width_m9 4.8
 set strap_pitch_m9 25.0
+set strap_offset_m9 19.05
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
