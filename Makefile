@@ -162,6 +162,16 @@ flat-timing: $(BUILD)/msc_slice/route.odb $(BUILD)/phoebe_msc/route.odb
 		echo "flat timing, $$mode at $$corner: $$(tr '\n' ' ' < $(BUILD)/flat/$${mode}_$${corner}/summary.rpt)"; \
 	done; done; test -z "$$failed" || { echo "flat timing missed:$$failed"; exit 1; }
 
+# The top's static drop with each slice's current spread along its own M6 pin shapes, at the
+# power of the sign-off runs in IR_RUN (the top) and IR_SLICE_RUN (the slice), against the top's
+# limit. It stands in for the sign-off command's drop at the top, which draws a slice's current
+# at the middle of each pin shape.
+IR_RUN ?= $(BUILD)/signoff/phoebe_msc
+IR_SLICE_RUN ?= $(BUILD)/signoff/msc_slice
+ir-spread: $(BUILD)/phoebe_msc/route.odb
+	$(PYTHON) scripts/check_ir_spread.py --run $(IR_RUN) --slice-run $(IR_SLICE_RUN) --build $(BUILD) \
+		--out $(BUILD)/ir_spread
+
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)
@@ -198,5 +208,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route flat-timing model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route flat-timing ir-spread model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:
