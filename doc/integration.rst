@@ -170,7 +170,14 @@ west edge. Signals use M1 to M7, and the block's grid uses M8 and M9.
 Feed points are assumed on M9 at a 50 um pitch. This is an assumption about the processor's grid that
 integration must confirm, because the static drop of 3% per rail inside the block (2% in the top and 1%
 in a slice) is computed from it. The drop in the processor's grid above the feed points is outside that
-figure.
+figure. Each rail has 75 bumps, each a 16 um pad over one of the rail's 4.8 um M9 straps, at the places
+given in the Phoebe-MSC design plan, Power grid and IR drop.
+
+A slice takes its supply through 27 M6 straps per rail (0.288 um wide, 5.4 um apart, across its whole
+width), which its LEF lists as 81 pin shapes per rail: each strap and a 0.032 um piece of it at each
+edge. Its own static drop, from those pins to its cells and macros, is 0.34% (VDD) and 0.46% (VSS) of
+its 1% share at 217 mW. The top's M7 straps cross every strap, and pairs of them stand on the slice's
+edges and its middle.
 
 Test
 ----

@@ -571,27 +571,38 @@ the drops of the two levels add. Each ``fakeregfile_64x64`` is counted at 2.0 mW
 all. Both figures are estimates, and the cells' power comes from the activity of the sustained workload
 run.
 
-A slice has cell rails on M1 and M2, M5 straps (0.12 um) and M6 straps (0.288 um), each rail's straps
-5.4 um apart, and its M6 straps are its supply pins. The buffer macros' M4 supply bars take their
-current from the M5 straps that cross them. The top repeats this in the strip and adds M7 straps
-(0.544 um, 10.8 um apart), which also cross the slices and join their M6 pins, and M8 and M9 straps
-(1.6 um, 25 um apart) across the whole die. Each rail is fed from 75 bumps on M9, 15 columns 50 um
-apart in rows 50 um apart. The VDD bumps stand at x = 33.28 um and y = 33.28 um plus multiples of
-50 um, and the VSS bumps at x = 30.08 um and y = 55.08 um plus multiples of 50 um.
+A slice has cell rails on M1 and M2, M5 straps and M6 straps. The M6 straps (0.288 um, each rail's
+5.4 um apart) are its supply pins. Each rail's M5 straps are 0.216 um wide and 3.6 um apart. A row
+that a macro's halo cuts short is fed along its thin rails, so each such row end gets an M5 pair of
+its own 0.2 um inside the row unless a regular pair already lies over its first 1.2 um. Each buffer
+macro has three M5 pairs of its own, 2.5 um apart with one across its middle, which join its M4
+supply bars to the M6 straps. The drop analysis draws a macro's current from the middle of each bar.
+
+The top repeats the slice's rails and M5 and M6 straps in the strip, with seven M5 pairs over each
+predictor macro. Its M7 straps (0.544 um) stand 10.8 um apart in the strip. Over each slice they
+are spaced 11.29 um so that pairs stand on the slice's west edge, its middle and its east edge, and
+they join the slice's M6 pins wherever they cross them. M8 straps (1.6 um) run every 6.25 um for
+each rail and M9 straps (4.8 um) every 25 um, across the whole die. Each rail is fed from 75 bumps,
+15 columns 50 um apart in rows 50 um apart, every bump on an M9 strap of its rail. A bump is taken
+as a 16 um pad that feeds its strap at three points 5.6 um apart. The VDD bumps stand at x = 32.63 um
+and y = 18.58 um plus multiples of 50 um, and the VSS bumps at x = 20.13 um and y = 43.58 um plus
+multiples of 50 um.
 
 The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
 for each predictor macro, mostly on the clock pins), and sign-off adds the estimates above to it. On
-the sustained workload at the typical corner a slice then draws 217.1 mW at RTL freeze. The static drop
-measured by the sign-off runs at RTL freeze is given below. At the top the analysis draws each slice's
-whole power at one point, so the top is also given without the slices' current (run record Layout
-checks, GDS and static drop). The limits are not met.
+the sustained workload at the typical corner a slice then draws 217.1 mW at RTL freeze. The analysis
+draws a slice's current at the top at the middle of each of its pin shapes, which puts a third of it
+on one line down the slice's middle and two thirds on its edges. The top is therefore also judged by
+the project's own check ``make ir-spread``, which cuts the slice's pin shapes into 1.8 um pieces so
+that the same analysis draws the current along the straps (run record Power grids of both levels).
 
 ==========  ============  ======  ======  ==================================================
 level       limit         VDD     VSS     worst place
 ==========  ============  ======  ======  ==================================================
-slice       1%            2.19%   2.11%   buffer macros, fed by one M5 strap each
-top         2%            8.55%   9.90%   the points where the slices' power is drawn
-top alone   2%            2.22%   1.99%   predictor macros at the strip's ends
+slice       1%            0.34%   0.46%   buffer macros (sign-off, commit b19040e)
+top         2%            3.54%   2.29%   slices, as the analysis draws them (estimate)
+top         2%            0.88%   0.85%   predictor macro, port buffer band, with the slices'
+                                          current along their pins (estimate)
 ==========  ============  ======  ======  ==================================================
 
 Budgets between the levels
@@ -788,8 +799,9 @@ about 11.9 ms.
        drop (run record Sign-off at RTL freeze)
    * - static IR drop
      - 1% in a slice, 2% in the top
-     - slice 2.19% (VDD) and 2.11% (VSS), top 8.55% (VDD) and 9.90% (VSS) with each slice's power drawn
-       at one point, 2.22% (VDD) without the slices' power (run record Sign-off at RTL freeze)
+     - slice 0.34% (VDD) and 0.46% (VSS) (run record Power grids of both levels); top 8.55% (VDD) and
+       9.90% (VSS) at RTL freeze with each slice's power drawn at the middle of its pin shapes (run
+       record Sign-off at RTL freeze)
 
 Verification plan
 -----------------

@@ -49,3 +49,5 @@ route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.
 flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
 flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
 flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+route_slice_grid,msc_slice,b19040e,32,detailed route,80625,0.0,0.0,6.8,0,0,18650,power_grid.rst
+route_top_grid,phoebe_msc,2741ba5,32,detailed route,55506,-82.2,-50314.7,-14.8,0,0,128943,power_grid.rst
