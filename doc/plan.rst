@@ -601,8 +601,8 @@ level       limit         VDD     VSS     worst place
 ==========  ============  ======  ======  ==================================================
 slice       1%            0.34%   0.46%   buffer macros (sign-off, commit b19040e)
 top         2%            3.54%   2.29%   slices, as the analysis draws them (estimate)
-top         2%            0.88%   0.85%   predictor macro, port buffer band, with the slices'
-                                          current along their pins (estimate)
+top         2%            0.66%   0.81%   slice, port buffer band, with the slices' current
+                                          along their pins (estimate)
 ==========  ============  ======  ======  ==================================================
 
 Budgets between the levels

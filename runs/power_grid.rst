@@ -3,8 +3,8 @@ Power grids of both levels
 
 At RTL freeze the static drop failed at both levels (run record Sign-off at RTL freeze). Both grids
 were redesigned from the places where the analysis draws the current. The slice now passes its 1%
-limit. The top's own grid passes 2% when each slice's current is drawn along its pin shapes, but
-not as the sign-off command draws it.
+limit. The top's grid passes 2% in estimate when each slice's current is drawn along its pin shapes,
+but not as the sign-off command draws it.
 
 How the analysis draws current
 ------------------------------
@@ -110,21 +110,56 @@ The upper grid was rebuilt for current spread over the slices as well as for the
 * M7 pairs over each slice spaced 11.29 um in place of 10.8 um, so that pairs stand on the slice's
   west edge, its middle and its east edge.
 
-======================================================  =========  =========  ==================
-top grid (estimates, on the routed top of RTL freeze)  VDD        VSS        worst place
-======================================================  =========  =========  ==================
-RTL freeze, as the analysis draws the slices           8.55%      9.90%      slices
-RTL freeze, slices' current along their pins           2.87%                  slices, SW corner
-new grid, slices' current along their pins             0.88%      0.85%      predictor, band
-new grid, as the analysis draws the slices             3.54%      2.29%      slices
-======================================================  =========  =========  ==================
+The first four rows below were estimated on the routed top of RTL freeze with its grid rebuilt, the
+last on the top routed with the new grid.
+
+============================================  =====  =====  =================
+top grid (estimates)                          VDD    VSS    worst place
+============================================  =====  =====  =================
+RTL freeze, as the analysis draws the slices  8.55%  9.90%  slices
+RTL freeze, slices' current along their pins  2.87%         slices, SW corner
+new grid, slices' current along their pins    0.88%  0.85%  predictor, band
+new grid, as the analysis draws the slices    3.54%  2.29%  slices
+routed new grid, slices' current along pins   0.66%  0.81%  slice, band
+============================================  =====  =====  =================
 
 The new grid meets 2% with the slices' current spread along their pins, but not as the analysis
 draws it, where the current of a third of each slice arrives on one line.
 
+The top was rebuilt from its floorplan with the new grid and the new slice (commit 2741ba5). It
+routed with no router violation. Its route-stage slack, -82.2 ps of setup and -14.8 ps of hold, is
+within the misses that the pending list already gives for the top. The top's M7 straps land on all
+27 M6 straps of each rail of every slice (counted from the routed DEF's V6 vias). The 54 short
+pieces of a rail lie inside those straps. Only the pieces of one rail at each edge can have an M7
+strap of their own rail over them, and those of the other rail are reached through their strap,
+0.86 um away.
+
+Project's own check
+-------------------
+
+``make ir-spread`` (``scripts/check_ir_spread.py``, commit 7c5ec18) repeats the analysis on the
+routed top with every M6 supply shape of the slice's abstract cut into 1.8 um pieces, so that a
+slice's current is drawn along its whole straps. It takes its instance powers from the top's
+sign-off run and each slice's power from the slice's run, adds the predictor estimate, and feeds
+the grid at the sign-off configuration's bumps. With the pieces left whole it must give the
+sign-off analysis's figure and fail, which it did on both layouts:
+
+=======================================  ==============  ==============  ======
+layout, slices' pin shapes               VDD             VSS             result
+=======================================  ==============  ==============  ======
+RTL freeze, whole                        8.55%                           fail
+new grid, whole                          3.54%           2.29%           fail
+new grid, cut into 1.8 um pieces         0.66%           0.81%           pass
+=======================================  ==============  ==============  ======
+
+These runs took the cells' power from a timing session, scaled to the freeze run's totals, because
+the top has no sign-off power run on the new layout yet. The check has not been run at the sign-off
+runs' powers.
+
 Unchecked
 ---------
 
-Current density, which neither the command nor the project judges. The slice's DRC and LVS were not
-rerun with the new straps. The figures rest on the buffer and predictor macros' typical-only views
+Current density, which neither the command nor the project judges. The slice's DRC was not rerun
+with the new straps. The top has no sign-off run of its drop on the new grid, so every top figure
+here is an estimate. The figures rest on the buffer and predictor macros' typical-only views
 and the specification's estimates, so they are estimates.
