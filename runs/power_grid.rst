@@ -44,7 +44,8 @@ Three changes followed, each from the worst place of the one before:
   because the regular pair nearest to it stood in the macro's halo.
 * A pair of M5 straps at every row end beside a macro (0.2 um inside the row), unless a regular pair
   already lies over the first 1.2 um of the row. The grid script finds the row ends from the rows
-  themselves. Nine ends get a pair.
+  themselves. In the routed slice eight row ends, at x = 10.96 um to 170.28 um, have
+  a pair of their own.
 * Three M5 pairs of the macro's own over each buffer macro, 2.5 um apart, one of them across its
   middle, joined to its M4 bars and to the M6 straps. They take the place of the regular straps
   there, so M5 over the macros holds about as much supply metal as before. Widening the macro
@@ -94,7 +95,8 @@ of that drop lay above M6: the nearest VDD bump was 24 um from the macro, and M8
 straps 25 um apart.
 
 With the slices' power, the same analysis draws a third of each slice's 310 mA on the line down its
-middle and two thirds on its edges. On the layout at RTL freeze the current file shows it entering
+middle and two thirds on its edges. The current file of the repeated analysis on the layout at RTL
+freeze shows it entering
 the top's M7 straps next to those lines. Of the 313 mA that u_slice3's VDD pins pass up through V6,
 100.6 mA go into the M7 strap at x = 662.7 um, next to its middle line (661.1 um), and 71.1 mA and
 61.5 mA into the straps next to its east and west edges. No other strap takes more than 21 mA.
