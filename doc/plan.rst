@@ -573,10 +573,11 @@ run.
 
 A slice has cell rails on M1 and M2, M5 straps and M6 straps. The M6 straps (0.288 um, each rail's
 5.4 um apart) are its supply pins. Each rail's M5 straps are 0.216 um wide and 3.6 um apart. A row
-that a macro's halo cuts short is fed along its thin rails, so each such row end gets an M5 pair of
-its own 0.2 um inside the row unless a regular pair already lies over its first 1.2 um. Each buffer
-macro has three M5 pairs of its own, 2.5 um apart with one across its middle, which join its M4
-supply bars to the M6 straps. The drop analysis draws a macro's current from the middle of each bar.
+that a macro's halo cuts short is fed along its thin rails, so each such row end gets an M5 pair
+of its own 0.1 to 0.3 um inside the row unless a regular pair already lies over its first 1.2 um.
+Each buffer macro has three M5 pairs of its own, 2.5 um apart with one across its middle, which join
+its M4 supply bars to the M6 straps. The drop analysis draws a macro's current from the middle of
+each bar.
 
 The top repeats the slice's rails and M5 and M6 straps in the strip, with seven M5 pairs over each
 predictor macro. Its M7 straps (0.544 um) stand 10.8 um apart in the strip. Over each slice they

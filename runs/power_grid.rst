@@ -42,9 +42,9 @@ Three changes followed, each from the worst place of the one before:
   0.71% and the worst place moved to two clock leaf buffers at the west end of a row beside a macro
   (0.88% VDD). That row end was fed along its 0.018 um M1 and M2 rails from an M5 pair 2.8 um away,
   because the regular pair nearest to it stood in the macro's halo.
-* A pair of M5 straps at every row end beside a macro (0.2 um inside the row), unless a regular pair
-  already lies over the first 1.2 um of the row. The grid script finds the row ends from the rows
-  themselves. In the routed slice eight row ends, at x = 10.96 um to 170.28 um, have
+* A pair of M5 straps at every row end beside a macro, 0.1 to 0.3 um inside the row, unless a
+  regular pair already lies over the first 1.2 um of the row. The grid script finds the row ends
+  from the rows themselves. In the routed slice eight row ends, at x = 10.96 um to 170.28 um, have
   a pair of their own.
 * Three M5 pairs of the macro's own over each buffer macro, 2.5 um apart, one of them across its
   middle, joined to its M4 bars and to the M6 straps. They take the place of the regular straps
