@@ -57,8 +57,12 @@ script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scrip
 script_route = flow/scripts/route.tcl
 script_views = flow/scripts/views.tcl
 
+# the last stage of the layout, whose database and final.def, final.v and final.spef
+# the reports and hand-off views read
+FINAL_STAGE ?= route
+
 # the slice stage that the top's views come from
-VIEW_STAGE ?= route
+VIEW_STAGE ?= $(FINAL_STAGE)
 
 extra_key_msc_slice :=
 extra_key_phoebe_msc = $(KEY_msc_slice_views)
@@ -172,13 +176,30 @@ ir-spread: $(BUILD)/phoebe_msc/route.odb
 	$(PYTHON) scripts/check_ir_spread.py --run $(IR_RUN) --slice-run $(IR_SLICE_RUN) --build $(BUILD) \
 		--out $(BUILD)/ir_spread
 
+# worst setup and hold slack of every path class at the memory macros of each level, one session
+# a level, mode and corner; every session runs before the rule fails
+MEMORY_MODES := func mbist
+MEMORY_TIGHTEN ?= 0
+memory_session = rm -f $(BUILD)/$(1)/reports/memory_paths/$(2)_$(3)_summary.rpt; \
+	$(call layout_command,flow/scripts/memory_paths.tcl,$(BUILD)/$(1)/memory_$(2)_$(3).log,$(call level_env,$(1)) \
+	FINAL_STAGE=$(FINAL_STAGE) SIGNOFF_MODE=$(2) MEMORY_CORNER=$(3) MEMORY_TIGHTEN=$(MEMORY_TIGHTEN)) \
+	|| { tail -n 25 $(BUILD)/$(1)/memory_$(2)_$(3).log; failed="$$failed $(1)/$(2)/$(3)"; }; \
+	cat $(BUILD)/$(1)/reports/memory_paths/$(2)_$(3)_summary.rpt 2>/dev/null;
+
+memory-paths: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).odb)
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(MEMORY_MODES),$(foreach corner,slow fast,$(call memory_session,$(level),$(mode),$(corner))))) \
+	test -z "$$failed" || { echo "memory paths missed:$$failed"; exit 1; }; \
+	echo "memory paths met at every macro, class, mode and corner"
+
+# top nets with M7 wires over a slice, with their endpoints
+top-m7-crossings: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb
+	$(call layout,flow/scripts/m7_crossings.tcl,$(BUILD)/phoebe_msc/m7_crossings.log,$(call level_env,phoebe_msc) FINAL_STAGE=$(FINAL_STAGE))
+	@tail -1 $(BUILD)/phoebe_msc/m7_crossings.log
+
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(BUILD)/$*/detail_place.def \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)
-
-picture-%: $(BUILD)/%/detail_place.odb
-	mkdir -p doc/images
-	$(call picture,flow/scripts/picture.tcl,$(BUILD)/$*/picture.log,$(call level_env,$*) DEF=$(BUILD)/$*/detail_place.def IMAGE=doc/images/$*.png WIDTH=800)
 
 model:
 	$(MAKE) -f model/model.mk
@@ -208,5 +229,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route flat-timing ir-spread model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route flat-timing memory-paths top-m7-crossings ir-spread model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

@@ -51,3 +51,7 @@ flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signo
 flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
 route_slice_grid,msc_slice,b19040e,32,detailed route,80625,0.0,0.0,6.8,0,0,18650,power_grid.rst
 route_top_grid,phoebe_msc,2741ba5,32,detailed route,55506,-82.2,-50314.7,-14.8,0,0,128943,power_grid.rst
+memory_paths,both,5ae9b2d,32,memory path report,,0.0,0.0,13.9,,,,memory_paths.rst
+memory_paths_tight100,both,5ae9b2d,32,memory path report (setup uncertainty +100 ps),,-57.0,,13.9,,,,memory_paths.rst
+top_m7_crossings,phoebe_msc,5ae9b2d,32,M7 crossing report,,,,,,,,top_m7_crossings.rst
+handoff,both,5ae9b2d,32,hand-off views,,,,,,,,handoff.rst
