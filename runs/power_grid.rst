@@ -17,9 +17,9 @@ per rail, listed as 81 shapes: each strap across the slice's whole width and a 0
 at each edge. A slice's current is therefore split evenly over 81 points per rail, 27 on a line down
 its middle and 54 on its two edges.
 
-To judge grids without a sign-off run, the command's analysis was repeated on the routed databases
-with the grid rebuilt, the same resistances and feed points, and cell powers scaled from a timing
-session to the measured totals. On the layout at RTL freeze it gave exactly the sign-off figures
+To judge grids without a sign-off run, the same analysis was repeated in OpenROAD by a scratch
+script, not kept in the project, on the routed databases with the grid rebuilt, the same resistances
+and feed points, and cell powers scaled from a timing session to the measured totals. On the layout at RTL freeze it gave exactly the sign-off figures
 (2.19% and 2.11% in the slice, 8.55% at the top), so the estimates below rank the grids, but only the
 sign-off runs are results.
 
