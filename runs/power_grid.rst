@@ -82,7 +82,13 @@ static drop VDD, VSS      2.19%, 2.11%    0.34%, 0.46%
 ========================  ==============  ==============
 
 The run failed only on the pending row of the drop, which no longer covers a miss, so the row was
-removed (commit d3b65c7).
+removed (commit d3b65c7). A second run on the same layout (``--only power,ir,lvs``, run
+so_msc_slice_power) then passed all three with the row gone, with the same drop figures, 216.55 mW
+on the sustained workload and LVS 7 of 7::
+
+    PASS  lvs          7 of 7 items passed, 130 s
+    PASS  power        3 of 3 items passed, 706 s
+    PASS  ir           2 of 2 items passed, 836 s
 
 Top
 ---
@@ -162,6 +168,6 @@ Unchecked
 ---------
 
 Current density, which neither the command nor the project judges. The slice's DRC was not rerun
-with the new straps. The top has no sign-off run of its drop on the new grid, so every top figure
+with the new straps, and neither was the top's DRC or LVS. The top has no sign-off run of its drop on the new grid, so every top figure
 here is an estimate. The figures rest on the buffer and predictor macros' typical-only views
 and the specification's estimates, so they are estimates.
