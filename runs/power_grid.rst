@@ -168,6 +168,7 @@ Unchecked
 ---------
 
 Current density, which neither the command nor the project judges. The slice's DRC was not rerun
-with the new straps, and neither was the top's DRC or LVS. The top has no sign-off run of its drop on the new grid, so every top figure
-here is an estimate. The figures rest on the buffer and predictor macros' typical-only views
-and the specification's estimates, so they are estimates.
+with the new straps, and neither was the top's DRC or LVS. The top has no sign-off run of its drop on
+the new grid, so every top figure here is an estimate, and the own check has not run at sign-off
+powers. The figures rest on the buffer and predictor macros' typical-only views and the
+specification's estimates, so they are estimates.
