@@ -225,7 +225,9 @@ west edge. Signals use M1 to M7, and the block's grid uses M8 and M9.
 Feed points are assumed on M9 at a 50 um pitch. This is an assumption about the processor's grid that
 integration must confirm, because the static drop of 3% per rail inside the block (2% in the top and 1%
 in a slice) is computed from it. The drop in the processor's grid above the feed points is outside that
-figure.
+figure. Each rail has 75 bumps, each a 16 um pad over one of the rail's 4.8 um M9 straps, at the places
+given in the Phoebe-MSC design plan, Power grid and IR drop.
+
 
 Test
 ----
@@ -341,10 +343,13 @@ at each corner. The figures are from ``make clock-report-msc_slice`` on the rout
      - 1,937 on M5. North edge: 1,332 (crossbar, predictor update, configuration, BIST, test and
        ``clk`` at the middle). South edge: 605 (DRAM controller, in bus order over the whole edge).
    * - supply pins
-     - ``VDD`` and ``VSS``, 82 shapes each on M6, reached from the top's M7 straps
+     - ``VDD`` and ``VSS``, each 27 straps on M6 (0.288 um wide, 5.4 um apart, across the whole width),
+       which the LEF lists as 81 shapes: each strap and a 0.032 um piece of it at each edge. The top's
+       M7 straps cross every strap, and pairs of them stand on the slice's edges and its middle.
    * - static drop share
-     - 1% per rail inside the slice, of the block's 3% (2% in the top). The whole sign-off run at RTL
-       freeze measured 2.19% (``VDD``) and 2.11% (``VSS``), which is open (``runs/freeze_signoff.rst``).
+     - 1% per rail inside the slice, of the block's 3% (2% in the top), measured from the M6 pins.
+       The sign-off run of the slice's new grid measured 0.34% (``VDD``) and 0.46% (``VSS``) at 217 mW
+       (``runs/power_grid.rst``).
    * - macros
      - 18 two-port 64x64 register files, typical view only, so timing through them is an estimate
 
