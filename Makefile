@@ -176,7 +176,7 @@ flat-timing: $(BUILD)/msc_slice/eco.odb $(BUILD)/phoebe_msc/eco.odb
 # at the middle of each pin shape.
 IR_RUN ?= $(BUILD)/signoff/phoebe_msc
 IR_SLICE_RUN ?= $(BUILD)/signoff/msc_slice
-ir-spread: $(BUILD)/phoebe_msc/route.odb
+ir-spread: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb
 	$(PYTHON) scripts/check_ir_spread.py --run $(IR_RUN) --slice-run $(IR_SLICE_RUN) --build $(BUILD) \
 		--out $(BUILD)/ir_spread
 
