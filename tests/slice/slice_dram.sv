@@ -14,7 +14,8 @@ module slice_dram
   input  logic                  wr_valid,
   output logic                  wr_ready,
   input  logic [BEAT_BITS-1:0]  wr_data,
-  input  logic                  stall
+  input  logic                  stall,
+  input  logic                  wr_stall
 );
 
   logic [BURST_BITS-1:0] memory [int];
@@ -31,7 +32,7 @@ module slice_dram
   int                    errors;
 
   assign cmd_ready = !stall;
-  assign wr_ready  = 1'b1;
+  assign wr_ready  = !wr_stall;
 
   function automatic logic [BURST_BITS-1:0] peek(int set);
     if (memory.exists(set)) begin

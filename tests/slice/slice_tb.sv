@@ -47,6 +47,7 @@ module slice_tb;
   logic [BEAT_BITS-1:0]   dram_wr_data;
   logic                   stray_inject = 1'b0;
   logic                   cmd_stall = 1'b0;
+  logic                   write_stall = 1'b0;
   logic [31:0]            scan_out;
 
   always #1 clk = !clk;
@@ -113,7 +114,8 @@ module slice_tb;
     .wr_valid (dram_wr_valid),
     .wr_ready (dram_wr_ready),
     .wr_data  (dram_wr_data),
-    .stall    (cmd_stall)
+    .stall    (cmd_stall),
+    .wr_stall (write_stall)
   );
 
   logic [ADDR_BITS-1:0] stream [16];
@@ -123,6 +125,7 @@ module slice_tb;
   longint cycle = 0;
   bit     break_expect;
   bit     random_ready = 1'b0;
+  bit     random_write = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -169,11 +172,17 @@ module slice_tb;
 
   always @(negedge clk) begin
     if (random_ready) begin
-      xrsp_ready <= ($urandom_range(0, 1) == 1);
-      cmd_stall  <= ($urandom_range(0, 3) == 0);
+      xrsp_ready  <= ($urandom_range(0, 1) == 1);
+      cmd_stall   <= ($urandom_range(0, 3) == 0);
+      write_stall <= ($urandom_range(0, 2) == 0);
+    end else if (random_write) begin
+      xrsp_ready  <= 1'b1;
+      cmd_stall   <= 1'b0;
+      write_stall <= ($urandom_range(0, 1) == 0);
     end else begin
-      xrsp_ready <= 1'b1;
-      cmd_stall  <= 1'b0;
+      xrsp_ready  <= 1'b1;
+      cmd_stall   <= 1'b0;
+      write_stall <= 1'b0;
     end
   end
 
@@ -220,6 +229,21 @@ module slice_tb;
     if (watch_hit && xrsp_valid) begin
       first_valid_cycle <= cycle;
       watch_hit <= 1'b0;
+    end
+  end
+
+  // first beats of write bursts at the pins
+  longint write_starts [$];
+  bit     write_phase = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_phase <= 1'b0;
+    end else if (dram_wr_valid && dram_wr_ready) begin
+      write_phase <= !write_phase;
+      if (!write_phase) begin
+        write_starts.push_back(cycle);
+      end
     end
   end
 
@@ -503,7 +527,7 @@ module slice_tb;
     expected[id].push_back('{RSP_DONE, a, '0});
   endtask
 
-  task automatic random_check(int total);
+  task automatic random_check(string name, int total);
     response_t r;
     expect_t   e;
     int        seen;
@@ -518,12 +542,12 @@ module slice_tb;
         waited++;
       end
       if (responses.size() == 0) begin
-        fail($sformatf("random: %0d responses missing", total - seen));
+        fail($sformatf("%s: %0d responses missing", name, total - seen));
         return;
       end
       r = responses.pop_front();
       if (!expected.exists(int'(r.id)) || expected[int'(r.id)].size() == 0) begin
-        fail($sformatf("random: response opcode %0d for id %0d that expects none", r.opcode, r.id));
+        fail($sformatf("%s: response opcode %0d for id %0d that expects none", name, r.opcode, r.id));
         continue;
       end
       e = expected[int'(r.id)].pop_front();
@@ -531,7 +555,7 @@ module slice_tb;
         e.data = ~e.data;
       end
       if (r.opcode != e.opcode || r.addr != e.addr || r.data != e.data) begin
-        fail($sformatf("random: id %0d got opcode %0d addr %h, expected opcode %0d addr %h%s", r.id, r.opcode, r.addr,
+        fail($sformatf("%s: id %0d got opcode %0d addr %h, expected opcode %0d addr %h%s", name, r.id, r.opcode, r.addr,
                        e.opcode, e.addr, (r.data != e.data) ? ", data differs" : ""));
       end
       count[r.opcode]++;
@@ -540,7 +564,7 @@ module slice_tb;
         outstanding--;
       end
     end
-    $display("random: %0d HIT, %0d MISS, %0d VICTIM, %0d DONE", count[RSP_HIT], count[RSP_MISS], count[RSP_VICTIM], count[RSP_DONE]);
+    $display("%s: %0d HIT, %0d MISS, %0d VICTIM, %0d DONE", name, count[RSP_HIT], count[RSP_MISS], count[RSP_VICTIM], count[RSP_DONE]);
   endtask
 
   // random lines of two slot pairs, from both ports, with up to 12 requests outstanding
@@ -583,6 +607,50 @@ module slice_tb;
     end
   endtask
 
+  // a group of requests, each in the first cycle the channel allows
+  logic [ADDR_BITS-1:0] group_addr [16];
+  logic [2:0]           group_opcode [16];
+  logic [LINE_BITS-1:0] group_data [16];
+  bit                   group_fits [16];
+
+  task automatic send_group(int count, int first_id);
+    @(negedge clk);
+    for (int k = 0; k < count; k++) begin
+      wait_slot();
+      xreq_valid  <= 1'b1;
+      xreq_opcode <= group_opcode[k];
+      xreq_id     <= ID_BITS'(first_id + k);
+      xreq_addr   <= group_addr[k];
+      xreq_data   <= group_data[k];
+      xreq_pred   <= group_fits[k];
+      xreq_port   <= 1'(first_id + k);
+      xreq_hash   <= group_addr[k][16:0];
+      model_request(first_id + k, group_opcode[k], group_addr[k], group_data[k], group_fits[k]);
+      outstanding++;
+      @(negedge clk);
+    end
+    xreq_valid <= 1'b0;
+  endtask
+
+  // the widest gap between the first beats of consecutive write bursts since burst number first
+  task automatic check_write_gaps(string figure, int first, int bursts);
+    longint widest;
+    widest = 0;
+    if (write_starts.size() - first != bursts) begin
+      fail($sformatf("%s: %0d write bursts, expected %0d", figure, write_starts.size() - first, bursts));
+      return;
+    end
+    for (int k = first + 1; k < write_starts.size(); k++) begin
+      if (write_starts[k] - write_starts[k - 1] > widest) begin
+        widest = write_starts[k] - write_starts[k - 1];
+      end
+    end
+    $display("FIGURE %s %0d", figure, widest);
+    if (widest > 2) begin
+      fail($sformatf("%s: write bursts %0d cycles apart, expected at most 2", figure, widest));
+    end
+  endtask
+
   logic [ADDR_BITS-1:0] x1;
   logic [ADDR_BITS-1:0] x2;
   logic [ADDR_BITS-1:0] x3;
@@ -595,6 +663,7 @@ module slice_tb;
   int                   writes_before;
   longint               start_cycle;
   longint               end_cycle;
+  int                   first_write;
 
   initial begin
     break_expect = $test$plusargs("break_expect");
@@ -638,7 +707,7 @@ module slice_tb;
       random_ready = 1'b1;
       fork
         random_traffic(600);
-        random_check(600);
+        random_check("random", 600);
       join
       random_ready = 1'b0;
       expect_quiet("random end", 50);
@@ -707,7 +776,7 @@ module slice_tb;
     random_ready = 1'b1;
     fork
       random_traffic(400);
-      random_check(400);
+      random_check("random", 400);
       begin
         repeat (700) @(posedge clk);
       end
@@ -741,7 +810,7 @@ module slice_tb;
     end
     fork
       random_traffic(300);
-      random_check(300);
+      random_check("random", 300);
     join
     random_ready = 1'b0;
     expect_quiet("reset end", 50);
@@ -855,6 +924,79 @@ module slice_tb;
     if (u_dram.peek({12'd0, 10'd12, 1'b1}) != '0) begin
       fail("old raw copy left at the TSI set");
     end
+
+    $display("case write rate");
+    // Lines with A[0] = A[30] have one candidate set and need one read each, so the write channel
+    // and not the read channel sets the pace.
+    for (int k = 0; k < 16; k++) begin
+      group_addr[k]   = line_address(10'd40 + 10'(2 * k), 22'd40 + 22'(k), 1'b0);
+      group_opcode[k] = k[0] ? OP_WRITEBACK : OP_INSTALL;
+      group_fits[k]   = k[1];
+      group_data[k]   = k[1] ? small_line(200 + k) : raw_line(200 + k);
+    end
+    first_write = write_starts.size();
+    send_group(16, 100);
+    random_check("write rate", 16);
+    repeat (20) @(posedge clk);
+    check_write_gaps("slice_write_interval", first_write, 16);
+    for (int k = 0; k < 16; k++) begin
+      group_opcode[k] = OP_LOOKUP;
+    end
+    send_group(16, 130);
+    random_check("write rate hits", 16);
+
+    $display("case move rate");
+    // raw copies at their TSI sets, then compressed writebacks that write the BAI set and clear the
+    // TSI set, two write bursts each
+    for (int k = 0; k < 8; k++) begin
+      group_addr[k]   = line_address(10'd41 + 10'(2 * k), 22'd60 + 22'(k), 1'b0);
+      group_opcode[k] = OP_INSTALL;
+      group_fits[k]   = 1'b0;
+      group_data[k]   = raw_line(220 + k);
+    end
+    send_group(8, 150);
+    random_check("move rate placed", 8);
+    for (int k = 0; k < 8; k++) begin
+      group_opcode[k] = OP_WRITEBACK;
+      group_fits[k]   = 1'b1;
+      group_data[k]   = small_line(230 + k);
+    end
+    repeat (20) @(posedge clk);
+    first_write = write_starts.size();
+    send_group(8, 160);
+    random_check("move rate", 8);
+    repeat (20) @(posedge clk);
+    check_write_gaps("slice_move_interval", first_write, 16);
+    for (int k = 0; k < 8; k++) begin
+      group_opcode[k] = OP_LOOKUP;
+      group_fits[k]   = 1'b0;
+    end
+    send_group(8, 170);
+    random_check("move rate hits", 8);
+
+    $display("case write stalls");
+    // the same kind of group with the write ready dropped at random, which makes the write channel
+    // drop fetched bursts and read them again
+    for (int k = 0; k < 16; k++) begin
+      group_addr[k]   = line_address(10'd60 + 10'(2 * k), 22'd80 + 22'(k), 1'b0);
+      group_opcode[k] = k[0] ? OP_INSTALL : OP_WRITEBACK;
+      group_fits[k]   = k[2];
+      group_data[k]   = k[2] ? small_line(240 + k) : raw_line(240 + k);
+    end
+    random_write = 1'b1;
+    first_write = write_starts.size();
+    send_group(16, 180);
+    random_check("write stalls", 16);
+    repeat (40) @(posedge clk);
+    random_write = 1'b0;
+    if (write_starts.size() - first_write != 16) begin
+      fail($sformatf("write stalls: %0d write bursts, expected 16", write_starts.size() - first_write));
+    end
+    for (int k = 0; k < 16; k++) begin
+      group_opcode[k] = OP_LOOKUP;
+    end
+    send_group(16, 200);
+    random_check("write stalls hits", 16);
 
     $display("case stray beat");
     repeat (10) @(posedge clk);
