@@ -90,7 +90,8 @@ module msc_crq
   // the response path holds four waiting responses and the output register
   localparam int RSP_ROOM = 5;
   localparam int WRITE_ROOM = 8;
-  localparam int VICTIM_DEPTH = 4;
+  localparam int VICTIM_DEPTH = 8;
+  localparam int VICTIM_BITS = $clog2(VICTIM_DEPTH);
 
   localparam logic [1:0] PLACE_RAW  = 2'd0;
   localparam logic [1:0] PLACE_HALF = 2'd1;
@@ -316,21 +317,29 @@ module msc_crq
   logic                 victim_slot_q  [VICTIM_DEPTH];
   logic [LNUM_BITS-1:0] victim_lnum_q  [VICTIM_DEPTH];
   logic                 victim_raw_q   [VICTIM_DEPTH];
-  logic [2:0]           victim_write_q;
-  logic [2:0]           victim_read_q;
-  logic [2:0]           victim_count;
+  logic [VICTIM_BITS:0] victim_write_q;
+  logic [VICTIM_BITS:0] victim_read_q;
+  logic [VICTIM_BITS:0] victim_count;
   logic                 victim_waiting;
 
   assign victim_count   = victim_write_q - victim_read_q;
-  assign victim_waiting = victim_count != 3'd0;
+  assign victim_waiting = victim_count != '0;
 
   // operation arbitration: bursts first, then victims, then packs and DONEs of entries
   logic [3:0]   rsp_slots_q;
   logic         rsp_room;
   logic         rsp_issue;
-  logic         pack_busy_q;
+  logic [2:0]   s0_op;
+  logic [2:0]   s1_op;
+  logic [2:0]   s2_op;
+  logic [2:0]   s3_op;
+  logic [2:0]   packs_in_flight;
   logic         pack_room;
   logic [N-1:0] op_req;
+  logic [N-1:0] pack_req;
+  logic [N-1:0] done_req;
+  logic [N-1:0] slots_read;
+  logic         pack_coming;
   logic         op_upper;
   logic [1:0][N-1:0] op_choice;
   logic         op_any;
@@ -349,13 +358,28 @@ module msc_crq
 
   // response slots are taken at issue and given back when the response leaves the slice
   assign rsp_room  = rsp_slots_q < 4'(RSP_ROOM);
-  assign pack_room = !pack_busy_q && (victim_count <= 3'(VICTIM_DEPTH - 2));
+  // Packs overlap, so the victim queue keeps two places for every pack between the take and the
+  // cycle its victims enter, and two more for the pack about to be taken.
+  assign packs_in_flight = 3'(s0_op == OP_PACK) + 3'(s1_op == OP_PACK) + 3'(s2_op == OP_PACK) + 3'(s3_op == OP_PACK);
+  assign pack_room       = ((VICTIM_BITS+2)'(victim_count) + {packs_in_flight, 1'b0}) <= (VICTIM_BITS+2)'(VICTIM_DEPTH - 2);
 
-  // an entry's pack or DONE is picked a cycle ahead and waits in the pick register
+  // An entry's pack or DONE is picked a cycle ahead and waits in the pick register. Packs go first,
+  // so that the write bursts of installs and writebacks that wait together leave back to back. A
+  // pack that becomes ready replaces a DONE still waiting there. No DONE is picked while a slot read
+  // or a pack is in the stages or an entry has all it needs for its pack, because a DONE takes two
+  // cycles below W = 64 and a pack may follow. A DONE waits at most until no pack is left, and every
+  // pack ends in a DONE of its entry.
   for (genvar e = 0; e < N; e++) begin : g_op
-    assign op_req[e] = ((state_q[e] == ST_WR_PACK0) || (state_q[e] == ST_WR_PACK1) || (state_q[e] == ST_WR_DONE)) &&
-                       !(pick_valid_q && (pick_entry_q == 5'(e)));
+    logic picked;
+    assign picked        = pick_valid_q && (pick_entry_q == 5'(e));
+    assign pack_req[e]   = ((state_q[e] == ST_WR_PACK0) || (state_q[e] == ST_WR_PACK1)) && !picked;
+    assign done_req[e]   = (state_q[e] == ST_WR_DONE) && !picked;
+    assign slots_read[e] = ((state_q[e] == ST_WR_WAIT) && seen_q[e][0] && (same[e] || seen_q[e][1]) && stash_q[e]) ||
+                           (state_q[e] == ST_WR_PBUSY);
   end
+
+  assign pack_coming = (slots_read != '0) || (s0_op == OP_SLOT) || (s1_op == OP_SLOT) || (s2_op == OP_SLOT) || (s3_op == OP_SLOT);
+  assign op_req      = (pack_req != '0) ? pack_req : pack_coming ? '0 : done_req;
 
   assign pick_ready  = pick_pack_q ? (pack_room && (pick_other_q || pack_space)) : rsp_room;
   // below W = 64 the decompressor takes a line over two cycles with its inputs held, so every
@@ -367,7 +391,7 @@ module msc_crq
   assign take_burst  = !repeat_q && (burst_waiting || burst_valid) && (!burst_lookup || rsp_room);
   assign take_victim = !repeat_q && !take_burst && victim_waiting && rsp_room;
   assign take_entry  = !repeat_q && !take_burst && !take_victim && pick_valid_q && pick_ready;
-  assign pick_next   = !pick_valid_q || take_entry;
+  assign pick_next   = !pick_valid_q || take_entry || (!pick_pack_q && (pack_req != '0));
   assign rsp_issue   = (take_burst && burst_lookup) || take_victim || (take_entry && !pick_pack_q);
 
   msc_slice_arb #(.N(N)) u_op_arb (
@@ -440,7 +464,6 @@ module msc_crq
   end
 
   // stage 0: return buffer read address and the operation
-  logic [2:0]           s0_op;
   logic [4:0]           s0_entry;
   logic                 s0_slot;
   logic [LNUM_BITS-1:0] s0_lnum;
@@ -478,8 +501,8 @@ module msc_crq
       next_slot  = burst_head[0];
     end else if (take_victim) begin
       next_op    = OP_VICTIM;
-      next_entry = victim_owner_q[victim_read_q[1:0]];
-      next_slot  = victim_slot_q[victim_read_q[1:0]];
+      next_entry = victim_owner_q[victim_read_q[VICTIM_BITS-1:0]];
+      next_slot  = victim_slot_q[victim_read_q[VICTIM_BITS-1:0]];
     end else if (take_entry) begin
       next_op    = pick_pack_q ? OP_PACK : OP_DONE;
       next_entry = op_entry;
@@ -505,8 +528,8 @@ module msc_crq
   always_ff @(posedge clk) begin
     s0_entry <= next_entry;
     s0_slot  <= next_slot;
-    s0_lnum  <= repeat_q ? repeat_lnum_q : victim_lnum_q[victim_read_q[1:0]];
-    s0_raw   <= repeat_q ? repeat_raw_q : victim_raw_q[victim_read_q[1:0]];
+    s0_lnum  <= repeat_q ? repeat_lnum_q : victim_lnum_q[victim_read_q[VICTIM_BITS-1:0]];
+    s0_raw   <= repeat_q ? repeat_raw_q : victim_raw_q[victim_read_q[VICTIM_BITS-1:0]];
     s0_other <= op_pack1;
     s0_first <= first;
     raddr_q  <= {next_entry, next_slot};
@@ -517,8 +540,8 @@ module msc_crq
       repeat_op_q    <= next_op;
       repeat_entry_q <= next_entry;
       repeat_slot_q  <= next_slot;
-      repeat_lnum_q  <= victim_lnum_q[victim_read_q[1:0]];
-      repeat_raw_q   <= victim_raw_q[victim_read_q[1:0]];
+      repeat_lnum_q  <= victim_lnum_q[victim_read_q[VICTIM_BITS-1:0]];
+      repeat_raw_q   <= victim_raw_q[victim_read_q[VICTIM_BITS-1:0]];
     end
   end
 
@@ -526,7 +549,6 @@ module msc_crq
   assign rbuf_raddr = raddr_q;
 
   // stage 1
-  logic [2:0]           s1_op;
   logic [4:0]           s1_entry;
   logic                 s1_slot;
   logic [LNUM_BITS-1:0] s1_lnum;
@@ -552,7 +574,6 @@ module msc_crq
   end
 
   // stage 2: tag check and packer inputs, beside the return buffer read data
-  logic [2:0]           s2_op;
   logic [4:0]           s2_entry;
   logic                 s2_slot;
   logic                 s2_other;
@@ -621,7 +642,6 @@ module msc_crq
   assign pk_enc    = pk_enc_q;
 
   // stage 3: results of the tag check and the packer
-  logic [2:0]           s3_op;
   logic [4:0]           s3_entry;
   logic                 s3_slot;
   logic                 s3_other;
@@ -699,29 +719,19 @@ module msc_crq
   assign new_victim_count = 2'(new_victims[0]) + 2'(new_victims[1]);
   assign pk_waddr         = {s3_entry, s3_other};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pack_busy_q <= 1'b0;
-    end else if (take_entry && pick_pack_q) begin
-      pack_busy_q <= 1'b1;
-    end else if (s3_op == OP_PACK) begin
-      pack_busy_q <= 1'b0;
-    end
-  end
-
   // victim queue: both victims of one pack enter together
   always_ff @(posedge clk) begin
     if (new_victims[0]) begin
-      victim_owner_q[victim_write_q[1:0]] <= s3_entry;
-      victim_slot_q[victim_write_q[1:0]]  <= s3_slot;
-      victim_lnum_q[victim_write_q[1:0]]  <= pk_victim_lnum[32:0];
-      victim_raw_q[victim_write_q[1:0]]   <= pk_victim_raw;
+      victim_owner_q[victim_write_q[VICTIM_BITS-1:0]] <= s3_entry;
+      victim_slot_q[victim_write_q[VICTIM_BITS-1:0]]  <= s3_slot;
+      victim_lnum_q[victim_write_q[VICTIM_BITS-1:0]]  <= pk_victim_lnum[32:0];
+      victim_raw_q[victim_write_q[VICTIM_BITS-1:0]]   <= pk_victim_raw;
     end
     if (new_victims[1]) begin
-      victim_owner_q[victim_write_q[1:0] + 2'(new_victims[0])] <= s3_entry;
-      victim_slot_q[victim_write_q[1:0] + 2'(new_victims[0])]  <= s3_slot;
-      victim_lnum_q[victim_write_q[1:0] + 2'(new_victims[0])]  <= pk_victim_lnum[65:33];
-      victim_raw_q[victim_write_q[1:0] + 2'(new_victims[0])]   <= 1'b0;
+      victim_owner_q[victim_write_q[VICTIM_BITS-1:0] + VICTIM_BITS'(new_victims[0])] <= s3_entry;
+      victim_slot_q[victim_write_q[VICTIM_BITS-1:0] + VICTIM_BITS'(new_victims[0])]  <= s3_slot;
+      victim_lnum_q[victim_write_q[VICTIM_BITS-1:0] + VICTIM_BITS'(new_victims[0])]  <= pk_victim_lnum[65:33];
+      victim_raw_q[victim_write_q[VICTIM_BITS-1:0] + VICTIM_BITS'(new_victims[0])]   <= 1'b0;
     end
   end
 
@@ -730,9 +740,9 @@ module msc_crq
       victim_write_q <= '0;
       victim_read_q  <= '0;
     end else begin
-      victim_write_q <= victim_write_q + 3'(new_victim_count);
+      victim_write_q <= victim_write_q + (VICTIM_BITS+1)'(new_victim_count);
       if (take_victim) begin
-        victim_read_q <= victim_read_q + 3'd1;
+        victim_read_q <= victim_read_q + 1'b1;
       end
     end
   end
@@ -948,7 +958,7 @@ module msc_crq
   end
 
   assign idle = (valid_q == '0) && (s0_op == OP_NONE) && (s1_op == OP_NONE) && (s2_op == OP_NONE) &&
-                (s3_op == OP_NONE) && (rsp_slots_q == '0) && !pack_busy_q && !pick_valid_q && !burst_waiting && !victim_waiting;
+                (s3_op == OP_NONE) && (rsp_slots_q == '0) && !pick_valid_q && !burst_waiting && !victim_waiting;
 
   // Assertions start at this unit's first reset, because a run may start from random state.
   logic checking = 1'b0;
@@ -959,7 +969,7 @@ module msc_crq
   // every burst finds its entry waiting for it
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) burst_valid |-> valid_q[burst_entry[5:1]]);
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) alloc |-> !valid_q[entry_q]);
-  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) victim_count <= 3'(VICTIM_DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) victim_count <= (VICTIM_BITS+1)'(VICTIM_DEPTH));
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op == OP_PACK) |-> pk_out_valid);
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op != OP_NONE && s3_op != OP_PACK) |-> tc_out_valid);
 

@@ -43,7 +43,12 @@ module msc_dram_wr
   logic                re_q;
   logic [5:0]          raddr_q;
   logic [1:0]          fetch_pipe_q;
+  logic [1:0]          pack_pipe_q;
   logic                slot_full_q;
+  logic [PTR_BITS:0]   fetch_at_q [2];
+  logic [PTR_BITS:0]   slot_at_q;
+  logic                ahead_full_q;
+  logic [BURST_BITS-1:0] ahead_data_q;
 
   logic                beat_valid_q;
   logic                beat_q;
@@ -62,6 +67,14 @@ module msc_dram_wr
   logic                beat_free;
   logic                load_zero;
   logic                load_slot;
+  logic                load_ahead;
+  logic                move_ahead;
+  logic [2:0]          held;
+  logic                leaving;
+  logic                read_room;
+  logic                landing;
+  logic                lost;
+  logic                ahead_clock;
   logic                last_taken;
   logic                beat_load;
   logic                burst_ready;
@@ -79,11 +92,25 @@ module msc_dram_wr
   assign last_taken = beat_valid_q && beat_q && dram_wr_ready;
   assign beat_free  = !beat_valid_q || last_taken;
   assign load_zero  = beat_free && head_valid && head_zero;
-  assign load_slot  = beat_free && head_valid && !head_zero && slot_full_q;
+  assign load_ahead = beat_free && head_valid && !head_zero && ahead_full_q;
+  assign load_slot  = beat_free && head_valid && !head_zero && !ahead_full_q && slot_full_q;
 
-  // one write buffer read at a time, landing in a read register that is empty by then
-  assign fetch_want  = fetch_valid && !fetch_zero && (!slot_full_q || load_slot) && (fetch_pipe_q == 2'b00);
+  // The read register passes a fetched burst on to the ahead register whenever that is free, so the
+  // next read can be issued while the current burst still waits for the pins. A read starts while
+  // the bursts in flight, in the read register and in the ahead register number at most one, or two
+  // with one of them leaving in this cycle if the last beat is taken. The ready is left out of that
+  // decision, because it arrives too late for the pack pick of the request queue. When the ready
+  // stays low, a read can then land on a fetched burst that had nowhere to go. That burst and the
+  // reads behind it are dropped and fetched again from the write buffer, which keeps every burst
+  // until its write is done.
+  assign move_ahead  = slot_full_q && !ahead_full_q && !load_slot;
+  assign held        = 3'(fetch_pipe_q[0]) + 3'(fetch_pipe_q[1]) + 3'(slot_full_q) + 3'(ahead_full_q);
+  assign leaving     = head_valid && !head_zero && (ahead_full_q || slot_full_q) && (!beat_valid_q || beat_q);
+  assign read_room   = (held <= 3'd1) || ((held == 3'd2) && leaving);
+  assign fetch_want  = fetch_valid && !fetch_zero && read_room;
   assign fetch_issue = fetch_want && !pack_re;
+  assign landing     = fetch_pipe_q[1] || pack_pipe_q[1];
+  assign lost        = landing && slot_full_q && !load_slot && !move_ahead;
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
@@ -100,27 +127,48 @@ module msc_dram_wr
       fetch_ptr_q  <= '0;
       re_q         <= 1'b0;
       fetch_pipe_q <= 2'b00;
+      pack_pipe_q  <= 2'b00;
       slot_full_q  <= 1'b0;
+      ahead_full_q <= 1'b0;
     end else begin
       if (push_valid) begin
         write_ptr_q <= write_ptr_q + 1'b1;
       end
-      if (load_zero || load_slot) begin
+      if (load_zero || load_ahead || load_slot) begin
         head_ptr_q <= head_ptr_q + 1'b1;
       end
 
       // zero bursts need no read, so the fetch pointer steps over them
-      if (fetch_issue || (fetch_valid && fetch_zero)) begin
+      if (lost) begin
+        fetch_ptr_q <= slot_at_q;
+      end else if (fetch_issue || (fetch_valid && fetch_zero)) begin
         fetch_ptr_q <= fetch_ptr_q + 1'b1;
       end
 
       re_q         <= fetch_issue || pack_re;
-      fetch_pipe_q <= {fetch_pipe_q[0], fetch_issue};
-      if (fetch_pipe_q[1]) begin
+      fetch_pipe_q <= lost ? 2'b00 : {fetch_pipe_q[0], fetch_issue};
+      pack_pipe_q  <= {pack_pipe_q[0], pack_re};
+      if (lost) begin
+        slot_full_q <= 1'b0;
+      end else if (fetch_pipe_q[1]) begin
         slot_full_q <= 1'b1;
-      end else if (load_slot) begin
+      end else if (load_slot || move_ahead) begin
         slot_full_q <= 1'b0;
       end
+      if (move_ahead) begin
+        ahead_full_q <= 1'b1;
+      end else if (load_ahead) begin
+        ahead_full_q <= 1'b0;
+      end
+    end
+  end
+
+  // queue places of the bursts in flight and in the read register
+  always_ff @(posedge clk) begin
+    fetch_at_q[0] <= fetch_ptr_q;
+    fetch_at_q[1] <= fetch_at_q[0];
+    if (fetch_pipe_q[1]) begin
+      slot_at_q <= fetch_at_q[1];
     end
   end
 
@@ -136,7 +184,7 @@ module msc_dram_wr
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
       beat_q       <= 1'b0;
-    end else if (load_zero || load_slot) begin
+    end else if (load_zero || load_ahead || load_slot) begin
       beat_valid_q <= 1'b1;
       beat_q       <= 1'b0;
     end else if (beat_valid_q && dram_wr_ready) begin
@@ -149,11 +197,24 @@ module msc_dram_wr
   // and dram_wr_ready arrives too late for their enables. The ready selects the hold path of the
   // beat register instead. The second beat is taken into the hold register whenever it is free,
   // also while the last beat waits, and again in the cycle the burst is loaded.
-  assign beat_load   = load_zero || load_slot;
-  assign burst_ready = head_valid && (head_zero || slot_full_q);
+  assign beat_load   = load_zero || load_ahead || load_slot;
+  assign burst_ready = head_valid && (head_zero || ahead_full_q || slot_full_q);
   assign beat_next   = !beat_valid_q || dram_wr_ready;
   assign beat_data   = (beat_valid_q && !beat_q) ? hold_data_q :
-                       head_zero                 ? '0 : wbuf_rdata[BEAT_BITS-1:0];
+                       head_zero                 ? '0 :
+                       ahead_full_q              ? ahead_data_q[BEAT_BITS-1:0] : wbuf_rdata[BEAT_BITS-1:0];
+
+  // loaded by state alone, also in a cycle where the burst goes straight to the beat register
+  msc_clock_gate u_ahead_gate (
+    .clk    (clk),
+    .en     (slot_full_q && !ahead_full_q),
+    .test_en(test_en),
+    .gclk   (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
+    ahead_data_q <= wbuf_rdata;
+  end
 
   msc_clock_gate u_beat_gate (
     .clk    (clk),
@@ -176,7 +237,8 @@ module msc_dram_wr
   end
 
   always_ff @(posedge hold_clock) begin
-    hold_data_q <= head_zero ? '0 : wbuf_rdata[BURST_BITS-1:BEAT_BITS];
+    hold_data_q <= head_zero    ? '0 :
+                   ahead_full_q ? ahead_data_q[BURST_BITS-1:BEAT_BITS] : wbuf_rdata[BURST_BITS-1:BEAT_BITS];
   end
 
   always_ff @(posedge clk) begin
@@ -200,7 +262,7 @@ module msc_dram_wr
   end
 
   assign count         = 4'(write_ptr_q - head_ptr_q);
-  assign pack_space    = !slot_full_q && (fetch_pipe_q == 2'b00);
+  assign pack_space    = read_room;
   assign wbuf_re       = re_q;
   assign wbuf_raddr    = raddr_q;
   assign dram_wr_valid = beat_valid_q;
@@ -217,5 +279,11 @@ module msc_dram_wr
 
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) pack_re |-> pack_space);
+
+  // one read a cycle, and a burst is dropped only after the ready was low at the last beat
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(fetch_issue && pack_re));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(fetch_pipe_q[1] && pack_pipe_q[1]));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) lost |-> $past(beat_valid_q && !dram_wr_ready, 2));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) move_ahead |-> !ahead_full_q);
 
 endmodule
