@@ -5,6 +5,7 @@ module msc_dram_rd
   input  logic                 rst_n,
   input  logic                 test_en,
 
+  input  logic                 push_held,
   input  logic                 push_valid,
   input  logic [5:0]           push_entry,
 
@@ -42,9 +43,12 @@ module msc_dram_rd
   assign outstanding = write_ptr_q != read_ptr_q;
   assign take        = dram_rd_valid && outstanding;
 
-  // reserved return buffer entries in command order
+  // Reserved return buffer entries in command order. The entry at the write pointer is loaded while
+  // a read waits in the command output register, accepted or not, so that dram_cmd_ready moves only
+  // the pointer. That entry is free then, because a read holds its own return buffer entry and
+  // every entry is in flight when all 64 are.
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (push_held) begin
       entry_q[write_ptr_q[5:0]] <= push_entry;
     end
   end
@@ -112,6 +116,7 @@ module msc_dram_rd
   end
 
   // never more reads outstanding than return buffer entries
-  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> (write_ptr_q - read_ptr_q) < 7'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_held |-> (write_ptr_q - read_ptr_q) < 7'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> push_held);
 
 endmodule

@@ -354,6 +354,7 @@ module msc_slice
     .clk          (clk),
     .rst_n        (reset_n),
     .test_en      (test_en),
+    .push_held    (dram_cmd_valid && !dram_cmd_write),
     .push_valid   (cmd_accept && !cmd_accept_write),
     .push_entry   (cmd_accept_side[5:0]),
     .dram_rd_valid(dram_rd_valid),
