@@ -393,6 +393,28 @@ buffer entries 2e and 2e+1, one for each probe or slot of its request. A read th
 buffer entry before its command is issued, which it must, because the DRAM controller has no ready on
 read data. The return buffer is written per beat with the macros' write mask.
 
+An install or writeback passes through the queue's operation stages, which read the return buffer one
+operation a cycle: the tag check of each slot it read, a pack for each slot it writes and its DONE. The
+compressor writes the line into write buffer entry 2e. A pack reads that entry and the slot from the
+return buffer in the same cycle, and the burst packer writes the new burst to write buffer entry 2e or
+2e+1 four cycles later. Packs of different entries overlap, up to one taken each cycle, because two
+requests that are active together never share a set. The stages take completed bursts first, then
+VICTIMs, then packs, and DONEs last. A DONE is not picked while a slot read or a pack is in the stages
+or an entry has all it needs for its pack, because below W = 64 a DONE takes two cycles and would space
+the packs apart. The victim queue holds eight VICTIMs, and a pack is taken only while the queue has two
+places for it and two for every pack still in the stages. A compressor write in the cycle of a pack's
+write takes the write buffer, and the pack runs again.
+
+The write buffer has one read port, which packs and the DRAM write interface share. The write
+interface reads each burst into the read register three edges before the burst is needed. From there
+it passes to a second burst register whenever that is free, and leaves as two beats. A read may start
+while at most one burst is in flight or held in the two registers, or two if one of them leaves in
+that cycle should its last beat be taken. The decision does not wait for ``dram_wr_ready``, which
+arrives too late for the pack pick. When the ready stays low, a read can therefore land on a burst that
+has nowhere to go. That burst and the reads behind it are dropped and read again, because the write
+buffer keeps every burst until its write is done. Write bursts whose data is ready leave at one every
+two cycles, the channel's rate.
+
 Every register that feeds a macro does so through one collar mux level only, and macro read data is
 registered at once. Latencies are counted in clock edges. Edge 1 is the edge that takes the transfer, and
 the count ends at the edge after which the result is present.
@@ -710,8 +732,8 @@ later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,0
 
 Throughput. The slice's channel interface carries a read burst every two cycles (1.42 ns), faster than
 the 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
-returns bursts at that rate. Write bursts of installs and writebacks leave at one every three cycles
-(see Known deviations). The predictor sustains two lookups a cycle within pages. For random pages both
+returns bursts at that rate. Write bursts of installs, writebacks and the sweep leave at the same rate
+once their data is ready (run record Write rate). The predictor sustains two lookups a cycle within pages. For random pages both
 ports' lookups fall in one bank with probability 1/4, and one of them then waits a cycle, so the
 estimate is 1.75 lookups a cycle.
 
@@ -734,7 +756,7 @@ about 11.9 ms.
    * - cells per slice
      - 62,000
      - 80,625 at synthesis, 99,625 routed without fill, tap and decap cells (run record Sign-off at RTL
-       freeze)
+       freeze), 82,857 at synthesis with the write channel change (run record Write rate)
    * - cells at the top
      - 30,000
      - 55,506 at synthesis, 130,335 routed, 26,462 of them hold delay at the clock tree (run record
@@ -874,9 +896,10 @@ Main sizes and margins is filled in from them.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7481eef, the last change of ``rtl/``, after the first whole pass of both
-levels through layout and sign-off. A later change of the RTL needs a reason from a report, a review or a
-failing test, and is recorded with that reason in the run records.
+The RTL was frozen at commit 7481eef, after the first whole pass of both levels through layout and
+sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and is
+recorded with that reason in the run records. The slice's write channel was changed after the freeze
+to carry a burst every two cycles (run record Write rate).
 
 The outline follows from the frozen netlists. The slice floorplan sizes its core for 66% utilization of
 its synthesized cells (11,408 um2), the growth of its scan flops (1,291 um2) and its 18 buffer macros
@@ -900,7 +923,7 @@ strip height           110.00 um
 Known deviations
 ----------------
 
-These points of the design do not meet the requirements as stated.
+This point of the design does not meet the requirements as stated.
 
 .. list-table::
    :header-rows: 1
@@ -908,10 +931,6 @@ These points of the design do not meet the requirements as stated.
 
    * - requirement
      - design
-   * - a burst every two cycles on the write channel
-     - Write bursts of installs and writebacks leave at one every three cycles, because the write buffer
-       is read one burst at a time into a read register that must be empty first. Sweep bursts, which
-       need no read, leave at one every two cycles. Lookups and their read bursts keep the full rate.
    * - two lookups a cycle with bursts returned at the channel's rate
      - Met only while the DRAM round trip stays under about 50 cycles, because each of the 32 queue
        entries owns its return buffer entries (see Main sizes and margins, Request queue).

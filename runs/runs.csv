@@ -49,3 +49,5 @@ route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.
 flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
 flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
 flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+route_slice_write_rate_first,msc_slice,6b14594,32,detailed route,82995,-0.7,-0.7,4.8,0,0,19121,write_rate.rst
+route_slice_write_rate,msc_slice,8aa2331,32,detailed route,82857,0.0,0.0,6.5,0,0,19245,write_rate.rst

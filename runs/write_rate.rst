@@ -1,0 +1,111 @@
+Write rate
+==========
+
+The plan listed a known deviation: write bursts of installs and writebacks left the slice at one every
+three cycles, against the channel's rate of one every two. This RTL change after the freeze removes it.
+Its reason is the specification's DRAM interface, a burst every two cycles, and a slice unit test that
+failed on the frozen RTL.
+
+Cause
+-----
+
+The slice bench (``tests/slice``) now sends a group of 16 installs and writebacks of lines with one
+candidate set each, which need one read apiece, as fast as the request channel allows, and then eight
+writebacks that move raw lines to their BAI sets and clear the TSI sets, two write bursts each. It
+reports the widest gap between the first beats of consecutive write bursts of each group and fails
+above two cycles. On the RTL of commit 5ae9b2d::
+
+    FIGURE slice_write_interval 6
+    FAIL at cycle 1565: slice_write_interval: write bursts 6 cycles apart, expected at most 2
+    FIGURE slice_move_interval 41
+    FAIL at cycle 1942: slice_move_interval: write bursts 41 cycles apart, expected at most 2
+
+Two limits stood behind this. The write interface issued a write buffer read only when the read
+register was empty and no read was in flight, so a burst arrived three cycles after the one before had
+left the register. The request queue let one pack run at a time, from its pick until its result, so
+packs left every five or six cycles. In the move group the DONEs of early entries also took the
+operation stages between the two packs of a later entry.
+
+Fix
+---
+
+The write interface passes each fetched burst from the read register to a second burst register when
+that is free, and starts a read while at most one burst is in flight or held, or two with one leaving
+in that cycle if its last beat is taken. The ready is kept out of that decision because it arrives too
+late for the pack pick. A read that lands on a burst with nowhere to go, which only a low ready can
+cause, drops that burst and the reads behind it and fetches them again from the write buffer. The
+unit's assertions check one read a cycle, no pack and fetch landing together, and that a burst is
+dropped only two cycles after a low ready on a waiting beat.
+
+Packs now overlap. The victim queue grew from four to eight places, and a pack is taken only with two
+places for it and two for every pack still in the stages. Packs are picked before DONEs, a pack that
+becomes ready replaces a DONE in the pick register, and no DONE is picked while a slot read or a pack
+is in the stages or an entry is ready to pack. The ordering rules are unchanged, since two requests
+active together never share a set. The pipeline model (``make model``) states no stall of one pack at a
+time, so neither the model nor its chapter changed.
+
+The first routed slice with these changes missed setup by 0.7 ps, on one path::
+
+    dram_cmd_ready (in) ... 4 hold buffers ... u_dram_rd.entry_q[61][5]/D    -0.7  slack (VIOLATED)
+
+The read interface wrote the return buffer entry of an accepted read into its FIFO with an enable
+decoded from the ready. It now writes the entry at the write pointer while a read waits in the command
+output register, whether or not it is taken, and the ready moves only the pointer. That place is free,
+because each read holds its own return buffer entry and all 64 are in flight only when no read waits.
+
+Results
+-------
+
+Runs at commit 8aa2331, the slice rebuilt from synthesis to GDS with the flow's scripts at four
+threads. Timing is the flow's report on the routed slice with its extracted parasitics, at the slow
+corner for setup and the fast one for hold. The frozen slice (commit 5ae9b2d) was timed by the same
+script on its routed database for the comparison.
+
+==================================  =================  =================  =================
+figure                              5ae9b2d            6b14594            8aa2331
+==================================  =================  =================  =================
+widest write gap, installs          6 cycles           2 cycles           2 cycles
+widest write gap, moves             41 cycles          2 cycles           2 cycles
+cells at synthesis                  80,625             82,995             82,857
+registers at synthesis              17,711             18,463             18,463
+cell area at synthesis              15,535 um2         15,924 um2         15,910 um2
+cell area routed, utilization       18,675 um2, 73%    19,121 um2, 75%    19,245 um2, 75%
+router violations                   0                  0                  0
+setup slack after routing           +12.4 ps           -0.7 ps            +15.8 ps
+hold slack after routing            +7.7 ps            +4.8 ps            +6.5 ps
+equivalence, synthesized netlist    not run here       pass               pass
+equivalence, routed netlist         not run here       pass               pass
+==================================  =================  =================  =================
+
+The slice grows by 2,232 cells (2.8%), of which 752 are registers: 576 for the second burst register,
+160 for the four new victim places and the rest for pointers. The outline is fixed, so the utilization
+rises from 73% to 75% of the core.
+
+Both equivalence proofs ended with exit 0 in 15 s each, the synthesized netlist as read at the
+floorplan and the routed netlist with its scan outputs removed.
+
+The slice bench passes all its runs at W = 32 and W = 64 and in four states, and each run fails as it
+must with a wrong expectation. A third group drops ``dram_wr_ready`` at random in half the cycles and
+checks the data of every burst by lookups. Deleting the refetch makes it fail with three bursts
+missing and wrong data, and with the refetch in place it drops and refetches bursts twice. The
+codec, memory, top smoke, four-state and model tests pass (``make test``).
+
+All eleven runs of the top-level bench pass on the RTL in the simulator, and, built as sign-off builds
+them, in Verilator:
+
+==========================  ==========  ==========
+figure                      simulator   Verilator
+==========================  ==========  ==========
+lookups_per_kcycle          2,000       2,000
+lookup_latency_cycles       6           6
+hit_latency_cycles          11          11
+mbist_cycles                3,015       3,018
+random page lookups         1,719       1,703
+==========================  ==========  ==========
+
+Not run
+-------
+
+The top was not rebuilt with the changed slice, so flat timing across both levels and the top's own
+checks were not repeated. The slice's static drop was not measured again. The sign-off runs of the
+slice are given below as far as they ran.
