@@ -779,7 +779,7 @@ about 11.9 ms.
    * - slack after routing, sign-off
      -
      - slice setup +17.3 ps and hold +7.7 ps, top setup -104.1 ps and hold -16.2 ps (run record Sign-off
-       at RTL freeze)
+       at RTL freeze), slice +14.4 ps and +6.5 ps with the write channel change (run record Write rate)
    * - slack across both levels, flat
      -
      - setup -108.6 ps, hold -18.4 ps (run record Sign-off at RTL freeze)

@@ -103,9 +103,31 @@ mbist_cycles                3,015       3,018
 random page lookups         1,719       1,703
 ==========================  ==========  ==========
 
+The sign-off command's slack and electrical checks on the routed slice of commit 8aa2331
+(``signoff run signoff/msc_slice.toml --only slack,electrical``) passed 54 of 54 and 19 of 19
+items::
+
+    PASS  electrical   19 of 19 items passed, 705 s
+    PASS  slack        54 of 54 items passed, 707 s
+    figures: period_ns=0.709 setup_slack_ns=0.014434 hold_slack_ns=0.00652
+
+======  ============================  ============================
+mode    setup, slow corner            hold, fast corner
+======  ============================  ============================
+func    +14.4 ps                      +8.9 ps
+mbist   +14.4 ps                      +8.9 ps
+shift   +3,731 ps                     +6.5 ps
+======  ============================  ============================
+
+At the freeze the same checks gave +17.3 ps and +7.7 ps. The worst setup path now runs from
+``xrsp_ready`` into the response output register and the worst hold path is a scan path in the
+decompressor, both outside the changed units.
+
 Not run
 -------
 
 The top was not rebuilt with the changed slice, so flat timing across both levels and the top's own
-checks were not repeated. The slice's static drop was not measured again. The sign-off runs of the
-slice are given below as far as they ran.
+checks were not repeated. The slice's static drop, DRC, LVS and gate-level runs were not repeated.
+The sign-off command's function checks (bench, mutants, coverage) were queued behind other runs and had
+not started when this record was written, so the slice's mutant and coverage figures are not yet known
+for this RTL.
