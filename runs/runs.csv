@@ -63,3 +63,5 @@ route_top_inputs1,phoebe_msc,1dfa4d0,32,detailed route,54142,-81.3,-20051.8,-5.1
 route_top_inputs2,phoebe_msc,7e27de9,32,detailed route,54655,-72.0,-21737.5,-11.8,0,0,127888,fabric_inputs.rst
 route_top_inputs3,phoebe_msc,e0476fa,32,detailed route,54655,-103.2,-40002.9,-28.5,0,0,127240,fabric_inputs.rst
 route_top_inputs4,phoebe_msc,d20a9a8,32,detailed route,54655,-63.6,-12006.2,-11.4,0,0,127632,fabric_inputs.rst
+route_slice_write_rate_first,msc_slice,6b14594,32,detailed route,82995,-0.7,-0.7,4.8,0,0,19121,write_rate.rst
+route_slice_write_rate,msc_slice,8aa2331,32,detailed route,82857,0.0,0.0,6.5,0,0,19245,write_rate.rst
