@@ -22,41 +22,20 @@ foreach corner $stage_corners {
 }
 puts "clock tree: slice insertion [dict get $inside slow] ps slow, [dict get $inside fast] ps fast"
 
-# slice clock pins off the register tree
-# A slice clocks its registers about 250 ps behind its pin, so the pins get a branch of their own
-# and the register tree is built without them.
-set port_net [[$block findBTerm clk] getNet]
-set slice_net [odb::dbNet_create $block clk_slices]
-$slice_net setSigType CLOCK
-set slice_pins {}
-foreach name $slice_instances {
-    set iterm [[$block findInst $name] findITerm clk]
-    $iterm disconnect
-    $iterm connect $slice_net
-    lappend slice_pins $iterm
-}
-
-# register tree, with the predictor macros and clock gates
-set_wire_rc -clock -layers $clock_estimate_layers
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-
-# slice branch
-# It leaves the register tree's trunk where the trunk first splits, so the trunk from the west pin
-# is common to both and its variation cancels on paths between the levels. From there one half
-# runs to each pair of slices and a drop reaches each slice's pin. The halves differ in length
-# wherever the split lies, so each is balanced on its own.
 proc place_buffer {master name x y input output} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
+    lappend ::spine_cells $name
     return $inst
 }
 
 proc clock_net {name} {
     set net [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
+    lappend ::spine_nets $name
     return $net
 }
 
@@ -64,69 +43,116 @@ proc buffered_line {from to start_net name} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set steps [expr {max(1, int(ceil($length / $::clock_branch_step)))}]
+    set steps [expr {max(1, int(ceil($length / $::clock_spine_step)))}]
     set net $start_net
     for {set step 1} {$step <= $steps} {incr step} {
         set share [expr {double($step) / $steps}]
         set next [clock_net ${name}_$step]
-        place_buffer $::clock_branch_buffer ${name}_buf$step \
+        place_buffer $::clock_spine_buffer ${name}_buf$step \
             [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net $next
         set net $next
     }
     return $net
 }
 
-proc loads {net} {
-    lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}
-}
-
-set tap_net $port_net
-while {[llength [loads $tap_net]] == 1} {
-    set trunk_buffer [[lindex [loads $tap_net] 0] getInst]
-    set next [[$trunk_buffer findITerm Y] getNet]
-    if {[llength [loads $next]] > 1} {
-        break
-    }
-    set tap_net $next
-}
-if {![info exists trunk_buffer]} {
-    error "clock tree: the port drives no single trunk buffer"
-}
-lassign [$trunk_buffer getLocation] tap_x tap_y
-set tap_x [expr {$tap_x / double($dbu)}]
-set tap_y [expr {$tap_y / double($dbu)}]
-puts "clock tree: slice branch leaves the trunk at [$tap_net getName] ([format %.1f $tap_x], [format %.1f $tap_y])"
-
-set pin_points {}
-foreach iterm $slice_pins {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] origin_x origin_y
+proc pin_point {iterm} {
+    lassign [[$iterm getInst] getLocation] origin_x origin_y
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set x [expr {($origin_x + ([$shape xMin] + [$shape xMax]) / 2) / double($dbu)}]
-    set y [expr {($origin_y + [$shape yMax]) / double($dbu)}]
-    dict set pin_points [$inst getName] [list $x $y]
+    list [expr {($origin_x + ([$shape xMin] + [$shape xMax]) / 2) / double($::dbu)}] \
+        [expr {($origin_y + ([$shape yMin] + [$shape yMax]) / 2) / double($::dbu)}]
 }
 
-set half_heads {}
-foreach pair [list [lrange $slice_instances 0 1] [lrange $slice_instances 2 3]] half {west east} {
-    lassign [dict get $pin_points [lindex $pair 0]] first_x pin_y
-    lassign [dict get $pin_points [lindex $pair 1]] second_x
-    set half_x [expr {($first_x + $second_x) / 2.0}]
-    set half_net [buffered_line [list $tap_x $tap_y] [list $half_x $tap_y] $tap_net clk_slice_$half]
-    dict set half_heads $half [[$block findInst clk_slice_${half}_buf1] findITerm A]
-    foreach name $pair {
-        set pin_x [lindex [dict get $pin_points $name] 0]
-        set drop_net [buffered_line [list $half_x $tap_y] [list $pin_x [expr {$pin_y + 2.0}]] $half_net clk_$name]
-        set iterm [[$block findInst $name] findITerm clk]
+# spine
+# The port's net is taken apart and a spine of strong buffers on wide wires runs from the west
+# pin along the strip's south edge, with a buffer at each slice's clock pin as the tap for that
+# slice. The far slice is then reached through as few cells as the distance allows, and the
+# nearer taps get delay at their drops.
+set port_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
         $iterm disconnect
-        $iterm connect $drop_net
+        if {[[$iterm getInst] getName] ni $slice_instances} {
+            lappend sinks $iterm
+        }
     }
 }
-odb::dbNet_destroy $slice_net
+set spine_cells {}
+set spine_nets {}
+
+set slice_pins {}
+set taps {}
+foreach name $slice_instances {
+    set iterm [[$block findInst $name] findITerm clk]
+    dict set slice_pins $name $iterm
+    lassign [pin_point $iterm] x y
+    dict set taps $name $x
+}
+set spine_y [expr {$y + $clock_spine_offset}]
+set port_x [expr {[[$block getDieArea] xMin] / double($dbu) + $clock_spine_offset}]
+
+set net [clock_net clk_spine_0]
+place_buffer $clock_spine_buffer clk_spine_buf0 $port_x $spine_y $port_net $net
+set from $port_x
+set tap_nets {}
+foreach name $slice_instances {
+    set net [buffered_line [list $from $spine_y] [list [dict get $taps $name] $spine_y] $net clk_spine_$name]
+    dict set tap_nets $name $net
+    set from [dict get $taps $name]
+}
+
+# slice drops, joined to the slices' pins once the top's tree is built
+set drop_heads {}
+set drop_nets {}
+foreach name $slice_instances {
+    set drop_net [clock_net clk_drop_$name]
+    set drop [place_buffer $clock_drop_buffer clk_drop_${name}_buf [dict get $taps $name] $spine_y \
+        [dict get $tap_nets $name] $drop_net]
+    dict set drop_heads $name [$drop findITerm A]
+    dict set drop_nets $name $drop_net
+}
+
+# root of the top's tree
+# The top's tree by itself takes about 500 ps from its root to its registers, most of it below
+# the clock gates, whose registers span up to 480 um of the strip. A root on a tap would add the
+# spine to that, so the root hangs on the port beside the spine's first buffer.
+set root_net [odb::dbNet_create $block clk_top]
+$root_net setSigType CLOCK
+set root [place_buffer $clock_root_buffer clk_top_buf $port_x [expr {$spine_y + $clock_spine_offset}] \
+    $port_net $root_net]
+set root_head [$root findITerm A]
+foreach iterm $sinks {
+    $iterm connect $root_net
+}
+
+# spine wires
+# Wide wires on the two top layers halve the spine's resistance, and double spacing keeps its
+# coupling low.
+set doubled [concat {*}[lmap layer $clock_spine_layers {list $layer *2}]]
+create_ndr -name clock_spine -width $doubled -spacing $doubled
+foreach name $spine_nets {
+    assign_ndr -ndr clock_spine -net $name
+}
+set_net_routing -layers [join [list [lindex $clock_spine_layers 0] [lindex $clock_spine_layers end]] -] [get_nets $spine_nets]
+
+# tree of the top's sinks
+# The tree builder starts at the clock's source and takes in every sink of the clock, the slices'
+# pins and the spine included. The clock is therefore defined at the root buffer's output while
+# the tree is built, and at the port again once the constraints are read, and the slices' pins
+# are joined to their drops only then.
+set period [get_property [get_clocks clk] period]
+create_clock -name clk -period $period [get_pins clk_top_buf/Y]
+set_wire_rc -clock -layers $clock_estimate_layers
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+read_constraints
+set_propagated_clock [all_clocks]
+dict for {name net} $drop_nets {
+    [dict get $slice_pins $name] connect $net
+}
 detailed_placement
 
-# The branch is mostly wire, which placement estimates take about 30 ps short on the far half,
-# so it is balanced on global routes.
+# The spine is mostly wire, which placement estimates take short, so it is balanced on global
+# routes.
 proc routed_estimate {} {
     detailed_placement
     global_route -allow_congestion
@@ -135,10 +161,9 @@ proc routed_estimate {} {
 routed_estimate
 
 # balance
-# Each half is matched to the top's registers on the mean of both corners: a half whose slices
-# come early gets delay at its head, and slices that come late get delay at the head of the
-# register tree below the tap. Rounds stop when the gap is within the tolerance or its sign
-# turns, since another buffer would only move it the other way.
+# The slices' registers and the top's are brought to the later of them on the mean of both
+# corners, with delay in front of the earlier drops or the top's root.
+set ::clock_tree_built 1
 proc arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -147,69 +172,55 @@ proc arrival {pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
-proc gap {names corner} {
-    set registers [mean_clock_arrival clk $corner]
-    set pins [lmap name $names {arrival [get_pins $name/clk] $corner}]
-    set slices [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [dict get $::inside $corner]}]
-    return [expr {$slices - $registers}]
-}
-
-proc half_slices {half} {
-    expr {$half eq "west" ? [lrange $::slice_instances 0 1] : [lrange $::slice_instances 2 3]}
-}
-
-proc corner_gap {half} {
-    expr {([gap [half_slices $half] slow] + [gap [half_slices $half] fast]) / 2.0}
-}
-
-proc delay_loads {net iterms name} {
-    set delayed [clock_net $name]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $delayed
+proc balance_figures {} {
+    set figures {}
+    foreach name $::slice_instances {
+        set pin [get_pins $name/clk]
+        dict set figures $name [expr {([arrival $pin slow] + [dict get $::inside slow] + [arrival $pin fast] + [dict get $::inside fast]) / 2.0}]
     }
-    lassign [[[lindex $iterms 0] getInst] getLocation] x y
-    place_buffer $::clock_delay_buffer ${name}_buf [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $net $delayed
+    dict set figures top [expr {([mean_clock_arrival clk slow] + [mean_clock_arrival clk fast]) / 2.0}]
+    return $figures
 }
 
-proc report_gaps {} {
-    set text "clock tree: slices' registers from the top's"
-    foreach half {west east} {
-        append text [format " %s %+.1f ps slow, %+.1f fast;" $half [gap [half_slices $half] slow] [gap [half_slices $half] fast]]
+proc delay_chain {head count name} {
+    set net [$head getNet]
+    for {set step 0} {$step < $count} {incr step} {
+        set delayed [clock_net ${name}_$step]
+        $head disconnect
+        $head connect $delayed
+        lassign [[$head getInst] getLocation] x y
+        place_buffer $::clock_delay_buffer ${name}_${step}_buf [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $net $delayed
+        set net $delayed
     }
-    puts $text
 }
 
-set ::clock_tree_built 1
-set register_heads [lsearch -all -inline -not -exact [loads $tap_net] [dict get $half_heads west]]
-set register_heads [lsearch -all -inline -not -exact $register_heads [dict get $half_heads east]]
+set heads [dict merge $drop_heads [dict create top $root_head]]
 set delay_count 0
-set late [tcl::mathfunc::max [corner_gap west] [corner_gap east]]
-set first_late $late
-while {$late > $clock_balance_tolerance && $late * $first_late > 0 && $delay_count < $clock_balance_rounds} {
-    report_gaps
-    delay_loads [[lindex $register_heads 0] getNet] $register_heads clk_register_delay$delay_count
-    incr delay_count
-    routed_estimate
-    set late [tcl::mathfunc::max [corner_gap west] [corner_gap east]]
-}
-foreach half {west east} {
-    set head [dict get $half_heads $half]
-    set early [corner_gap $half]
-    set first_early $early
-    while {$early < -$clock_balance_tolerance && $early * $first_early > 0 && $delay_count < $clock_balance_rounds} {
-        report_gaps
-        delay_loads [$head getNet] [list $head] clk_${half}_delay$delay_count
-        incr delay_count
-        routed_estimate
-        set early [corner_gap $half]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set figures [balance_figures]
+    puts "clock tree: registers by group, mean of corners: [dict map {name time} $figures {format %.1f $time}]"
+    set latest [tcl::mathfunc::max {*}[dict values $figures]]
+    set added 0
+    dict for {name time} $figures {
+        set count [expr {min($clock_delay_most, int(round(($latest - $time) / $clock_delay_step)))}]
+        if {$latest - $time > $clock_balance_tolerance && $count > 0} {
+            delay_chain [dict get $heads $name] $count clk_delay_${name}_$round
+            incr added $count
+        }
     }
+    if {!$added} {
+        break
+    }
+    incr delay_count $added
+    routed_estimate
 }
-report_gaps
 puts "clock tree: $delay_count delay buffers"
 
+# The spine and its delays were placed by hand, and timing repair must leave them as they are.
+set_dont_touch [get_cells $spine_cells]
+set_dont_touch [get_nets $spine_nets]
+
 # budgets again, now from the tree's mean arrival, then setup and hold at both corners
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup

@@ -47,11 +47,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 10
-set clock_branch_buffer BUFx16f_ASAP7_75t_L
-set clock_branch_step 130.0
+set clock_spine_buffer BUFx24_ASAP7_75t_SL
+set clock_spine_step 190.0
+set clock_spine_offset 2.0
+set clock_spine_layers {M6 M7}
+set clock_drop_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 18.0
+set clock_delay_most 8
 set clock_balance_tolerance 10.0
-set clock_balance_rounds 20
+set clock_balance_rounds 4
 # Inputs are timed from one register's early arrival against each capture's late one, which
 # leaves about 10% of the tree's insertion to pad on every input, more than the default cap of
 # hold buffers allows.
