@@ -66,7 +66,7 @@ proc pin_point {iterm} {
 # The port's net is taken apart and a spine of strong buffers on wide wires runs from the west
 # pin along the strip's south edge, with a buffer at each slice's clock pin as the tap for that
 # slice. The far slice is then reached through as few cells as the distance allows, and the
-# nearer taps get delay at their drops.
+# nearer taps get delay in front of their slices' pins.
 set port_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -101,17 +101,8 @@ foreach name $slice_instances {
     set from [dict get $taps $name]
 }
 
-# slice drops, joined to the slices' pins once the top's tree is built
-set drop_heads {}
-set drop_nets {}
-foreach name $slice_instances {
-    set drop_net [clock_net clk_drop_$name]
-    set drop [place_buffer $clock_drop_buffer clk_drop_${name}_buf [dict get $taps $name] $spine_y \
-        [dict get $tap_nets $name] $drop_net]
-    dict set drop_heads $name [$drop findITerm A]
-    dict set drop_nets $name $drop_net
-}
-
+# Each slice's pin is joined to its tap once the top's tree is built. Delay that balances the
+# slices goes in front of the pin, at the tap.
 # root of the top's tree
 # The top's tree by itself takes about 500 ps from its root to its registers, most of it below
 # the clock gates, whose registers span up to 480 um of the strip. A root on a tap would add the
@@ -139,14 +130,14 @@ set_net_routing -layers [join [list [lindex $clock_spine_layers 0] [lindex $cloc
 # The tree builder starts at the clock's source and takes in every sink of the clock, the slices'
 # pins and the spine included. The clock is therefore defined at the root buffer's output while
 # the tree is built, and at the port again once the constraints are read, and the slices' pins
-# are joined to their drops only then.
+# are joined to their taps only then.
 set period [get_property [get_clocks clk] period]
 create_clock -name clk -period $period [get_pins clk_top_buf/Y]
 set_wire_rc -clock -layers $clock_estimate_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
 read_constraints
 set_propagated_clock [all_clocks]
-dict for {name net} $drop_nets {
+dict for {name net} $tap_nets {
     [dict get $slice_pins $name] connect $net
 }
 detailed_placement
@@ -161,8 +152,16 @@ proc routed_estimate {} {
 routed_estimate
 
 # balance
-# The slices' registers and the top's are brought to the later of them on the mean of both
-# corners, with delay in front of the earlier drops or the top's root.
+# Each slice's registers are brought to the top's on the mean of both corners, with delay in
+# front of the slice's pin. Where the far slices come later than the top's registers, the top's
+# root gets delay too, but only as much as keeps the top's mean at the slow corner within its
+# budget (clock_top_limit). Global routes read the top's tree 30 to 55 ps longer than it comes
+# out once routed, while they read the spine about right, so the top's figure is taken less
+# that difference (clock_top_estimate_gain). A delay cell at the root, which drives the root
+# buffer, adds more than one in front of a slice's pin (clock_top_delay_step). The spine is
+# mostly wire, which is the same at both corners, while the trees
+# are mostly cells, so a slice that is met on the mean of the corners comes a little early at
+# the slow corner and late at the fast one.
 set ::clock_tree_built 1
 proc arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -174,46 +173,71 @@ proc arrival {pin corner} {
 
 proc balance_figures {} {
     set figures {}
-    foreach name $::slice_instances {
-        set pin [get_pins $name/clk]
-        dict set figures $name [expr {([arrival $pin slow] + [dict get $::inside slow] + [arrival $pin fast] + [dict get $::inside fast]) / 2.0}]
+    foreach corner $::stage_corners {
+        dict set figures top $corner [expr {[mean_clock_arrival clk $corner] - [dict get $::clock_top_estimate_gain $corner]}]
+        foreach name $::slice_instances {
+            dict set figures $name $corner [expr {[arrival [get_pins $name/clk] $corner] + [dict get $::inside $corner]}]
+        }
     }
-    dict set figures top [expr {([mean_clock_arrival clk slow] + [mean_clock_arrival clk fast]) / 2.0}]
     return $figures
+}
+
+proc mean_of_corners {values} {
+    expr {[tcl::mathop::+ {*}[dict values $values]] / double([dict size $values])}
+}
+
+proc report_balance {figures} {
+    set text "clock tree: registers at"
+    dict for {name values} $figures {
+        append text " $name"
+        dict for {corner time} $values {
+            append text [format " %.1f" $time]
+        }
+        append text ";"
+    }
+    puts $text
 }
 
 proc delay_chain {head count name} {
     set net [$head getNet]
+    set driver [$net getFirstOutput]
+    set anchor [expr {$driver eq "NULL" ? [$head getInst] : [$driver getInst]}]
+    lassign [$anchor getLocation] x y
     for {set step 0} {$step < $count} {incr step} {
         set delayed [clock_net ${name}_$step]
         $head disconnect
         $head connect $delayed
-        lassign [[$head getInst] getLocation] x y
         place_buffer $::clock_delay_buffer ${name}_${step}_buf [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $net $delayed
         set net $delayed
     }
 }
 
-set heads [dict merge $drop_heads [dict create top $root_head]]
-set delay_count 0
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-    set figures [balance_figures]
-    puts "clock tree: registers by group, mean of corners: [dict map {name time} $figures {format %.1f $time}]"
-    set latest [tcl::mathfunc::max {*}[dict values $figures]]
-    set added 0
-    dict for {name time} $figures {
-        set count [expr {min($clock_delay_most, int(round(($latest - $time) / $clock_delay_step)))}]
-        if {$latest - $time > $clock_balance_tolerance && $count > 0} {
-            delay_chain [dict get $heads $name] $count clk_delay_${name}_$round
-            incr added $count
-        }
-    }
-    if {!$added} {
-        break
-    }
-    incr delay_count $added
-    routed_estimate
+# The spine's global routes move by up to 30 ps from one call to the next, so rounds that chase
+# the last few ps only push the whole tree later. The delay is worked out from one estimate and
+# placed at once.
+set figures [balance_figures]
+report_balance $figures
+set step [mean_of_corners $clock_delay_step]
+set top [mean_of_corners [dict get $figures top]]
+set latest [tcl::mathfunc::max {*}[lmap name $slice_instances {mean_of_corners [dict get $figures $name]}]]
+set top_step [mean_of_corners $clock_top_delay_step]
+set top_count [expr {max(0, int(round(($latest - $top) / $top_step)))}]
+set room [expr {int(floor(($clock_top_limit - [dict get $figures top slow]) / [dict get $clock_top_delay_step slow]))}]
+set top_count [expr {max(0, min($top_count, $room))}]
+if {$top_count > 0} {
+    delay_chain $root_head $top_count clk_delay_top
 }
+set top [expr {$top + $top_count * $top_step}]
+set delay_count $top_count
+foreach name $slice_instances {
+    set count [expr {int(round(($top - [mean_of_corners [dict get $figures $name]]) / $step))}]
+    if {$count > 0} {
+        delay_chain [dict get $slice_pins $name] $count clk_delay_$name
+        incr delay_count $count
+    }
+}
+routed_estimate
+report_balance [balance_figures]
 puts "clock tree: $delay_count delay buffers"
 
 # The spine and its delays were placed by hand, and timing repair must leave them as they are.

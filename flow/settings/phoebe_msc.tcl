@@ -48,15 +48,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 10
 set clock_spine_buffer BUFx24_ASAP7_75t_SL
-set clock_spine_step 190.0
+set clock_spine_step 100.0
 set clock_spine_offset 2.0
 set clock_spine_layers {M6 M7}
-set clock_drop_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_step 18.0
-set clock_delay_most 8
-set clock_balance_tolerance 10.0
-set clock_balance_rounds 4
+set clock_delay_step {slow 27.0 fast 16.0}
+set clock_top_limit 600.0
+set clock_top_delay_step {slow 41.0 fast 30.0}
+set clock_top_estimate_gain {slow 45.0 fast 35.0}
 # Inputs are timed from one register's early arrival against each capture's late one, which
 # leaves about 10% of the tree's insertion to pad on every input, more than the default cap of
 # hold buffers allows.
