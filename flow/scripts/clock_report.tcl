@@ -108,6 +108,9 @@ if {[dict size $block_pins]} {
 file mkdir $build/reports
 set report [open $build/reports/clock_$corner.rpt w]
 puts $report "# $level $stage $corner: arrival of clk in ps, midway between early and late"
+# Sign-off's port-register window takes only the registers on port paths, so its spread is
+# smaller than that of every register here.
+puts $report "# registers: every rising-edge register of the level, whether or not on a port path"
 dict for {group values} $figures {
     set line [list $group]
     foreach key {count min mean max skew spread} {
