@@ -1,51 +1,56 @@
-run,level,commit,width_bytes,stage_reached,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
-synth_w64,msc_slice,0f79355,64,synthesis,89275,,,,,,16716,first_synthesis.rst
-synth_w32,msc_slice,b30346c,32,synthesis,78270,,,,,,15319,first_synthesis.rst
-synth,phoebe_msc,b30346c,32,synthesis,46212,,,,,,13925,first_synthesis.rst
-place_w64,msc_slice,0f79355,64,detailed placement,,-33.7,-283.8,,,,18907,placed_timing.rst
-place_w32,msc_slice,b30346c,32,detailed placement,,0.0,0.0,,,,17379,placed_timing.rst
-route_top_plain,phoebe_msc,0f79355,64,global route,,-221.3,-15786.3,,57270,,129976,top_global_route.rst
-route_top_routability,phoebe_msc,9e3c3e3,64,global route,,-234.5,-28637.9,,0,,130013,top_global_route.rst
-route_top,phoebe_msc,b30346c,32,global route,,-185.3,-18077.7,,0,,121299,placed_timing.rst
-place_top_rtl1,phoebe_msc,a4b0d86,32,detailed placement,,-169.1,-2523.8,,,,122158,top_timing_rtl.rst
-place_top_rtl3,phoebe_msc,4c7ded4,32,detailed placement,54101,8.2,0.0,,,,122892,top_timing_rtl.rst
-route_top_first,phoebe_msc,2326da0,32,detailed route,,-71.1,-7246.2,-23.5,0,0,126354,routing.rst
-route_top_band,phoebe_msc,ec42234,32,detailed route,,,,,,4374,,routing.rst
-route_top_dense,phoebe_msc,9977083,32,detailed route,,,,,,430,,routing.rst
-route_slice,msc_slice,a7682ed,32,detailed route,,-58.7,-1906.5,7.1,0,0,18497,routing.rst
-route_top,phoebe_msc,a7682ed,32,detailed route,,-95.2,-7851.2,-21.0,0,0,126954,routing.rst
-flat_func_slow,both,a7682ed,32,flat timing,,-61.0,-12552.4,-25.3,,,,routing.rst
-flat_func_fast,both,a7682ed,32,flat timing,,0.0,0.0,-19.8,,,,routing.rst
-place_slice_rtl,msc_slice,2c2db62,32,detailed placement,80625,-1.4,-1.4,,,,17604,slice_closure.rst
-place_slice_margin,msc_slice,2c2db62,32,clock tree,80625,-5.0,-46.7,9.9,,,18550,slice_closure.rst
-route_slice_margin_gr,msc_slice,6d7cd5e,32,detailed route,80625,,,,0,4730,,slice_closure.rst
-route_slice_no_gr_margin,msc_slice,6d7cd5e,32,detailed route,80625,,,,0,5389,,slice_closure.rst
-route_slice_closed,msc_slice,70045b9,32,detailed route,80625,7.1,0.0,7.1,0,0,18699,slice_closure.rst
-layout_slice,msc_slice,bfb7dc6,32,sign-off layout checks,98439,-58.7,-1906.5,7.1,0,0,18497,layout_checks.rst
-layout_top,phoebe_msc,bfb7dc6,32,sign-off layout checks,113682,-95.2,-7851.2,-21.0,0,0,126954,layout_checks.rst
-route_slice_m5_2p16,msc_slice,bfb7dc6,32,detailed route,,,,,,5881,,layout_checks.rst
-decks_slice,msc_slice,bfb7dc6,32,DRC and LVS,,,,,,0,,layout_checks.rst
-layout_top_bumps,phoebe_msc,dfd47dc,32,sign-off power and drop,,,,,,,,layout_checks.rst
-route_top_clock1,phoebe_msc,ca3deaf,32,detailed route,,-112.1,-22285.0,-4.5,,0,128849,top_clock.rst
-flat_clock1_func_slow,both,ca3deaf,32,flat timing,,-108.7,-49777.6,-5.4,,,,top_clock.rst
-flat_clock1_func_fast,both,ca3deaf,32,flat timing,,0.0,0.0,-24.1,,,,top_clock.rst
-route_top_clock2,phoebe_msc,8f7f58e,32,detailed route,,,,,,37,,top_clock.rst
-route_top_clock3,phoebe_msc,354c8a2,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
-route_top_clock4,phoebe_msc,354c8a2,32,clock tree,,-132.7,,-52.3,,,,top_clock.rst
-route_top_clock5,phoebe_msc,354c8a2,32,detailed route,,,,,,1429,,top_clock.rst
-route_top_clock6,phoebe_msc,d98e923,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,top_clock.rst
-flat_clock6_func_slow,both,d98e923,32,flat timing,,-124.0,-53992.7,-13.9,,,,top_clock.rst
-flat_clock6_func_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
-flat_clock6_mbist_slow,both,d98e923,32,flat timing,,-124.0,-53851.4,-13.9,,,,top_clock.rst
-flat_clock6_mbist_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
-flat_clock6_shift_slow,both,d98e923,32,flat timing,,0.0,0.0,-13.9,,,,top_clock.rst
-flat_clock6_shift_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,top_clock.rst
-route_slice_m5_3p6,msc_slice,596451f,32,sign-off layout checks,,-69.0,-2046.0,7.9,0,0,18518,layout_checks.rst
-route_top_m5_3p6,phoebe_msc,596451f,32,detailed route,,-69.6,-4631.1,-23.3,0,0,127061,layout_checks.rst
-layout_top_m5_3p6,phoebe_msc,596451f,32,sign-off power and drop,,,,,,,,layout_checks.rst
-decks_top,phoebe_msc,bfb7dc6,32,DRC and LVS (DRC unfinished),,,,,,,,layout_checks.rst
-route_slice_freeze,msc_slice,1d2f7cd,32,detailed route,80625,0.0,0.0,7.7,0,0,18675,freeze_signoff.rst
-route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.1,0,0,129698,freeze_signoff.rst
-flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,freeze_signoff.rst
-flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
-flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,freeze_signoff.rst
+run,level,commit,width_bytes,stage_reached,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,hold_cells,record
+synth_w64,msc_slice,0f79355,64,synthesis,89275,,,,,,16716,,first_synthesis.rst
+synth_w32,msc_slice,b30346c,32,synthesis,78270,,,,,,15319,,first_synthesis.rst
+synth,phoebe_msc,b30346c,32,synthesis,46212,,,,,,13925,,first_synthesis.rst
+place_w64,msc_slice,0f79355,64,detailed placement,,-33.7,-283.8,,,,18907,,placed_timing.rst
+place_w32,msc_slice,b30346c,32,detailed placement,,0.0,0.0,,,,17379,,placed_timing.rst
+route_top_plain,phoebe_msc,0f79355,64,global route,,-221.3,-15786.3,,57270,,129976,,top_global_route.rst
+route_top_routability,phoebe_msc,9e3c3e3,64,global route,,-234.5,-28637.9,,0,,130013,,top_global_route.rst
+route_top,phoebe_msc,b30346c,32,global route,,-185.3,-18077.7,,0,,121299,,placed_timing.rst
+place_top_rtl1,phoebe_msc,a4b0d86,32,detailed placement,,-169.1,-2523.8,,,,122158,,top_timing_rtl.rst
+place_top_rtl3,phoebe_msc,4c7ded4,32,detailed placement,54101,8.2,0.0,,,,122892,,top_timing_rtl.rst
+route_top_first,phoebe_msc,2326da0,32,detailed route,,-71.1,-7246.2,-23.5,0,0,126354,,routing.rst
+route_top_band,phoebe_msc,ec42234,32,detailed route,,,,,,4374,,,routing.rst
+route_top_dense,phoebe_msc,9977083,32,detailed route,,,,,,430,,,routing.rst
+route_slice,msc_slice,a7682ed,32,detailed route,,-58.7,-1906.5,7.1,0,0,18497,,routing.rst
+route_top,phoebe_msc,a7682ed,32,detailed route,,-95.2,-7851.2,-21.0,0,0,126954,,routing.rst
+flat_func_slow,both,a7682ed,32,flat timing,,-61.0,-12552.4,-25.3,,,,,routing.rst
+flat_func_fast,both,a7682ed,32,flat timing,,0.0,0.0,-19.8,,,,,routing.rst
+place_slice_rtl,msc_slice,2c2db62,32,detailed placement,80625,-1.4,-1.4,,,,17604,,slice_closure.rst
+place_slice_margin,msc_slice,2c2db62,32,clock tree,80625,-5.0,-46.7,9.9,,,18550,,slice_closure.rst
+route_slice_margin_gr,msc_slice,6d7cd5e,32,detailed route,80625,,,,0,4730,,,slice_closure.rst
+route_slice_no_gr_margin,msc_slice,6d7cd5e,32,detailed route,80625,,,,0,5389,,,slice_closure.rst
+route_slice_closed,msc_slice,70045b9,32,detailed route,80625,7.1,0.0,7.1,0,0,18699,,slice_closure.rst
+layout_slice,msc_slice,bfb7dc6,32,sign-off layout checks,98439,-58.7,-1906.5,7.1,0,0,18497,,layout_checks.rst
+layout_top,phoebe_msc,bfb7dc6,32,sign-off layout checks,113682,-95.2,-7851.2,-21.0,0,0,126954,,layout_checks.rst
+route_slice_m5_2p16,msc_slice,bfb7dc6,32,detailed route,,,,,,5881,,,layout_checks.rst
+decks_slice,msc_slice,bfb7dc6,32,DRC and LVS,,,,,,0,,,layout_checks.rst
+layout_top_bumps,phoebe_msc,dfd47dc,32,sign-off power and drop,,,,,,,,,layout_checks.rst
+route_top_clock1,phoebe_msc,ca3deaf,32,detailed route,,-112.1,-22285.0,-4.5,,0,128849,,top_clock.rst
+flat_clock1_func_slow,both,ca3deaf,32,flat timing,,-108.7,-49777.6,-5.4,,,,,top_clock.rst
+flat_clock1_func_fast,both,ca3deaf,32,flat timing,,0.0,0.0,-24.1,,,,,top_clock.rst
+route_top_clock2,phoebe_msc,8f7f58e,32,detailed route,,,,,,37,,,top_clock.rst
+route_top_clock3,phoebe_msc,354c8a2,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,,top_clock.rst
+route_top_clock4,phoebe_msc,354c8a2,32,clock tree,,-132.7,,-52.3,,,,,top_clock.rst
+route_top_clock5,phoebe_msc,354c8a2,32,detailed route,,,,,,1429,,,top_clock.rst
+route_top_clock6,phoebe_msc,d98e923,32,detailed route,,-98.3,-39048.7,-34.7,,0,130262,,top_clock.rst
+flat_clock6_func_slow,both,d98e923,32,flat timing,,-124.0,-53992.7,-13.9,,,,,top_clock.rst
+flat_clock6_func_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,,top_clock.rst
+flat_clock6_mbist_slow,both,d98e923,32,flat timing,,-124.0,-53851.4,-13.9,,,,,top_clock.rst
+flat_clock6_mbist_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,,top_clock.rst
+flat_clock6_shift_slow,both,d98e923,32,flat timing,,0.0,0.0,-13.9,,,,,top_clock.rst
+flat_clock6_shift_fast,both,d98e923,32,flat timing,,0.0,0.0,-36.6,,,,,top_clock.rst
+route_slice_m5_3p6,msc_slice,596451f,32,sign-off layout checks,,-69.0,-2046.0,7.9,0,0,18518,,layout_checks.rst
+route_top_m5_3p6,phoebe_msc,596451f,32,detailed route,,-69.6,-4631.1,-23.3,0,0,127061,,layout_checks.rst
+layout_top_m5_3p6,phoebe_msc,596451f,32,sign-off power and drop,,,,,,,,,layout_checks.rst
+decks_top,phoebe_msc,bfb7dc6,32,DRC and LVS (DRC unfinished),,,,,,,,,layout_checks.rst
+route_slice_freeze,msc_slice,1d2f7cd,32,detailed route,80625,0.0,0.0,7.7,0,0,18675,,freeze_signoff.rst
+route_top_freeze,phoebe_msc,1d2f7cd,32,detailed route,55506,-109.1,-77840.6,-18.1,0,0,129698,,freeze_signoff.rst
+flat_freeze_func_slow,both,1d2f7cd,32,flat timing,,-108.6,-95098.4,-14.1,,,,,freeze_signoff.rst
+flat_freeze_func_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,,freeze_signoff.rst
+flat_freeze_shift_fast,both,1d2f7cd,32,flat timing,,0.0,0.0,-18.4,,,,,freeze_signoff.rst
+route_top_spine1,phoebe_msc,2722e3a,32,detailed route,55506,-79.8,-65447.3,-26.2,0,0,128690,39021,top_clock.rst
+route_top_spine2,phoebe_msc,,32,detailed route,55506,-97.5,-54193.1,-71.8,0,,128504,38979,top_clock.rst
+route_top_spine3,phoebe_msc,,32,detailed route,55506,,,,0,,,,top_clock.rst
+route_top_spine4,phoebe_msc,,32,detailed route,55506,-89.7,-77308.8,-2.5,0,,129227,45611,top_clock.rst
+route_top_spine5,phoebe_msc,3a0e9ef,32,detailed route,55506,-75.5,-42718.7,-32.2,0,0,129004,42405,top_clock.rst

@@ -152,10 +152,150 @@ still running after 40 minutes and was stopped, so that group has no verdict. Th
 figures (a register up to 44 ps from the mean) suggest it would fail on the port registers' window of
 5% of the period.
 
+Spine on the strip's south edge
+-------------------------------
+
+At RTL freeze the top's registers came 636.7 ps after the west pin at the slow corner, 36.7 ps over
+the budget of the integration notes, a register lay 44.2 ps from their mean against 35 ps, and hold
+repair left 26,842 hold cells at the clock tree and 50,356 in the routed netlist (counted on a rebuild
+of commit 5ae9b2d). Two things set that insertion. The slices' branch left the register tree's trunk
+at its first split, 120 ps after the pin, and its BUFx16f cells every 126 um on thin wires took 72 ps
+a step, so the east slices' pins came at 375 ps and the west ones had to be held back to match. The
+register tree then had to reach the slices' registers, 247 ps behind their pins, and took two delay
+cells at its head to do so.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The port's net is taken apart before any tree is built. A spine of BUFx24 cells (SLVT) on M6 and M7
+with a non-default rule of double width and spacing runs from the west pin along the strip's south
+edge, with a cell every 100 um or less and one at each slice's clock pin. Each slice's pin hangs on
+its tap. The top's registers, clock gates and predictor macros get a tree of their own from a root
+cell at the port, built with the clock defined at that root, so that the tree builder takes in
+neither the spine nor the slices, and with ``-no_gate_clones``: no clock gate is copied, so the
+equivalence check sees the RTL's gates one for one. The slices are brought to the top's registers on
+the mean of both corners with delay cells at their taps, and the top's root gets delay only as far
+as its slow-corner mean stays within the 600 ps budget.
+
+A shared spine with the top's tree hung on a tap (the layout that the closure review suggested) was
+tried on the clock tree database and dropped. The top's tree takes about 500 ps from its own root
+whatever the root's place, most of it below the 34 clock gates, whose registers span up to 480 um of
+the strip (``u_predictor.u_bank3.u_wdata_gate`` drives 129 registers from x = 252 to 732 um). With the
+root on the tap of ``u_slice1`` the top's registers came at 752 ps on placement estimates. Trees built
+on each tap's share of the sinks (``-clk_nets``) left the nets behind the gates unbuilt unless named,
+and then clocked the gates at the leaves, 300 ps late. The root stays at the port, so a path between
+the levels shares only the pin and the first cell.
+
+Runs
+~~~~
+
+Global routes read the spine within a few ps of its routed delay, but read the top's tree 30 to 55 ps
+longer than it comes out once routed, and they move the spine's far end by up to 30 ps between two
+calls. Balance rounds that chased the last few ps (two clock tree stages, not routed) therefore only
+pushed every branch later, to 706 ps at the top. The delay is now worked out from one estimate, with
+the top's figure taken less that difference.
+
+================ ========================================================== ===========
+run              change                                                     commit
+================ ========================================================== ===========
+route_top_spine1 spine every 190 um, a BUFx16f drop at each pin, balance    2722e3a
+                 rounds on the mean of corners
+route_top_spine2 pins on the taps, one estimate, slices 5 ps before the     working tree
+                 top's registers at both corners
+route_top_spine3 a cell every 100 um, slices met on the mean of corners,    working tree
+                 top's delay held to the budget on global routes
+route_top_spine4 the top's global-route figure taken 45 ps (slow) and 35 ps working tree
+                 (fast) less
+route_top_spine5 a delay cell at the top's root counted at 41 ps (slow) and  3a0e9ef
+                 30 ps (fast)
+================ ========================================================== ===========
+
+The scripts of runs route_top_spine2 to route_top_spine4 were not committed, each differing from the
+next only in the settings and the balance named above.
+
+Clock report of each routed run (``make clock-report-phoebe_msc``), slow / fast corner:
+
+================ ============= ============= ============= ============= ===========
+run              top's mean    top's spread  slices' pins  balance       hold cells
+                 (ps)          (ps)          (ps, slow)    (ps)          routed
+================ ============= ============= ============= ============= ===========
+freeze           636.7 / 427.0 44.2 / 35.6   397 to 439    +28.1 / +5.2  50,356
+route_top_spine1 628.8 / 397.8 34.8 / 35.2   381 to 437    +26.6 / +22.8 39,021
+route_top_spine2 543.3 / 352.3 33.1 / 23.7   309 to 367    +40.6 / +28.6 38,979
+route_top_spine3 524.6 / 334.7 31.8 / 20.1   332 to 356    +65.7 / +39.7 not counted
+route_top_spine4 606.9 / 394.6 31.8 / 31.6   327 to 355    -16.6 / -18.4 45,611
+route_top_spine5 572.7 / 371.0 35.3 / 36.2   324 to 362    +11.3 / +1.1  42,405
+================ ============= ============= ============= ============= ===========
+
+The limits are a spread of 35 ps, a mean of 600 ps at the slow corner and a balance of 30 ps. Hold
+cells are the instances of the routed netlist that hold repair inserted (names ``hold*``), at the
+clock tree and in the routing stage together. The flow's own timing after routing
+(``make timing-phoebe_msc TIMING_STAGE=route``, both corners in one session):
+
+================ ============ ============ ===============================================
+run              setup (ps)   hold (ps)    worst paths
+================ ============ ============ ===============================================
+freeze           -109.1       -18.1        fabric inputs, DRAM inputs into the east slices
+route_top_spine1 -79.8        -26.2        ``fab0_req_opcode`` to ``u_ingress0.head_entry_q``;
+                                           ``dram2_rd_data`` to ``u_slice2``
+route_top_spine2 -97.5        -71.8        ``u_slice3/dram_cmd_set`` to ``dram3_cmd_set``;
+                                           ``dram2_rd_data`` to ``u_slice2``
+route_top_spine4 -89.7        -2.5         ``u_slice0/dram_wr_data`` to ``dram0_wr_data``
+route_top_spine5 -75.5        -32.2        ``u_slice3/dram_cmd_set`` to ``dram3_cmd_set``;
+                                           ``dram3_rd_data`` to ``u_slice3``
+================ ============ ============ ===============================================
+
+Run route_top_spine1 kept a drop cell in front of each pin, which cost 60 to 70 ps to the far slice,
+and its four balance rounds added 31 delay cells. Run route_top_spine2 met each slice 5 ps before the
+top at both corners on global routes, but once routed the far slice came 71 ps (slow) and 82 ps (fast)
+after the top's registers, and the DRAM inputs of the east slices missed hold by up to 72 ps. The
+spine is mostly wire, whose delay is the same at both corners, while the delay cells in front of the
+near slices and the trees are cells, so no single setting of the delay cells meets every slice at
+both corners. A cell every 100 um in place of 190 um gives the spine more cells and brings it closer
+to the trees' mix. Run route_top_spine3 reached the top's registers at 524.6 ps but left the slices
+65.7 ps after them, because its global routes had read the top's tree 55 ps long. Run
+route_top_spine4 took that into account and put two delay cells at the root, each of which added 41 ps
+once routed against the 27 ps that the estimate had counted, so the top came 6.9 ps over its budget.
+
+Run route_top_spine5 puts one delay cell at the root and meets the budget with 27 ps to spare. The
+three near slices come within a few ps of the top's registers, and the far slice, which no delay
+reaches, comes 37 ps (slow) and 43 ps (fast) after them, which is what the budget leaves. The
+clock report misses its spread by 0.3 ps (slow) and 1.2 ps (fast). The latest registers (606 to 608
+ps at the slow corner) are the branch of one clock gate, ``u_hub_east.g_response[0].u_buffer.g_slot[1]``,
+and the earliest (542 ps) are the predictor's ungated registers, so the tree itself was routed about
+30 ps apart, as it was in route_top_spine4 with 31.8 ps from the same tree::
+
+    registers count 20995 min 541.8 mean 572.7 max 608.0 skew 66.2 spread 35.3
+    block_pins count 4 min 323.7 mean 337.0 max 362.4 skew 38.7 spread 25.5
+    balance 11.3
+    missed: a register 35.3 ps from the mean, over 35 ps
+
+Every hold miss of the flow's timing lies on the DRAM inputs of the far slice (288 bits of
+``dram3_rd_data`` and the three control inputs, 293 endpoints), because its pin came 30 to 40 ps later
+once routed than on the global routes on which the routing stage repaired hold. The worst setup paths
+are the slices' DRAM outputs (``u_slice3/dram_wr_data`` to ``dram3_wr_data``, -75.4 ps), which carry the
+derates over both clock paths.
+
+DRAM ports
+~~~~~~~~~~
+
+The DRAM ports pass through the top to their slice, and their budgets count from the top's mean
+arrival. The stub keeps its hold delay in the top, in the port buffer band, where the top's hold
+repair puts it, and the slice's DRAM budgets stay as the integration notes give them (360 ps, a
+minimum of 0). A slice that comes after the top's registers makes both sides worse: its outputs leave
+later against the same budget, and its inputs need more hold delay in the stub. The balance now
+leaves the slices no later than the rest of the tree allows. The outputs still carry the 5% derates
+over the whole of both clock paths, about 60 ps at this insertion, since the paths share only the
+port and the root.
+
 Unchecked and open
 ------------------
 
-The hold misses at the fast corner in flat timing lie on the DRAM inputs of the east slices, whose
-pins come 11 ps after the west pair's at that corner, and on the fabric inputs. A tree with less spread after routing, or a tree whose gated
-branches are matched on global routes as the slices' branch is, is the next step. The insertion aim
-of about 300 ps is out of reach with the slice's 248 ps and a clock pin on the west edge.
+The insertion aim of about 300 ps is out of reach with the slice's 247 ps and a clock pin on the west
+edge. The balance is set on global routes, and no step after routing moves a slice's tap to meet the
+top's registers. The slice's tree was not changed, since a change there needs the slice closed again.
+The top's tree below its clock gates, about 250 ps, is the largest share of the top's insertion, and
+shortening it needs the gates' registers placed closer together or gates copied with a proof of the
+copies. The spread misses its limit by 1.2 ps and the far slice's DRAM inputs miss hold at the
+fast corner. A step after detailed routing that measures the far tap on extracted parasitics and
+pads its DRAM input stubs, or takes delay from the near taps, is the next step.
