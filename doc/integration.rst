@@ -15,16 +15,16 @@ there is no asynchronous crossing at the block's ports. Port budgets are counted
 arrival at the block's port registers, so the processor must clock the registers outside the block at the
 block's mean insertion delay, which is given below as an integration budget.
 
-Inside the block the clock runs from the west pin along the strip as the trunk of the top's register tree,
-which also clocks the predictor macros. Where that trunk first splits, a branch leaves it for the four
-slices. One half of the branch runs to each pair of slices and a drop reaches each slice's clock pin at
-the middle of its north edge. A slice clocks its own registers about 250 ps behind its pin at the slow
-corner, so the branch delivers the clock that much earlier than the top's tree delivers it to the top's
-registers. The flow reads the slice's insertion from the slice's routed database and adds delay buffers
-at the head of whichever side comes early, until the slices' registers meet the top's on the mean of the
+Inside the block the clock runs from the west pin along the strip's south edge as a spine of strong
+buffers on double-width M6 and M7, with a tap at each slice's clock pin at the middle of its north edge.
+The top's registers, clock gates and predictor macros have a tree of their own from a root at the west
+pin. A slice clocks its own registers about 250 ps behind its pin at the slow corner, so the spine
+reaches the pins that much before the top's tree reaches the top's registers. The flow reads the slice's
+insertion from the slice's routed database and puts delay cells at the near taps, and at the top's
+root as far as the budget below allows, until the slices' registers meet the top's on the mean of the
 slow and fast corners.
 
-.. list-table:: Clock arrival after routing at RTL freeze, with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing in run route_top_spine5 (commit 3a0e9ef), with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -36,21 +36,21 @@ slow and fast corners.
      - count
    * - top registers
      - slow
-     - 608.8
-     - 636.7
-     - 680.8
+     - 541.8
+     - 572.7
+     - 608.0
      - 20,995
    * - slice registers, from the west pin
      - slow
-     - 634.5
-     - 664.8
-     - 702.6
+     - 561.1
+     - 584.0
+     - 626.5
      - 4 x 17,711
    * - slice clock pins
      - slow
-     - 397.1
-     - 417.8
-     - 438.5
+     - 323.7
+     - 337.0
+     - 362.4
      - 4
    * - slice registers, from the slice pin
      - slow
@@ -60,21 +60,21 @@ slow and fast corners.
      - 17,711
    * - top registers
      - fast
-     - 408.3
-     - 427.0
-     - 462.5
+     - 347.4
+     - 371.0
+     - 407.2
      - 20,995
    * - slice registers, from the west pin
      - fast
-     - 418.9
-     - 432.2
-     - 447.5
+     - 333.0
+     - 372.1
+     - 424.6
      - 4 x 17,711
    * - slice clock pins
      - fast
-     - 281.1
-     - 286.1
-     - 290.9
+     - 195.2
+     - 226.0
+     - 268.0
      - 4
    * - slice registers, from the slice pin
      - fast
@@ -84,16 +84,18 @@ slow and fast corners.
      - 17,711
 
 The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
-west pin to the mean of the top's registers. The layout at RTL freeze misses it, with 637 ps and 427 ps
-(``make clock-report-phoebe_msc``, listed as open in the sign-off pending list), and the aim of about 300 ps
-is out of reach. The slices' pins are reached 397 to 439 ps after the west pin at the slow corner, most of
-it on the 650 um of wire to the far slices, and a slice adds its own 247 ps, so the top's registers cannot
-come much before 640 ps and still meet the slices' registers. The top's registers lie up to 44 ps from
-their mean at the slow corner and 36 ps at the fast corner, and the slices' registers come 28 ps after the
-top's at the slow corner and 5 ps after at the fast corner. ``make clock-report-LEVEL`` gives these figures
-for each routed level and fails when a register lies more than 5% of the period from the mean, when the
-top's mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from
-the top's.
+west pin to the mean of the top's registers. Run route_top_spine5 meets it with 572.7 ps and 371.0 ps
+(``make clock-report-phoebe_msc``), and the aim of about 300 ps is out of reach. The far slice's pin is
+reached 362 ps after the west pin at the slow corner, most of it on the 660 um of wire along the strip,
+and a slice adds its own 247 ps, so the slices' registers cannot come much before 600 ps. The top's tree
+takes about 500 ps below its root, most of it below the clock gates. The slices' registers come 11.3 ps
+after the top's at the slow corner and 1.1 ps after at the fast corner, the far slice's about 40 ps after
+at both. The top's registers lie up to 35.3 ps from their mean at the slow corner and 36.2 ps at the
+fast corner, just over the limit of 35 ps. ``make clock-report-LEVEL`` gives these figures for each
+routed level and fails when a register lies more than 5% of the period from the mean, when the top's
+mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from the
+top's. Its spread counts every register of the level. Sign-off's window at the port registers counts
+only the registers on port paths, so its figure is smaller (24.7 ps at RTL freeze).
 
 .. list-table::
    :header-rows: 1

@@ -548,8 +548,10 @@ macros (run record Slice timing closure). The DRAM interface registers are betwe
 south pins. The 576-bit read path runs from the return buffer row straight north into the decompressor.
 The slice's clock pin is at the middle of its north edge.
 
-The clock runs from the west pin along the strip to the centre and then as a balanced tree to the top's
-sinks and to each slice's clock pin.
+The clock runs from the west pin along the strip's south edge as a spine of strong buffers on
+double-width M6 and M7, with a tap at each slice's clock pin. The top's registers, clock gates and
+predictor macros have a tree of their own from a root at the west pin. Delay cells at the near taps and
+at the root bring the slices' registers to the top's (run record Top clock structure and routed timing).
 
 =====================  ===================  ==============================
 level                  signal layers        supply
@@ -636,6 +638,12 @@ driver's edge into it (about 10 ps) and under 10 um of M5 from the slice's south
 the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in and out. Flat timing
 across both levels, with each level's extracted parasitics and the same convention, is the check of
 these budgets.
+
+The stub's hold delay lies in the top, in the port buffer band, so a slice's DRAM inputs keep a minimum
+outside delay of 0. A slice whose registers come after the top's eats into both the stub's 40 ps on its
+outputs and the stub's hold margin on its inputs, so the top's clock tree brings each slice's registers
+to the top's mean and no later where the insertion budget allows (run record Top clock structure and
+routed timing).
 
 Main sizes and margins
 ----------------------
@@ -778,7 +786,7 @@ about 11.9 ms.
      - 3,015 on the RTL and on the routed netlists (run record Sign-off at RTL freeze)
    * - clock insertion delay, slow corner
      - 300 ps
-     - 636.7 ps to the top's registers, 247.0 ps inside a slice (run record Sign-off at RTL freeze)
+     - 572.7 ps to the top's registers, 247.0 ps inside a slice (run route_top_spine5, commit 3a0e9ef)
    * - SLVT share of cells
      - under 35%
      - 13.0% in a slice and 13.8% at the top, routed (run record Sign-off at RTL freeze)
