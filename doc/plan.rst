@@ -639,11 +639,15 @@ the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in a
 across both levels, with each level's extracted parasitics and the same convention, is the check of
 these budgets.
 
-The stub's hold delay lies in the top, in the port buffer band, so a slice's DRAM inputs keep a minimum
-outside delay of 0. A slice whose registers come after the top's eats into both the stub's 40 ps on its
-outputs and the stub's hold margin on its inputs, so the top's clock tree brings each slice's registers
-to the top's mean and no later where the insertion budget allows (run record Top clock structure and
-routed timing).
+A slice's DRAM inputs keep a minimum outside delay of 0, and their hold delay is left to the top's stub.
+A slice whose registers come after the top's eats into both the stub's 40 ps on its outputs and the
+stub's hold margin on its inputs, so the top's clock tree brings each slice's registers to the top's
+mean and no later where the insertion budget allows. The far slice still comes about 40 ps late, and
+its inputs need about 53 ps of hold delay at the fast corner in flat timing, about 85 ps at the slow
+corner, which the stub's 40 ps cannot hold. That delay belongs in the slice, whose DRAM inputs reach
+their first registers well inside the slice's 349 ps, so the slice's minimum DRAM input delay is to
+carry the top's derates and the far tap's lateness at the fast corner (run record Top clock structure
+and routed timing).
 
 Main sizes and margins
 ----------------------

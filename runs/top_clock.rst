@@ -280,13 +280,25 @@ DRAM ports
 ~~~~~~~~~~
 
 The DRAM ports pass through the top to their slice, and their budgets count from the top's mean
-arrival. The stub keeps its hold delay in the top, in the port buffer band, where the top's hold
-repair puts it, and the slice's DRAM budgets stay as the integration notes give them (360 ps, a
-minimum of 0). A slice that comes after the top's registers makes both sides worse: its outputs leave
-later against the same budget, and its inputs need more hold delay in the stub. The balance now
-leaves the slices no later than the rest of the tree allows. The outputs still carry the 5% derates
-over the whole of both clock paths, about 60 ps at this insertion, since the paths share only the
-port and the root.
+arrival. The slice's DRAM inputs keep a minimum outside delay of 0, so their hold delay must come from
+the top's stub, and the balance leaves the slices no later than the rest of the tree allows. In run
+route_top_spine5 that is not enough for the far slice. Flat timing misses hold by 52.9 ps on
+``dram3_rd_data`` into ``u_slice3``, at the fast corner and in every mode, with the slice's own hold cells
+on the path and none in the top's stub::
+
+    328.4  clock network delay (propagated), launch
+    393.6  data arrival time, u_slice3/u_dram_rd.wdata_q[19]/D
+    432.3  clock network delay (propagated), capture
+    446.5  data required time
+
+The stub's share of the DRAM budget is 40 ps at the slow corner (the plan's budgets between the
+levels), and 53 ps of hold delay at the fast corner is about 85 ps at the slow one, so the pad does not
+fit in the top's port buffer band. It fits in the slice, whose DRAM inputs reach their first registers
+well inside the slice's 349 ps. The slice's minimum DRAM input delay is therefore to carry the top's
+derate spread and the far tap's lateness at the fast corner, about -60 ps in place of 0 (the first
+value of ``input_ns`` for ``dram_*`` in the slice's sign-off configuration), and the slice is to be
+closed again with it. That was not done here. The outputs carry the 5% derates over the whole of both
+clock paths, about 60 ps at this insertion, since the paths share only the port and the root.
 
 Unchecked and open
 ------------------
