@@ -159,9 +159,9 @@ routed_estimate
 # out once routed, while they read the spine about right, so the top's figure is taken less
 # that difference (clock_top_estimate_gain). A delay cell at the root, which drives the root
 # buffer, adds more than one in front of a slice's pin (clock_top_delay_step). The spine is
-# mostly wire, which is the same at both corners, while the trees
-# are mostly cells, so a slice that is met on the mean of the corners comes a little early at
-# the slow corner and late at the fast one.
+# mostly wire, which is the same at both corners, while the trees are mostly cells, so a slice
+# that is met on the mean of the corners comes a little early at the slow corner and late at the
+# fast one.
 set ::clock_tree_built 1
 proc arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
