@@ -160,7 +160,8 @@ the budget of the integration notes, a register lay 44.2 ps from their mean agai
 repair left 26,842 hold cells at the clock tree and 50,356 in the routed netlist (counted on a rebuild
 of commit 5ae9b2d). Two things set that insertion. The slices' branch left the register tree's trunk
 at its first split, 120 ps after the pin, and its BUFx16f cells every 126 um on thin wires took 72 ps
-a step, so the east slices' pins came at 375 ps and the west ones had to be held back to match. The
+a step, so the east slices' pins came at 397 and 400 ps (slow corner, midway between early and late)
+with no delay, and the west ones had to be held back to 439 ps. The
 register tree then had to reach the slices' registers, 247 ps behind their pins, and took two delay
 cells at its head to do so.
 
@@ -181,9 +182,10 @@ A shared spine with the top's tree hung on a tap (the layout that the closure re
 tried on the clock tree database and dropped. The top's tree takes about 500 ps from its own root
 whatever the root's place, most of it below the 34 clock gates, whose registers span up to 480 um of
 the strip (``u_predictor.u_bank3.u_wdata_gate`` drives 129 registers from x = 252 to 732 um). With the
-root on the tap of ``u_slice1`` the top's registers came at 752 ps on placement estimates. Trees built
-on each tap's share of the sinks (``-clk_nets``) left the nets behind the gates unbuilt unless named,
-and then clocked the gates at the leaves, 300 ps late. The root stays at the port, so a path between
+root on the tap of ``u_slice1``, which the spine reaches 125 ps after the pin, the tree below it still
+took up to 503 ps, so the top's registers would have come at about 650 ps. Trees built on each tap's
+share of the sinks (``-clk_nets``) left the nets behind the gates unbuilt unless named, and then
+clocked the gates from the leaves of the tree, about 300 ps below its root. The root stays at the port, so a path between
 the levels shares only the pin and the first cell.
 
 Runs
