@@ -278,6 +278,29 @@ once routed than on the global routes on which the routing stage repaired hold. 
 are the slices' DRAM outputs (``u_slice3/dram_wr_data`` to ``dram3_wr_data``, -75.4 ps), which carry the
 derates over both clock paths.
 
+Sign-off timing of route_top_spine5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command was run on route_top_spine5 with ``--only slack,electrical`` (it ends SIGNOFF
+PARTIAL, open on slack). Against the run at RTL freeze:
+
+=========================== ================================== ==================================
+item                        RTL freeze                         route_top_spine5
+=========================== ================================== ==================================
+setup, func and mbist, SS   -104.1 ps, 1,441 endpoints         -39.7 ps, 176 endpoints
+                                                               (``u_ingress1.head_entry_q`` to
+                                                               ``u_slice0/xreq_data``)
+output setup, SS            in the above                       -8.7 ps, 70 endpoints
+                                                               (``u_slice3/dram_wr_data``)
+hold, SS / TT / FF          -13.6 / -13.3 / -21.2 ps           -11.9 / -33.2 / -48.7 ps, far
+                                                               slice's DRAM inputs, 10 / 291 /
+                                                               545 endpoints
+electrical                  18 of 19 items                     19 of 19 items
+=========================== ================================== ==================================
+
+Every hold miss is on ``dram3_*`` inputs into ``u_slice3``. The clocks group, with the port-register
+window, was not run.
+
 DRAM ports
 ~~~~~~~~~~
 
