@@ -54,3 +54,5 @@ route_top_spine2,phoebe_msc,,32,detailed route,55506,-97.5,-54193.1,-71.8,0,,128
 route_top_spine3,phoebe_msc,,32,detailed route,55506,,,,0,,,,top_clock.rst
 route_top_spine4,phoebe_msc,,32,detailed route,55506,-89.7,-77308.8,-2.5,0,,129227,45611,top_clock.rst
 route_top_spine5,phoebe_msc,3a0e9ef,32,detailed route,55506,-75.5,-42718.7,-32.2,0,0,129004,42405,top_clock.rst
+flat_spine5_func_slow,both,3a0e9ef,32,flat timing,,-75.0,-40563.4,8.3,,,,,top_clock.rst
+flat_spine5_func_fast,both,3a0e9ef,32,flat timing,,0.0,0.0,-52.9,,,,,top_clock.rst

@@ -299,7 +299,9 @@ electrical                  18 of 19 items                     19 of 19 items
 =========================== ================================== ==================================
 
 Every hold miss is on ``dram3_*`` inputs into ``u_slice3``. The clocks group, with the port-register
-window, was not run.
+window, was not run. Flat timing across both levels (``make flat-timing``) gives setup -75.0 ps in the
+functional and BIST modes at the slow corner (-108.6 ps at freeze) and hold -52.9 ps at the fast corner
+in every mode (-18.4 ps at freeze), the hold again on the far slice's DRAM inputs.
 
 DRAM ports
 ~~~~~~~~~~
