@@ -71,7 +71,12 @@ set dram_budget [expr {$mode eq "shift" ? 0.4 * $period : 360.0}]
 set dram_inputs [get_ports dram_* -filter "direction == input"]
 set dram_outputs [get_ports dram_* -filter "direction == output"]
 set_input_delay {*}$outside -max $dram_budget $dram_inputs
-set_input_delay {*}$outside -min 0 $dram_inputs
+
+# The far slice's registers are clocked up to about 40 ps after the top's, and the top's derates
+# widen that at the fast corner, so the slice holds its DRAM inputs 60 ps early. The top's stub
+# can't carry that pad inside its 40 ps.
+set dram_input_early -60.0
+set_input_delay {*}$outside -min $dram_input_early $dram_inputs
 set_output_delay {*}$outside -max $dram_budget $dram_outputs
 set_output_delay {*}$outside -min 0 $dram_outputs
 
