@@ -538,6 +538,15 @@ The fabric ports' pins are on the north edge, port 0 in the west half next to th
 mirrored in the east half. The DRAM controller pins are on the south edge, each slice's group straight
 below that slice's own DRAM pins on its south edge. Clock, reset and scan pins are on the west edge.
 
+A band of rows 4.32 um high lies between the core's south edge and the slices. It holds the DRAM
+ports' buffers, the hold cells of their stubs and the gates that form each slice's DRAM read strobe
+from its command handshake, and no other cell of the top. Every port is buffered before global
+placement. The DRAM port buffers and those gates are fixed under their pins, and the band is blocked
+for placement until detailed placement ends, so that the strip's cells cannot spill under the slices.
+The clock tree's hold repair then puts the stubs' delay cells beside the buffers. The only top nets
+that cross a slice on M7 are therefore the four read strobes, one a slice, which run from their gates
+in the band to the read counter's registers in the strip.
+
 Inside a slice the data flows north to south. The crossbar pins, the request queue and the compressor
 are at the north. The 18 buffer macros stand upright in two rows of nine near the south edge, the return
 buffer above the write buffer, each with its collar cells in a gap at its pin edge. The rows stand 8.1
