@@ -77,3 +77,105 @@ port was left without its buffer and hold became worse, so it was not taken. The
 
 None of these was run with this record, and the top's layout is unchanged. The figure to watch is the
 count of this report, with each remaining net explained.
+
+The band kept for the DRAM ports
+--------------------------------
+
+The top's own placement scripts now keep the band (``flow/scripts/global_place_phoebe_msc.tcl`` and
+``detail_place_phoebe_msc.tcl``, chosen by the Makefile as the top's clock tree script is, so that the
+slice's stages and keys stay as they were). Every port is buffered before global placement. The buffers
+of the ports on the south edge stand under their pins at the core's south edge, where the buffering
+puts them, and are fixed there. A placement blockage then covers the band, from the core's south edge
+to the slices and over the core's whole width, through global and detailed placement. At the end of
+detailed placement the blockage is removed, the fixed cells are released and legalized beside their
+pins, and the strip's cells, already legal, stay. The tree's hold repair then puts the stubs' delay
+cells into the band.
+
+The first run (band_top1, commit d789d71) left 12 nets over the slices, three a slice::
+
+    net31564: M7 over u_slice0 145.0 um
+      driver rebuffer32699/Y (BUFx12f_ASAP7_75t_SL at 10.0 4.2)
+      load _078938_/A (AND3x1_ASAP7_75t_L at 10.1 152.1)
+      load output2449/A (BUFx2_ASAP7_75t_L at 10.4 1.2)
+
+They are the command handshake of each slice's DRAM channel (``dramN_cmd_valid``, ``dramN_cmd_ready``
+and ``dramN_cmd_write``), which the top reduces to a read strobe (valid and ready and not write) for
+the configuration block's DRAM read counter. These signals must reach the strip, but they need not
+cross three times. The second run (band_top2, commit f278105) follows the port buffers' nets to the
+gates whose inputs all come from the band (an inverter and an AND3 for each slice) and fixes those
+gates in the band beside the buffer that feeds them. The report then lists 4 nets::
+
+    _044464_: M7 over u_slice1 145.0 um
+      driver _078940_/Y (AND3x4_ASAP7_75t_SL at 200.5 1.8)
+      load rebuffer11703/A (BUFx4_ASAP7_75t_L at 205.7 152.1)
+    net11705: M7 over u_slice1 145.0 um
+      driver rebuffer11705/Y (BUFx6f_ASAP7_75t_SL at 302.8 1.2)
+      load u_cfg.read_pin_q\[2\]$_DFF_P_/D (SDFHx1_ASAP7_75t_L at 303.4 152.1)
+    net31200: M7 over u_slice3 145.0 um
+      driver rebuffer32005/Y (BUFx6f_ASAP7_75t_SL at 571.5 1.2)
+      load hold75831/A (BUFx4_ASAP7_75t_L at 571.5 152.1)
+    net31201: M7 over u_slice0 145.0 um
+      driver rebuffer32006/Y (BUFx4_ASAP7_75t_L at 18.1 1.5)
+      load u_cfg.read_pin_q\[0\]$_DFF_P_/D (SDFHx1_ASAP7_75t_L at 18.1 152.7)
+
+Each is one slice's read strobe on its way to its first register (``u_cfg.read_pin_q``), so these four
+nets are the ones that must cross. Slice 2's strobe is buffered in the band and crosses over slice 1,
+where its register stands, so slice 2 carries none. The RTL places that register's stage at the south
+edge, but it is a scan flop. In the band it would take its chain's neighbours across the slices, so it
+stays in the strip and the strobe crosses instead.
+
+Nothing of the strip reaches the band now. The cells that global placement leaves over the slices
+(8 and 14 in the two runs, against 86) go up into the strip at legalization, since the band is closed
+to them. The centre of the strip was not changed further. Its densest 10 um window holds 0.59 of its
+area in cells after detailed placement (0.63 before), the global route of the placed top ends with no
+overflow, and detailed routing is clean, so crowding no longer costs anything that a placement setting
+would buy back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - before (5ae9b2d)
+     - band_top1 (d789d71)
+     - band_top2 (f278105)
+   * - top nets with M7 over a slice
+     - 112
+     - 12
+     - 4
+   * - cells over the slices after global placement
+     - 86
+     - 8
+     - 14
+   * - top cells in the band after detailed placement, besides the 2,420 port buffers
+     - 233
+     - 0
+     - 8 (the strobe gates)
+   * - hold cells in the band after routing
+     - 2,155
+     - 4,502
+     - 3,020
+   * - setup at the route stage, slow corner (flow's report)
+     - -109.1 ps
+     - -59.3 ps
+     - -117.1 ps
+   * - TNS at the route stage
+     - -77,841 ps
+     - -15,966 ps
+     - -50,329 ps
+   * - hold at the route stage, fast corner
+     - -18.1 ps
+     - -2.9 ps
+     - -15.1 ps
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The setup and hold misses at the route stage are the fabric inputs' paths into the ingress registers and
+the ports' response paths, as before (``fab1_req_valid`` into ``u_ingress1.head_entry_q`` is the worst in
+band_top2 and in the top before). Their slack moves by tens of picoseconds between runs whose placements
+differ only in the band, with the clock tree built anew on each placement, so the route-stage figures of
+one run do not rank the two changes. The DRAM read strobes meet setup by 109 to 120 ps at three slices.
+Slice 3's strobe misses by 35.9 ps at the route stage, because the hold repair of its input
+(``dram3_cmd_ready``, held at 0 ps minimum delay) put seven buffers of 30 ps on it.
