@@ -178,4 +178,35 @@ band_top2 and in the top before). Their slack moves by tens of picoseconds betwe
 differ only in the band, with the clock tree built anew on each placement, so the route-stage figures of
 one run do not rank the two changes. The DRAM read strobes meet setup by 109 to 120 ps at three slices.
 Slice 3's strobe misses by 35.9 ps at the route stage, because the hold repair of its input
-(``dram3_cmd_ready``, held at 0 ps minimum delay) put seven buffers of 30 ps on it.
+(``dram3_cmd_ready``, held at 0 ps minimum delay) put seven buffers of 30 ps on it. It missed before as
+well (-4.0 ps), with its gates in the strip, and met by 62.5 ps in band_top1.
+
+Sign-off of band_top2
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only slack,electrical`` on the routed band_top2 (commit f278105) fails, so the band is
+not ready to replace the top's placement as it stands::
+
+    fail setup/func/SS: -0.12767 ns (at least 0), fab1_req_valid to u_ingress1.head_entry_q[107]$_DFFE_PP_/D; 2164 of 25301 endpoints miss, by 55.35 ns in all
+    fail hold/func/FF: -0.012449 ns (at least 0), dram3_wr_ready to u_slice3/dram_wr_ready; 6 of 25300 endpoints miss, by 0.06002 ns in all
+    fail slew/func/SS: 2 pins over; worst u_hub_west.g_response[1].u_buffer.g_slot[0].stored_q[49]$_DFF_P_/D 0.3352 ns (at most 0.32)
+    port_buffers pass 0 ports meet logic with no buffer or pad between
+
+=================================  ====================  ====================
+sign-off figure                    before (5ae9b2d)      band_top2 (f278105)
+=================================  ====================  ====================
+setup, slow corner                 -104.1 ps, 2,007 ends -127.7 ps, 2,164 ends
+setup TNS                          -62.48 ns             -55.35 ns
+hold, fast corner                  -16.2 ps, 577 ends    -12.4 ps, 6 ends
+hold TNS, fast corner              -4.719 ns             -0.060 ns
+slew                               passes (0.314 ns)     2 pins over (0.335 ns)
+port buffers                       pass                  pass
+=================================  ====================  ====================
+
+Hold is better, since the DRAM stubs' delay cells now stand beside their buffers, and every port keeps
+its buffer. Setup is 23.6 ps worse on the same fabric input path as before, and two D pins of the west
+hub's response slots break the slew limit at the slow and typical corners by 15 ps. Those registers
+are the ones that stood in the band before and now stand in the strip, so their data nets were not
+examined further in this run. band_top1 was not signed off: its run was queued and then stopped to
+let band_top2 take its place. Not run either: the whole sign-off, flat timing, the memory path report
+and the early check.
