@@ -55,3 +55,4 @@ top_m7_crossings,phoebe_msc,5ae9b2d,32,M7 crossing report,,,,,,,,top_m7_crossing
 handoff,both,5ae9b2d,32,hand-off views,,,,,,,,handoff.rst
 band_top1,phoebe_msc,d789d71,32,detailed route,,-59.3,-15966.4,-2.9,,0,128805,top_m7_crossings.rst
 band_top2,phoebe_msc,f278105,32,detailed route,,-117.1,-50329.2,-15.1,0,0,128899,top_m7_crossings.rst
+band_top2_signoff,phoebe_msc,f278105,32,sign-off slack and electrical,,-127.7,-55350.0,-12.4,,,,top_m7_crossings.rst
