@@ -72,3 +72,6 @@ route_top_inputs3,phoebe_msc,e0476fa,32,detailed route,54655,-103.2,-40002.9,-28
 route_top_inputs4,phoebe_msc,d20a9a8,32,detailed route,54655,-63.6,-12006.2,-11.4,0,0,127632,,fabric_inputs.rst
 route_slice_write_rate_first,msc_slice,6b14594,32,detailed route,82995,-0.7,-0.7,4.8,0,0,19121,,write_rate.rst
 route_slice_write_rate,msc_slice,8aa2331,32,detailed route,82857,0.0,0.0,6.5,0,0,19245,,write_rate.rst
+band_top1,phoebe_msc,d789d71,32,detailed route,,-59.3,-15966.4,-2.9,,0,128805,,top_m7_crossings.rst
+band_top2,phoebe_msc,f278105,32,detailed route,,-117.1,-50329.2,-15.1,0,0,128899,,top_m7_crossings.rst
+band_top2_signoff,phoebe_msc,f278105,32,sign-off slack and electrical,,-127.7,-55350.0,-12.4,,,,,top_m7_crossings.rst
