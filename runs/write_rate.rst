@@ -131,3 +131,96 @@ checks were not repeated. The slice's static drop, DRC, LVS and gate-level runs 
 The sign-off command's function checks (bench, mutants, coverage) were queued behind other runs and had
 not started when this record was written, so the slice's mutant and coverage figures are not yet known
 for this RTL.
+
+Sustained rate at the top level
+-------------------------------
+
+With the slice of commit 8aa2331 the top-level bench's ``write_rate`` run measures 4.54 cycles between
+write bursts on every channel, against 8.01 before the change, and still fails above 2. The figures
+below come from the simulator at commit 932e98a, whose slice RTL is that of 8aa2331. The sign-off
+command's Verilator build of the same run gives 4.54 as well. The slice bench's 2 cycles is the widest
+gap inside a group of 16 writes, during which every DONE of the group waits for the packs. The top's
+run takes the mean over the middle 191 bursts of a stream of 256, in which every install and writeback
+also sends its response, so it measures the sustained rate.
+
+The bench gives each slice the traffic its comment states. A slice receives a line request every two
+cycles whenever the bench's window allows, each request reads one burst and writes one (1,024 reads and
+1,024 write bursts in all), and no victim arises. Both ports stay at the bench's window of 64 requests
+in flight (122.9 of 128 on average). Slice 0 at the pins, during the run, with its request queue
+entries by state (no entry is in another state)::
+
+    cycle  wr valid/ready  xreq valid/ready  xrsp valid/ready  entries  READ0  DRAIN  DONE  LEAVE
+    1955   1 1             0 0               0 1               31       0      2      26    3
+    1957   0 1             0 0               0 1               30       0      1      26    3
+    1959   0 1             1 1               0 1               29       0      0      26    3
+    1962   0 1             0 1               1 1               28       1      0      25    2
+
+The queue fills with entries that have written their burst and wait to send their DONE. The slice's
+ready stays low, new requests arrive only as DONEs leave one every two cycles, and the write channel
+idles for the next group's read round trip.
+
+Cause
+~~~~~
+
+Every install or writeback takes four issue cycles of the request queue's operation stage at W = 32:
+the slot read for the tag check, the pack, and the DONE, which is issued twice because below W = 64 the
+decompressor takes a line over two cycles, though a DONE carries no line. The stage issues one
+operation a cycle, so a slice completes at most one install or writeback every four cycles, and its
+write channel carries at most one burst every four cycles. Over the middle 868 cycles of the run the
+stage was busy in 760 (191 slot reads, 191 packs and 378 DONE cycles). Most of the other 108 were lost
+because no DONE is picked while a slot read or a pack is in the stages, so DONEs wait with the pick
+register empty.
+
+An entry's time in each state, from the mean number of slice 0's entries in it over the run (Little's
+law, 256 requests):
+
+=================================  ================  =================
+state                              W = 32, cycles    W = 64, cycles
+=================================  ================  =================
+first read to its command          1.1               1.1
+read round trip to the slot read   33.1              33.1
+waiting for the pack               2.1               2.2
+pack in the stages                 4.0               4.0
+write command                      1.2               1.2
+write burst leaving                9.4               10.5
+waiting for the DONE               74.0              67.1
+DONE to free                       5.0               4.0
+total                              129.9             123.1
+=================================  ================  =================
+
+Two trials on a copy of the queue outside the repository show how much each part holds. They were not
+committed.
+
+=======================================  ===============  ======================
+trial                                    cycles a burst   operation stage busy
+=======================================  ===============  ======================
+RTL, W = 32                              4.54             87.6%
+DONE picked whenever no pack waits       4.14             98.5%
+RTL at W = 64                            4.17             68.7%
+W = 64, DONE picked whenever no pack     3.72             81.6%
+=======================================  ===============  ======================
+
+At W = 64 a DONE takes one cycle, but the crossbar held slice 0's response output in 205 cycles of the
+run. That was not followed further, because the design is built at W = 32.
+
+What a burst every two cycles needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No small change reaches two cycles, for three reasons.
+
+* The slot read and the pack both read the return buffer, whose macros have one read port, so two
+  cycles of the stage per install or writeback are fixed. A burst every two cycles leaves no cycle for
+  the DONE, whose response must then reach the response unit by a path of its own, outside the stage
+  and the decompressor. The stage would then run with no slack, and any cycle without a pick puts
+  the mean above 2.
+* At one request every two cycles the 32 entries allow an entry 64 cycles. Without the wait for the
+  DONE an entry is held 55.9 cycles at the bench's DRAM latency of 24 cycles, plus the DONE, which
+  leaves about six cycles.
+* The bench's window of 64 requests a port is 32 a slice, and it must also cover the top's request and
+  response paths. The bench holds each request about 17 cycles longer than the slice does (30.7
+  requests a slice in flight against 27.1 entries held), so with an entry held 58 cycles the window
+  alone would allow about 75 / 32 = 2.3 cycles a burst.
+
+This is a change of the slice's operation pipeline and of the bench's window, and it is left open.
+The plan's throughput section states that write bursts leave at the channel's rate once their data is
+ready, which holds within a group but not for a sustained stream.
