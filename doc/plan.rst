@@ -858,8 +858,7 @@ about 11.9 ms.
        Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
    * - write channel, cycles between bursts of installs
      - 2
-     - 8.01 (run record Mutants, coverage and the four-state reset check, section Write rate and
-       coupling faults)
+     - 4.54 (run record Write rate, section Sustained rate at the top level)
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
