@@ -795,8 +795,9 @@ later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,0
 
 Throughput. The slice's channel interface carries a read burst every two cycles (1.42 ns), faster than
 the 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
-returns bursts at that rate. Write bursts of installs, writebacks and the sweep leave at the same rate
-once their data is ready (run record Write rate, bench run ``write_rate``). The predictor sustains two
+returns bursts at that rate. Write bursts of a group of installs or writebacks, and of the sweep, leave
+at the same rate once their data is ready. A sustained stream of them does not (see Known deviations).
+The predictor sustains two
 lookups a cycle within pages. For random pages both ports' lookups fall in one bank with probability
 1/4, and one of them then waits a cycle, so the estimate is 1.75 lookups a cycle.
 
@@ -1005,7 +1006,7 @@ strip height           110.00 um
 Known deviations
 ----------------
 
-This point of the design does not meet the requirements as stated.
+These points of the design do not meet the requirements as stated.
 
 .. list-table::
    :header-rows: 1
@@ -1017,3 +1018,10 @@ This point of the design does not meet the requirements as stated.
      - Met only while the DRAM round trip stays under about 50 cycles, because each of the 32 queue
        entries owns its return buffer entries (see Main sizes and margins, Request queue). At a round
        trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.
+   * - a burst every two cycles on the write channel
+     - Met within a group of installs or writebacks (the slice's unit check gives gaps of 2 cycles),
+       but a sustained stream of them, one read and one write burst each, leaves 4.54 cycles between
+       write bursts (bench run ``write_rate``). The request queue's operation stage starts one
+       operation a cycle and spends four cycles on each at W = 32: the slot read, the pack and a DONE
+       that the decompressor's two cycles hold for two (run record Write rate, Sustained rate at the
+       top level). Lookups and their read bursts keep the full rate.
