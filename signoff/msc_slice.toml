@@ -78,12 +78,10 @@ output_pct = [0, 60]
 name = "rst_n"
 input_pct = [0, 60]
 
-# the DRAM inputs are held 60 ps early, since the far slice is clocked up to about 40 ps after
-# the top's registers and the top's stub can't carry the hold pad that the derates then need
 [[timing.port]]
 name = "dram_*"
 modes = ["func", "mbist"]
-input_ns = [-0.06, 0.36]
+input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
 [[timing.port]]

@@ -73,10 +73,14 @@ set dram_outputs [get_ports dram_* -filter "direction == output"]
 set_input_delay {*}$outside -max $dram_budget $dram_inputs
 
 # The far slice's registers are clocked up to about 40 ps after the top's, and the top's derates
-# widen that at the fast corner, so the slice holds its DRAM inputs 60 ps early. The top's stub
-# can't carry that pad inside its 40 ps.
+# widen that at the fast corner, so the slice holds its read beats 60 ps early. The top's stub
+# can't carry that pad inside its 40 ps. The readies keep 0, because they drive the command and
+# write logic, whose setup has no room for the pad.
+set dram_read_inputs [get_ports dram_rd_*]
+set dram_ready_inputs [get_ports {dram_cmd_ready dram_wr_ready}]
 set dram_input_early -60.0
-set_input_delay {*}$outside -min $dram_input_early $dram_inputs
+set_input_delay {*}$outside -min $dram_input_early $dram_read_inputs
+set_input_delay {*}$outside -min 0 $dram_ready_inputs
 set_output_delay {*}$outside -max $dram_budget $dram_outputs
 set_output_delay {*}$outside -min 0 $dram_outputs
 
