@@ -5,23 +5,9 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $cloc
 
 # port buffers
 # Setup repair at the detailed placement takes out the buffer of an input that meets a single gate
-# (the accept gate of fab1_req_valid), and every port that switches must have its buffer. It is put
-# back before the tree, so that the repairs below see it.
-set port_buffer_cell BUFx2_ASAP7_75t_L
-foreach port [get_ports -filter "direction == input"] {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq "" || [get_full_name $port] eq "clk"} {
-        continue
-    }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set master [get_property [get_cells -of_objects $load] ref_name]
-        if {![string match BUF* $master] && ![string match HB* $master]} {
-            puts "clock tree: buffer for [get_full_name $port]"
-            insert_buffer -net $net -buffer_cell $port_buffer_cell -buffer_name port_buffer
-            break
-        }
-    }
-}
+# (the accept gate of fab1_req_valid). It is put back before the tree, so that the repairs below
+# see it.
+restore_port_buffers "clock tree"
 detailed_placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

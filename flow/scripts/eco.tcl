@@ -67,13 +67,15 @@ proc misses {delay corner margin} {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 if {[misses max slow $eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
 if {[misses min fast $eco_hold_margin]} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 }
+
+restore_port_buffers eco
 
 # Hold repair can give up on a few ends (RSZ-0064). Each such end that has setup slack to
 # spare gets one delay cell in front of its pin.

@@ -65,3 +65,23 @@ proc read_stage_parasitics {name} {
         read_spef -corner $corner $spef
     }
 }
+
+# Every input that switches must reach its logic through a buffer, and setup repair takes out the
+# buffer of an input that meets a single gate. This puts one back on each input whose net meets
+# a gate.
+proc restore_port_buffers {label} {
+    foreach port [get_ports -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq "" || [get_full_name $port] eq "clk"} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set master [get_property [get_cells -of_objects $load] ref_name]
+            if {![string match BUF* $master] && ![string match HB* $master]} {
+                puts "$label: buffer for [get_full_name $port]"
+                insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer
+                break
+            }
+        }
+    }
+}

@@ -75,5 +75,7 @@ set top_routing_layer M6
 # Small margins on extracted wires: sign-off extracts again and times each corner alone.
 set eco_setup_margin 5
 set eco_hold_margin 5
+# the extracted slew of a few long nets sits within 1% of its limit
+set eco_slew_margin 5
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_patch_setup_slack 50
