@@ -170,16 +170,6 @@ flat-timing: $(BUILD)/msc_slice/eco.odb $(BUILD)/phoebe_msc/eco.odb
 		echo "flat timing, $$mode at $$corner: $$(tr '\n' ' ' < $(BUILD)/flat/$${mode}_$${corner}/summary.rpt)"; \
 	done; done; test -z "$$failed" || { echo "flat timing missed:$$failed"; exit 1; }
 
-# The top's static drop with each slice's current spread along its own M6 pin shapes, at the
-# power of the sign-off runs in IR_RUN (the top) and IR_SLICE_RUN (the slice), against the top's
-# limit. It stands in for the sign-off command's drop at the top, which draws a slice's current
-# at the middle of each pin shape.
-IR_RUN ?= $(BUILD)/signoff/phoebe_msc
-IR_SLICE_RUN ?= $(BUILD)/signoff/msc_slice
-ir-spread: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb
-	$(PYTHON) scripts/check_ir_spread.py --run $(IR_RUN) --slice-run $(IR_SLICE_RUN) --build $(BUILD) \
-		--out $(BUILD)/ir_spread
-
 # worst setup and hold slack of every path class at the memory macros of each level, one session
 # a level, mode and corner; every session runs before the rule fails
 MEMORY_MODES := func mbist
@@ -233,5 +223,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings ir-spread model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

@@ -615,19 +615,15 @@ multiples of 50 um.
 
 The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
 for each predictor macro, mostly on the clock pins), and sign-off adds the estimates above to it. On
-the sustained workload at the typical corner a slice then draws 217.1 mW at RTL freeze. The analysis
-draws a slice's current at the top at the middle of each of its pin shapes, which puts a third of it
-on one line down the slice's middle and two thirds on its edges. The top is therefore also judged by
-the project's own check ``make ir-spread``, which cuts the slice's pin shapes into 1.8 um pieces so
-that the same analysis draws the current along the straps (run record Power grids of both levels).
+the sustained workload at the typical corner a slice then draws 218.0 mW. The analysis draws a slice's
+current at the top at the middle of each of its pin shapes, which puts a third of it on one line down
+the slice's middle and two thirds on its edges (run record Power grids of both levels).
 
 ==========  ============  ======  ======  ==================================================
 level       limit         VDD     VSS     worst place
 ==========  ============  ======  ======  ==================================================
 slice       1%            0.34%   0.46%   buffer macros (sign-off, commit b19040e)
-top         2%            3.54%   2.29%   slices, as the analysis draws them (estimate)
-top         2%            0.66%   0.81%   slice, port buffer band, with the slices' current
-                                          along their pins (estimate)
+top         2%                    0.85%   worst rail (sign-off, commit 905d4e6)
 ==========  ============  ======  ======  ==================================================
 
 Budgets between the levels

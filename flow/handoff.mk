@@ -97,10 +97,10 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # four jobs, so that a whole run of a slice fits in memory
 SIGNOFF_JOBS ?= 4
 # scan shift of every chain, the four-state reset check, flat timing in every mode, the memory paths,
-# each level's clock arrivals against their limits, the netlist MBIST run, the SLVT share and
-# utilization, and the top's static drop with the slices' current spread along their pins
+# each level's clock arrivals against their limits, the netlist MBIST run, and the SLVT share and
+# utilization
 PROJECT_CHECKS := gate-scan four-state flat-timing memory-paths clock-report-msc_slice clock-report-phoebe_msc \
-	gate-mbist gate-vt ir-spread
+	gate-mbist gate-vt
 
 four-state:
 	$(MAKE) -f tests/fourstate/fourstate.mk test-fourstate test-fourstate-bad

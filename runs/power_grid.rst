@@ -172,3 +172,20 @@ with the new straps, and neither was the top's DRC or LVS. The top has no sign-o
 the new grid, so every top figure here is an estimate, and the own check has not run at sign-off
 powers. The figures rest on the buffer and predictor macros' typical-only views and the
 specification's estimates, so they are estimates.
+
+Sign-off of the top's drop
+--------------------------
+
+The top's first sign-off run on the new grid (``--only slack,electrical,ir,power``, commit 905d4e6,
+with every change of the closure work in) passed the static drop and failed only on the pending row
+that still listed it::
+
+    FAIL  ir           2 of 3 items passed, 1617 s
+            fail pending/*: nothing fails under the pending row phoebe_msc:ir: remove the row
+    figures: power_mw=77.418 ... ir_drop_pct=0.846
+
+The worst rail drops 0.85% (5.9 mV) against 2%, far below the 3.54% that the repeated analysis had
+estimated. The estimate had taken the cells' power from a timing session, scaled to the freeze run's
+totals, and so overstated it. The row was removed, and with it the project's own check ``make
+ir-spread``, which stood in only while the command's figure was open, since the project writes no
+copy of a check that the command makes.
