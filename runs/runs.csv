@@ -75,3 +75,11 @@ route_slice_write_rate,msc_slice,8aa2331,32,detailed route,82857,0.0,0.0,6.5,0,0
 band_top1,phoebe_msc,d789d71,32,detailed route,,-59.3,-15966.4,-2.9,,0,128805,,top_m7_crossings.rst
 band_top2,phoebe_msc,f278105,32,detailed route,,-117.1,-50329.2,-15.1,0,0,128899,,top_m7_crossings.rst
 band_top2_signoff,phoebe_msc,f278105,32,sign-off slack and electrical,,-127.7,-55350.0,-12.4,,,,,top_m7_crossings.rst
+integ1,msc_slice,932e98a,32,eco,82857,-46.9,-10814.3,6.4,0,0,19402,,integration.rst
+integ2_slice,msc_slice,905d4e6,32,sign-off slack and electrical,82857,-7.4,-187.6,5.9,0,0,19387,12280,integration.rst
+integ2_top,phoebe_msc,905d4e6,32,sign-off slack and electrical,54655,-104.8,-9615.0,-7.8,0,0,128082,36789,integration.rst
+integ3_top_eco,phoebe_msc,9914976,32,eco,54655,-119.6,,1.5,0,0,,36785,integration.rst
+integ3_top,phoebe_msc,9914976,32,sign-off slack and electrical,54655,-96.1,-9738.0,-6.4,0,0,,36785,integration.rst
+integ3_slice,msc_slice,9914976,32,sign-off slack and electrical,82857,-7.4,-187.6,5.9,0,0,19387,12280,integration.rst
+flat_integ3_func_slow,both,9914976,32,flat timing,,-109.5,-116700.6,4.9,,,,,integration.rst
+flat_integ3_func_fast,both,9914976,32,flat timing,,0.0,0.0,-31.7,,,,,integration.rst

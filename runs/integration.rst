@@ -1,0 +1,140 @@
+Closure changes built together
+==============================
+
+The closure work after RTL freeze was done in separate lines, each judged on the freeze layout: the
+post-route ECO stage (run record Post-route ECO stage), the fabric inputs and the crossbar payload
+selects (Fabric inputs and the top's worst setup paths), the top's clock line (Top clock structure and routed timing),
+the power grids of both levels (Power grids of both levels) and the slice's write channel (Write
+rate). Each of them alone took the top's sign-off setup from -104.1 ps to between -40 and -50 ps. This
+record gives what they did built together, from a clean build of both levels on one commit, and what
+was changed in answer.
+
+Run integ2 (commit 905d4e6)
+---------------------------
+
+Both levels were rebuilt from synthesis and taken through the ECO stage, and each level got the sign-off
+command's slack, electrical, power and drop checks. The ECO stage's own report of the top::
+
+    before  slow  setup   -173.5 ps  hold    -14.3 ps
+    before  fast  setup     58.1 ps  hold    -31.3 ps
+    cells inserted 12415, resized 3650, moved 1, removed 0, hold patches 0
+    after   slow  setup   -115.4 ps  hold     17.6 ps
+    after   fast  setup     58.0 ps  hold      2.0 ps
+
+The sign-off command then read, at the slice::
+
+    FAIL  slack        52 of 54 items passed
+            fail setup/func/SS: -0.007418 ns (at least 0), dram_rd_data[23] to u_dram_rd.wdata_q[23]$_DFF_P_/D; 100 of 20453 endpoints miss, by 0.1876 ns in all
+    PASS  electrical   19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=218.03 ... setup_slack_ns=-0.007418 hold_slack_ns=0.005907
+
+and at the top::
+
+    FAIL  electrical   15 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst load_slew24894/A 0.3221 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: fab1_req_valid
+    OPEN  slack        56 of 63 items passed
+            fail setup/func/SS: -0.10479 ns (at least 0), u_ingress1.head_entry_q[215]$_DFFE_PP_/QN to u_slice0/xreq_data[196]; 804 of 25353 endpoints miss, by 9.615 ns in all
+            fail output_setup/func/SS: -0.021822 ns (at least 0), u_egress0.fab_rsp_data[64]$_DFFE_PP_/QN to fab0_rsp_data[64]; 2 of 2386 endpoints miss
+            fail hold/func/FF: -0.007759 ns (at least 0), dram3_wr_ready to u_slice3/dram_wr_ready; 137 of 25352 endpoints miss, by 0.2858 ns in all
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row phoebe_msc:ir: remove the row
+    figures: power_mw=77.418 ... ir_drop_pct=0.846
+
+The lines do not add up. The worst setup paths of the top are no longer the fabric inputs, whose
+endpoints fell from about 1,800 to none, but the crossbar's request payload from the west ingress to
+slice 0, the slices' responses into the hubs' buffers, the response select copies into the egress
+registers, and the east predictor bank's read-modify-write. Three things set them:
+
+* The data paths are chains of slew repair buffers along long wires. The predictor bank 3 path from
+  ``rmw_state_q`` to ``rmw_bit_q`` took five BUFx2 and BUFx3 stages of 70 to 100 ps after its last
+  gate, and ``u_egress0.fab_rsp_data[64]`` reaches its port through four such stages (425 ps). The
+  registers are placed by their fan-in, away from the ends they drive.
+* The clock line brings the slices' registers to the top's mean, so paths from the strip into a slice
+  and back get no help from a late capture any more, where the freeze tree had given the slices about
+  28 ps of it.
+* The top's ECO repairs setup on extracted wires, but the chains are already made of buffers, and it
+  gained 58 ps from -173.5 ps.
+
+The total of negative slack fell from 62.48 ns at freeze to 9.62 ns, and the worst end did not move.
+
+The slice had met its sign-off setup with the same RTL and grid before its DRAM read beats were held
+60 ps early. Their hold delay (seven BUFx4 and BUFx2 stages, about 200 ps at the slow corner) now sits
+inside the 349 ps that the DRAM input leaves, and the slice's ECO brought the flow's figure only to
++0.1 ps, 7.5 ps over what sign-off reads. The same read beats still miss hold at the top by 4.0 ps
+(``dram3_rd_data[151]``), so the far slice needs more than 60 ps, and the two misses can only be
+traded against each other until the far slice is clocked with the others.
+
+The readies (``dram_cmd_ready``, ``dram_wr_ready``) keep a minimum of 0, because a first trial held
+every DRAM input 60 ps early (run integ1, commit 932e98a, flow figures only). The slice then missed
+setup by 46.9 ps from ``dram_wr_ready`` into the write interface's beat register, whose 288 enables
+the ready drives. At the top the readies miss hold by 7.8 ps.
+
+Run integ3 (commit 9914976)
+---------------------------
+
+Two faults of integ2 were mended in the flow. The top's ECO took out the port buffer of
+``fab1_req_valid``, which meets one gate, as setup repair before the tree had done. One procedure of
+the flow now puts back a buffer on each input whose net meets a gate, after the top's placement and
+after the ECO's repairs at both levels (``eco: buffer for fab1_req_valid`` in the top's log). The
+ECO's design repair keeps 5% of each slew limit in hand, since one pin had been left at 0.3221 ns
+against 0.32 ns. The slice's ECO report is the same as in integ2 line for line.
+
+The ECO stage's report of the top::
+
+    before  slow  setup   -173.5 ps  hold    -14.3 ps
+    cells inserted 12411, resized 3645, moved 1, removed 0, hold patches 0
+    after   slow  setup   -119.6 ps  hold     17.6 ps
+    after   fast  setup     58.0 ps  hold      1.5 ps
+    after   slew 1, capacitance 0, fanout 0 pins over their limits
+
+Sign-off (``--only slack,electrical``) read at the slice the same as in integ2 (setup -7.4 ps, hold
++5.9 ps, electrical 19 of 19), and at the top::
+
+    FAIL  electrical   13 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst load_slew25245/A 0.3586 ns (at most 0.32)
+    OPEN  slack        56 of 63 items passed
+            fail setup/func/SS: -0.096062 ns (at least 0), u_ingress1.head_entry_q[215]$_DFFE_PP_/QN to u_slice0/xreq_data[196]; 803 of 25353 endpoints miss, by 9.738 ns in all
+            fail output_setup/func/SS: -0.025689 ns (at least 0), u_egress0.fab_rsp_data[64]$_DFFE_PP_/QN to fab0_rsp_data[64]; 2 of 2386 endpoints miss
+            fail hold/func/FF: -0.006415 ns (at least 0), dram3_wr_ready to u_slice3/dram_wr_ready; 98 of 25352 endpoints miss, by 0.1203 ns in all
+
+Every port now has its buffer. The slew miss moved to another repair buffer of a long net in the
+strip and grew, so the margin did not cure it, and it stays listed.
+
+The project's own checks on the same layout:
+
+==============================  ==========================================================
+check                           result
+==============================  ==========================================================
+make clock-report-phoebe_msc    slow: top's registers 568.5 ps mean, spread 22.1 ps, slices'
+                                registers +28.9 ps; fast: slices' registers +31.5 ps
+                                against 30 ps (fails)
+make clock-report-msc_slice     slow 252.7 ps mean, spread 16.6 ps; fast 153.8 ps, 10.7 ps
+make flat-timing                setup -109.5 ps (u_slice0 response register into the west
+                                hub's buffer), hold -31.7 ps (egress registers to
+                                fab0_rsp_data), in func and mbist; shift misses hold only
+make memory-paths               met at every macro, class, mode and corner; worst setup
+                                +77.8 ps, worst hold +11.9 ps
+CI script (``make ci``)         18 passed, 0 failed, in 19.5 minutes from a clean clone
+==============================  ==========================================================
+
+=========  ============  ============  ============  ============  ============  ===========
+run        top setup     top hold      slice setup   slice hold    flat setup    flat hold
+           (ps)          (ps)          (ps)          (ps)          / hold (ps)   top hold
+                                                                                 cells
+=========  ============  ============  ============  ============  ============  ===========
+freeze     -104.1        -16.2         +17.3         +7.7          -108.6/-18.4  50,356
+integ2     -104.8        -7.8          -7.4          +5.9          not run       36,789
+integ3     -96.1         -6.4          -7.4          +5.9          -109.5/-31.7  36,785
+=========  ============  ============  ============  ============  ============  ===========
+
+Hold cells are the top's delay cells and the buffers that hold repair named, counted in the final
+DEF.
+
+Not run
+-------
+
+The whole sign-off run (``make signoff``), the top's DRC and LVS with the new grid, the slice's DRC,
+gate-level simulation of the final netlists, and the sign-off mutants and coverage, which the failing
+``write_rate`` run stops (run record Mutants, coverage and the four-state reset check).
