@@ -73,6 +73,12 @@ module msc_crq
   output logic                  rsp_port,
   output logic [4:0]            rsp_entry,
   output logic                  rsp_last,
+  output logic                  done_valid,
+  input  logic                  done_ready,
+  output logic [ID_BITS-1:0]    done_id,
+  output logic [ADDR_BITS-1:0]  done_addr,
+  output logic                  done_port,
+  output logic [4:0]            done_entry,
   input  logic                  sent_valid,
   input  logic [2:0]            sent_opcode,
   input  logic                  sent_port,
@@ -119,8 +125,7 @@ module msc_crq
   localparam logic [2:0] OP_PROBE  = 3'd1;
   localparam logic [2:0] OP_SLOT   = 3'd2;
   localparam logic [2:0] OP_VICTIM = 3'd3;
-  localparam logic [2:0] OP_DONE   = 3'd4;
-  localparam logic [2:0] OP_PACK   = 3'd5;
+  localparam logic [2:0] OP_PACK   = 3'd4;
 
   // entries
   logic [N-1:0]         valid_q;
@@ -325,7 +330,7 @@ module msc_crq
   assign victim_count   = victim_write_q - victim_read_q;
   assign victim_waiting = victim_count != '0;
 
-  // operation arbitration: bursts first, then victims, then packs and DONEs of entries
+  // operation arbitration: bursts first, then victims, then packs of entries
   logic [3:0]   rsp_slots_q;
   logic         rsp_room;
   logic         rsp_issue;
@@ -335,23 +340,16 @@ module msc_crq
   logic [2:0]   s3_op;
   logic [2:0]   packs_in_flight;
   logic         pack_room;
-  logic [N-1:0] op_req;
   logic [N-1:0] pack_req;
-  logic [N-1:0] done_req;
-  logic [N-1:0] slots_read;
-  logic         pack_coming;
   logic         op_upper;
   logic [1:0][N-1:0] op_choice;
   logic         op_any;
   logic         pick_valid_q;
   logic [4:0]   pick_entry_q;
-  logic         pick_pack_q;
   logic         pick_other_q;
   logic         pick_next;
   logic         pick_ready;
   logic [4:0]   op_entry;
-  logic         op_pack0;
-  logic         op_pack1;
   logic         take_burst;
   logic         take_victim;
   logic         take_entry;
@@ -363,25 +361,14 @@ module msc_crq
   assign packs_in_flight = 3'(s0_op == OP_PACK) + 3'(s1_op == OP_PACK) + 3'(s2_op == OP_PACK) + 3'(s3_op == OP_PACK);
   assign pack_room       = ((VICTIM_BITS+2)'(victim_count) + {packs_in_flight, 1'b0}) <= (VICTIM_BITS+2)'(VICTIM_DEPTH - 2);
 
-  // An entry's pack or DONE is picked a cycle ahead and waits in the pick register. Packs go first,
-  // so that the write bursts of installs and writebacks that wait together leave back to back. A
-  // pack that becomes ready replaces a DONE still waiting there. No DONE is picked while a slot read
-  // or a pack is in the stages or an entry has all it needs for its pack, because a DONE takes two
-  // cycles below W = 64 and a pack may follow. A DONE waits at most until no pack is left, and every
-  // pack ends in a DONE of its entry.
+  // an entry's pack is picked a cycle ahead and waits in the pick register
   for (genvar e = 0; e < N; e++) begin : g_op
     logic picked;
-    assign picked        = pick_valid_q && (pick_entry_q == 5'(e));
-    assign pack_req[e]   = ((state_q[e] == ST_WR_PACK0) || (state_q[e] == ST_WR_PACK1)) && !picked;
-    assign done_req[e]   = (state_q[e] == ST_WR_DONE) && !picked;
-    assign slots_read[e] = ((state_q[e] == ST_WR_WAIT) && seen_q[e][0] && (same[e] || seen_q[e][1]) && stash_q[e]) ||
-                           (state_q[e] == ST_WR_PBUSY);
+    assign picked      = pick_valid_q && (pick_entry_q == 5'(e));
+    assign pack_req[e] = ((state_q[e] == ST_WR_PACK0) || (state_q[e] == ST_WR_PACK1)) && !picked;
   end
 
-  assign pack_coming = (slots_read != '0) || (s0_op == OP_SLOT) || (s1_op == OP_SLOT) || (s2_op == OP_SLOT) || (s3_op == OP_SLOT);
-  assign op_req      = (pack_req != '0) ? pack_req : pack_coming ? '0 : done_req;
-
-  assign pick_ready  = pick_pack_q ? (pack_room && (pick_other_q || pack_space)) : rsp_room;
+  assign pick_ready  = pack_room && (pick_other_q || pack_space);
   // below W = 64 the decompressor takes a line over two cycles with its inputs held, so every
   // operation that ends in a response is issued twice in a row and only the second copy counts.
   localparam bit REPEAT = W != 64;
@@ -391,13 +378,13 @@ module msc_crq
   assign take_burst  = !repeat_q && (burst_waiting || burst_valid) && (!burst_lookup || rsp_room);
   assign take_victim = !repeat_q && !take_burst && victim_waiting && rsp_room;
   assign take_entry  = !repeat_q && !take_burst && !take_victim && pick_valid_q && pick_ready;
-  assign pick_next   = !pick_valid_q || take_entry || (!pick_pack_q && (pack_req != '0));
-  assign rsp_issue   = (take_burst && burst_lookup) || take_victim || (take_entry && !pick_pack_q);
+  assign pick_next   = !pick_valid_q || take_entry;
+  assign rsp_issue   = (take_burst && burst_lookup) || take_victim;
 
   msc_slice_arb #(.N(N)) u_op_arb (
     .clk        (clk),
     .rst_n      (rst_n),
-    .req        (op_req),
+    .req        (pack_req),
     .advance    (pick_next),
     .grant      (),
     .any        (op_any),
@@ -415,17 +402,14 @@ module msc_crq
   end
 
   logic [1:0][4:0] choice_entry;
-  logic [1:0]      choice_pack;
   logic [1:0]      choice_other;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       choice_entry[k] = '0;
-      choice_pack[k]  = 1'b0;
       choice_other[k] = 1'b0;
       for (int e = 0; e < N; e++) begin
         choice_entry[k] = choice_entry[k] | ({5{op_choice[k][e]}} & 5'(e));
-        choice_pack[k]  = choice_pack[k] | (op_choice[k][e] & (state_q[e] != ST_WR_DONE));
         choice_other[k] = choice_other[k] | (op_choice[k][e] & (state_q[e] == ST_WR_PACK1));
       end
     end
@@ -434,14 +418,11 @@ module msc_crq
   always_ff @(posedge clk) begin
     if (pick_next) begin
       pick_entry_q <= choice_entry[op_upper];
-      pick_pack_q  <= choice_pack[op_upper];
       pick_other_q <= choice_other[op_upper];
     end
   end
 
   assign op_entry = pick_entry_q;
-  assign op_pack0 = pick_pack_q && !pick_other_q;
-  assign op_pack1 = pick_pack_q && pick_other_q;
 
   always_ff @(posedge clk) begin
     if (burst_valid && (burst_waiting || !take_burst)) begin
@@ -462,6 +443,66 @@ module msc_crq
       end
     end
   end
+
+  // DONE path
+  // A DONE carries no line, so it takes no operation cycle. The picked entry waits in the DONE
+  // register and goes to the response unit in a cycle in which no probe result is in stage 3,
+  // because a probe result can free an entry and send a predictor update in that cycle as well.
+  // The DONE keeps one response slot free for an operation issued in the same cycle.
+  logic [N-1:0] done_req;
+  logic [N-1:0] done_grant;
+  logic         done_any;
+  logic         done_next;
+  logic         done_fire;
+  logic         done_valid_q;
+  logic [4:0]   done_entry_q;
+  logic [4:0]   done_choice;
+
+  for (genvar e = 0; e < N; e++) begin : g_done
+    assign done_req[e] = state_q[e] == ST_WR_DONE;
+  end
+
+  assign done_valid = done_valid_q && (s3_op != OP_PROBE) && (rsp_slots_q < 4'(RSP_ROOM - 1));
+  assign done_fire  = done_valid && done_ready;
+  assign done_next  = !done_valid_q || done_fire;
+
+  msc_slice_arb #(.N(N)) u_done_arb (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req        (done_req),
+    .advance    (done_next),
+    .grant      (done_grant),
+    .any        (done_any),
+    .upper      (),
+    .upper_grant(),
+    .lower_grant()
+  );
+
+  always_comb begin
+    done_choice = '0;
+    for (int e = 0; e < N; e++) begin
+      done_choice = done_choice | ({5{done_grant[e]}} & 5'(e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+    end else if (done_next) begin
+      done_valid_q <= done_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_next) begin
+      done_entry_q <= done_choice;
+    end
+  end
+
+  assign done_id    = id_q[done_entry_q];
+  assign done_addr  = addr_q[done_entry_q];
+  assign done_port  = port_q[done_entry_q];
+  assign done_entry = done_entry_q;
 
   // stage 0: return buffer read address and the operation
   logic [4:0]           s0_entry;
@@ -504,13 +545,13 @@ module msc_crq
       next_entry = victim_owner_q[victim_read_q[VICTIM_BITS-1:0]];
       next_slot  = victim_slot_q[victim_read_q[VICTIM_BITS-1:0]];
     end else if (take_entry) begin
-      next_op    = pick_pack_q ? OP_PACK : OP_DONE;
+      next_op    = OP_PACK;
       next_entry = op_entry;
-      next_slot  = op_pack1 ? !target_slot : target_slot;
+      next_slot  = pick_other_q ? !target_slot : target_slot;
     end
   end
 
-  assign pack_re    = take_entry && op_pack0;
+  assign pack_re    = take_entry && !pick_other_q;
   assign pack_raddr = {op_entry, 1'b0};
 
   always_ff @(posedge clk) begin
@@ -520,7 +561,7 @@ module msc_crq
       repeat_q <= 1'b0;
     end else begin
       s0_op    <= next_op;
-      re_q     <= (next_op != OP_NONE) && (next_op != OP_DONE);
+      re_q     <= next_op != OP_NONE;
       repeat_q <= first;
     end
   end
@@ -530,7 +571,7 @@ module msc_crq
     s0_slot  <= next_slot;
     s0_lnum  <= repeat_q ? repeat_lnum_q : victim_lnum_q[victim_read_q[VICTIM_BITS-1:0]];
     s0_raw   <= repeat_q ? repeat_raw_q : victim_raw_q[victim_read_q[VICTIM_BITS-1:0]];
-    s0_other <= op_pack1;
+    s0_other <= take_entry && pick_other_q;
     s0_first <= first;
     raddr_q  <= {next_entry, next_slot};
   end
@@ -611,7 +652,6 @@ module msc_crq
     end
   end
 
-  // a DONE reads nothing and finds nothing, so its response carries a zero line
   always_ff @(posedge clk) begin
     s2_entry    <= s1_entry;
     s2_slot     <= s1_slot;
@@ -653,7 +693,6 @@ module msc_crq
   logic                 s3_port;
   logic [ADDR_BITS-1:0] s3_addr;
   logic [HASH_BITS-1:0] s3_hash;
-  logic                 s3_update;
   logic [ADDR_BITS-1:0] s2_victim_addr;
   logic [ADDR_BITS-1:0] s2_addr;
 
@@ -685,7 +724,6 @@ module msc_crq
     s3_port      <= port_q[s2_entry];
     s3_addr      <= (s2_op == OP_VICTIM) ? s2_victim_addr : s2_addr;
     s3_hash      <= hash_q[s2_entry];
-    s3_update    <= update_q[s2_entry];
   end
 
   logic         probe_hit;
@@ -698,20 +736,20 @@ module msc_crq
   assign probe_hit   = (s3_op == OP_PROBE) && tc_out_found;
   assign probe_retry = (s3_op == OP_PROBE) && !tc_out_found && s3_retry && !s3_first;
   assign probe_miss  = (s3_op == OP_PROBE) && !tc_out_found && !s3_retry;
-  assign s3_free     = (probe_hit || probe_miss || (s3_op == OP_DONE)) && !s3_first;
-  assign free_vec    = s3_free ? (N'(1) << s3_entry) : '0;
+  assign s3_free     = (probe_hit || probe_miss) && !s3_first;
+  assign free_vec    = (s3_free ? (N'(1) << s3_entry) : '0) | (done_fire ? (N'(1) << done_entry_q) : '0);
 
-  assign rsp_valid  = probe_hit || probe_miss || (s3_op == OP_VICTIM) || (s3_op == OP_DONE);
+  assign rsp_valid  = probe_hit || probe_miss || (s3_op == OP_VICTIM);
   assign rsp_last   = !s3_first;
-  assign rsp_opcode = probe_hit ? RSP_HIT : probe_miss ? RSP_MISS : (s3_op == OP_VICTIM) ? RSP_VICTIM : RSP_DONE;
+  assign rsp_opcode = probe_hit ? RSP_HIT : probe_miss ? RSP_MISS : RSP_VICTIM;
   assign rsp_id     = s3_id;
   assign rsp_addr   = s3_addr;
   assign rsp_port   = s3_port;
   assign rsp_entry  = s3_entry;
 
-  assign upd_valid = ((probe_hit && s3_second) || (s3_op == OP_DONE)) && !s3_first;
-  assign upd_hash  = s3_hash;
-  assign upd_index = (s3_op == OP_DONE) ? s3_update : s3_probe_bai;
+  assign upd_valid = (probe_hit && s3_second && !s3_first) || done_fire;
+  assign upd_hash  = done_fire ? hash_q[done_entry_q] : s3_hash;
+  assign upd_index = done_fire ? update_q[done_entry_q] : s3_probe_bai;
 
   // the compressor's stash write takes the write buffer first, and a pack it displaces runs again
   assign pk_write         = (s3_op == OP_PACK) && !stash_valid;
@@ -810,7 +848,7 @@ module msc_crq
   // sent_valid carries xrsp_ready, which arrives late, so it only picks one of two sums
   logic [3:0] rsp_slots_kept;
 
-  assign rsp_slots_kept = rsp_slots_q + 4'(rsp_issue) - 4'(probe_retry);
+  assign rsp_slots_kept = rsp_slots_q + 4'(rsp_issue) + 4'(done_fire) - 4'(probe_retry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -900,7 +938,7 @@ module msc_crq
             end
           end
           ST_WR_DONE: begin
-            if (take_entry && (pick_entry_q == 5'(e))) begin
+            if (done_next && done_grant[e]) begin
               state_q[e] <= ST_WR_LEAVE;
             end
           end
@@ -958,7 +996,7 @@ module msc_crq
   end
 
   assign idle = (valid_q == '0) && (s0_op == OP_NONE) && (s1_op == OP_NONE) && (s2_op == OP_NONE) &&
-                (s3_op == OP_NONE) && (rsp_slots_q == '0) && !pick_valid_q && !burst_waiting && !victim_waiting;
+                (s3_op == OP_NONE) && (rsp_slots_q == '0) && !pick_valid_q && !done_valid_q && !burst_waiting && !victim_waiting;
 
   // Assertions start at this unit's first reset, because a run may start from random state.
   logic checking = 1'b0;

@@ -532,6 +532,12 @@ module msc_slice
   logic                 sent_port;
   logic [RSP_SIDE-1:0]  sent_entry;
   logic [3:0]           rsp_held;
+  logic                 done_valid;
+  logic                 done_ready;
+  logic [ID_BITS-1:0]   done_id;
+  logic [ADDR_BITS-1:0] done_addr;
+  logic                 done_port;
+  logic [RSP_SIDE-1:0]  done_entry;
 
   msc_slice_rsp #(.SIDE(RSP_SIDE), .DEPTH(4)) u_rsp (
     .clk        (clk),
@@ -544,6 +550,12 @@ module msc_slice
     .in_data    (dec_data),
     .in_port    (dec_side[RSP_SIDE]),
     .in_side    (dec_side[RSP_SIDE-1:0]),
+    .done_valid (done_valid),
+    .done_ready (done_ready),
+    .done_id    (done_id),
+    .done_addr  (done_addr),
+    .done_port  (done_port),
+    .done_side  (done_entry),
     .xrsp_valid (xrsp_valid),
     .xrsp_ready (xrsp_ready),
     .xrsp_opcode(xrsp_opcode),
@@ -629,6 +641,12 @@ module msc_slice
     .rsp_port        (rsp_port),
     .rsp_entry       (rsp_entry),
     .rsp_last        (rsp_last),
+    .done_valid      (done_valid),
+    .done_ready      (done_ready),
+    .done_id         (done_id),
+    .done_addr       (done_addr),
+    .done_port       (done_port),
+    .done_entry      (done_entry),
     .sent_valid      (sent_valid),
     .sent_opcode     (sent_opcode),
     .sent_port       (sent_port),

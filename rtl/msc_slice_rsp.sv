@@ -16,6 +16,13 @@ module msc_slice_rsp
   input  logic                  in_port,
   input  logic [SIDE-1:0]       in_side,
 
+  input  logic                  done_valid,
+  output logic                  done_ready,
+  input  logic [ID_BITS-1:0]    done_id,
+  input  logic [ADDR_BITS-1:0]  done_addr,
+  input  logic                  done_port,
+  input  logic [SIDE-1:0]       done_side,
+
   output logic                  xrsp_valid,
   input  logic                  xrsp_ready,
   output logic [2:0]            xrsp_opcode,
@@ -49,6 +56,8 @@ module msc_slice_rsp
   logic [LINE_BITS-1:0] out_data_q;
 
   logic                 fifo_valid;
+  logic                 arrive;
+  logic [LINE_BITS-1:0] arrive_data;
   logic                 out_load;
   logic                 push;
   logic                 pop;
@@ -56,11 +65,17 @@ module msc_slice_rsp
   logic [WORD_BITS-1:0] head_word;
   logic [LINE_BITS-1:0] head_data;
 
-  assign in_word    = {in_opcode, in_id, in_addr, in_port, in_side};
+  // A DONE carries no line and arrives straight from the request queue, so it takes a cycle in
+  // which no line response leaves the decompressor. Both join one queue in arrival order.
+  assign done_ready  = !in_valid;
+  assign arrive      = in_valid || done_valid;
+  assign in_word     = in_valid ? {in_opcode, in_id, in_addr, in_port, in_side} : {RSP_DONE, done_id, done_addr, done_port, done_side};
+  assign arrive_data = in_data & {LINE_BITS{in_valid}};
+
   assign fifo_valid = write_ptr_q != read_ptr_q;
   assign out_load   = !held_valid_q || xrsp_ready;
   assign pop        = out_load && fifo_valid;
-  assign push       = in_valid && (fifo_valid || !out_load);
+  assign push       = arrive && (fifo_valid || !out_load);
   assign head_word  = words[read_ptr_q[PTR_BITS-1:0]];
   assign head_data  = lines[read_ptr_q[PTR_BITS-1:0]];
 
@@ -71,7 +86,7 @@ module msc_slice_rsp
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     msc_clock_gate u_gate (
       .clk    (clk),
-      .en     (in_valid && (write_ptr_q[PTR_BITS-1:0] == PTR_BITS'(k))),
+      .en     (arrive && (write_ptr_q[PTR_BITS-1:0] == PTR_BITS'(k))),
       .test_en(test_en),
       .gclk   (entry_clock[k])
     );
@@ -81,7 +96,7 @@ module msc_slice_rsp
 
     always_ff @(posedge entry_clock[k]) begin
       word_q <= in_word;
-      data_q <= in_data;
+      data_q <= arrive_data;
     end
 
     assign words[k] = word_q;
@@ -109,8 +124,8 @@ module msc_slice_rsp
       out_valid_q  <= 1'b0;
       held_valid_q <= 1'b0;
     end else if (out_load) begin
-      out_valid_q  <= fifo_valid || in_valid;
-      held_valid_q <= fifo_valid || in_valid;
+      out_valid_q  <= fifo_valid || arrive;
+      held_valid_q <= fifo_valid || arrive;
     end
   end
 
@@ -120,13 +135,13 @@ module msc_slice_rsp
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_word_q <= fifo_valid ? head_word[WORD_BITS-1:SIDE] : in_word[WORD_BITS-1:SIDE];
-      out_data_q <= fifo_valid ? head_data : in_data;
+      out_data_q <= fifo_valid ? head_data : arrive_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      {held_opcode_q, held_port_q, held_side_q} <= fifo_valid ? {head_word[WORD_BITS-1 -: 3], head_word[SIDE +: 1], head_word[SIDE-1:0]} : {in_opcode, in_port, in_side};
+      {held_opcode_q, held_port_q, held_side_q} <= fifo_valid ? {head_word[WORD_BITS-1 -: 3], head_word[SIDE +: 1], head_word[SIDE-1:0]} : {in_word[WORD_BITS-1 -: 3], in_word[SIDE +: 1], in_word[SIDE-1:0]};
     end
   end
 
