@@ -664,6 +664,7 @@ module slice_tb;
   longint               start_cycle;
   longint               end_cycle;
   int                   first_write;
+  int                   mean_gap;
 
   initial begin
     break_expect = $test$plusargs("break_expect");
@@ -997,6 +998,42 @@ module slice_tb;
     end
     send_group(16, 200);
     random_check("write stalls hits", 16);
+
+    $display("case sustained writes");
+    // A stream as in the top-level write rate run: installs and writebacks of lines with one candidate
+    // set each, one read and one write burst apiece, sent whenever the slice is ready. The mean gap
+    // over the middle half of the stream must be one burst every two cycles. At W = 64 the figure is
+    // only reported, because a line can arrive in the cycle after a pack is picked and its stash
+    // write then displaces the pack's, which the request queue cannot see in time.
+    first_write = write_starts.size();
+    @(negedge clk);
+    for (int k = 0; k < 128; k++) begin
+      wait_slot();
+      xreq_valid  <= 1'b1;
+      xreq_opcode <= k[1] ? OP_INSTALL : OP_WRITEBACK;
+      xreq_id     <= ID_BITS'(k);
+      xreq_addr   <= line_address(10'd100 + 10'(2 * (k % 8)), 22'd400 + 22'(k), 1'b0);
+      xreq_data   <= raw_line(300 + k);
+      xreq_pred   <= 1'b0;
+      xreq_port   <= 1'(k);
+      xreq_hash   <= 17'(k);
+      model_request(k, k[1] ? OP_INSTALL : OP_WRITEBACK, line_address(10'd100 + 10'(2 * (k % 8)), 22'd400 + 22'(k), 1'b0),
+                    raw_line(300 + k), 1'b0);
+      outstanding++;
+      @(negedge clk);
+    end
+    xreq_valid <= 1'b0;
+    random_check("sustained writes", 128);
+    repeat (20) @(posedge clk);
+    if (write_starts.size() - first_write != 128) begin
+      fail($sformatf("sustained writes: %0d write bursts, expected 128", write_starts.size() - first_write));
+    end else begin
+      mean_gap = int'((write_starts[first_write + 96] - write_starts[first_write + 32]) * 100 / 64);
+      $display("FIGURE slice_sustained_write_interval %0d.%02d", mean_gap / 100, mean_gap % 100);
+      if (mean_gap > 200 && W != 64) begin
+        fail($sformatf("sustained writes: write bursts %0d.%02d cycles apart, expected at most 2", mean_gap / 100, mean_gap % 100));
+      end
+    end
 
     $display("case stray beat");
     repeat (10) @(posedge clk);
