@@ -353,6 +353,7 @@ module msc_crq
   logic         take_burst;
   logic         take_victim;
   logic         take_entry;
+  logic         pack_go;
 
   // response slots are taken at issue and given back when the response leaves the slice
   assign rsp_room  = rsp_slots_q < 4'(RSP_ROOM);
@@ -375,9 +376,14 @@ module msc_crq
 
   logic repeat_q;
 
-  assign take_burst  = !repeat_q && (burst_waiting || burst_valid) && (!burst_lookup || rsp_room);
+  // A line held in the input register for its second chunk is stashed in the write buffer four
+  // cycles later, in the cycle a pack taken now would write its burst, so the pack waits rather than
+  // lose its write and run again. In the other cycles a pack goes ahead of a slot read, which no
+  // response waits for, so that packs are not left only the cycles of the stash.
+  assign pack_go     = pick_valid_q && pick_ready && !in_hold;
+  assign take_burst  = !repeat_q && (burst_waiting || burst_valid) && (burst_lookup ? rsp_room : !pack_go);
   assign take_victim = !repeat_q && !take_burst && victim_waiting && rsp_room;
-  assign take_entry  = !repeat_q && !take_burst && !take_victim && pick_valid_q && pick_ready;
+  assign take_entry  = !repeat_q && !take_burst && !take_victim && pack_go;
   assign pick_next   = !pick_valid_q || take_entry;
   assign rsp_issue   = (take_burst && burst_lookup) || take_victim;
 
