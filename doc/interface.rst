@@ -637,7 +637,10 @@ buffers only.
      - as ``dramN_wr_*``
 
 Bit k of ``bist_run``, ``bist_done`` and ``bist_fail`` is the slice's buffer macro k, numbered as in the
-macro index above. The VICTIMs of one slice to one port reach that port in the order the slice sent them,
+macro index above. A slice sends the DONE of an install or writeback after every VICTIM of that request
+and before any response of a later request of the same line. Its other responses on ``xrsp`` can come
+in any order, and a DONE can pass a HIT, MISS or VICTIM of another line that was answered before it.
+The VICTIMs of one slice to one port reach that port in the order the slice sent them,
 so the slice can match each ``xrsp_vack`` pulse to its oldest unacknowledged VICTIM on that port. The top
 sends no request to a slice while that slice's ``sweep_done`` is low or any of its ``bist_run`` bits is
 high.

@@ -240,9 +240,13 @@ until its write bursts have been sent on the DRAM write channel and every VICTIM
 accepted on the fabric port. The top returns a one-cycle acknowledge to the slice for every VICTIM that
 the fabric accepts.
 
-Every response of a slice (HIT, MISS, VICTIM and DONE) leaves through one in-order path, the
-decompressor stages and the output register. The VICTIMs of a request come before its DONE, and the DONE
-is sent only after every one of them has been acknowledged.
+The responses that carry a line (HIT, MISS and VICTIM) leave the request queue's operation stages
+through the decompressor into the slice's response unit. A DONE carries no line, so it goes from the
+request queue straight to the response unit, in a cycle in which the decompressor delivers no line.
+The response unit keeps one queue in arrival order in front of the output register. The VICTIMs of a
+request come before its DONE, and the DONE is sent only after every one of them has been acknowledged.
+A DONE can therefore pass a line response only of another line, because a later request of the same
+line waits in the queue until the DONE has left it.
 
 Requests of one port reach a slice in their port order, so requests of one line from one port take
 effect in that order, and a second probe can never be overtaken by a write of the same line. A lookup
@@ -394,16 +398,26 @@ buffer entry before its command is issued, which it must, because the DRAM contr
 read data. The return buffer is written per beat with the macros' write mask.
 
 An install or writeback passes through the queue's operation stages, which read the return buffer one
-operation a cycle: the tag check of each slot it read, a pack for each slot it writes and its DONE. The
+operation a cycle: the tag check of each slot it read and a pack for each slot it writes. The
 compressor writes the line into write buffer entry 2e. A pack reads that entry and the slot from the
 return buffer in the same cycle, and the burst packer writes the new burst to write buffer entry 2e or
 2e+1 four cycles later. Packs of different entries overlap, up to one taken each cycle, because two
-requests that are active together never share a set. The stages take completed bursts first, then
-VICTIMs, then packs, and DONEs last. A DONE is not picked while a slot read or a pack is in the stages
-or an entry has all it needs for its pack, because below W = 64 a DONE takes two cycles and would space
-the packs apart. The victim queue holds eight VICTIMs, and a pack is taken only while the queue has two
-places for it and two for every pack still in the stages. A compressor write in the cycle of a pack's
-write takes the write buffer, and the pack runs again.
+requests that are active together never share a set. The stages take the bursts of lookups first, then
+VICTIMs, then packs, and the slot reads of installs and writebacks last. The victim queue holds eight
+VICTIMs, and a pack is taken only while the queue has two places for it and two for every pack still in
+the stages.
+
+The compressor's write of a line into the write buffer comes four cycles after the line's first chunk in
+the slice input register, which is the cycle in which a pack taken together with that chunk would write
+its burst. Below W = 64 no pack is taken while the input register holds a line for its second chunk, so
+a pack never loses its write. At W = 64 a line can arrive in the cycle after a pack is taken. The
+compressor's write then takes the write buffer, and the pack runs again.
+
+An entry whose writes are done and whose VICTIMs are acknowledged is picked for its DONE by an arbiter of
+its own, outside the operation stages. The DONE waits in a register and goes to the response unit in the
+first cycle in which the decompressor delivers no line, no probe result is in the last operation stage
+(which can also free an entry and send a predictor update) and the response path has room for it and for
+one more response. It frees the entry and sends the entry's predictor update in that cycle.
 
 The write buffer has one read port, which packs and the DRAM write interface share. The write
 interface reads each burst into the read register three edges before the burst is needed. From there
@@ -855,7 +869,7 @@ about 11.9 ms.
        Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
    * - write channel, cycles between bursts of installs
      - 2
-     - 4.54 (run record Write rate, section Sustained rate at the top level)
+     - 3.26 (run record Write rate, section Own path for the DONE), 2.00 in the slice's unit check
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
@@ -1015,9 +1029,11 @@ These points of the design do not meet the requirements as stated.
        entries owns its return buffer entries (see Main sizes and margins, Request queue). At a round
        trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.
    * - a burst every two cycles on the write channel
-     - Met within a group of installs or writebacks (the slice's unit check gives gaps of 2 cycles),
-       but a sustained stream of them, one read and one write burst each, leaves 4.54 cycles between
-       write bursts (bench run ``write_rate``). The request queue's operation stage starts one
-       operation a cycle and spends four cycles on each at W = 32: the slot read, the pack and a DONE
-       that the decompressor's two cycles hold for two (run record Write rate, Sustained rate at the
-       top level). Lookups and their read bursts keep the full rate.
+     - Met by the slice at W = 32 against a DRAM controller that takes each write command whatever its
+       data (the slice's unit check gives 2.00 cycles for a sustained stream), but the top-level bench
+       leaves 3.26 cycles between write bursts (bench run ``write_rate``). Its controller model takes
+       commands in order, one a cycle, and holds every command behind a write whose beats have not
+       arrived. The slice fetches a burst only after its write command is accepted, so a write command
+       waits about nine cycles at the head of the controller's queue. At one read and one write a
+       request, a burst every two cycles needs a command every cycle, the model's full rate (run record
+       Write rate, Own path for the DONE). Lookups and their read bursts keep the full rate.

@@ -224,3 +224,148 @@ No small change reaches two cycles, for three reasons.
 This is a change of the slice's operation pipeline and of the bench's window, and it is left open.
 The plan's throughput section states that write bursts leave at the channel's rate once their data is
 ready, which holds within a group but not for a sustained stream.
+
+Own path for the DONE
+---------------------
+
+A DONE carries no line, so it no longer passes through the request queue's operation stages and the
+decompressor. An arbiter of its own picks an entry whose writes are done and whose VICTIMs are
+acknowledged. The entry waits in a DONE register and goes straight to the response unit in a cycle in
+which the decompressor delivers no line, no probe result is in the last operation stage and the response
+path has room for it and one more response. It frees the entry and sends the predictor update in that
+cycle. The response unit keeps one queue in arrival order. A DONE can overtake line responses that
+are still in the stages or the decompressor, but only of other lines. An older request of the same line
+freed its entry as its response entered the decompressor, before this request issued its DRAM read. A
+later one waits until the DONE has freed this entry. Every VICTIM of the request is acknowledged before
+its DONE is picked. The pipeline model already pushes a DONE only
+in a cycle without a probe result, into one in-order response path, so neither model changed.
+
+With the DONE gone from the stages, the top bench's ``write_rate`` run gave 3.17 cycles between write
+bursts (commit 0745a14), and the operation stage of slice 0 was busy in 649 of the run's 854 cycles. Of
+its 393 packs, 137 ran again: the compressor writes each installed line into the write buffer four
+cycles after the line's first chunk reaches the slice input register, which is the cycle in which a
+pack taken together with that chunk writes its burst. The compressor's write wins, and the pack is
+taken again. Below W = 64 no pack is now taken while the input register holds a line for its second
+chunk. In every other cycle a pack goes ahead of the slot read of an install or writeback, because
+otherwise the read bursts, which come every two cycles, can take every cycle left to the packs. The
+probes of lookups keep their place ahead of packs, so the hit latency is unchanged.
+
+Unit check
+~~~~~~~~~~
+
+The slice bench gained a case that sends 128 installs and writebacks of lines with one candidate set
+each, one read and one write burst apiece, whenever the slice is ready, and checks that the mean gap
+between write bursts over the middle 64 is at most two cycles. Its DRAM model takes a write command
+whatever its data. At W = 64 the figure is only printed, because a line can arrive in the cycle after a
+pack is taken there, and the pack then runs again.
+
+==============================  ==================  ==================
+RTL                             W = 32              W = 64
+==============================  ==================  ==================
+f2d3eb6 (before)                4.42, fails         not run
+0745a14 (DONE path)             2.35, fails         not run
+0ec94f1 (pack and stash)        2.00                2.65
+==============================  ==================  ==================
+
+::
+
+    FIGURE slice_sustained_write_interval 4.42
+    FAIL at cycle 2790: sustained writes: write bursts 4.42 cycles apart, expected at most 2
+
+``make test`` passes at commit 0ec94f1, with all slice runs at both widths, the four-state runs and each
+run failing with a wrong expectation.
+
+Top-level bench
+~~~~~~~~~~~~~~~
+
+Slice 0 during the ``write_rate`` run in the simulator, counted over the whole stream (the bench's
+figure is the mean over the middle 191 bursts):
+
+=============================================  ===========  ===========  ===========
+figure                                         f2d3eb6      0745a14      0ec94f1
+=============================================  ===========  ===========  ===========
+cycles between write bursts                    4.54         3.17         3.26
+operation stage busy, cycles of the run        1,024/1,225  649/854      512/864
+packs (run again)                              256 (0)      393 (137)    256 (0)
+DRAM command ready low, cycles                 7            272          283
+write command accepted to its first beat       5.4          9.4          9.0
+=============================================  ===========  ===========  ===========
+
+The sign-off command's Verilator build of the bench gives 3.26 as well at 0ec94f1. The other runs pass
+in both simulators, with the lookup latency at 6 cycles, the hit latency at 11, 2,000 lookups per 1,000
+cycles in the workload and MBIST in 3,015 cycles (3,018 in Verilator). Random pages give 1,703 lookups
+per 1,000 cycles in the simulator and 1,686 in Verilator, against 1,719 and 1,703 before.
+
+What still limits the top-level run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice itself now keeps one burst every two cycles, but the top-level run does not reach it. The
+bench's DRAM controller model takes commands in order, one a cycle, and a write command at the head of
+its queue holds every command behind it until both of its beats have arrived. The slice pushes a write
+into its write interface only when the controller accepts the command, and the interface needs at least
+three edges to fetch the burst from the write buffer, so a write command waits 9.0 cycles on average for
+its beats. The controller's queue of eight commands is then full and ``dram_cmd_ready`` is low in 283
+of the run's 864 cycles. Each request needs one read and one write command, so a burst every two cycles
+needs a command every cycle, the model's full rate, and every cycle that a write command waits for its
+data is lost for good.
+
+Two trials on copies outside the repository, not committed, bound the rest. Moving the push to the
+write interface to the cycle after the request queue issues the write, which is the earliest point at
+which the order of writes is known, left the run at 3.26 and the wait at 9.0 cycles. A copy of the
+bench's controller model that lets a read pass a write still waiting for its beats gave 2.74. In that
+trial the slice was ready in 649 of 751 cycles and held an entry 75 cycles on average, so the bench's
+window of 64 requests a port (32 a slice) sets the pace. At 2 cycles a request the window allows a
+round trip of 64 cycles, and the bench adds about 13 to the slice's time, which leaves about 51 cycles
+for an entry, against about 45 for an unloaded one (24 cycles of DRAM latency, about 5 on the read path
+and in the slot read, 4 in the pack, about 7 for the write to leave and 5 for its command, the DONE and
+the pick). The command channel would then have to run with no idle cycle and no more than about six
+cycles of queueing for any request.
+
+Reaching two cycles therefore needs the write data ahead of the write command, so that the controller
+never waits on a write at the head of its queue: the write interface would take each burst when its
+pack is done, and write commands would be issued in the order of the bursts. That is a change of the
+command and write interfaces and of the queue's write ordering, and it is left open.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The slice was rebuilt from synthesis through the flow's ECO stage at four threads for both commits.
+Timing is the flow's ECO report on the routed slice with its extracted parasitics.
+
+==================================  =================  =================  =================
+figure                              f2d3eb6            0745a14            0ec94f1
+==================================  =================  =================  =================
+cells at synthesis                  82,857             84,171             84,389
+registers at synthesis              18,463             18,499             18,499
+cell area at synthesis              15,910 um2         16,132 um2         16,133 um2
+router violations                   0                  0                  0
+setup slack after the ECO, slow     +0.1 ps            +3.0 ps            -12.0 ps (58 ends)
+hold slack after the ECO, fast      +6.4 ps            +5.8 ps            +3.1 ps
+pins over the slew limit            0                  6                  0
+==================================  =================  =================  =================
+
+The slice grows by 1,532 cells, among them the 512 gates that clear the line of a DONE in the response
+unit, the DONE register and its arbiter. The failing ends at 0ec94f1 are outside the changed logic: 50
+are the DRAM read beats into the read interface's first registers, through the hold pad of the far
+slice, the same ends that sign-off lists for the slice at the freeze, and the rest are ``xreq_valid``
+into the input clock gate, ``dram_cmd_ready`` into the write interface's queue, a command select in the
+request queue and the return buffer data into the decompressor::
+
+    -12.0  dram_rd_data[259]  ->  u_dram_rd.wdata_q[259]$_DFF_P_/D
+     -7.5  dram_rd_valid  ->  u_dram_rd.beat_q$_DFFE_PP_/D
+     -7.0  xreq_valid  ->  u_in_gate.u_icg/ENA
+     -4.3  dram_cmd_ready  ->  u_dram_wr.zero_q[0]$_DFFE_PP_/D
+     -3.5  u_crq.state_q[1][3]$_DFFE_PP_/QN  ->  u_dram_cmd.out_set_q[5]$_DFFE_PP_/D
+     -2.5  u_tagchk.out_bits[114]$_DFFE_PP_/QN  ->  u_decomp.d1_line_q[88]$_DFFE_PP_/D
+
+The worst path is the input port, its buffer and eight hold buffers (293 ps in all) into a register
+whose clock arrives 246 ps after the edge, against 276 ps at which the input delay counts. None of these
+ends can be pipelined further, because each starts at a pin or feeds the first register behind one.
+
+Not run
+-------
+
+Equivalence was not run. The slice's sign-off layout checks, static drop, DRC, LVS and gate-level runs
+were not run, and the top was not rebuilt with the changed slice. The sign-off command's coverage and
+mutant checks were not run at either level, because ``write_rate`` still fails and neither is measured
+while a run fails.
