@@ -28,7 +28,6 @@ module msc_crq
   output logic [SET_BITS-1:0]   cmd_set,
   output logic [6:0]            cmd_side,
   input  logic                  cmd_space,
-  input  logic [1:0]            cmd_writes_held,
   input  logic [3:0]            wr_count,
   input  logic                  sweep_req,
   input  logic [SET_BITS-1:0]   sweep_set,
@@ -249,7 +248,7 @@ module msc_crq
     if (!rst_n) begin
       write_room_q <= 1'b0;
     end else begin
-      write_room_q <= (5'(cmd_writes_held) + 5'(wr_count) + 5'd2) <= 5'(WRITE_ROOM);
+      write_room_q <= (5'(wr_count) + 5'd2) <= 5'(WRITE_ROOM);
     end
   end
 
@@ -257,7 +256,7 @@ module msc_crq
     logic reading;
     assign reading         = (state_q[e] == ST_LK_READ) || (state_q[e] == ST_WR_READ0) || (state_q[e] == ST_WR_READ1);
     assign cmd_is_write[e] = (state_q[e] == ST_WR_WRITE0) || (state_q[e] == ST_WR_WRITE1);
-    assign cmd_req[e]      = cmd_space && ((reading && depend_clear_q[e]) || (cmd_is_write[e] && write_room_q));
+    assign cmd_req[e]      = (reading && depend_clear_q[e] && cmd_space) || (cmd_is_write[e] && write_room_q);
     assign cmd_use_bai[e]  = (state_q[e] == ST_LK_READ)   ? (probe_q[e] ^ pred_q[e]) :
                              (state_q[e] == ST_WR_READ1)  ? 1'b1 :
                              (state_q[e] == ST_WR_WRITE0) ? fits_q[e] :
@@ -299,7 +298,7 @@ module msc_crq
   assign cmd_sel_entry = cmd_choice_entry[cmd_upper];
 
   // the sweep takes command cycles that no entry wants
-  assign sweep_grant = sweep_req && !cmd_any && cmd_space && write_room_q;
+  assign sweep_grant = sweep_req && !cmd_any && write_room_q;
   assign cmd_valid   = cmd_any || sweep_grant;
   assign cmd_write   = cmd_any ? cmd_sel_write : 1'b1;
   assign cmd_set     = cmd_any ? cmd_sel_set : sweep_set;

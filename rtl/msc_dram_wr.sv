@@ -12,7 +12,13 @@ module msc_dram_wr
   input  logic                  push_zero,
   input  logic [5:0]            push_entry,
   input  logic [SIDE-1:0]       push_side,
+  input  logic [SET_BITS-1:0]   push_set,
   output logic [3:0]            count,
+
+  output logic                  cmd_valid,
+  output logic [SET_BITS-1:0]   cmd_set,
+  input  logic                  cmd_load,
+  input  logic                  cmd_accept,
 
   input  logic                  pack_re,
   input  logic [5:0]            pack_raddr,
@@ -36,9 +42,15 @@ module msc_dram_wr
   logic                zero_q  [DEPTH];
   logic [5:0]          entry_q [DEPTH];
   logic [SIDE-1:0]     side_q  [DEPTH];
+  logic [SET_BITS-1:0] set_q   [DEPTH];
   logic [PTR_BITS:0]   write_ptr_q;
   logic [PTR_BITS:0]   head_ptr_q;
   logic [PTR_BITS:0]   fetch_ptr_q;
+  logic [PTR_BITS:0]   cmd_ptr_q;
+  logic [PTR_BITS:0]   accept_ptr_q;
+  logic [PTR_BITS:0]   finish_ptr_q;
+  logic [PTR_BITS:0]   done_ptr_q;
+  logic                full_q;
 
   logic                re_q;
   logic [5:0]          raddr_q;
@@ -54,7 +66,6 @@ module msc_dram_wr
   logic                beat_q;
   logic [BEAT_BITS-1:0] beat_data_q;
   logic [BEAT_BITS-1:0] hold_data_q;
-  logic [SIDE-1:0]     beat_side_q;
   logic                done_valid_q;
   logic [SIDE-1:0]     done_side_q;
 
@@ -82,6 +93,7 @@ module msc_dram_wr
   logic [BEAT_BITS-1:0] beat_data;
   logic                beat_clock;
   logic                hold_clock;
+  logic                done_ready;
 
   assign head_valid  = head_ptr_q != write_ptr_q;
   assign head_zero   = zero_q[head_ptr_q[PTR_BITS-1:0]];
@@ -112,11 +124,14 @@ module msc_dram_wr
   assign landing     = fetch_pipe_q[1] || pack_pipe_q[1];
   assign lost        = landing && slot_full_q && !load_slot && !move_ahead;
 
+  // The free place at the write pointer is written in every cycle, and a push only moves the
+  // pointer, to keep the late push valid off the enables of the queue.
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (!full_q) begin
       zero_q[write_ptr_q[PTR_BITS-1:0]]  <= push_zero;
       entry_q[write_ptr_q[PTR_BITS-1:0]] <= push_entry;
       side_q[write_ptr_q[PTR_BITS-1:0]]  <= push_side;
+      set_q[write_ptr_q[PTR_BITS-1:0]]   <= push_set;
     end
   end
 
@@ -125,6 +140,11 @@ module msc_dram_wr
       write_ptr_q  <= '0;
       head_ptr_q   <= '0;
       fetch_ptr_q  <= '0;
+      cmd_ptr_q    <= '0;
+      accept_ptr_q <= '0;
+      finish_ptr_q <= '0;
+      done_ptr_q   <= '0;
+      full_q       <= 1'b0;
       re_q         <= 1'b0;
       fetch_pipe_q <= 2'b00;
       pack_pipe_q  <= 2'b00;
@@ -134,8 +154,23 @@ module msc_dram_wr
       if (push_valid) begin
         write_ptr_q <= write_ptr_q + 1'b1;
       end
+      full_q <= (write_ptr_q + (PTR_BITS+1)'(push_valid) - done_ptr_q - (PTR_BITS+1)'(done_ready)) == (PTR_BITS+1)'(DEPTH);
       if (load_zero || load_ahead || load_slot) begin
         head_ptr_q <= head_ptr_q + 1'b1;
+      end
+
+      // commands, last beats and dones, each in queue order
+      if (cmd_load) begin
+        cmd_ptr_q <= cmd_ptr_q + 1'b1;
+      end
+      if (cmd_accept) begin
+        accept_ptr_q <= accept_ptr_q + 1'b1;
+      end
+      if (last_taken) begin
+        finish_ptr_q <= finish_ptr_q + 1'b1;
+      end
+      if (done_ready) begin
+        done_ptr_q <= done_ptr_q + 1'b1;
       end
 
       // zero bursts need no read, so the fetch pointer steps over them
@@ -241,27 +276,27 @@ module msc_dram_wr
                    ahead_full_q ? ahead_data_q[BURST_BITS-1:BEAT_BITS] : wbuf_rdata[BURST_BITS-1:BEAT_BITS];
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      beat_side_q <= side_q[head_ptr_q[PTR_BITS-1:0]];
-    end
-  end
+  // A write command is offered once its burst has reached the beat register, so the controller sees
+  // beat 0 at least a cycle before the command. A burst is done when its last beat has left and its
+  // command has been accepted, in either order, and it is reported a cycle later to keep both
+  // readies off the counters of the queue and the sweep.
+  assign done_ready = (done_ptr_q != finish_ptr_q) && (done_ptr_q != accept_ptr_q);
 
-  // a burst is reported done a cycle after its last beat leaves, to keep the ready off the
-  // counters of the queue and the sweep
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid_q <= 1'b0;
     end else begin
-      done_valid_q <= last_taken;
+      done_valid_q <= done_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_side_q <= beat_side_q;
+    done_side_q <= side_q[done_ptr_q[PTR_BITS-1:0]];
   end
 
-  assign count         = 4'(write_ptr_q - head_ptr_q);
+  assign cmd_valid     = cmd_ptr_q != head_ptr_q;
+  assign cmd_set       = set_q[cmd_ptr_q[PTR_BITS-1:0]];
+  assign count         = 4'(write_ptr_q - done_ptr_q);
   assign pack_space    = read_room;
   assign wbuf_re       = re_q;
   assign wbuf_raddr    = raddr_q;
@@ -269,7 +304,7 @@ module msc_dram_wr
   assign dram_wr_data  = beat_data_q;
   assign done_valid    = done_valid_q;
   assign done_side     = done_side_q;
-  assign busy          = head_valid || beat_valid_q || done_valid_q;
+  assign busy          = (done_ptr_q != write_ptr_q) || done_valid_q;
 
   // Assertions start at this unit's first reset, because a run may start from random state.
   logic checking = 1'b0;
@@ -277,7 +312,13 @@ module msc_dram_wr
     if (!rst_n) checking <= 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> (write_ptr_q - head_ptr_q) < (PTR_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_valid |-> !full_q);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) full_q == ((write_ptr_q - done_ptr_q) == (PTR_BITS+1)'(DEPTH)));
+
+  // a command never passes its burst, and a burst is done only after its command
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) cmd_load |-> cmd_valid);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) cmd_accept |-> accept_ptr_q != cmd_ptr_q);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) done_ready |-> (done_ptr_q != head_ptr_q));
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) pack_re |-> pack_space);
 
   // one read a cycle, and a burst is dropped only after the ready was low at the last beat

@@ -324,17 +324,21 @@ module msc_slice
   logic                  cmd_accept;
   logic                  cmd_accept_write;
   logic [CMD_SIDE-1:0]   cmd_accept_side;
-  logic [1:0]            cmd_writes_held;
   logic                  cmd_busy;
+  logic                  wcmd_valid;
+  logic [SET_BITS-1:0]   wcmd_set;
+  logic                  wcmd_load;
 
   msc_dram_cmd #(.SIDE(CMD_SIDE)) u_dram_cmd (
     .clk           (clk),
     .rst_n         (reset_n),
-    .in_valid      (cmd_valid),
-    .in_space      (cmd_space),
-    .in_write      (cmd_write),
-    .in_set        (cmd_set),
-    .in_side       (cmd_side),
+    .read_valid    (cmd_valid && !cmd_write),
+    .read_space    (cmd_space),
+    .read_set      (cmd_set),
+    .read_side     (cmd_side),
+    .write_valid   (wcmd_valid),
+    .write_set     (wcmd_set),
+    .write_load    (wcmd_load),
     .dram_cmd_valid(dram_cmd_valid),
     .dram_cmd_ready(dram_cmd_ready),
     .dram_cmd_write(dram_cmd_write),
@@ -342,7 +346,6 @@ module msc_slice
     .accept_valid  (cmd_accept),
     .accept_write  (cmd_accept_write),
     .accept_side   (cmd_accept_side),
-    .writes_held   (cmd_writes_held),
     .busy          (cmd_busy)
   );
 
@@ -369,6 +372,8 @@ module msc_slice
     .busy         (rd_busy)
   );
 
+  // a write enters the write interface when the request queue issues it, so its burst is fetched
+  // ahead of the command
   logic                pack_re;
   logic [5:0]          pack_raddr;
   logic                pack_space;
@@ -381,11 +386,16 @@ module msc_slice
     .clk          (clk),
     .rst_n        (reset_n),
     .test_en      (test_en),
-    .push_valid   (cmd_accept && cmd_accept_write),
-    .push_zero    (cmd_accept_side[6]),
-    .push_entry   (cmd_accept_side[5:0]),
-    .push_side    ({cmd_accept_side[6], cmd_accept_side[5:1]}),
+    .push_valid   (cmd_valid && cmd_write),
+    .push_zero    (cmd_side[6]),
+    .push_entry   (cmd_side[5:0]),
+    .push_side    ({cmd_side[6], cmd_side[5:1]}),
+    .push_set     (cmd_set),
     .count        (wr_count),
+    .cmd_valid    (wcmd_valid),
+    .cmd_set      (wcmd_set),
+    .cmd_load     (wcmd_load),
+    .cmd_accept   (cmd_accept && cmd_accept_write),
     .pack_re      (pack_re),
     .pack_raddr   (pack_raddr),
     .pack_space   (pack_space),
@@ -601,7 +611,6 @@ module msc_slice
     .cmd_set         (cmd_set),
     .cmd_side        (cmd_side),
     .cmd_space       (cmd_space),
-    .cmd_writes_held (cmd_writes_held),
     .wr_count        (wr_count),
     .sweep_req       (sweep_req),
     .sweep_set       (sweep_set),

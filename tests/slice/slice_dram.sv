@@ -20,6 +20,10 @@ module slice_dram
 
   logic [BURST_BITS-1:0] memory [int];
   int                    write_sets [$];
+  logic [BURST_BITS-1:0] write_bursts [$];
+  int                    write_commands;
+  int                    first_beats;
+  bit                    cmd_waiting;
   int                    read_sets [$];
   longint                read_due [$];
   longint                cycle;
@@ -44,6 +48,10 @@ module slice_dram
   always @(posedge clk) begin
     if (!rst_n) begin
       write_sets.delete();
+      write_bursts.delete();
+      write_commands = 0;
+      first_beats    = 0;
+      cmd_waiting    = 0;
       read_sets.delete();
       read_due.delete();
       have_low <= 1'b0;
@@ -56,13 +64,24 @@ module slice_dram
     end else begin
       cycle <= cycle + 1;
 
+      // Beat 0 of each burst must be on the write channel no later than the first cycle of its
+      // write command, so that a write never holds up the commands behind it.
+      if (cmd_valid && cmd_write && !cmd_waiting) begin
+        if ((first_beats <= write_commands) && !(wr_valid && !have_low && (first_beats == write_commands))) begin
+          errors <= errors + 1;
+          $display("slice_dram: write command %0d to set %0d ahead of its data", write_commands, cmd_set);
+        end
+        write_commands++;
+      end
+      cmd_waiting = cmd_valid && !cmd_ready;
+
       // commands
       if (cmd_valid && cmd_ready) begin
         if (cmd_write) begin
           write_sets.push_back(int'(cmd_set));
           writes <= writes + 1;
         end else begin
-          // the slice holds a set until its write data has gone out
+          // the slice holds a set until its write has taken effect
           foreach (write_sets[k]) begin
             if (write_sets[k] == int'(cmd_set)) begin
               errors <= errors + 1;
@@ -75,20 +94,19 @@ module slice_dram
         end
       end
 
-      // write beats
+      // write beats, paired with their commands in order
       if (wr_valid && wr_ready) begin
         if (!have_low) begin
           low_beat <= wr_data;
           have_low <= 1'b1;
+          first_beats++;
         end else begin
-          if (write_sets.size() == 0) begin
-            errors <= errors + 1;
-            $display("slice_dram: write data with no write command");
-          end else begin
-            memory[write_sets.pop_front()] = {wr_data, low_beat};
-          end
+          write_bursts.push_back({wr_data, low_beat});
           have_low <= 1'b0;
         end
+      end
+      while ((write_sets.size() != 0) && (write_bursts.size() != 0)) begin
+        memory[write_sets.pop_front()] = write_bursts.pop_front();
       end
 
       // read beats, one burst every two cycles
