@@ -356,6 +356,8 @@ Slice N drives ``dramN_*`` through port buffers only. The DRAM controller must m
   no ready, and the slice always takes a beat.
 * Each write command takes two beats from ``dramN_wr``, beat 0 first. The nth write command takes the nth
   pair of beats. The beats can be presented before, with or after their command.
+* The slice presents beat 0 of each write burst at least one cycle before the burst's write command,
+  so a write command never waits in the controller for its data.
 * The slice presents beat 1 of a burst in the cycle after beat 0 is taken and beat 0 of its next
   burst in the cycle after beat 1 is taken, once that burst's data is ready. With ``dramN_wr_ready``
   high, write bursts of installs, writebacks and the sweep can therefore follow every two cycles.

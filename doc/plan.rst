@@ -236,8 +236,10 @@ Ordering and set conflicts are decided in one place, the channel request queue o
 request is compared with every older request still in the queue, waiting or active. It waits for any
 older request that shares a candidate set with it, unless both are lookups. A lookup holds both of its
 candidate sets from its first probe until it answers. An install or writeback holds both of its sets
-until its write bursts have been sent on the DRAM write channel and every VICTIM it produced has been
-accepted on the fabric port. The top returns a one-cycle acknowledge to the slice for every VICTIM that
+until each of its writes has had its command accepted and its beats taken on the DRAM channels and
+every VICTIM it produced has been accepted on the fabric port. A read of a set is therefore never
+issued before an older write to that set has been accepted, although the command unit lets reads pass
+writes that still wait for their beats. The top returns a one-cycle acknowledge to the slice for every VICTIM that
 the fabric accepts.
 
 The responses that carry a line (HIT, MISS and VICTIM) leave the request queue's operation stages
@@ -419,7 +421,15 @@ first cycle in which the decompressor delivers no line, no probe result is in th
 (which can also free an entry and send a predictor update) and the response path has room for it and for
 one more response. It frees the entry and sends the entry's predictor update in that cycle.
 
-The write buffer has one read port, which packs and the DRAM write interface share. The write
+Writes enter the write interface in the order the request queue issues them, which is also the order
+of their commands and of their bursts on the write channel. The write interface starts to fetch a
+burst as soon as its write is issued, and its command is offered to the command unit only once the
+burst has reached the beat register, so beat 0 is on the write channel at least a cycle before the
+command. The command unit loads such a write ahead of a waiting read. A write is done when its command
+has been accepted and its last beat taken, in either order.
+
+The write buffer has one read port, which packs and the DRAM write interface share. Each install or
+writeback reads it twice, once for its pack and once for its write burst. The write
 interface reads each burst into the read register three edges before the burst is needed. From there
 it passes to a second burst register whenever that is free, and leaves as two beats. A read may start
 while at most one burst is in flight or held in the two registers, or two if one of them leaves in
@@ -869,7 +879,8 @@ about 11.9 ms.
        Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
    * - write channel, cycles between bursts of installs
      - 2
-     - 3.26 (run record Write rate, section Own path for the DONE), 2.00 in the slice's unit check
+     - 2.46 (run record Write rate, section Write data ahead of the command), 2.00 in the slice's unit
+       check
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
@@ -1029,11 +1040,9 @@ These points of the design do not meet the requirements as stated.
        entries owns its return buffer entries (see Main sizes and margins, Request queue). At a round
        trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.
    * - a burst every two cycles on the write channel
-     - Met by the slice at W = 32 against a DRAM controller that takes each write command whatever its
-       data (the slice's unit check gives 2.00 cycles for a sustained stream), but the top-level bench
-       leaves 3.26 cycles between write bursts (bench run ``write_rate``). Its controller model takes
-       commands in order, one a cycle, and holds every command behind a write whose beats have not
-       arrived. The slice fetches a burst only after its write command is accepted, so a write command
-       waits about nine cycles at the head of the controller's queue. At one read and one write a
-       request, a burst every two cycles needs a command every cycle, the model's full rate (run record
-       Write rate, Own path for the DONE). Lookups and their read bursts keep the full rate.
+     - Met by the slice at W = 32 in its unit check (2.00 cycles for a sustained stream), but the
+       top-level bench leaves 2.46 cycles between write bursts (bench run ``write_rate``). The bench
+       keeps at most 64 requests of a port in flight, 32 a slice, and a slice holds an install or
+       writeback about 70 cycles under that load, so the bench's window sets the pace. A burst every two
+       cycles would need an entry to leave after about 51 cycles (run record Write rate, section Write
+       data ahead of the command). Lookups and their read bursts keep the full rate.

@@ -369,3 +369,129 @@ Equivalence was not run. The slice's sign-off layout checks, static drop, DRC, L
 were not run, and the top was not rebuilt with the changed slice. The sign-off command's coverage and
 mutant checks were not run at either level, because ``write_rate`` still fails and neither is measured
 while a run fails.
+
+Write data ahead of the command
+-------------------------------
+
+The interface specification lets a write's beats come before, with or after its command, and the
+bench's controller model holds every command behind a write whose beats have not arrived. The slice
+now sends the data first.
+
+Fix
+~~~
+
+The write interface takes each write in the cycle the request queue issues it, together with its set,
+and starts to fetch the burst from the write buffer at once. Writes keep the order of their issue for
+the fetch, the beats and the commands. A write command is offered to the command unit only after its
+burst has been loaded into the beat register, so beat 0 is on the write channel at least one cycle
+before the command, and the command unit then loads it ahead of a waiting read. Reads no longer queue
+behind writes in the command unit. A write is done only when its command has been accepted and its last
+beat taken, so an install or writeback still holds its sets until its writes have taken effect, and no
+read of the same set can be issued before them. The queue's free place at the write pointer is written
+in every cycle and a push moves only the pointer, which keeps the request queue's late grant off the
+queue's enables.
+
+The slice test's DRAM model now pairs beats and write commands in order, in whichever order they come,
+and counts a write command whose beat 0 was not presented by the command's first cycle as a protocol
+error. On the RTL of commit 0ec94f1 every slice run fails with it::
+
+    slice_dram: write command 0 to set 0 ahead of its data
+    FAIL at cycle 3174: 274 DRAM protocol errors
+    W = 64, directed: SLICE FAIL (1)
+
+``make test`` passes at commit 3d62ca6, with no such error in any slice run, the sustained case of
+commit 8c557c9 at 2.00 cycles at W = 32 (2.92 at W = 64, where the figure is only printed, against 2.65
+before) and each run failing with a wrong expectation.
+
+Top-level bench
+~~~~~~~~~~~~~~~
+
+All eleven runs of the top-level bench were run in the simulator at commit 3d62ca6 with seed 1, and
+``random``, ``collide``, ``reset``, ``mbist_traffic``, ``queue_entries`` and ``workload`` also with seeds
+2 to 4. All pass except ``write_rate``, which now gives 2.46 cycles between write bursts on every
+channel::
+
+    FIGURE write_burst_interval_cycles 2.46
+    BENCH ERROR: write_rate: write bursts 2.46 cycles apart, against one every two cycles
+
+The lookup latency stays at 6 cycles and the hit latency at 11, the workload at 2,000 lookups per 1,000
+cycles (1,798 at a round trip of 50 cycles), random pages at 1,703 and MBIST at 3,015 cycles.
+
+Slice 0 during the run, counted over the whole stream of 256 requests:
+
+=============================================  ===========  ===========
+figure                                         0ec94f1      3d62ca6
+=============================================  ===========  ===========
+cycles between write bursts (bench figure)     3.26         2.46
+cycles of the stream                           864          705
+DRAM command ready low, cycles                 283          19
+write buffer reads (packs and bursts)          not counted  512
+bench window full on each port, cycles         not counted  171
+slice not ready, cycles                        not counted  63
+=============================================  ===========  ===========
+
+What limits the run now
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller model no longer waits for data. The bench keeps at most 64 requests of a port in flight,
+32 a slice, and its window was full in 171 of the 705 cycles. An entry's time in each state, from the
+mean number of slice 0's entries in it (Little's law, 2.80 cycles a request over the stream):
+
+=================================  ======
+state                              cycles
+=================================  ======
+first read to its command          4.3
+read round trip to the slot read   35.8
+waiting for the pack               4.3
+pack in the stages                 4.1
+waiting for room to issue a write  4.5
+write issued to write done         15.5
+DONE to free                       2.0
+total                              70.5
+=================================  ======
+
+A burst every two cycles needs an entry to leave after about 51 cycles (section What still limits the
+top-level run), so about 20 cycles must go.
+Most of the excess is queueing at the write buffer's single read port and in the write interface. Each
+request reads the write buffer twice, once for its pack and once for its write burst, so at one request
+every two cycles the port has no idle cycle. In this run a burst fetch lost the port to a pack in 215
+cycles and waited for room in the burst registers in 88 more, and the write interface held 4.8 writes
+on average, with the request queue stopped for room in 167 cycles. Reads wait 4.3 cycles to reach the
+controller, mostly because a write whose burst is on the channel takes the command register first. Two
+trials on copies outside the repository, not committed, moved nothing: giving burst fetches the port
+ahead of packs starved the packs (3.06 cycles), and letting each take it in turn after the other gave
+2.46 again. Reaching two cycles needs a second read path for write bursts, for example taking the
+packed burst from the write buffer's write data into the write interface when its write is issued next,
+or a shorter read round trip in the slice.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The slice was rebuilt from synthesis through the flow's ECO stage at four threads. Timing is the flow's
+ECO report on the routed slice with its extracted parasitics.
+
+==================================  =================  =================
+figure                              0ec94f1            3d62ca6
+==================================  =================  =================
+cells at synthesis                  84,389             83,532
+registers at synthesis              18,499             18,691
+cell area at synthesis              16,133 um2         16,123 um2
+router violations                   0                  0
+setup slack after the ECO, slow     -12.0 ps (58 ends) -0.8 ps (2 ends)
+hold slack after the ECO, fast      +3.1 ps            +7.9 ps
+pins over the slew limit            0                  0
+==================================  =================  =================
+
+The registers grow by 192, mostly the sets of the eight queued writes (184). Both failing ends are
+DRAM read inputs into the read interface's read pointer, through the input buffer and six hold buffers, the class already listed at 0ec94f1. No path through the changed logic fails, and the
+write queue's enable and the command select that missed at 0ec94f1 now pass::
+
+    -0.8  dram_rd_valid  ->  u_dram_rd.read_ptr_q[4]$_DFFE_PP_/D
+    -0.5  dram_rd_valid  ->  u_dram_rd.read_ptr_q[6]$_DFFE_PP_/D
+
+Not run
+~~~~~~~
+
+Equivalence, the slice's sign-off layout checks and the top's rebuild were not run. The sign-off
+command's function checks (bench in Verilator, coverage, mutants) were not run at either level, because
+``write_rate`` still fails.
