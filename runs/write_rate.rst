@@ -460,7 +460,8 @@ on average, with the request queue stopped for room in 167 cycles. Reads wait 4.
 controller, mostly because a write whose burst is on the channel takes the command register first. Two
 trials on copies outside the repository, not committed, moved nothing: giving burst fetches the port
 ahead of packs starved the packs (3.06 cycles), and letting each take it in turn after the other gave
-2.46 again. Reaching two cycles needs a second read path for write bursts, for example taking the
+2.46 again. A write queue of 16 places gave 2.38, reads ahead of writes at the command register 2.58,
+and reporting a write done one cycle earlier 2.53, so no single step of the write path holds the rate. Reaching two cycles needs a second read path for write bursts, for example taking the
 packed burst from the write buffer's write data into the write interface when its write is issued next,
 or a shorter read round trip in the slice.
 
