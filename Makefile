@@ -48,9 +48,11 @@ STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route
 
 script_floorplan = flow/scripts/floorplan_$(1).tcl flow/scripts/grid_$(1).tcl
 script_scan_swap = flow/scripts/scan_swap.tcl
-script_global_place = flow/scripts/global_place.tcl
+# the top places its crossbar registers and repeaters with scripts of its own
+level_script = $(if $(wildcard flow/scripts/$(1)_$(2).tcl),flow/scripts/$(1)_$(2).tcl,flow/scripts/$(1).tcl)
+script_global_place = $(call level_script,global_place,$(1))
 script_scan_stitch = flow/scripts/scan_stitch.tcl
-script_detail_place = flow/scripts/detail_place.tcl
+script_detail_place = $(call level_script,detail_place,$(1))
 script_global_route = flow/scripts/global_route.tcl
 # the top builds its own clock structure around the slices' pins
 script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scripts/clock_tree_$(1).tcl,flow/scripts/clock_tree.tcl)
@@ -72,9 +74,9 @@ define level_rules
 KEY_$(1)_synth := $$(call digest,$$(SOURCES_$(1)) tools/synth.tcl tools/tools.mk flow/sdc/$(1).sdc,$$(BLACKBOXES_$(1)) $$(SLOW_LIBS))
 KEY_$(1)_floorplan := $$(call digest,$$(COMMON_SCRIPTS) flow/settings/$(1).tcl flow/sdc/$(1).sdc $$(call script_floorplan,$(1)),$$(KEY_$(1)_synth) $$(extra_key_$(1)))
 KEY_$(1)_scan_swap := $$(call digest,$$(script_scan_swap),$$(KEY_$(1)_floorplan))
-KEY_$(1)_global_place := $$(call digest,$$(script_global_place),$$(KEY_$(1)_scan_swap))
+KEY_$(1)_global_place := $$(call digest,$$(call script_global_place,$(1)),$$(KEY_$(1)_scan_swap))
 KEY_$(1)_scan_stitch := $$(call digest,$$(script_scan_stitch),$$(KEY_$(1)_global_place))
-KEY_$(1)_detail_place := $$(call digest,$$(script_detail_place),$$(KEY_$(1)_scan_stitch))
+KEY_$(1)_detail_place := $$(call digest,$$(call script_detail_place,$(1)),$$(KEY_$(1)_scan_stitch))
 KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
 KEY_$(1)_clock_tree := $$(call digest,$$(call script_clock_tree,$(1)),$$(KEY_$(1)_detail_place))
 KEY_$(1)_route := $$(call digest,$$(script_route),$$(KEY_$(1)_clock_tree))
@@ -108,9 +110,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),\
 	$(eval $(call stage_rule,$(level),floorplan,$(BUILD)/$(level)/synth.v,flow/scripts/floorplan_$(level).tcl))\
 	$(eval $(call stage_rule,$(level),scan_swap,$(BUILD)/$(level)/floorplan.odb,flow/scripts/scan_swap.tcl))\
-	$(eval $(call stage_rule,$(level),global_place,$(BUILD)/$(level)/scan_swap.odb,flow/scripts/global_place.tcl))\
+	$(eval $(call stage_rule,$(level),global_place,$(BUILD)/$(level)/scan_swap.odb,$(call script_global_place,$(level))))\
 	$(eval $(call stage_rule,$(level),scan_stitch,$(BUILD)/$(level)/global_place.odb,flow/scripts/scan_stitch.tcl))\
-	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,flow/scripts/detail_place.tcl))\
+	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,$(call script_detail_place,$(level))))\
 	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl))\
 	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,$(call script_clock_tree,$(level))))\
 	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl))\
