@@ -4,10 +4,8 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
 
 # repeaters for the long wires
 # The crossbar's wires run 200 to 400 um along the strip. With the pruned buffer list the repairs
-# built them from BUFx2 chains of 60 to 80 ps a stage, so every buffer size is offered to them.
-# Long late wires get a rule that keeps their neighbour tracks free from the setup repair on
-# global routes on, which the settings carry into the later stages.
-set_opt_config -disable_buffer_pruning 1 -wide_late_nets 1
+# built them from BUFx2 chains of 45 to 80 ps a stage, so every buffer size is offered to them.
+set_opt_config -disable_buffer_pruning 1
 
 # port buffers, then slew, load and fanout, which also gives scan_en its buffer tree
 buffer_ports
