@@ -83,3 +83,11 @@ integ3_top,phoebe_msc,9914976,32,sign-off slack and electrical,54655,-96.1,-9738
 integ3_slice,msc_slice,9914976,32,sign-off slack and electrical,82857,-7.4,-187.6,5.9,0,0,19387,12280,integration.rst
 flat_integ3_func_slow,both,9914976,32,flat timing,,-109.5,-116700.6,4.9,,,,,integration.rst
 flat_integ3_func_fast,both,9914976,32,flat timing,,0.0,0.0,-31.7,,,,,integration.rst
+integ3_top_gr,phoebe_msc,f2d3eb6,32,global route,54655,-90.4,-30624.1,,1,,,,top_long_wires.rst
+longwire_all_regs_gr,phoebe_msc,57458bb,32,global route,54655,-318.3,-364399.2,,125122,,,,top_long_wires.rst
+longwire_stragglers_gr,phoebe_msc,57458bb,32,global route,54655,-139.1,-21494.1,,25,,,,top_long_wires.rst
+longwire_no_replace_gr,phoebe_msc,57458bb,32,global route,54655,-446.0,-780734.9,,187131,,,,top_long_wires.rst
+longwire_buffers_gr,phoebe_msc,57458bb,32,global route,54655,-105.8,-29928.2,,8,,,,top_long_wires.rst
+longwire_top_gr,phoebe_msc,57458bb,32,global route,54655,-61.7,-3760.7,,1,,,,top_long_wires.rst
+longwire_top_eco,phoebe_msc,57458bb,32,eco,54655,-37.6,,-17.2,0,0,,37365,top_long_wires.rst
+longwire_top,phoebe_msc,57458bb,32,sign-off slack and electrical,54655,-53.4,-4299.0,-21.2,0,0,,37365,top_long_wires.rst
