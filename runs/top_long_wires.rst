@@ -48,18 +48,18 @@ Diagnosis
 ---------
 
 Neither path takes a detour: each runs its Manhattan distance (422 um and 356 um). Their long legs are
-already on the upper layers. Of the request path's 531 um of routed wire, 303 um are on M6 and 77 um
-on M7, and most of the rest is on M4 and M5. Two things make them slow:
+already on the upper layers. The nets of the request path hold 560 um of routed wire, with their
+branches to other loads: 272 um on M6, 77 um on M7, 98 um on M4 and 76 um on M5. Two things make them slow:
 
 * The registers stand far from the pins they serve. The west hub's buffer for slice 0 is fed from
   slice 0's north edge at x = 136 um, but its bit 71 stands east of the centre line at x = 453 um,
-  beside the egress of port 0, which itself stands 100 um east of its own pins. After global
+  beside the egress of port 0, which itself stands 120 um east of its own pins. After global
   placement in integ3, a tenth of that buffer's bits lie 140 um or more east of the bus's median
   (x = 292 um), and a tenth of the east hub's buffer for slice 2 lie 187 um or more west of its
   median. The timing-driven placer leaves a register where the pull of its logic cones happens to
   balance, and for a few hundred bits of each bus that is at the far end of a 300 um wire.
 * The repeaters are weak. The slew repairs chose among a pruned buffer list and built the wires from
-  BUFx2 stages every 15 to 60 um at 45 to 80 ps each, about 1.3 ps/um on both paths.
+  BUFx2 stages every 15 to 95 um at 45 to 80 ps each, about 1.3 ps/um on both paths.
 
 Floor. With BUFx12f repeaters on M6 (11.9 ohm/um and 0.176 fF/um in the kit's RC values) and a
 repeater stage of about 22 ps plus 0.15 ps/fF at SS, a segment of L um costs
