@@ -70,10 +70,12 @@ proc pin_point {iterm} {
 }
 
 # spine
-# The port's net is taken apart and a spine of strong buffers on wide wires runs from the west
-# pin along the strip's south edge, with a buffer at each slice's clock pin as the tap for that
-# slice. The far slice is then reached through as few cells as the distance allows, and the
-# nearer taps get delay in front of their slices' pins.
+# The port's net is taken apart and the slices are clocked by a tree of strong buffers on wide
+# wires along the strip's south edge. A trunk runs from the west pin to the midpoint of the slices'
+# taps and splits there, each half again at the midpoint of its pair, so that every slice's pin is
+# reached over the same length of wire and the same number of cells. A spine from the west pin
+# with delay cells at the near taps met the slices at one corner only, since the spine is half
+# wire and the delay cells are all cell.
 set port_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -98,15 +100,30 @@ foreach name $slice_instances {
 set spine_y [expr {$y + $clock_spine_offset}]
 set port_x [expr {[[$block getDieArea] xMin] / double($dbu) + $clock_spine_offset}]
 
+proc tap_centre {names} {
+    set xs [lmap name $names {dict get $::taps $name}]
+    expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}
+}
+
+proc spine_branch {names from net} {
+    if {[llength $names] == 1} {
+        set name [lindex $names 0]
+        set end [dict get $::taps $name]
+        dict set ::tap_nets $name [buffered_line [list $from $::spine_y] [list $end $::spine_y] $net clk_spine_$name]
+        return
+    }
+    set end [tap_centre $names]
+    set net [buffered_line [list $from $::spine_y] [list $end $::spine_y] $net clk_spine_[join $names _]]
+    set sorted [lsort -real -index 1 [lmap name $names {list $name [dict get $::taps $name]}]]
+    set half [expr {[llength $sorted] / 2}]
+    spine_branch [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}] $end $net
+    spine_branch [lmap item [lrange $sorted $half end] {lindex $item 0}] $end $net
+}
+
 set net [clock_net clk_spine_0]
 place_buffer $clock_spine_buffer clk_spine_buf0 $port_x $spine_y $port_net $net
-set from $port_x
 set tap_nets {}
-foreach name $slice_instances {
-    set net [buffered_line [list $from $spine_y] [list [dict get $taps $name] $spine_y] $net clk_spine_$name]
-    dict set tap_nets $name $net
-    set from [dict get $taps $name]
-}
+spine_branch $slice_instances $port_x $net
 
 # Each slice's pin is joined to its tap once the top's tree is built. Delay that balances the
 # slices goes in front of the pin, at the tap.
@@ -124,10 +141,13 @@ foreach iterm $sinks {
 }
 
 # spine wires
-# Wide wires on the two top layers halve the spine's resistance, and double spacing keeps its
-# coupling low.
-set doubled [concat {*}[lmap layer $clock_spine_layers {list $layer *2}]]
-create_ndr -name clock_spine -width $doubled -spacing $doubled
+# Wide wires on the two top layers cut the spine's resistance, and wide spacing keeps its coupling
+# low. The width is one of the layers' allowed wide widths (0.16 um). Wire delay is the same at
+# both corners while the cells scale with the corner, so the less of the spine is wire, the
+# closer the slices follow the top's tree at each corner.
+set widths [concat {*}[lmap layer $clock_spine_layers {list $layer $clock_spine_width}]]
+set spacings [concat {*}[lmap layer $clock_spine_layers {list $layer $clock_spine_spacing}]]
+create_ndr -name clock_spine -width $widths -spacing $spacings
 foreach name $spine_nets {
     assign_ndr -ndr clock_spine -net $name
 }
@@ -226,9 +246,11 @@ set figures [balance_figures]
 report_balance $figures
 set step [mean_of_corners $clock_delay_step]
 set top [mean_of_corners [dict get $figures top]]
-set latest [tcl::mathfunc::max {*}[lmap name $slice_instances {mean_of_corners [dict get $figures $name]}]]
+# The slices' branches are alike by construction and their estimates differ only by the global
+# routes, so the slices are taken at their mean and every slice gets the same delay.
+set slices [expr {[tcl::mathop::+ {*}[lmap name $slice_instances {mean_of_corners [dict get $figures $name]}]] / [llength $slice_instances]}]
 set top_step [mean_of_corners $clock_top_delay_step]
-set top_count [expr {max(0, int(round(($latest - $top) / $top_step)))}]
+set top_count [expr {max(0, int(round(($slices - $top) / $top_step)))}]
 set room [expr {int(floor(($clock_top_limit - [dict get $figures top slow]) / [dict get $clock_top_delay_step slow]))}]
 set top_count [expr {max(0, min($top_count, $room))}]
 if {$top_count > 0} {
@@ -236,8 +258,8 @@ if {$top_count > 0} {
 }
 set top [expr {$top + $top_count * $top_step}]
 set delay_count $top_count
+set count [expr {int(round(($top - $slices) / $step))}]
 foreach name $slice_instances {
-    set count [expr {int(round(($top - [mean_of_corners [dict get $figures $name]]) / $step))}]
     if {$count > 0} {
         delay_chain [dict get $slice_pins $name] $count clk_delay_$name
         incr delay_count $count

@@ -61,6 +61,8 @@ set clock_spine_buffer BUFx24_ASAP7_75t_SL
 set clock_spine_step 100.0
 set clock_spine_offset 2.0
 set clock_spine_layers {M6 M7}
+set clock_spine_width 0.16
+set clock_spine_spacing 0.096
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step {slow 27.0 fast 16.0}
 set clock_top_limit 600.0
