@@ -105,19 +105,24 @@ proc tap_centre {names} {
     expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}
 }
 
-proc spine_branch {names from net} {
+# Each level of the tree runs 4 um north of the one before, so that the trunk and the branch that
+# doubles back along it neither share cells nor lie on one track.
+proc spine_branch {names from net {level 0}} {
+    set start_y [expr {$::spine_y + 2 * $level * $::clock_spine_offset}]
+    set end_y [expr {$start_y + 2 * $::clock_spine_offset}]
     if {[llength $names] == 1} {
         set name [lindex $names 0]
         set end [dict get $::taps $name]
-        dict set ::tap_nets $name [buffered_line [list $from $::spine_y] [list $end $::spine_y] $net clk_spine_$name]
+        dict set ::tap_nets $name [buffered_line [list $from $start_y] [list $end $end_y] $net clk_spine_$name]
         return
     }
     set end [tap_centre $names]
-    set net [buffered_line [list $from $::spine_y] [list $end $::spine_y] $net clk_spine_[join $names _]]
+    set net [buffered_line [list $from $start_y] [list $end $end_y] $net clk_spine_[join $names _]]
     set sorted [lsort -real -index 1 [lmap name $names {list $name [dict get $::taps $name]}]]
     set half [expr {[llength $sorted] / 2}]
-    spine_branch [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}] $end $net
-    spine_branch [lmap item [lrange $sorted $half end] {lindex $item 0}] $end $net
+    incr level
+    spine_branch [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}] $end $net $level
+    spine_branch [lmap item [lrange $sorted $half end] {lindex $item 0}] $end $net $level
 }
 
 set net [clock_net clk_spine_0]

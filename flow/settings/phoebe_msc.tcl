@@ -67,7 +67,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step {slow 27.0 fast 16.0}
 set clock_top_limit 600.0
 set clock_top_delay_step {slow 41.0 fast 30.0}
-set clock_top_estimate_gain {slow 45.0 fast 35.0}
+set clock_top_estimate_gain {slow 80.0 fast 62.0}
 # Inputs are timed from one register's early arrival against each capture's late one, which
 # leaves about 10% of the tree's insertion to pad on every input, more than the default cap of
 # hold buffers allows.
