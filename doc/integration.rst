@@ -15,16 +15,17 @@ there is no asynchronous crossing at the block's ports. Port budgets are counted
 arrival at the block's port registers, so the processor must clock the registers outside the block at the
 block's mean insertion delay, which is given below as an integration budget.
 
-Inside the block the clock runs from the west pin along the strip's south edge as a spine of strong
-buffers on double-width M6 and M7, with a tap at each slice's clock pin at the middle of its north edge.
-The top's registers, clock gates and predictor macros have a tree of their own from a root at the west
-pin. A slice clocks its own registers about 250 ps behind its pin at the slow corner, so the spine
+Inside the block the slices are clocked by a buffered tree of BUFx24 cells on 0.16 um wires on M6 and M7
+along the strip's south edge. Its trunk runs from the west pin to the midpoint of the four slices' clock
+pins and splits there, and each half splits again at the midpoint of its pair, so that every pin is
+reached over the same 659 um of wire and the same seven cells and the pins meet at both corners. The
+top's registers, clock gates and predictor macros have a tree of their own from a root at the west pin.
+A slice clocks its own registers about 255 ps behind its pin at the slow corner, so the slices' tree
 reaches the pins that much before the top's tree reaches the top's registers. The flow reads the slice's
-insertion from the slice's routed database and puts delay cells at the near taps, and at the top's
-root as far as the budget below allows, until the slices' registers meet the top's on the mean of the
-slow and fast corners.
+insertion from the slice's routed database and puts delay cells at the top's root as far as the budget
+below allows.
 
-.. list-table:: Clock arrival after routing in run route_top_spine5 (commit 3a0e9ef), with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing in run farclock4 (commit 15bf2f1), with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -36,62 +37,62 @@ slow and fast corners.
      - count
    * - top registers
      - slow
-     - 541.8
-     - 572.7
-     - 608.0
-     - 20,995
+     - 527.8
+     - 557.3
+     - 575.9
+     - 21,047
    * - slice registers, from the west pin
      - slow
-     - 561.1
-     - 584.0
-     - 626.5
-     - 4 x 17,711
+     - 573.9
+     - 583.1
+     - 606.7
+     - 4 x 18,463
    * - slice clock pins
      - slow
-     - 323.7
-     - 337.0
-     - 362.4
+     - 326.6
+     - 327.9
+     - 330.0
      - 4
    * - slice registers, from the slice pin
      - slow
-     - 237.4
-     - 247.0
-     - 264.1
-     - 17,711
+     - 247.3
+     - 255.2
+     - 276.7
+     - 18,463
    * - top registers
      - fast
-     - 347.4
-     - 371.0
-     - 407.2
-     - 20,995
+     - 327.2
+     - 343.7
+     - 353.2
+     - 21,047
    * - slice registers, from the west pin
      - fast
-     - 333.0
-     - 372.1
-     - 424.6
-     - 4 x 17,711
+     - 364.9
+     - 374.5
+     - 389.0
+     - 4 x 18,463
    * - slice clock pins
      - fast
-     - 195.2
-     - 226.0
-     - 268.0
+     - 218.0
+     - 219.0
+     - 220.7
      - 4
    * - slice registers, from the slice pin
      - fast
-     - 137.8
-     - 146.1
-     - 156.6
-     - 17,711
+     - 146.9
+     - 155.5
+     - 168.3
+     - 18,463
 
 The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
-west pin to the mean of the top's registers. Run route_top_spine5 meets it with 572.7 ps and 371.0 ps
-(``make clock-report-phoebe_msc``), and the aim of about 300 ps is out of reach. The far slice's pin is
-reached 362 ps after the west pin at the slow corner, most of it on the 660 um of wire along the strip,
-and a slice adds its own 247 ps, so the slices' registers cannot come much before 600 ps. The top's tree
-takes about 500 ps below its root, most of it below the clock gates. The slices' registers come 11.3 ps
-after the top's at the slow corner and 1.1 ps after at the fast corner, the far slice's about 40 ps after
-at both. The top's registers lie up to 35.3 ps from their mean at the slow corner and 36.2 ps at the
-fast corner, just over the limit of 35 ps. ``make clock-report-LEVEL`` gives these figures for each
+west pin to the mean of the top's registers. Run farclock4 meets it with 557.3 ps and 343.7 ps
+(``make clock-report-phoebe_msc``), and the aim of about 300 ps is out of reach. Every slice's pin is
+reached about 328 ps after the west pin at the slow corner, over the 659 um from the west pin to the far
+slice, and a slice adds its own 255 ps, so the slices' registers cannot come much before 580 ps. The
+top's tree takes about 500 ps below its root, most of it below the clock gates. The slices' registers
+come 25.8 ps after the top's at the slow corner and 30.8 ps after at the fast corner, 0.8 ps over the
+limit of 30 ps. The top's registers lie up to 29.6 ps from their mean at the slow corner and 16.4 ps at
+the fast corner. ``make clock-report-LEVEL`` gives these figures for each
 routed level and fails when a register lies more than 5% of the period from the mean, when the top's
 mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from the
 top's. Its spread counts every register of the level. Sign-off's window at the port registers counts
@@ -293,7 +294,7 @@ slice's registers, and the outside is the top's register, clocked at the same me
    * - DRAM controller (``dram_cmd_*``, ``dram_rd_*``, ``dram_wr_*``)
      - 360 in and out
      - 4,000
-     - 0
+     - 0, and -20 on ``dram_rd_*`` in the flow's own runs
      - the chip's 320 ps and 40 ps of the top's stub (port buffer about 25 ps, outside edge about
        10 ps, under 10 um of M5)
    * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
@@ -303,7 +304,10 @@ slice's registers, and the outside is the top's register, clocked at the same me
      - 40% of the period. In func and mbist ``scan_en`` and ``test_mode`` are held at 0, and the scan
        data is not timed because no chain shifts.
 
-Inputs are driven as by a BUFx4 and outputs loaded with 4 fF in the slice's own runs. The timing views
+The flow's own runs hold the read beats 20 ps early, because the slices' registers come 19.2 ps after
+the top's at the fast corner (run farclock1, commit 8b85c5b). The readies keep 0, since the command and
+write logic they drive has no setup to spare for a hold pad. Inputs are driven as by a BUFx4 and outputs
+loaded with 4 fF in the slice's own runs. The timing views
 are written without the drivers, which would count in every arc.
 
 .. list-table:: Clock pin of the slice, from the pin to the mean of the slice's registers
@@ -317,19 +321,19 @@ are written without the drivers, which would count in every arc.
      - spread (ps)
    * - slow
      - 300
-     - 247.0
+     - 255.2
      - 35
-     - 17.1
+     - 21.5
    * - fast
      - none of its own
-     - 146.1
+     - 155.5
      - 35
-     - 10.6
+     - 12.8
 
-The spread is the largest distance of a register from the mean. The top's branch delivers the clock to
-each slice pin early by the slice's insertion, so that the slices' registers meet the top's within 30 ps
-at each corner. The figures are from ``make clock-report-msc_slice`` on the routed slice of commit 5ae9b2d
-(``runs/handoff.rst``).
+The spread is the largest distance of a register from the mean. The top's tree for the slices delivers
+the clock to each slice pin early by the slice's insertion, so that the slices' registers meet the top's
+within 30 ps at each corner. The figures are from ``make clock-report-msc_slice`` on the routed slice of
+commit e5f5fbc (run record Top clock structure and routed timing, Slices clocked together).
 
 .. list-table:: Physical data of the slice
    :header-rows: 1

@@ -570,10 +570,13 @@ macros (run record Slice timing closure). The DRAM interface registers are betwe
 south pins. The 576-bit read path runs from the return buffer row straight north into the decompressor.
 The slice's clock pin is at the middle of its north edge.
 
-The clock runs from the west pin along the strip's south edge as a spine of strong buffers on
-double-width M6 and M7, with a tap at each slice's clock pin. The top's registers, clock gates and
-predictor macros have a tree of their own from a root at the west pin. Delay cells at the near taps and
-at the root bring the slices' registers to the top's (run record Top clock structure and routed timing).
+The clock reaches the slices through a buffered tree of BUFx24 cells on 0.16 um wires on M6 and M7
+along the strip's south edge. Its trunk runs from the west pin to the midpoint of the four taps and
+splits there, and each half splits again at the midpoint of its pair, so that every slice's pin is
+reached over the same wire and the same seven cells and the pins meet at both corners. The top's
+registers, clock gates and predictor macros have a tree of their own from a root at the west pin. The
+slices' registers then come 26 to 31 ps after the top's, with two delay cells at the top's root (run record Top clock
+structure and routed timing, Slices clocked together).
 
 =====================  ===================  ==============================
 level                  signal layers        supply
@@ -669,15 +672,14 @@ the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in a
 across both levels, with each level's extracted parasitics and the same convention, is the check of
 these budgets.
 
-A slice's DRAM inputs keep a minimum outside delay of 0, and their hold delay is left to the top's stub.
 A slice whose registers come after the top's eats into both the stub's 40 ps on its outputs and the
-stub's hold margin on its inputs, so the top's clock tree brings each slice's registers to the top's
-mean and no later where the insertion budget allows. The far slice still comes about 40 ps late, and
-its inputs need about 53 ps of hold delay at the fast corner in flat timing, about 85 ps at the slow
-corner, which the stub's 40 ps cannot hold. That delay belongs in the slice, whose DRAM inputs reach
-their first registers well inside the slice's 349 ps, so the slice's minimum DRAM input delay is to
-carry the top's derates and the far tap's lateness at the fast corner (run record Top clock structure
-and routed timing).
+stub's hold margin on its inputs, so the top's clock tree brings every slice's registers to the top's
+mean at both corners. The slices' registers come about 20 ps after the top's at the fast corner, so the
+slice's own constraints hold its DRAM read beats 20 ps early and the top's stub carries the derates of
+the two clock paths. The readies (``dram_cmd_ready``, ``dram_wr_ready``) keep a minimum of 0, because
+the write and command logic they drive has no setup to spare for a hold pad. The slice's sign-off
+configuration keeps its DRAM input budget of 0 to 360 ps (run record Top clock structure and routed timing, Slices
+clocked together).
 
 Layout flow
 -----------
@@ -864,7 +866,7 @@ about 11.9 ms.
      - 3,015 on the RTL and on the routed netlists (run record Sign-off at RTL freeze)
    * - clock insertion delay, slow corner
      - 300 ps
-     - 572.7 ps to the top's registers, 247.0 ps inside a slice (run route_top_spine5, commit 3a0e9ef)
+     - 557.3 ps to the top's registers, 255.2 ps inside a slice (run farclock4, commit 15bf2f1)
    * - SLVT share of cells
      - under 35%
      - 13.0% in a slice and 13.8% at the top, routed (run record Sign-off at RTL freeze)

@@ -83,3 +83,8 @@ integ3_top,phoebe_msc,9914976,32,sign-off slack and electrical,54655,-96.1,-9738
 integ3_slice,msc_slice,9914976,32,sign-off slack and electrical,82857,-7.4,-187.6,5.9,0,0,19387,12280,integration.rst
 flat_integ3_func_slow,both,9914976,32,flat timing,,-109.5,-116700.6,4.9,,,,,integration.rst
 flat_integ3_func_fast,both,9914976,32,flat timing,,0.0,0.0,-31.7,,,,,integration.rst
+farclock1_top_eco,phoebe_msc,8b85c5b,32,eco,,-107.3,,10.1,0,0,,36935,top_clock.rst
+farclock_slice_eco,msc_slice,e5f5fbc,32,eco,,13.7,,7.3,0,0,,12094,top_clock.rst
+farclock2_top,phoebe_msc,e5f5fbc,32,detailed route (extraction refused),,,,,,251,,,top_clock.rst
+farclock3_top_eco,phoebe_msc,working tree,32,eco,,-88.0,,9.1,0,0,,,top_clock.rst
+farclock4_top_eco,phoebe_msc,15bf2f1,32,eco,,-75.0,,7.2,0,0,,37894,top_clock.rst

@@ -338,3 +338,121 @@ shortening it needs the gates' registers placed closer together or gates copied 
 copies. The spread misses its limit by 1.2 ps and the far slice's DRAM inputs miss hold at the
 fast corner. A step after detailed routing that measures the far tap on extracted parasitics and
 pads its DRAM input stubs, or takes delay from the near taps, is the next step.
+
+Slices clocked together
+-----------------------
+
+In run integ3 (commit 9914976) the slices' pins lay 14.1 ps apart at the slow corner but 43.1 ps apart
+at the fast corner, with the far slice last, and the slices' registers came 31.5 ps after the top's at
+the fast corner against the limit of 30 ps::
+
+    block_pins count 4 min 207.1 mean 227.6 max 250.2 skew 43.1 spread 22.6
+    pin u_slice0 207.1
+    pin u_slice3 250.2
+    balance 31.5
+    missed: blocks' registers +31.5 ps from the top's, over 30 ps
+
+The spine's arrivals on the routed database show the cause. A spine step of 95 um took 29 to 31 ps in
+its BUFx24 cell and 11 to 15 ps in its wire at the slow corner, 18 to 20 ps and about 12 ps at the fast
+corner, so the far slice's seven steps were about 40% wire, whose delay is the same at both corners.
+The near slices were held back by delay cells alone (ten BUFx4 cells at ``u_slice0``, six at ``u_slice1``,
+three at ``u_slice2``), which take 24 ps a cell at the slow corner and 14 ps at the fast. The balance on
+the mean of the corners therefore met the slices at the slow corner and left the near ones early at the
+fast corner. The far tap's cell and load were like those of every other step.
+
+The slices are now clocked by a buffered tree in place of the spine. Its trunk runs from the west pin to
+the midpoint of the four taps (x = 376 um) and splits there, and each half splits again at the midpoint
+of its pair, so that every slice's pin is reached over 659 um of wire and seven BUFx24 cells, as the far
+slice was before, and no slice needs a delay cell. The slices' delay is the same at both corners only if
+their paths have the same mix of cell and wire, which the tree gives by construction. The balance then
+takes every slice at their mean, because their estimates differ only by the global routes. To bring the
+slices' registers within 30 ps of the top's at the fast corner as well, the wires are 0.16 um wide on M6
+and M7 (the layers' first wide width, five times the minimum) with 0.096 um spacing, in place of double
+width. That cut the wire of a 95 um step from about 12 ps to about 5 ps at both corners::
+
+    clk_spine_..._buf1  A  63.5 / 38.1  Y  93.5 / 56.8
+    clk_spine_..._buf2  A  99.2 / 62.5  Y 129.0 / 81.3
+
+A first trial of the tree with a cell every 190 um on double-width wires (not committed) brought the pins
+together within 4 ps but made them late, at 359 ps (slow) and 272 ps (fast), because a 190 um step took
+35 to 48 ps of wire. The slices' registers came 45.9 ps and 78.6 ps after the top's, so the step went back to
+100 um.
+
+Run farclock1 (commit 8b85c5b) built the tree on the slice of run integ3. Its pins met within 1.4 ps
+(slow) and 1.7 ps (fast), and the slices' registers came 9.2 ps and 19.2 ps after the top's. The flow's
+timing of that database met hold at every DRAM input at the fast corner (read beats +38.4 ps, readies
++22.3 ps). It also showed where the read beats could lose their pad inside the slice. The slices' registers
+come 19.2 ps after the top's at the fast corner, so the slice's constraints now hold its read beats
+20 ps early in place of 60 ps (commit e5f5fbc), and the slice was built again from synthesis. Its ECO
+then reported setup +13.7 ps at the slow corner, against +0.1 ps with the 60 ps pad.
+
+The top was rebuilt on the new slice's views. In run farclock2 detailed routing ended with 251
+violations, 30 of them shorts on M6 where the trunk and the branch that doubles back along it met at
+x = 281 um, and extraction refused the layout (``RCX-0577``, 145 faults). Each level of the tree now runs
+4 um north of the one before. Run farclock3 then routed with no violations, but the rebuilt top's own
+tree came 35 ps (slow) and 27 ps (fast) earlier than its global routes had read it, after the 45 ps and
+35 ps already taken off. Only one delay cell went to the root, and the slices' registers came 46.8 ps
+and 41.9 ps after the top's. Run farclock4 (commit 15bf2f1) takes the top's figure 80 ps (slow) and 62
+ps (fast) less, as measured in farclock3, and puts two delay cells at the root.
+
+Clock report (``make clock-report-phoebe_msc``), slow / fast corner:
+
+============= ============= ============= ================= ================= =========== ========
+run           top's mean    top's spread  slices' pins      slices' pins      balance     hold
+              (ps)          (ps)          slow (ps)         fast (ps)         (ps)        cells
+============= ============= ============= ================= ================= =========== ========
+integ3        568.5 / 349.9 22.1 / 12.7   335.3 to 349.4    207.1 to 250.2    +28.9/+31.5 36,785
+190 um trial  565.7 / 347.8 21.0 / 12.3   356.9 to 360.7    270.6 to 274.2    +45.9/+78.6 not
+                                                                                          counted
+farclock1     567.9 / 349.8 22.3 / 11.7   323.7 to 325.2    214.4 to 216.1    +9.2/+19.2  36,935
+farclock2     not routed
+farclock3     533.3 / 329.8 28.8 / 15.8   324.3 to 325.5    215.4 to 216.6    +46.8/+41.9 not
+                                                                                          counted
+farclock4     557.3 / 343.7 29.6 / 16.4   326.6 to 330.0    218.0 to 220.7    +25.8/+30.8 37,894
+============= ============= ============= ================= ================= =========== ========
+
+Runs farclock1 to farclock4 were each taken through detailed routing and the ECO stage. Hold cells are
+counted in the final DEF as in run integ3 (names ``hold*`` and the clock delay cells), and for farclock1
+in the ECO database. The ECO stage's report after its repairs:
+
+============= ================ ================ ============== ==================
+run           setup, slow (ps) hold, fast (ps)  pins over      router violations
+                                                a slew limit
+============= ================ ================ ============== ==================
+integ3        -119.6           +1.5             1              0
+farclock1     -107.3           +10.1            6              0
+farclock3     -88.0            +9.1             2              0
+farclock4     -75.0            +7.2             0              0
+============= ================ ================ ============== ==================
+
+In farclock4 the slices' registers come 30.8 ps after the top's at the fast corner, 0.8 ps over the
+limit, so the clock report still fails there. The slices' pins now come together at both corners, and
+what is left is the top's own tree, which the global routes read 60 to 100 ps longer than it comes out
+once routed. That difference moved by 35 ps between farclock1 and farclock3, whose tops differ only in
+their placement. The root's delay is therefore set from an estimate that is off by about as much as one
+delay cell. The equivalence check of the top (``make equiv-phoebe_msc THREADS=4``) ends at exit 0 on
+farclock4, since no clock gate is copied.
+
+The placement estimates on which the top repairs hold price the spine's wires at the layers' minimum
+width. In farclock1 the DRAM stubs got hold delay for a slice clock about 30 ps later than routed, so
+their read beats met hold at the fast corner by 38.4 ps and missed setup at the slow corner by 34.4 ps
+(``dram3_rd_data[52]`` into ``u_slice3``, two hold buffers in the stub), and the readies by 32.9 to 39.9 ps.
+
+Slew at the ECO stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins over their slew limit after the ECO are loads of buffers that the ECO's own design repair put in.
+In farclock1 ``load_slew24894/A`` (365.0 ps) is driven by ``load_slew74146``, which the ECO inserted at
+(376.2, 163.1) um, 62 um from its load by the placement, but its net came out of the ECO's route with
+33.9 fF of wire, about three times that length, around the congested middle of the strip. In integ3
+``load_slew25245/A`` was the same case (``load_slew72816``, 33.7 fF for 62 um). Design repair judges the
+nets it makes on placement estimates, so its 5% slew margin does not cover a route of three times the
+distance, and no repair follows the ECO's route. In farclock4 no pin is over its limit, but nothing in the
+flow prevents the case, and a sizing pass on the extracted wires after the ECO's route was not written.
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+The clock report of farclock4 misses its fast-corner balance by 0.8 ps. The top's hold repair on
+placement estimates still over-pads the DRAM stubs. Flat timing and the slice's sign-off were not run on
+the new slice, nor the flow's DRAM path timing on farclock4. Sign-off of farclock4: see below.
