@@ -88,3 +88,4 @@ farclock_slice_eco,msc_slice,e5f5fbc,32,eco,,13.7,,7.3,0,0,,12094,top_clock.rst
 farclock2_top,phoebe_msc,e5f5fbc,32,detailed route (extraction refused),,,,,,251,,,top_clock.rst
 farclock3_top_eco,phoebe_msc,working tree,32,eco,,-88.0,,9.1,0,0,,,top_clock.rst
 farclock4_top_eco,phoebe_msc,15bf2f1,32,eco,,-75.0,,7.2,0,0,,37894,top_clock.rst
+farclock4_top,phoebe_msc,15bf2f1,32,sign-off slack and electrical,,-56.5,-1848.0,-14.3,0,0,,37894,top_clock.rst

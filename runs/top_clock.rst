@@ -428,8 +428,8 @@ farclock4     -75.0            +7.2             0              0
 In farclock4 the slices' registers come 30.8 ps after the top's at the fast corner, 0.8 ps over the
 limit, so the clock report still fails there. The slices' pins now come together at both corners, and
 what is left is the top's own tree, which the global routes read 60 to 100 ps longer than it comes out
-once routed. That difference moved by 35 ps between farclock1 and farclock3, whose tops differ only in
-their placement. The root's delay is therefore set from an estimate that is off by about as much as one
+once routed. That difference moved by 35 ps between farclock1 and farclock3, whose tops differ in their
+placement and the slice's views. The root's delay is therefore set from an estimate that is off by about as much as one
 delay cell. The equivalence check of the top (``make equiv-phoebe_msc THREADS=4``) ends at exit 0 on
 farclock4, since no clock gate is copied.
 
@@ -455,4 +455,33 @@ Not run or open
 
 The clock report of farclock4 misses its fast-corner balance by 0.8 ps. The top's hold repair on
 placement estimates still over-pads the DRAM stubs. Flat timing and the slice's sign-off were not run on
-the new slice, nor the flow's DRAM path timing on farclock4. Sign-off of farclock4: see below.
+the new slice, nor the flow's DRAM path timing on farclock4.
+
+Sign-off of farclock4
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command was run once, on farclock4, with ``--only slack,electrical`` (SIGNOFF FAIL, only
+because the pending row of the top's electrical items no longer matches a miss)::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row phoebe_msc:electrical: remove the row
+    OPEN  slack        58 of 63 items passed
+            fail setup/func/SS: -0.056492 ns, u_hub_east.g_response[1].u_buffer.select_copy_q[2] to
+                 u_egress1.fab_rsp_data[291]; 136 of 25353 endpoints miss, by 1.848 ns in all
+            fail hold/func/FF: -0.014273 ns, dram2_cmd_ready to u_slice2/dram_cmd_ready; 8 of 25352
+                 endpoints miss, by 0.07977 ns in all
+
+=========================== ================================== ==================================
+item                        integ3                             farclock4
+=========================== ================================== ==================================
+setup, func and mbist, SS   -96.1 ps, 803 endpoints, 9.74 ns   -56.5 ps, 136 endpoints, 1.85 ns
+hold, FF, every mode        -6.4 ps, 98 endpoints              -14.3 ps, 8 endpoints
+                            (``dram3_wr_ready``)               (``dram2_cmd_ready``)
+electrical                  slew 0.3586 ns at one pin          every slew, capacitance and
+                                                               fanout item passes
+=========================== ================================== ==================================
+
+The top's hold at the DRAM readies still misses at the fast corner, now at a near slice, because the
+slices' registers come 30.8 ps after the top's there and the readies carry no pad in the slice. The
+slice's sign-off was not run on the rebuilt slice (commit e5f5fbc), so its DRAM read setup is known only
+from the flow's ECO (+13.7 ps).
