@@ -91,3 +91,9 @@ longwire_buffers_gr,phoebe_msc,57458bb,32,global route,54655,-105.8,-29928.2,,8,
 longwire_top_gr,phoebe_msc,57458bb,32,global route,54655,-61.7,-3760.7,,1,,,,top_long_wires.rst
 longwire_top_eco,phoebe_msc,57458bb,32,eco,54655,-37.6,,-17.2,0,0,,37365,top_long_wires.rst
 longwire_top,phoebe_msc,57458bb,32,sign-off slack and electrical,54655,-53.4,-4299.0,-21.2,0,0,,37365,top_long_wires.rst
+farclock1_top_eco,phoebe_msc,8b85c5b,32,eco,,-107.3,,10.1,0,0,,36935,top_clock.rst
+farclock_slice_eco,msc_slice,e5f5fbc,32,eco,,13.7,,7.3,0,0,,12094,top_clock.rst
+farclock2_top,phoebe_msc,e5f5fbc,32,detailed route (extraction refused),,,,,,251,,,top_clock.rst
+farclock3_top_eco,phoebe_msc,working tree,32,eco,,-88.0,,9.1,0,0,,,top_clock.rst
+farclock4_top_eco,phoebe_msc,15bf2f1,32,eco,,-75.0,,7.2,0,0,,37894,top_clock.rst
+farclock4_top,phoebe_msc,15bf2f1,32,sign-off slack and electrical,,-56.5,-1848.0,-14.3,0,0,,37894,top_clock.rst
