@@ -148,3 +148,29 @@ runs with M5 every 3.6 um      1.05%        0.74%        1.88%        1.68%
 Unchecked: antennas, for want of rules; the top's DRC, which did not finish, and the
 windows that the command does not draw at either level; the slices' current at the top as it
 really spreads; current density, which the command does not judge.
+
+DRC on the closure grids
+------------------------
+
+The grids of run integ3 (commit f2d3eb6) went through the sign-off command's DRC and LVS at both
+levels (``--only drc,lvs``, three jobs). LVS passed at both. The slice's DRC passed on its 57 windows,
+and the top's failed on two rules that no stock block breaks::
+
+    FAIL  drc          3 of 5 items passed, 4620 s
+            fail rule/M4.W.3: 520 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (573.14, 58.97) in phoebe_msc, (573.35, 58.97) in phoebe_msc, ...
+            fail rule/M9.W.5: 52 of 'Max. width of M9 : 2000nm' at (370.13, 131.09) in phoebe_msc, ...
+            note: the deck ran on 411 of the die's 2052 windows; --seed draws others
+
+The M4 markers lie in the slices' macro rows, on the supply vias between the buffer macros' M4 bars
+and the M5 straps above them. The kit's macros draw their supply bars 96 nm high, four times the M4
+width, and pdngen gives each via an M4 landing of the bar's height (``via4_5_216_96_2_1_250_58``).
+Fixed ``VIA45`` vias were tried in the floorplan and came out as the same 96 nm landing. The flow now
+redraws each such via after pdngen with a 120 nm landing on the same cuts (five times the width). A
+lower one, 72 nm, would leave the outer cut rows uncovered. The predictor macros at the top carry the
+same vias and get the same fix. The M9 markers are the top's 4.8 um M9 straps. M9 is now 1.8 um wide
+at a 12.5 um pitch for each rail, about the same metal as before, with every fourth strap under a
+column of the rail's bumps. The VSS bumps moved 6.25 um east to stay on VSS straps.
+
+The floorplans of both levels were rebuilt with these changes and their vias and M9 straps read back
+from the database. The DRC of the new grids is part of the release run (``runs/release.rst``).

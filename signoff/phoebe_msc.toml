@@ -18,7 +18,7 @@ gds = "$build/phoebe_msc/final.gds"
 # added to each predictor macro's Liberty power and each slice at its own run's power. The
 # processor feeds each rail from bumps at a 50 um pitch, an assumption that integration must
 # confirm. Each rail has 15 columns of 5 bumps on its own M9 straps, the VSS array offset from
-# the VDD array by 12.5 um west and 25 um north. A bump is a 16 um pad, which feeds the M9
+# the VDD array by 6.25 um west and 25 um north. A bump is a 16 um pad, which feeds the M9
 # strap under it at three points 5.6 um apart.
 [power]
 macro_mw.fakeram_256x128 = 4.0
@@ -37,16 +37,16 @@ sources.VDD = [
     ["M9", 432.63, 212.98], ["M9", 432.63, 218.58], ["M9", 432.63, 224.18], ["M9", 482.63, 212.98], ["M9", 482.63, 218.58], ["M9", 482.63, 224.18], ["M9", 532.63, 212.98], ["M9", 532.63, 218.58], ["M9", 532.63, 224.18], ["M9", 582.63, 212.98], ["M9", 582.63, 218.58], ["M9", 582.63, 224.18], ["M9", 632.63, 212.98], ["M9", 632.63, 218.58], ["M9", 632.63, 224.18], ["M9", 682.63, 212.98], ["M9", 682.63, 218.58], ["M9", 682.63, 224.18], ["M9", 732.63, 212.98], ["M9", 732.63, 218.58], ["M9", 732.63, 224.18],
 ]
 sources.VSS = [
-    ["M9", 20.13, 37.98], ["M9", 20.13, 43.58], ["M9", 20.13, 49.18], ["M9", 70.13, 37.98], ["M9", 70.13, 43.58], ["M9", 70.13, 49.18], ["M9", 120.13, 37.98], ["M9", 120.13, 43.58], ["M9", 120.13, 49.18], ["M9", 170.13, 37.98], ["M9", 170.13, 43.58], ["M9", 170.13, 49.18], ["M9", 220.13, 37.98], ["M9", 220.13, 43.58], ["M9", 220.13, 49.18], ["M9", 270.13, 37.98], ["M9", 270.13, 43.58], ["M9", 270.13, 49.18], ["M9", 320.13, 37.98], ["M9", 320.13, 43.58], ["M9", 320.13, 49.18], ["M9", 370.13, 37.98], ["M9", 370.13, 43.58], ["M9", 370.13, 49.18],
-    ["M9", 420.13, 37.98], ["M9", 420.13, 43.58], ["M9", 420.13, 49.18], ["M9", 470.13, 37.98], ["M9", 470.13, 43.58], ["M9", 470.13, 49.18], ["M9", 520.13, 37.98], ["M9", 520.13, 43.58], ["M9", 520.13, 49.18], ["M9", 570.13, 37.98], ["M9", 570.13, 43.58], ["M9", 570.13, 49.18], ["M9", 620.13, 37.98], ["M9", 620.13, 43.58], ["M9", 620.13, 49.18], ["M9", 670.13, 37.98], ["M9", 670.13, 43.58], ["M9", 670.13, 49.18], ["M9", 720.13, 37.98], ["M9", 720.13, 43.58], ["M9", 720.13, 49.18],
-    ["M9", 20.13, 87.98], ["M9", 20.13, 93.58], ["M9", 20.13, 99.18], ["M9", 70.13, 87.98], ["M9", 70.13, 93.58], ["M9", 70.13, 99.18], ["M9", 120.13, 87.98], ["M9", 120.13, 93.58], ["M9", 120.13, 99.18], ["M9", 170.13, 87.98], ["M9", 170.13, 93.58], ["M9", 170.13, 99.18], ["M9", 220.13, 87.98], ["M9", 220.13, 93.58], ["M9", 220.13, 99.18], ["M9", 270.13, 87.98], ["M9", 270.13, 93.58], ["M9", 270.13, 99.18], ["M9", 320.13, 87.98], ["M9", 320.13, 93.58], ["M9", 320.13, 99.18], ["M9", 370.13, 87.98], ["M9", 370.13, 93.58], ["M9", 370.13, 99.18],
-    ["M9", 420.13, 87.98], ["M9", 420.13, 93.58], ["M9", 420.13, 99.18], ["M9", 470.13, 87.98], ["M9", 470.13, 93.58], ["M9", 470.13, 99.18], ["M9", 520.13, 87.98], ["M9", 520.13, 93.58], ["M9", 520.13, 99.18], ["M9", 570.13, 87.98], ["M9", 570.13, 93.58], ["M9", 570.13, 99.18], ["M9", 620.13, 87.98], ["M9", 620.13, 93.58], ["M9", 620.13, 99.18], ["M9", 670.13, 87.98], ["M9", 670.13, 93.58], ["M9", 670.13, 99.18], ["M9", 720.13, 87.98], ["M9", 720.13, 93.58], ["M9", 720.13, 99.18],
-    ["M9", 20.13, 137.98], ["M9", 20.13, 143.58], ["M9", 20.13, 149.18], ["M9", 70.13, 137.98], ["M9", 70.13, 143.58], ["M9", 70.13, 149.18], ["M9", 120.13, 137.98], ["M9", 120.13, 143.58], ["M9", 120.13, 149.18], ["M9", 170.13, 137.98], ["M9", 170.13, 143.58], ["M9", 170.13, 149.18], ["M9", 220.13, 137.98], ["M9", 220.13, 143.58], ["M9", 220.13, 149.18], ["M9", 270.13, 137.98], ["M9", 270.13, 143.58], ["M9", 270.13, 149.18], ["M9", 320.13, 137.98], ["M9", 320.13, 143.58], ["M9", 320.13, 149.18], ["M9", 370.13, 137.98], ["M9", 370.13, 143.58], ["M9", 370.13, 149.18],
-    ["M9", 420.13, 137.98], ["M9", 420.13, 143.58], ["M9", 420.13, 149.18], ["M9", 470.13, 137.98], ["M9", 470.13, 143.58], ["M9", 470.13, 149.18], ["M9", 520.13, 137.98], ["M9", 520.13, 143.58], ["M9", 520.13, 149.18], ["M9", 570.13, 137.98], ["M9", 570.13, 143.58], ["M9", 570.13, 149.18], ["M9", 620.13, 137.98], ["M9", 620.13, 143.58], ["M9", 620.13, 149.18], ["M9", 670.13, 137.98], ["M9", 670.13, 143.58], ["M9", 670.13, 149.18], ["M9", 720.13, 137.98], ["M9", 720.13, 143.58], ["M9", 720.13, 149.18],
-    ["M9", 20.13, 187.98], ["M9", 20.13, 193.58], ["M9", 20.13, 199.18], ["M9", 70.13, 187.98], ["M9", 70.13, 193.58], ["M9", 70.13, 199.18], ["M9", 120.13, 187.98], ["M9", 120.13, 193.58], ["M9", 120.13, 199.18], ["M9", 170.13, 187.98], ["M9", 170.13, 193.58], ["M9", 170.13, 199.18], ["M9", 220.13, 187.98], ["M9", 220.13, 193.58], ["M9", 220.13, 199.18], ["M9", 270.13, 187.98], ["M9", 270.13, 193.58], ["M9", 270.13, 199.18], ["M9", 320.13, 187.98], ["M9", 320.13, 193.58], ["M9", 320.13, 199.18], ["M9", 370.13, 187.98], ["M9", 370.13, 193.58], ["M9", 370.13, 199.18],
-    ["M9", 420.13, 187.98], ["M9", 420.13, 193.58], ["M9", 420.13, 199.18], ["M9", 470.13, 187.98], ["M9", 470.13, 193.58], ["M9", 470.13, 199.18], ["M9", 520.13, 187.98], ["M9", 520.13, 193.58], ["M9", 520.13, 199.18], ["M9", 570.13, 187.98], ["M9", 570.13, 193.58], ["M9", 570.13, 199.18], ["M9", 620.13, 187.98], ["M9", 620.13, 193.58], ["M9", 620.13, 199.18], ["M9", 670.13, 187.98], ["M9", 670.13, 193.58], ["M9", 670.13, 199.18], ["M9", 720.13, 187.98], ["M9", 720.13, 193.58], ["M9", 720.13, 199.18],
-    ["M9", 20.13, 237.98], ["M9", 20.13, 243.58], ["M9", 20.13, 249.18], ["M9", 70.13, 237.98], ["M9", 70.13, 243.58], ["M9", 70.13, 249.18], ["M9", 120.13, 237.98], ["M9", 120.13, 243.58], ["M9", 120.13, 249.18], ["M9", 170.13, 237.98], ["M9", 170.13, 243.58], ["M9", 170.13, 249.18], ["M9", 220.13, 237.98], ["M9", 220.13, 243.58], ["M9", 220.13, 249.18], ["M9", 270.13, 237.98], ["M9", 270.13, 243.58], ["M9", 270.13, 249.18], ["M9", 320.13, 237.98], ["M9", 320.13, 243.58], ["M9", 320.13, 249.18], ["M9", 370.13, 237.98], ["M9", 370.13, 243.58], ["M9", 370.13, 249.18],
-    ["M9", 420.13, 237.98], ["M9", 420.13, 243.58], ["M9", 420.13, 249.18], ["M9", 470.13, 237.98], ["M9", 470.13, 243.58], ["M9", 470.13, 249.18], ["M9", 520.13, 237.98], ["M9", 520.13, 243.58], ["M9", 520.13, 249.18], ["M9", 570.13, 237.98], ["M9", 570.13, 243.58], ["M9", 570.13, 249.18], ["M9", 620.13, 237.98], ["M9", 620.13, 243.58], ["M9", 620.13, 249.18], ["M9", 670.13, 237.98], ["M9", 670.13, 243.58], ["M9", 670.13, 249.18], ["M9", 720.13, 237.98], ["M9", 720.13, 243.58], ["M9", 720.13, 249.18],
+    ["M9", 26.38, 37.98], ["M9", 26.38, 43.58], ["M9", 26.38, 49.18], ["M9", 76.38, 37.98], ["M9", 76.38, 43.58], ["M9", 76.38, 49.18], ["M9", 126.38, 37.98], ["M9", 126.38, 43.58], ["M9", 126.38, 49.18], ["M9", 176.38, 37.98], ["M9", 176.38, 43.58], ["M9", 176.38, 49.18], ["M9", 226.38, 37.98], ["M9", 226.38, 43.58], ["M9", 226.38, 49.18], ["M9", 276.38, 37.98], ["M9", 276.38, 43.58], ["M9", 276.38, 49.18], ["M9", 326.38, 37.98], ["M9", 326.38, 43.58], ["M9", 326.38, 49.18], ["M9", 376.38, 37.98], ["M9", 376.38, 43.58], ["M9", 376.38, 49.18],
+    ["M9", 426.38, 37.98], ["M9", 426.38, 43.58], ["M9", 426.38, 49.18], ["M9", 476.38, 37.98], ["M9", 476.38, 43.58], ["M9", 476.38, 49.18], ["M9", 526.38, 37.98], ["M9", 526.38, 43.58], ["M9", 526.38, 49.18], ["M9", 576.38, 37.98], ["M9", 576.38, 43.58], ["M9", 576.38, 49.18], ["M9", 626.38, 37.98], ["M9", 626.38, 43.58], ["M9", 626.38, 49.18], ["M9", 676.38, 37.98], ["M9", 676.38, 43.58], ["M9", 676.38, 49.18], ["M9", 726.38, 37.98], ["M9", 726.38, 43.58], ["M9", 726.38, 49.18],
+    ["M9", 26.38, 87.98], ["M9", 26.38, 93.58], ["M9", 26.38, 99.18], ["M9", 76.38, 87.98], ["M9", 76.38, 93.58], ["M9", 76.38, 99.18], ["M9", 126.38, 87.98], ["M9", 126.38, 93.58], ["M9", 126.38, 99.18], ["M9", 176.38, 87.98], ["M9", 176.38, 93.58], ["M9", 176.38, 99.18], ["M9", 226.38, 87.98], ["M9", 226.38, 93.58], ["M9", 226.38, 99.18], ["M9", 276.38, 87.98], ["M9", 276.38, 93.58], ["M9", 276.38, 99.18], ["M9", 326.38, 87.98], ["M9", 326.38, 93.58], ["M9", 326.38, 99.18], ["M9", 376.38, 87.98], ["M9", 376.38, 93.58], ["M9", 376.38, 99.18],
+    ["M9", 426.38, 87.98], ["M9", 426.38, 93.58], ["M9", 426.38, 99.18], ["M9", 476.38, 87.98], ["M9", 476.38, 93.58], ["M9", 476.38, 99.18], ["M9", 526.38, 87.98], ["M9", 526.38, 93.58], ["M9", 526.38, 99.18], ["M9", 576.38, 87.98], ["M9", 576.38, 93.58], ["M9", 576.38, 99.18], ["M9", 626.38, 87.98], ["M9", 626.38, 93.58], ["M9", 626.38, 99.18], ["M9", 676.38, 87.98], ["M9", 676.38, 93.58], ["M9", 676.38, 99.18], ["M9", 726.38, 87.98], ["M9", 726.38, 93.58], ["M9", 726.38, 99.18],
+    ["M9", 26.38, 137.98], ["M9", 26.38, 143.58], ["M9", 26.38, 149.18], ["M9", 76.38, 137.98], ["M9", 76.38, 143.58], ["M9", 76.38, 149.18], ["M9", 126.38, 137.98], ["M9", 126.38, 143.58], ["M9", 126.38, 149.18], ["M9", 176.38, 137.98], ["M9", 176.38, 143.58], ["M9", 176.38, 149.18], ["M9", 226.38, 137.98], ["M9", 226.38, 143.58], ["M9", 226.38, 149.18], ["M9", 276.38, 137.98], ["M9", 276.38, 143.58], ["M9", 276.38, 149.18], ["M9", 326.38, 137.98], ["M9", 326.38, 143.58], ["M9", 326.38, 149.18], ["M9", 376.38, 137.98], ["M9", 376.38, 143.58], ["M9", 376.38, 149.18],
+    ["M9", 426.38, 137.98], ["M9", 426.38, 143.58], ["M9", 426.38, 149.18], ["M9", 476.38, 137.98], ["M9", 476.38, 143.58], ["M9", 476.38, 149.18], ["M9", 526.38, 137.98], ["M9", 526.38, 143.58], ["M9", 526.38, 149.18], ["M9", 576.38, 137.98], ["M9", 576.38, 143.58], ["M9", 576.38, 149.18], ["M9", 626.38, 137.98], ["M9", 626.38, 143.58], ["M9", 626.38, 149.18], ["M9", 676.38, 137.98], ["M9", 676.38, 143.58], ["M9", 676.38, 149.18], ["M9", 726.38, 137.98], ["M9", 726.38, 143.58], ["M9", 726.38, 149.18],
+    ["M9", 26.38, 187.98], ["M9", 26.38, 193.58], ["M9", 26.38, 199.18], ["M9", 76.38, 187.98], ["M9", 76.38, 193.58], ["M9", 76.38, 199.18], ["M9", 126.38, 187.98], ["M9", 126.38, 193.58], ["M9", 126.38, 199.18], ["M9", 176.38, 187.98], ["M9", 176.38, 193.58], ["M9", 176.38, 199.18], ["M9", 226.38, 187.98], ["M9", 226.38, 193.58], ["M9", 226.38, 199.18], ["M9", 276.38, 187.98], ["M9", 276.38, 193.58], ["M9", 276.38, 199.18], ["M9", 326.38, 187.98], ["M9", 326.38, 193.58], ["M9", 326.38, 199.18], ["M9", 376.38, 187.98], ["M9", 376.38, 193.58], ["M9", 376.38, 199.18],
+    ["M9", 426.38, 187.98], ["M9", 426.38, 193.58], ["M9", 426.38, 199.18], ["M9", 476.38, 187.98], ["M9", 476.38, 193.58], ["M9", 476.38, 199.18], ["M9", 526.38, 187.98], ["M9", 526.38, 193.58], ["M9", 526.38, 199.18], ["M9", 576.38, 187.98], ["M9", 576.38, 193.58], ["M9", 576.38, 199.18], ["M9", 626.38, 187.98], ["M9", 626.38, 193.58], ["M9", 626.38, 199.18], ["M9", 676.38, 187.98], ["M9", 676.38, 193.58], ["M9", 676.38, 199.18], ["M9", 726.38, 187.98], ["M9", 726.38, 193.58], ["M9", 726.38, 199.18],
+    ["M9", 26.38, 237.98], ["M9", 26.38, 243.58], ["M9", 26.38, 249.18], ["M9", 76.38, 237.98], ["M9", 76.38, 243.58], ["M9", 76.38, 249.18], ["M9", 126.38, 237.98], ["M9", 126.38, 243.58], ["M9", 126.38, 249.18], ["M9", 176.38, 237.98], ["M9", 176.38, 243.58], ["M9", 176.38, 249.18], ["M9", 226.38, 237.98], ["M9", 226.38, 243.58], ["M9", 226.38, 249.18], ["M9", 276.38, 237.98], ["M9", 276.38, 243.58], ["M9", 276.38, 249.18], ["M9", 326.38, 237.98], ["M9", 326.38, 243.58], ["M9", 326.38, 249.18], ["M9", 376.38, 237.98], ["M9", 376.38, 243.58], ["M9", 376.38, 249.18],
+    ["M9", 426.38, 237.98], ["M9", 426.38, 243.58], ["M9", 426.38, 249.18], ["M9", 476.38, 237.98], ["M9", 476.38, 243.58], ["M9", 476.38, 249.18], ["M9", 526.38, 237.98], ["M9", 526.38, 243.58], ["M9", 526.38, 249.18], ["M9", 576.38, 237.98], ["M9", 576.38, 243.58], ["M9", 576.38, 249.18], ["M9", 626.38, 237.98], ["M9", 626.38, 243.58], ["M9", 626.38, 249.18], ["M9", 676.38, 237.98], ["M9", 676.38, 243.58], ["M9", 676.38, 249.18], ["M9", 726.38, 237.98], ["M9", 726.38, 243.58], ["M9", 726.38, 249.18],
 ]
 
 [[mode]]

@@ -81,3 +81,4 @@ add_pdn_connect -grid macros -layers [list M4 $strap_layer_vertical]
 add_pdn_connect -grid macros -layers [list $strap_layer_vertical $strap_layer_horizontal]
 
 pdngen
+narrow_macro_vias

@@ -5,9 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip: cell rails on M1 and M2 and straps on M5 and M6 as in a slice, then M7 up to the
-# M8 and M9 mesh, which integration feeds from its bumps. Each rail's M9 straps stand 25 um
-# apart, and every second one runs under a column of its bumps. M8 is dense, because it
-# spreads the slices' current to the M9 straps.
+# M8 and M9 mesh, which integration feeds from its bumps. M9 may be at most 2 um wide, so
+# each rail has a 1.8 um strap every 12.5 um, and every fourth one runs under a column of its
+# bumps. M8 is dense, because it spreads the slices' current to the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_m9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -53,3 +53,4 @@ add_pdn_connect -grid predictor -layers {M4 M5}
 add_pdn_connect -grid predictor -layers {M5 M6}
 
 pdngen
+narrow_macro_vias

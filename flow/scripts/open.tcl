@@ -85,3 +85,59 @@ proc restore_port_buffers {label} {
         }
     }
 }
+
+# The kit's SRAM macros have 96 nm supply bars on M4, and pdngen fills a bar's height with the M4
+# landing of each via that meets it. M4 may not be drawn at an even multiple of its 24 nm width,
+# so each such via is redrawn with one M4 landing per cut row, each as high as the cut, as the
+# core grid's own M4 to M5 vias are. The bar itself joins them, and a taller landing would short
+# to the macro's obstruction.
+proc narrow_macro_vias {} {
+    set block [ord::get_db_block]
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set min_width [$m4 getWidth]
+    set replacement [dict create]
+    foreach via [$block getVias] {
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $m4} {
+                continue
+            }
+            set height [expr {[$box yMax] - [$box yMin]}]
+            if {$height % $min_width == 0 && ($height / $min_width) % 2 == 0} {
+                set narrow [odb::dbVia_create $block "[$via getName]_m4"]
+                foreach shape [$via getBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {$shape eq $box} {
+                        continue
+                    }
+                    odb::dbBox_create $narrow $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                    if {[$layer getType] eq "CUT"} {
+                        odb::dbBox_create $narrow $m4 [$box xMin] [$shape yMin] [$box xMax] [$shape yMax]
+                    }
+                }
+                dict set replacement [$via getName] $narrow
+            }
+        }
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                    continue
+                }
+                set name [[$box getBlockVia] getName]
+                if {![dict exists $replacement $name]} {
+                    continue
+                }
+                set origin [$box getViaXY]
+                odb::dbSBox_create $swire [dict get $replacement $name] [lindex $origin 0] [lindex $origin 1] [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                incr count
+            }
+        }
+    }
+    puts "macro supply vias redrawn: $count of [dict size $replacement] kinds"
+}

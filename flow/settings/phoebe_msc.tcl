@@ -34,9 +34,9 @@ set strap_width_m8 1.6
 set strap_pitch_m8 6.25
 set strap_offset_m8 2.0
 set strap_layer_m9 M9
-set strap_width_m9 4.8
-set strap_pitch_m9 25.0
-set strap_offset_m9 19.05
+set strap_width_m9 1.8
+set strap_pitch_m9 12.5
+set strap_offset_m9 12.8
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
