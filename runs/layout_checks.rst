@@ -165,9 +165,11 @@ and the top's failed on two rules that no stock block breaks::
 The M4 markers lie in the slices' macro rows, on the supply vias between the buffer macros' M4 bars
 and the M5 straps above them. The kit's macros draw their supply bars 96 nm high, four times the M4
 width, and pdngen gives each via an M4 landing of the bar's height (``via4_5_216_96_2_1_250_58``).
-Fixed ``VIA45`` vias were tried in the floorplan and came out as the same 96 nm landing. The flow now
-redraws each such via after pdngen with a 120 nm landing on the same cuts (five times the width). A
-lower one, 72 nm, would leave the outer cut rows uncovered. The predictor macros at the top carry the
+Fixed ``VIA45`` vias were tried in the floorplan and came out as the same 96 nm landing. A 120 nm
+landing (five times the width) was tried next and routed with 9,990 violations, since it leaves the bar
+and meets the macro's M4 obstruction (1,998 shorts and 7,992 non-rectangular shapes), and a 72 nm one
+would leave the outer cut rows uncovered. The flow now redraws each such via after pdngen with one M4
+landing for each cut row, each as high as the cut, as the core grid's own M4 to M5 vias are drawn. The predictor macros at the top carry the
 same vias and get the same fix. The M9 markers are the top's 4.8 um M9 straps. M9 is now 1.8 um wide
 at a 12.5 um pitch for each rail, about the same metal as before, with every fourth strap under a
 column of the rail's bumps. The VSS bumps moved 6.25 um east to stay on VSS straps.
