@@ -67,11 +67,13 @@ proc misses {delay corner margin} {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
-if {[misses max slow $eco_setup_margin]} {
+if {"design" in $eco_repairs} {
+    repair_design -slew_margin $eco_slew_margin
+}
+if {"setup" in $eco_repairs && [misses max slow $eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
-if {[misses min fast $eco_hold_margin]} {
+if {"hold" in $eco_repairs && [misses min fast $eco_hold_margin]} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
 }
 

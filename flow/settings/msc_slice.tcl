@@ -73,6 +73,7 @@ set top_routing_layer M6
 
 # eco
 # Small margins on extracted wires: sign-off extracts again and times each corner alone.
+set eco_repairs {design setup hold}
 set eco_setup_margin 5
 set eco_hold_margin 5
 # the extracted slew of a few long nets sits within 1% of its limit

@@ -87,6 +87,11 @@ set bottom_routing_layer M2
 set top_routing_layer M7
 
 # eco
+# The top's ECO makes no repairs of its own. On the routed top of commit 13e6372 the design repair
+# alone buffered 1,796 nets, most of them over the slices, and their new routes took setup from
+# -68.0 ps to -240.3 ps and hold from +4.1 ps to -13.0 ps. The stage still puts back the port
+# buffers and patches hold ends that fail.
+set eco_repairs {}
 # Small margins on extracted wires: sign-off extracts again and times each corner alone.
 set eco_setup_margin 5
 set eco_hold_margin 5
