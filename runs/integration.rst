@@ -127,10 +127,69 @@ run        top setup     top hold      slice setup   slice hold    flat setup   
 freeze     -104.1        -16.2         +17.3         +7.7          -108.6/-18.4  50,356
 integ2     -104.8        -7.8          -7.4          +5.9          not run       36,789
 integ3     -96.1         -6.4          -7.4          +5.9          -109.5/-31.7  36,785
+integ4     -65.6         +5.5          +10.2         +6.3          -94.0/+4.1    29,250
 =========  ============  ============  ============  ============  ============  ===========
 
 Hold cells are the top's delay cells and the buffers that hold repair named, counted in the final
 DEF.
+
+Run integ4
+----------
+
+Run integ4 builds three lines of closure work together from synthesis: the slice's DONE path and write
+data ahead of its command (runs/write_rate.rst), the top's crossbar registers placed between their
+sources and loads (runs/top_long_wires.rst), and the slices clocked by a tree from the taps' midpoint
+with their read beats held 20 ps early in place of 60 ps (runs/top_clock.rst, Slices clocked together).
+The macro supply vias and the top's M9 straps were redrawn for the DRC rules that the old grids broke
+(runs/layout_checks.rst, DRC on the closure grids).
+
+The top's ECO made the merged top worse. Its report on the first build::
+
+    before  slow  setup    -68.0 ps  hold     12.1 ps
+    before  fast  setup     61.6 ps  hold      4.1 ps
+    cells inserted 12061, resized 1151, moved 0, removed 0, hold patches 0
+    after   slow  setup   -160.7 ps  hold      7.5 ps
+    after   slew 9, capacitance 0, fanout 0 pins over their limits
+
+Two trials on copies of the routed top, outside the flow, separated the steps. The design repair alone
+(1,807 buffers on 1,796 nets, most of them over the slices, for 4 slew pins) and its reroute left setup
+at -240.3 ps and hold at -13.0 ps. The design and setup repairs without hold repair left -193.3 ps and
+-12.7 ps. Hold repair with a 5 ps margin found 55 ends between 0 and 5 ps and added 10,257 cells. The
+routed database before the ECO was the best of all, so the top's ECO now makes no repairs (a setting
+of each level, ``eco_repairs``) and keeps only the port buffers and the patches of failing hold ends.
+The slice keeps its repairs.
+
+Sign-off (``--only slack,electrical,ir``) on commit f4003a2::
+
+    msc_slice   PASS  electrical   19 of 19 items passed
+    msc_slice   slack 54 of 55 items passed: nothing fails under the pending row msc_slice:slack
+    msc_slice   PASS  ir   drop/VDD 0.338 %, drop/VSS 0.46486 % (at most 1)
+    phoebe_msc  PASS  electrical   19 of 19 items passed
+    phoebe_msc  OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.065551 ns (at least 0), dram3_cmd_ready to u_slice3/dram_cmd_ready;
+            163 of 25353 endpoints miss, by 2.187 ns in all
+    phoebe_msc  PASS  ir   drop/VDD 0.98343 %, drop/VSS 0.79186 % (at most 2)
+    figures: period_ns=0.709 setup_slack_ns=-0.065551 hold_slack_ns=0.005493
+
+The slice passes setup (+10.2 ps) and hold (+6.3 ps), so its pending row goes. The top meets hold
+and every electrical limit, and misses setup in three classes:
+
+=================================================  ===========  ====================================
+class                                              worst (ps)   cause
+=================================================  ===========  ====================================
+DRAM readies into the slices                       -65.6        four hold buffers on each stub
+crossbar request payload to slice 3                -56.6        long wires from the ingress heads
+egress registers (fab0_rsp_data)                   -36.1        long wires to the port pins
+DRAM read valid into the slices                    -15.9        hold buffers on the stub
+=================================================  ===========  ====================================
+
+The readies' stubs need their hold delay because the slices' registers come after the top's: the clock
+report gives +37.8 ps at the slow corner and +31.2 ps at the fast one. The tree's estimate read the
+slices' registers 649 ps late at the slow corner, against 566 ps once routed, while it read the top's
+right (529.5 ps against 528.4 ps), and the 600 ps budget of the top's insertion allowed one delay cell
+at the root. Flat timing misses setup by 94.0 ps on the same paths (``dram0_wr_ready`` into
+``u_slice0``'s write interface) and meets hold in every mode. The memory paths meet at every macro,
+class, mode and corner.
 
 Not run
 -------

@@ -97,3 +97,8 @@ farclock2_top,phoebe_msc,e5f5fbc,32,detailed route (extraction refused),,,,,,251
 farclock3_top_eco,phoebe_msc,working tree,32,eco,,-88.0,,9.1,0,0,,,top_clock.rst
 farclock4_top_eco,phoebe_msc,15bf2f1,32,eco,,-75.0,,7.2,0,0,,37894,top_clock.rst
 farclock4_top,phoebe_msc,15bf2f1,32,sign-off slack and electrical,,-56.5,-1848.0,-14.3,0,0,,37894,top_clock.rst
+integ4_top_eco,phoebe_msc,f4003a2,32,eco,54655,-68.0,,4.1,0,0,,29250,integration.rst
+integ4_top,phoebe_msc,f4003a2,32,sign-off slack electrical and ir,54655,-65.6,-2187.0,5.5,0,0,,29250,integration.rst
+integ4_slice,msc_slice,f4003a2,32,sign-off slack electrical and ir,83532,10.2,0.0,6.3,0,0,,9890,integration.rst
+flat_integ4_func_slow,both,f4003a2,32,flat timing,,-94.0,-96991.1,4.6,,,,,integration.rst
+flat_integ4_func_fast,both,f4003a2,32,flat timing,,0.0,0.0,5.3,,,,,integration.rst
