@@ -100,6 +100,39 @@ gate-mbist-fault: $(GATE)/cells.v $(GATE)/fault/mbist_stuck.v $(SLICE_NETLIST)
 	$(call mbist_run,mbist_fault,$(call netlist_files,$(SLICE_NETLIST),$(GATE)/fault/mbist_stuck.v))
 	@grep -q '^BENCH FAIL' $(GATE)/mbist_fault.log || { echo "the bench passed a predictor macro with a stuck bit"; exit 1; }
 
+# the four-state reset check of the RTL, run on the routed netlists with the same bench and script
+FOURSTATE_FILES := rtl/msc_pkg.sv tb/sram_fault_pkg.sv tests/fourstate/fourstate_tb.sv
+
+# $(1) run name, $(2) top netlist; the shell status is the check's
+fourstate_run = mkdir -p $(GATE) && \
+	printf '%s\n' $(abspath $(FOURSTATE_FILES) $(call netlist_files,$(SLICE_NETLIST),$(2))) > $(GATE)/$(1).f && \
+	{ $(call simulate_netlist,$(GATE)/$(1).f,fourstate_tb,,$(GATE)/$(1).log,$(GATE_THREADS)); \
+	$(PYTHON) scripts/check_fourstate.py $(GATE)/$(1).log --status $$? > $(GATE)/$(1)_check.log; }
+
+test-fourstate-gate: $(GATE)/cells.v $(SLICE_NETLIST) $(TOP_NETLIST)
+	@$(call fourstate_run,fourstate,$(TOP_NETLIST)) || { cat $(GATE)/fourstate_check.log; exit 1; }
+	@cat $(GATE)/fourstate_check.log
+
+# The register behind fab1_req_ready takes its own output through an added inverter in a copy of
+# the top netlist, so no reset reaches it and it keeps its power-up value. The check must then fail
+# on that output.
+$(GATE)/fault/fourstate_hold.v: $(TOP_NETLIST) tests/gate/gate.mk
+	@mkdir -p $(@D)
+	awk '/^ [A-Za-z0-9_]+ \\u_ingress1\.ready_q\$$_DFF_P_ / { inside = 1; found++ } \
+		inside && match($$0, /\.QN\([^)]*\)/) { output = substr($$0, RSTART + 4, RLENGTH - 5) } \
+		inside { sub(/\.D\([^)]*\)/, ".D(fourstate_hold)") } \
+		{ print } \
+		inside && /\);$$/ { print " INVx1_ASAP7_75t_L fourstate_hold_inverter (.A(" output "),"; \
+			print "    .Y(fourstate_hold));"; inside = 0 } \
+		END { exit found != 1 || output == "" }' $< > $@
+	grep -q 'D(fourstate_hold)' $@
+
+test-fourstate-gate-bad: $(GATE)/cells.v $(GATE)/fault/fourstate_hold.v $(SLICE_NETLIST)
+	@if $(call fourstate_run,fourstate_hold,$(GATE)/fault/fourstate_hold.v); then \
+		cat $(GATE)/fourstate_hold_check.log; echo "four-state: the netlist with a held ready register passed"; exit 1; fi
+	@cat $(GATE)/fourstate_hold_check.log
+	@grep -q '^four-state: fab1_req_ready unknown' $(GATE)/fourstate_hold_check.log
+
 # Vt mix and utilization
 VT_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)
 
@@ -126,8 +159,8 @@ gate-vt-fault: $(GATE)/fault/slice_slvt.def $(TOP_DEF)
 gate-vt-slvt: $(GATE)/fault/slice_slvt.def $(TOP_DEF)
 	$(call vt_share,vt_slvt,$(GATE)/fault/slice_slvt.def)
 
-gate: gate-scan gate-mbist gate-vt
-gate-faults: gate-scan-fault gate-mbist-fault gate-vt-fault
+gate: gate-scan gate-mbist test-fourstate-gate gate-vt
+gate-faults: gate-scan-fault gate-mbist-fault test-fourstate-gate-bad gate-vt-fault
 
 .PHONY: gate gate-faults gate-scan gate-scan-msc_slice gate-scan-phoebe_msc gate-scan-fault gate-scan-cut \
-	gate-mbist gate-mbist-fault gate-vt gate-vt-fault gate-vt-slvt
+	gate-mbist gate-mbist-fault test-fourstate-gate test-fourstate-gate-bad gate-vt gate-vt-fault gate-vt-slvt
