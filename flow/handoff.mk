@@ -96,11 +96,11 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 SIGNOFF_DIR := $(BUILD)/signoff
 # four jobs, so that a whole run of a slice fits in memory
 SIGNOFF_JOBS ?= 4
-# scan shift of every chain, the four-state reset check, flat timing in every mode, the memory paths,
-# each level's clock arrivals against their limits, the netlist MBIST run, and the SLVT share and
-# utilization
-PROJECT_CHECKS := gate-scan four-state flat-timing memory-paths clock-report-msc_slice clock-report-phoebe_msc \
-	gate-mbist gate-vt
+# scan shift of every chain, the four-state reset check on the RTL and on the routed netlists, each
+# with its bad input, flat timing in every mode, the memory paths, each level's clock arrivals against
+# their limits, the netlist MBIST run, and the SLVT share and utilization
+PROJECT_CHECKS := gate-scan four-state test-fourstate-gate test-fourstate-gate-bad flat-timing memory-paths \
+	clock-report-msc_slice clock-report-phoebe_msc gate-mbist gate-vt
 
 four-state:
 	$(MAKE) -f tests/fourstate/fourstate.mk test-fourstate test-fourstate-bad
