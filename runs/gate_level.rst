@@ -6,14 +6,15 @@ with the targets of ``tests/gate/gate.mk``. The RTL has changed since then only 
 assertions. Each target reads ``final.v`` and ``final.def`` of both levels from the build
 folder ``BUILD`` and writes its logs under ``GATE`` (by default ``$(BUILD)/gate``).
 
-=====================  ============================================================
-target                 what it runs
-=====================  ============================================================
-``gate-scan``          shift simulation through every chain of the slice and the top
-``gate-mbist``         the top-level bench's MBIST run, on the RTL and on the netlists
-``gate-vt``            SLVT share and utilization of both routed layouts
-``gate-faults``        each of the three on a broken input, which must fail
-=====================  ============================================================
+=========================  ============================================================
+target                     what it runs
+=========================  ============================================================
+``gate-scan``              shift simulation through every chain of the slice and the top
+``gate-mbist``             the top-level bench's MBIST run, on the RTL and on the netlists
+``test-fourstate-gate``    the four-state reset check of the top on both levels' netlists
+``gate-vt``                SLVT share and utilization of both routed layouts
+``gate-faults``            each of the four on a broken input, which must fail
+=========================  ============================================================
 
 The netlists run from unknown values, four-state, with the kit's cell models and their
 specify blocks off, so every gate has zero delay. The kit's Verilog models cover the RVT cells
@@ -115,6 +116,59 @@ check fails::
 
 The three targets and their broken inputs take under a minute together, in about 1.3 GB.
 
+Four-state reset check
+----------------------
+
+The four-state reset check of the RTL (``runs/verification.rst``, Four-state reset check) also runs
+on the routed netlists, with the same testbench and the same script, so the same twelve control
+outputs and six qualified payloads must be known from the fourth edge of reset on. The top's and the
+slice's ``final.v`` of run integ4 (commit f4003a2, after the ECO stage) run with the cell and SRAM
+models above, from unknown values in every flop, latch and macro word. ``rst_n`` is low for ten
+cycles, and ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, as in the MBIST run. The targets
+are those of commit 00f3a5d (``make test-fourstate-gate`` and ``make test-fourstate-gate-bad``), and
+both also run in ``make gate`` and ``make gate-faults``.
+
+==================================  ==============  ==================  ==========  ======  ======
+design                              cycles checked  all outputs known   run ends    time    result
+==================================  ==============  ==================  ==========  ======  ======
+RTL (``make test-fourstate``)       401             cycle 4             cycle 405   1 s     pass
+routed netlists                     401             cycle 3             cycle 405   3 s     pass
+routed, ``fab1_req_ready`` held     2,996           never               watchdog    75 s    fail
+==================================  ==============  ==================  ==========  ======  ======
+
+No control output and no qualified payload was unknown on the netlists, so there was no unknown to
+trace back and the cell models were left as they are::
+
+    four-state: 401 cycles checked, 12 control outputs, 6 qualified payloads
+    four-state: PASS
+
+The cell models can turn a known value unknown but cannot hide an unknown. Each gate is exact for its
+own inputs, and a flop keeps its state through a clock edge from or to an unknown level only where D
+equals Q. Their pessimism lies in reconvergent logic, where an unknown reaches a gate on two paths
+that cancel in the circuit, as in a synchronous reset that synthesis merged into a flop's input
+logic, and in a clock gate with an unknown enable, which gives an unknown clock. The scan input mux
+of each flop passes D with SE at 0 while SI is still unknown. None of this left an output unknown.
+
+The netlist's outputs are known one edge before the RTL's, and from cycle 5 on both runs print the
+same samples in every cycle up to the end at cycle 405. The difference lies in the reset synchronizer.
+``rst_n`` starts low with no falling edge, so the RTL's synchronizer flops take their asynchronous
+reset only at the first clock edge, while the cell model of the netlist's reset flop responds to the
+reset level and clears at time 0.
+
+In the broken input, a copy of the top netlist feeds the D input of ``u_ingress1.ready_q``, the
+register behind ``fab1_req_ready``, from its own output through an added inverter, so that neither the
+reset nor a write reaches it and it keeps its power-up value. The bench's lookup on port 1 then sees
+an unknown ready, the unknown accept spreads through the crossbar into every slice, and the run ends
+at the watchdog::
+
+    four-state: bench: watchdog after 3000 cycles
+    four-state: the run did not reach its end
+    four-state: dram0_cmd_valid unknown in 2706 cycles, first at cycle 294 (x)
+    four-state: fab1_req_ready unknown in 2996 cycles, first at cycle 4 (x)
+    four-state: FAIL
+
+The target fails unless the check names ``fab1_req_ready``. Each run takes about 1.3 GB.
+
 Unchecked
 ---------
 
@@ -122,3 +176,7 @@ The simulations have zero delay, so they show function only. Shift timing is lef
 mode's timing analysis, and no SDF-annotated run was made. Only the shift was simulated, not a
 capture cycle or test patterns. The four slices are one netlist, so a fault in a single slice
 instance cannot be made this way. The SLVT share counts instances, not area or leakage.
+
+The four-state check drives known data into the ports (zero fabric data and all-zero DRAM bursts),
+as on the RTL, and judges the control outputs only. How many data registers stay unknown after
+reset was not counted. It ran on the netlists of integ4 alone.

@@ -162,8 +162,9 @@ The eleven runs and the four-state check also pass on the RTL of 5964aa8, which 
 slice's queue, response unit and command arbiter after these runs. The mutant and coverage
 checks were not repeated on it.
 
-The four-state check runs on the RTL only, not on a netlist. The collar address order is not
-tested, for the reason given above. The four survivors at the top have no test, and the top
+The four-state check ran on the RTL only here. Its run on the routed netlists is recorded in
+``runs/gate_level.rst`` (Four-state reset check). The collar address order is not tested, for the
+reason given above. The four survivors at the top have no test, and the top
 meets its all-modules bar by one mutant.
 
 Write rate and coupling faults
