@@ -131,7 +131,7 @@ both also run in ``make gate`` and ``make gate-faults``.
 ==================================  ==============  ==================  ==========  ======  ======
 design                              cycles checked  all outputs known   run ends    time    result
 ==================================  ==============  ==================  ==========  ======  ======
-RTL (``make test-fourstate``)       401             cycle 4             cycle 405   1 s     pass
+RTL (``make test-fourstate``)       401             cycle 4             cycle 405   0.4 s   pass
 routed netlists                     401             cycle 3             cycle 405   3 s     pass
 routed, ``fab1_req_ready`` held     2,996           never               watchdog    75 s    fail
 ==================================  ==============  ==================  ==========  ======  ======
