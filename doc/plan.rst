@@ -634,10 +634,10 @@ The top repeats the slice's rails and M5 and M6 straps in the strip, with seven 
 predictor macro. Its M7 straps (0.544 um) stand 10.8 um apart in the strip. Over each slice they
 are spaced 11.29 um so that pairs stand on the slice's west edge, its middle and its east edge, and
 they join the slice's M6 pins wherever they cross them. M8 straps (1.6 um) run every 6.25 um for
-each rail and M9 straps (4.8 um) every 25 um, across the whole die. Each rail is fed from 75 bumps,
+each rail and M9 straps (1.8 um, the widest that M9 allows) every 12.5 um, across the whole die. Each rail is fed from 75 bumps,
 15 columns 50 um apart in rows 50 um apart, every bump on an M9 strap of its rail. A bump is taken
 as a 16 um pad that feeds its strap at three points 5.6 um apart. The VDD bumps stand at x = 32.63 um
-and y = 18.58 um plus multiples of 50 um, and the VSS bumps at x = 20.13 um and y = 43.58 um plus
+and y = 18.58 um plus multiples of 50 um, and the VSS bumps at x = 26.38 um and y = 43.58 um plus
 multiples of 50 um.
 
 The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
@@ -650,7 +650,7 @@ the slice's middle and two thirds on its edges (run record Power grids of both l
 level       limit         VDD     VSS     worst place
 ==========  ============  ======  ======  ==================================================
 slice       1%            0.34%   0.46%   buffer macros (sign-off, commit b19040e)
-top         2%                    0.85%   worst rail (sign-off, commit 905d4e6)
+top         2%            4.05%   3.12%   middle of u_slice0, slices at 220 mW (release run)
 ==========  ============  ======  ======  ==================================================
 
 Budgets between the levels

@@ -171,6 +171,10 @@ Sign-off (``--only slack,electrical,ir``) on commit f4003a2::
     phoebe_msc  PASS  ir   drop/VDD 0.98343 %, drop/VSS 0.79186 % (at most 2)
     figures: period_ns=0.709 setup_slack_ns=-0.065551 hold_slack_ns=0.005493
 
+The top's drop check above ran alone and found no slice run under the build's sign-off folder, so it
+took every slice at 0 W (``"u_slice0" "0.0"`` in its ``ir/VDD.tcl``), as the runs of integ2 had. With
+each slice at the 220 mW of its own run, the release run gives 4.05% (``runs/release.rst``).
+
 The slice passes setup (+10.2 ps) and hold (+6.3 ps), so its pending row goes. The top meets hold
 and every electrical limit, and misses setup in three classes:
 
