@@ -91,7 +91,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # Sign-off: every level from its sources to GDS, the sign-off command on each level, one at
-# a time and the slice first, then the project's own checks. Every step runs, and the target
+# a time and the slice first, then the project's own checks. Each run renews runs/signoff.csv with its
+# figures, to be committed with the run's record. Every step runs, and the target
 # fails if any of them failed. A check named here that has no rule yet fails as well.
 SIGNOFF_DIR := $(BUILD)/signoff
 # four jobs, so that a whole run of a slice fits in memory
@@ -110,7 +111,7 @@ signoff: gds
 	@failed=""; \
 	for level in $(LEVELS); do \
 		echo "sign-off of $$level"; \
-		signoff run signoff/$$level.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) \
+		signoff run signoff/$$level.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)/$$level -j $(SIGNOFF_JOBS) --record \
 			> $(SIGNOFF_DIR)/$$level.log 2>&1 || failed="$$failed $$level"; \
 		tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	done; \
