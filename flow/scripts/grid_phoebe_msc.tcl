@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip: cell rails on M1 and M2 and straps on M5 and M6 as in a slice, then M7 up to the
 # M8 and M9 mesh, which integration feeds from its bumps. M9 may be at most 2 um wide, so
-# each rail has two 1.8 um straps every 12.5 um, and one in eight runs under a column of its
+# each rail has a 1.8 um strap every 12.5 um, and every fourth one runs under a column of its
 # bumps. M8 is dense and at its 2 um limit, because it spreads the slices' current to the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_m9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -22,11 +22,6 @@ add_pdn_stripe -grid core -layer $strap_layer_m8 -width $strap_width_m8 \
 add_pdn_stripe -grid core -layer $strap_layer_m9 -width $strap_width_m9 \
     -spacing [expr {$strap_pitch_m9 / 2 - $strap_width_m9}] -pitch $strap_pitch_m9 \
     -offset $strap_offset_m9 -extend_to_boundary
-# A second M9 set a quarter pitch east doubles each rail's M9 beside the bump straps, which
-# stay where the bumps are.
-add_pdn_stripe -grid core -layer $strap_layer_m9 -width $strap_width_m9 \
-    -spacing [expr {$strap_pitch_m9 / 2 - $strap_width_m9}] -pitch $strap_pitch_m9 \
-    -offset [expr {$strap_offset_m9 + $strap_pitch_m9 / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
