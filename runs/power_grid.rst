@@ -189,3 +189,132 @@ estimated. The estimate had taken the cells' power from a timing session, scaled
 totals, and so overstated it. The row was removed, and with it the project's own check ``make
 ir-spread``, which stood in only while the command's figure was open, since the project writes no
 copy of a check that the command makes.
+
+The slices' power in the top's drop
+-----------------------------------
+
+Every top figure above, and those of runs integ2 and integ4 (0.85% and 0.98%), was taken with each
+slice at 0 W. The command takes a slice's power from the slice's own sign-off report under the build
+folder's ``signoff`` directory, and those runs had none there, so their analysis scripts list
+``"u_slice0" "0.0"``. They measured the top's cells and the predictor alone, 0.08 W of the 0.97 W
+that the rail carries. The first run with both levels' reports in place, the release run, draws each
+slice at its own run's 0.2205 W and fails::
+
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.0483 % (at most 2), 28.3 mV at u_slice0 (91.689, 78.064)
+            fail drop/VSS: 3.1233 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+
+The same layouts were copied to a build of their own with the release's slice report put in place,
+and ``--only ir`` gave the same VDD figure (4.05%, 28.3 mV at u_slice0, ``"u_slice0"
+"0.2205452185142439"`` in the script). That run was stopped before its VSS half to free the machine
+for the rebuild below.
+
+Where the drop lies
+~~~~~~~~~~~~~~~~~~~
+
+The resistor network of the release run's top was written out with OpenROAD (``write_pg_spice``, same
+layer resistances) and read together with the run's current file. It shows that a slice is one
+sink node, joined by 1 mOhm to the middle of each of its 81 M6 pin shapes per rail. The 81 points
+are therefore at one voltage, and the slice's 315 mA divides among them by the conductance behind
+each, not evenly. The node voltages of M6 to M9 were solved from that network, the run's bump points
+and the current that leaves M6 downward. The solution gives 28.4 mV and 22.1 mV at u_slice0, against
+28.3 mV and 21.9 mV reported. Averaged over the vias inside u_slice0, weighted by their current, the
+drop divides as follows.
+
+================================================  ======  ======
+part of the path at u_slice0                      VDD     VSS
+================================================  ======  ======
+M6, from the pin points to the M6-M7 vias         11.5    2.5
+M6-M7 vias                                        1.0     1.0
+M7                                                3.4     3.9
+M7-M8 vias                                        0.3     0.2
+M8                                                5.9     4.6
+M8-M9 vias                                        0.1     0.2
+M9, to the bumps                                  6.2     9.7
+total (mV)                                        28.4    22.1
+================================================  ======  ======
+
+The M7 pairs over a slice put a VSS strap straight over the middle point and both edge points of
+each strap, and the VDD strap 0.86 um east of the middle, 1.12 um in from the west edge and 10.7 um
+in from the east edge, where the last pair's VDD strap falls off the slice. At the middle, the
+current's 0.86 um along the 0.288 um M6 strap is 1.14 ohms, four times the 28-cut via, which is
+where VDD's 6 mV over VSS comes from. Above M6 both rails lose 16 to 20 mV in M7, M8 and M9, VSS
+more in M9 because its bumps stand farther from the slices' middles.
+
+The solved network was also used to rank changes, by scaling the resistances of one part at a
+time (VDD at u_slice0; estimates, not sign-off figures).
+
+================================================================  =======
+change to the release top                                         VDD mV
+================================================================  =======
+none                                                              28.4
+M6 path from each point to its nearest via removed                16.8
+that path halved, as with a VDD strap on each side of the middle  24.3
+halved path, M8 conductance x1.25 (2.0 um straps)                 22.2
+halved path, M8 x1.25, M9 x2                                      20.7
+M6 path removed, M8 x1.25, M9 x2                                  13.6
+M7, M8 and M9 each x2, M6 path as built                           20.1
+================================================================  =======
+
+Only one rail can stand straight over a point, because each of the slice's VDD M6 straps lies
+0.38 um from a VSS strap with the same middle and ends. So 2% can't be met by moving M7 alone, and M8 and M9 must carry a
+good part of it.
+
+Change
+~~~~~~
+
+Commit ef2010f adds two VDD M7 straps over each slice, one 0.86 um west of the middle VSS strap and
+one 0.86 um west of the east edge's VSS strap, each with its 27 M6-M7 vias. VDD's middle points then
+have a strap on each side, and its east edge points are 0.86 um from one in place of 10.7 um. M8
+straps go from 1.6 um to 2.0 um, the layer's widest. The same commit also asked for a second M9 set a
+quarter pitch east of the first, but pdngen placed none of it (the floorplan has the same 119 M9
+straps), so it is left out again in the next commit.
+
+The top was rebuilt from its floorplan (``make phoebe_msc-eco THREADS=4``) and ``--only ir`` was
+run on it with the release's slice report in place (``--out build/so_ir2``).
+
+Figures
+~~~~~~~
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1045 s
+            fail drop/VDD: 2.6247 % (at most 2), 18.4 mV at u_slice3 (661.113, 78.064)
+            fail drop/VSS: 2.734 % (at most 2), 19.1 mV at u_slice0 (91.689, 77.68)
+
+=========================  ===============  ===============  =============  =============
+run, each slice 0.2205 W   VDD              VSS              setup (slow)   hold (fast)
+=========================  ===============  ===============  =============  =============
+release layouts            4.05%, 28.3 mV   3.12%, 21.9 mV   -68.0 ps       +4.1 ps
+commit ef2010f             2.62%, 18.4 mV   2.73%, 19.1 mV   -123.3 ps      +2.1 ps
+=========================  ===============  ===============  =============  =============
+
+Drop at each slice's sink node, in mV:
+
+=========================  ========  ========  ========  ========
+run and rail               u_slice0  u_slice1  u_slice2  u_slice3
+=========================  ========  ========  ========  ========
+release, VDD               28.3      18.5      19.5      24.5
+ef2010f, VDD               15.1      12.2      15.1      18.4
+release, VSS               21.9      20.4      20.3      21.6
+ef2010f, VSS               19.1      17.9      17.9      19.1
+=========================  ========  ========  ========  ========
+
+VDD fell by 10 mV at u_slice0, as the ranking above led to expect, and VSS, which got only the wider
+M8, by 2 to 3 mV. Both still fail 2%. The setup and hold columns are the ECO stage's report
+(``reports/eco.rpt``, extracted wires). The router left two Rect Only markers on M6 on two clock
+spine nets in the strip after routing, and the ECO stage's reroute ended with none. Setup got
+worse, from -68.0 ps to -123.3 ps with 1,355 failing ends in place of 313. The new straps are over
+the slices and M8 carries no signal wires, but the timing-driven placement parted from the release
+one from its second iteration on, and its worst path now runs from ``u_ingress1.route_slice_q[7]``
+to ``u_cfg.first_q[4]``. The cause was not traced.
+
+Not run, and next
+~~~~~~~~~~~~~~~~~
+
+The top's DRC and LVS were not run on the new grid (2.0 um M8 is the layer's widest and has not been
+seen by the sign-off DRC), nor slack and electrical. The VSS half of the copy of the release run was
+stopped. The breakdown and the ranking rest on the network rebuilt from the release run and are
+estimates. The next changes follow from the two tables: VSS loses 9.7 mV in M9, so each rail needs
+more M9 beside its bump straps, in a form that pdngen places. Its M6 path at the middle points would
+then be the next part.
