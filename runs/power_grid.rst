@@ -217,7 +217,7 @@ layer resistances) and read together with the run's current file. It shows that 
 sink node, joined by 1 mOhm to the middle of each of its 81 M6 pin shapes per rail. The 81 points
 are therefore at one voltage, and the slice's 315 mA divides among them by the conductance behind
 each, not evenly. The node voltages of M6 to M9 were solved from that network, the run's bump points
-and the current that leaves M6 downward. The solution gives 28.4 mV and 22.1 mV at u_slice0, against
+and the current that leaves M6 downward, by a scratch script not kept in the project. The solution gives 28.4 mV and 22.1 mV at u_slice0, against
 28.3 mV and 21.9 mV reported. Averaged over the vias inside u_slice0, weighted by their current, the
 drop divides as follows.
 
