@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strip: cell rails on M1 and M2 and straps on M5 and M6 as in a slice, then M7 up to the
 # M8 and M9 mesh, which integration feeds from its bumps. M9 may be at most 2 um wide, so
 # each rail has a 1.8 um strap every 12.5 um, and every fourth one runs under a column of its
-# bumps. M8 is dense and at its 2 um limit, because it spreads the slices' current to the M9 straps.
+# bumps. M8 is dense, because it spreads the slices' current to the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_m9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -39,14 +39,6 @@ define_pdn_grid -name slices -macro -cells $slice_master -halo {0 0 0 0} -voltag
 set slice_strap_pitch [expr {($slice_width - 2 * $slice_strap_offset) / $slice_strap_intervals}]
 add_pdn_stripe -grid slices -layer $strap_layer_vertical -width $strap_width_vertical \
     -spacing 0.32 -pitch [format %.3f $slice_strap_pitch] -offset $slice_strap_offset
-# The pairs put VSS straight over the middle and edge points and VDD 0.86 um beside them, and
-# the east pair's VDD strap falls off the slice. So two more VDD straps stand west of the middle
-# VSS strap and west of the east one, which halves VDD's path along M6 from the middle and cuts it
-# from 10.7 um to 0.86 um at the east edge.
-set slice_extra_vdd_offset [expr {$slice_width / 2 - $strap_width_vertical - 0.32}]
-add_pdn_stripe -grid slices -layer $strap_layer_vertical -nets VDD -width $strap_width_vertical \
-    -pitch [format %.3f [expr {$slice_width / 2 - $slice_strap_offset}]] \
-    -offset [format %.3f $slice_extra_vdd_offset] -number_of_straps 2
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 

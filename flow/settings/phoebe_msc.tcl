@@ -30,7 +30,7 @@ set strap_pitch_vertical 10.8
 set slice_strap_offset 0.272
 set slice_strap_intervals 16
 set strap_layer_m8 M8
-set strap_width_m8 2.0
+set strap_width_m8 1.6
 set strap_pitch_m8 6.25
 set strap_offset_m8 2.0
 set strap_layer_m9 M9
