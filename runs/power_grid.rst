@@ -318,3 +318,6 @@ stopped. The breakdown and the ranking rest on the network rebuilt from the rele
 estimates. The next changes follow from the two tables: VSS loses 9.7 mV in M9, so each rail needs
 more M9 beside its bump straps, in a form that pdngen places. Its M6 path at the middle points would
 then be the next part.
+
+The flow keeps the release's grid (commit d73bc12) until the setup loss of the trial is traced, so
+the grid of commits ef2010f and 1054813 stays in the history only.
