@@ -1,0 +1,146 @@
+Release 1.0
+===========
+
+Release 1.0 is the design of commit d73bc12, built from a clean clone of that commit with an empty
+build folder by one ``make signoff THREADS=14 SIGNOFF_JOBS=6``: both levels from synthesis to GDS, the
+sign-off command on the slice and then on the top, and then the project's own checks. The layouts
+came out byte for byte as those of run integ4 (``runs/integration.rst``), whose final DEF files of
+both levels compare equal to the release build's. The design is not signed off. The commits after
+d73bc12 change the records, the pending list, the sign-off record and the list of project checks,
+and no design file.
+
+Sign-off command
+----------------
+
+The slice's run (71 minutes, six jobs)::
+
+    PASS  slack        54 of 54 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  ir           2 of 2 items passed      (drop/VDD 0.338 %, drop/VSS 0.46486 %, at most 1)
+    PASS  drc          3 of 3 items passed      (the deck on 57 of the die's 285 windows)
+    PASS  lvs          7 of 7 items passed
+    OPEN  bench        14 of 15 items passed    (write_rate: write bursts 2.46 cycles apart)
+    OPEN  gatesim      22 of 24 items passed    (write_rate on the synthesized and final netlists)
+    OPEN  coverage     1 of 2 items passed      (not measured while write_rate fails)
+    OPEN  mutants      0 of 1 items passed      (not drawn while write_rate fails)
+    FAIL  record       14 of 20 items passed
+    SIGNOFF FAIL msc_slice (not signed off): 24 passed; failed: record; open: bench, coverage,
+    mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup slack is +10.2 ps and hold slack +6.3 ps in every mode, and the other 19 checks not shown
+pass. The record check compares the run's figures with ``runs/signoff.csv``, which held those of RTL
+freeze, because ``make signoff`` at commit d73bc12 ran the command without ``--record``::
+
+    fail synth_cells: 83514, recorded as 80607 (within 1.61e+03)
+    fail wire_length_um: 8.241e+05, recorded as 7.5676e+05 (within 1.51e+04)
+
+
+The top's run (six jobs) printed these lines by the time this record was written::
+
+    PASS  electrical   19 of 19 items passed
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.065551 ns (at least 0), dram3_cmd_ready to u_slice3/dram_cmd_ready;
+            163 of 25353 endpoints miss, by 2.187 ns in all
+            fail setup/mbist/SS: the same
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.0483 % (at most 2), 28.3 mV at u_slice0 (91.689, 78.064)
+            fail drop/VSS: 3.1233 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+    PASS  drc          3 of 3 items passed      (the deck on 411 of the die's 2052 windows)
+    PASS  lvs          7 of 7 items passed
+    OPEN  bench        14 of 15 items passed    (write_rate)
+    OPEN  gatesim      22 of 24 items passed    (write_rate on both netlists)
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+
+Lock, size, structure, placement, design, grid, crossings, equiv, parasitics, corners, rtl, power,
+macros and routing passed as well. The exceptions audit of the shift mode was still running when this record was
+written. It started at 08:12, after the func and mbist audits, which took 76 minutes each, so the
+top's exceptions, clocks, sdc, constrained, levels, goals and record checks and its verdict line are
+not given here. Its verdict cannot be OPEN in any case, since the drop failure is not listed in the
+pending file of commit d73bc12, and the record check fails as at the slice.
+
+Hold is met in every mode and corner (+5.5 ps). The drop check failed because each slice now draws
+its own run's 220.5 mW. Every earlier drop figure of the top (0.85% in integ2, 0.98% in integ4) came
+from the drop check run alone, which found no slice run under the build's sign-off folder and took
+each slice at 0 W (``"u_slice0" "0.0"`` in its ``ir/VDD.tcl``), so those figures left the slices out.
+The command gave no note of it. The drop at the slices is broken down by layer in the run record
+Power grids of both levels, with a trial grid that reached 2.62% and 2.73% and is not in the flow.
+The new grid's DRC passes at both levels on the windows the deck draws.
+
+
+Project's own checks
+--------------------
+
+The project's checks of commit d73bc12 (its list in ``flow/handoff.mk``) were run on the release
+build from the same clone while the top's sign-off run was still in its last audit, and the netlist
+four-state check of commit 00f3a5d on the same build from the main checkout:
+
+====================================  ==============================================================  ======
+check                                 result                                                          status
+====================================  ==============================================================  ======
+scan shift (make gate-scan)           slice 32 chains of 584 to 585 flops, 785 cycles; top with four  pass
+                                      slices 144 chains of 584 to 1,316 flops, 1,516 cycles
+four-state reset check, RTL           401 cycles, 12 control outputs and 6 qualified payloads known;  pass
+                                      the bad top fails as it must
+four-state reset check, netlists      the same outputs known on both levels' final netlists           pass
+flat timing (make flat-timing)        setup -94.0 ps in func and mbist at the slow corner             fail
+                                      (dram0_wr_ready into u_slice0); hold met in every mode
+                                      (worst +4.1 ps)
+memory paths (make memory-paths)      met at every macro, class, mode and corner                      pass
+clock report, slice                   239.4 ps mean (slow), spread 20.8 ps; 145.4 ps (fast)            pass
+clock report, top                     top's registers 528.4 ps mean (budget 600 ps), spread 26.0 ps;  fail
+                                      slices' registers +37.8 ps (slow) and +31.2 ps (fast) after
+                                      them, against 30 ps
+netlist MBIST run (make gate-mbist)   3,015 cycles on the routed netlists, as on the RTL, with the    pass
+                                      bench's planted stuck and coupling faults reported
+SLVT share, utilization (gate-vt)     slice 10.6%, top 14.6%, block 11.4%; slice 75.4% routed         pass
+====================================  ==============================================================  ======
+
+
+Attempts on what remains
+------------------------
+
+The table gives the attempts on each miss that remains, each with its record, and the best figure.
+The clock report met its limit in run farclock1 (+9.2 and +19.2 ps) on the slice and placement of
+that run, and missed it once both changed. The top's drop has had one attempt judged with the slices'
+power in.
+
+=======================  ============================================================  ================
+miss                     attempts (record)                                             best figure
+=======================  ============================================================  ================
+top setup and flat       fabric inputs through the accept gate and load mux only       -65.6 ps at
+timing                   (fabric_inputs); the clock spine with a tap for each slice    sign-off, -94.0
+                         (top_clock); the post-route ECO (eco); the port buffer band   ps flat (this
+                         (top_m7_crossings); the crossbar registers placed between     run)
+                         their sources and loads (top_long_wires); the slices clocked
+                         by a tree from the taps' midpoint (top_clock)
+clock report of the top  the spine with delay cells at the near slices; the tree from  +37.8 / +31.2
+                         the taps' midpoint on wide wires; the top's root delay set    ps (this run)
+                         from corrected estimates (top_clock)
+write channel            read-ahead of the next burst in the write interface; DONEs    2.46 cycles
+                         on their own path and packs that wait out the stash write;
+                         write data fetched ahead of its command (write_rate)
+top static drop          the grid of the closure work, judged with the slices at 0 W   2.62% / 2.73%
+                         (power_grid); a trial with more VDD straps over the slices    (trial, not in
+                         and wider M8, judged with them at 220 mW (power_grid)         the flow)
+=======================  ============================================================  ================
+
+The top's setup misses are mostly hold delay on the DRAM readies' stubs. The slices' registers come
+31 to 38 ps after the top's, and the tree can add delay at the top's root only within the 600 ps
+budget of its insertion, which its estimate of the slices' branch (83 ps too late at the slow corner
+on wide wires) uses up. The write channel's limit is the write buffer's single read port, which each
+install or writeback reads twice. Coverage and mutants are not measured by the sign-off command while
+the write_rate run fails, and the top's levels check follows the slice's open verdict.
+
+Hand-off
+--------
+
+``make handoff`` built every view of both levels from the same layouts (commit 6c5b3d4, five minutes
+at four threads): GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, and SDC for
+func, mbist and shift. The integration notes (``doc/integration.rst``) list them.
+
+Not run
+-------
+
+The sign-off command's mutants and coverage, which the failing write_rate run stops. DRC runs on the
+windows the command draws (its default seed), not on the whole die.
