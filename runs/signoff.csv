@@ -23,20 +23,23 @@ msc_slice,wire_length_um,824098
 phoebe_msc,bench_hit_latency_cycles,11
 phoebe_msc,bench_lookup_latency_cycles,6
 phoebe_msc,bench_lookups_per_kcycle,2000
-phoebe_msc,bench_mbist_cycles,3015
-phoebe_msc,bench_random_page_lookups_per_kcycle,1715
+phoebe_msc,bench_lookups_per_kcycle_long_round_trip,1798
+phoebe_msc,bench_mbist_cycles,3017
+phoebe_msc,bench_random_page_lookups_per_kcycle,1734
+phoebe_msc,bench_round_trip_cycles_long,50
 phoebe_msc,bench_width_bytes,32
-phoebe_msc,cell_area_um2,18395.3
+phoebe_msc,bench_workload_end_ns,3575
+phoebe_msc,cell_area_um2,16473.4
 phoebe_msc,core_area_um2,195164
 phoebe_msc,die_area_um2,197351
-phoebe_msc,excepted_endpoints,42552
+phoebe_msc,excepted_endpoints,42656
 phoebe_msc,exceptions,10
 phoebe_msc,hit_latency_excess_cycles,-1
-phoebe_msc,hold_slack_ns,-0.016189
+phoebe_msc,hold_slack_ns,0.005493
 phoebe_msc,max_delays_ns,10.709
 phoebe_msc,period_ns,0.709
-phoebe_msc,power_mw,946.219
-phoebe_msc,setup_slack_ns,-0.104065
-phoebe_msc,synth_cells,55498
-phoebe_msc,timed_endpoints,104331
-phoebe_msc,wire_length_um,2.18059e+06
+phoebe_msc,power_mw,966.404
+phoebe_msc,setup_slack_ns,-0.065551
+phoebe_msc,synth_cells,54647
+phoebe_msc,timed_endpoints,104539
+phoebe_msc,wire_length_um,2.10575e+06
