@@ -103,3 +103,6 @@ integ4_slice,msc_slice,f4003a2,32,sign-off slack electrical and ir,83532,10.2,0.
 flat_integ4_func_slow,both,f4003a2,32,flat timing,,-94.0,-96991.1,4.6,,,,,integration.rst
 flat_integ4_func_fast,both,f4003a2,32,flat timing,,0.0,0.0,5.3,,,,,integration.rst
 topir_top_eco,phoebe_msc,ef2010f,32,eco,,-123.3,,2.1,,0,,,power_grid.rst
+topclk1_top_eco,phoebe_msc,fa98b68,32,eco,,-73.0,,4.0,,0,,24376,top_clock.rst
+flat_topclk1_func_slow,both,fa98b68,32,flat timing,,-73.1,-9437.0,17.6,,,,,top_clock.rst
+flat_topclk1_func_fast,both,fa98b68,32,flat timing,,0.0,0.0,2.3,,,,,top_clock.rst

@@ -485,3 +485,138 @@ The top's hold at the DRAM readies still misses at the fast corner, now at a nea
 slices' registers come 30.8 ps after the top's there and the readies carry no pad in the slice. The
 slice's sign-off was not run on the rebuilt slice (commit e5f5fbc), so its DRAM read setup is known only
 from the flow's ECO (+13.7 ps).
+
+Balance on the routed top
+-------------------------
+
+In the release (commit d73bc12, the layouts of run integ4) the clock report of the top failed at both
+corners, and sign-off missed setup by 65.6 ps, worst at the DRAM readies::
+
+    registers count 21047 min 502.5 mean 528.4 max 544.0 skew 41.5 spread 26.0
+    block_pins count 4 min 324.6 mean 326.8 max 329.7 skew 5.1 spread 2.9
+    block_registers count 18691 min 554.2 mean 566.2 max 589.9 skew 35.7 spread 18.2
+    balance 37.8
+    missed: blocks' registers +37.8 ps from the top's, over 30 ps
+
+At the fast corner the top's registers came at 331.7 ps, the slices' pins at 217.5 ps and the slices'
+registers at 362.9 ps (+31.2 ps).
+
+Cause
+~~~~~
+
+The tree stage sets the root's delay from global-route estimates. On the clock tree database of the
+release these read the top's registers 71 ps (slow) and 55 ps (fast) later than the extracted wires
+of the routed top, and the slices' pins 98 ps and 96 ps later. The stage takes 80 ps and 62 ps off the
+top's figure only, so it saw the slices about 100 ps behind the top. The budget check, priced on the
+same estimate, then allowed a single delay cell at the root. Two global routes of the same database
+also gave the top's mean 25 ps apart.
+
+The slices' branch is read late because its wires are 0.16 um wide, and every estimate prices them as
+clock wires of the narrow width. Extraction gives a 95 um step of the branch about 390 ohm and 23 fF,
+where the estimate takes 51 ohm and 0.145 fF a micron. Placement estimates, on which both hold
+repairs run, read the slices' pins 25.5 ps (slow) and 37.7 ps (fast) late and the top's registers
+21.6 ps and 17.3 ps late:
+
+=========================== ========================= ========================= ==================
+figure, slow / fast (ps)    placement estimates       global routes             routed, extracted
+=========================== ========================= ========================= ==================
+top's registers, mean       550.0 / 349.0             599.3 / 387.1             528.4 / 331.7
+slices' pins, mean          352 / 255                 425 / 313                 326.8 / 217.5
+=========================== ========================= ========================= ==================
+
+The routing stage's hold repair therefore padded the slices' inputs for a slice clock about 20 ps
+later against the top's than it is once routed, and with its margin of 10 ps. The readies' pads were
+put in there (``hold78015``, ``hold78016`` and ``hold83905`` to ``hold83907`` on ``dram0_wr_ready``
+are not in the clock tree database). On the routed release top that input met hold at the fast corner
+with 32.9 ps to spare and missed setup at the slow corner by 68.0 ps::
+
+    890.7  input external delay (top's reference register 570.7 + 320.0)
+   1025.9  data arrival time, u_slice0/dram_wr_ready, through six buffers (135 ps)
+    957.9  data required time
+    -68.0  slack (VIOLATED)
+
+Fix
+~~~
+
+The top's routing stage has a script of its own, ``flow/scripts/route_phoebe_msc.tcl``, which runs
+the shared routing steps and then balances the clock on the extracted wires:
+
+1. It measures the mean arrival at the top's registers and at the slices' registers (pin arrival plus
+   the slice's own clock report) at both corners.
+2. It chooses the number of whole delay cells at the root that leaves the worse corner closest, within
+   the 600 ps budget at the slow corner, puts them in front of the root buffer, routes the changed
+   nets again and extracts the layout.
+3. For every slice input that misses setup, it walks the buffers in front of the pin back to the first
+   gate or port and takes out each hold buffer whose worst hold path at the fast corner keeps 5 ps
+   (the ECO stage's margin on extracted wires) without it and without the ones already taken out.
+   Port buffers stay. The changed nets are routed again and the layout is extracted.
+
+The Makefile picks that script for the top as it picks the top's tree and placement scripts. The
+slice's stages and keys are unchanged. In run topclk1 (commit fa98b68) the stage reported::
+
+    routed balance: slow top 528.4 slices 566.2 balance +37.8
+    routed balance: fast top 331.7 slices 362.9 balance +31.2
+    routed balance: 1 delay cells at the root, 36.8 / 19.8 ps each, worse corner 11.4 ps
+    routed balance: slow top 554.0 slices 566.2 balance +12.3
+    routed balance: fast top 346.5 slices 362.9 balance +16.4
+    routed balance: 4788 hold buffers taken out
+
+The new cell added 25.6 ps (slow) and 14.8 ps (fast), less than the existing cell's own delay, because
+it drives the root buffer's short net. At least 4,674 of the 4,788 hold buffers taken out had been put
+in by the routing stage's hold repair (the other 114 are in the clock tree database), most of them on
+the read beats (``dramN_rd_data``) and the readies.
+The detailed routes of the changed nets ended without violations, and the ECO stage found no hold
+end to patch.
+
+Results
+~~~~~~~
+
+=================================== ============================== ==============================
+figure                              release (d73bc12, integ4)      topclk1 (fa98b68)
+=================================== ============================== ==============================
+top's registers, mean, slow / fast  528.4 / 331.7 ps               554.0 / 346.6 ps
+top's register spread, slow / fast  26.0 / 12.4 ps                 26.0 / 12.4 ps
+slices' registers from the top's    +37.8 / +31.2 ps (fails)       +12.3 / +16.4 ps (passes)
+ECO stage, setup after, slow        -68.0 ps, 313 ends             -73.0 ps, 507 ends
+ECO stage, hold after, fast         +4.1 ps                        +4.0 ps
+flat timing, setup, func and mbist  -94.0 ps (dram0_wr_ready)      -73.1 ps (payload to slice 3)
+flat timing, hold, every mode       +4.1 ps                        +2.3 ps
+hold cells in the final DEF         29,250 (integ4 record)         24,376
+equivalence (make equiv-phoebe_msc) exit 0                         exit 0
+=================================== ============================== ==============================
+
+The clock report and flat timing are ``make clock-report-phoebe_msc`` and ``make flat-timing`` on
+each layout. Both the clock report and the ECO report of the release were read again on the seeded
+build of this work and matched the release figures.
+
+No DRAM ready or read beat is among the failing paths of the flow's timing any more. Moving the top's
+registers 25.6 ps later costs the paths from the top into the slices as much, and the crossbar's
+request payload to slice 3 is now the worst class (``u_ingress0.head_entry_q[26]`` to
+``u_slice3/xreq_data[7]``, -73.0 ps, against -46.1 ps on the release layout), followed by the west
+hub's buffers into the egress of port 0 (-48.9 ps). The worst of them takes 550 ps from the west
+ingress register's clock pin to slice 3's pin, through eight BUFx3 and one BUFx6f stage and two gates
+(runs/top_long_wires.rst), and no balance within the limit of 30 ps leaves these paths the 38 ps by
+which the slices used to come late.
+
+Tried and not taken
+~~~~~~~~~~~~~~~~~~~
+
+* Pi models of the slices' branch with the wide wire's resistance and capacitance, set on each net
+  after the placement estimate, read the slices' pins 77 ps early (247 ps against 324.6 ps at the
+  slow corner), since they left the cells a lighter load than the routed wires give. A model that
+  matches was not found in the time, so the flow's hold repair before routing still pads for the
+  estimate and the routed step takes out what extraction shows is not needed.
+* The routing stage with its hold repair moved after detailed routing and the balance, on extracted
+  wires (not committed). The repair found 1,070 ends under its margin of 5 ps and put in 13,047 hold
+  buffers, twice the 6,298 of the repair before routing, and 21,156 nets lost their routes. The run was
+  stopped before they were routed again. In that layout the slices' pins also came 24 ps later than in
+  the release (balance +61.2 / +56.3 ps before the root's cell, +33.9 / +37.2 ps after it), since the
+  branch's routes changed with the rest.
+* Sizing alone (``repair_timing -setup -sequence size``) on the extracted wires of topclk1 changed no
+  cell on the payload paths.
+
+Not run
+~~~~~~~
+
+The sign-off command's clocks group, the memory path report, the gate-level runs, the early check and
+the whole sign-off were not run on topclk1. The slice was not changed.
