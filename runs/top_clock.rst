@@ -601,11 +601,16 @@ which the slices used to come late.
 Tried and not taken
 ~~~~~~~~~~~~~~~~~~~
 
-* Pi models of the slices' branch with the wide wire's resistance and capacitance, set on each net
-  after the placement estimate, read the slices' pins 77 ps early (247 ps against 324.6 ps at the
-  slow corner), since they left the cells a lighter load than the routed wires give. A model that
-  matches was not found in the time, so the flow's hold repair before routing still pads for the
-  estimate and the routed step takes out what extraction shows is not needed.
+* Pi models of the slices' branch with the wide wire's resistance and capacitance (4.1 ohm and
+  0.24 fF a micron), set on each of its nets after the placement estimate (not committed). With a
+  sixth of the capacitance at the driver they read the slices' pins 77 ps early (247 ps against
+  324.6 ps at the slow corner), since they left the cells a lighter load than the routed wires give.
+  With nine tenths at the driver they read them 21 ps (slow) and 13 ps (fast) early. Placement
+  estimates read the top's registers 22 ps and 17 ps late, so a branch estimate that matched on its
+  own would turn the hold repair's error round and leave the slices' inputs about 30 ps short of hold
+  at the fast corner. Both trees' estimates must match before the repair before routing can be
+  trusted at the slices' inputs, so that repair still pads for the estimate and the routed step takes
+  out what extraction shows is not needed.
 * The routing stage with its hold repair moved after detailed routing and the balance, on extracted
   wires (not committed). The repair found 1,070 ends under its margin of 5 ps and put in 13,047 hold
   buffers, twice the 6,298 of the repair before routing, and 21,156 nets lost their routes. The run was
