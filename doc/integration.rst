@@ -20,13 +20,12 @@ along the strip's south edge. Its trunk runs from the west pin to the midpoint o
 pins and splits there, and each half splits again at the midpoint of its pair, so that every pin is
 reached over the same 659 um of wire and the same seven cells and the pins meet at both corners. The
 top's registers, clock gates and predictor macros have a tree of their own from a root at the west pin.
-A slice clocks its own registers about 240 ps behind its pin at the slow corner, so the slices' tree
+A slice clocks its own registers about 255 ps behind its pin at the slow corner, so the slices' tree
 reaches the pins that much before the top's tree reaches the top's registers. The flow reads the slice's
 insertion from the slice's routed database and puts delay cells at the top's root as far as the budget
-below allows, first on estimates when the tree is built and again on the extracted wires once the top
-is routed.
+below allows.
 
-.. list-table:: Clock arrival after routing in run topclk1 (commit fa98b68), with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing in run farclock4 (commit 15bf2f1), with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -38,62 +37,62 @@ is routed.
      - count
    * - top registers
      - slow
-     - 528.0
-     - 554.0
-     - 569.5
+     - 527.8
+     - 557.3
+     - 575.9
      - 21,047
    * - slice registers, from the west pin
      - slow
-     - 554.2
-     - 566.2
-     - 589.9
-     - 4 x 18,691
+     - 573.9
+     - 583.1
+     - 606.7
+     - 4 x 18,463
    * - slice clock pins
      - slow
-     - 324.6
-     - 326.8
-     - 329.7
+     - 326.6
+     - 327.9
+     - 330.0
      - 4
    * - slice registers, from the slice pin
      - slow
-     - 229.6
-     - 239.4
-     - 260.2
-     - 18,691
+     - 247.3
+     - 255.2
+     - 276.7
+     - 18,463
    * - top registers
      - fast
-     - 336.1
-     - 346.6
-     - 358.9
+     - 327.2
+     - 343.7
+     - 353.2
      - 21,047
    * - slice registers, from the west pin
      - fast
-     - 352.0
-     - 362.9
-     - 377.0
-     - 4 x 18,691
+     - 364.9
+     - 374.5
+     - 389.0
+     - 4 x 18,463
    * - slice clock pins
      - fast
-     - 215.7
-     - 217.5
-     - 220.0
+     - 218.0
+     - 219.0
+     - 220.7
      - 4
    * - slice registers, from the slice pin
      - fast
-     - 136.3
-     - 145.4
-     - 157.0
-     - 18,691
+     - 146.9
+     - 155.5
+     - 168.3
+     - 18,463
 
 The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
-west pin to the mean of the top's registers. Run topclk1 meets it with 554.0 ps and 346.6 ps
+west pin to the mean of the top's registers. Run farclock4 meets it with 557.3 ps and 343.7 ps
 (``make clock-report-phoebe_msc``), and the aim of about 300 ps is out of reach. Every slice's pin is
-reached about 327 ps after the west pin at the slow corner, over the 659 um from the west pin to the far
-slice, and a slice adds its own 239 ps, so the slices' registers cannot come much before 566 ps. The
+reached about 328 ps after the west pin at the slow corner, over the 659 um from the west pin to the far
+slice, and a slice adds its own 255 ps, so the slices' registers cannot come much before 580 ps. The
 top's tree takes about 500 ps below its root, most of it below the clock gates. The slices' registers
-come 12.3 ps after the top's at the slow corner and 16.4 ps after at the fast corner, within the limit
-of 30 ps. The top's registers lie up to 26.0 ps from their mean at the slow corner and 12.4 ps at the
-fast corner. ``make clock-report-LEVEL`` gives these figures for each
+come 25.8 ps after the top's at the slow corner and 30.8 ps after at the fast corner, 0.8 ps over the
+limit of 30 ps. The top's registers lie up to 29.6 ps from their mean at the slow corner and 16.4 ps at
+the fast corner. ``make clock-report-LEVEL`` gives these figures for each
 routed level and fails when a register lies more than 5% of the period from the mean, when the top's
 mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from the
 top's. Its spread counts every register of the level. Sign-off's window at the port registers counts

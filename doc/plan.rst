@@ -599,9 +599,8 @@ along the strip's south edge. Its trunk runs from the west pin to the midpoint o
 splits there, and each half splits again at the midpoint of its pair, so that every slice's pin is
 reached over the same wire and the same seven cells and the pins meet at both corners. The top's
 registers, clock gates and predictor macros have a tree of their own from a root at the west pin. The
-top's delay cells at the root are set when the tree is built and again once the top is routed, on the
-extracted wires, and the slices' registers then come 12 to 16 ps after the top's (run record Top clock
-structure and routed timing, Balance on the routed top).
+slices' registers then come 26 to 31 ps after the top's, with two delay cells at the top's root (run record Top clock
+structure and routed timing, Slices clocked together).
 
 =====================  ===================  ==============================
 level                  signal layers        supply
@@ -725,8 +724,7 @@ global_route    trial global route of the placed level for its congestion report
 clock_tree      clock tree on the placed level, then setup and hold repair against the tree's
                 mean arrival
 route           global route, setup and hold repair on the global routes, antennas, detailed
-                route, fill and extraction. The top's stage then balances the clock on the
-                extracted wires and takes out hold buffers that the slices' inputs do not need
+                route, fill and extraction
 eco             repair of what extraction shows on the routed layout, incremental reroute, the
                 final DEF, netlist and SPEF
 ==============  ===========================================================================
@@ -893,7 +891,7 @@ about 11.9 ms.
      - 3,015 on the RTL and on the routed netlists (run record Sign-off at RTL freeze)
    * - clock insertion delay, slow corner
      - 300 ps
-     - 554.0 ps to the top's registers, 239.4 ps inside a slice (run topclk1, commit fa98b68)
+     - 557.3 ps to the top's registers, 255.2 ps inside a slice (run farclock4, commit 15bf2f1)
    * - SLVT share of cells
      - under 35%
      - 13.0% in a slice and 13.8% at the top, routed (run record Sign-off at RTL freeze)

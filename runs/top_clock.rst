@@ -619,12 +619,6 @@ Tried and not taken
   branch's routes changed with the rest.
 * Sizing alone (``repair_timing -setup -sequence size``) on the extracted wires of topclk1 changed no
   cell on the payload paths.
-* One delay cell in front of slice 3's clock pin alone, on a copy of topclk1 (not committed). The
-  slices' registers came +19.7 / +20.8 ps from the top's, the payload to slice 3 improved to -44.3 ps,
-  the worst path became the west hub into the egress of port 0 (-48.9 ps) and 268 ends missed setup.
-  Slice 3's read beats then missed hold by 14.0 ps at the fast corner, since their pads had already been
-  taken out, so in the flow the cell would have to come before the pads are judged. It skews one slice
-  against the plan's balanced tree and was left for a decision.
 
 Not run
 ~~~~~~~
