@@ -56,8 +56,7 @@ script_detail_place = $(call level_script,detail_place,$(1))
 script_global_route = flow/scripts/global_route.tcl
 # the top builds its own clock structure around the slices' pins
 script_clock_tree = $(if $(wildcard flow/scripts/clock_tree_$(1).tcl),flow/scripts/clock_tree_$(1).tcl,flow/scripts/clock_tree.tcl)
-# the top balances its clock on the routed layout after the shared route steps
-script_route = $(call level_script,route,$(1))
+script_route = flow/scripts/route.tcl
 script_eco = flow/scripts/eco.tcl
 script_views = flow/scripts/views.tcl
 
@@ -80,7 +79,7 @@ KEY_$(1)_scan_stitch := $$(call digest,$$(script_scan_stitch),$$(KEY_$(1)_global
 KEY_$(1)_detail_place := $$(call digest,$$(call script_detail_place,$(1)),$$(KEY_$(1)_scan_stitch))
 KEY_$(1)_global_route := $$(call digest,$$(script_global_route),$$(KEY_$(1)_detail_place))
 KEY_$(1)_clock_tree := $$(call digest,$$(call script_clock_tree,$(1)),$$(KEY_$(1)_detail_place))
-KEY_$(1)_route := $$(call digest,$$(sort flow/scripts/route.tcl $$(call script_route,$(1))),$$(KEY_$(1)_clock_tree))
+KEY_$(1)_route := $$(call digest,$$(script_route),$$(KEY_$(1)_clock_tree))
 KEY_$(1)_eco := $$(call digest,$$(script_eco),$$(KEY_$(1)_route))
 KEY_$(1)_views := $$(call digest,$$(script_views) flow/sdc/$(1).sdc,$$(KEY_$(1)_$$(VIEW_STAGE)) $$(VIEW_STAGE))
 
@@ -116,7 +115,7 @@ $(foreach level,$(LEVELS),\
 	$(eval $(call stage_rule,$(level),detail_place,$(BUILD)/$(level)/scan_stitch.odb,$(call script_detail_place,$(level))))\
 	$(eval $(call stage_rule,$(level),global_route,$(BUILD)/$(level)/detail_place.odb,flow/scripts/global_route.tcl))\
 	$(eval $(call stage_rule,$(level),clock_tree,$(BUILD)/$(level)/detail_place.odb,$(call script_clock_tree,$(level))))\
-	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,$(call script_route,$(level))))\
+	$(eval $(call stage_rule,$(level),route,$(BUILD)/$(level)/clock_tree.odb,flow/scripts/route.tcl))\
 	$(eval $(call stage_rule,$(level),eco,$(BUILD)/$(level)/route.odb,flow/scripts/eco.tcl)))
 
 export SIGNOFF_MODE = flow
