@@ -106,3 +106,4 @@ topir_top_eco,phoebe_msc,ef2010f,32,eco,,-123.3,,2.1,,0,,,power_grid.rst
 topclk1_top_eco,phoebe_msc,fa98b68,32,eco,,-73.0,,4.0,,0,,24376,top_clock.rst
 flat_topclk1_func_slow,both,fa98b68,32,flat timing,,-73.1,-9437.0,17.6,,,,,top_clock.rst
 flat_topclk1_func_fast,both,fa98b68,32,flat timing,,0.0,0.0,2.3,,,,,top_clock.rst
+topclk1_top_signoff,phoebe_msc,fa98b68,32,sign-off slack electrical,,-83.5,-6463.0,-17.5,,0,,24376,top_clock.rst

@@ -499,23 +499,20 @@ corners, and sign-off missed setup by 65.6 ps, worst at the DRAM readies::
     missed: blocks' registers +37.8 ps from the top's, over 30 ps
 
 At the fast corner the top's registers came at 331.7 ps, the slices' pins at 217.5 ps and the slices'
-registers at 362.9 ps (+31.2 ps).
+registers at 362.9 ps (+31.2 ps). Run topclk1 moved the balance onto the routed layout. It met the
+clock report but made sign-off worse, because sign-off reads the slices' branch differently from the
+flow's extraction, and it was taken back.
 
-Cause
-~~~~~
+Estimates of the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree stage sets the root's delay from global-route estimates. On the clock tree database of the
-release these read the top's registers 71 ps (slow) and 55 ps (fast) later than the extracted wires
+release these read the top's registers 71 ps (slow) and 55 ps (fast) later than the flow's extraction
 of the routed top, and the slices' pins 98 ps and 96 ps later. The stage takes 80 ps and 62 ps off the
-top's figure only, so it saw the slices about 100 ps behind the top. The budget check, priced on the
-same estimate, then allowed a single delay cell at the root. Two global routes of the same database
-also gave the top's mean 25 ps apart.
-
-The slices' branch is read late because its wires are 0.16 um wide, and every estimate prices them as
-clock wires of the narrow width. Extraction gives a 95 um step of the branch about 390 ohm and 23 fF,
-where the estimate takes 51 ohm and 0.145 fF a micron. Placement estimates, on which both hold
-repairs run, read the slices' pins 25.5 ps (slow) and 37.7 ps (fast) late and the top's registers
-21.6 ps and 17.3 ps late:
+top's figure only, so it saw the slices about 100 ps behind the top, and the budget check, priced on the
+same estimate, allowed a single delay cell at the root. Two global routes of the same database gave the
+top's mean 25 ps apart. Placement estimates, on which both hold repairs run, read the slices' pins
+25.5 ps and 37.7 ps late and the top's registers 21.6 ps and 17.3 ps late:
 
 =========================== ========================= ========================= ==================
 figure, slow / fast (ps)    placement estimates       global routes             routed, extracted
@@ -524,35 +521,20 @@ top's registers, mean       550.0 / 349.0             599.3 / 387.1             
 slices' pins, mean          352 / 255                 425 / 313                 326.8 / 217.5
 =========================== ========================= ========================= ==================
 
-The routing stage's hold repair therefore padded the slices' inputs for a slice clock about 20 ps
-later against the top's than it is once routed, and with its margin of 10 ps. The readies' pads were
-put in there (``hold78015``, ``hold78016`` and ``hold83905`` to ``hold83907`` on ``dram0_wr_ready``
-are not in the clock tree database). On the routed release top that input met hold at the fast corner
-with 32.9 ps to spare and missed setup at the slow corner by 68.0 ps::
+The readies' hold buffers were put in by the routing stage's hold repair (``hold78015``, ``hold78016``
+and ``hold83905`` to ``hold83907`` on ``dram0_wr_ready`` are not in the clock tree database). On the
+flow's extraction of the routed release top that input met hold at the fast corner with 32.9 ps to
+spare and missed setup at the slow corner by 68.0 ps.
 
-    890.7  input external delay (top's reference register 570.7 + 320.0)
-   1025.9  data arrival time, u_slice0/dram_wr_ready, through six buffers (135 ps)
-    957.9  data required time
-    -68.0  slack (VIOLATED)
+Run topclk1
+~~~~~~~~~~~
 
-Fix
-~~~
-
-The top's routing stage has a script of its own, ``flow/scripts/route_phoebe_msc.tcl``, which runs
-the shared routing steps and then balances the clock on the extracted wires:
-
-1. It measures the mean arrival at the top's registers and at the slices' registers (pin arrival plus
-   the slice's own clock report) at both corners.
-2. It chooses the number of whole delay cells at the root that leaves the worse corner closest, within
-   the 600 ps budget at the slow corner, puts them in front of the root buffer, routes the changed
-   nets again and extracts the layout.
-3. For every slice input that misses setup, it walks the buffers in front of the pin back to the first
-   gate or port and takes out each hold buffer whose worst hold path at the fast corner keeps 5 ps
-   (the ECO stage's margin on extracted wires) without it and without the ones already taken out.
-   Port buffers stay. The changed nets are routed again and the layout is extracted.
-
-The Makefile picks that script for the top as it picks the top's tree and placement scripts. The
-slice's stages and keys are unchanged. In run topclk1 (commit fa98b68) the stage reported::
+Run topclk1 (commit fa98b68) gave the top a routing script of its own that ran the shared routing
+steps and then balanced the clock on the flow's extraction. It measured the mean arrival at the top's
+registers and at the slices' registers at both corners, put the number of whole delay cells at the root
+that left the worse corner closest within the 600 ps budget, and routed the changed nets again. It then
+walked the buffers in front of every slice input that missed setup and took out each hold buffer whose
+worst hold path at the fast corner kept 5 ps without it::
 
     routed balance: slow top 528.4 slices 566.2 balance +37.8
     routed balance: fast top 331.7 slices 362.9 balance +31.2
@@ -561,67 +543,99 @@ slice's stages and keys are unchanged. In run topclk1 (commit fa98b68) the stage
     routed balance: fast top 346.5 slices 362.9 balance +16.4
     routed balance: 4788 hold buffers taken out
 
-The new cell added 25.6 ps (slow) and 14.8 ps (fast), less than the existing cell's own delay, because
-it drives the root buffer's short net. At least 4,674 of the 4,788 hold buffers taken out had been put
-in by the routing stage's hold repair (the other 114 are in the clock tree database), most of them on
-the read beats (``dramN_rd_data``) and the readies.
-The detailed routes of the changed nets ended without violations, and the ECO stage found no hold
-end to patch.
+At least 4,674 of the 4,788 hold buffers had been put in by the routing stage's hold repair, most of
+them on the read beats (``dramN_rd_data``) and the readies. The changed nets routed without violations.
+Sign-off (``--only slack,electrical``, nine minutes) then read::
 
-Results
-~~~~~~~
+    PASS  electrical   19 of 19 items passed
+    OPEN  slack        58 of 63 items passed
+            fail setup/func/SS: -0.08348 ns, u_ingress0.head_entry_q[26]$_DFFE_PP_/QN to
+                 u_slice3/xreq_data[7]; 366 of 25353 endpoints miss, by 6.463 ns in all
+            fail hold/func/FF: -0.017477 ns, dram1_rd_data[173] to u_slice1/dram_rd_data[173];
+                 1069 of 25352 endpoints miss, by 9.151 ns in all
 
 =================================== ============================== ==============================
 figure                              release (d73bc12, integ4)      topclk1 (fa98b68)
 =================================== ============================== ==============================
 top's registers, mean, slow / fast  528.4 / 331.7 ps               554.0 / 346.6 ps
-top's register spread, slow / fast  26.0 / 12.4 ps                 26.0 / 12.4 ps
 slices' registers from the top's    +37.8 / +31.2 ps (fails)       +12.3 / +16.4 ps (passes)
 ECO stage, setup after, slow        -68.0 ps, 313 ends             -73.0 ps, 507 ends
 ECO stage, hold after, fast         +4.1 ps                        +4.0 ps
 flat timing, setup, func and mbist  -94.0 ps (dram0_wr_ready)      -73.1 ps (payload to slice 3)
 flat timing, hold, every mode       +4.1 ps                        +2.3 ps
+sign-off setup, func and mbist, SS  -65.6 ps, 163 ends, 2.19 ns    -83.5 ps, 366 ends, 6.46 ns
+sign-off hold, FF, every mode       +5.5 ps                        -17.5 ps, 1069 ends, 9.15 ns
+sign-off electrical                 19 of 19                       19 of 19
 hold cells in the final DEF         29,250 (integ4 record)         24,376
+memory paths (make memory-paths)    met                            met
 equivalence (make equiv-phoebe_msc) exit 0                         exit 0
 =================================== ============================== ==============================
 
-The clock report and flat timing are ``make clock-report-phoebe_msc`` and ``make flat-timing`` on
-each layout. Both the clock report and the ECO report of the release were read again on the seeded
-build of this work and matched the release figures.
+The clock report, flat timing, the memory paths and equivalence are the project's make targets on each
+layout. The release's clock report and ECO report were read again on the seeded build of this work and
+matched the release figures.
 
-No DRAM ready or read beat is among the failing paths of the flow's timing any more. Moving the top's
-registers 25.6 ps later costs the paths from the top into the slices as much, and the crossbar's
-request payload to slice 3 is now the worst class (``u_ingress0.head_entry_q[26]`` to
-``u_slice3/xreq_data[7]``, -73.0 ps, against -46.1 ps on the release layout), followed by the west
-hub's buffers into the egress of port 0 (-48.9 ps). The worst of them takes 550 ps from the west
-ingress register's clock pin to slice 3's pin, through eight BUFx3 and one BUFx6f stage and two gates
-(runs/top_long_wires.rst), and no balance within the limit of 30 ps leaves these paths the 38 ps by
-which the slices used to come late.
+Sign-off reads the slices' branch as narrow wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch to the slices is routed with the non-default rule ``clock_spine`` (0.16 um wide on M6 and M7),
+and the DEF carries the rule on each of its nets. The flow's extraction honours the width and sign-off's
+own extraction does not. One 92 um step of the branch, in the flow's ``final.spef`` and in sign-off's
+``SS.spef`` and ``FF.spef`` of the same layout:
+
+=================================================  ====================  ====================
+net                                                flow (ohm, fF)        sign-off (ohm, fF)
+=================================================  ====================  ====================
+``clk_spine_u_slice0_u_slice1_u_slice2_u_slice3_1`` 393.0, 25.4          1,286.3, 13.5
+``clk_spine_u_slice0_u_slice1_2`` (a split)        766.3, 53.5           2,647.0, 29.0
+=================================================  ====================  ====================
+
+Sign-off's figures are those of minimum-width wires. The slices' pins therefore come 13.7 ps later in
+sign-off's timing at the slow corner (``u_slice3/clk`` early, 322.8 ps against 309.1 ps) and 37.1 ps later
+at the fast corner (``u_slice1/clk`` late, 265.4 ps against 228.3 ps) than in the flow's. Placement
+estimates also price the branch as narrow wires, so the routing stage's hold repair had padded the
+slices' inputs for about the clock that sign-off sees, and the pads that topclk1 took out on the flow's
+extraction were needed at sign-off. The clock report, the flat timing and the ECO stage read the flow's
+extraction, so none of them showed this.
+
+Timed with sign-off's parasitics in the flow's timer, the topclk1 layout gave the readies setup
+-37.8 ps (``dramN_cmd_ready``) and -17.5 ps (``dramN_wr_ready``) together with hold -16.6 ps and
+-20.4 ps, and the read beats setup +48.9 ps with hold -21.2 ps. The release layout meets hold and misses
+setup at the readies by 65.6 ps at sign-off. As sign-off reads the clock, no hold buffer count closes the
+readies: the slices' registers would have to come earlier against the top's at the fast corner, and a
+delay cell at the root costs the crossbar's paths into the slices 25.6 ps at the slow corner for 14.8 ps
+at the fast one.
+
+The flow change of run topclk1 was therefore taken back (commits 5695fa9 and f471c19), and the build
+was made again at the branch's head, which repeated the release layout.
 
 Tried and not taken
 ~~~~~~~~~~~~~~~~~~~
 
-* Pi models of the slices' branch with the wide wire's resistance and capacitance (4.1 ohm and
-  0.24 fF a micron), set on each of its nets after the placement estimate (not committed). With a
-  sixth of the capacitance at the driver they read the slices' pins 77 ps early (247 ps against
-  324.6 ps at the slow corner), since they left the cells a lighter load than the routed wires give.
-  With nine tenths at the driver they read them 21 ps (slow) and 13 ps (fast) early. Placement
-  estimates read the top's registers 22 ps and 17 ps late, so a branch estimate that matched on its
-  own would turn the hold repair's error round and leave the slices' inputs about 30 ps short of hold
-  at the fast corner. Both trees' estimates must match before the repair before routing can be
-  trusted at the slices' inputs, so that repair still pads for the estimate and the routed step takes
-  out what extraction shows is not needed.
+* Pi models of the slices' branch with the wide wire's resistance and capacitance (4.1 ohm and 0.24 fF a
+  micron), set on each of its nets after the placement estimate. With a sixth of the capacitance at the
+  driver they read the slices' pins 77 ps early (247 ps against 324.6 ps at the slow corner), and with
+  nine tenths 21 ps (slow) and 13 ps (fast) early. Narrow-wire models set on the extracted top did not
+  bring the flow's arrivals to sign-off's either (285.6 ps against 322.8 ps at the slow corner).
 * The routing stage with its hold repair moved after detailed routing and the balance, on extracted
-  wires (not committed). The repair found 1,070 ends under its margin of 5 ps and put in 13,047 hold
-  buffers, twice the 6,298 of the repair before routing, and 21,156 nets lost their routes. The run was
-  stopped before they were routed again. In that layout the slices' pins also came 24 ps later than in
-  the release (balance +61.2 / +56.3 ps before the root's cell, +33.9 / +37.2 ps after it), since the
-  branch's routes changed with the rest.
+  wires. The repair found 1,070 ends under its margin of 5 ps and put in 13,047 hold buffers, twice the
+  6,298 of the repair before routing, and 21,156 nets lost their routes. The run was stopped before
+  they were routed again. In that layout the slices' pins also came 24 ps later than in the release
+  (balance +61.2 / +56.3 ps before the root's cell), since the branch's routes changed with the rest.
 * Sizing alone (``repair_timing -setup -sequence size``) on the extracted wires of topclk1 changed no
   cell on the payload paths.
+* One delay cell in front of slice 3's clock pin alone, on a copy of topclk1. The payload to slice 3
+  improved to -44.3 ps and the worst path became the west hub into the egress of port 0 (-48.9 ps), but
+  slice 3's read beats missed hold by 14.0 ps in the flow's own timing.
 
-Not run
-~~~~~~~
+Open
+~~~~
 
-The sign-off command's clocks group, the memory path report, the gate-level runs, the early check and
-the whole sign-off were not run on topclk1. The slice was not changed.
+The flow and sign-off must read the slices' branch alike before any balance set in the flow holds at
+sign-off. Either the branch is drawn at the default width, and is then mostly wire as sign-off reads it
+today, or sign-off's extraction of non-default-width wires is listed as a fault of the command with the
+figures above. Under sign-off's reading the readies need the slices' registers earlier against the
+top's at the fast corner than the present branch gives. The crossbar's payload from the west ingress
+to slice 3 (550 ps from the register's clock pin, eight BUFx3 and one BUFx6f stage) leaves no setup for
+a later top. The sign-off command's clocks group, the gate-level runs and the whole sign-off were not
+run on topclk1.
