@@ -583,12 +583,12 @@ and the DEF carries the rule on each of its nets. The flow's extraction honours 
 own extraction does not. One 92 um step of the branch, in the flow's ``final.spef`` and in sign-off's
 ``SS.spef`` and ``FF.spef`` of the same layout:
 
-=================================================  ====================  ====================
-net                                                flow (ohm, fF)        sign-off (ohm, fF)
-=================================================  ====================  ====================
-``clk_spine_u_slice0_u_slice1_u_slice2_u_slice3_1`` 393.0, 25.4          1,286.3, 13.5
-``clk_spine_u_slice0_u_slice1_2`` (a split)        766.3, 53.5           2,647.0, 29.0
-=================================================  ====================  ====================
+====================================================  ====================  ====================
+net                                                   flow (ohm, fF)        sign-off (ohm, fF)
+====================================================  ====================  ====================
+``clk_spine_u_slice0_u_slice1_u_slice2_u_slice3_1``   393.0, 25.4           1,286.3, 13.5
+``clk_spine_u_slice0_u_slice1_2`` (a split)           766.3, 53.5           2,647.0, 29.0
+====================================================  ====================  ====================
 
 Sign-off's figures are those of minimum-width wires. The slices' pins therefore come 13.7 ps later in
 sign-off's timing at the slow corner (``u_slice3/clk`` early, 322.8 ps against 309.1 ps) and 37.1 ps later
