@@ -107,3 +107,4 @@ topclk1_top_eco,phoebe_msc,fa98b68,32,eco,,-73.0,,4.0,,0,,24376,top_clock.rst
 flat_topclk1_func_slow,both,fa98b68,32,flat timing,,-73.1,-9437.0,17.6,,,,,top_clock.rst
 flat_topclk1_func_fast,both,fa98b68,32,flat timing,,0.0,0.0,2.3,,,,,top_clock.rst
 topclk1_top_signoff,phoebe_msc,fa98b68,32,sign-off slack electrical,,-83.5,-6463.0,-17.5,,0,,24376,top_clock.rst
+topclk2_top_signoff,phoebe_msc,d73bc12,32,sign-off slack electrical (trial with a narrow clock branch),,-57.4,-6951.0,0.2,,0,,29514,top_clock.rst

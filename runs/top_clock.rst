@@ -628,14 +628,49 @@ Tried and not taken
   improved to -44.3 ps and the worst path became the west hub into the egress of port 0 (-48.9 ps), but
   slice 3's read beats missed hold by 14.0 ps in the flow's own timing.
 
+Branch at the default width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run topclk2 is the release with the branch's rule narrowed to the layers' default width on M6 and M7,
+its spacing kept (one line of the tree script, not committed; built in a separate build folder from
+the release's placed top, so route and ECO are the release's steps). The two extractions then agree on
+the branch (1,318.5 ohm and 14.4 fF in the flow, 1,325.6 ohm and 13.7 fF at sign-off, on the same 92 um
+step), and the clock report shows what sign-off sees::
+
+    slow  registers mean 524.7  block_pins mean 328.4  block_registers mean 567.8  balance 43.1
+    fast  registers mean 329.2  block_pins mean 235.1  block_registers mean 380.5  balance 51.3
+
+The tree stage again put one delay cell at the root. Sign-off (``--only slack,electrical``)::
+
+    PASS  electrical   19 of 19 items passed
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.057375 ns, dram2_cmd_ready to u_slice2/dram_cmd_ready;
+                 703 of 25353 endpoints miss, by 6.951 ns in all
+    figures: setup_slack_ns=-0.057375 hold_slack_ns=0.000204
+
+=================================== ============================== ==============================
+figure                              release (d73bc12, integ4)      topclk2 (trial)
+=================================== ============================== ==============================
+slices' registers from the top's    +37.8 / +31.2 ps               +43.1 / +51.3 ps
+top's registers, mean, slow / fast  528.4 / 331.7 ps               524.7 / 329.2 ps
+ECO stage, setup after, slow        -68.0 ps, 313 ends             -59.8 ps, 807 ends
+sign-off setup, func and mbist, SS  -65.6 ps, 163 ends, 2.19 ns    -57.4 ps, 703 ends, 6.95 ns
+sign-off hold, worst               +5.5 ps                        +0.2 ps
+hold cells in the final DEF         29,250 (integ4 record)         29,514
+=================================== ============================== ==============================
+
+With the flow reading the branch as sign-off does, the slices' registers come 43 ps (slow) and 51 ps
+(fast) after the top's, and the worst path is still a DRAM ready. The narrow branch is not taken
+either: it fails the clock report by more, and its total of failing setup is three times the release's.
+
 Open
 ~~~~
 
 The flow and sign-off must read the slices' branch alike before any balance set in the flow holds at
-sign-off. Either the branch is drawn at the default width, and is then mostly wire as sign-off reads it
-today, or sign-off's extraction of non-default-width wires is listed as a fault of the command with the
-figures above. Under sign-off's reading the readies need the slices' registers earlier against the
+sign-off. Either the branch is drawn at the default width, as in run topclk2, whose clock report then
+gives sign-off's view (+43.1 / +51.3 ps), or sign-off's extraction of non-default-width wires is listed
+as a fault of the command with the figures above. Under sign-off's reading the readies need the slices' registers earlier against the
 top's at the fast corner than the present branch gives. The crossbar's payload from the west ingress
 to slice 3 (550 ps from the register's clock pin, eight BUFx3 and one BUFx6f stage) leaves no setup for
-a later top. The sign-off command's clocks group, the gate-level runs and the whole sign-off were not
-run on topclk1.
+a later top. The sign-off command's clocks group, the gate-level runs and the whole sign-off were not run on
+topclk1 or topclk2, nor flat timing and the memory paths on topclk2.
