@@ -24,16 +24,11 @@ module msc_crq
   input  logic [3:0]            stash_enc,
 
   output logic                  cmd_valid,
+  output logic                  cmd_write,
   output logic [SET_BITS-1:0]   cmd_set,
-  output logic [5:0]            cmd_side,
+  output logic [6:0]            cmd_side,
   input  logic                  cmd_space,
-
-  output logic                  wr_valid,
-  output logic                  wr_burst,
-  output logic                  wr_zero,
-  output logic [5:0]            wr_entry,
-  output logic [SET_BITS-1:0]   wr_set,
-  input  logic [4:0]            wr_count,
+  input  logic [3:0]            wr_count,
   input  logic                  sweep_req,
   input  logic [SET_BITS-1:0]   sweep_set,
   output logic                  sweep_grant,
@@ -99,7 +94,7 @@ module msc_crq
 
   // the response path holds four waiting responses and the output register
   localparam int RSP_ROOM = 5;
-  localparam int WRITE_ROOM = 16;
+  localparam int WRITE_ROOM = 8;
   localparam int VICTIM_DEPTH = 8;
   localparam int VICTIM_BITS = $clog2(VICTIM_DEPTH);
 
@@ -118,9 +113,11 @@ module msc_crq
   localparam logic [3:0] ST_WR_PACK0  = 4'd6;
   localparam logic [3:0] ST_WR_PACK1  = 4'd7;
   localparam logic [3:0] ST_WR_PBUSY  = 4'd8;
-  localparam logic [3:0] ST_WR_DRAIN  = 4'd9;
-  localparam logic [3:0] ST_WR_DONE   = 4'd10;
-  localparam logic [3:0] ST_WR_LEAVE  = 4'd11;
+  localparam logic [3:0] ST_WR_WRITE0 = 4'd9;
+  localparam logic [3:0] ST_WR_WRITE1 = 4'd10;
+  localparam logic [3:0] ST_WR_DRAIN  = 4'd11;
+  localparam logic [3:0] ST_WR_DONE   = 4'd12;
+  localparam logic [3:0] ST_WR_LEAVE  = 4'd13;
 
   // operations on the return buffer read port
   localparam logic [2:0] OP_NONE   = 3'd0;
@@ -233,21 +230,38 @@ module msc_crq
   logic                cmd_any;
   logic                cmd_upper;
   logic [1:0][N-1:0]   cmd_choice;
+  logic [1:0]          cmd_choice_write;
   logic [1:0]          cmd_choice_slot;
   logic [1:0][SET_BITS-1:0] cmd_choice_set;
   logic [1:0][4:0]     cmd_choice_entry;
+  logic [N-1:0]        cmd_is_write;
   logic [N-1:0]        cmd_use_bai;
   logic [N-1:0]        cmd_slot;
+  logic                write_room_q;
+  logic                cmd_sel_write;
   logic                cmd_sel_slot;
   logic [SET_BITS-1:0] cmd_sel_set;
   logic [4:0]          cmd_sel_entry;
 
+  // counted one cycle late, so it leaves room for a write granted in the cycle between
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_room_q <= 1'b0;
+    end else begin
+      write_room_q <= (5'(wr_count) + 5'd2) <= 5'(WRITE_ROOM);
+    end
+  end
+
   for (genvar e = 0; e < N; e++) begin : g_cmd
     logic reading;
-    assign reading        = (state_q[e] == ST_LK_READ) || (state_q[e] == ST_WR_READ0) || (state_q[e] == ST_WR_READ1);
-    assign cmd_req[e]     = reading && depend_clear_q[e] && cmd_space;
-    assign cmd_use_bai[e] = (state_q[e] == ST_LK_READ) ? (probe_q[e] ^ pred_q[e]) : (state_q[e] == ST_WR_READ1);
-    assign cmd_slot[e]    = (state_q[e] == ST_LK_READ) ? probe_q[e] : (state_q[e] == ST_WR_READ1);
+    assign reading         = (state_q[e] == ST_LK_READ) || (state_q[e] == ST_WR_READ0) || (state_q[e] == ST_WR_READ1);
+    assign cmd_is_write[e] = (state_q[e] == ST_WR_WRITE0) || (state_q[e] == ST_WR_WRITE1);
+    assign cmd_req[e]      = (reading && depend_clear_q[e] && cmd_space) || (cmd_is_write[e] && write_room_q);
+    assign cmd_use_bai[e]  = (state_q[e] == ST_LK_READ)   ? (probe_q[e] ^ pred_q[e]) :
+                             (state_q[e] == ST_WR_READ1)  ? 1'b1 :
+                             (state_q[e] == ST_WR_WRITE0) ? fits_q[e] :
+                             (state_q[e] == ST_WR_WRITE1) ? !fits_q[e] : 1'b0;
+    assign cmd_slot[e]     = (state_q[e] == ST_LK_READ) ? probe_q[e] : ((state_q[e] == ST_WR_READ1) || (state_q[e] == ST_WR_WRITE1));
   end
 
   msc_slice_arb #(.N(N)) u_cmd_arb (
@@ -265,10 +279,12 @@ module msc_crq
   // the command is selected by both candidate grants and chosen at the end
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      cmd_choice_write[k] = 1'b0;
       cmd_choice_slot[k]  = 1'b0;
       cmd_choice_set[k]   = '0;
       cmd_choice_entry[k] = '0;
       for (int e = 0; e < N; e++) begin
+        cmd_choice_write[k] = cmd_choice_write[k] | (cmd_choice[k][e] & cmd_is_write[e]);
         cmd_choice_slot[k]  = cmd_choice_slot[k] | (cmd_choice[k][e] & cmd_slot[e]);
         cmd_choice_set[k]   = cmd_choice_set[k] | ({SET_BITS{cmd_choice[k][e]}} & {addr_q[e][29:8], cmd_use_bai[e] ? addr_q[e][30] : addr_q[e][0]});
         cmd_choice_entry[k] = cmd_choice_entry[k] | ({5{cmd_choice[k][e]}} & 5'(e));
@@ -276,13 +292,17 @@ module msc_crq
     end
   end
 
+  assign cmd_sel_write = cmd_choice_write[cmd_upper];
   assign cmd_sel_slot  = cmd_choice_slot[cmd_upper];
   assign cmd_sel_set   = cmd_choice_set[cmd_upper];
   assign cmd_sel_entry = cmd_choice_entry[cmd_upper];
 
-  assign cmd_valid = cmd_any;
-  assign cmd_set   = cmd_sel_set;
-  assign cmd_side  = {cmd_sel_entry, cmd_sel_slot};
+  // the sweep takes command cycles that no entry wants
+  assign sweep_grant = sweep_req && !cmd_any && write_room_q;
+  assign cmd_valid   = cmd_any || sweep_grant;
+  assign cmd_write   = cmd_any ? cmd_sel_write : 1'b1;
+  assign cmd_set     = cmd_any ? cmd_sel_set : sweep_set;
+  assign cmd_side    = cmd_any ? {1'b0, cmd_sel_entry, cmd_sel_slot} : 7'b100_0000;
 
   // completed bursts wait here while the response path is full
   logic [5:0] burst_fifo_q [64];
@@ -348,7 +368,7 @@ module msc_crq
     assign pack_req[e] = ((state_q[e] == ST_WR_PACK0) || (state_q[e] == ST_WR_PACK1)) && !picked;
   end
 
-  assign pick_ready  = pack_room && write_room_q && (pick_other_q || pack_space);
+  assign pick_ready  = pack_room && (pick_other_q || pack_space);
   // below W = 64 the decompressor takes a line over two cycles with its inputs held, so every
   // operation that ends in a response is issued twice in a row and only the second copy counts.
   localparam bit REPEAT = W != 64;
@@ -669,7 +689,6 @@ module msc_crq
   // stage 3: results of the tag check and the packer
   logic [4:0]           s3_entry;
   logic                 s3_slot;
-  logic [SET_BITS-1:0]  s3_set;
   logic                 s3_other;
   logic                 s3_first;
   logic                 s3_second;
@@ -701,7 +720,6 @@ module msc_crq
   always_ff @(posedge clk) begin
     s3_entry     <= s2_entry;
     s3_slot      <= s2_slot;
-    s3_set       <= pk_set_q;
     s3_other     <= s2_other;
     s3_first     <= s2_first;
     s3_second    <= probe_q[s2_entry];
@@ -743,49 +761,6 @@ module msc_crq
   assign new_victims      = pk_write ? (pk_victim_valid & pk_victim_dirty) : 2'b00;
   assign new_victim_count = 2'(new_victims[0]) + 2'(new_victims[1]);
   assign pk_waddr         = {s3_entry, s3_other};
-
-  // A pack that writes its burst hands its write to the write interface a cycle later, in the cycle
-  // the burst is on the write buffer's write data, so writes enter in the order of their packs. The
-  // sweep's zero bursts take the cycles in which no pack is picked or in the stages.
-  logic                push_q;
-  logic [5:0]          push_entry_q;
-  logic [SET_BITS-1:0] push_set_q;
-  logic                write_room_q;
-  logic                sweep_clear;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_q <= 1'b0;
-    end else begin
-      push_q <= pk_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pk_write) begin
-      push_entry_q <= pk_waddr;
-      push_set_q   <= s3_set;
-    end
-  end
-
-  // Counted a cycle late, so it leaves room for a pack taken in the cycle between and one taken
-  // now. Every pack in the stages is counted as a write, also one that will run again.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_room_q <= 1'b0;
-    end else begin
-      write_room_q <= (6'(wr_count) + 6'(packs_in_flight) + 6'(push_q) + 6'd2) <= 6'(WRITE_ROOM);
-    end
-  end
-
-  assign sweep_clear = !pick_valid_q && (packs_in_flight == 3'd0) && !push_q;
-  assign sweep_grant = sweep_req && write_room_q && sweep_clear;
-
-  assign wr_valid = push_q || sweep_grant;
-  assign wr_burst = push_q;
-  assign wr_zero  = !push_q;
-  assign wr_entry = push_q ? push_entry_q : 6'd0;
-  assign wr_set   = push_q ? push_set_q : sweep_set;
 
   // victim queue: both victims of one pack enter together
   always_ff @(posedge clk) begin
@@ -948,8 +923,18 @@ module msc_crq
               if (!pk_write) begin
                 state_q[e] <= s3_other ? ST_WR_PACK1 : ST_WR_PACK0;
               end else begin
-                state_q[e] <= (!s3_other && other_q[e]) ? ST_WR_PACK1 : ST_WR_DRAIN;
+                state_q[e] <= (!s3_other && other_q[e]) ? ST_WR_PACK1 : ST_WR_WRITE0;
               end
+            end
+          end
+          ST_WR_WRITE0: begin
+            if (cmd_grant[e]) begin
+              state_q[e] <= other_q[e] ? ST_WR_WRITE1 : ST_WR_DRAIN;
+            end
+          end
+          ST_WR_WRITE1: begin
+            if (cmd_grant[e]) begin
+              state_q[e] <= ST_WR_DRAIN;
             end
           end
           ST_WR_DRAIN: begin
@@ -1000,7 +985,7 @@ module msc_crq
           sent_q[e] <= sent_q[e] + 2'd1;
           seq_q[e]  <= sent_count_q[sent_q_port];
         end
-        writes_q[e] <= writes_q[e] + 2'(pk_write && (s3_entry == 5'(e))) - 2'(wdone_valid && (wdone_entry == 5'(e)));
+        writes_q[e] <= writes_q[e] + 2'(cmd_grant[e] && cmd_is_write[e]) - 2'(wdone_valid && (wdone_entry == 5'(e)));
       end
     end
   end

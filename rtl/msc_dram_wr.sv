@@ -2,19 +2,18 @@ module msc_dram_wr
   import msc_pkg::*;
 #(
   parameter int SIDE  = 8,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 )(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  test_en,
 
   input  logic                  push_valid,
-  input  logic                  push_burst,
   input  logic                  push_zero,
   input  logic [5:0]            push_entry,
   input  logic [SIDE-1:0]       push_side,
   input  logic [SET_BITS-1:0]   push_set,
-  output logic [4:0]            count,
+  output logic [3:0]            count,
 
   output logic                  cmd_valid,
   output logic [SET_BITS-1:0]   cmd_set,
@@ -28,7 +27,6 @@ module msc_dram_wr
   output logic                  wbuf_re,
   output logic [5:0]            wbuf_raddr,
   input  logic [BURST_BITS-1:0] wbuf_rdata,
-  input  logic [BURST_BITS-1:0] wbuf_wdata,
 
   output logic                  dram_wr_valid,
   input  logic                  dram_wr_ready,
@@ -88,7 +86,6 @@ module msc_dram_wr
   logic                landing;
   logic                lost;
   logic                ahead_clock;
-  logic                forward;
   logic                last_taken;
   logic                beat_load;
   logic                burst_ready;
@@ -126,11 +123,6 @@ module msc_dram_wr
   assign fetch_issue = fetch_want && !pack_re;
   assign landing     = fetch_pipe_q[1] || pack_pipe_q[1];
   assign lost        = landing && slot_full_q && !load_slot && !move_ahead;
-
-  // A pack pushes its write in the cycle its burst is on the write buffer's write data. With no
-  // other burst waiting for a fetch, in flight or held, the burst is taken from there straight into
-  // the ahead register and is not read from the buffer. Otherwise it is fetched as usual.
-  assign forward = push_burst && !fetch_valid && (held == 3'd0);
 
   // The free place at the write pointer is written in every cycle, and a push only moves the
   // pointer, to keep the late push valid off the enables of the queue.
@@ -184,7 +176,7 @@ module msc_dram_wr
       // zero bursts need no read, so the fetch pointer steps over them
       if (lost) begin
         fetch_ptr_q <= slot_at_q;
-      end else if (fetch_issue || forward || (fetch_valid && fetch_zero)) begin
+      end else if (fetch_issue || (fetch_valid && fetch_zero)) begin
         fetch_ptr_q <= fetch_ptr_q + 1'b1;
       end
 
@@ -198,7 +190,7 @@ module msc_dram_wr
       end else if (load_slot || move_ahead) begin
         slot_full_q <= 1'b0;
       end
-      if (move_ahead || forward) begin
+      if (move_ahead) begin
         ahead_full_q <= 1'b1;
       end else if (load_ahead) begin
         ahead_full_q <= 1'b0;
@@ -250,13 +242,13 @@ module msc_dram_wr
   // loaded by state alone, also in a cycle where the burst goes straight to the beat register
   msc_clock_gate u_ahead_gate (
     .clk    (clk),
-    .en     ((slot_full_q && !ahead_full_q) || forward),
+    .en     (slot_full_q && !ahead_full_q),
     .test_en(test_en),
     .gclk   (ahead_clock)
   );
 
   always_ff @(posedge ahead_clock) begin
-    ahead_data_q <= slot_full_q ? wbuf_rdata : wbuf_wdata;
+    ahead_data_q <= wbuf_rdata;
   end
 
   msc_clock_gate u_beat_gate (
@@ -304,7 +296,7 @@ module msc_dram_wr
 
   assign cmd_valid     = cmd_ptr_q != head_ptr_q;
   assign cmd_set       = set_q[cmd_ptr_q[PTR_BITS-1:0]];
-  assign count         = 5'(write_ptr_q - done_ptr_q);
+  assign count         = 4'(write_ptr_q - done_ptr_q);
   assign pack_space    = read_room;
   assign wbuf_re       = re_q;
   assign wbuf_raddr    = raddr_q;
@@ -334,9 +326,5 @@ module msc_dram_wr
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(fetch_pipe_q[1] && pack_pipe_q[1]));
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) lost |-> $past(beat_valid_q && !dram_wr_ready, 2));
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) move_ahead |-> !ahead_full_q);
-
-  // a forwarded burst is its own push's, and enters the ahead register behind every burst before it
-  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) push_burst |-> push_valid && !push_zero);
-  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) forward |-> !ahead_full_q && !slot_full_q && (fetch_pipe_q == 2'b00) && !fetch_issue);
 
 endmodule

@@ -59,7 +59,7 @@ module msc_slice
   // a reserved encoding, which the decompressor turns into an all-zero line
   localparam logic [3:0] ENC_NONE = 4'd5;
 
-  localparam int CMD_SIDE  = 6;
+  localparam int CMD_SIDE  = 7;
   localparam int RSP_SIDE  = 5;
   localparam int DEC_SIDE  = 3 + ID_BITS + ADDR_BITS + 1 + RSP_SIDE;
 
@@ -317,6 +317,7 @@ module msc_slice
 
   // dram command, read and write interfaces
   logic                  cmd_valid;
+  logic                  cmd_write;
   logic [SET_BITS-1:0]   cmd_set;
   logic [CMD_SIDE-1:0]   cmd_side;
   logic                  cmd_space;
@@ -331,7 +332,7 @@ module msc_slice
   msc_dram_cmd #(.SIDE(CMD_SIDE)) u_dram_cmd (
     .clk           (clk),
     .rst_n         (reset_n),
-    .read_valid    (cmd_valid),
+    .read_valid    (cmd_valid && !cmd_write),
     .read_space    (cmd_space),
     .read_set      (cmd_set),
     .read_side     (cmd_side),
@@ -371,31 +372,25 @@ module msc_slice
     .busy         (rd_busy)
   );
 
-  // a write enters the write interface a cycle after its pack, with its burst, so its burst is
-  // ready ahead of the command
+  // a write enters the write interface when the request queue issues it, so its burst is fetched
+  // ahead of the command
   logic                pack_re;
   logic [5:0]          pack_raddr;
   logic                pack_space;
-  logic                wr_valid;
-  logic                wr_burst;
-  logic                wr_zero;
-  logic [5:0]          wr_entry;
-  logic [SET_BITS-1:0] wr_set;
-  logic [4:0]          wr_count;
+  logic [3:0]          wr_count;
   logic                wr_done;
-  logic [5:0]          wr_done_side;
+  logic [CMD_SIDE-2:0] wr_done_side;
   logic                wr_busy;
 
-  msc_dram_wr #(.SIDE(6)) u_dram_wr (
+  msc_dram_wr #(.SIDE(CMD_SIDE-1)) u_dram_wr (
     .clk          (clk),
     .rst_n        (reset_n),
     .test_en      (test_en),
-    .push_valid   (wr_valid),
-    .push_burst   (wr_burst),
-    .push_zero    (wr_zero),
-    .push_entry   (wr_entry),
-    .push_side    ({wr_zero, wr_entry[5:1]}),
-    .push_set     (wr_set),
+    .push_valid   (cmd_valid && cmd_write),
+    .push_zero    (cmd_side[6]),
+    .push_entry   (cmd_side[5:0]),
+    .push_side    ({cmd_side[6], cmd_side[5:1]}),
+    .push_set     (cmd_set),
     .count        (wr_count),
     .cmd_valid    (wcmd_valid),
     .cmd_set      (wcmd_set),
@@ -407,7 +402,6 @@ module msc_slice
     .wbuf_re      (wbuf_re),
     .wbuf_raddr   (wbuf_raddr),
     .wbuf_rdata   (wbuf_rdata),
-    .wbuf_wdata   (wb_wdata_q),
     .dram_wr_valid(dram_wr_valid),
     .dram_wr_ready(dram_wr_ready),
     .dram_wr_data (dram_wr_data),
@@ -613,14 +607,10 @@ module msc_slice
     .stash_fits      (comp_fits),
     .stash_enc       (comp_enc),
     .cmd_valid       (cmd_valid),
+    .cmd_write       (cmd_write),
     .cmd_set         (cmd_set),
     .cmd_side        (cmd_side),
     .cmd_space       (cmd_space),
-    .wr_valid        (wr_valid),
-    .wr_burst        (wr_burst),
-    .wr_zero         (wr_zero),
-    .wr_entry        (wr_entry),
-    .wr_set          (wr_set),
     .wr_count        (wr_count),
     .sweep_req       (sweep_req),
     .sweep_set       (sweep_set),
