@@ -200,6 +200,10 @@ check-floorplan-%: $(BUILD)/%/detail_place.odb
 model:
 	$(MAKE) -f model/model.mk
 
+# the least write interval that the testbench's DRAM controller model allows a slice
+dram-bound:
+	$(MAKE) -f tests/dram/dram.mk dram-bound
+
 # unit tests of the codec, memories, slice and top, the four-state reset check of the top with its
 # bad input, and the reference model's own tests
 test:
@@ -225,5 +229,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings model test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings model dram-bound test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

@@ -1,0 +1,101 @@
+module dram_bound_tb;
+
+  localparam int WARM_CYCLES = 200;
+  localparam int RUN_CYCLES  = 2000;
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic         cmd_write;
+  logic [22:0]  cmd_set;
+  logic         rd_valid;
+  logic [287:0] rd_data;
+  logic         wr_valid;
+  logic         wr_ready;
+  logic [287:0] wr_data;
+  logic         seen_valid;
+  logic         seen_write;
+  logic [22:0]  seen_set;
+  logic [575:0] seen_burst;
+  logic         busy;
+  int           error_count;
+
+  always #1 clk = ~clk;
+
+  dram_model #(
+    .CHANNEL(0),
+    .LATENCY(24)
+  ) u_dram (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_write    (cmd_write),
+    .cmd_set      (cmd_set),
+    .rd_valid     (rd_valid),
+    .rd_data      (rd_data),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_data      (wr_data),
+    .stray_request(1'b0),
+    .stall_percent(0),
+    .read_delay   (0),
+    .extra_latency(0),
+    .seen_valid   (seen_valid),
+    .seen_write   (seen_write),
+    .seen_set     (seen_set),
+    .seen_burst   (seen_burst),
+    .busy         (busy),
+    .error_count  (error_count)
+  );
+
+  int writes;
+  int beats;
+  int measured;
+
+  initial begin
+    rst_n     = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_write = 1'b0;
+    cmd_set   = '0;
+    wr_valid  = 1'b0;
+    wr_data   = '0;
+    writes    = 0;
+    beats     = 0;
+    measured  = 0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+
+    for (int cycle = 0; cycle < WARM_CYCLES + RUN_CYCLES; cycle++) begin
+      @(posedge clk);
+
+      // A command is offered in every cycle, reads and writes in turn, so no slice can offer more.
+      if (cmd_valid && cmd_ready) begin
+        if (cmd_write) begin
+          writes++;
+          if (cycle >= WARM_CYCLES) measured++;
+        end
+        cmd_write <= !cmd_write;
+        cmd_set   <= cmd_set + 23'd1;
+      end
+      if (wr_valid && wr_ready) beats++;
+
+      // beats run two bursts ahead of the write commands
+      cmd_valid <= 1'b1;
+      wr_valid  <= (beats + 32'(wr_valid && wr_ready)) < 2 * (writes + 2);
+    end
+
+    $display("FIGURE dram_model_write_interval_cycles %0d.%02d", RUN_CYCLES / measured,
+             (RUN_CYCLES * 100 / measured) % 100);
+    if (error_count != 0 || measured == 0) begin
+      $display("BENCH FAIL: %0d protocol errors, %0d write commands", error_count, measured);
+      $error("driver broke the model's protocol");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
