@@ -201,9 +201,13 @@ ports. The obligations that set the block's rate and correctness are:
        lookup every two cycles only up to that round trip. A longer round trip lowers a slice to 32
        lookups per entry lifetime (Phoebe-MSC design plan, Main sizes and margins).
    * - rate
-     - A slice issues at most one read burst every two cycles (1.42 ns) and one write burst of an
-       install or writeback every three cycles. The pseudo-channel's one burst per 2.5 ns is slower, so
-       the controller sets the rate through ``dramN_cmd_ready`` and ``dramN_wr_ready``.
+     - A slice issues at most one read burst and one write burst every two cycles (1.42 ns). The
+       pseudo-channel's one burst per 2.5 ns is slower, so the controller sets the rate through
+       ``dramN_cmd_ready`` and ``dramN_wr_ready``. Under installs and writebacks a slice offers a command
+       in every cycle, and a controller that keeps fewer than half its read latency in cycles of reads
+       in flight holds the later commands in its command queue meanwhile. With 24 cycles and eight
+       reads, as in the testbench's model, write bursts leave at least 2.16 cycles apart (Phoebe-MSC
+       design plan, Known deviations).
    * - read data
      - Two beats a read, in command order, with no ready. A beat with no read outstanding is dropped and
        counted.

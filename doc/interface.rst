@@ -361,6 +361,8 @@ Slice N drives ``dramN_*`` through port buffers only. The DRAM controller must m
 * The slice presents beat 1 of a burst in the cycle after beat 0 is taken and beat 0 of its next
   burst in the cycle after beat 1 is taken, once that burst's data is ready. With ``dramN_wr_ready``
   high, write bursts of installs, writebacks and the sweep can therefore follow every two cycles.
+  Each install or writeback also needs a read, so that rate holds only while ``dramN_cmd_ready``
+  stays high as well.
 * Commands take effect in the order they were accepted. A read returns the burst of the last write to
   its set accepted before it.
 * ``rst_n`` resets the controller, which then drops every command and beat not yet completed and returns

@@ -426,7 +426,11 @@ of their commands and of their bursts on the write channel. The write interface 
 burst as soon as its write is issued, and its command is offered to the command unit only once the
 burst has reached the beat register, so beat 0 is on the write channel at least a cycle before the
 command. The command unit loads such a write ahead of a waiting read. A write is done when its command
-has been accepted and its last beat taken, in either order.
+has been accepted and its last beat taken, in either order. The write interface holds 16 writes, and
+the request queue issues a write only while the interface, counted a cycle late, has room for it and
+for one issued in the cycle between. With eight places, writes waited in the request queue for room
+whenever the write channel was busy (run record Write rate, section Queue room and the controller's
+bound).
 
 The write buffer has one read port, which packs and the DRAM write interface share. Each install or
 writeback reads it twice, once for its pack and once for its write burst. The write
@@ -842,7 +846,8 @@ about 11.9 ms.
    * - cells per slice
      - 62,000
      - 80,625 at synthesis, 99,625 routed without fill, tap and decap cells (run record Sign-off at RTL
-       freeze), 82,857 at synthesis with the write channel change (run record Write rate)
+       freeze), 82,857 at synthesis with the write channel change and 85,211 with 16 write places (run
+       record Write rate)
    * - cells at the top
      - 30,000
      - 55,506 at synthesis, 130,335 routed, 26,462 of them hold delay at the clock tree (run record
@@ -881,8 +886,8 @@ about 11.9 ms.
        Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
    * - write channel, cycles between bursts of installs
      - 2
-     - 2.46 (run record Write rate, section Write data ahead of the command), 2.00 in the slice's unit
-       check
+     - 2.38 (run record Write rate, section Queue room and the controller's bound), 2.00 in the slice's
+       unit check, and at least 2.16 against the bench's DRAM controller model
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
@@ -1043,8 +1048,10 @@ These points of the design do not meet the requirements as stated.
        trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.
    * - a burst every two cycles on the write channel
      - Met by the slice at W = 32 in its unit check (2.00 cycles for a sustained stream), but the
-       top-level bench leaves 2.46 cycles between write bursts (bench run ``write_rate``). The bench
-       keeps at most 64 requests of a port in flight, 32 a slice, and a slice holds an install or
-       writeback about 70 cycles under that load, so the bench's window sets the pace. A burst every two
-       cycles would need an entry to leave after about 51 cycles (run record Write rate, section Write
-       data ahead of the command). Lookups and their read bursts keep the full rate.
+       top-level bench leaves 2.38 cycles between write bursts (bench run ``write_rate``). The bench's
+       DRAM controller model keeps eight commands and eight reads in flight at a latency of 24 cycles, so
+       at one read and one write every two cycles its command queue fills and its readies fall. It
+       accepts write commands no closer than 2.16 cycles apart even from a driver that offers a command
+       in every cycle (``make dram-bound``). The rest comes from the bench's window of 32 requests a
+       slice against an entry lifetime of about 69 cycles (run record Write rate, section Queue room and
+       the controller's bound). Lookups and their read bursts keep the full rate.

@@ -496,3 +496,126 @@ Not run
 Equivalence, the slice's sign-off layout checks and the top's rebuild were not run. The sign-off
 command's function checks (bench in Verilator, coverage, mutants) were not run at either level, because
 ``write_rate`` still fails.
+
+Queue room and the controller's bound
+-------------------------------------
+
+The record's own suggestion for the last 0.46 cycles was a second path for write bursts, which takes
+the packed burst from the write buffer's write data so that each request reads the buffer once. Three
+such paths were built and measured, and none is kept. What is kept is a deeper write interface. The
+bench's DRAM controller model itself allows no slice less than 2.16 cycles between write bursts at this
+load, so the run cannot reach two cycles whatever the slice does.
+
+The controller model's bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model returns a read 24 cycles after it accepts the command, one burst every two cycles, and keeps
+at most eight reads between the head of its command queue and their return. At one read every two
+cycles twelve reads would be between, so each read waits at the head of the command queue until the
+read eight places ahead of it has returned, about eight cycles. The write commands accepted during that
+wait queue behind it. At one read and one write every two cycles the queue holds about eight commands,
+which is its depth, and its ready, registered from the queue's fill, falls. The beats of the writes
+stuck behind then fill the model's eight beat places, and the write ready falls as well. ``make
+dram-bound`` drives the model with a command offered in every cycle, reads and writes in turn, and
+every write's beats ahead of its command::
+
+    FIGURE dram_model_write_interval_cycles 2.16
+    BENCH PASS
+
+A scratch model of the same rules, not committed, gave 2.17 for reads and writes in turn, 2.21 in pairs
+and 2.33 in threes, and no better order when the driver could see the model's queue. The requirement of
+a burst every two cycles holds for a controller that accepts a command in every cycle. The bench's
+model does not, and it is the bench's, so it was not changed.
+
+Change
+~~~~~~
+
+The write interface holds 16 writes instead of eight, and the request queue's room for writes grows to
+match. With eight places the request queue held finished packs in their write state, waiting for room,
+4.4 cycles a request on average. The eight new places add 298 registers, for the sets, entries and done
+tags of the writes, and their read multiplexers.
+
+Slice 0 during the ``write_rate`` run, counted by monitors in a copy of the RTL outside the repository,
+over the stream from its first request at the slice to its last write command. Entry times are the
+cycles that slice 0's entries spent in each state of the request queue, divided by its 256 requests.
+
+=============================================  ===========  ===========
+figure                                         d6302e8      7cc9bab
+=============================================  ===========  ===========
+cycles between write bursts (bench figure)     2.46         2.38
+cycles of the stream                           685          674
+command ready low with a command waiting       19           10
+write ready low with a beat waiting            39           30
+slice not ready (``xreq_ready`` low)           63           22
+write buffer reads (packs and bursts)          512          512
+entry, read command waiting                    4.2          2.2
+entry, read round trip to its slot read        35.2         34.9
+entry, waiting for and in the pack             8.2          9.3
+entry, waiting to issue the write             4.4          1.4
+entry, write issued to write done              15.2         18.1
+entry, allocation, DONE and release           3.0          3.0
+entry, total                                   70.3         69.0
+=============================================  ===========  ===========
+
+The writes now wait in the write interface instead of the request queue, so an entry lives about as long
+as before, but the slice's ready falls a third as often and the bench's window admits requests sooner.
+The controller model's ready still falls in 40 cycles of the stream, which no change of the slice
+removes.
+
+Trials of a second path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial was run with the whole bench in the simulator and with the slice bench, at W = 32 unless
+stated.
+
+=====================================================  ==========  ==========================================
+trial                                                  write_rate  other runs
+=====================================================  ==========  ==========================================
+copy of the last packed burst (a 576-bit register),    2.38        workload fails, 4 second probes
+taken when the fetch reaches it with nothing else
+in flight, 8 write places
+the same, 16 write places                              2.32        workload fails, 4 second probes; slice
+                                                                   move group 3 cycles apart
+the same, copy held until taken, 16 places             2.37        slice move group 4 cycles apart
+write handed over at its pack with the burst taken     2.59        slice bench not run
+straight from the write data, 8 places
+the same, 16 places (commit 6137541, backed out in     2.34        slice move group 4 cycles apart at W = 32
+d5d7248)                                                           and 64
+copy timed as a buffer read, 16 places                 2.42        slice write group 3 cycles apart
+16 places alone (kept, commit 7cc9bab)                 2.38        all pass
+=====================================================  ==========  ==========================================
+
+A forwarded burst reaches the beat register two or three cycles sooner than one read from the buffer,
+so the next burst, read from the buffer, follows it a cycle late, and the slice bench's groups of 16
+writes and of 8 moves see gaps of three or four cycles against at most two. When the write is handed
+over at its pack, the first write of a move leaves as soon as its own pack is done and the second only
+five or more cycles later, after its own pack. Only a few bursts were forwarded in the sustained run
+(9 of 256 when handed over at the pack, 33 of 256 with the copy), because the write interface holds a
+backlog of two to five writes behind the controller's stalls, and a burst can be forwarded only with
+none ahead of it.
+
+The failing ``workload`` runs are a property of that run rather than of the trials. During its write
+phase the predictor bank of all its pages drops updates, since each slice's slot is replaced while the
+bank's queue of four is full. Its training pass then looks up only half 0 of each pair. For the
+even tags of the run these are the lines with one set (``L[0] = L[23]``), which never take a second
+probe and so never correct a prediction. In the trial, all eight updates of the page with hash
+0x15238 (lines 0xa900000e18 to 0xa900000e1f) were dropped, and four lookups of its half-1 lines took
+second probes in the trained stream. Any change of the write phase's timing can move which pages lose
+all their updates.
+
+Runs
+~~~~
+
+All twelve runs of the top-level bench in the simulator at commit 7cc9bab, seed 1, and ``random``,
+``collide``, ``reset``, ``mbist_traffic``, ``queue_entries`` and ``workload`` with seeds 2 to 4, pass
+except ``write_rate``::
+
+    bench: write_rate channel 0, 256 bursts, 2.38 cycles between bursts
+    FIGURE write_burst_interval_cycles 2.38
+    BENCH ERROR: write_rate: write bursts 2.38 cycles apart, against one every two cycles
+
+The lookup latency stays at 6 cycles and the hit latency at 11, the workload at 2,000 lookups per 1,000
+cycles (1,798 at a round trip of 50 cycles), random pages at 1,703 and MBIST at 3,015 cycles. ``make
+test`` passes, with every slice run at both widths, the four-state runs and each run failing with a
+wrong expectation. The slice's sustained write case gives 2.00 at W = 32 and 2.84 at W = 64, where it
+is only printed.
