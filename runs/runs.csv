@@ -103,3 +103,4 @@ integ4_slice,msc_slice,f4003a2,32,sign-off slack electrical and ir,83532,10.2,0.
 flat_integ4_func_slow,both,f4003a2,32,flat timing,,-94.0,-96991.1,4.6,,,,,integration.rst
 flat_integ4_func_fast,both,f4003a2,32,flat timing,,0.0,0.0,5.3,,,,,integration.rst
 topir_top_eco,phoebe_msc,ef2010f,32,eco,,-123.3,,2.1,,0,,,power_grid.rst
+wrate_slice_eco,msc_slice,7cc9bab,32,eco,85211,3.3,0.0,5.6,0,0,19749,11157,write_rate.rst

@@ -539,23 +539,23 @@ Slice 0 during the ``write_rate`` run, counted by monitors in a copy of the RTL 
 over the stream from its first request at the slice to its last write command. Entry times are the
 cycles that slice 0's entries spent in each state of the request queue, divided by its 256 requests.
 
-=============================================  ===========  ===========
-figure                                         d6302e8      7cc9bab
-=============================================  ===========  ===========
-cycles between write bursts (bench figure)     2.46         2.38
-cycles of the stream                           685          674
-command ready low with a command waiting       19           10
-write ready low with a beat waiting            39           30
-slice not ready (``xreq_ready`` low)           63           22
-write buffer reads (packs and bursts)          512          512
-entry, read command waiting                    4.2          2.2
-entry, read round trip to its slot read        35.2         34.9
-entry, waiting for and in the pack             8.2          9.3
-entry, waiting to issue the write             4.4          1.4
-entry, write issued to write done              15.2         18.1
-entry, allocation, DONE and release           3.0          3.0
-entry, total                                   70.3         69.0
-=============================================  ===========  ===========
+============================================  =========  =========
+figure                                        d6302e8    7cc9bab
+============================================  =========  =========
+cycles between write bursts (bench figure)    2.46       2.38
+cycles of the stream                          685        674
+command ready low with a command waiting      19         10
+write ready low with a beat waiting           39         30
+slice not ready (``xreq_ready`` low)          63         22
+write buffer reads (packs and bursts)         512        512
+entry, read command waiting                   4.2        2.2
+entry, read round trip to its slot read       35.2       34.9
+entry, waiting for and in the pack            8.2        9.3
+entry, waiting to issue the write             4.4        1.4
+entry, write issued to write done             15.2       18.1
+entry, allocation, DONE and release           3.0        3.0
+entry, total                                  70.3       69.0
+============================================  =========  =========
 
 The writes now wait in the write interface instead of the request queue, so an entry lives about as long
 as before, but the slice's ready falls a third as often and the bench's window admits requests sooner.
@@ -568,22 +568,35 @@ Trials of a second path
 Each trial was run with the whole bench in the simulator and with the slice bench, at W = 32 unless
 stated.
 
-=====================================================  ==========  ==========================================
-trial                                                  write_rate  other runs
-=====================================================  ==========  ==========================================
-copy of the last packed burst (a 576-bit register),    2.38        workload fails, 4 second probes
-taken when the fetch reaches it with nothing else
-in flight, 8 write places
-the same, 16 write places                              2.32        workload fails, 4 second probes; slice
-                                                                   move group 3 cycles apart
-the same, copy held until taken, 16 places             2.37        slice move group 4 cycles apart
-write handed over at its pack with the burst taken     2.59        slice bench not run
-straight from the write data, 8 places
-the same, 16 places (commit 6137541, backed out in     2.34        slice move group 4 cycles apart at W = 32
-d5d7248)                                                           and 64
-copy timed as a buffer read, 16 places                 2.42        slice write group 3 cycles apart
-16 places alone (kept, commit 7cc9bab)                 2.38        all pass
-=====================================================  ==========  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - trial
+     - write_rate
+     - other runs
+   * - copy of the last packed burst (a 576-bit register), taken when the fetch reaches it with nothing
+       else in flight, 8 write places
+     - 2.38
+     - workload fails, 4 second probes
+   * - the same, 16 write places
+     - 2.32
+     - workload fails, 4 second probes; slice move group 3 cycles apart
+   * - the same, copy held until taken, 16 places
+     - 2.37
+     - slice move group 4 cycles apart
+   * - write handed over at its pack with the burst taken straight from the write data, 8 places
+     - 2.59
+     - slice bench not run
+   * - the same, 16 places (commit 6137541, backed out in d5d7248)
+     - 2.34
+     - slice move group 4 cycles apart at W = 32 and 64
+   * - copy timed as a buffer read, 16 places
+     - 2.42
+     - slice write group 3 cycles apart
+   * - 16 places alone (kept, commit 7cc9bab)
+     - 2.38
+     - all pass
 
 A forwarded burst reaches the beat register two or three cycles sooner than one read from the buffer,
 so the next burst, read from the buffer, follows it a cycle late, and the slice bench's groups of 16
@@ -619,3 +632,44 @@ cycles (1,798 at a round trip of 50 cycles), random pages at 1,703 and MBIST at 
 test`` passes, with every slice run at both widths, the four-state runs and each run failing with a
 wrong expectation. The slice's sustained write case gives 2.00 at W = 32 and 2.84 at W = 64, where it
 is only printed.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The slice was rebuilt at commit 7cc9bab from synthesis through the flow's ECO stage at four threads
+(``make msc_slice-eco THREADS=4``). Timing is the flow's ECO report and its timing report on the routed
+slice with its extracted parasitics, setup at the slow corner and hold at the fast one. The release
+column is the release run's synthesis and its sign-off figures, which count differently from the flow's
+report, and the 3d62ca6 column the flow's ECO report at that commit, whose RTL the release has.
+
+===============================  ===============  ===================  =================
+figure                           3d62ca6, flow    release, sign-off    7cc9bab, flow
+===============================  ===============  ===================  =================
+cells at synthesis               83,532           83,532               85,211
+registers at synthesis           18,691           18,691               18,989
+cell area at synthesis           16,123 um2       16,123 um2           16,366 um2
+cells routed, no fill or taps    not counted      not counted          106,818
+hold cells routed                not counted      9,890                11,157
+cell area routed, utilization    not counted      not counted          19,749 um2, 77%
+router violations                0                0                    0
+setup slack, slow corner         -0.8 ps          +10.2 ps             +3.3 ps
+hold slack, fast corner          +7.9 ps          +6.3 ps              +5.6 ps
+===============================  ===============  ===================  =================
+
+::
+
+    before  slow  setup      3.3 ps  hold      7.9 ps
+    before  fast  setup    120.3 ps  hold      5.6 ps
+    cells inserted 1, resized 1, moved 0, removed 0, hold patches 0
+    router violations 0
+
+The worst setup ends are the compressor's size registers (``u_comp.a_total_q[7]``, +3.3 ps), then its
+offset registers and the response output register, none of them in the write interface or the request
+queue. The routed netlist is equivalent to the RTL (``make equiv-msc_slice``, exit 0 after 23 s).
+
+Not run
+~~~~~~~
+
+The sign-off command's slack, electrical, drop, DRC and LVS checks of the rebuilt slice, the slice's
+gate-level runs and clock report, and the top's rebuild with it, flat timing and the top's checks were
+not run. The protocol models were not run again, because the change adds write places and no rule.
