@@ -204,10 +204,10 @@ ports. The obligations that set the block's rate and correctness are:
      - A slice issues at most one read burst and one write burst every two cycles (1.42 ns). The
        pseudo-channel's one burst per 2.5 ns is slower, so the controller sets the rate through
        ``dramN_cmd_ready`` and ``dramN_wr_ready``. Under installs and writebacks a slice offers a command
-       in every cycle, and a controller that keeps fewer than half its read latency in cycles of reads
-       in flight holds the later commands in its command queue meanwhile. With 24 cycles and eight
-       reads, as in the testbench's model, write bursts leave at least 2.16 cycles apart (Phoebe-MSC
-       design plan, Known deviations).
+       in every cycle. A controller whose reads return L cycles after their commands needs room for L/2
+       reads in flight to keep that pace. With fewer, reads wait in its command queue and hold the
+       commands behind them. With 24 cycles and eight reads, as in the testbench's model, write bursts
+       leave at least 2.16 cycles apart (Phoebe-MSC design plan, Known deviations).
    * - read data
      - Two beats a read, in command order, with no ready. A beat with no read outstanding is dropped and
        counted.
