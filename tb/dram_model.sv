@@ -27,7 +27,6 @@ module dram_model #(
 
   localparam int COMMAND_DEPTH = 8;
   localparam int BEAT_DEPTH = 8;
-  localparam int RETURN_DEPTH = 8;
   // beats may trail their command without bound; this only catches beats that never come
   localparam int WRITE_DATA_WAIT = 1000;
 
@@ -162,8 +161,9 @@ module dram_model #(
                            beats.size(), WRITE_DATA_WAIT));
             late_reported = 1;
           end
-        // a longer round trip gets a deeper return queue, so that bursts still return one every two cycles
-        end else if (returns.size() < RETURN_DEPTH + extra_latency / 2) begin
+        // Room for one read every two cycles over the whole latency, extra latency included, so that a
+        // read never waits at the head for a return place while the writes behind it stall.
+        end else if (returns.size() < (LATENCY + extra_latency) / 2) begin
           // an if, not ?:, because the simulator reads a missing key's default, which random start fills
           if (storage.exists(int'(head.set))) burst = storage[int'(head.set)];
           else burst = '0;
