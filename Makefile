@@ -200,7 +200,7 @@ check-floorplan-%: $(BUILD)/%/detail_place.odb
 model:
 	$(MAKE) -f model/model.mk
 
-# the least write interval that the testbench's DRAM controller model allows a slice
+# the least write interval that the testbench's DRAM controller model allows a slice, at most two cycles
 dram-bound:
 	$(MAKE) -f tests/dram/dram.mk dram-bound
 

@@ -2,7 +2,7 @@ include tools/tools.mk
 
 DRAM_BUILD := build/dram
 
-# the least write interval that the bench's DRAM controller model allows any slice
+# the least write interval that the bench's DRAM controller model allows any slice, at most two cycles
 .PHONY: dram-bound
 dram-bound:
 	mkdir -p $(DRAM_BUILD)
