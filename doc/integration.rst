@@ -206,8 +206,9 @@ ports. The obligations that set the block's rate and correctness are:
        ``dramN_cmd_ready`` and ``dramN_wr_ready``. Under installs and writebacks a slice offers a command
        in every cycle. A controller whose reads return L cycles after their commands needs room for L/2
        reads in flight to keep that pace. With fewer, reads wait in its command queue and hold the
-       commands behind them. With 24 cycles and eight reads, as in the testbench's model, write bursts
-       leave at least 2.16 cycles apart (Phoebe-MSC design plan, Known deviations).
+       commands behind them. The testbench's model returns reads 24 cycles after their commands and
+       has room for 12 reads in flight, more by half of any latency added in a run, and takes a read
+       and a write every two cycles (``make dram-bound``, commit 1307c2b).
    * - read data
      - Two beats a read, in command order, with no ready. A beat with no read outstanding is dropped and
        counted.

@@ -822,9 +822,8 @@ later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,0
 Throughput. The slice's channel interface carries a read burst every two cycles (1.42 ns), faster than
 the 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
 returns bursts at that rate. Write bursts of a group of installs or writebacks, and of the sweep, leave
-at the same rate once their data is ready. A sustained stream of them does not (see Known deviations).
-The predictor sustains two
-lookups a cycle within pages. For random pages both ports' lookups fall in one bank with probability
+at the same rate once their data is ready, and so does a sustained stream of them. The predictor sustains
+two lookups a cycle within pages. For random pages both ports' lookups fall in one bank with probability
 1/4, and one of them then waits a cycle, so the estimate is 1.75 lookups a cycle.
 
 Request queue. An entry is held from the slice input register to the tag check of its last read, about
@@ -886,8 +885,8 @@ about 11.9 ms.
        Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
    * - write channel, cycles between bursts of installs
      - 2
-     - 2.38 (run record Write rate, section Queue room and the controller's bound), 2.00 in the slice's
-       unit check, and at least 2.16 against the bench's DRAM controller model
+     - 2.00 (run record Write rate, section Room for reads in the controller model), 2.00 in the
+       slice's unit check
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
@@ -923,14 +922,15 @@ manual.
 The testbench works at the top level and is written from this specification by someone other than the
 RTL's author. It has a DRAM model per pseudo-channel that returns a burst every two cycles, is reset by
 ``rst_n`` and starts empty. Its round trip, from the accept of a read command to the last beat of its
-burst, is 26 cycles, and a run can add latency to every read, with a deeper return queue so that bursts
-still return at the full rate. On the command and write channels the model holds ready high for several
-cycles at a time and drops it at random, and it checks that every command and write beat is taken exactly
-once. The SRAM models read their faults from a package of the testbench, so the bench never reaches
-inside the design. A fault is a stuck bit, or a coupling fault in which a write that takes a bit of the
-aggressor word to a set value forces the same bit of the victim word. Every run configures a nonzero
-INSTANCE and checks the rebuilt VICTIM addresses against the reference model. The slices are tested where
-they stand, by the top's bench. A run is chosen with the plusarg ``+test=NAME``.
+burst, is 26 cycles, and a run can add latency to every read. It has room for one read every two cycles
+over its latency, the added latency included, as the integration notes ask of a DRAM controller, so it
+takes a read and a write every two cycles. On the command and write channels the model holds ready high
+for several cycles at a time and drops it at random, and it checks that every command and write beat is
+taken exactly once. The SRAM models read their faults from a package of the testbench, so the bench never
+reaches inside the design. A fault is a stuck bit, or a coupling fault in which a write that takes a bit
+of the aggressor word to a set value forces the same bit of the victim word. Every run configures a
+nonzero INSTANCE and checks the rebuilt VICTIM addresses against the reference model. The slices are
+tested where they stand, by the top's bench. A run is chosen with the plusarg ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1046,12 +1046,3 @@ These points of the design do not meet the requirements as stated.
      - Met only while the DRAM round trip stays under about 50 cycles, because each of the 32 queue
        entries owns its return buffer entries (see Main sizes and margins, Request queue). At a round
        trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.
-   * - a burst every two cycles on the write channel
-     - Met by the slice at W = 32 in its unit check (2.00 cycles for a sustained stream), but the
-       top-level bench leaves 2.38 cycles between write bursts (bench run ``write_rate``). The bench's
-       DRAM controller model keeps eight commands and eight reads in flight at a latency of 24 cycles, so
-       at one read and one write every two cycles its command queue fills and its readies fall. It
-       accepts write commands no closer than 2.16 cycles apart even from a driver that offers a command
-       in every cycle (``make dram-bound``). The rest comes from the bench's window of 32 requests a
-       slice against an entry lifetime of about 69 cycles (run record Write rate, section Queue room and
-       the controller's bound). Lookups and their read bursts keep the full rate.
