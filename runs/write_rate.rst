@@ -503,8 +503,9 @@ Queue room and the controller's bound
 The record's own suggestion for the last 0.46 cycles was a second path for write bursts, which takes
 the packed burst from the write buffer's write data so that each request reads the buffer once. Three
 such paths were built and measured, and none is kept. What is kept is a deeper write interface. The
-bench's DRAM controller model itself allows no slice less than 2.16 cycles between write bursts at this
-load, so the run cannot reach two cycles whatever the slice does.
+bench's DRAM controller model, as it stood then, allowed no slice less than 2.16 cycles between write
+bursts at this load, so the run could not reach two cycles whatever the slice did. The model was
+corrected afterwards, and the run then gives 2.00 (section Room for reads in the controller model).
 
 The controller model's bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,7 +526,7 @@ every write's beats ahead of its command::
 A scratch model of the same rules, not committed, gave 2.17 for reads and writes in turn, 2.21 in pairs
 and 2.33 in threes, and no better order when the driver could see the model's queue. The requirement of
 a burst every two cycles holds for a controller that accepts a command in every cycle. The bench's
-model does not, and it is the bench's, so it was not changed.
+model did not, and it was not changed at this step.
 
 Change
 ~~~~~~
@@ -673,3 +674,112 @@ Not run
 The sign-off command's slack, electrical, drop, DRC and LVS checks of the rebuilt slice, the slice's
 gate-level runs and clock report, and the top's rebuild with it, flat timing and the top's checks were
 not run. The protocol models were not run again, because the change adds write places and no rule.
+
+Room for reads in the controller model
+--------------------------------------
+
+The bench's DRAM controller model stands for a controller that meets the Phoebe-MSC integration notes,
+section DRAM controllers. These ask a controller whose reads return L cycles after their commands for
+room for L/2 reads in flight, so that it can take a read and a write every two cycles. The model returns
+reads 24 cycles after their commands but had room for eight, and for eight plus half of any extra
+latency that a run adds. It therefore under-provided by four reads at every latency, and that alone
+held the ``write_rate`` run above two cycles (section The controller model's bound).
+
+Fix
+~~~
+
+The model now keeps room for (24 + extra latency) / 2 reads between the head of its command queue and
+their first beat, which is 12 at the bench's own latency and 24 in the workload's phase at a round trip of 50
+cycles, against 8 and 20 before (commit 84f420e). Nothing else changed. The model still executes its
+commands in order, one a cycle, returns read bursts in command order at most one every two cycles, keeps
+eight command places and eight beat places, applies its random stalls, and makes every protocol and
+error check it made before.
+
+``make dram-bound`` now fails when the model takes write commands more than two cycles apart, and
+measures it also at the extra latency of 24 cycles of the workload's long phase (commit 1307c2b). Run
+with the model of commit 5704015 it fails::
+
+    FIGURE dram_model_write_interval_cycles 2.16
+    FIGURE dram_model_write_interval_cycles_long 2.08
+    BENCH FAIL: write commands accepted more than two cycles apart
+
+and with the corrected model it passes::
+
+    FIGURE dram_model_write_interval_cycles 2.00
+    FIGURE dram_model_write_interval_cycles_long 2.00
+    BENCH PASS
+
+In that run the model's command queue held at most one command, where the old model's held 6.9 on
+average and was full at eight (a counting copy of the model outside the repository).
+
+Results
+~~~~~~~
+
+All eleven runs of the bench were run in the simulator on the RTL of this branch (commit 7cc9bab and
+after) with seed 1, ``random`` also with seed 2, and ``random``, ``collide``, ``reset``,
+``mbist_traffic``, ``queue_entries`` and ``workload`` also with seeds 2 to 4, once with the model of
+commit 5704015 and once with the corrected model. ``write_rate`` was also run on the RTL of commit
+d6302e8, with eight write places, from a copy of its ``rtl`` outside the repository. Every run passes
+with the corrected model. With the old one only ``write_rate`` failed::
+
+    bench: write_rate channel 0, 256 bursts, 2.00 cycles between bursts
+    bench: write_rate channel 1, 256 bursts, 2.00 cycles between bursts
+    bench: write_rate channel 2, 256 bursts, 2.00 cycles between bursts
+    bench: write_rate channel 3, 256 bursts, 2.00 cycles between bursts
+    FIGURE write_burst_interval_cycles 2.00
+    BENCH PASS
+
+=============================================  ===========  ===========
+figure, seed 1                                 old model    new model
+=============================================  ===========  ===========
+``dram_model_write_interval_cycles``           2.16         2.00
+the same at 24 cycles of extra latency         2.08         2.00
+``write_burst_interval_cycles``, 16 places     2.38         2.00
+the same, RTL of commit d6302e8, 8 places      2.46         2.00
+``lookups_per_kcycle``                         2,000        2,000
+``lookups_per_kcycle_long_round_trip``         1,798        1,798
+``round_trip_cycles_long``                     50           50
+``workload_end_ns``                            3,632        3,611
+``lookup_latency_cycles``                      6            6
+``hit_latency_cycles``                         11           11
+``random_page_lookups_per_kcycle``             1,703        1,703
+``mbist_cycles``                               3,015        3,015
+=============================================  ===========  ===========
+
+Only ``write_rate`` and the end of the workload's power window move. The window ends about 21 ns
+earlier (3,577 to 3,585 ns with seeds 2 to 4, against 3,599 to 3,606), because the workload's write phase
+no longer waits for the model's readies. The drop check, which reads the activity up to that point, then
+sees the same work in about 0.6% less time. The long round trip keeps 1,798 lookups per 1,000 cycles, which is set by the request
+queue's 32 entries (Phoebe-MSC design plan, Known deviations), not by the model.
+
+The RTL of commit d6302e8 also reaches 2.00, so the bench's figure no longer needs the 16 write places of
+commit 7cc9bab. They still take the wait for write room out of the request queue (section Change above).
+
+Built in Verilator from the bench's own file list (not by the sign-off command), all eleven runs pass
+with the corrected model: ``write_burst_interval_cycles`` 2.00, ``lookups_per_kcycle`` 2,000 and 1,798
+at the long round trip, latencies 6 and 11, ``random_page_lookups_per_kcycle`` 1,734 and ``mbist_cycles``
+3,017. ``make test`` passes.
+
+Copies of the model with less room, outside the repository, show how much of it this bench's load uses.
+A read that finds no room waits at the head of the command queue, and a wait of a few cycles there costs
+nothing while the queue's eight places hold the commands behind it, so the load needs fewer than 12
+places. The model keeps 12, because that is what the integration notes ask of a controller.
+
+==================  ===================  ==================
+reads in flight     ``make dram-bound``  ``write_rate``
+==================  ===================  ==================
+12 (committed)      2.00                 2.00
+11                  2.00                 2.00
+10                  2.00                 2.00
+9                   2.00                 2.31
+8 (before)          2.16                 2.38
+==================  ===================  ==================
+
+Not run
+~~~~~~~
+
+The sign-off command was not run, so its bench in Verilator, coverage, mutants and the netlist runs of
+``write_rate`` were not repeated with the corrected model. The rows of ``signoff/pending`` for
+``write_rate`` and for what it stops (coverage, mutants, the netlist runs and the top's levels check)
+stand until such a run confirms them. The README's figures are those of the release run and were not
+changed.
