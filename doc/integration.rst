@@ -201,9 +201,14 @@ ports. The obligations that set the block's rate and correctness are:
        lookup every two cycles only up to that round trip. A longer round trip lowers a slice to 32
        lookups per entry lifetime (Phoebe-MSC design plan, Main sizes and margins).
    * - rate
-     - A slice issues at most one read burst every two cycles (1.42 ns) and one write burst of an
-       install or writeback every three cycles. The pseudo-channel's one burst per 2.5 ns is slower, so
-       the controller sets the rate through ``dramN_cmd_ready`` and ``dramN_wr_ready``.
+     - A slice issues at most one read burst and one write burst every two cycles (1.42 ns). The
+       pseudo-channel's one burst per 2.5 ns is slower, so the controller sets the rate through
+       ``dramN_cmd_ready`` and ``dramN_wr_ready``. Under installs and writebacks a slice offers a command
+       in every cycle. A controller whose reads return L cycles after their commands needs room for L/2
+       reads in flight to keep that pace. With fewer, reads wait in its command queue and hold the
+       commands behind them. The testbench's model returns reads 24 cycles after their commands and
+       has room for 12 reads in flight, more by half of any latency added in a run, and takes a read
+       and a write every two cycles (``make dram-bound``, commit 1307c2b).
    * - read data
      - Two beats a read, in command order, with no ready. A beat with no read outstanding is dropped and
        counted.

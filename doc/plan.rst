@@ -426,7 +426,11 @@ of their commands and of their bursts on the write channel. The write interface 
 burst as soon as its write is issued, and its command is offered to the command unit only once the
 burst has reached the beat register, so beat 0 is on the write channel at least a cycle before the
 command. The command unit loads such a write ahead of a waiting read. A write is done when its command
-has been accepted and its last beat taken, in either order.
+has been accepted and its last beat taken, in either order. The write interface holds 16 writes, and
+the request queue issues a write only while the interface, counted a cycle late, has room for it and
+for one issued in the cycle between. With eight places, writes waited in the request queue for room
+whenever the write channel was busy (run record Write rate, section Queue room and the controller's
+bound).
 
 The write buffer has one read port, which packs and the DRAM write interface share. Each install or
 writeback reads it twice, once for its pack and once for its write burst. The write
@@ -818,9 +822,8 @@ later, so a run takes about 2,980 cycles plus the drain, against a limit of 20,0
 Throughput. The slice's channel interface carries a read burst every two cycles (1.42 ns), faster than
 the 2.5 ns a burst of a 6.4 Gb/s pseudo-channel, so four slices sustain two lookups a cycle when the DRAM
 returns bursts at that rate. Write bursts of a group of installs or writebacks, and of the sweep, leave
-at the same rate once their data is ready. A sustained stream of them does not (see Known deviations).
-The predictor sustains two
-lookups a cycle within pages. For random pages both ports' lookups fall in one bank with probability
+at the same rate once their data is ready, and so does a sustained stream of them. The predictor sustains
+two lookups a cycle within pages. For random pages both ports' lookups fall in one bank with probability
 1/4, and one of them then waits a cycle, so the estimate is 1.75 lookups a cycle.
 
 Request queue. An entry is held from the slice input register to the tag check of its last read, about
@@ -842,7 +845,8 @@ about 11.9 ms.
    * - cells per slice
      - 62,000
      - 80,625 at synthesis, 99,625 routed without fill, tap and decap cells (run record Sign-off at RTL
-       freeze), 82,857 at synthesis with the write channel change (run record Write rate)
+       freeze), 82,857 at synthesis with the write channel change and 85,211 with 16 write places (run
+       record Write rate)
    * - cells at the top
      - 30,000
      - 55,506 at synthesis, 130,335 routed, 26,462 of them hold delay at the clock tree (run record
@@ -881,8 +885,8 @@ about 11.9 ms.
        Mutants, coverage and the four-state reset check, section Write rate and coupling faults)
    * - write channel, cycles between bursts of installs
      - 2
-     - 2.46 (run record Write rate, section Write data ahead of the command), 2.00 in the slice's unit
-       check
+     - 2.00 (run record Write rate, section Room for reads in the controller model), 2.00 in the
+       slice's unit check
    * - lookups per 1,000 cycles, random pages
      - 1,750
      - 1,715 (run record Sign-off at RTL freeze)
@@ -918,14 +922,15 @@ manual.
 The testbench works at the top level and is written from this specification by someone other than the
 RTL's author. It has a DRAM model per pseudo-channel that returns a burst every two cycles, is reset by
 ``rst_n`` and starts empty. Its round trip, from the accept of a read command to the last beat of its
-burst, is 26 cycles, and a run can add latency to every read, with a deeper return queue so that bursts
-still return at the full rate. On the command and write channels the model holds ready high for several
-cycles at a time and drops it at random, and it checks that every command and write beat is taken exactly
-once. The SRAM models read their faults from a package of the testbench, so the bench never reaches
-inside the design. A fault is a stuck bit, or a coupling fault in which a write that takes a bit of the
-aggressor word to a set value forces the same bit of the victim word. Every run configures a nonzero
-INSTANCE and checks the rebuilt VICTIM addresses against the reference model. The slices are tested where
-they stand, by the top's bench. A run is chosen with the plusarg ``+test=NAME``.
+burst, is 26 cycles, and a run can add latency to every read. It has room for one read every two cycles
+over its latency, the added latency included, as the integration notes ask of a DRAM controller, so it
+takes a read and a write every two cycles. On the command and write channels the model holds ready high
+for several cycles at a time and drops it at random, and it checks that every command and write beat is
+taken exactly once. The SRAM models read their faults from a package of the testbench, so the bench never
+reaches inside the design. A fault is a stuck bit, or a coupling fault in which a write that takes a bit
+of the aggressor word to a set value forces the same bit of the victim word. Every run configures a
+nonzero INSTANCE and checks the rebuilt VICTIM addresses against the reference model. The slices are
+tested where they stand, by the top's bench. A run is chosen with the plusarg ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1041,10 +1046,3 @@ These points of the design do not meet the requirements as stated.
      - Met only while the DRAM round trip stays under about 50 cycles, because each of the 32 queue
        entries owns its return buffer entries (see Main sizes and margins, Request queue). At a round
        trip of 50 cycles the workload gives 1,798 lookups per 1,000 cycles.
-   * - a burst every two cycles on the write channel
-     - Met by the slice at W = 32 in its unit check (2.00 cycles for a sustained stream), but the
-       top-level bench leaves 2.46 cycles between write bursts (bench run ``write_rate``). The bench
-       keeps at most 64 requests of a port in flight, 32 a slice, and a slice holds an install or
-       writeback about 70 cycles under that load, so the bench's window sets the pace. A burst every two
-       cycles would need an entry to leave after about 51 cycles (run record Write rate, section Write
-       data ahead of the command). Lookups and their read bursts keep the full rate.

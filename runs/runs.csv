@@ -108,3 +108,4 @@ flat_topclk1_func_slow,both,fa98b68,32,flat timing,,-73.1,-9437.0,17.6,,,,,top_c
 flat_topclk1_func_fast,both,fa98b68,32,flat timing,,0.0,0.0,2.3,,,,,top_clock.rst
 topclk1_top_signoff,phoebe_msc,fa98b68,32,sign-off slack electrical,,-83.5,-6463.0,-17.5,,0,,24376,top_clock.rst
 topclk2_top_signoff,phoebe_msc,d73bc12,32,sign-off slack electrical (trial with a narrow clock branch),,-57.4,-6951.0,0.2,,0,,29514,top_clock.rst
+wrate_slice_eco,msc_slice,7cc9bab,32,eco,85211,3.3,0.0,5.6,0,0,19749,11157,write_rate.rst

@@ -496,3 +496,290 @@ Not run
 Equivalence, the slice's sign-off layout checks and the top's rebuild were not run. The sign-off
 command's function checks (bench in Verilator, coverage, mutants) were not run at either level, because
 ``write_rate`` still fails.
+
+Queue room and the controller's bound
+-------------------------------------
+
+The record's own suggestion for the last 0.46 cycles was a second path for write bursts, which takes
+the packed burst from the write buffer's write data so that each request reads the buffer once. Three
+such paths were built and measured, and none is kept. What is kept is a deeper write interface. The
+bench's DRAM controller model, as it stood then, allowed no slice less than 2.16 cycles between write
+bursts at this load, so the run could not reach two cycles whatever the slice did. The model was
+corrected afterwards, and the run then gives 2.00 (section Room for reads in the controller model).
+
+The controller model's bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model returns a read 24 cycles after it accepts the command, one burst every two cycles, and keeps
+at most eight reads between the head of its command queue and their return. At one read every two
+cycles twelve reads would be between, so each read waits at the head of the command queue until the
+read eight places ahead of it has returned, about eight cycles. The write commands accepted during that
+wait queue behind it. At one read and one write every two cycles the queue holds about eight commands,
+which is its depth, and its ready, registered from the queue's fill, falls. The beats of the writes
+stuck behind then fill the model's eight beat places, and the write ready falls as well. ``make
+dram-bound`` drives the model with a command offered in every cycle, reads and writes in turn, and
+every write's beats ahead of its command::
+
+    FIGURE dram_model_write_interval_cycles 2.16
+    BENCH PASS
+
+A scratch model of the same rules, not committed, gave 2.17 for reads and writes in turn, 2.21 in pairs
+and 2.33 in threes, and no better order when the driver could see the model's queue. The requirement of
+a burst every two cycles holds for a controller that accepts a command in every cycle. The bench's
+model did not, and it was not changed at this step.
+
+Change
+~~~~~~
+
+The write interface holds 16 writes instead of eight, and the request queue's room for writes grows to
+match. With eight places the request queue held finished packs in their write state, waiting for room,
+4.4 cycles a request on average. The eight new places add 298 registers, for the sets, entries and done
+tags of the writes, and their read multiplexers.
+
+Slice 0 during the ``write_rate`` run, counted by monitors in a copy of the RTL outside the repository,
+over the stream from its first request at the slice to its last write command. Entry times are the
+cycles that slice 0's entries spent in each state of the request queue, divided by its 256 requests.
+
+============================================  =========  =========
+figure                                        d6302e8    7cc9bab
+============================================  =========  =========
+cycles between write bursts (bench figure)    2.46       2.38
+cycles of the stream                          685        674
+command ready low with a command waiting      19         10
+write ready low with a beat waiting           39         30
+slice not ready (``xreq_ready`` low)          63         22
+write buffer reads (packs and bursts)         512        512
+entry, read command waiting                   4.2        2.2
+entry, read round trip to its slot read       35.2       34.9
+entry, waiting for and in the pack            8.2        9.3
+entry, waiting to issue the write             4.4        1.4
+entry, write issued to write done             15.2       18.1
+entry, allocation, DONE and release           3.0        3.0
+entry, total                                  70.3       69.0
+============================================  =========  =========
+
+The writes now wait in the write interface instead of the request queue, so an entry lives about as long
+as before, but the slice's ready falls a third as often and the bench's window admits requests sooner.
+The controller model's ready still falls in 40 cycles of the stream, which no change of the slice
+removes.
+
+Trials of a second path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial was run with the whole bench in the simulator and with the slice bench, at W = 32 unless
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - trial
+     - write_rate
+     - other runs
+   * - copy of the last packed burst (a 576-bit register), taken when the fetch reaches it with nothing
+       else in flight, 8 write places
+     - 2.38
+     - workload fails, 4 second probes
+   * - the same, 16 write places
+     - 2.32
+     - workload fails, 4 second probes; slice move group 3 cycles apart
+   * - the same, copy held until taken, 16 places
+     - 2.37
+     - slice move group 4 cycles apart
+   * - write handed over at its pack with the burst taken straight from the write data, 8 places
+     - 2.59
+     - slice bench not run
+   * - the same, 16 places (commit 6137541, backed out in d5d7248)
+     - 2.34
+     - slice move group 4 cycles apart at W = 32 and 64
+   * - copy timed as a buffer read, 16 places
+     - 2.42
+     - slice write group 3 cycles apart
+   * - 16 places alone (kept, commit 7cc9bab)
+     - 2.38
+     - all pass
+
+A forwarded burst reaches the beat register two or three cycles sooner than one read from the buffer,
+so the next burst, read from the buffer, follows it a cycle late, and the slice bench's groups of 16
+writes and of 8 moves see gaps of three or four cycles against at most two. When the write is handed
+over at its pack, the first write of a move leaves as soon as its own pack is done and the second only
+five or more cycles later, after its own pack. Only a few bursts were forwarded in the sustained run
+(9 of 256 when handed over at the pack, 33 of 256 with the copy), because the write interface holds a
+backlog of two to five writes behind the controller's stalls, and a burst can be forwarded only with
+none ahead of it.
+
+The failing ``workload`` runs are a property of that run rather than of the trials. During its write
+phase the predictor bank of all its pages drops updates, since each slice's slot is replaced while the
+bank's queue of four is full. Its training pass then looks up only half 0 of each pair. For the
+even tags of the run these are the lines with one set (``L[0] = L[23]``), which never take a second
+probe and so never correct a prediction. In the trial, all eight updates of the page with hash
+0x15238 (lines 0xa900000e18 to 0xa900000e1f) were dropped, and four lookups of its half-1 lines took
+second probes in the trained stream. Any change of the write phase's timing can move which pages lose
+all their updates.
+
+Runs
+~~~~
+
+All twelve runs of the top-level bench in the simulator at commit 7cc9bab, seed 1, and ``random``,
+``collide``, ``reset``, ``mbist_traffic``, ``queue_entries`` and ``workload`` with seeds 2 to 4, pass
+except ``write_rate``::
+
+    bench: write_rate channel 0, 256 bursts, 2.38 cycles between bursts
+    FIGURE write_burst_interval_cycles 2.38
+    BENCH ERROR: write_rate: write bursts 2.38 cycles apart, against one every two cycles
+
+The lookup latency stays at 6 cycles and the hit latency at 11, the workload at 2,000 lookups per 1,000
+cycles (1,798 at a round trip of 50 cycles), random pages at 1,703 and MBIST at 3,015 cycles. ``make
+test`` passes, with every slice run at both widths, the four-state runs and each run failing with a
+wrong expectation. The slice's sustained write case gives 2.00 at W = 32 and 2.84 at W = 64, where it
+is only printed.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The slice was rebuilt at commit 7cc9bab from synthesis through the flow's ECO stage at four threads
+(``make msc_slice-eco THREADS=4``). Timing is the flow's ECO report and its timing report on the routed
+slice with its extracted parasitics, setup at the slow corner and hold at the fast one. The release
+column is the release run's synthesis and its sign-off figures, which count differently from the flow's
+report, and the 3d62ca6 column the flow's ECO report at that commit, whose RTL the release has.
+
+===============================  ===============  ===================  =================
+figure                           3d62ca6, flow    release, sign-off    7cc9bab, flow
+===============================  ===============  ===================  =================
+cells at synthesis               83,532           83,532               85,211
+registers at synthesis           18,691           18,691               18,989
+cell area at synthesis           16,123 um2       16,123 um2           16,366 um2
+cells routed, no fill or taps    not counted      not counted          106,818
+hold cells routed                not counted      9,890                11,157
+cell area routed, utilization    not counted      not counted          19,749 um2, 77%
+router violations                0                0                    0
+setup slack, slow corner         -0.8 ps          +10.2 ps             +3.3 ps
+hold slack, fast corner          +7.9 ps          +6.3 ps              +5.6 ps
+===============================  ===============  ===================  =================
+
+::
+
+    before  slow  setup      3.3 ps  hold      7.9 ps
+    before  fast  setup    120.3 ps  hold      5.6 ps
+    cells inserted 1, resized 1, moved 0, removed 0, hold patches 0
+    router violations 0
+
+The worst setup ends are the compressor's size registers (``u_comp.a_total_q[7]``, +3.3 ps), then its
+offset registers and the response output register, none of them in the write interface or the request
+queue. The routed netlist is equivalent to the RTL (``make equiv-msc_slice``, exit 0 after 23 s).
+
+Not run
+~~~~~~~
+
+The sign-off command's slack, electrical, drop, DRC and LVS checks of the rebuilt slice, the slice's
+gate-level runs and clock report, and the top's rebuild with it, flat timing and the top's checks were
+not run. The protocol models were not run again, because the change adds write places and no rule.
+
+Room for reads in the controller model
+--------------------------------------
+
+The bench's DRAM controller model stands for a controller that meets the Phoebe-MSC integration notes,
+section DRAM controllers. These ask a controller whose reads return L cycles after their commands for
+room for L/2 reads in flight, so that it can take a read and a write every two cycles. The model returns
+reads 24 cycles after their commands but had room for eight, and for eight plus half of any extra
+latency that a run adds. It therefore under-provided by four reads at every latency, and that alone
+held the ``write_rate`` run above two cycles (section The controller model's bound).
+
+Fix
+~~~
+
+The model now keeps room for (24 + extra latency) / 2 reads between the head of its command queue and
+their first beat, which is 12 at the bench's own latency and 24 in the workload's phase at a round trip of 50
+cycles, against 8 and 20 before (commit 84f420e). Nothing else changed. The model still executes its
+commands in order, one a cycle, returns read bursts in command order at most one every two cycles, keeps
+eight command places and eight beat places, applies its random stalls, and makes every protocol and
+error check it made before.
+
+``make dram-bound`` now fails when the model takes write commands more than two cycles apart, and
+measures it also at the extra latency of 24 cycles of the workload's long phase (commit 1307c2b). Run
+with the model of commit 5704015 it fails::
+
+    FIGURE dram_model_write_interval_cycles 2.16
+    FIGURE dram_model_write_interval_cycles_long 2.08
+    BENCH FAIL: write commands accepted more than two cycles apart
+
+and with the corrected model it passes::
+
+    FIGURE dram_model_write_interval_cycles 2.00
+    FIGURE dram_model_write_interval_cycles_long 2.00
+    BENCH PASS
+
+In that run the model's command queue held at most one command, where the old model's held 6.9 on
+average and was full at eight (a counting copy of the model outside the repository).
+
+Results
+~~~~~~~
+
+All eleven runs of the bench were run in the simulator on the RTL of this branch (commit 7cc9bab and
+after) with seed 1, ``random`` also with seed 2, and ``random``, ``collide``, ``reset``,
+``mbist_traffic``, ``queue_entries`` and ``workload`` also with seeds 2 to 4, once with the model of
+commit 5704015 and once with the corrected model. ``write_rate`` was also run on the RTL of commit
+d6302e8, with eight write places, from a copy of its ``rtl`` outside the repository. Every run passes
+with the corrected model. With the old one only ``write_rate`` failed::
+
+    bench: write_rate channel 0, 256 bursts, 2.00 cycles between bursts
+    bench: write_rate channel 1, 256 bursts, 2.00 cycles between bursts
+    bench: write_rate channel 2, 256 bursts, 2.00 cycles between bursts
+    bench: write_rate channel 3, 256 bursts, 2.00 cycles between bursts
+    FIGURE write_burst_interval_cycles 2.00
+    BENCH PASS
+
+=============================================  ===========  ===========
+figure, seed 1                                 old model    new model
+=============================================  ===========  ===========
+``dram_model_write_interval_cycles``           2.16         2.00
+the same at 24 cycles of extra latency         2.08         2.00
+``write_burst_interval_cycles``, 16 places     2.38         2.00
+the same, RTL of commit d6302e8, 8 places      2.46         2.00
+``lookups_per_kcycle``                         2,000        2,000
+``lookups_per_kcycle_long_round_trip``         1,798        1,798
+``round_trip_cycles_long``                     50           50
+``workload_end_ns``                            3,632        3,611
+``lookup_latency_cycles``                      6            6
+``hit_latency_cycles``                         11           11
+``random_page_lookups_per_kcycle``             1,703        1,703
+``mbist_cycles``                               3,015        3,015
+=============================================  ===========  ===========
+
+Only ``write_rate`` and the end of the workload's power window move. The window ends about 21 ns
+earlier (3,577 to 3,585 ns with seeds 2 to 4, against 3,599 to 3,606), because the workload's write phase
+no longer waits for the model's readies. The drop check, which reads the activity up to that point, then
+sees the same work in about 0.6% less time. The long round trip keeps 1,798 lookups per 1,000 cycles, which is set by the request
+queue's 32 entries (Phoebe-MSC design plan, Known deviations), not by the model.
+
+The RTL of commit d6302e8 also reaches 2.00, so the bench's figure no longer needs the 16 write places of
+commit 7cc9bab. They still take the wait for write room out of the request queue (section Change above).
+
+Built in Verilator from the bench's own file list (not by the sign-off command), all eleven runs pass
+with the corrected model: ``write_burst_interval_cycles`` 2.00, ``lookups_per_kcycle`` 2,000 and 1,798
+at the long round trip, latencies 6 and 11, ``random_page_lookups_per_kcycle`` 1,734 and ``mbist_cycles``
+3,017. ``make test`` passes.
+
+Copies of the model with less room, outside the repository, show how much of it this bench's load uses.
+A read that finds no room waits at the head of the command queue, and a wait of a few cycles there costs
+nothing while the queue's eight places hold the commands behind it, so the load needs fewer than 12
+places. The model keeps 12, because that is what the integration notes ask of a controller.
+
+==================  ===================  ==================
+reads in flight     ``make dram-bound``  ``write_rate``
+==================  ===================  ==================
+12 (committed)      2.00                 2.00
+11                  2.00                 2.00
+10                  2.00                 2.00
+9                   2.00                 2.31
+8 (before)          2.16                 2.38
+==================  ===================  ==================
+
+Not run
+~~~~~~~
+
+The sign-off command was not run, so its bench in Verilator, coverage, mutants and the netlist runs of
+``write_rate`` were not repeated with the corrected model. The rows of ``signoff/pending`` for
+``write_rate`` and for what it stops (coverage, mutants, the netlist runs and the top's levels check)
+stand until such a run confirms them. The README's figures are those of the release run and were not
+changed.
