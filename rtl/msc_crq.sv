@@ -28,7 +28,7 @@ module msc_crq
   output logic [SET_BITS-1:0]   cmd_set,
   output logic [6:0]            cmd_side,
   input  logic                  cmd_space,
-  input  logic [4:0]            wr_count,
+  input  logic [3:0]            wr_count,
   input  logic                  sweep_req,
   input  logic [SET_BITS-1:0]   sweep_set,
   output logic                  sweep_grant,
@@ -94,7 +94,7 @@ module msc_crq
 
   // the response path holds four waiting responses and the output register
   localparam int RSP_ROOM = 5;
-  localparam int WRITE_ROOM = 16;
+  localparam int WRITE_ROOM = 8;
   localparam int VICTIM_DEPTH = 8;
   localparam int VICTIM_BITS = $clog2(VICTIM_DEPTH);
 
@@ -248,7 +248,7 @@ module msc_crq
     if (!rst_n) begin
       write_room_q <= 1'b0;
     end else begin
-      write_room_q <= (6'(wr_count) + 6'd2) <= 6'(WRITE_ROOM);
+      write_room_q <= (5'(wr_count) + 5'd2) <= 5'(WRITE_ROOM);
     end
   end
 

@@ -2,7 +2,7 @@ module msc_dram_wr
   import msc_pkg::*;
 #(
   parameter int SIDE  = 8,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 8
 )(
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,7 +13,7 @@ module msc_dram_wr
   input  logic [5:0]            push_entry,
   input  logic [SIDE-1:0]       push_side,
   input  logic [SET_BITS-1:0]   push_set,
-  output logic [4:0]            count,
+  output logic [3:0]            count,
 
   output logic                  cmd_valid,
   output logic [SET_BITS-1:0]   cmd_set,
@@ -296,7 +296,7 @@ module msc_dram_wr
 
   assign cmd_valid     = cmd_ptr_q != head_ptr_q;
   assign cmd_set       = set_q[cmd_ptr_q[PTR_BITS-1:0]];
-  assign count         = 5'(write_ptr_q - done_ptr_q);
+  assign count         = 4'(write_ptr_q - done_ptr_q);
   assign pack_space    = read_room;
   assign wbuf_re       = re_q;
   assign wbuf_raddr    = raddr_q;

@@ -377,7 +377,7 @@ module msc_slice
   logic                pack_re;
   logic [5:0]          pack_raddr;
   logic                pack_space;
-  logic [4:0]          wr_count;
+  logic [3:0]          wr_count;
   logic                wr_done;
   logic [CMD_SIDE-2:0] wr_done_side;
   logic                wr_busy;
