@@ -426,11 +426,9 @@ of their commands and of their bursts on the write channel. The write interface 
 burst as soon as its write is issued, and its command is offered to the command unit only once the
 burst has reached the beat register, so beat 0 is on the write channel at least a cycle before the
 command. The command unit loads such a write ahead of a waiting read. A write is done when its command
-has been accepted and its last beat taken, in either order. The write interface holds 16 writes, and
+has been accepted and its last beat taken, in either order. The write interface holds eight writes, and
 the request queue issues a write only while the interface, counted a cycle late, has room for it and
-for one issued in the cycle between. With eight places, writes waited in the request queue for room
-whenever the write channel was busy (run record Write rate, section Queue room and the controller's
-bound).
+for one issued in the cycle between.
 
 The write buffer has one read port, which packs and the DRAM write interface share. Each install or
 writeback reads it twice, once for its pack and once for its write burst. The write
@@ -845,8 +843,7 @@ about 11.9 ms.
    * - cells per slice
      - 62,000
      - 80,625 at synthesis, 99,625 routed without fill, tap and decap cells (run record Sign-off at RTL
-       freeze), 82,857 at synthesis with the write channel change and 85,211 with 16 write places (run
-       record Write rate)
+       freeze), 82,857 at synthesis with the write channel change (run record Write rate)
    * - cells at the top
      - 30,000
      - 55,506 at synthesis, 130,335 routed, 26,462 of them hold delay at the clock tree (run record

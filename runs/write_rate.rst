@@ -471,17 +471,17 @@ Synthesis and layout
 The slice was rebuilt from synthesis through the flow's ECO stage at four threads. Timing is the flow's
 ECO report on the routed slice with its extracted parasitics.
 
-==================================  =================  =================
-figure                              0ec94f1            3d62ca6
-==================================  =================  =================
-cells at synthesis                  84,389             83,532
-registers at synthesis              18,499             18,691
-cell area at synthesis              16,133 um2         16,123 um2
-router violations                   0                  0
-setup slack after the ECO, slow     -12.0 ps (58 ends) -0.8 ps (2 ends)
-hold slack after the ECO, fast      +3.1 ps            +7.9 ps
-pins over the slew limit            0                  0
-==================================  =================  =================
+==================================  ==================  ==================
+figure                              0ec94f1             3d62ca6
+==================================  ==================  ==================
+cells at synthesis                  84,389              83,532
+registers at synthesis              18,499              18,691
+cell area at synthesis              16,133 um2          16,123 um2
+router violations                   0                   0
+setup slack after the ECO, slow     -12.0 ps (58 ends)  -0.8 ps (2 ends)
+hold slack after the ECO, fast      +3.1 ps             +7.9 ps
+pins over the slew limit            0                   0
+==================================  ==================  ==================
 
 The registers grow by 192, mostly the sets of the eight queued writes (184). Both failing ends are
 DRAM read inputs into the read interface's read pointer, through the input buffer and six hold buffers, the class already listed at 0ec94f1. No path through the changed logic fails, and the
@@ -783,3 +783,12 @@ The sign-off command was not run, so its bench in Verilator, coverage, mutants a
 ``write_rate`` and for what it stops (coverage, mutants, the netlist runs and the top's levels check)
 stand until such a run confirms them. The README's figures are those of the release run and were not
 changed.
+
+Sixteen write places taken back
+-------------------------------
+
+With the corrected model the RTL of commit d6302e8, whose write interface holds eight writes, reaches
+2.00 cycles between write bursts as the RTL with 16 places does. The 16 places cost 1,679 cells at
+synthesis and left the slice's flow setup at +3.3 ps, so commit 7cc9bab was reverted and the slice's
+RTL, and with it both levels' layouts, are those of the release (commit d73bc12). The sections above
+that describe the 16 places record the trial.
