@@ -321,3 +321,64 @@ then be the next part.
 
 The flow keeps the release's grid (commit d73bc12) until the setup loss of the trial is traced, so
 the grid of commits ef2010f and 1054813 stays in the history only.
+
+The trial grid's setup loss
+---------------------------
+
+The trial grid of commit 1054813 was built again from its floorplan (``make phoebe_msc-eco
+THREADS=4`` in a clean tree of that commit, run topir_trial), and the release grid was built again
+the same way at commit d6302e8 (run topir_rel4). The release rebuild came out byte for byte as the
+release's DEF at every stage, so thread count plays no part. The trial rebuild repeated its figures::
+
+    after   slow  setup   -123.3 ps  hold      4.9 ps
+    after   setup ends failing 1355, hold ends failing 0
+
+The two global placements log the same lines up to their first routing estimate, which differs
+(top 1% at 1.889 of the target in the release, 1.878 in the trial). The extra VDD straps take M7
+tracks over the slices, and this estimate counts them. From there the timing-driven iterations part,
+and the final placements differ everywhere (median cell 3.3 um apart after detailed placement). No
+net detours round the new straps. The trial's worst path lies in the strip, from the crossbar select
+of port 1 to slice 2's request input, and the same path has slack to spare in the release:
+
+==============================================  ==============  ==============
+``u_ingress1.route_slice_q[7]`` to ``u_slice2``   release          trial
+==============================================  ==============  ==============
+clock arrival at the launching register          570.9 ps        624.9 ps
+clock arrival at the slice's clock pin           310.6 ps        333.4 ps
+cells on the path (hold buffers among them)      8 (0)           19 (7)
+slack                                            +128.0 ps       -123.3 ps
+setup TNS, failing ends (ECO stage)              -3,516 ps, 313  -28,860 ps, 1,355
+==============================================  ==============  ==============
+
+The top's tree reaches the strip's registers 54 ps later in the trial's placement and the slice
+only 23 ps later, so the crossbar paths into the slices are padded for hold and then miss setup.
+The loss therefore comes from the placement and clock tree that the changed routing estimate led
+to, not from the tracks the straps take. Any M7 change over the slices can move the placement in
+the same way. A change on M8 and M9 alone leaves the placement as it is, because the top routes
+no signal above M7.
+
+Drop run on the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release layout (byte for byte the release's DEF) was run through ``--only ir`` with the report
+of a slice run of the power check alone (220.5 mW on the sustained workload) under the build's
+sign-off folder (run topir0, 1105 s). It passed, but at the wrong power::
+
+    pass drop/VDD: 0.98343 % (at most 2), 6.88 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 218.784)
+    pass drop/VSS: 0.79186 % (at most 2), 5.54 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 218.784)
+
+Its ``ir/VDD.tcl`` and ``power/instances.tsv`` list every slice at 0 W (``"u_slice0" "0.0"``), so
+the figure is that of run integ4 and says nothing of the slices. The slice's report had been read
+from a run that checked power alone, and the command did not take it up. The release's slice
+report, which the command did use, came from a whole run.
+
+Not run
+~~~~~~~
+
+No drop run with the slices' power was made on any grid, so no new grid is in the flow, and the
+release's grid of commit d73bc12 stays. The voltage and current files of such a run, on which the
+next grid must be based, are still missing. Three changes follow from the records above and are
+next in this order. M9 at 1.8 um every 6.25 um for each rail, with the VSS bumps moved 3.125 um
+onto their new straps, and M8 at 2.0 um, which leave the placement and the routing as they are.
+The VDD straps of commit ef2010f beside the slices' middle and east points come after those,
+together with a rebuilt clock tree check, since they move the placement.
