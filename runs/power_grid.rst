@@ -368,9 +368,11 @@ sign-off folder (run topir0, 1105 s). It passed, but at the wrong power::
     pass drop/VSS: 0.79186 % (at most 2), 5.54 mV at u_predictor.u_bank0.u_sram.u_macro (9.44, 218.784)
 
 Its ``ir/VDD.tcl`` and ``power/instances.tsv`` list every slice at 0 W (``"u_slice0" "0.0"``), so
-the figure is that of run integ4 and says nothing of the slices. The slice's report had been read
-from a run that checked power alone, and the command did not take it up. The release's slice
-report, which the command did use, came from a whole run.
+the figure is that of run integ4 and says nothing of the slices. A second run in the worktree's own
+build folder, with the slice's GDS and the same report in place (run topir1), again listed every
+slice at 0 W in its ``ir/VDD.tcl`` and was stopped there. So the folder was not the cause. The
+slice's report came from a run that checked power alone, and the command did not take it up. The
+release's slice report, which the command did use, came from a whole run.
 
 Not run
 ~~~~~~~
