@@ -367,3 +367,58 @@ sign-off command's netlist runs (gatesim) were not made. In a whole run they wil
 ``write_rate``, and ``signoff/pending`` will then need its rows for them. Only the ``workload``,
 ``write_rate`` and ``mbist`` runs were made on the routed netlists by hand. The memory unit test
 has no coupling fault.
+
+Function checks with the corrected controller model
+---------------------------------------------------
+
+The bench's DRAM controller model now keeps room for half its read latency in reads in flight (run
+record Write rate, section Room for reads in the controller model), and the slice's RTL is that of the
+release. The sign-off command's function checks of the top (``--only lock,design,bench,coverage,
+mutants,gatesim``, run fn-top, commit 0113ae4, 27 minutes at three jobs) then measured everything that
+``write_rate`` had stopped::
+
+    FAIL  coverage     3 of 4 items passed, 686 s
+            fail pending/run: nothing fails under the pending row phoebe_msc:coverage:run: remove the row
+    FAIL  bench        15 of 16 items passed, 707 s
+            fail pending/run/test=write_rate: nothing fails under the pending row ...: remove the row
+    FAIL  gatesim      24 of 25 items passed, 1004 s
+    FAIL  mutants      2 of 3 items passed, 1631 s
+            note: survivor 21 (all): rtl/msc_packer.sv:100: bit 0 of a constant inverted in
+                  'in_action != DROP_HALF', in the logic of u_slice2.u_packer.displaced
+
+Each failure is only the pending row of the miss that the run no longer has, and those rows are gone.
+Every bench run passes in Verilator, and on the synthesized and routed netlists from three random start
+states and from all ones.
+
+======================================  ==========  ==============================================
+figure                                  bar         fn-top (commit 0113ae4)
+======================================  ==========  ==============================================
+write bursts, cycles apart              2           2.00
+lookups per 1,000 cycles                2,000       2,000 (1,798 at a round trip of 50 cycles)
+lookups per 1,000 cycles, random pages  stated      1,734
+lookup and hit latency (edges)          6 and 11    6 and 11
+MBIST cycles                            20,000      3,017
+mutants, all modules                    85%         29 of 30 (96.7%), 2 more proved equivalent
+mutants, control logic                  70%         20 of 20, 1 set aside by the command's rule
+lines                                   90%         99.5% (1,729 of 1,737)
+branches                                90%         99.2% (873 of 880)
+======================================  ==========  ==============================================
+
+The one survivor is the packer's DROP_HALF compare made a CLEAR compare, which changes no output that
+the slice uses (section A mutant that changes nothing). The command's own proof did not finish for it.
+
+Lines no run reaches
+~~~~~~~~~~~~~~~~~~~~
+
+With the corrected model no run fills the write interface, so two paths of the write channel are no
+longer reached: the request queue's wait for write room (``msc_crq.sv`` lines 923 and 924, a pack
+that finds no room) and a burst fetch that loses the write buffer's read port to a pack
+(``msc_dram_wr.sv`` lines 177 to 186). Before the correction the ``write_rate`` run reached both. They
+need a run in which the controller model holds its write ready low for long stretches under
+installs, which the bench does not have yet.
+
+The ``workload`` run's predictor training can leave a page's prediction wrong (a trial of the write
+path, not kept, failed it with four second probes): the predictor drops updates while its update
+queue is full during the write phase, and the training pass looks up only the first line of each
+pair, whose set is the same under both indexes for this run's tags, so no second probe corrects it.
+A change of the write phase's timing can move which page this hits.
