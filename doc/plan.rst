@@ -922,12 +922,13 @@ RTL's author. It has a DRAM model per pseudo-channel that returns a burst every 
 burst, is 26 cycles, and a run can add latency to every read. It has room for one read every two cycles
 over its latency, the added latency included, as the integration notes ask of a DRAM controller, so it
 takes a read and a write every two cycles. On the command and write channels the model holds ready high
-for several cycles at a time and drops it at random, and it checks that every command and write beat is
-taken exactly once. The SRAM models read their faults from a package of the testbench, so the bench never
-reaches inside the design. A fault is a stuck bit, or a coupling fault in which a write that takes a bit
-of the aggressor word to a set value forces the same bit of the victim word. Every run configures a
-nonzero INSTANCE and checks the rebuilt VICTIM addresses against the reference model. The slices are
-tested where they stand, by the top's bench. A run is chosen with the plusarg ``+test=NAME``.
+for several cycles at a time and drops it at random, or holds it low for as long as a run asks, and it
+checks that every command and write beat is taken exactly once. The SRAM models read their faults from a
+package of the testbench, so the bench never reaches inside the design. A fault is a stuck bit, or a
+coupling fault in which a write that takes a bit of the aggressor word to a set value forces the same bit
+of the victim word. Every run configures a nonzero INSTANCE and checks the rebuilt VICTIM addresses
+against the reference model. The slices are tested where they stand, by the top's bench. A run is chosen
+with the plusarg ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -947,6 +948,16 @@ tested where they stand, by the top's bench. A run is chosen with the plusarg ``
        set of its own that is the same under both indexes
      - ``write_burst_interval_cycles``, the mean over the middle of each channel's 256 bursts (at
        most 2)
+   * - write_backpressure
+     - installs and writebacks as in write_rate, 128 a slice in each of two phases, while the DRAM
+       model holds the write ready low (first phase) or the command ready (second phase) for 32 to 144
+       cycles at a time with 1 to 12 cycles high between, then a lookup of every line, which must hit
+       with its line. Each channel must carry exactly one write burst a request, take two write beats a
+       write command and accept no write command before beat 0 of its burst was presented in an earlier
+       cycle. In each phase every channel must be held at least 8 times for 64 cycles with a beat or
+       command waiting, and each fabric port at least once for 32 cycles with a request waiting. It runs
+       for coverage and mutants beside the twelve runs of the design file.
+     -
    * - latency
      - single lookups and hits on an idle block
      - ``lookup_latency_cycles``, ``hit_latency_cycles``, ``width_bytes``

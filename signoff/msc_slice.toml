@@ -99,6 +99,32 @@ output_pct = [0, 40]
 name = "test_mode"
 input_pct = [0, 40]
 
+# the design file holds the twelve bench runs that the sign-off command takes, so the run that holds
+# the DRAM controller's readies low under installs stands here, where it counts for coverage and mutants
+[[extra_bench]]
+top = "msc_tb"
+files = [
+    "rtl/msc_pkg.sv",
+    "rtl/msc_reset_sync.sv",
+    "rtl/msc_sram_256x128.sv",
+    "rtl/msc_top_arbiter.sv",
+    "rtl/msc_predictor_bank.sv",
+    "rtl/msc_predictor.sv",
+    "rtl/msc_ingress.sv",
+    "rtl/msc_egress.sv",
+    "rtl/msc_xbar_buffer.sv",
+    "rtl/msc_xbar_hub.sv",
+    "rtl/msc_cfg.sv",
+    "rtl/msc_bist_seq.sv",
+    "rtl/phoebe_msc.sv",
+    "tb/sram_fault_pkg.sv",
+    "tb/msc_tb_pkg.sv",
+    "tb/msc_tb_board.sv",
+    "tb/dram_model.sv",
+    "tb/msc_tb.sv",
+]
+plusargs = ["+test=write_backpressure"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

@@ -86,6 +86,19 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["tb/sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
+# the design file holds the twelve bench runs that the sign-off command takes, so the run that holds
+# the DRAM controller's readies low under installs stands here, where it counts for coverage and mutants
+[[extra_bench]]
+top = "msc_tb"
+files = [
+    "tb/sram_fault_pkg.sv",
+    "tb/msc_tb_pkg.sv",
+    "tb/msc_tb_board.sv",
+    "tb/dram_model.sv",
+    "tb/msc_tb.sv",
+]
+plusargs = ["+test=write_backpressure"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

@@ -15,6 +15,8 @@ module dram_model #(
   input  logic [287:0] wr_data,
   input  logic         stray_request,
   input  int           stall_percent,
+  input  logic         hold_command,
+  input  logic         hold_write,
   input  int           read_delay,
   input  int           extra_latency,
   output logic         seen_valid,
@@ -206,9 +208,10 @@ module dram_model #(
         rd_valid <= 1'b0;
       end
 
-      // optional backpressure, which the controller may apply on both channels
-      cmd_ready <= commands.size() < COMMAND_DEPTH && $urandom_range(99) >= stall_percent;
-      wr_ready <= beats.size() < BEAT_DEPTH && $urandom_range(99) >= stall_percent;
+      // optional backpressure, which the controller may apply on both channels, at random or held
+      // low by the bench for long stretches
+      cmd_ready <= commands.size() < COMMAND_DEPTH && $urandom_range(99) >= stall_percent && !hold_command;
+      wr_ready <= beats.size() < BEAT_DEPTH && $urandom_range(99) >= stall_percent && !hold_write;
       busy <= commands.size() != 0 || beats.size() != 0 || returns.size() != 0 || second_beat || strays_pending != 0;
     end
   end

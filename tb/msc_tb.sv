@@ -59,6 +59,8 @@ module msc_tb;
   wire  [3:0]        dram_busy;
   int                dram_errors[4];
   int                dram_stall[4] = '{0, 0, 0, 0};
+  logic [3:0]        hold_command = '0;
+  logic [3:0]        hold_write = '0;
   int                read_delay[4] = '{0, 0, 0, 0};
   int                extra_latency[4] = '{0, 0, 0, 0};
 
@@ -134,6 +136,11 @@ module msc_tb;
   // added read latency that takes the round trip from about 26 cycles to about 50
   localparam int LONG_ROUND_TRIP_EXTRA = 24;
   localparam int WRITE_RATE_REQUESTS = 256;
+  // requests per slice in each phase of write_backpressure, and the stretches it must see
+  localparam int BACKPRESSURE_REQUESTS = 128;
+  localparam int HELD_CYCLES = 64;
+  localparam int HELD_STRETCHES = 8;
+  localparam int PORT_HELD_CYCLES = 32;
   localparam int HELD_WORD_FIRST = 64;
   localparam int HELD_WORD_LAST = 77;
 
@@ -152,6 +159,8 @@ module msc_tb;
       .wr_data       (wr_data[n]),
       .stray_request (stray_request[n]),
       .stall_percent (dram_stall[n]),
+      .hold_command  (hold_command[n]),
+      .hold_write    (hold_write[n]),
       .read_delay    (read_delay[n]),
       .extra_latency (extra_latency[n]),
       .seen_valid    (seen_valid[n]),
@@ -690,6 +699,66 @@ module msc_tb;
     end
   end
 
+  // back pressure on the DRAM channels and the request ports, and the order of write data and
+  // commands: a write command may be accepted only after beat 0 of its burst was presented in an
+  // earlier cycle
+  int          hold_phase = 0;
+  bit          stop_holding = 0;
+  bit          watch_write_order = 0;
+  int          held_run[4] = '{0, 0, 0, 0};
+  int          held_stretches[4] = '{0, 0, 0, 0};
+  int          held_longest[4] = '{0, 0, 0, 0};
+  int          port_run[2] = '{0, 0};
+  int          port_stretches[2] = '{0, 0};
+  int          write_commands[4] = '{0, 0, 0, 0};
+  int          bursts_shown[4] = '{0, 0, 0, 0};
+  int          beats_taken[4] = '{0, 0, 0, 0};
+  bit          order_parity[4] = '{0, 0, 0, 0};
+  bit          beat0_shown[4] = '{0, 0, 0, 0};
+  line_t       backpressure_data[logic [39:0]];
+
+  always @(posedge clk) begin
+    bit blocked;
+    if (rst_n && watch_write_order) begin
+      for (int n = 0; n < 4; n++) begin
+        blocked = hold_phase == 0 ? wr_valid[n] && !wr_ready[n] : cmd_valid[n] && !cmd_ready[n];
+        if (blocked) begin
+          held_run[n]++;
+          if (held_run[n] > held_longest[n]) held_longest[n] = held_run[n];
+        end else begin
+          if (held_run[n] >= HELD_CYCLES) held_stretches[n]++;
+          held_run[n] = 0;
+        end
+        if (cmd_valid[n] && cmd_ready[n] && cmd_write[n]) begin
+          if (bursts_shown[n] <= write_commands[n])
+            fail($sformatf("DRAM channel %0d: write command %0d accepted before beat 0 of its burst was presented",
+                           n, write_commands[n]));
+          write_commands[n]++;
+        end
+        if (wr_valid[n] && !order_parity[n] && !beat0_shown[n]) begin
+          bursts_shown[n]++;
+          beat0_shown[n] = 1;
+        end
+        if (wr_valid[n] && wr_ready[n]) begin
+          beats_taken[n]++;
+          if (!order_parity[n]) beat0_shown[n] = 0;
+          order_parity[n] = !order_parity[n];
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (req_valid[p] && !req_ready[p]) begin
+          port_run[p]++;
+        end else begin
+          if (port_run[p] >= PORT_HELD_CYCLES) port_stretches[p]++;
+          port_run[p] = 0;
+        end
+      end
+    end else begin
+      held_run = '{0, 0, 0, 0};
+      port_run = '{0, 0};
+    end
+  end
+
   // run end
 
   task automatic finish_run();
@@ -965,6 +1034,155 @@ module msc_tb;
         if (k % 4 < 2) send(port, OP_WRITEBACK, line, make_any(), rq);
         else send(port, OP_INSTALL, line, install_data(line), rq);
       end
+    end
+  endtask
+
+  // Installs and writebacks back to back on every channel while the controller model holds its write
+  // ready low, then its command ready, for long stretches, so that the slices' write interfaces fill and
+  // the request queues wait for write room. Every line has one set under both indexes and a set of its
+  // own, so each request reads one burst and writes exactly one.
+  task automatic run_write_backpressure();
+    logic [39:0] lines[4][$];
+    logic [22:0] set;
+    logic [9:0] tag;
+    int rq;
+    int lookups[$];
+    line_t expected;
+    string waiting;
+    bring_up(5'h0e, 2 * BACKPRESSURE_REQUESTS);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 2 * BACKPRESSURE_REQUESTS; k++) begin
+        set = 23'(k);
+        tag = 10'(53 * k + 89 * s + 7);
+        tag[0] = set[0];
+        lines[s].push_back(line_addr(instance_number, 2'(s), raw_lnum(tag, set)));
+      end
+    end
+    watch_writes = 1;
+    watch_write_order = 1;
+    for (int n = 0; n < 4; n++) begin
+      write_starts[n].delete();
+      write_commands[n] = 0;
+      bursts_shown[n] = 0;
+      beats_taken[n] = 0;
+      order_parity[n] = 0;
+      beat0_shown[n] = 0;
+    end
+    board.duplicate_writes = 0;
+
+    // write ready held low, then the command ready
+    for (int phase = 0; phase < 2; phase++) begin
+      waiting = phase == 0 ? "a write beat" : "a command";
+      $display("bench: write_backpressure phase %0d, ready of the %s channel held low", phase,
+               phase == 0 ? "write" : "command");
+      for (int n = 0; n < 4; n++) begin
+        held_stretches[n] = 0;
+        held_longest[n] = 0;
+      end
+      port_stretches = '{0, 0};
+      hold_phase = phase;
+      stop_holding = 0;
+      fork
+        begin
+          fork
+            backpressure_port(0, lines, phase);
+            backpressure_port(1, lines, phase);
+          join
+          while (!(port_idle(0) && port_idle(1))) @(posedge clk);
+          stop_holding = 1;
+        end
+        hold_ready(0, phase);
+        hold_ready(1, phase);
+        hold_ready(2, phase);
+        hold_ready(3, phase);
+      join
+      hold_command = '0;
+      hold_write = '0;
+      wait_quiet();
+      for (int n = 0; n < 4; n++) begin
+        $display("bench: write_backpressure phase %0d channel %0d: %0d stretches of %0d cycles or more held with %s waiting, longest %0d",
+                 phase, n, held_stretches[n], HELD_CYCLES, waiting, held_longest[n]);
+        if (held_stretches[n] < HELD_STRETCHES)
+          fail($sformatf("write_backpressure: phase %0d held channel %0d only %0d times for %0d cycles, expected %0d",
+                         phase, n, held_stretches[n], HELD_CYCLES, HELD_STRETCHES));
+      end
+      $display("bench: write_backpressure phase %0d: request ports held %0d and %0d times for %0d cycles or more",
+               phase, port_stretches[0], port_stretches[1], PORT_HELD_CYCLES);
+      for (int p = 0; p < 2; p++)
+        if (port_stretches[p] == 0)
+          fail($sformatf("write_backpressure: phase %0d never held back request port %0d for %0d cycles", phase, p,
+                         PORT_HELD_CYCLES));
+    end
+    watch_writes = 0;
+    watch_write_order = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (beats_taken[n] != 2 * write_commands[n])
+        fail($sformatf("write_backpressure: channel %0d took %0d write beats for %0d write commands", n,
+                       beats_taken[n], write_commands[n]));
+    end
+
+    // one write burst per request, none repeated
+    for (int n = 0; n < 4; n++) begin
+      if (write_starts[n].size() != 2 * BACKPRESSURE_REQUESTS)
+        fail($sformatf("write_backpressure: channel %0d carried %0d write bursts, expected %0d", n,
+                       write_starts[n].size(), 2 * BACKPRESSURE_REQUESTS));
+    end
+    if (board.duplicate_writes != 0)
+      fail($sformatf("write_backpressure: %0d DRAM write(s) repeated a burst", board.duplicate_writes));
+
+    // every line hits with the data of its request
+    for (int k = 0; k < 2 * BACKPRESSURE_REQUESTS; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        while (in_flight((k + s) % 2) >= 32) @(posedge clk);
+        send((k + s) % 2, OP_LOOKUP, lines[s][k], '0, rq);
+        lookups.push_back(rq);
+      end
+    end
+    wait_quiet();
+    foreach (lookups[i]) begin
+      rq = lookups[i];
+      expected = backpressure_data[board.reqs[rq].addr];
+      if (board.reqs[rq].rsp_opcode != RSP_HIT || board.reqs[rq].rsp_data != expected)
+        fail($sformatf("write_backpressure: %s did not hit with its installed line", board.req_text(rq)));
+    end
+    end_run();
+  endtask
+
+  // each port sends its half of the phase's lines, a request for every slice in turn
+  task automatic backpressure_port(input int port, input logic [39:0] lines[4][$], input int phase);
+    logic [39:0] line;
+    line_t data;
+    int rq;
+    for (int k = phase * BACKPRESSURE_REQUESTS + port; k < (phase + 1) * BACKPRESSURE_REQUESTS; k += 2) begin
+      for (int s = 0; s < 4; s++) begin
+        line = lines[(s + 2 * port) % 4][k];
+        while (in_flight(port) >= 64) @(posedge clk);
+        if (k % 4 < 2) begin
+          data = make_any();
+          send(port, OP_WRITEBACK, line, data, rq);
+        end else begin
+          data = install_data(line);
+          send(port, OP_INSTALL, line, data, rq);
+        end
+        backpressure_data[line] = data;
+      end
+    end
+  endtask
+
+  // long stretches low with short ones high between, at a random phase of the bursts
+  task automatic hold_ready(input int channel, input int phase);
+    int length;
+    while (!stop_holding) begin
+      length = $urandom_range(HELD_CYCLES + 80, HELD_CYCLES / 2);
+      if (phase == 0) hold_write[channel] = 1'b1;
+      else hold_command[channel] = 1'b1;
+      repeat (length) begin
+        @(posedge clk);
+        if (stop_holding) break;
+      end
+      hold_write[channel] = 1'b0;
+      hold_command[channel] = 1'b0;
+      repeat ($urandom_range(12, 1)) @(posedge clk);
     end
   endtask
 
@@ -2003,6 +2221,7 @@ module msc_tb;
       "workload": run_workload();
       "latency": run_latency();
       "write_rate": run_write_rate();
+      "write_backpressure": run_write_backpressure();
       "random": run_random(seed);
       "collide": run_collide();
       "reset": run_reset();

@@ -43,6 +43,8 @@ module dram_bound_tb;
     .wr_data      (wr_data),
     .stray_request(1'b0),
     .stall_percent(0),
+    .hold_command (1'b0),
+    .hold_write   (1'b0),
     .read_delay   (0),
     .extra_latency(extra_latency),
     .seen_valid   (seen_valid),
