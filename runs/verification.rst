@@ -422,3 +422,95 @@ path, not kept, failed it with four second probes): the predictor drops updates 
 queue is full during the write phase, and the training pass looks up only the first line of each
 pair, whose set is the same under both indexes for this run's tags, so no second probe corrects it.
 A change of the write phase's timing can move which page this hits.
+
+Write back pressure
+~~~~~~~~~~~~~~~~~~~
+
+The run ``write_backpressure`` sends installs and writebacks back to back on both ports, 128 a slice in
+each of two phases, each line at a set of its own that is the same under both indexes, as ``write_rate``
+does. In the first phase the DRAM model holds every channel's write ready low for 32 to 144 cycles at a
+time, with 1 to 12 cycles high between, and in the second phase it holds the command ready low in the
+same way. Every line is then looked up. Besides the scoreboard's own checks (every version of a set
+written once and in order, the final DRAM contents and every response against the reference model), the
+run checks that each channel carries exactly one write burst a request and two beats a write command,
+that no burst is written twice, that no write command is accepted before beat 0 of its burst was
+presented in an earlier cycle, and that every lookup hits with its line. It fails unless, in each phase,
+every channel was held at least 8 times for 64 cycles or more with a beat or a command waiting, and each
+fabric port at least once for 32 cycles with a request waiting, so it cannot pass without the back
+pressure. The request queue of slice 0 finds no write room in 2,998 cycles of the run against 257 in
+``write_rate`` (counted by a monitor in a scratch build, which is not part of the testbench).
+
+The sign-off command takes at most twelve runs from the design file, which already lists twelve, so the
+run stands as an extra bench of the same top in both sign-off configurations. There it counts for
+coverage and mutants, but not in the bench and netlist checks, and not at a release.
+
+=========================================  ==============  =================================
+figure                                     the simulator   Verilator (sign-off, run cov-bp)
+=========================================  ==============  =================================
+cycles                                     10,825          11,309
+write phase, holds of 64 cycles, ch. 0-3   25, 30, 24, 29  28, 31, 29, 36
+command phase, holds of 64 cycles          29, 25, 25, 24  26, 29, 29, 32
+longest hold with a beat or command        144             144
+request ports held 32 cycles, write phase  25 and 29       28 and 31
+request ports held, command phase          29 and 29       23 and 25
+=========================================  ==============  =================================
+
+The two simulators draw different random streams, so their holds differ. The sign-off command's
+function checks of the top (``--only lock,design,bench,coverage``, three jobs, run cov-bp, commit
+0524ffb, 4 minutes 8 seconds) passed every item::
+
+    PASS  bench        15 of 15 items passed, 234 s
+    PASS  coverage     3 of 3 items passed, 245 s
+            note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+
+=========  ======================================  ======================================
+coverage   fn-top (commit 0113ae4)                 cov-bp (commit 0524ffb)
+=========  ======================================  ======================================
+lines      99.5% (1,729 of 1,737)                  99.8% (1,733 of 1,737)
+branches   99.2% (873 of 880)                      99.5% (876 of 880)
+=========  ======================================  ======================================
+
+The run reaches the burst fetch that loses the write buffer's read port (``msc_dram_wr.sv`` lines 177,
+184 and 186). The scratch monitor counted 277, 382, 314 and 331 such fetches in slices 0 to 3, and none
+in ``write_rate``. At a release the design file's runs alone bind, and they still leave these lines out.
+
+Lines 923 and 924 of ``msc_crq.sv`` are still not reached. They are not the wait for write room, as the
+note above has it, but the replay of a pack whose write buffer write the compressor's stash took in the
+same cycle. At W = 32 no pack is taken while the input register holds a line for its second chunk
+(Phoebe-MSC design plan, section Units and pipeline), so the pack and the stash never meet, and the
+monitor counted none in this run or in ``write_rate``. The lines serve W = 64 only. The predictor
+bank's default case (``msc_predictor_bank.sv`` line 230) is unchanged.
+
+The run fails on a broken write path. Each change below was made in a scratch copy outside the
+repository and run in the simulator, the first two with every run of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - change
+     - ``write_backpressure``
+     - the other 12 runs
+   * - the queue issues writes without write room (``cmd_req`` ignores ``write_room_q``, the sweep
+       unchanged)
+     - FAIL, 24 errors: bursts of other requests written to a set (slice 2 set 000014 first), and the
+       write interface's overflow assertion
+     - all pass
+   * - a lost fetch is never detected (``lost`` tied to 0)
+     - FAIL, 450 errors: wrong bursts written (slice 0 set 000003 first)
+     - all pass
+   * - the queue and the sweep both ignore write room
+     - FAIL in the sweep
+     - ``write_rate`` fails in the sweep as well, the others were not run
+   * - the testbench's holds removed (a scratch copy of the testbench)
+     - FAIL on the hold checks
+     - not run
+
+The DRAM model's holds leave its random draws as they were, so the other runs are unchanged. All
+thirteen runs pass in the simulator at commit 0524ffb, with 2,000 lookups per 1,000 cycles in the
+workload, write bursts 2.00 cycles apart, random pages at 1,703 and MBIST in 3,015 cycles, and ``make
+test`` and ``make dram-bound`` (2.00 and 2.00 cycles) pass.
+
+Not run: the new run on the netlists (the netlist check takes only the design file's runs), the mutant
+check, and the slice's sign-off configuration.
