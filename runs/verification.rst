@@ -512,5 +512,9 @@ thirteen runs pass in the simulator at commit 0524ffb, with 2,000 lookups per 1,
 workload, write bursts 2.00 cycles apart, random pages at 1,703 and MBIST in 3,015 cycles, and ``make
 test`` and ``make dram-bound`` (2.00 and 2.00 cycles) pass.
 
-Not run: the new run on the netlists (the netlist check takes only the design file's runs), the mutant
-check, and the slice's sign-off configuration.
+The sign-off command's mutant check of the top (``--only lock,design,mutants``, three jobs, run mut-bp,
+commit 52f7f94, 19 minutes) gives the figures of run fn-top: 29 of 30 caught, 2 more proved equivalent,
+and 20 of 20 in control logic. The one survivor is again the packer's DROP_HALF compare.
+
+Not run: the new run on the netlists (the netlist check takes only the design file's runs), and the
+slice's sign-off configuration.
