@@ -154,3 +154,28 @@ Not run
 
 The sign-off command's mutants and coverage, which the failing write_rate run stops. DRC runs on the
 windows the command draws (its default seed), not on the whole die.
+
+The slice signed off after the release
+--------------------------------------
+
+The bench's DRAM controller model was corrected to keep room for half its read latency in reads in
+flight, as the integration notes ask of a controller (run record Write rate, section Room for reads in
+the controller model). With the release's RTL and layouts, ``write_rate`` then gives 2.00 cycles between
+write bursts. One whole run of the sign-off command at the slice (run slice-so1, ``signoff run
+signoff/msc_slice.toml -D build=build -j 6 --record`` on the release layouts rebuilt from the tree of
+commit e057332, 69 minutes) ended::
+
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed      (VDD 0.34%, VSS 0.46%)
+    PASS  drc          3 of 3 items passed      (the deck on 57 of the die's 285 windows)
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed      (99.4% of lines, 98.9% of branches)
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      30 of 30 and 20 of 20 caught
+    SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replaced the slice's rows of ``runs/signoff.csv`` (power 220.8 mW, setup +10.2 ps, hold
++6.3 ps, as in the release). The run was not a ``make signoff`` of a clean clone, and the top was not
+signed off on it. The top's function checks of commit 0113ae4 passed (run record Verification, section
+Function checks with the corrected controller model). The bench run ``write_backpressure`` was added
+after this run, as an extra bench that counts for coverage and mutants.

@@ -7,7 +7,8 @@ msc_slice,bench_mbist_cycles,3017
 msc_slice,bench_random_page_lookups_per_kcycle,1734
 msc_slice,bench_round_trip_cycles_long,50
 msc_slice,bench_width_bytes,32
-msc_slice,bench_workload_end_ns,3575
+msc_slice,bench_workload_end_ns,3573
+msc_slice,bench_write_burst_interval_cycles,2
 msc_slice,cell_area_um2,15135.6
 msc_slice,core_area_um2,25664.7
 msc_slice,die_area_um2,26365.7
@@ -15,7 +16,7 @@ msc_slice,excepted_endpoints,37428
 msc_slice,exceptions,7
 msc_slice,hold_slack_ns,0.006312
 msc_slice,period_ns,0.709
-msc_slice,power_mw,220.545
+msc_slice,power_mw,220.779
 msc_slice,setup_slack_ns,0.01022
 msc_slice,synth_cells,83514
 msc_slice,timed_endpoints,83004
