@@ -172,6 +172,26 @@ flat-timing: $(BUILD)/msc_slice/eco.odb $(BUILD)/phoebe_msc/eco.odb
 		echo "flat timing, $$mode at $$corner: $$(tr '\n' ' ' < $(BUILD)/flat/$${mode}_$${corner}/summary.rpt)"; \
 	done; done; test -z "$$failed" || { echo "flat timing missed:$$failed"; exit 1; }
 
+# The top's static drop with each slice's current spread along its own M6 pin shapes, at the
+# power of the sign-off runs in IR_RUN (the top) and IR_SLICE_RUN (the slice, a whole run), against
+# the top's limit. It stands in for the sign-off command's drop at the top, which takes a slice as
+# one node tied to the middle of each of its pin shapes (signoff/pending, phoebe_msc:ir). Its bad
+# input keeps the shapes whole, as the command draws them, and must fail on the drop figure itself.
+IR_RUN ?= $(BUILD)/signoff/phoebe_msc
+IR_SLICE_RUN ?= $(BUILD)/signoff/msc_slice
+ir-spread: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb
+	$(PYTHON) scripts/check_ir_spread.py --run $(IR_RUN) --slice-run $(IR_SLICE_RUN) --build $(BUILD) \
+		--out $(BUILD)/ir_spread
+
+test-ir-spread-bad: $(BUILD)/phoebe_msc/$(FINAL_STAGE).odb
+	@if $(PYTHON) scripts/check_ir_spread.py --run $(IR_RUN) --slice-run $(IR_SLICE_RUN) --build $(BUILD) \
+		--whole --out $(BUILD)/ir_spread_whole > $(BUILD)/ir_spread_whole.log 2>&1; then \
+		cat $(BUILD)/ir_spread_whole.log; echo "the drop check passed with the slices' pin shapes whole"; exit 1; fi; \
+	cat $(BUILD)/ir_spread_whole.log; \
+	grep -Eq '^FAIL .*(VDD|VSS) drops [0-9.]+%' $(BUILD)/ir_spread_whole.log || \
+		{ echo "the drop check failed without a drop figure"; exit 1; }; \
+	echo "the drop check fails with the slices' pin shapes whole, as it must"
+
 # worst setup and hold slack of every path class at the memory macros of each level, one session
 # a level, mode and corner; every session runs before the rule fails
 MEMORY_MODES := func mbist
@@ -229,5 +249,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings model dram-bound test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings ir-spread test-ir-spread-bad model dram-bound test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

@@ -99,9 +99,10 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 # scan shift of every chain, the four-state reset check on the RTL and on the routed netlists, each
 # with its bad input, flat timing in every mode, the memory paths, each level's clock arrivals against
-# their limits, the netlist MBIST run, and the SLVT share and utilization
+# their limits, the netlist MBIST run, the SLVT share and utilization, and the top's static drop with
+# the slices' current spread along their pin shapes, with its bad input
 PROJECT_CHECKS := gate-scan four-state test-fourstate-gate test-fourstate-gate-bad flat-timing memory-paths \
-	clock-report-msc_slice clock-report-phoebe_msc gate-mbist gate-vt
+	clock-report-msc_slice clock-report-phoebe_msc gate-mbist gate-vt ir-spread test-ir-spread-bad
 
 four-state:
 	$(MAKE) -f tests/fourstate/fourstate.mk test-fourstate test-fourstate-bad
