@@ -234,9 +234,10 @@ Feed points are assumed on M9 at a 50 um pitch. This is an assumption about the 
 integration must confirm, because the static drop of 3% per rail inside the block (2% in the top and 1%
 in a slice) is computed from it. The drop in the processor's grid above the feed points is outside that
 figure. Each rail has 75 bumps, each a 16 um pad over one of the rail's 1.8 um M9 straps, at the places
-given in the Phoebe-MSC design plan, Power grid and IR drop. In the release run the top's share is
-exceeded: 4.05% (``VDD``) and 3.12% (``VSS``) at the middle of ``u_slice0`` against 2%, with each
-slice drawing 220 mW.
+given in the Phoebe-MSC design plan, Power grid and IR drop. With each slice drawing 220.8 mW, the
+top's share is 1.02% (``VDD``) and 1.61% (``VSS``) with each slice's current drawn along its pin
+shapes (``make ir-spread``). The sign-off command, which draws a slice's current at the middles of its
+pin shapes, reads 4.05% and 3.13% at the middle of ``u_slice0``.
 
 
 Test

@@ -644,15 +644,21 @@ multiples of 50 um.
 
 The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
 for each predictor macro, mostly on the clock pins), and sign-off adds the estimates above to it. On
-the sustained workload at the typical corner a slice then draws 218.0 mW. The analysis draws a slice's
-current at the top at the middle of each of its pin shapes, which puts a third of it on one line down
-the slice's middle and two thirds on its edges (run record Power grids of both levels).
+the sustained workload at the typical corner a slice then draws 220.8 mW. The sign-off analysis takes a
+slice at the top as one node tied to the middle of each of its pin shapes, so two thirds of its current
+enter the top's grid at the four M7 columns beside its middle and its edges. The top is therefore also
+judged by the project's own check ``make ir-spread``, which cuts the slice's pin shapes into 1.8 um
+pieces so that the same analysis draws the current along the straps (run record Power grids of both
+levels, A slice as the drop analysis takes it).
 
 ==========  ============  ======  ======  ==================================================
 level       limit         VDD     VSS     worst place
 ==========  ============  ======  ======  ==================================================
 slice       1%            0.34%   0.46%   buffer macros (sign-off, commit b19040e)
-top         2%            4.05%   3.12%   middle of u_slice0, slices at 220 mW (release run)
+top         2%            4.05%   3.13%   middle of u_slice0, as sign-off draws the slices
+                                          (run so_ir, release layouts)
+top         2%            1.02%   1.61%   predictor bank 0 and the port buffer band, slices'
+                                          current along their pins (make ir-spread, so_ir)
 ==========  ============  ======  ======  ==================================================
 
 Budgets between the levels

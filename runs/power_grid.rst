@@ -340,15 +340,15 @@ and the final placements differ everywhere (median cell 3.3 um apart after detai
 net detours round the new straps. The trial's worst path lies in the strip, from the crossbar select
 of port 1 to slice 2's request input, and the same path has slack to spare in the release:
 
-==============================================  ==============  ==============
-``u_ingress1.route_slice_q[7]`` to ``u_slice2``   release          trial
-==============================================  ==============  ==============
-clock arrival at the launching register          570.9 ps        624.9 ps
-clock arrival at the slice's clock pin           310.6 ps        333.4 ps
-cells on the path (hold buffers among them)      8 (0)           19 (7)
-slack                                            +128.0 ps       -123.3 ps
-setup TNS, failing ends (ECO stage)              -3,516 ps, 313  -28,860 ps, 1,355
-==============================================  ==============  ==============
+================================================  ==============  =================
+``u_ingress1.route_slice_q[7]`` to ``u_slice2``   release         trial
+================================================  ==============  =================
+clock arrival at the launching register           570.9 ps        624.9 ps
+clock arrival at the slice's clock pin            310.6 ps        333.4 ps
+cells on the path (hold buffers among them)       8 (0)           19 (7)
+slack                                             +128.0 ps       -123.3 ps
+setup TNS, failing ends (ECO stage)               -3,516 ps, 313  -28,860 ps, 1,355
+================================================  ==============  =================
 
 The top's tree reaches the strip's registers 54 ps later in the trial's placement and the slice
 only 23 ps later, so the crossbar paths into the slices are padded for hold and then miss setup.
@@ -384,3 +384,69 @@ next in this order. M9 at 1.8 um every 6.25 um for each rail, with the VSS bumps
 onto their new straps, and M8 at 2.0 um, which leave the placement and the routing as they are.
 The VDD straps of commit ef2010f beside the slices' middle and east points come after those,
 together with a rebuilt clock tree check, since they move the placement.
+
+A slice as the drop analysis takes it
+-------------------------------------
+
+The release layouts were run through ``--only power,ir`` once more, with the slice's whole run
+(slice-so1) under the build's sign-off folder (run so_ir, tree of commit c5bf329, 1,318 s for the
+drop). Each slice drew the 220.8 mW of that run, 967.3 mW in all::
+
+    fail drop/VDD: 4.0526 % (at most 2), 28.4 mV at u_slice0 (91.689, 78.064)
+    fail drop/VSS: 3.1267 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+
+The command's own files show how the slice's current reaches the top's grid. ``ir/VDD.voltage.csv``
+holds a single row for each slice (``u_slice0,VDD,M1,91.6890,78.0640,0.671632``), at the middle of the
+slice, and that row is the worst voltage of the run. ``ir/VDD.current.csv`` gives the current in each
+V6 link between the slice's M6 pins and the top's M7 straps. Summed over each M7 strap column inside
+``u_slice0``:
+
+=========================================  ===========  ===========
+M7 columns over u_slice0                   VDD (mA)     VSS (mA)
+=========================================  ===========  ===========
+next to the middle line (x = 92.6, 91.7)   141.0        90.1
+next to the middle, the other side         36.5         11.3
+west edge (x = 2.2, 1.1)                   56.9         45.9
+east edge (x = 171.6, 182.0)               33.7         99.5
+the other 12 columns, each                 1.1 to 8.2   1.2 to 8.0
+all 16 columns and the short links         310.0        298.1
+=========================================  ===========  ===========
+
+Along a full-width VDD strap (y = 78.064 um) the current between the middle point and its via 0.86 um
+east is 5.3 mA, and no other segment of the strap carries more than 0.6 mA apart from its ends. So the
+slice's current enters the top's grid at the middles of its 81 pin shapes per rail, all of them tied to
+the one node of the voltage file, and not along the straps. In the slice the cells are spread over the
+whole area and feed the 27 straps through the slice's own M5 grid along their whole length, where all
+16 of the top's M7 columns meet them (27 V6 links each). The analysis therefore draws two thirds of a
+slice's current through 4 of 16 columns, and the 11.5 mV of VDD that the breakdown above puts in M6
+between the middle points and their vias is a product of that model. Since the command can't take a
+hardened block's current along its pin shapes, the drop row of the top is listed as a fault of the
+command (``signoff/pending``), and the project's own check stands in.
+
+Stand-in check
+~~~~~~~~~~~~~~
+
+``make ir-spread`` (``scripts/check_ir_spread.py`` and ``scripts/ir_spread.tcl``) runs the same
+OpenROAD analysis on the top's final DEF with the command's resistances, bump points and instance
+powers (``power/instances.tsv`` of the top's run, the predictor estimate added, each slice at its own
+run's power), but with each M6 supply shape of the slice's abstract cut into 1.8 um pieces, so that a
+slice's current is drawn along its straps. ``make test-ir-spread-bad`` runs it with the shapes whole and
+must fail on a drop figure. On run so_ir:
+
+==========================================  ====================================  ====================================
+analysis (967.3 mW)                         VDD                                   VSS
+==========================================  ====================================  ====================================
+sign-off command (so_ir)                    4.0526%, 28.4 mV at u_slice0          3.1267%, 21.9 mV at u_slice0
+own check, shapes whole (bad input)         4.053%, 28.37 mV at u_slice0          3.127%, 21.89 mV at u_slice0
+own check, shapes in 1.8 um pieces          1.020%, 7.14 mV at predictor bank 0   1.605%, 11.24 mV in the south band
+==========================================  ====================================  ====================================
+
+With the shapes whole the check gives the command's figures to the fourth digit, so the two differ only
+in where the slice's current enters. With the current spread, the slices' nodes read 6.7 mV (VDD) and
+10.1 mV (VSS) at worst (``u_slice0``, ``u_slice3``); the slice's own drop at its sign-off (0.46% of VSS,
+3.3 mV) added to that gives 1.90%, still within 2%. The worst VSS point is a filler cell at (429.4,
+3.8) um in the port buffer band under slice 2, fed from the VSS bumps 25 um north of the VDD rows.
+
+The check rests on the same estimates as the command (typical-only macro views, the specification's
+power of the predictor macros, the bump map that integration must confirm). An even spread along the
+straps is an assumption too: the slice's own analysis was not combined with the top's.
