@@ -307,8 +307,11 @@ A mutant that changes nothing
 -----------------------------
 
 The survivor in the packer of slice 2 changes the constant of ``in_action != DROP_HALF`` to CLEAR,
-so that a raw old slot counts as displaced for DROP_HALF and not for CLEAR. It changes no output
-that the slice uses:
+so that a raw old slot counts as displaced for DROP_HALF and not for CLEAR. Only ``displaced[0]``
+changes, and only in a cycle with ``in_valid`` high, an old burst of format FMT_RAW
+(``in_burst[1:0]``) and an action of DROP_HALF or CLEAR. Through it the mutant can reach
+``out_victim_valid[0]``, ``out_same_valid`` and ``out_same_dirty``, and no other output. It changes
+no output that the slice uses:
 
 * The queue asks for DROP_HALF or CLEAR only for the write of the other slot, and only when the
   request is a WRITEBACK that found its own line there (``other_q``). The old burst given to the
@@ -323,7 +326,116 @@ that the slice uses:
   in the slice.
 * For PLACE_RAW and PLACE_HALF the compare is true in both designs.
 
+The premises, stated on the packer's inputs in a cycle with ``in_valid`` high, are these. The
+testbench asserts the form that the argument claims, which is stronger than the form the mutant
+needs.
+
+=========  =======================================  ==========================================
+premise    needed for the mutant                    asserted by the testbench
+=========  =======================================  ==========================================
+1          DROP_HALF: ``in_burst[1:0]`` is not      DROP_HALF: ``in_burst[1:0]`` is FMT_PAIR
+           FMT_RAW
+2          CLEAR with ``in_burst[1:0]`` FMT_RAW:    CLEAR: ``in_burst[1:0]`` is FMT_RAW and
+           ``{in_burst[12:3], in_set}`` equals      ``{in_burst[12:3], in_set}`` equals
+           ``in_lnum``                              ``in_lnum``
+3          ``out_same_valid`` and                   read from the slice's RTL and netlists
+           ``out_same_dirty`` drive nothing
+=========  =======================================  ==========================================
+
+Under premise 1 both designs give ``displaced[0] = old_valid[0] & !half``. Under premise 2 the raw
+line is the request's own line (tag ``in_burst[12:3]`` at the TSI set ``in_set``), so the design
+sets ``displaced[0]`` and ``same[0]`` and clears ``out_victim_valid[0]``, while the mutant clears all
+three. ``out_same_valid`` is then 1 in the design and 0 in the mutant, and ``out_same_dirty`` is the
+raw line's dirty bit in the design and 0 in the mutant. A DROP_HALF on a raw slot of another line,
+or a CLEAR on a raw slot of another line, would change ``out_victim_valid[0]``, which the queue
+takes into its VICTIMs.
+
 The sign-off command's proof of it did not finish within its minute, so it stays a survivor.
+
+Checks of premises 1 and 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench binds ``msc_packer_premises`` (``tb/packer_premises.sv``) to every ``msc_packer``. It
+samples the packer's inputs at each rising edge, as the packer's own registers take them, from the
+first reset on. A DROP_HALF or CLEAR that breaks the asserted form above, or an unknown action, is a
+``BENCH ERROR`` that names the packer, the line, the set and the old slot's format and tag. These
+errors are added to the bench's error count, so the run ends in ``BENCH FAIL``. At the end of every
+run the bench prints the DROP_HALF and CLEAR requests of each packer and their sums, and a line when
+no packer was asked for either. A request is a cycle with ``in_valid`` high, so a pack that the queue
+repeats after meeting the compressor's stash counts each time. A netlist has no ``msc_packer``, and
+its runs print that the premises were not checked. The checker and its package are in the bench
+files of ``design.json`` and ``designs/msc_slice.json``, in both sign-off configurations' extra
+benches, in ``tb/bench.f`` and in the netlist MBIST run's file list.
+
+Every bench run of the top, the twelve of the design file and ``write_backpressure``, passed with
+the checks in, in the simulator (``tb/bench.f``, run premises-sim) and in a Verilator build with
+``--binary --timing`` (run premises-vl), both on commit c718a7d. No premise was broken. The
+counts are these, the runs' random traffic being drawn differently in the two simulators:
+
+======================  ==================  ==================  ==================
+run                     simulator           Verilator           slice 2, simulator
+                        DROP_HALF, CLEAR    DROP_HALF, CLEAR    and Verilator
+======================  ==================  ==================  ==================
+workload                11, 10              10, 10              2, 3 and 3, 2
+random, seed 1          8, 5                13, 3               3, 3 and 3, 0
+random, seed 2          7, 4                12, 6               2, 1 and 2, 0
+mbist                   3, 3                1, 5                1, 2 and 0, 3
+collide                 0, 14               1, 14               0, 3 and 0, 3
+reset                   1, 0                0, 0                0, 0 and 0, 0
+the seven others        0, 0                0, 0                0, 0 and 0, 0
+======================  ==================  ==================  ==================
+
+The seven others are ``write_rate``, ``latency``, ``config``, ``mbist_traffic``,
+``random_pages``, ``queue_entries`` and ``write_backpressure``, which print that neither case was
+asked for. Both cases are reached in ``workload``, both ``random`` runs and ``mbist`` in both
+simulators, and in ``collide`` in Verilator. In slice 2 both are reached in ``workload`` in both
+simulators, and in both ``random`` runs and ``mbist`` in the simulator. The ``latency`` run with the routed slice netlist of the main build in place of the
+slice RTL passed and printed that the premises were not checked.
+
+A copy of commit c718a7d outside the repository with the survivor put into ``msc_packer.sv``
+(in all four slices) passed all thirteen runs in the simulator, with logs identical to those of
+premises-sim. The checks watch the packer's inputs only, so they do not catch the survivor, and
+they are not meant to.
+
+Bad input
+~~~~~~~~~
+
+Two more copies outside the repository changed the queue's choice of action
+(``msc_crq.sv`` line 646). In the first, the other slot always gets DROP_HALF, so that a raw slot
+that held the line gets DROP_HALF where it should get CLEAR. The ``random`` run with seed 1 failed
+with 32 errors, seven of them from the check, the first before any of the scoreboard's::
+
+    BENCH ERROR: msc_tb.dut.u_slice1.u_packer: DROP_HALF of line 07b00000d at set 00000c on an old slot of format 01, not a pair
+    bench: packer premises at 4 packers: DROP_HALF 17, CLEAR 0, 7 broken
+    BENCH FAIL: 32 error(s) in random
+
+In the second, the other slot always gets CLEAR, so that a pair gets CLEAR. The same run failed with
+22 errors, eight of them from the check::
+
+    BENCH ERROR: msc_tb.dut.u_slice3.u_packer: CLEAR of line 09c000011 at set 000011 on an old slot of format 10 with tag 000, not the raw line itself
+    bench: packer premises at 4 packers: DROP_HALF 0, CLEAR 13, 8 broken
+    BENCH FAIL: 22 error(s) in random
+
+Premise 3
+~~~~~~~~~
+
+In ``msc_slice.sv`` the packer ``u_packer`` has ``.out_same_valid ()`` and ``.out_same_dirty ()``,
+and no other file of ``rtl/`` names either output. The slice's synthesized and routed netlists of
+the main build (``synth.v`` and ``final.v``) keep 647 cells of ``u_packer``, all of them registers
+of ``out_burst`` (576), ``out_victim_lnum`` (66), ``out_victim_valid`` (2), ``out_victim_dirty`` (2)
+and ``out_victim_raw`` (1). No register of ``out_same_valid`` or ``out_same_dirty`` is left, because
+synthesis removes a register whose output has no load.
+
+Left to the argument
+~~~~~~~~~~~~~~~~~~~~
+
+The checks cover only the requests that the runs make, at most 13 DROP_HALF and 14 CLEAR in one
+run. That the queue keeps to the premises for every input sequence still rests on reading
+``msc_crq.sv`` (the action from ``other_q`` and ``fits_q``, and the pack reading the return buffer
+entry of the slot that was found). Premise 3 was read from the RTL and the netlists, not tested.
+The checks do not run on netlists. The sign-off command was not run on this bench, so its design and
+bench checks of the bound checker, and its mutant check, are still to be made. The survivor stays a
+survivor.
 
 Mutants and coverage
 --------------------
