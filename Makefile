@@ -204,14 +204,20 @@ model:
 dram-bound:
 	$(MAKE) -f tests/dram/dram.mk dram-bound
 
-# unit tests of the codec, memories, slice and top, the four-state reset check of the top with its
-# bad input, and the reference model's own tests
+# the request queue's actions at the packers against the premises of the surviving mutant's
+# argument, with a broken queue as bad input
+packer-premises test-packer-premises-bad:
+	$(MAKE) -f tests/packer/packer.mk $@
+
+# unit tests of the codec, memories, slice and top, the four-state reset check of the top and the
+# packers' premises, each with its bad input, and the reference model's own tests
 test:
 	$(MAKE) -f tests/codec/codec.mk test-codec
 	$(MAKE) -f tests/mem/mem.mk test-mem
 	$(MAKE) -f tests/slice/slice.mk test-slice
 	$(MAKE) -f tests/top/top.mk test-top
 	$(MAKE) -f tests/fourstate/fourstate.mk test-fourstate test-fourstate-bad
+	$(MAKE) -f tests/packer/packer.mk packer-premises test-packer-premises-bad
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # every check of a landing, as CI runs it
@@ -229,5 +235,5 @@ FORCE:
 
 
 .PHONY: ci
-.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings model dram-bound test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
+.PHONY: FORCE synth floorplan place cts route eco flat-timing memory-paths top-m7-crossings model dram-bound packer-premises test-packer-premises-bad test $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) msc_slice-views
 .DELETE_ON_ERROR:

@@ -355,22 +355,27 @@ The sign-off command's proof of it did not finish within its minute, so it stays
 Checks of premises 1 and 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench binds ``msc_packer_premises`` (``tb/packer_premises.sv``) to every ``msc_packer``. It
-samples the packer's inputs at each rising edge, as the packer's own registers take them, from the
-first reset on. A DROP_HALF or CLEAR that breaks the asserted form above, or an unknown action, is a
-``BENCH ERROR`` that names the packer, the line, the set and the old slot's format and tag. These
-errors are added to the bench's error count, so the run ends in ``BENCH FAIL``. At the end of every
-run the bench prints the DROP_HALF and CLEAR requests of each packer and their sums, and a line when
-no packer was asked for either. A request is a cycle with ``in_valid`` high, so a pack that the queue
-repeats after meeting the compressor's stash counts each time. A netlist has no ``msc_packer``, and
-its runs print that the premises were not checked. The checker and its package are in the bench
-files of ``design.json`` and ``designs/msc_slice.json``, in both sign-off configurations' extra
-benches, in ``tb/bench.f`` and in the netlist MBIST run's file list.
+``make packer-premises`` (``tests/packer/``, part of ``make test``) binds ``msc_packer_premises`` to
+every ``msc_packer`` and runs the top-level bench's ``workload``, ``random`` (seeds 1 and 2),
+``mbist`` and ``collide``. The checker samples the packer's inputs at each rising edge, as the
+packer's own registers take them, from the first reset on. A DROP_HALF or CLEAR that breaks the
+asserted form above, or an unknown action, prints ``PREMISE BROKEN`` with the packer, the line, the
+set and the old slot's format and tag, and at the end of the run each packer's counts. The target
+fails if any run misses ``BENCH PASS``, if any premise is broken, if a packer's counts are missing,
+or if the workload does not ask slice 2's packer, where the survivor sits, for both actions. A
+request is a cycle with ``in_valid`` high, so a pack that the queue repeats after meeting the
+compressor's stash counts each time.
+
+The checker is not part of the sign-off bench. A first version bound it inside ``tb/msc_tb.sv``,
+and the sign-off command's design check refused that bench (``--only design,bench`` on the slice,
+run so_tb_slice)::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/msc_tb.sv:138 bind msc_packer
 
 Every bench run of the top, the twelve of the design file and ``write_backpressure``, passed with
-the checks in, in the simulator (``tb/bench.f``, run premises-sim) and in a Verilator build with
-``--binary --timing`` (run premises-vl), both on commit c718a7d. No premise was broken. The
-counts are these, the runs' random traffic being drawn differently in the two simulators:
+that first version in, in the simulator and in a Verilator build with ``--binary --timing``, on commit
+c718a7d of that version, and no premise was broken. The counts of DROP_HALF and CLEAR requests, the
+runs' random traffic being drawn differently in the two simulators:
 
 ======================  ==================  ==================  ==================
 run                     simulator           Verilator           slice 2, simulator
@@ -386,35 +391,29 @@ the seven others        0, 0                0, 0                0, 0 and 0, 0
 ======================  ==================  ==================  ==================
 
 The seven others are ``write_rate``, ``latency``, ``config``, ``mbist_traffic``,
-``random_pages``, ``queue_entries`` and ``write_backpressure``, which print that neither case was
-asked for. Both cases are reached in ``workload``, both ``random`` runs and ``mbist`` in both
-simulators, and in ``collide`` in Verilator. In slice 2 both are reached in ``workload`` in both
-simulators, and in both ``random`` runs and ``mbist`` in the simulator. The ``latency`` run with the routed slice netlist of the main build in place of the
-slice RTL passed and printed that the premises were not checked.
+``random_pages``, ``queue_entries`` and ``write_backpressure``, in which neither case is asked
+for. ``make packer-premises`` runs the five that reach a case in the simulator and gives the
+simulator's counts of the table again (workload: slice 2 DROP_HALF 2, CLEAR 3).
 
-A copy of commit c718a7d outside the repository with the survivor put into ``msc_packer.sv``
-(in all four slices) passed all thirteen runs in the simulator, with logs identical to those of
-premises-sim. The checks watch the packer's inputs only, so they do not catch the survivor, and
-they are not meant to.
+A copy of the RTL outside the repository with the survivor put into ``msc_packer.sv`` (in all four
+slices) passed all thirteen runs with the first version, with logs identical to the unmutated ones.
+The checks watch the packer's inputs only, so they do not catch the survivor, and they are not
+meant to.
 
 Bad input
 ~~~~~~~~~
 
-Two more copies outside the repository changed the queue's choice of action
-(``msc_crq.sv`` line 646). In the first, the other slot always gets DROP_HALF, so that a raw slot
-that held the line gets DROP_HALF where it should get CLEAR. The ``random`` run with seed 1 failed
-with 32 errors, seven of them from the check, the first before any of the scoreboard's::
+``make test-packer-premises-bad`` builds a queue that asks for DROP_HALF whenever it writes the other
+slot (``msc_crq.sv``, the action of ``s1_action``), so that a raw slot that held the line gets
+DROP_HALF where it should get CLEAR, and runs ``random`` with seed 1 on it. It must print a broken
+premise, and does::
 
-    BENCH ERROR: msc_tb.dut.u_slice1.u_packer: DROP_HALF of line 07b00000d at set 00000c on an old slot of format 01, not a pair
-    bench: packer premises at 4 packers: DROP_HALF 17, CLEAR 0, 7 broken
-    BENCH FAIL: 32 error(s) in random
+    PREMISE BROKEN: msc_tb.dut.u_slice1.u_packer: DROP_HALF of line 07b00000d at set 00000c on an old slot of format 01, not a pair
 
-In the second, the other slot always gets CLEAR, so that a pair gets CLEAR. The same run failed with
-22 errors, eight of them from the check::
+A copy outside the repository in which the other slot always gets CLEAR, so that a pair gets CLEAR,
+failed the first version's check in the same run as well::
 
     BENCH ERROR: msc_tb.dut.u_slice3.u_packer: CLEAR of line 09c000011 at set 000011 on an old slot of format 10 with tag 000, not the raw line itself
-    bench: packer premises at 4 packers: DROP_HALF 0, CLEAR 13, 8 broken
-    BENCH FAIL: 22 error(s) in random
 
 Premise 3
 ~~~~~~~~~
@@ -433,9 +432,8 @@ The checks cover only the requests that the runs make, at most 13 DROP_HALF and 
 run. That the queue keeps to the premises for every input sequence still rests on reading
 ``msc_crq.sv`` (the action from ``other_q`` and ``fits_q``, and the pack reading the return buffer
 entry of the slot that was found). Premise 3 was read from the RTL and the netlists, not tested.
-The checks do not run on netlists. The sign-off command was not run on this bench, so its design and
-bench checks of the bound checker, and its mutant check, are still to be made. The survivor stays a
-survivor.
+The checks do not run on netlists, nor in the sign-off command's bench, whose mutant check therefore
+does not see them. The survivor stays a survivor.
 
 Mutants and coverage
 --------------------

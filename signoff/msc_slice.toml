@@ -118,11 +118,9 @@ files = [
     "rtl/msc_bist_seq.sv",
     "rtl/phoebe_msc.sv",
     "tb/sram_fault_pkg.sv",
-    "tb/packer_premises_pkg.sv",
     "tb/msc_tb_pkg.sv",
     "tb/msc_tb_board.sv",
     "tb/dram_model.sv",
-    "tb/packer_premises.sv",
     "tb/msc_tb.sv",
 ]
 plusargs = ["+test=write_backpressure"]

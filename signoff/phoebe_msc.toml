@@ -92,11 +92,9 @@ model = ["tb/sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 top = "msc_tb"
 files = [
     "tb/sram_fault_pkg.sv",
-    "tb/packer_premises_pkg.sv",
     "tb/msc_tb_pkg.sv",
     "tb/msc_tb_board.sv",
     "tb/dram_model.sv",
-    "tb/packer_premises.sv",
     "tb/msc_tb.sv",
 ]
 plusargs = ["+test=write_backpressure"]

@@ -133,18 +133,6 @@ module msc_tb;
     .dram3_wr_data   (wr_data[3])
   );
 
-  // What the request queue asks of the packer never shows at the block's ports, so the checker is
-  // bound to every packer. A netlist has no msc_packer, and there the bind adds nothing.
-  bind msc_packer msc_packer_premises u_premises (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_action (in_action),
-    .in_burst  (in_burst),
-    .in_set    (in_set),
-    .in_lnum   (in_lnum)
-  );
-
   // added read latency that takes the round trip from about 26 cycles to about 50
   localparam int LONG_ROUND_TRIP_EXTRA = 24;
   localparam int WRITE_RATE_REQUESTS = 256;
@@ -777,8 +765,6 @@ module msc_tb;
     int total;
     total = board.errors;
     for (int n = 0; n < 4; n++) total += dram_errors[n];
-    total += packer_premises_pkg::errors;
-    packer_premises_pkg::report();
     $display("bench: %s ran %0d cycles, %0d requests, %0d DRAM reads, %0d DRAM writes", test_name, cycle,
              board.reqs.size(), dram_read_count, dram_write_count);
     if (board.duplicate_writes != 0)

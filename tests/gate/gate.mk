@@ -11,8 +11,7 @@ TOP_DEF = $(BUILD)/phoebe_msc/final.def
 SLICE_LEF = $(BUILD)/msc_slice/views/msc_slice.lef
 
 SRAM_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x128.sv
-BENCH_FILES := rtl/msc_pkg.sv tb/sram_fault_pkg.sv tb/packer_premises_pkg.sv tb/msc_tb_pkg.sv tb/msc_tb_board.sv \
-	tb/dram_model.sv tb/packer_premises.sv tb/msc_tb.sv
+BENCH_FILES := rtl/msc_pkg.sv tb/sram_fault_pkg.sv tb/msc_tb_pkg.sv tb/msc_tb_board.sv tb/dram_model.sv tb/msc_tb.sv
 SCAN_FILES := tests/gate/scan_shift.sv
 
 $(GATE)/cells.v: tests/gate/cell_models.py
