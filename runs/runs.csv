@@ -109,3 +109,5 @@ flat_topclk1_func_fast,both,fa98b68,32,flat timing,,0.0,0.0,2.3,,,,,top_clock.rs
 topclk1_top_signoff,phoebe_msc,fa98b68,32,sign-off slack electrical,,-83.5,-6463.0,-17.5,,0,,24376,top_clock.rst
 topclk2_top_signoff,phoebe_msc,d73bc12,32,sign-off slack electrical (trial with a narrow clock branch),,-57.4,-6951.0,0.2,,0,,29514,top_clock.rst
 wrate_slice_eco,msc_slice,7cc9bab,32,eco,85211,3.3,0.0,5.6,0,0,19749,11157,write_rate.rst
+slack_readies_top_signoff,phoebe_msc,c5bf329,32,sign-off slack (trial: readies 465 ps outside the slice),,-48.4,-1440.0,1.3,,,,,top_clock.rst
+slack_readies_slice_signoff,msc_slice,c5bf329,32,sign-off slack (trial: readies 465 ps outside the slice),,,,-3.9,,,,,top_clock.rst
