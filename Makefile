@@ -229,10 +229,11 @@ dram-bound:
 packer-premises test-packer-premises-bad:
 	$(MAKE) -f tests/packer/packer.mk $@
 
-# unit tests of the codec, memories, slice and top, the four-state reset check of the top and the
+# unit tests of the codec (with the sign-off draw's surviving mutant, which the packer's cases must
+# catch), memories, slice and top, the four-state reset check of the top and the
 # packers' premises, each with its bad input, and the reference model's own tests
 test:
-	$(MAKE) -f tests/codec/codec.mk test-codec
+	$(MAKE) -f tests/codec/codec.mk test-codec test-packer-mutant
 	$(MAKE) -f tests/mem/mem.mk test-mem
 	$(MAKE) -f tests/slice/slice.mk test-slice
 	$(MAKE) -f tests/top/top.mk test-top

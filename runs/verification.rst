@@ -435,6 +435,25 @@ entry of the slot that was found). Premise 3 was read from the RTL and the netli
 The checks do not run on netlists, nor in the sign-off command's bench, whose mutant check therefore
 does not see them. The survivor stays a survivor.
 
+The packer's own cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+The packer's unit cases in the codec test (``tests/codec/``) drive its inputs directly, so they are
+not bound by the queue's premises. Two of them catch the survivor. ``make test-packer-mutant`` (part
+of ``make test``) builds the codec harness at W = 32 with the survivor put into a copy of
+``msc_packer.sv`` and requires the run to fail on both::
+
+    ERROR packer: drop on a raw slot: 1 victims
+    ERROR packer: clear its own raw copy: same line flag
+    FAIL codec W=32: 447 errors
+
+The first case asks for DROP_HALF on a dirty raw slot of another line and expects no victim, and the
+second asks for CLEAR on the line's own raw copy and expects the same-line flag. The run counts 447
+errors and prints the first twenty, the rest of them from the random packer cases on the displaced
+flags. The same harness with the packer unchanged passes. The target also fails if the copy
+equals the packer, which a run with the substitution's pattern changed showed. The sign-off command's
+mutant check runs the top-level bench only, so it still counts the mutant as a survivor.
+
 Mutants and coverage
 --------------------
 

@@ -41,3 +41,23 @@ test-codec: $(CODEC_BUILD)/w64/Vcodec_harness $(CODEC_BUILD)/w32/Vcodec_harness 
 	grep -q '^PASS' $(CODEC_BUILD)/w64/reset.log
 	$(call simulate,$(CODEC_BUILD)/w32/reset.f,codec_reset_tb,--seed 1,$(CODEC_BUILD)/w32/reset.log) || { tail -20 $(CODEC_BUILD)/w32/reset.log; false; }
 	grep -q '^PASS' $(CODEC_BUILD)/w32/reset.log
+
+# The sign-off draw's surviving mutant turns the packer's DROP_HALF compare into a CLEAR compare,
+# which the slice cannot see. The packer's own cases must catch it: a copy with it must fail the
+# cases of a DROP_HALF on a raw slot and of a CLEAR of the line's own raw copy.
+PACKER_MUTANT_RTL = $(filter-out rtl/msc_packer.sv,$(CODEC_RTL)) $(CODEC_BUILD)/mutant/msc_packer.sv
+
+$(CODEC_BUILD)/mutant/msc_packer.sv: rtl/msc_packer.sv
+	mkdir -p $(dir $@)
+	sed 's/(old_raw & (in_action != DROP_HALF))/(old_raw \& (in_action != CLEAR))/' $< > $@
+	! cmp -s $< $@
+
+$(CODEC_BUILD)/mutant/Vcodec_harness: $(CODEC_BUILD)/w32/msc_pkg.sv $(PACKER_MUTANT_RTL) tests/codec/codec_test.cpp
+	verilator $(CODEC_FLAGS) --Mdir $(CODEC_BUILD)/mutant -o Vcodec_harness $^
+
+.PHONY: test-packer-mutant
+test-packer-mutant: $(CODEC_BUILD)/mutant/Vcodec_harness
+	! $(CODEC_BUILD)/mutant/Vcodec_harness --vectors=$(CODEC_VECTORS) --seed=2 > $(CODEC_BUILD)/mutant/run.log
+	grep -q '^ERROR packer: drop on a raw slot: 1 victims' $(CODEC_BUILD)/mutant/run.log
+	grep -q '^ERROR packer: clear its own raw copy: same line flag' $(CODEC_BUILD)/mutant/run.log
+	grep -q '^FAIL' $(CODEC_BUILD)/mutant/run.log
