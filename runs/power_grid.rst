@@ -450,3 +450,8 @@ in where the slice's current enters. With the current spread, the slices' nodes 
 The check rests on the same estimates as the command (typical-only macro views, the specification's
 power of the predictor macros, the bump map that integration must confirm). An even spread along the
 straps is an assumption too: the slice's own analysis was not combined with the top's.
+
+The row was tried again in the Release 1.1 run (``runs/release.rst``) with signoff 1.6d. Its
+``ir/VDD.voltage.csv`` still holds one row for each slice (``u_slice0`` at (91.689, 78.064) um,
+0.671632 V) and the check reads 4.0526% and 3.1267% as before. ``make ir-spread`` on that run's power
+report gives 1.020% and 1.605% again, and ``make test-ir-spread-bad`` 4.053% and 3.127%.
