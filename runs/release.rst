@@ -1,3 +1,140 @@
+Release 1.1
+===========
+
+Release 1.1 is the design of commit c02b3b2, built from a clean clone of that commit with an empty
+build folder by one ``make signoff THREADS=14 SIGNOFF_JOBS=6``: both levels from synthesis to GDS (25
+minutes), the sign-off command on the slice and then on the top, and then the project's own checks.
+The design files are those of commit c5bf329. The final DEF files of both levels are byte for byte
+those of the flow at eight threads in a separate clone of commit 6965fe4, and every figure below that
+was also taken on the layouts of commit c5bf329 (runs so_slack and so_ir, the project's checks of
+the last record) came out the same. The design is not signed off: the slice gives SIGNOFF PASS, and
+the top is open on setup and on its static drop.
+
+The top's first sign-off process was stopped by the kernel's out-of-memory killer about eight
+minutes in (``Killed`` in the log), because a second full-size flow had been
+started beside it on the same machine. The project's checks then ran as ``make signoff`` goes on.
+The top's sign-off was run again alone on the same build with the command line of the Makefile
+(``signoff run signoff/phoebe_msc.toml -D build=build --out build/signoff/phoebe_msc -j 6
+--record``), and the top's drop stand-in (``make ir-spread`` and its bad input), which reads that
+run's power report, was run after it.
+
+Sign-off command
+----------------
+
+The slice's run (69 minutes, six jobs)::
+
+    PASS  slack        54 of 54 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  ir           2 of 2 items passed      (drop 0.465 % at most, limit 1)
+    PASS  drc          3 of 3 items passed      (the deck on 57 of the die's 285 windows)
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed      (99.4% of lines, 98.9% of branches)
+    PASS  mutants      2 of 2 items passed      (100% of all and of control)
+    PASS  exceptions   3 of 3 items passed
+    SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +10.2 ps and hold slack +6.3 ps (shift mode, fast corner), the power 220.8 mW, and the
+22 figures it wrote to ``runs/signoff.csv`` equal those already recorded from run slice-so1.
+
+The top's second run (six jobs, 186 minutes)::
+
+    PASS  electrical   19 of 19 items passed
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.065551 ns (at least 0), dram3_cmd_ready to u_slice3/dram_cmd_ready;
+            163 of 25353 endpoints miss, by 2.187 ns in all
+            fail setup/mbist/SS: the same
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.0526 % (at most 2), 28.4 mV at u_slice0 (91.689, 78.064)
+            fail drop/VSS: 3.1267 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+    PASS  drc          3 of 3 items passed      (the deck on 411 of the die's 2052 windows)
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed      (99.5% of lines, 99.2% of branches)
+    PASS  mutants      2 of 2 items passed      (96.7% of all, 100% of control)
+    PASS  exceptions   3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN phoebe_msc (not signed off): 27 passed; open: ir, slack; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Lock, size, structure, placement, design, grid, equiv, crossings, macros, power, rtl, parasitics,
+corners, routing, clocks, constrained and sdc passed as well, and the levels check passed on the
+slice's SIGNOFF PASS. The top's hold slack is +5.5 ps, and its power 967.3 mW with each slice at the 220.8 mW of its own run. The one mutant that survived is the
+packer's DROP_HALF compare made a CLEAR compare, which changes no output of the slice and which the
+packer's unit cases catch (``runs/verification.rst``, A mutant that changes nothing). Mutant 91 of the
+control draw (the predictor bank 0 enable stuck at 1) was set aside by the command's rule for a
+RAM's idle pins and redrawn.
+
+Both open items are in ``signoff/pending``. The setup miss has the cause and the four attempts of
+``runs/top_clock.rst``, and the drop is a 'tool:' row: the command still takes each slice as one node
+(one row a slice in ``ir/VDD.voltage.csv``), and the project's check with each slice's current spread
+along its pin shapes stands in (below).
+
+Both runs used ``--record``, so each wrote its figures to ``runs/signoff.csv``. The slice's equal those
+recorded before. The top's differ from the last recorded in its workload's end time (3,573 ns for
+3,575 ns), its power (967.3 mW for 966.4 mW) and a new figure for the write channel's burst interval
+(2 cycles).
+
+Project's own checks
+--------------------
+
+The project's checks of commit c02b3b2 (its list in ``flow/handoff.mk``) ran on the release build
+after the sign-off runs, the drop stand-in after the top's second run:
+
+====================================  ==============================================================  ======
+check                                 result                                                          status
+====================================  ==============================================================  ======
+scan shift (make gate-scan)           slice 32 chains of 584 to 585 flops, 785 cycles; top with four  pass
+                                      slices 144 chains of 584 to 1,316 flops, 1,516 cycles
+four-state reset check, RTL           401 cycles, 12 control outputs and 6 qualified payloads known;  pass
+                                      the bad top fails as it must
+four-state reset check, netlists      the same outputs known on both levels' final netlists; the      pass
+                                      bad netlist fails as it must
+flat timing (make flat-timing)        setup -94.0 ps in func and mbist at the slow corner             fail
+                                      (dram0_wr_ready into u_slice0); hold met in every mode
+                                      (worst +4.1 ps, shift at the fast corner)
+memory paths (make memory-paths)      met at every macro, class, mode and corner                      pass
+clock report, slice                   239.4 ps mean (slow), spread 20.8 ps; 145.4 ps (fast)            pass
+clock report, top                     top's registers 528.4 ps mean (budget 600 ps); slices'          fail
+                                      registers +37.8 ps (slow) and +31.2 ps (fast) after them,
+                                      against 30 ps
+netlist MBIST run (make gate-mbist)   3,015 cycles on the routed netlists, with the bench's planted   pass
+                                      stuck and coupling faults reported
+SLVT share, utilization (gate-vt)     slice 10.6%, top 14.6%, block 11.4%; slice 75.4% routed         pass
+top's drop with the slices' current   1.020% (VDD, at predictor bank 0) and 1.605% (VSS, a filler     pass
+spread (make ir-spread)               in the south band) against 2%
+the same with the shapes whole        4.053% and 3.127%, the command's figures, and fails as it must  pass
+(make test-ir-spread-bad)
+====================================  ==============================================================  ======
+
+The figures are those of the same checks on the layouts of commit c5bf329 in the last records, and of
+Release 1.0. ``make signoff`` ended with::
+
+    failed: phoebe_msc flat-timing clock-report-phoebe_msc ir-spread test-ir-spread-bad
+
+The top's entry there is the killed process, and the two drop checks failed because they read the
+top's power report, which the killed run had not written (``FileNotFoundError:
+build/signoff/phoebe_msc/power/instances.tsv``). Both passed in the table above once the second run
+had written it.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` built every view of both levels from the release build in 45 seconds: GDS,
+LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, and SDC for func, mbist and shift.
+The integration notes (``doc/integration.rst``) list them.
+
+Not run
+-------
+
+DRC runs on the windows the command draws (its default seed), not on the whole die. The sign-off
+command's checks of the top ran in its second run only, and the first run's partial results were
+not used.
+
 Release 1.0
 ===========
 

@@ -111,3 +111,6 @@ topclk2_top_signoff,phoebe_msc,d73bc12,32,sign-off slack electrical (trial with 
 wrate_slice_eco,msc_slice,7cc9bab,32,eco,85211,3.3,0.0,5.6,0,0,19749,11157,write_rate.rst
 slack_readies_top_signoff,phoebe_msc,c5bf329,32,sign-off slack (trial: readies 465 ps outside the slice),,-48.4,-1440.0,1.3,,,,,top_clock.rst
 slack_readies_slice_signoff,msc_slice,c5bf329,32,sign-off slack (trial: readies 465 ps outside the slice),,,,-3.9,,,,,top_clock.rst
+rel11_slice,msc_slice,c02b3b2,32,sign-off (whole run of make signoff; SIGNOFF PASS),83514,10.2,0.0,6.3,0,0,,9890,release.rst
+rel11_top,phoebe_msc,c02b3b2,32,sign-off (whole run; SIGNOFF OPEN on slack and ir),54647,-65.6,-2187.0,5.5,0,0,,29162,release.rst
+flat_rel11_func_slow,both,c02b3b2,32,flat timing,,-94.0,-96991.1,4.6,,,,,release.rst
