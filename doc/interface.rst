@@ -53,7 +53,8 @@ bits 8i+7 : 8i.
    * - ``fabN_req_id``
      - in
      - 8
-     - request id, returned in every response of the request
+     - request id, returned in every response of the request, never compared by the block, so ids
+       need not be unique
    * - ``fabN_req_addr``
      - in
      - 40
@@ -212,7 +213,8 @@ Order of responses
 Responses of requests for different lines can come back in any order. Responses of requests for one
 line from one port come back in request order, except that two lookups of one line can answer in either
 order. Configuration requests take effect in their order on port 0 and are answered in that order,
-except that requests behind a draining BIST_START can be answered before its DONE.
+except that requests behind a draining BIST_START can be answered before its DONE. The ERROR of a
+reserved opcode, or of configuration on port 1, can come back in any order.
 
 Block states
 ------------
@@ -278,8 +280,8 @@ written. All registers are zero after reset unless listed otherwise.
    * - 0x001
      - STATUS
      - RO
-     - bit 0 predictor clear done, bit 1 sweep running, bit 2 ports open (sweep done), bit 3 MBIST
-       running, bit 4 MBIST draining
+     - bit 0 predictor clear done, bit 1 sweep running, bit 2 sweep done, kept through MBIST, bit 3
+       MBIST running, bit 4 MBIST draining
    * - 0x002
      - INSTANCE
      - RW
@@ -323,7 +325,7 @@ A configuration request answers ERROR, and changes nothing, in these cases:
 
 The DONE of a CFG_WR to SWEEP is returned when the sweep has started, and the DONE of a BIST_START when
 the drain has ended and the collars have started. A BIST_START with all bits zero answers DONE and starts
-nothing. A start clears the done and fail bits of the macros it names, and a read after its DONE shows
+nothing, unless a refusal below applies. A start clears the done and fail bits of the macros it names, and a read after its DONE shows
 them clear until the whole run ends. The sequencer then sets the done and fail bits of all started
 macros in one cycle, since every collar of a run steps the same March elements. A collar that has not
 reported done when the time-out ends is marked done and failed. The bits of the other macros keep their values. STATUS bit 3 is
@@ -368,8 +370,9 @@ Slice N drives ``dramN_*`` through port buffers only. The DRAM controller must m
 * ``rst_n`` resets the controller, which then drops every command and beat not yet completed and returns
   no beat for a command accepted before the reset.
 
-A read beat that arrives with no read outstanding in that slice is dropped. It increments that slice's
-count in ERRORS and has no other effect.
+A read is outstanding from the edge after its command's accept until its last beat. A read beat that
+arrives with no read outstanding in that slice is dropped. It increments that slice's count in ERRORS
+and has no other effect.
 
 Outcome of colliding requests
 -----------------------------
@@ -428,8 +431,9 @@ Q is S with bit 0 inverted.
    * - predictor update against lookup
      - A lookup uses the old or the new entry, and either is allowed. Responses and data never depend on
        the predictor, only SECOND_PROBES and latency do. On an otherwise idle block, a lookup accepted 64
-       cycles or more after the DONE of a request that wrote a line predicts the index that request used
-       for that line's page, unless another update has since written the same entry.
+       cycles or more after the final response of a request that sent an update (every INSTALL and
+       WRITEBACK, and a LOOKUP whose second probe hit) predicts the index that request used for that
+       line's page, unless another update has since written the same entry.
    * - configuration during MBIST
      - Port 0 accepts CFG_WR and CFG_RD and port 1 accepts nothing. Reads return the current values.
        INSTANCE can be written. SWEEP and BIST_START answer ERROR.
@@ -525,8 +529,8 @@ buffers only.
    * - ``sweep_done``
      - out
      - 1
-     - 0 from reset, and from ``sweep_start``, until the last sweep write has been accepted by the DRAM
-       write channel
+     - 0 from reset, and from ``sweep_start``, until the last sweep write is done (its command accepted
+       and its last beat taken)
    * - ``slice_idle``
      - out
      - 1

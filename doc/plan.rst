@@ -153,7 +153,8 @@ encodings and their payloads are listed below. Payload bytes that an encoding do
    * - 3
      - B4D1
      - 22
-     - bytes 0 to 3 base, bytes 4 and 5 mask, bytes 6 to 21 delta i
+     - bytes 0 to 3 base, bytes 4 and 5 mask (bit i for element i, little-endian), bytes 6 to 21
+       delta i
    * - 4
      - B8D2
      - 25
@@ -187,8 +188,8 @@ prefix  pattern                                                                 
 2       8-bit value, sign-extended                                              8
 3       16-bit value, sign-extended                                             16
 4       low halfword zero, data is the high halfword                            16
-5       each halfword a sign-extended byte, data is the low byte of the low     16
-        half followed by the low byte of the high half
+5       each halfword a sign-extended byte, data bits 7:0 the low byte of the   16
+        low half, bits 15:8 the low byte of the high half
 6       four equal bytes, data is the byte                                      8
 7       uncompressed                                                            32
 ======  ======================================================================  =========
