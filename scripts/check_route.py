@@ -8,17 +8,32 @@ from pathlib import Path
 
 
 def pending_rows(path):
-    rows = set()
+    rows = {}
     if Path(path).exists():
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if words and not words[0].startswith("#"):
-                rows.add(words[0])
+                rows[words[0]] = line
     return rows
 
 
+def matching(rows, level, check):
+    return [key for key in rows if re.fullmatch(key.replace("*", ".*"), f"{level}:{check}")]
+
+
 def listed(rows, level, check):
-    return any(re.fullmatch(row.replace("*", ".*"), f"{level}:{check}") for row in rows)
+    return bool(matching(rows, level, check))
+
+
+def bound(text, check):
+    match = re.search(rf"\b{check}\s+([+-]?\d+(?:\.\d+)?)\s*ps\b", text)
+    if not match:
+        return None
+    figure = float(match.group(1))
+    # a met hold figure in a row is a note, never a bound
+    if check == "hold" and figure >= 0:
+        return None
+    return figure
 
 
 def violations(report):
@@ -64,12 +79,30 @@ def main():
         failures.append("no timing report of the routed level")
     else:
         figures = slacks(summary)
-        print(f"{args.level}: setup {figures['setup']} ps, hold {figures['hold']} ps")
+        keys = matching(rows, args.level, "slack")
         for check, value in figures.items():
+            bounds = [(key, bound(rows[key], check)) for key in keys]
+            bounds = [(key, figure) for key, figure in bounds if figure is not None]
+            limit = bounds[0][1] if bounds else None
+            if limit is not None:
+                listing = f"bound {limit} ps in row {bounds[0][0]}"
+            elif keys:
+                sign = "negative " if check == "hold" else ""
+                listing = f"row {keys[0]} gives no {sign}{check} figure in ps, so it covers none"
+            else:
+                listing = "not listed"
+
             if value is None:
+                verdict = "FAIL"
                 failures.append(f"no {check} figure in {summary}")
-            elif value < 0 and not listed(rows, args.level, "slack"):
-                failures.append(f"{check} slack {value} ps")
+            elif value >= 0:
+                verdict = "met"
+            elif limit is not None and value >= limit:
+                verdict = "covered"
+            else:
+                verdict = "FAIL"
+                failures.append(f"{check} slack {value} ps, {listing}")
+            print(f"{args.level}: {check} {value} ps, {listing}: {verdict}")
 
     for failure in failures:
         print(f"FAIL {args.level}: {failure}")

@@ -51,6 +51,7 @@ check eco-stage-slice make check-stage-msc_slice CHECK_STAGE=eco
 check eco-stage-top make check-stage-phoebe_msc CHECK_STAGE=eco
 check route-slice python3 scripts/check_route.py --level msc_slice --stage eco
 check route-top python3 scripts/check_route.py --level phoebe_msc --stage eco
+check route-bad make test-check-route-bad
 check floorplan-slice make check-floorplan-msc_slice
 check floorplan-top make check-floorplan-phoebe_msc
 check equivalence make equiv EQUIV_STAGE=eco THREADS=4
