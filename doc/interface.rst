@@ -249,8 +249,9 @@ Block states
      - port 0 for configuration only, port 1 low
      - configuration only
 
-The timing of the reset and clear is fixed as follows. Every valid and ready output of the block is low
-from the fourth rising edge after ``rst_n`` falls, and stays low while ``rst_n`` is low. ``rst_n`` must be
+The timing of the reset and clear is fixed as follows. ``fabN_req_ready`` falls with ``rst_n`` and is low
+at every rising edge at which ``rst_n`` is low, so no request is accepted in reset. Every valid output of
+the block is low from the fourth rising edge after ``rst_n`` falls, and stays low while ``rst_n`` is low. ``rst_n`` must be
 held low for at least 8 clock cycles. After ``rst_n`` rises, the ports open in the closed state at most
 300 cycles later, and a request presented in the first cycle of ``fabN_req_ready`` high is accepted.
 
@@ -444,8 +445,10 @@ Q is S with bit 0 inverted.
    * - SWEEP during traffic
      - Requests accepted after the DONE of the SWEEP, until STATUS bit 2 is set, get closed-state
        answers. A request accepted before that DONE gets either its normal outcome or a closed-state
-       answer, and where its writes land against the sweep is free. The requester must sweep an idle
-       block.
+       answer. One that has not been sent to a slice when the ports close gets its closed-state answer
+       without waiting for the sweep, as soon as every request of its port that was sent to a slice
+       has had its final response. Where the writes of a request sent to a slice land against the
+       sweep is free. The requester must sweep an idle block.
    * - requests before the sweep completes
      - Closed-state answers as in Block states, on both ports, with nothing written to the DRAM. A
        WRITEBACK's line comes back as its VICTIM, so no dirty data is lost.

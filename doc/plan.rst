@@ -979,11 +979,13 @@ with the plusarg ``+test=NAME``.
      -
    * - reset
      - reset in mid-traffic with responses pending in the slices, the sweep, a stray read beat, an access
-       in the first cycle the ports open, and a request left waiting at a port across the reset
+       in the first cycle the ports open, a request left waiting at a port across the reset, and eight
+       resets that fall at eight phases of the period while both ports present lookups at every edge
      -
    * - config
      - every register, configuration on port 1, bad addresses, a start during MBIST, sweep refusals
-       (during a sweep, a BIST drain and MBIST)
+       (during a sweep, a BIST drain and MBIST), and lookups and an INSTALL racing a SWEEP of 600 sets
+       with configuration and lookups behind its DONE, each answered within 200 cycles
      -
    * - mbist
      - the full March C- run with a stuck bit in one macro and coupling faults in two others, which

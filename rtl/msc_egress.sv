@@ -44,6 +44,7 @@ module msc_egress
   output logic [LINE_BITS-1:0]      fab_rsp_data,
 
   output logic [3:0]                victim_ack,
+  output logic                      slice_final,
   output logic                      lookup_answered,
   output logic                      busy
 );
@@ -215,11 +216,13 @@ module msc_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_ack <= '0;
+      slice_final <= 1'b0;
       lookup_answered <= 1'b0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         victim_ack[slice] <= accepted && out_from_slice_q && fab_rsp_opcode == RSP_VICTIM && out_slice_q == 2'(slice);
       end
+      slice_final <= take && grant[2:0] != '0 && pick_opcode != RSP_VICTIM;
       lookup_answered <= accepted && (fab_rsp_opcode == RSP_HIT || fab_rsp_opcode == RSP_MISS);
     end
   end

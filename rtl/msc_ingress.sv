@@ -8,6 +8,7 @@ module msc_ingress
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_en,
+  input  logic                 accept_enable,
 
   input  logic                 fab_req_valid,
   output logic                 fab_req_ready,
@@ -22,6 +23,7 @@ module msc_ingress
   input  logic                 start_hold_in,
   output logic                 start_hold,
   input  logic                 ports_open,
+  input  logic                 crossbar_open,
 
   output logic                 lookup_valid,
   output logic [HASH_BITS-1:0] lookup_hash,
@@ -46,6 +48,7 @@ module msc_ingress
   output logic                 answer_valid,
   output logic [2:0]           answer_opcode,
   input  logic                 answer_ready,
+  input  logic                 slice_final,
 
   output logic                 busy
 );
@@ -53,6 +56,7 @@ module msc_ingress
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int ENTRY_BITS = 3 + ID_BITS + ADDR_BITS + LINE_BITS + HASH_BITS + 2;
   localparam int SELECT_COPIES = 4;
+  localparam int SENT_BITS = 8;
 
   localparam logic [1:0] KIND_XBAR   = 2'd0;
   localparam logic [1:0] KIND_CFG    = 2'd1;
@@ -140,6 +144,13 @@ module msc_ingress
   logic [2:0]            head_code;
   logic                  victim_sent_q;
   logic                  answer_last;
+  logic                  head_closed;
+  logic                  answer_free;
+  logic                  answer_victim;
+  logic                  pop_q;
+  logic [SENT_BITS-1:0]  sent_q;
+  logic [SENT_BITS-1:0]  sent_d;
+  logic                  sent_zero_q;
 
   // page hash and slice at the pins
   assign pin_hash = fab_req_addr[22:6] ^ fab_req_addr[39:23];
@@ -147,6 +158,8 @@ module msc_ingress
   assign pin_entry = {fab_req_opcode, fab_req_id, fab_req_addr, fab_req_data, pin_hash, pin_slice};
 
   // ready rules
+  // accept_enable is the reset synchronizer's output, which falls with rst_n, so that no request is
+  // taken at an edge where rst_n is low while the registered reset is still on its way
   // both ports close from the edge that accepts a write to BIST_START on port 0 until the
   // configuration unit takes it, and from then on the sequencer holds them closed or the start is refused
   if (PORT == 0) begin : g_ready0
@@ -164,7 +177,7 @@ module msc_ingress
     end
 
     assign start_hold = starts_q != '0;
-    assign fab_req_ready = ready_q && (!(mbist_closed || start_hold || start_hold_in) || is_cfg(fab_req_opcode));
+    assign fab_req_ready = ready_q && accept_enable && (!(mbist_closed || start_hold || start_hold_in) || is_cfg(fab_req_opcode));
   end else begin : g_ready1
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_start_done;
@@ -172,7 +185,7 @@ module msc_ingress
 
     assign unused_start_done = start_done;
     assign start_hold = 1'b0;
-    assign fab_req_ready = ready_q && !(mbist_closed || start_hold_in);
+    assign fab_req_ready = ready_q && accept_enable && !(mbist_closed || start_hold_in);
   end
 
   // The accept selects between values formed from registers alone, so that a fabric input
@@ -276,12 +289,17 @@ module msc_ingress
 
   always_comb begin
     issue_kind = KIND_ANSWER;
-    issue_code = RSP_ERROR;
     if (is_cfg(issue_opcode) && PORT == 0) begin
       issue_kind = KIND_CFG;
     end else if (is_line(issue_opcode) && ports_open) begin
       issue_kind = KIND_XBAR;
-    end else if (issue_opcode == OP_LOOKUP) begin
+    end
+  end
+
+  // closed-state answer, kept also for a line request that is issued to the crossbar
+  always_comb begin
+    issue_code = RSP_ERROR;
+    if (issue_opcode == OP_LOOKUP) begin
       issue_code = RSP_MISS;
     end else if (issue_opcode == OP_INSTALL) begin
       issue_code = RSP_DONE;
@@ -336,6 +354,10 @@ module msc_ingress
       end
       if (pred_load_q[slot]) begin
         pred_ok_kept[slot] = 1'b1;
+      end
+      // a closed-state answer that has sent its victim stays an answer, whatever the ports do
+      if (answer_victim && read_slot_q[slot]) begin
+        kind_d[slot] = KIND_ANSWER;
       end
       if (push && write_slot_q[slot]) begin
         issued_d[slot] = 1'b0;
@@ -438,9 +460,32 @@ module msc_ingress
     assign head_route_slice[copy] = route_slice_q[copy];
   end
 
+  // A crossbar request at the head while the crossbar is closed for a sweep gets its closed-state
+  // answer, so that it never waits for the sweep. The hubs hold on the same crossbar_open.
+  assign head_closed = head_kind == KIND_XBAR && !crossbar_open;
   assign head_valid = head_present && head_kind == KIND_XBAR;
   assign cfg_valid = head_present && head_kind == KIND_CFG;
-  assign answer_valid = head_present && head_kind == KIND_ANSWER;
+  assign answer_valid = head_present && (head_kind == KIND_ANSWER || head_closed) && answer_free;
+  assign answer_victim = answer_valid && answer_ready && !answer_last;
+
+  // requests of this port in the slices
+  // A closed-state answer waits until every request that this port sent to a slice has had its
+  // final response, so that it never passes an earlier request of the same line.
+  assign sent_d = sent_q + SENT_BITS'(pop_q) - SENT_BITS'(slice_final);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_q <= 1'b0;
+      sent_q <= '0;
+      sent_zero_q <= 1'b1;
+    end else begin
+      pop_q <= head_pop;
+      sent_q <= sent_d;
+      sent_zero_q <= sent_d == '0;
+    end
+  end
+
+  assign answer_free = head_code == RSP_ERROR || (sent_zero_q && !pop_q);
 
   // a closed-port writeback answers with its own line as a victim, then done
   assign answer_opcode = (head_code == RSP_VICTIM && victim_sent_q) ? RSP_DONE : head_code;

@@ -82,6 +82,7 @@ module phoebe_msc
 
   logic                        clear_done;
   logic                        ports_open;
+  logic                        crossbar_open_q;
   logic                        ports_closed;
   logic [4:0]                  instance_number;
   logic                        sweep_start;
@@ -159,6 +160,7 @@ module phoebe_msc
   logic [1:0][ADDR_BITS-1:0]   out_addr;
   logic [1:0][LINE_BITS-1:0]   out_data;
   logic [1:0][3:0]             victim_ack;
+  logic [1:0]                  slice_final;
   logic [1:0]                  lookup_answered;
   logic [1:0]                  egress_busy;
 
@@ -257,6 +259,7 @@ module phoebe_msc
     .clk           (clk),
     .rst_n         (rst_top_q),
     .test_en       (test_en),
+    .accept_enable (rst_sync_n),
     .fab_req_valid (in_valid[0]),
     .fab_req_ready (in_ready[0]),
     .fab_req_opcode(in_opcode[0]),
@@ -269,6 +272,7 @@ module phoebe_msc
     .start_hold_in (1'b0),
     .start_hold    (start_hold),
     .ports_open    (ports_open),
+    .crossbar_open (crossbar_open_q),
     .lookup_valid  (lookup_valid[0]),
     .lookup_hash   (lookup_hash[0]),
     .lookup_grant  (lookup_grant[0]),
@@ -289,6 +293,7 @@ module phoebe_msc
     .answer_valid  (answer_valid[0]),
     .answer_opcode (answer_opcode[0]),
     .answer_ready  (answer_ready[0]),
+    .slice_final   (slice_final[0]),
     .busy          (ingress_busy[0])
   );
 
@@ -298,6 +303,7 @@ module phoebe_msc
     .clk           (clk),
     .rst_n         (rst_top_q),
     .test_en       (test_en),
+    .accept_enable (rst_sync_n),
     .fab_req_valid (in_valid[1]),
     .fab_req_ready (in_ready[1]),
     .fab_req_opcode(in_opcode[1]),
@@ -310,6 +316,7 @@ module phoebe_msc
     .start_hold_in (start_hold),
     .start_hold    (unused_start_hold),
     .ports_open    (ports_open),
+    .crossbar_open (crossbar_open_q),
     .lookup_valid  (lookup_valid[1]),
     .lookup_hash   (lookup_hash[1]),
     .lookup_grant  (lookup_grant[1]),
@@ -330,6 +337,7 @@ module phoebe_msc
     .answer_valid  (answer_valid[1]),
     .answer_opcode (answer_opcode[1]),
     .answer_ready  (answer_ready[1]),
+    .slice_final   (slice_final[1]),
     .busy          (ingress_busy[1])
   );
 
@@ -363,7 +371,7 @@ module phoebe_msc
     .clk        (clk),
     .rst_n      (rst_top_q),
     .test_en    (test_en),
-    .hold       (!ports_open),
+    .hold       (!crossbar_open_q),
     .head_valid (head_valid),
     .head_slice (head_slice),
     .head_opcode(head_opcode),
@@ -413,7 +421,7 @@ module phoebe_msc
     .clk        (clk),
     .rst_n      (rst_top_q),
     .test_en    (test_en),
-    .hold       (!ports_open),
+    .hold       (!crossbar_open_q),
     .head_valid (head_valid),
     .head_slice (head_slice),
     .head_opcode(head_opcode),
@@ -496,6 +504,7 @@ module phoebe_msc
     .fab_rsp_addr   (out_addr[0]),
     .fab_rsp_data   (out_data[0]),
     .victim_ack     (victim_ack[0]),
+    .slice_final    (slice_final[0]),
     .lookup_answered(lookup_answered[0]),
     .busy           (egress_busy[0])
   );
@@ -538,9 +547,19 @@ module phoebe_msc
     .fab_rsp_addr   (out_addr[1]),
     .fab_rsp_data   (out_data[1]),
     .victim_ack     (victim_ack[1]),
+    .slice_final    (slice_final[1]),
     .lookup_answered(lookup_answered[1]),
     .busy           (egress_busy[1])
   );
+
+  // the hubs and the ingress heads open and close the crossbar together, a cycle after the ports
+  always_ff @(posedge clk) begin
+    if (!rst_top_q) begin
+      crossbar_open_q <= 1'b0;
+    end else begin
+      crossbar_open_q <= ports_open;
+    end
+  end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_vack
     assign xrsp_vack[slice] = {victim_ack[1][slice], victim_ack[0][slice]};

@@ -143,6 +143,11 @@ module msc_tb;
   localparam int PORT_HELD_CYCLES = 32;
   localparam int HELD_WORD_FIRST = 64;
   localparam int HELD_WORD_LAST = 77;
+  localparam int RESET_PHASES = 8;
+  localparam int RACE_SWEEP_SETS = 600;
+  localparam int RACE_ANSWER_CYCLES = 200;
+  localparam int CLOSED_ANSWER_CYCLES = 100;
+  localparam int PORT_WAIT_CYCLES = 100;
 
   for (genvar n = 0; n < 4; n++) begin : gen_dram
     dram_model #(.CHANNEL(n), .LATENCY(24)) u_dram (
@@ -195,6 +200,8 @@ module msc_tb;
   int          reset_low_edges = 0;
   longint      since_release = 1000000;
   bit          accepted_since_reset = 1;
+  int          early_offers = 0;
+  bit          feeding = 0;
 
   bit          sweep_active = 0;
   int          sweep_sets = 0;
@@ -202,6 +209,9 @@ module msc_tb;
   bit          sweep_seen[4][int];
   int          sweep_remaining = 0;
   longint      sweep_last_write = -1;
+  bit          sweep_racing = 0;
+  int          sweep_rq = -1;
+  bit          race_answered = 0;
 
   longint      bist_window_from = -1;
   longint      bist_window_to = -1;
@@ -396,6 +406,10 @@ module msc_tb;
 
   task automatic reset_begin();
     @(negedge clk);
+    reset_now();
+  endtask
+
+  task automatic reset_now();
     rst_n = 1'b0;
     reset_low_edges = 0;
     board.reset();
@@ -444,9 +458,13 @@ module msc_tb;
   endtask
 
   task automatic bring_up(input logic [4:0] number, input int sets = 64);
-    logic [127:0] status;
     assert_reset(8);
     wait_ready();
+    open_block(number, sets);
+  endtask
+
+  task automatic open_block(input logic [4:0] number, input int sets);
+    logic [127:0] status;
     stop_traffic = 0;
     instance_number = number;
     board.instance_number = number;
@@ -526,13 +544,19 @@ module msc_tb;
       since_release++;
     end
 
+    // a request taken at the edge that takes the DONE of a racing sweep still races it
+    if (race_answered && mode == MODE_RACING) mode = MODE_CLOSED;
+    race_answered = 0;
+
     for (int p = 0; p < 2; p++) begin
 
       // request handshake
       if (req_valid[p] && req_ready[p]) begin
         rq = presenting[p];
         presenting[p] = -1;
-        if (!rst_n && reset_low_edges > 4) fail($sformatf("port %0d accepted a request during reset", p));
+        if (!rst_n)
+          fail($sformatf("port %0d took request id %0d (opcode %0d, addr %010h) at edge %0d of reset", p,
+                         board.reqs[rq].id, board.reqs[rq].opcode, board.reqs[rq].addr, reset_low_edges));
         if (rst_n && since_release < 256)
           fail($sformatf("port %0d accepted a request %0d cycles after reset, during the predictor clear", p,
                          since_release));
@@ -550,7 +574,11 @@ module msc_tb;
             sweep_beats = 0;
             for (int n = 0; n < 4; n++) sweep_seen[n].delete();
             sweep_expected = 0;
-            mode = MODE_CLOSED;
+            mode = sweep_racing ? MODE_RACING : MODE_CLOSED;
+            if (sweep_racing) begin
+              sweep_rq = rq;
+              board.race_outstanding();
+            end
             board.sweep(sweep_sets);
           end
           board.accept(rq, cycle, mode);
@@ -565,7 +593,10 @@ module msc_tb;
         final_answer = is_final(rsp_opcode[p]);
         board.response(p, cycle, rsp_opcode[p], rsp_id[p], rsp_addr[p], rsp_data[p]);
         if (final_answer && !board.outstanding[p].exists(int'(rsp_id[p]))) id_busy[p][rsp_id[p]] = 0;
+        if (mode == MODE_RACING && sweep_rq >= 0 && board.reqs[sweep_rq].finished) race_answered = 1;
       end
+
+      if (!rst_n && reset_low_edges <= 2 && req_valid[p]) early_offers++;
 
       if (watch_rsp[p] >= 0 && first_rsp_cycle[p] < 0 && rsp_valid[p] && rsp_opcode[p] == RSP_HIT &&
           rsp_id[p] == board.reqs[watch_rsp[p]].id)
@@ -598,7 +629,7 @@ module msc_tb;
       if (!rst_n && reset_low_edges > 4 && (cmd_valid[n] !== 1'b0 || wr_valid[n] !== 1'b0))
         fail($sformatf("DRAM channel %0d valid is high during reset", n));
       // the block may open its ports once the last sweep write is on the pins, before the model stores it
-      if (sweep_active && mode == MODE_CLOSED) begin
+      if (sweep_active && (mode == MODE_CLOSED || mode == MODE_RACING)) begin
         if (cmd_valid[n] && cmd_ready[n] && cmd_write[n]) sweep_commands++;
         if (wr_valid[n] && wr_ready[n]) sweep_beats++;
         if (sweep_commands >= 4 * sweep_sets || sweep_beats >= 8 * sweep_sets) begin
@@ -679,6 +710,7 @@ module msc_tb;
     for (int p = 0; p < 2; p++) begin
       if (presenting[p] < 0 && send_queue[p].size() != 0 && $urandom_range(99) >= gap_percent[p]) begin
         presenting[p] = send_queue[p].pop_front();
+        board.reqs[presenting[p]].t_shown = cycle;
         req_opcode[p] <= board.reqs[presenting[p]].opcode;
         req_id[p] <= board.reqs[presenting[p]].id;
         req_addr[p] <= board.reqs[presenting[p]].addr;
@@ -1698,7 +1730,6 @@ module msc_tb;
     repeat (300) @(posedge clk);
     stop_traffic = 1;
     reset_begin();
-    // ready may stay high for three edges of reset, and a request taken then is lost
     repeat (5) @(posedge clk);
     send(0, OP_WRITEBACK, line_at(0, 10'h2f0, 5'd1, 1'b1), make_compressible(), rq_writeback);
     send(0, OP_INSTALL, line_at(2, 10'h2f1, 5'd2, 1'b0), make_any(), rq_install);
@@ -1797,7 +1828,47 @@ module msc_tb;
                      opened));
     bring_up(5'h1b);
     random_traffic(pool, 40, 4, 2, 4, 6);
+    reset_phases();
     end_run();
+  endtask
+
+  // rst_n falls between two edges, at another phase of the period each time, while both ports present
+  // lookups back to back, so that a request waits at every edge of the reset
+  task automatic reset_phases();
+    int offered;
+    $display("bench: case reset_phases");
+    for (int k = 0; k < RESET_PHASES; k++) begin
+      wait_quiet();
+      feeding = 1;
+      fork
+        while (feeding) begin
+          feed_lookups();
+          @(negedge clk);
+        end
+      join_none
+      repeat (6) @(posedge clk);
+      #(period_ns * real'(2 * k + 1) / real'(2 * RESET_PHASES) * 1ns);
+      offered = early_offers;
+      reset_now();
+      feed_lookups();
+      repeat (9) @(posedge clk);
+      feeding = 0;
+      reset_end();
+      if (early_offers - offered != 4)
+        fail($sformatf("reset at phase %0d/%0d: requests presented at %0d of the 4 port edges that follow the fall",
+                       2 * k + 1, 2 * RESET_PHASES, early_offers - offered));
+      wait_ready();
+      open_block(5'h1b, 2);
+    end
+  endtask
+
+  // lines of sets 0 and 1, which a sweep of two sets covers
+  task automatic feed_lookups();
+    int rq;
+    for (int p = 0; p < 2; p++) begin
+      if (send_queue[p].size() == 0)
+        send(p, OP_LOOKUP, line_at($urandom_range(3), 10'($urandom()), 5'd0, 1'($urandom())), '0, rq);
+    end
   endtask
 
   task automatic stray_beat(input int channel);
@@ -1930,7 +2001,119 @@ module msc_tb;
     start_sweep(64);
     wait_open();
     foreach (lines[i]) request(i % 2, OP_LOOKUP, lines[i], '0, rq);
+    sweep_race();
     end_run();
+  endtask
+
+  // A sweep taken with lookups outstanding and more arriving behind it. The lines that they hit lie
+  // above the swept sets, so the last lookup must hit again once the ports open.
+  task automatic sweep_race();
+    logic [39:0] line_x;
+    logic [39:0] line_y;
+    logic [39:0] line;
+    line_t data_x;
+    line_t data;
+    logic [127:0] status;
+    int rq;
+    int early;
+    int sweep;
+    int status_rq;
+    int closed_x;
+    int install_x;
+    int racing[$];
+    int closed[$];
+    int watched[$];
+    int limit;
+    bit is_closed;
+    longint answer;
+    longint longest_racing;
+    longint longest_closed;
+    longint longest_wait;
+    string outcomes;
+    $display("bench: case sweep_race");
+    wait_quiet();
+    line_x = line_addr(instance_number, 2'd1, raw_lnum(10'h1a5, 23'h002345));
+    line_y = line_addr(instance_number, 2'd2, raw_lnum(10'h0b6, 23'h002346));
+    data_x = make_any();
+    send(0, OP_WRITEBACK, line_y, make_any(), rq);
+    request(1, OP_WRITEBACK, line_x, data_x, rq);
+    wait_quiet();
+
+    // lookup X reaches slice 1 one edge before the sweep is taken
+    send(1, OP_LOOKUP, line_x, '0, early);
+    while (!board.reqs[early].accepted) @(negedge clk);
+    repeat (4) @(negedge clk);
+    data = '0;
+    data[127:0] = 128'(RACE_SWEEP_SETS);
+    sweep_expected = RACE_SWEEP_SETS;
+    sweep_racing = 1;
+    send(0, OP_CFG_WR, {28'd0, CFG_SWEEP}, data, sweep);
+    send(0, OP_LOOKUP, line_y, '0, rq);
+    racing.push_back(early);
+    racing.push_back(rq);
+    while (!board.reqs[sweep].accepted) @(negedge clk);
+    send(1, OP_LOOKUP, line_x, '0, rq);
+    racing.push_back(rq);
+    wait_done(sweep);
+    if (board.reqs[sweep].rsp_opcode != RSP_DONE) fail("sweep_race: SWEEP refused");
+
+    // behind the DONE, with the sweep still running
+    send(0, OP_CFG_RD, {28'd0, CFG_STATUS}, '0, status_rq);
+    send(1, OP_LOOKUP, line_x, '0, closed_x);
+    send(1, OP_INSTALL, line_x, data_x, install_x);
+    closed.push_back(status_rq);
+    closed.push_back(closed_x);
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 14; k++) begin
+      line = line_addr(instance_number, 2'(k % 4), raw_lnum(10'h300 + 10'(k), 23'h003000 + 23'(k)));
+      send(k == 0 ? 0 : 1, OP_LOOKUP, line, '0, rq);
+      closed.push_back(rq);
+    end
+    watched.push_back(sweep);
+    watched.push_back(install_x);
+    foreach (racing[i]) watched.push_back(racing[i]);
+    foreach (closed[i]) watched.push_back(closed[i]);
+    foreach (watched[i]) wait_done(watched[i]);
+
+    $display("bench: sweep_race: lookups taken %0d, %0d and %0d cycles after the SWEEP, its DONE after %0d",
+             board.reqs[racing[0]].t_acc - board.reqs[sweep].t_acc, board.reqs[racing[1]].t_acc - board.reqs[sweep].t_acc,
+             board.reqs[racing[2]].t_acc - board.reqs[sweep].t_acc, board.reqs[sweep].t_fin - board.reqs[sweep].t_acc);
+    longest_racing = 0;
+    longest_closed = 0;
+    longest_wait = 0;
+    foreach (watched[i]) begin
+      rq = watched[i];
+      is_closed = 0;
+      foreach (closed[j]) if (closed[j] == rq) is_closed = 1;
+      limit = is_closed ? CLOSED_ANSWER_CYCLES : RACE_ANSWER_CYCLES;
+      answer = board.reqs[rq].t_fin - board.reqs[rq].t_acc;
+      if (rq != sweep && is_closed && answer > longest_closed) longest_closed = answer;
+      if (rq != sweep && rq != install_x && !is_closed && answer > longest_racing) longest_racing = answer;
+      if (rq != sweep && answer > limit)
+        fail($sformatf("sweep_race: %s answered %0d cycles after its accept, limit %0d", board.req_text(rq), answer,
+                       limit));
+      if (board.reqs[rq].t_acc - board.reqs[rq].t_shown > longest_wait)
+        longest_wait = board.reqs[rq].t_acc - board.reqs[rq].t_shown;
+      if (board.reqs[rq].t_acc - board.reqs[rq].t_shown > PORT_WAIT_CYCLES)
+        fail($sformatf("sweep_race: %s waited %0d cycles at its port", board.req_text(rq),
+                       board.reqs[rq].t_acc - board.reqs[rq].t_shown));
+    end
+    outcomes = "";
+    foreach (racing[i]) outcomes = {outcomes, board.reqs[racing[i]].rsp_opcode == RSP_HIT ? " HIT" : " MISS"};
+    $display("bench: sweep_race: racing lookups answered%s, longest %0d cycles, later requests in %0d at most, longest wait at a port %0d",
+             outcomes, longest_racing, longest_closed, longest_wait);
+    $display("bench: sweep_race: the lookup of X taken before the SWEEP answered %0d, the one taken after its DONE %0d",
+             board.reqs[early].t_fin, board.reqs[closed_x].t_fin);
+
+    wait_open();
+    sweep_racing = 0;
+    sweep_rq = -1;
+    status = board.reqs[status_rq].rsp_data[127:0];
+    if (board.reqs[status_rq].t_fin < sweep_last_write && status != 128'h3)
+      fail($sformatf("sweep_race: STATUS reads %0h while the sweep runs", status));
+    request(0, OP_LOOKUP, line_x, '0, rq);
+    if (board.reqs[rq].rsp_opcode != RSP_HIT || board.reqs[rq].rsp_data != data_x)
+      fail("sweep_race: lookup of X after the sweep did not hit with its line");
   endtask
 
   // MBIST

@@ -3,7 +3,8 @@ package msc_tb_board;
   import msc_pkg::*;
   import msc_tb_pkg::*;
 
-  typedef enum int {MODE_OPEN, MODE_CLOSED, MODE_UNKNOWN} port_mode_t;
+  // a racing lookup was taken before the DONE of a SWEEP, and may get its normal or its closed-state answer
+  typedef enum int {MODE_OPEN, MODE_CLOSED, MODE_UNKNOWN, MODE_RACING} port_mode_t;
 
   typedef struct packed {
     logic [2:0]  opcode;
@@ -20,6 +21,7 @@ package msc_tb_board;
     bit               accepted;
     bit               finished;
     bit               dropped;
+    longint           t_shown;
     longint           t_acc;
     longint           t_fin;
     port_mode_t       mode;
@@ -164,6 +166,7 @@ package msc_tb_board;
       r.accepted = 0;
       r.finished = 0;
       r.dropped = 0;
+      r.t_shown = -1;
       r.t_acc = -1;
       r.t_fin = -1;
       r.mode = MODE_OPEN;
@@ -221,6 +224,8 @@ package msc_tb_board;
       outstanding[port][int'(reqs[rq].id)] = rq;
       if (!is_cache_op(reqs[rq].opcode)) return;
       line_order[port][reqs[rq].addr].push_back(rq);
+      if (mode == MODE_RACING && reqs[rq].opcode != OP_LOOKUP)
+        fail($sformatf("bench: %s races a sweep, which only lookups may", req_text(rq)));
       if (mode == MODE_CLOSED) begin
         if (reqs[rq].opcode == OP_WRITEBACK) begin
           truth[reqs[rq].addr] = reqs[rq].data;
@@ -752,7 +757,8 @@ package msc_tb_board;
             fail($sformatf("MISS with nonzero data at %0d: %s", t, req_text(rq)));
           end else if (reqs[rq].mode == MODE_CLOSED) begin
             if (opcode != RSP_MISS) fail($sformatf("closed port answered HIT at %0d: %s", t, req_text(rq)));
-          end else if (!lookup_allowed(rq, t, opcode, data, why)) begin
+          end else if (!(reqs[rq].mode == MODE_RACING && opcode == RSP_MISS) &&
+                       !lookup_allowed(rq, t, opcode, data, why)) begin
             if (opcode == RSP_HIT) answer = "HIT";
             else answer = "MISS";
             fail($sformatf("%s answered %s at %0d; %s", req_text(rq), answer, t, why));
@@ -798,6 +804,19 @@ package msc_tb_board;
           fail($sformatf("%s answered before the older %s", req_text(rq), req_text(other)));
       end
       if (position >= 0) line_order[port][a].delete(position);
+    endfunction
+
+    // a sweep taken while these lookups are outstanding leaves their answers open
+    function void race_outstanding();
+      int accepted[int];
+      for (int port = 0; port < 2; port++) begin
+        accepted = outstanding[port];
+        foreach (accepted[id]) begin
+          if (!is_cache_op(reqs[accepted[id]].opcode)) continue;
+          if (reqs[accepted[id]].opcode == OP_LOOKUP) reqs[accepted[id]].mode = MODE_RACING;
+          else fail($sformatf("bench: %s races a sweep, which only lookups may", req_text(accepted[id])));
+        end
+      end
     endfunction
 
     function int outstanding_count();
