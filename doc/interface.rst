@@ -661,6 +661,7 @@ in a cycle only if ``xreq_ready`` was high in the cycle before, and the slice ta
 ``xreq_valid`` is high, whatever ``xreq_ready`` shows in that cycle. The top registers ``xreq_ready`` next
 to its hub, so that a slice's ready never reaches the ingress queues in the cycle it changes. The slice
 keeps ``xreq_ready`` high only while its queue has room for three requests beyond those it has counted:
-the one on its pins and the two that the top can send before it sees ``xreq_ready`` fall. At W = 32 the
-slice's input register holds an INSTALL or WRITEBACK for two cycles while the compressor reads the line,
-so the top sends nothing to that slice in the cycle after one.
+the one on its pins and the two that the top can send before it sees ``xreq_ready`` fall. The top sends
+nothing to a slice in the cycle after an INSTALL or WRITEBACK to it. At W = 32 the slice's input register
+holds the line for those two cycles while the compressor reads it, and at every W the write channel
+keeps its rate of a burst every two cycles only at this request rate.

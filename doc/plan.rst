@@ -412,9 +412,10 @@ the stages.
 
 The compressor's write of a line into the write buffer comes four cycles after the line's first chunk in
 the slice input register, which is the cycle in which a pack taken together with that chunk would write
-its burst. Below W = 64 no pack is taken while the input register holds a line for its second chunk, so
-a pack never loses its write. At W = 64 a line can arrive in the cycle after a pack is taken. The
-compressor's write then takes the write buffer, and the pack runs again.
+its burst. No pack is taken in that cycle of the input register, so a pack never loses its write. Below
+W = 64 that is the cycle in which the register holds a line for its second chunk. At W = 64 the whole
+line arrives in one cycle and the compressor is a cycle shorter, so the slice holds its write for a cycle
+in a register of its own and no pack is taken while the input register holds an INSTALL or WRITEBACK.
 
 An entry whose writes are done and whose VICTIMs are acknowledged is picked for its DONE by an arbiter of
 its own, outside the operation stages. The DONE waits in a register and goes to the response unit in the

@@ -377,9 +377,18 @@ module msc_crq
 
   // A line held in the input register for its second chunk is stashed in the write buffer four
   // cycles later, in the cycle a pack taken now would write its burst, so the pack waits rather than
-  // lose its write and run again. In the other cycles a pack goes ahead of a slot read, which no
-  // response waits for, so that packs are not left only the cycles of the stash.
-  assign pack_go     = pick_valid_q && pick_ready && !in_hold;
+  // lose its write and run again. At W = 64 the slice delays the stash by a cycle, so that this holds
+  // for every line in the input register. In the other cycles a pack goes ahead of a slot read,
+  // which no response waits for, so that packs are not left only the cycles of the stash.
+  logic stash_due;
+
+  if (W == 64) begin : g_stash_whole
+    assign stash_due = in_valid && !in_lookup;
+  end else begin : g_stash_chunks
+    assign stash_due = in_hold;
+  end
+
+  assign pack_go     = pick_valid_q && pick_ready && !stash_due;
   assign take_burst  = !repeat_q && (burst_waiting || burst_valid) && (burst_lookup ? rsp_room : !pack_go);
   assign take_victim = !repeat_q && !take_burst && victim_waiting && rsp_room;
   assign take_entry  = !repeat_q && !take_burst && !take_victim && pack_go;
@@ -1014,6 +1023,7 @@ module msc_crq
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) alloc |-> !valid_q[entry_q]);
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) victim_count <= (VICTIM_BITS+1)'(VICTIM_DEPTH));
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op == OP_PACK) |-> pk_out_valid);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op == OP_PACK) |-> !stash_valid);
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (s3_op != OP_NONE && s3_op != OP_PACK) |-> tc_out_valid);
 
 endmodule

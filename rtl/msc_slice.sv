@@ -210,6 +210,61 @@ module msc_slice
     .out_side   (comp_entry)
   );
 
+  logic                  stash_valid;
+  logic [4:0]            stash_entry;
+  logic                  stash_fits;
+  logic [3:0]            stash_enc;
+  logic [LINE_BITS-1:0]  stash_line;
+  logic [LINE_BITS-1:0]  comp_line;
+
+  // a compressed line keeps its payload in the low half, a raw one the whole line
+  assign comp_line = comp_fits ? {256'd0, comp_payload} : comp_data;
+
+  // At W = 64 the stash waits a cycle, so that it reaches the write buffer four cycles after its line
+  // entered the input register, as below W = 64. The request queue can then keep packs clear of it.
+  if (W == 64) begin : g_stash_delay
+    logic                 stash_valid_q;
+    logic [4:0]           stash_entry_q;
+    logic                 stash_fits_q;
+    logic [3:0]           stash_enc_q;
+    logic [LINE_BITS-1:0] stash_line_q;
+    logic                 stash_clock;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        stash_valid_q <= 1'b0;
+      end else begin
+        stash_valid_q <= comp_valid;
+      end
+    end
+
+    msc_clock_gate u_stash_gate (
+      .clk    (clk),
+      .en     (comp_valid),
+      .test_en(test_en),
+      .gclk   (stash_clock)
+    );
+
+    always_ff @(posedge stash_clock) begin
+      stash_entry_q <= comp_entry;
+      stash_fits_q  <= comp_fits;
+      stash_enc_q   <= comp_enc;
+      stash_line_q  <= comp_line;
+    end
+
+    assign stash_valid = stash_valid_q;
+    assign stash_entry = stash_entry_q;
+    assign stash_fits  = stash_fits_q;
+    assign stash_enc   = stash_enc_q;
+    assign stash_line  = stash_line_q;
+  end else begin : g_stash_direct
+    assign stash_valid = comp_valid;
+    assign stash_entry = comp_entry;
+    assign stash_fits  = comp_fits;
+    assign stash_enc   = comp_enc;
+    assign stash_line  = comp_line;
+  end
+
   logic                  pk_write;
   logic [5:0]            pk_waddr;
   logic [BURST_BITS-1:0] pk_out_burst;
@@ -222,13 +277,13 @@ module msc_slice
     if (!reset_n) begin
       wb_we_q <= 1'b0;
     end else begin
-      wb_we_q <= comp_valid || pk_write;
+      wb_we_q <= stash_valid || pk_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (comp_valid) begin
-      wb_waddr_q <= {comp_entry, 1'b0};
+    if (stash_valid) begin
+      wb_waddr_q <= {stash_entry, 1'b0};
     end else if (pk_write) begin
       wb_waddr_q <= pk_waddr;
     end
@@ -236,15 +291,14 @@ module msc_slice
 
   msc_clock_gate u_wb_gate (
     .clk    (clk),
-    .en     (comp_valid || pk_write),
+    .en     (stash_valid || pk_write),
     .test_en(test_en),
     .gclk   (wb_clock)
   );
 
-  // a compressed line keeps its payload in the low half, a raw one the whole line
   always_ff @(posedge wb_clock) begin
-    if (comp_valid) begin
-      wb_wdata_q <= {64'd0, comp_fits ? {256'd0, comp_payload} : comp_data};
+    if (stash_valid) begin
+      wb_wdata_q <= {64'd0, stash_line};
     end else begin
       wb_wdata_q <= pk_out_burst;
     end
@@ -602,10 +656,10 @@ module msc_slice
     .in_hash         (in_hash_q),
     .in_entry        (in_entry),
     .space           (queue_space),
-    .stash_valid     (comp_valid),
-    .stash_entry     (comp_entry),
-    .stash_fits      (comp_fits),
-    .stash_enc       (comp_enc),
+    .stash_valid     (stash_valid),
+    .stash_entry     (stash_entry),
+    .stash_fits      (stash_fits),
+    .stash_enc       (stash_enc),
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
     .cmd_set         (cmd_set),

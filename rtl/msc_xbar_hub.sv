@@ -115,8 +115,9 @@ module msc_xbar_hub
 
     assign {xreq_opcode[local_slice], xreq_id[local_slice], xreq_addr[local_slice], xreq_data[local_slice], xreq_hash[local_slice], xreq_pred[local_slice]} = request_payload[local_slice];
 
-    // below full width the slice's input register holds a line for two cycles, so the cycle
-    // after an install or writeback carries no request
+    // The cycle after an install or writeback carries no request to that slice. Below full width
+    // the slice's input register holds the line for both cycles, and at every width the slice's
+    // write channel keeps a burst every two cycles only at this rate.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q[local_slice] <= 1'b0;
@@ -124,7 +125,7 @@ module msc_xbar_hub
         favour_q[local_slice] <= 1'b0;
       end else begin
         ready_q[local_slice] <= xreq_ready[local_slice];
-        gap_q[local_slice] <= xreq_valid[local_slice] && xreq_opcode[local_slice] != OP_LOOKUP && W != 64;
+        gap_q[local_slice] <= xreq_valid[local_slice] && xreq_opcode[local_slice] != OP_LOOKUP;
         if (xreq_valid[local_slice]) begin
           favour_q[local_slice] <= !select[local_slice];
         end

@@ -202,7 +202,7 @@ module slice_tb;
 
   always @(posedge clk) begin
     ready_seen <= xreq_ready;
-    gap_seen <= xreq_valid && xreq_opcode != OP_LOOKUP && W != 64;
+    gap_seen <= xreq_valid && xreq_opcode != OP_LOOKUP;
   end
 
   task automatic wait_slot();
@@ -1002,9 +1002,7 @@ module slice_tb;
     $display("case sustained writes");
     // A stream as in the top-level write rate run: installs and writebacks of lines with one candidate
     // set each, one read and one write burst apiece, sent whenever the slice is ready. The mean gap
-    // over the middle half of the stream must be one burst every two cycles. At W = 64 the figure is
-    // only reported, because a line can arrive in the cycle after a pack is picked and its stash
-    // write then displaces the pack's, which the request queue cannot see in time.
+    // over the middle half of the stream must be one burst every two cycles.
     first_write = write_starts.size();
     @(negedge clk);
     for (int k = 0; k < 128; k++) begin
@@ -1030,7 +1028,7 @@ module slice_tb;
     end else begin
       mean_gap = int'((write_starts[first_write + 96] - write_starts[first_write + 32]) * 100 / 64);
       $display("FIGURE slice_sustained_write_interval %0d.%02d", mean_gap / 100, mean_gap % 100);
-      if (mean_gap > 200 && W != 64) begin
+      if (mean_gap > 200) begin
         fail($sformatf("sustained writes: write bursts %0d.%02d cycles apart, expected at most 2", mean_gap / 100, mean_gap % 100));
       end
     end
