@@ -302,7 +302,7 @@ slice's registers, and the outside is the top's register, clocked at the same me
    * - DRAM controller (``dram_cmd_*``, ``dram_rd_*``, ``dram_wr_*``)
      - 360 in and out
      - 4,000
-     - 0, and -20 on ``dram_rd_*`` in the flow's own runs
+     - 0, and -40 on ``dram_rd_*``
      - the chip's 320 ps and 40 ps of the top's stub (port buffer about 25 ps, outside edge about
        10 ps, under 10 um of M5)
    * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
@@ -312,10 +312,10 @@ slice's registers, and the outside is the top's register, clocked at the same me
      - 40% of the period. In func and mbist ``scan_en`` and ``test_mode`` are held at 0, and the scan
        data is not timed because no chain shifts.
 
-The flow's own runs hold the read beats 20 ps early, because the slices' registers come 19.2 ps after
-the top's at the fast corner (run farclock1, commit 8b85c5b). The readies keep 0, since the command and
-write logic they drive has no setup to spare for a hold pad. Inputs are driven as by a BUFx4 and outputs
-loaded with 4 fF in the slice's own runs. The timing views
+The slice holds its read beats 40 ps early, so the top may clock the slices' registers up to 40 ps
+after its own at either corner. The plan, Budgets between the levels, gives the delivered figures. The
+readies keep 0, since the command and write logic they drive has no setup to spare for a hold pad.
+Inputs are driven as by a BUFx4 and outputs loaded with 4 fF in the slice's own runs. The timing views
 are written without the drivers, which would count in every arc.
 
 .. list-table:: Clock pin of the slice, from the pin to the mean of the slice's registers

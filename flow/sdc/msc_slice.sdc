@@ -72,13 +72,13 @@ set dram_inputs [get_ports dram_* -filter "direction == input"]
 set dram_outputs [get_ports dram_* -filter "direction == output"]
 set_input_delay {*}$outside -max $dram_budget $dram_inputs
 
-# The slices' registers are clocked 19.2 ps after the top's at the fast corner and 9.2 ps at the
-# slow (run farclock1), so the slice holds its read beats 20 ps early. The top's stub carries the
-# derates of the two clock paths. The readies keep 0, because they drive the command and write
-# logic, whose setup has no room for the pad.
+# The slice holds its read beats 40 ps early, which covers its registers being clocked up to 40 ps
+# after the top's. The top's tree of Release 1.1 gives 31.2 ps at the fast corner and 37.8 ps at the
+# slow (make clock-report-phoebe_msc in the Release 1.1 run). The top's stub carries the derates of the two clock paths. The readies keep
+# 0, because they drive the command and write logic, whose setup has no room for the pad.
 set dram_read_inputs [get_ports dram_rd_*]
 set dram_ready_inputs [get_ports {dram_cmd_ready dram_wr_ready}]
-set dram_input_early -20.0
+set dram_input_early -40.0
 set_input_delay {*}$outside -min $dram_input_early $dram_read_inputs
 set_input_delay {*}$outside -min 0 $dram_ready_inputs
 set_output_delay {*}$outside -max $dram_budget $dram_outputs
