@@ -302,7 +302,7 @@ slice's registers, and the outside is the top's register, clocked at the same me
    * - DRAM controller (``dram_cmd_*``, ``dram_rd_*``, ``dram_wr_*``)
      - 360 in and out
      - 4,000
-     - 0, and -40 on ``dram_rd_*``
+     - 0, and -50 on ``dram_rd_*``
      - the chip's 320 ps and 40 ps of the top's stub (port buffer about 25 ps, outside edge about
        10 ps, under 10 um of M5)
    * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
@@ -312,7 +312,7 @@ slice's registers, and the outside is the top's register, clocked at the same me
      - 40% of the period. In func and mbist ``scan_en`` and ``test_mode`` are held at 0, and the scan
        data is not timed because no chain shifts.
 
-The slice holds its read beats 40 ps early, so the top may clock the slices' registers up to 40 ps
+The slice holds its read beats 50 ps early, so the top may clock the slices' registers up to 50 ps
 after its own at either corner. The plan, Budgets between the levels, gives the delivered figures. The
 readies keep 0, since the command and write logic they drive has no setup to spare for a hold pad.
 Inputs are driven as by a BUFx4 and outputs loaded with 4 fF in the slice's own runs. The timing views

@@ -84,11 +84,11 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
-# read beats held 40 ps early, for the slices' registers clocked up to 40 ps after the top's
+# read beats held 50 ps early, for the slices' registers clocked up to 50 ps after the top's
 [[timing.port]]
 name = "dram_rd_*"
 modes = ["func", "mbist"]
-input_ns = [-0.04, 0.36]
+input_ns = [-0.05, 0.36]
 
 [[timing.port]]
 name = "dram_*"

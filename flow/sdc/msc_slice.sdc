@@ -72,13 +72,14 @@ set dram_inputs [get_ports dram_* -filter "direction == input"]
 set dram_outputs [get_ports dram_* -filter "direction == output"]
 set_input_delay {*}$outside -max $dram_budget $dram_inputs
 
-# The slice holds its read beats 40 ps early, which covers its registers being clocked up to 40 ps
-# after the top's. The top's tree of Release 1.1 gives 31.2 ps at the fast corner and 37.8 ps at the
-# slow (make clock-report-phoebe_msc in the Release 1.1 run). The top's stub carries the derates of the two clock paths. The readies keep
+# The slice holds its read beats 50 ps early, which covers its registers being clocked up to 50 ps
+# after the top's. The top's tree has put them 31.2 to 42.2 ps after the top's at either corner
+# (make clock-report-phoebe_msc, Release 1.1 and the build of commit 393fdaa). The top's stub carries
+# the derates of the two clock paths. The readies keep
 # 0, because they drive the command and write logic, whose setup has no room for the pad.
 set dram_read_inputs [get_ports dram_rd_*]
 set dram_ready_inputs [get_ports {dram_cmd_ready dram_wr_ready}]
-set dram_input_early -40.0
+set dram_input_early -50.0
 set_input_delay {*}$outside -min $dram_input_early $dram_read_inputs
 set_input_delay {*}$outside -min 0 $dram_ready_inputs
 set_output_delay {*}$outside -max $dram_budget $dram_outputs
