@@ -647,3 +647,37 @@ and 20 of 20 in control logic. The one survivor is again the packer's DROP_HALF 
 
 Not run: the new run on the netlists (the netlist check takes only the design file's runs), and the
 slice's sign-off configuration.
+
+Ready in reset and a request racing a sweep
+-------------------------------------------
+
+Two cases were added to the top-level testbench from the interface specification, each in a run that
+the sign-off command takes, so that they count for coverage and mutants.
+
+The ``reset`` run adds eight resets in which ``rst_n`` falls at 1/16, 3/16 and so on to 15/16 of the
+period after an edge, while both ports present a new LOOKUP in every cycle, and stays low for nine
+edges. Any request taken at an edge where ``rst_n`` is low fails, where the bench had checked only from
+the fifth edge on. The ``config`` run adds a SWEEP of 600 sets taken with a LOOKUP of line X already in
+slice 1 and two lookups presented behind it, then a STATUS read, a LOOKUP X, an INSTALL X and 14
+lookups of uncached lines behind its DONE. Racing requests must be answered within 200 cycles of their
+accept, later ones within 100, no request may wait more than 100 cycles at its port, and a closed-state
+answer must not pass an older request of its line from its port. Once the sweep is done a LOOKUP X must
+hit with X's line.
+
+=====================================  =============================  ==========================
+run                                    RTL of commit cbe5003          RTL of commit c41e8b0
+=====================================  =============================  ==========================
+reset                                  FAIL, 24 errors: port 0 takes  PASS, 8,065 cycles
+                                       a LOOKUP at edges 1 and 2 of
+                                       every reset, port 1 at edge 1
+config                                 FAIL: answers 1,205 to 1,252   PASS, racing lookups in at
+                                       cycles after accept, the       most 45 cycles, later ones
+                                       closed INSTALL X before the    in 35, 28 cycles at most at
+                                       older LOOKUP X                 a port
+=====================================  =============================  ==========================
+
+The figures come from Verilator builds of the bench beside the tree (the config run with the sweep of
+600 sets on the old RTL, with 2,000 sets otherwise, which gave answers after about 4,050 cycles). The
+simulator gives the same verdicts. The sign-off command's bench check (``--only lock,design,bench``)
+passes its 15 items on the new RTL, and notes that the runs took 44 s in all against the 40 s after
+which its netlist and mutant checks slow down. The collide and random runs pass unchanged.
