@@ -680,4 +680,6 @@ The figures come from Verilator builds of the bench beside the tree (the config 
 600 sets on the old RTL, with 2,000 sets otherwise, which gave answers after about 4,050 cycles). The
 simulator gives the same verdicts. The sign-off command's bench check (``--only lock,design,bench``)
 passes its 15 items on the new RTL, and notes that the runs took 44 s in all against the 40 s after
-which its netlist and mutant checks slow down. The collide and random runs pass unchanged.
+which its netlist and mutant checks slow down. The collide and random runs pass unchanged. Built
+with a copy of the package at W = 64, the reset and config runs pass as well (racing lookups answered
+in at most 44 cycles).
