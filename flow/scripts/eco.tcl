@@ -35,13 +35,9 @@ proc timing_figures {label} {
 timing_figures before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_limits_before.rpt
 
-# cells and connections before the edits
+# cells and connections before the edits of a pass
 remove_fillers
 set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 proc net_pins {net} {
     set pins {}
@@ -51,12 +47,19 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
+proc snapshot {} {
+    set ::cells_before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set ::pins_before [dict create]
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} {
+            dict set ::pins_before [$net getName] [net_pins $net]
+        }
     }
 }
+snapshot
 
 # Repairs on the extracted wires: limits first, then setup at the slow corner and hold at the
 # fast. A repair runs only where its margin is missed, because hold repair also pads ends that
@@ -96,65 +99,8 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2
         -buffer_name eco_hold_$hold_patches -net_name eco_hold_$hold_patches
 }
 
-# only new and changed cells are legalized
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed or moved lose their wires
-set inserted 0
-set resized 0
-set moved 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $cells_before $name]} {
-        incr inserted
-    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
-        incr resized
-    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
-        incr moved
-    } else {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-set removed 0
-set remaining [dict create]
-foreach inst [$block getInsts] {
-    dict set remaining [$inst getName] 1
-}
-foreach name [dict keys $cells_before] {
-    if {![dict exists $remaining $name]} {
-        incr removed
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && ![dict exists $touched $name]
-        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-        dict set touched $name $net
-    }
-}
-note "cells inserted $inserted, resized $resized, moved $moved, removed $removed, hold patches $hold_patches"
-note "nets rerouted [dict size $touched]"
-
+# Only new and changed cells are legalized, and nets whose pins changed or moved lose their
+# wires and are routed again.
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -163,8 +109,6 @@ proc destroy_wires {nets} {
         }
     }
 }
-destroy_wires [dict values $touched]
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # The router can stop on a pin of a net that was not edited when it finds no access to it
 # (DRT-1231). The wires of the nets it names are taken up as well and the route runs once more.
@@ -172,25 +116,107 @@ proc route_details {} {
     detailed_route -output_drc $::build/reports/eco_drc.rpt \
         -bottom_routing_layer $::bottom_routing_layer -top_routing_layer $::top_routing_layer
 }
-if {[catch route_details message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set blocked {}
-    foreach {- name} [regexp -all -inline {net ([^ ,]+)} $message] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            lappend blocked $net
+
+proc reroute_edits {label} {
+    set block $::block
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+            && [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {[llength $blocked] == 0} {
-        error $message
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    note "router found no pin access on [llength $blocked] nets, their wires taken up"
-    destroy_wires $blocked
+
+    set inserted 0
+    set resized 0
+    set moved 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::cells_before $name]} {
+            incr inserted
+        } elseif {[lindex [dict get $::cells_before $name] 0] ne $master} {
+            incr resized
+        } elseif {[lindex [dict get $::cells_before $name] 1] ne [$inst getLocation]} {
+            incr moved
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set removed 0
+    set remaining [dict create]
+    foreach inst [$block getInsts] {
+        dict set remaining [$inst getName] 1
+    }
+    foreach name [dict keys $::cells_before] {
+        if {![dict exists $remaining $name]} {
+            incr removed
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && ![dict exists $touched $name]
+            && (![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net])} {
+            dict set touched $name $net
+        }
+    }
+    note "$label: cells inserted $inserted, resized $resized, moved $moved, removed $removed"
+    note "$label: nets rerouted [dict size $touched]"
+
+    destroy_wires [dict values $touched]
+    global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion.rpt
+
+    if {[catch route_details message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set blocked {}
+        foreach {- name} [regexp -all -inline {net ([^ ,]+)} $message] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                lappend blocked $net
+            }
+        }
+        if {[llength $blocked] == 0} {
+            error $message
+        }
+        note "$label: router found no pin access on [llength $blocked] nets, their wires taken up"
+        destroy_wires $blocked
+        global_route -start_incremental
+        global_route -end_incremental
+        route_details
+    }
+}
+
+note "hold patches $hold_patches"
+reroute_edits repairs
+
+# A repair can leave a net over its limit once the edited nets are routed again (a driver that
+# repair_design resized before the route, timed on the wires it had). Such nets get a second
+# repair on their extracted wires and are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_stage_parasitics eco
+set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+note "after the route: $over_limits pins over their limits"
+if {$over_limits > 0} {
+    snapshot
     global_route -start_incremental
-    global_route -end_incremental
-    route_details
+    repair_design
+    reroute_edits limits
 }
 
 filler_placement $fill_cells
