@@ -205,14 +205,14 @@ note "hold patches $hold_patches"
 reroute_edits repairs
 
 # A repair can leave a net over its limit once the edited nets are routed again (a driver that
-# repair_design resized before the route, timed on the wires it had). Such nets get a second
-# repair on their extracted wires and are routed again.
+# repair_design resized before the route, timed on the wires it had). Where the level repairs its
+# design, such nets get a second repair on their extracted wires and are routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_stage_parasitics eco
 set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 note "after the route: $over_limits pins over their limits"
-if {$over_limits > 0} {
+if {$over_limits > 0 && "design" in $eco_repairs} {
     snapshot
     global_route -start_incremental
     repair_design
