@@ -25,7 +25,7 @@ reaches the pins that much before the top's tree reaches the top's registers. Th
 insertion from the slice's routed database and puts delay cells at the top's root as far as the budget
 below allows.
 
-.. list-table:: Clock arrival after routing in run farclock4 (commit 15bf2f1), with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing in Release 1.2 (commit d5b6452), with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -37,62 +37,62 @@ below allows.
      - count
    * - top registers
      - slow
-     - 527.8
-     - 557.3
-     - 575.9
-     - 21,047
+     - 544.9
+     - 574.0
+     - 589.7
+     - 21,070
    * - slice registers, from the west pin
      - slow
-     - 573.9
-     - 583.1
-     - 606.7
-     - 4 x 18,463
+     - 573.6
+     - 586.3
+     - 610.0
+     - 4 x 18,691
    * - slice clock pins
      - slow
-     - 326.6
      - 327.9
-     - 330.0
+     - 328.7
+     - 329.3
      - 4
    * - slice registers, from the slice pin
      - slow
-     - 247.3
-     - 255.2
-     - 276.7
-     - 18,463
+     - 245.7
+     - 257.6
+     - 280.7
+     - 18,691
    * - top registers
      - fast
-     - 327.2
-     - 343.7
-     - 353.2
-     - 21,047
+     - 346.6
+     - 359.9
+     - 375.8
+     - 21,070
    * - slice registers, from the west pin
      - fast
-     - 364.9
-     - 374.5
-     - 389.0
-     - 4 x 18,463
+     - 360.8
+     - 372.0
+     - 393.1
+     - 4 x 18,691
    * - slice clock pins
      - fast
-     - 218.0
+     - 217.9
      - 219.0
-     - 220.7
+     - 219.9
      - 4
    * - slice registers, from the slice pin
      - fast
-     - 146.9
-     - 155.5
-     - 168.3
-     - 18,463
+     - 142.8
+     - 153.0
+     - 173.2
+     - 18,691
 
 The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
-west pin to the mean of the top's registers. Run farclock4 meets it with 557.3 ps and 343.7 ps
-(``make clock-report-phoebe_msc``), and the aim of about 300 ps is out of reach. Every slice's pin is
-reached about 328 ps after the west pin at the slow corner, over the 659 um from the west pin to the far
-slice, and a slice adds its own 255 ps, so the slices' registers cannot come much before 580 ps. The
-top's tree takes about 500 ps below its root, most of it below the clock gates. The slices' registers
-come 25.8 ps after the top's at the slow corner and 30.8 ps after at the fast corner, 0.8 ps over the
-limit of 30 ps. The top's registers lie up to 29.6 ps from their mean at the slow corner and 16.4 ps at
-the fast corner. ``make clock-report-LEVEL`` gives these figures for each
+west pin to the mean of the top's registers. Release 1.2 meets it with 574.0 ps and 359.9 ps, and the
+aim of about 300 ps is out of reach. Every slice's pin is reached about 329 ps after the west pin at the
+slow corner, over the 659 um from the west pin to the far slice, and a slice adds its own 258 ps, so the
+slices' registers cannot come much before 580 ps. The top's tree takes about 500 ps below its root, most
+of it below the clock gates. The slices' registers come 12.2 ps after the top's at the slow corner and
+12.1 ps after at the fast corner, within the limit of 30 ps and the slice's read-beat budget of 50 ps.
+The top's registers lie up to 29.1 ps from their mean at the slow corner and 15.9 ps at the fast corner.
+``make clock-report-LEVEL`` gives these figures for each
 routed level and fails when a register lies more than 5% of the period from the mean, when the top's
 mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from the
 top's. Its spread counts every register of the level. Sign-off's window at the port registers counts
@@ -329,19 +329,19 @@ are written without the drivers, which would count in every arc.
      - spread (ps)
    * - slow
      - 300
-     - 255.2
+     - 257.6
      - 35
-     - 21.5
+     - 23.1
    * - fast
      - none of its own
-     - 155.5
+     - 153.0
      - 35
-     - 12.8
+     - 20.2
 
 The spread is the largest distance of a register from the mean. The top's tree for the slices delivers
 the clock to each slice pin early by the slice's insertion, so that the slices' registers meet the top's
 within 30 ps at each corner. The figures are from ``make clock-report-msc_slice`` on the routed slice of
-commit e5f5fbc (run record Top clock structure and routed timing, Slices clocked together).
+Release 1.2 (commit d5b6452).
 
 .. list-table:: Physical data of the slice
    :header-rows: 1

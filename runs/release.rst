@@ -1,3 +1,130 @@
+Release 1.2
+===========
+
+Release 1.2 is the design of commit d5b6452. It mends five faults of Release 1.1: the fabric readies
+in the first edges of a reset, a port held for a whole sweep by a request that raced the SWEEP, the
+write rate at W = 64, CI's judge of the routed slack, and the slice's hold budget at its DRAM read
+inputs. Both levels were built from the committed files of that commit in the repository's own build
+folder (``make eco`` and ``make gds``, fourteen threads), and the sign-off command and the project's
+checks were started by hand on that build, one run at a time, in the order below. The design is not
+signed off. The slice gives SIGNOFF PASS. The top's whole sign-off was not run on these layouts:
+its slack and electrical checks were (``--only slack,electrical``, 26 minutes), and after the slice's run its power, drop and levels checks (``--only power,ir,levels``,
+20 minutes).
+
+The first build of these mends (commit ddeffac) was taken through the slice's sign-off, which failed
+its electrical check on four pins (slew 335 ps against 320 ps at SS, one net driven by an
+INVx2). The ECO's repair had resized that net's driver before the ECO's route, and the new route left
+the net over its limit. The ECO stage now repairs such nets a second time on their extracted wires
+and routes them again (commits f2f930e and d5b6452), which leaves none at the slice. That run was
+stopped before its audits ended and is not a release run.
+
+Sign-off command
+----------------
+
+The slice's run (six jobs, 78 minutes, beside the top's slack and electrical checks for its first
+26 minutes)::
+
+    PASS  slack        54 of 54 items passed    (setup +15.1 ps, dram_rd_valid into the read
+                                                 interface; hold +3.4 ps at the fast corner)
+    PASS  electrical   19 of 19 items passed    (worst slew 294 ps against 320 ps)
+    PASS  ir           2 of 2 items passed      (drop/VDD 0.338 %, drop/VSS 0.465 %, at most 1)
+    PASS  drc          3 of 3 items passed      (the deck on 57 of the die's 285 windows)
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed      (99.8% of lines, 99.5% of branches)
+    PASS  mutants      2 of 2 items passed      (30 of 30 and 20 of 20 in control)
+    PASS  sdc          29 of 29 items passed    (input delays against the port entries, the read
+                                                 beats' -50 ps among them)
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The power is 220.7 mW on the workload. The lines that coverage does not reach are the request
+queue's branch for a pack that loses the write buffer's port (``rtl/msc_crq.sv``), which the new
+assertion ``(s3_op == OP_PACK) |-> !stash_valid`` holds unreachable at both widths.
+
+The top's slack and electrical checks (two jobs, beside the slice's run)::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst rebuffer3300/A 0.3551 ns (at most 0.32),
+            rebuffer39018/Y 0.3402 ns (at most 0.32)
+            (the same in mbist and shift)
+    OPEN  slack        58 of 63 items passed
+            fail setup/func/SS: -0.057307 ns (at least 0), dram2_cmd_ready to u_slice2/dram_cmd_ready;
+            175 of 25376 endpoints miss, by 1.839 ns in all
+            fail hold/func/FF: -0.002054 ns (at least 0), fab1_req_data[130] to
+            u_ingress1.g_entry[1].stored_q[149]$_DFF_P_/D; 3 of 25375 endpoints miss, by 0.003206 ns
+            (the same in mbist, and in shift)
+
+Against Release 1.1 the top's setup improved from -65.6 ps to -57.3 ps, but it now misses hold by
+2.1 ps at three fabric data inputs, which the flow's extraction reads as met (+3.5 ps), and its slew
+at two pins of long crossbar nets, which the top's ECO leaves because it makes no design repair. Both
+are in ``signoff/pending``.
+
+The top's power, drop and levels checks (six jobs, after the slice's run)::
+
+    PASS  power        3 of 3 items passed      (967.8 mW, each slice at the 220.7 mW of its run)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.0507 % (at most 2), 28.4 mV at u_slice0 (91.689, 78.064)
+            fail drop/VSS: 3.124 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+    PASS  levels       1 of 1 items passed
+
+The drop is the 'tool:' row of ``signoff/pending``, tried again here with signoff 1.6d: the command
+still takes each slice as one node (one row ``u_slice0`` in ``ir/VDD.voltage.csv``), and the project's
+check with the slices' current spread along their pin shapes stands in (below). The levels check
+passes on the slice's SIGNOFF PASS above.
+
+Project's own checks
+--------------------
+
+====================================  ==============================================================  ======
+check                                 result                                                          status
+====================================  ==============================================================  ======
+scan shift (make gate)                slice 32 chains of 584 to 585 flops, 785 cycles; top with four  pass
+                                      slices 144 chains of 584 to 1,317 flops, 1,517 cycles
+four-state reset check, netlists      401 cycles, 12 control outputs and 6 qualified payloads known   pass
+                                      (make gate)
+flat timing (make flat-timing)        setup -54.6 ps in func and mbist at the slow corner             fail
+                                      (fab0_req_opcode[1] to fab0_req_ready); hold met in every mode
+                                      (worst +6.9 ps, shift at the fast corner)
+memory paths (make memory-paths)      met at every macro, class, mode and corner                      pass
+clock report, slice                   257.6 ps mean (slow), spread 23.1 ps; 153.0 ps (fast)            pass
+clock report, top                     top's registers 574.0 ps mean (budget 600 ps), spread 29.1 ps;  pass
+                                      slices' registers +12.2 ps (slow) and +12.1 ps (fast) after
+                                      them, against 30 ps
+netlist MBIST run (make gate)         3,015 cycles on the routed netlists                             pass
+SLVT share, utilization (make gate)   slice 9.6%, top 19.5%, block 11.6%; slice 75.8% routed          pass
+top's drop with the slices' current   1.029% (VDD, at predictor bank 0) and 1.633% (VSS, a filler     pass
+spread (make ir-spread)               in the south band) against 2%
+the same with the shapes whole        4.051% and 3.124%, the command's figures, and fails as it must  pass
+(make test-ir-spread-bad)
+====================================  ==============================================================  ======
+
+The slices' registers now come 12 ps after the top's, within the 30 ps of the clock report and the
+50 ps of the slice's read-beat budget, so the clock report's row leaves ``signoff/pending``. The top's
+clock scripts did not change: the new slice gives the top's tree another placement.
+
+CI's checks on the same build: ``scripts/check_route.py`` at both levels (the top's setup of -74.4 ps
+covered by its row, hold met), the stage and floorplan checks, the equivalence of both levels' routed
+netlists with the RTL (exit 0), ``make test`` and ``make test-check-route-bad`` pass. The early sign-off
+of both placed levels (``make early-msc_slice early-phoebe_msc``) passes its five checks at each level
+(SIGNOFF PARTIAL, 18 minutes).
+
+Not run
+-------
+
+The top's gatesim, DRC, LVS, clocks and exceptions checks, and its faults, were not run on these
+layouts, for lack of time in the session (the top's whole run took 186 minutes in Release 1.1). A
+run of the top's other checks beside the slice's was stopped when free memory fell to 3 GB, and was
+not repeated. No CI run of a clean clone was made this session; the checks that CI runs were run one
+at a time on the build above.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` built every view of both levels from this build in 64 seconds: GDS, LEF,
+Liberty at three corners, netlist, SPEF, and SDC for func, mbist and shift.
+
 Release 1.1
 ===========
 

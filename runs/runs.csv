@@ -114,3 +114,7 @@ slack_readies_slice_signoff,msc_slice,c5bf329,32,sign-off slack (trial: readies 
 rel11_slice,msc_slice,c02b3b2,32,sign-off (whole run of make signoff; SIGNOFF PASS),83514,10.2,0.0,6.3,0,0,,9890,release.rst
 rel11_top,phoebe_msc,c02b3b2,32,sign-off (whole run; SIGNOFF OPEN on slack and ir),54647,-65.6,-2187.0,5.5,0,0,,29162,release.rst
 flat_rel11_func_slow,both,c02b3b2,32,flat timing,,-94.0,-96991.1,4.6,,,,,release.rst
+rel12_slice,msc_slice,d5b6452,32,sign-off (whole run; SIGNOFF PASS),83514,15.1,0.0,3.4,0,0,,11337,release.rst
+rel12_top_flow,phoebe_msc,d5b6452,32,ECO stage (flow timing),54168,-74.4,-8084.7,3.5,0,0,127534,28025,release.rst
+rel12_top,phoebe_msc,d5b6452,32,sign-off --only slack and electrical (FAIL on electrical; slack open),54168,-57.3,-1839.0,-2.1,0,0,,28025,release.rst
+flat_rel12_func_slow,both,d5b6452,32,flat timing,,-54.6,-8161.3,6.9,,,,,release.rst

@@ -9,18 +9,18 @@ msc_slice,bench_round_trip_cycles_long,50
 msc_slice,bench_width_bytes,32
 msc_slice,bench_workload_end_ns,3573
 msc_slice,bench_write_burst_interval_cycles,2
-msc_slice,cell_area_um2,15135.6
+msc_slice,cell_area_um2,15236.8
 msc_slice,core_area_um2,25664.7
 msc_slice,die_area_um2,26365.7
 msc_slice,excepted_endpoints,37428
 msc_slice,exceptions,7
-msc_slice,hold_slack_ns,0.006312
+msc_slice,hold_slack_ns,0.003392
 msc_slice,period_ns,0.709
-msc_slice,power_mw,220.779
-msc_slice,setup_slack_ns,0.01022
+msc_slice,power_mw,220.708
+msc_slice,setup_slack_ns,0.015132
 msc_slice,synth_cells,83514
 msc_slice,timed_endpoints,83004
-msc_slice,wire_length_um,824098
+msc_slice,wire_length_um,831854
 phoebe_msc,bench_hit_latency_cycles,11
 phoebe_msc,bench_lookup_latency_cycles,6
 phoebe_msc,bench_lookups_per_kcycle,2000
