@@ -116,8 +116,13 @@ Not run
 The top's gatesim, DRC, LVS, clocks and exceptions checks, and its faults, were not run on these
 layouts, for lack of time in the session (the top's whole run took 186 minutes in Release 1.1). A
 run of the top's other checks beside the slice's was stopped when free memory fell to 3 GB, and was
-not repeated. No CI run of a clean clone was made this session; the checks that CI runs were run one
-at a time on the build above.
+not repeated. The checks that CI runs were first run one at a time on the build above. A CI run of a clean clone
+of commit 1242d30 with an empty HOME then gave 19 passed and 0 failed in 25.6 minutes. Its function
+run of the top (bench, coverage, mutants on the Release 1.2 RTL) gives 99.5% of lines and 99.2% of
+branches, and mutants 28 of 30 (93.3%) and 20 of 20 in control. The survivors are the packer's
+DROP_HALF compare, which the packer's unit cases catch, and ``sum[19]`` stuck at 1 in the carry term
+of an 8-byte base delta encoder (``rtl/msc_bdi_delta.sv``, line 35, in slice 1's compressor), which
+no bench case or unit test catches yet and which stays listed as a weakness.
 
 Hand-off
 --------
