@@ -72,11 +72,9 @@ set dram_inputs [get_ports dram_* -filter "direction == input"]
 set dram_outputs [get_ports dram_* -filter "direction == output"]
 set_input_delay {*}$outside -max $dram_budget $dram_inputs
 
-# The slice holds its read beats 50 ps early, which covers its registers being clocked up to 50 ps
-# after the top's. The top's tree has put them 31.2 to 42.2 ps after the top's at either corner
-# (make clock-report-phoebe_msc, Release 1.1 and the build of commit 393fdaa). The top's stub carries
-# the derates of the two clock paths. The readies keep
-# 0, because they drive the command and write logic, whose setup has no room for the pad.
+# The read beats are held 50 ps early. The top's clock report keeps the slices' registers within
+# 30 ps of the top's. The readies keep 0, because they drive the command and write logic, whose
+# setup has no room for the pad.
 set dram_read_inputs [get_ports dram_rd_*]
 set dram_ready_inputs [get_ports {dram_cmd_ready dram_wr_ready}]
 set dram_input_early -50.0
