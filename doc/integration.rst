@@ -313,8 +313,7 @@ slice's registers, and the outside is the top's register, clocked at the same me
        data is not timed because no chain shifts.
 
 The slice holds its read beats 50 ps early, so the top may clock the slices' registers up to 50 ps
-after its own at either corner. The plan, Budgets between the levels, gives the delivered figures. The
-readies keep 0, since the command and write logic they drive has no setup to spare for a hold pad.
+after its own at either corner. The delivered figures are in Clock. The readies keep 0, since the command and write logic they drive has no setup to spare for a hold pad.
 Inputs are driven as by a BUFx4 and outputs loaded with 4 fF in the slice's own runs. The timing views
 are written without the drivers, which would count in every arc.
 

@@ -709,10 +709,9 @@ these budgets.
 A slice whose registers come after the top's eats into both the stub's 40 ps on its outputs and the
 stub's hold margin on its inputs, so the top's clock tree brings every slice's registers to the top's
 mean at both corners. The slice's own constraints hold its DRAM read beats 50 ps early, which covers
-slice registers clocked up to 50 ps after the top's at either corner. The top's tree has clocked them
-31.2 ps (fast corner) and 37.8 ps (slow) after the top's in Release 1.1, and 41.3 ps and 42.2 ps in the
-build of commit 393fdaa (``make clock-report-phoebe_msc``). The top's stub carries the derates of the two clock paths. The
-readies (``dram_cmd_ready``, ``dram_wr_ready``) keep a minimum of 0, because the write and command logic
+slice registers clocked up to 50 ps after the top's at either corner. The top's clock report fails
+when they come more than 30 ps after the top's registers. The top's stub carries the derates of the
+two clock paths. The readies (``dram_cmd_ready``, ``dram_wr_ready``) keep a minimum of 0, because the write and command logic
 they drive has no setup to spare for a hold pad. The slice's sign-off configuration requires the read
 beats' minimum input delay to be -50 ps or less, and keeps the other DRAM inputs at 0 to 360 ps.
 
