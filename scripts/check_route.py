@@ -21,8 +21,14 @@ def matching(rows, level, check):
     return [key for key in rows if re.fullmatch(key.replace("*", ".*"), f"{level}:{check}")]
 
 
-def listed(rows, level, check):
-    return bool(matching(rows, level, check))
+def covered_count(rows, level):
+    """The largest router violation count that a LEVEL:routing row names, or None."""
+    figures = []
+    for key in matching(rows, level, "routing"):
+        match = re.search(r"\b(\d[\d,]*)\s+violations?\b", rows[key])
+        if match:
+            figures.append((int(match.group(1).replace(",", "")), key))
+    return max(figures) if figures else None
 
 
 def bound(text, check):
@@ -70,9 +76,22 @@ def main():
     count = violations(level_build / "reports" / f"{args.stage}_drc.rpt")
     if count is None:
         count = 0 if route_log.exists() and "violations are left" not in route_log.read_text() else -1
-    print(f"{args.level}, {args.stage}: {count} router violations")
-    if count != 0 and not listed(rows, args.level, "routing"):
-        failures.append(f"{count} router violations")
+    # a routing row covers at most the count that it names
+    cover = covered_count(rows, args.level)
+    if cover is not None:
+        listing = f"bound {cover[0]} in row {cover[1]}"
+    elif matching(rows, args.level, "routing"):
+        listing = f"row {matching(rows, args.level, 'routing')[0]} names no count, so it covers none"
+    else:
+        listing = "not listed"
+    if count == 0:
+        verdict = "met"
+    elif count > 0 and cover is not None and count <= cover[0]:
+        verdict = "covered"
+    else:
+        verdict = "FAIL"
+        failures.append(f"{count} router violations, {listing}")
+    print(f"{args.level}, {args.stage}: {count} router violations, {listing}: {verdict}")
 
     summary = level_build / "reports" / args.stage / "timing_summary.rpt"
     if not summary.exists():
