@@ -69,9 +69,56 @@ proc misses {delay corner margin} {
     return [expr {$slack ne "none" && $slack < $margin}]
 }
 
+# nets with a pin over its slew, capacitance or fanout limit
+proc nets_over_limits {} {
+    set nets [dict create]
+    set pins 0
+    foreach check {max_slew max_capacitance max_fanout} {
+        with_output_to_variable text {
+            report_check_types -$check -violators
+        }
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line - name]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net eq ""} {
+                set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+            }
+            if {$net eq ""} {
+                error "no net found for $name over its limit"
+            }
+            dict set nets [get_full_name $net] 1
+            incr pins
+        }
+    }
+    set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    if {$pins != $counted} {
+        error "read $pins pins over their limits from the reports, the timer counts $counted"
+    }
+    return [dict keys $nets]
+}
+
+# A level that repairs no design of its own still mends the nets over their limits: every other
+# net is held untouched while repair_design runs.
+proc repair_limits {} {
+    set nets [nets_over_limits]
+    note "nets over their limits [llength $nets]"
+    if {[llength $nets] == 0} {
+        return
+    }
+    set held [get_nets *]
+    set_dont_touch $held
+    unset_dont_touch [get_nets $nets]
+    repair_design
+    unset_dont_touch $held
+}
+
 global_route -start_incremental
 if {"design" in $eco_repairs} {
     repair_design -slew_margin $eco_slew_margin
+} elseif {"limits" in $eco_repairs} {
+    repair_limits
 }
 if {"setup" in $eco_repairs && [misses max slow $eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
@@ -83,21 +130,49 @@ if {"hold" in $eco_repairs && [misses min fast $eco_hold_margin]} {
 restore_port_buffers eco
 
 # Hold repair can give up on a few ends (RSZ-0064). Each such end that has setup slack to
-# spare gets one delay cell in front of its pin.
-set hold_patches 0
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max 0] {
-    set pin [get_full_name [get_property $path endpoint]]
-    if {[string first / $pin] < 0} {
-        continue
-    }
-    set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $eco_patch_setup_slack} {
-        continue
-    }
-    incr hold_patches
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
-        -buffer_name eco_hold_$hold_patches -net_name eco_hold_$hold_patches
+# spare gets one delay cell in front of its pin. Ends timed from an input port get one below
+# the level's port margin as well, and a small buffer where setup has room for that only.
+if {![info exists eco_port_hold_margin]} {
+    set eco_port_hold_margin 0
 }
+proc hold_ends {} {
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -slack_max 0]
+    if {$::eco_port_hold_margin > 0} {
+        lappend ends {*}[find_timing_paths -from [all_inputs] -path_delay min -corner fast \
+            -group_path_count 100000 -slack_max $::eco_port_hold_margin]
+    }
+    return $ends
+}
+
+proc patch_hold {ends label} {
+    set patches 0
+    set patched [dict create]
+    foreach path $ends {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {[string first / $pin] < 0 || [dict exists $patched $pin]} {
+            continue
+        }
+        dict set patched $pin 1
+        set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+        if {$setup >= $::eco_patch_setup_slack} {
+            set cell $::eco_hold_cell
+        } elseif {[info exists ::eco_small_hold_cell] && $setup >= $::eco_small_patch_setup_slack} {
+            set cell $::eco_small_hold_cell
+        } else {
+            continue
+        }
+        incr ::hold_patches
+        incr patches
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -buffer_name eco_hold_$::hold_patches -net_name eco_hold_$::hold_patches
+    }
+    note "$label: hold patches $patches"
+    return $patches
+}
+
+set hold_patches 0
+patch_hold [hold_ends] repairs
 
 # Only new and changed cells are legalized, and nets whose pins changed or moved lose their
 # wires and are routed again.
@@ -201,7 +276,6 @@ proc reroute_edits {label} {
     }
 }
 
-note "hold patches $hold_patches"
 reroute_edits repairs
 
 # A repair can leave a net over its limit once the edited nets are routed again (a driver that
@@ -212,10 +286,23 @@ write_spef $build/final.spef
 read_stage_parasitics eco
 set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 note "after the route: $over_limits pins over their limits"
-if {$over_limits > 0 && "design" in $eco_repairs} {
+set repair_limits [expr {$over_limits > 0 && ("design" in $eco_repairs || "limits" in $eco_repairs)}]
+set late_hold_ends {}
+if {$eco_port_hold_margin > 0} {
+    set late_hold_ends [hold_ends]
+    note "after the route: [llength $late_hold_ends] hold ends below their margin"
+}
+if {$repair_limits || [llength $late_hold_ends] > 0} {
     snapshot
     global_route -start_incremental
-    repair_design
+    if {$repair_limits && "design" in $eco_repairs} {
+        repair_design
+    } elseif {$repair_limits} {
+        repair_limits
+    }
+    if {[llength $late_hold_ends] > 0} {
+        patch_hold [hold_ends] "after the route"
+    }
     reroute_edits limits
 }
 

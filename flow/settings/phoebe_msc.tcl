@@ -87,11 +87,18 @@ set bottom_routing_layer M2
 set top_routing_layer M7
 
 # eco
-# The top's ECO makes no repairs of its own. On the routed top of commit 13e6372 the design repair
-# alone buffered 1,796 nets, most of them over the slices, and their new routes took setup from
-# -68.0 ps to -240.3 ps and hold from +4.1 ps to -13.0 ps. The stage still puts back the port
-# buffers and patches hold ends that fail.
-set eco_repairs {}
+# The top's ECO repairs only the nets over their limits. On the routed top of commit 13e6372 a
+# design repair of every net buffered 1,796 nets, most of them over the slices, and their new
+# routes took setup from -68.0 ps to -240.3 ps and hold from +4.1 ps to -13.0 ps. The stage also
+# puts back the port buffers and patches hold ends that fail.
+set eco_repairs {limits}
+# Sign-off read the hold of ends timed from input ports up to 17.7 ps worse than the flow on the
+# Release 1.2 top. On the worst end the capture register's clock came 10.5 ps later against the
+# ports' reference register. The margin keeps about 7 ps over that.
+set eco_port_hold_margin 25
+# ends into the ingress head register have 20 to 50 ps of setup, room for a buffer only
+set eco_small_hold_cell BUFx2_ASAP7_75t_L
+set eco_small_patch_setup_slack 20
 # Small margins on extracted wires: sign-off extracts again and times each corner alone.
 set eco_setup_margin 5
 set eco_hold_margin 5
