@@ -1,3 +1,121 @@
+Release 1.3
+===========
+
+Release 1.3 is the design of commit 5f1186b. It keeps the RTL and the slice of Release 1.2 and
+mends the top's hold and slew, which the Release 1.2 layout missed. The ECO stage now patches the hold
+of ends timed from input ports below a port margin (25 ps at the top) and repairs the nets over their
+limits alone (run record Top hold and slew). Both levels were built from the committed files in the
+repository's build folder (``make eco`` and ``make gds``, fourteen threads). The slice's ``final.def``,
+``final.v``, GDS and timing views are the same files as Release 1.2's (equal SHA-256), so its sign-off
+of Release 1.2 (SIGNOFF PASS, 28 passed) is the sign-off of this slice, and it was not run again. The
+top's whole sign-off ran on this build (six jobs, alone on the machine), and then the project's
+checks. The design is not signed off.
+
+Sign-off command
+----------------
+
+The top's run::
+
+    PASS  lock, size, structure, placement, design, grid, equiv, bench, coverage, rtl, power, lvs,
+          parasitics, macros, corners, gatesim, routing, mutants, drc, exceptions, clocks,
+          constrained, sdc, levels, goals (25 passed)
+    FAIL  crossings    5 of 6 items passed
+            fail reset/rst_n: rst_n to u_ingress0.candidate_valid_q: stage 1 of 2
+            (u_ingress0.candidate_valid_q) must feed one flip-flop of its own clock and nothing else,
+            and feeds u_ingress0.candidate_q[0], ... and 319 more
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row phoebe_msc:electrical: remove the row
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.055612 ns (at least 0), dram2_cmd_ready to u_slice2/dram_cmd_ready;
+            176 of 25376 endpoints miss, by 1.831 ns in all (the same in mbist)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.0507 % (at most 2), 28.4 mV at u_slice0 (91.689, 78.064)
+            fail drop/VSS: 3.124 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      (28 of 30, 93.3%, and 100% in control)
+    PASS  drc          3 of 3 items passed      (the deck on 411 of the die's 2,052 windows)
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF FAIL phoebe_msc (not signed off): 25 passed; failed: crossings, electrical; open: ir,
+    slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 181 minutes. Coverage is 99.5% of lines and 99.2% of branches, and the power 967.8 mW
+(each slice at the 220.7 mW of its run). The mutants' survivors are those of Release 1.2: the
+packer's DROP_HALF compare, which the packer's unit cases catch, and ``sum[19]`` stuck at 1 in the
+carry term of an 8-byte base delta encoder (``rtl/msc_bdi_delta.sv``, line 35), which no test
+catches yet. The exceptions check notes, as before, that the false paths to the scan flops' SI pins
+in func and mbist rest on the project's argument (equivalence with ``scan_en`` at 0), and ``rst_n``
+is timed by its maximum delay alone.
+
+Hold and slew now pass at the top. Sign-off's worst hold is +1.5 ps in every mode, at
+``u_slice3/dram_wr_ready`` from ``dram3_wr_ready``, and the worst end from a fabric input is +8.8 ps
+(``fab1_req_data[487]`` into ingress 1's head register). The three ends that failed in Release 1.2
+read +10.3 ps to +19.3 ps. The worst slew is 277.6 ps against 320 ps. The electrical check's one failure
+is its judge of ``signoff/pending``: the row for the slew had no miss left under it. The row has been
+taken out since, and the check was not run again.
+
+Setup is -55.6 ps in func and mbist (176 ends, 1.83 ns in all), against -57.3 ps in Release 1.2, at
+the DRAM readies as before (``dram2_cmd_ready`` into ``u_slice2``). It stays in ``signoff/pending``.
+
+The crossings check failed on the RTL of Release 1.2, which no earlier run of the whole top had
+seen. The ready of each fabric port is gated by the reset synchronizer's output, which falls with
+``rst_n`` through the synchronizer's asynchronous clear, and the ingress's push is formed from that
+ready. The raw reset therefore reaches 61 registers of the two ingress units (candidate, count, entry
+valid, issue, prediction, write slot and ready registers). A change that gates the port alone and
+forms the push from the ready before the gate (commit 572a152) passes the bench's reset, config,
+random and mbist_traffic runs, the top's unit test and the four-state check, but its synthesis gave a
+top whose detailed route left 26 violations at the strip's centre (9 shorts, x 322 to 431 um) and
+stopped on extraction (RCX-0577). It was taken back (commit 239cbe0), and the miss is listed in
+``signoff/pending``.
+
+Project's own checks
+--------------------
+
+====================================  ==============================================================  ======
+check                                 result                                                          status
+====================================  ==============================================================  ======
+scan shift (make gate)                slice 32 chains of 584 to 585 flops, 785 cycles; top with four  pass
+                                      slices 144 chains of 584 to 1,317 flops, 1,517 cycles
+four-state reset check, netlists      401 cycles, 12 control outputs and 6 qualified payloads known   pass
+                                      (make gate)
+flat timing (make flat-timing)        setup -54.6 ps in func and mbist at the slow corner             fail
+                                      (fab0_req_opcode[1] to fab0_req_ready); hold met in every mode
+                                      (worst +6.9 ps, shift at the fast corner)
+memory paths (make memory-paths)      met at every macro, class, mode and corner                      pass
+clock report, slice                   257.6 ps mean (slow), spread 23.1 ps; 153.0 ps (fast)            pass
+clock report, top                     top's registers 574.0 ps mean (budget 600 ps), spread 29.2 ps;  pass
+                                      slices' registers +12.1 ps (slow) and +12.0 ps (fast) after
+                                      them, against 30 ps
+netlist MBIST run (make gate)         3,015 cycles on the routed netlists                             pass
+SLVT share, utilization (make gate)   slice 9.6%, top 19.2%, block 11.6%; slice 75.8% routed          pass
+top's drop with the slices' current   1.029% (VDD, at predictor bank 0) and 1.633% (VSS, a filler     pass
+spread (make ir-spread)               in the south band) against 2%
+the same with the shapes whole        the command's figures, and fails as it must                     pass
+(make test-ir-spread-bad)
+====================================  ==============================================================  ======
+
+These ran after the top's sign-off had passed its timing, power and drop checks and while its last
+audits ran. The figures are those of Release 1.2 except the clock balance (12.1 and 12.0 ps against
+12.2 and 12.1 ps), the SLVT share of the top (19.2% against 19.5%, from the 1,500 LVT patches) and
+flat timing's total (8.23 ns against 8.16 ns).
+
+CI's checks on the same build: ``scripts/check_route.py`` at both levels (the top's setup of -74.55 ps
+covered by its row's -74.6 ps, hold met, no router violations) and ``make test-check-route-bad`` pass.
+
+Not run
+-------
+
+The slice's sign-off was not run again, since its layout did not change. The electrical check was
+not run again after the pending row for the slew left. The first start of the top's run was stopped
+by the kernel for lack of memory 32 minutes in, while a CI run of a clean clone ran beside it; that
+CI run (commit a78b4d0, the same layout files) gave 19 passed, 0 failed in 53 minutes. The run above
+was then started alone.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` built every view of both levels from this build: GDS, LEF, Liberty at three
+corners, netlist, SPEF, and SDC for func, mbist and shift.
+
 Release 1.2
 ===========
 

@@ -118,3 +118,7 @@ rel12_slice,msc_slice,d5b6452,32,sign-off (whole run; SIGNOFF PASS),83514,15.1,0
 rel12_top_flow,phoebe_msc,d5b6452,32,ECO stage (flow timing),54168,-74.4,-8084.7,3.5,0,0,127534,28025,release.rst
 rel12_top,phoebe_msc,d5b6452,32,sign-off --only slack and electrical (FAIL on electrical; slack open),54168,-57.3,-1839.0,-2.1,0,0,,28025,release.rst
 flat_rel12_func_slow,both,d5b6452,32,flat timing,,-54.6,-8161.3,6.9,,,,,release.rst
+rel13_top_flow,phoebe_msc,5f1186b,32,ECO stage (flow timing),54168,-74.6,-8222.7,3.5,0,0,127623,29525,top_hold_slew.rst
+trial_ready_gate,phoebe_msc,572a152,32,route (stopped on extraction; 26 router violations),,,,,,26,,,release.rst
+rel13_top,phoebe_msc,5f1186b,32,sign-off (whole run; SIGNOFF FAIL on crossings and the electrical pending judge; slack and ir open),54168,-55.6,-1831.0,1.5,0,0,,29525,release.rst
+flat_rel13_func_slow,both,5f1186b,32,flat timing,,-54.6,-8232.6,6.9,,,,,release.rst

@@ -89,3 +89,30 @@ pins over the slew limit               27                 0
 worst slew                             409.8 ps           314.0 ps
 hold patches                           0                  1,500 (1,388 HB1xp67, 112 BUFx2)
 =====================================  =================  =================
+
+Sign-off on these layouts, against Release 1.2 (the top's run, ``runs/release.rst``, Release 1.3)::
+
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.055612 ns (at least 0), dram2_cmd_ready to u_slice2/dram_cmd_ready;
+            176 of 25376 endpoints miss, by 1.831 ns in all
+            (the same in mbist; hold passes in every mode)
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row phoebe_msc:electrical: remove the row
+
+=========================================  =================  =================
+sign-off, top                              Release 1.2        Release 1.3
+=========================================  =================  =================
+hold, FF, worst in func, mbist and shift   -2.1 ps, 3 ends    +1.5 ps
+worst hold from a fabric input             -2.1 ps            +8.8 ps
+``fab1_req_data[130]`` into                -2.1 ps            +19.3 ps (func),
+``u_ingress1.g_entry[1].stored_q[149]``                       +10.3 ps (shift)
+pins over the slew limit                   2 (355.1 ps)       none (worst 277.6 ps)
+setup, SS                                  -57.3 ps, 175      -55.6 ps, 176
+                                           ends               ends
+=========================================  =================  =================
+
+The worst hold is now at the DRAM readies into slice 3 (``dram3_wr_ready``, +1.5 ps, +1.0 ps in
+Release 1.2). They end at slice pins, which the patches leave alone, and the flow reads them at
++38 ps, so sign-off reads hold at the slices' DRAM pins about 37 ps worse than the flow, at the read
+beats too (33 to 37 ps in Release 1.2). The readies have no margin left at sign-off. The pending row
+for the slew was taken out after this run, and the electrical check was not run again without it.
