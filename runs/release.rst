@@ -108,7 +108,8 @@ The slice's sign-off was not run again, since its layout did not change. The ele
 not run again after the pending row for the slew left. The first start of the top's run was stopped
 by the kernel for lack of memory 32 minutes in, while a CI run of a clean clone ran beside it; that
 CI run (commit a78b4d0, the same layout files) gave 19 passed, 0 failed in 53 minutes. The run above
-was then started alone.
+was then started alone. A CI run of a clean clone of commit 4964fdf, which holds this record, with an
+empty HOME gave 19 passed and 0 failed in 21.1 minutes.
 
 Hand-off
 --------
