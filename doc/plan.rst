@@ -763,378 +763,6 @@ more. It fills the rows, checks antennas and the router's violations, extracts a
 read. Its counts and the slack of each corner before and after go to ``reports/eco.rpt`` in the level's
 build folder.
 
-Main sizes and margins.
-
-The compressor and decompressor process W bytes a cycle, so a slice compresses or decompresses a line
-every 64/W cycles. W is a package parameter and is set to 32. At the first synthesis a slice took
-89,275 cells at W = 64 and 78,270 at W = 32 (runs synth_w64, commit 0f79355, and synth_w32, commit
-b30346c). Both are above the estimate of 62,000, and W = 32 is the nearer. At W = 32 a line is
-compressed or decompressed every two cycles, which is the channel's burst rate, so compressed hits keep
-the full rate. The cost is one edge more on a hit, because the decompressor takes the line in two halves,
-and a gap on the request channel. The compressor reads an installed line from the slice input register
-over two cycles, so the top leaves the cycle after an INSTALL or WRITEBACK to a slice empty, as given in
-the Phoebe-MSC interface specification, Slice ports. W = 16 would halve the rate of compressed hits and
-is not used.
-
-The channel request queue has 32 entries. Entry e owns return buffer entries 2e and 2e+1 and write
-buffer entries 2e and 2e+1, one for each probe or slot of its request. A read therefore has its return
-buffer entry before its command is issued, which it must, because the DRAM controller has no ready on
-read data. The return buffer is written per beat with the macros' write mask.
-
-An install or writeback passes through the queue's operation stages, which read the return buffer one
-operation a cycle: the tag check of each slot it read and a pack for each slot it writes. The
-compressor writes the line into write buffer entry 2e. A pack reads that entry and the slot from the
-return buffer in the same cycle, and the burst packer writes the new burst to write buffer entry 2e or
-2e+1 four cycles later. Packs of different entries overlap, up to one taken each cycle, because two
-requests that are active together never share a set. The stages take the bursts of lookups first, then
-VICTIMs, then packs, and the slot reads of installs and writebacks last. The victim queue holds eight
-VICTIMs, and a pack is taken only while the queue has two places for it and two for every pack still in
-the stages.
-
-The compressor's write of a line into the write buffer comes four cycles after the line's first chunk in
-the slice input register, which is the cycle in which a pack taken together with that chunk would write
-its burst. No pack is taken in that cycle of the input register, so a pack never loses its write. Below
-W = 64 that is the cycle in which the register holds a line for its second chunk. At W = 64 the whole
-line arrives in one cycle and the compressor is a cycle shorter, so the slice holds its write for a cycle
-in a register of its own and no pack is taken while the input register holds an INSTALL or WRITEBACK.
-
-An entry whose writes are done and whose VICTIMs are acknowledged is picked for its DONE by an arbiter of
-its own, outside the operation stages. The DONE waits in a register and goes to the response unit in the
-first cycle in which the decompressor delivers no line, no probe result is in the last operation stage
-(which can also free an entry and send a predictor update) and the response path has room for it and for
-one more response. It frees the entry and sends the entry's predictor update in that cycle.
-
-Writes enter the write interface in the order the request queue issues them, which is also the order
-of their commands and of their bursts on the write channel. The write interface starts to fetch a
-burst as soon as its write is issued, and its command is offered to the command unit only once the
-burst has reached the beat register, so beat 0 is on the write channel at least a cycle before the
-command. The command unit loads such a write ahead of a waiting read. A write is done when its command
-has been accepted and its last beat taken, in either order. The write interface holds eight writes, and
-the request queue issues a write only while the interface, counted a cycle late, has room for it and
-for one issued in the cycle between.
-
-The write buffer has one read port, which packs and the DRAM write interface share. Each install or
-writeback reads it twice, once for its pack and once for its write burst. The write
-interface reads each burst into the read register three edges before the burst is needed. From there
-it passes to a second burst register whenever that is free, and leaves as two beats. A read may start
-while at most one burst is in flight or held in the two registers, or two if one of them leaves in
-that cycle should its last beat be taken. The decision does not wait for ``dram_wr_ready``, which
-arrives too late for the pack pick. When the ready stays low, a read can therefore land on a burst that
-has nowhere to go. That burst and the reads behind it are dropped and read again, because the write
-buffer keeps every burst until its write is done. Write bursts whose data is ready leave at one every
-two cycles, the channel's rate.
-
-Every register that feeds a macro does so through one collar mux level only, and macro read data is
-registered at once. Latencies are counted in clock edges. Edge 1 is the edge that takes the transfer, and
-the count ends at the edge after which the result is present.
-
-A lookup is counted from the fabric accept to the slice input register. Its limit is 6 edges, and it is
-planned at 6, because the predictor macros stand at the two ends of the top's strip (see Floorplan) and
-the bit read must cross the strip to the ingress in a cycle of its own.
-
-=====  ========================================================================
-edge   lookup, fabric port to slice input
-=====  ========================================================================
-1      port ingress register, page hash computed at the pins
-2      bank arbitration and held-word check, macro access register
-3      collar mux, SRAM captures the address
-4      128-bit word registered at once
-5      bit selected beside the macro, prediction registered in the ingress
-6      request and prediction cross the crossbar, slice input register
-=====  ========================================================================
-
-From the slice input register a lookup on an idle queue needs two more edges (queue entry and command
-register) to reach the DRAM command pins. This figure is the package constant ``SLICE_CMD_EDGES = 2``,
-and the slice must meet it exactly. The testbench cannot see the slice input register, so on an idle
-block it takes the fabric accept at edge a and the edge c after which ``dramN_cmd_valid`` is high, and
-reports c - a + 1 - ``SLICE_CMD_EDGES`` as ``lookup_latency_cycles``.
-
-A hit is counted from the edge that registers a burst's last beat at the slice pins (the edge after the
-beat is on ``dramN_rd``) to the edge after which ``fabN_rsp_valid`` is high with that HIT. Its limit is
-10 + 64/W edges, 12 at W = 32, and it is planned at 11. The testbench takes the first of these edges as
-b and the last as r, and reports r - b + 1 as ``hit_latency_cycles``.
-
-=====  ========================================================================
-edge   hit at W = 32, last beat at the slice to the fabric port
-=====  ========================================================================
-1      last beat registered at the slice pins
-2      return buffer write, read address registered
-3      collar mux, return buffer macros capture the read address
-4      576 bits registered at once
-5      tag check and payload select
-6      decompress 1 of the low 32 bytes
-7      decompress 2 of the low 32 bytes, decompress 1 of the high 32 bytes
-8      decompress 2 of the high 32 bytes, line registered
-9      slice output register at the pins
-10     hub register
-11     port output register, ``fabN_rsp_valid`` high
-=====  ========================================================================
-
-At W = 64 the decompressor takes the whole line at edges 6 and 7 and the hit takes 10 edges.
-
-A response that the fabric does not take waits in the egress skid register. The egress takes a new
-response whenever its skid register is empty, so ``fabN_rsp_ready`` drives only the output register and
-the skid, and an unstalled response still leaves two edges after the slice output register.
-
-With requests spread over the slices and correct predictions, each slice serves one lookup every two
-cycles, because its channel interface carries one burst every two cycles. The four slices then sustain
-two lookups a cycle, and each port's response channel carries one line a cycle.
-
-Memories
---------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 26 10 16 20
-
-   * - memory
-     - macro
-     - count
-     - where
-     - power (estimate)
-   * - predictor, 4 banks of 256 x 128 bits
-     - ``fakeram_256x128``, single port, 16.72 x 84 um
-     - 4
-     - top strip
-     - 4.0 mW each
-   * - return buffer, 64 x 576 bits
-     - ``fakeregfile_64x64``, two-port, 8.36 x 28 um
-     - 9 a slice
-     - slice
-     - 2.0 mW each
-   * - write buffer, 64 x 576 bits
-     - ``fakeregfile_64x64``
-     - 9 a slice
-     - slice
-     - 2.0 mW each
-
-Buffer macro k of a slice holds burst bits 64k+63 : 64k. Beat 0 fills macros 0 to 3 and the low half of
-macro 4, and beat 1 the high half of macro 4 and macros 5 to 8, which is why the return buffer needs the
-write mask. The banks that beat 0 writes take their mask from a register of the caller that holds the
-inverse of the beat select, not from an inverter on the select, so that every macro input passes one
-collar mux level only.
-
-Every macro sits behind a wrapper that holds its collar. The collar is one 2:1 mux level on address,
-data, enables and mask, and a 64- or 128-bit compare on the registered read data. The functional inputs
-come straight from registers of the caller, with no logic between those registers and the collar mux.
-The kit's models of these macros are wrong or absent, so the project has its own behavioural models.
-Both macros have a typical timing view only, so sign-off derates them by 10%, and every figure that rests
-on them is an estimate.
-
-Clocks and reset
-----------------
-
-There is one clock, ``clk``, which the DRAM controllers share, so the block has no asynchronous domain.
-The three modes share one netlist.
-
-======  ======  ===================================================================
-mode    period  how it differs
-======  ======  ===================================================================
-func    709 ps  functional
-mbist   709 ps  case analysis on the collar select registers (BIST owns the macros)
-shift   10 ns   ``scan_en`` and ``test_mode`` held at 1
-======  ======  ===================================================================
-
-``rst_n`` is asserted asynchronously and is active low. A two-stage synchronizer in the top, whose two
-flops are the only ones with an asynchronous reset and are kept off the chains, releases it two edges
-after ``rst_n`` rises. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has
-an asynchronous reset. Each slice receives the synchronized reset through a registered port. While reset
-or the predictor clear is active, every ready output of the block is low.
-
-A slice enters and leaves reset one or two edges after the top, so it can still present a response while
-the top is in reset. While its own reset is active the top therefore holds ``xrsp_ready`` low and ignores
-``pupd_valid`` and ``stray_beat``, and a slice holds ``xreq_ready`` low while it is in reset.
-
-Clock gates are instantiated through the wrapper ``msc_clock_gate``, and the reset synchronizer is
-``msc_reset_sync``.
-
-Floorplan
----------
-
-The die is about 3:1 and wide. The four slices sit in a row along the south edge, in slice order west to
-east, with plain channels of 10 um or less between them. The top's strip runs along the north edge above
-them.
-
-The strip's height is set by the crossbar. A slice owns M1 to M6 over its area and the top has only M7,
-which is vertical, above the slices, so the crossbar's horizontal buses can only use the strip. The hub
-is split into a west half and an east half, and at the centre line each port's request bus and each
-port's merged response bus must cross (see Main sizes and margins).
-
-The four predictor macros stand upright (R0, MY, MX or R180, never R90, which the FinFET process does not
-allow), two at each end of the strip. Each macro's pin edge faces the die centre, with a gap beside it
-for the collar and the bank logic. The macros block M1 to M4 only, so the top's wires pass over them on
-M5 to M7.
-
-The fabric ports' pins are on the north edge, port 0 in the west half next to the centre line and port 1
-mirrored in the east half. The DRAM controller pins are on the south edge, each slice's group straight
-below that slice's own DRAM pins on its south edge. Clock, reset and scan pins are on the west edge.
-
-Inside a slice the data flows north to south. The crossbar pins, the request queue and the compressor
-are at the north. The 18 buffer macros stand upright in two rows of nine near the south edge, the return
-buffer above the write buffer, each with its collar cells in a gap at its pin edge. The rows stand 8.1
-um apart. Only M4 to M6 pass over a macro, and the return buffer's read data, the write buffer's read
-data and the DRAM read beats all run along the rows, so the channel between them carries part of that
-traffic on every layer. With the rows 2.16 um apart the detailed route did not converge over the middle
-macros (run record Slice timing closure). The DRAM interface registers are between the rows and the
-south pins. The 576-bit read path runs from the return buffer row straight north into the decompressor.
-The slice's clock pin is at the middle of its north edge.
-
-The clock reaches the slices through a buffered tree of BUFx24 cells on 0.16 um wires on M6 and M7
-along the strip's south edge. Its trunk runs from the west pin to the midpoint of the four taps and
-splits there, and each half splits again at the midpoint of its pair, so that every slice's pin is
-reached over the same wire and the same seven cells and the pins meet at both corners. The top's
-registers, clock gates and predictor macros have a tree of their own from a root at the west pin. The
-slices' registers then come 26 to 31 ps after the top's, with two delay cells at the top's root (run record Top clock
-structure and routed timing, Slices clocked together).
-
-=====================  ===================  ==============================
-level                  signal layers        supply
-=====================  ===================  ==============================
-slice                  M1 to M6             pins on M6
-top                    M1 to M7             grid on M8 and M9
-=====================  ===================  ==============================
-
-Cells are LVT and SLVT, with SLVT held under 35% of the cells of each level.
-
-Power grid and IR drop
-----------------------
-
-The top's grid is on M8 and M9, with vias through M7 down to the slices' M6 straps. Feed points are
-placed on M9 at a 50 um pitch, which is an assumption about the processor's grid that integration must
-confirm. The static drop limit is 3% per rail, shared out as 1% inside a slice and 2% in the top, because
-the drops of the two levels add. Each ``fakeregfile_64x64`` is counted at 2.0 mW and each
-``fakeram_256x128`` at 4.0 mW, so the macros draw 36 mW in each slice and 16 mW in the top, 160 mW in
-all. Both figures are estimates, and the cells' power comes from the activity of the sustained workload
-run.
-
-A slice has cell rails on M1 and M2, M5 straps and M6 straps. The M6 straps (0.288 um, each rail's
-5.4 um apart) are its supply pins. Each rail's M5 straps are 0.216 um wide and 3.6 um apart. A row
-that a macro's halo cuts short is fed along its thin rails, so each such row end gets an M5 pair
-of its own 0.1 to 0.3 um inside the row unless a regular pair already lies over its first 1.2 um.
-Each buffer macro has three M5 pairs of its own, 2.5 um apart with one across its middle, which join
-its M4 supply bars to the M6 straps. The drop analysis draws a macro's current from the middle of
-each bar.
-
-The top repeats the slice's rails and M5 and M6 straps in the strip, with seven M5 pairs over each
-predictor macro. Its M7 straps (0.544 um) stand 10.8 um apart in the strip. Over each slice they
-are spaced 11.29 um so that pairs stand on the slice's west edge, its middle and its east edge, and
-they join the slice's M6 pins wherever they cross them. M8 straps (1.6 um) run every 6.25 um for
-each rail and M9 straps (1.8 um, the widest that M9 allows) every 12.5 um, across the whole die. Each rail is fed from 75 bumps,
-15 columns 50 um apart in rows 50 um apart, every bump on an M9 strap of its rail. A bump is taken
-as a 16 um pad that feeds its strap at three points 5.6 um apart. The VDD bumps stand at x = 32.63 um
-and y = 18.58 um plus multiples of 50 um, and the VSS bumps at x = 26.38 um and y = 43.58 um plus
-multiples of 50 um.
-
-The macros' Liberty views already carry power of their own (7.7 mW for each buffer macro and 3.9 mW
-for each predictor macro, mostly on the clock pins), and sign-off adds the estimates above to it. On
-the sustained workload at the typical corner a slice then draws 220.8 mW. The sign-off analysis takes a
-slice at the top as one node tied to the middle of each of its pin shapes, so two thirds of its current
-enter the top's grid at the four M7 columns beside its middle and its edges. The top is therefore also
-judged by the project's own check ``make ir-spread``, which cuts the slice's pin shapes into 1.8 um
-pieces so that the same analysis draws the current along the straps (run record Power grids of both
-levels, A slice as the drop analysis takes it).
-
-==========  ============  ======  ======  ==================================================
-level       limit         VDD     VSS     worst place
-==========  ============  ======  ======  ==================================================
-slice       1%            0.34%   0.46%   buffer macros (sign-off, commit b19040e)
-top         2%            4.05%   3.13%   middle of u_slice0, as sign-off draws the slices
-                                          (run so_ir, release layouts)
-top         2%            1.02%   1.61%   predictor bank 0 and the port buffer band, slices'
-                                          current along their pins (make ir-spread, so_ir)
-==========  ============  ======  ======  ==================================================
-
-Budgets between the levels
---------------------------
-
-Every slice port is registered at the pin inside the slice, with one exception. On each channel that the
-slice sends (``dram_cmd``, ``dram_wr`` and ``xrsp``) the ready input drives the hold enable of that
-channel's output register directly, with no register between. A registered ready would arrive a cycle
-late, so a command held in the output register would be taken twice while ready stays high, or valid
-would drop after one cycle. The same holds at the top, where ``fabN_rsp_ready`` drives the hold enables
-of the egress output and skid registers, and ``dramN_cmd_ready`` and ``dramN_wr_ready`` pass through port
-buffers to the slice. Such a ready path must fit in the inside share of the table below (349 ps for the DRAM
-channels, 284 ps for ``xrsp_ready``), and at the top ``fabN_rsp_ready`` has the 459 ps left after its
-250 ps outside delay.
-
-Budgets count from the mean clock arrival at
-the port registers, as sign-off counts them, so the outside is taken to be clocked at the block's mean
-insertion delay. That insertion delay is therefore an integration budget (see the Phoebe-MSC integration
-notes, Clock).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - ports
-     - outside the slice (input and output delay)
-     - inside the slice
-   * - crossbar, predictor update, BIST, configuration, reset (``xreq_*``, ``xrsp_*``, ``pupd_*``,
-       ``bist_*``, ``cfg_instance``, ``sweep_*``, ``slice_id``, ``slice_idle``, ``stray_beat``,
-       ``rst_n``)
-     - 60% of the period, 425 ps
-     - 40%, 284 ps
-   * - DRAM controller (``dram_*``)
-     - 320 ps plus the top's stub of 40 ps (estimate), 360 ps
-     - 349 ps
-   * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
-     - 40% of the period
-     - 60% of the period
-
-The stub is the top's port buffer at the slow corner (about 25 ps into the 10 fF pin load), the outside
-driver's edge into it (about 10 ps) and under 10 um of M5 from the slice's south edge to the die edge. At
-the top the fabric ports carry 250 ps and the DRAM controller ports 320 ps, in and out. Flat timing
-across both levels, with each level's extracted parasitics and the same convention, is the check of
-these budgets.
-
-A slice whose registers come after the top's eats into both the stub's 40 ps on its outputs and the
-stub's hold margin on its inputs, so the top's clock tree brings every slice's registers to the top's
-mean at both corners. The slice's own constraints hold its DRAM read beats 50 ps early, which covers
-slice registers clocked up to 50 ps after the top's at either corner. The top's clock report fails
-when they come more than 30 ps after the top's registers. The top's stub carries the derates of the
-two clock paths. The readies (``dram_cmd_ready``, ``dram_wr_ready``) keep a minimum of 0, because the write and command logic
-they drive has no setup to spare for a hold pad. The slice's sign-off configuration requires the read
-beats' minimum input delay to be -50 ps or less, and keeps the other DRAM inputs at 0 to 360 ps.
-
-Layout flow
------------
-
-Both levels are built by the same stages, each a script of its own that starts from the database of
-the stage before. The slice is built first, and the top reads the slice's LEF and Liberty views, which
-are written from the slice's last stage, one corner a session.
-
-==============  ===========================================================================
-stage           what it does
-==============  ===========================================================================
-floorplan       outline, macros, pins, taps and power grid
-scan_swap       plain flops become their scan twins
-global_place    timing-driven global placement
-scan_stitch     chains stitched by location
-detail_place    port buffers, repair of limits and setup, legal placement
-global_route    trial global route of the placed level for its congestion report, off the chain
-clock_tree      clock tree on the placed level, then setup and hold repair against the tree's
-                mean arrival
-route           global route, setup and hold repair on the global routes, antennas, detailed
-                route, fill and extraction
-eco             repair of what extraction shows on the routed layout, incremental reroute, the
-                final DEF, netlist and SPEF
-==============  ===========================================================================
-
-Each stage has a key, a digest of its scripts, the level's settings and the key of the stage before,
-and it runs again only when its key changes.
-
-The ECO stage opens the routed database and reads its extracted parasitics for the slow and the fast
-corner. It repairs slew, capacitance and fanout first, then setup at the slow corner and hold at the fast
-corner, each only where the level's margin (``eco_setup_margin``, ``eco_hold_margin``) is missed, so
-that a level that meets its margins is left as it was routed. A hold end that the repair leaves and
-that has at least ``eco_patch_setup_slack`` of setup gets one delay cell in front of its pin. Cells that
-the repairs did not touch are locked while the new and resized cells are legalized. Every net whose pins
-changed or moved loses its wires and is routed again, after an incremental global route. The stage then
-fills the rows, checks antennas and the router's violations, extracts again and writes ``final.def``,
-``final.v`` and ``final.spef``, which GDS, views, equivalence, sign-off and the hand-off read. Its
-counts and the slack of each corner before and after go to ``reports/eco.rpt`` in the level's build
-folder.
-
 Main sizes and margins
 ----------------------
 
