@@ -151,6 +151,7 @@ module msc_ingress
   logic [SENT_BITS-1:0]  sent_q;
   logic [SENT_BITS-1:0]  sent_d;
   logic                  sent_zero_q;
+  logic                  take_ready;
 
   // page hash and slice at the pins
   assign pin_hash = fab_req_addr[22:6] ^ fab_req_addr[39:23];
@@ -158,8 +159,10 @@ module msc_ingress
   assign pin_entry = {fab_req_opcode, fab_req_id, fab_req_addr, fab_req_data, pin_hash, pin_slice};
 
   // ready rules
-  // accept_enable is the reset synchronizer's output, which falls with rst_n, so that no request is
-  // taken at an edge where rst_n is low while the registered reset is still on its way
+  // accept_enable is the reset synchronizer's output, which falls with rst_n, so that the ready is low
+  // at an edge where rst_n is low while the registered reset is still on its way. It gates the port
+  // alone: a request the logic takes at that edge is cleared by the reset at the next, and the raw
+  // reset reaches no register through the port.
   // both ports close from the edge that accepts a write to BIST_START on port 0 until the
   // configuration unit takes it, and from then on the sequencer holds them closed or the start is refused
   if (PORT == 0) begin : g_ready0
@@ -177,7 +180,7 @@ module msc_ingress
     end
 
     assign start_hold = starts_q != '0;
-    assign fab_req_ready = ready_q && accept_enable && (!(mbist_closed || start_hold || start_hold_in) || is_cfg(fab_req_opcode));
+    assign take_ready = ready_q && (!(mbist_closed || start_hold || start_hold_in) || is_cfg(fab_req_opcode));
   end else begin : g_ready1
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_start_done;
@@ -185,13 +188,15 @@ module msc_ingress
 
     assign unused_start_done = start_done;
     assign start_hold = 1'b0;
-    assign fab_req_ready = ready_q && accept_enable && !(mbist_closed || start_hold_in);
+    assign take_ready = ready_q && !(mbist_closed || start_hold_in);
   end
+
+  assign fab_req_ready = take_ready && accept_enable;
 
   // The accept selects between values formed from registers alone, so that a fabric input
   // passes only the accept gate and a load mux before its first register. The hold delay that
   // the input budgets need then lies on legs without logic.
-  assign push = fab_req_valid && fab_req_ready;
+  assign push = fab_req_valid && take_ready;
   assign count_stay = count_q - COUNT_BITS'(pop);
   assign count_push = count_q + COUNT_BITS'(!pop);
 
