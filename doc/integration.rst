@@ -25,7 +25,7 @@ reaches the pins that much before the top's tree reaches the top's registers. Th
 insertion from the slice's routed database and puts delay cells at the top's root as far as the budget
 below allows.
 
-.. list-table:: Clock arrival after routing in Release 1.3 (commit 5f1186b), with extracted parasitics, midway between early and late
+.. list-table:: Clock arrival after routing in Release 1.4 (commit 62db64b), with extracted parasitics, midway between early and late
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -37,21 +37,21 @@ below allows.
      - count
    * - top registers
      - slow
-     - 544.9
-     - 574.0
-     - 589.7
+     - 554.1
+     - 574.7
+     - 596.4
      - 21,070
    * - slice registers, from the west pin
      - slow
-     - 573.4
-     - 586.2
-     - 610.0
+     - 580.5
+     - 592.8
+     - 616.5
      - 4 x 18,691
    * - slice clock pins
      - slow
-     - 327.7
-     - 328.6
-     - 329.3
+     - 334.8
+     - 335.2
+     - 335.8
      - 4
    * - slice registers, from the slice pin
      - slow
@@ -61,21 +61,21 @@ below allows.
      - 18,691
    * - top registers
      - fast
-     - 346.6
-     - 359.9
-     - 375.8
+     - 334.6
+     - 349.9
+     - 364.9
      - 21,070
    * - slice registers, from the west pin
      - fast
-     - 360.6
-     - 371.9
-     - 393.1
+     - 367.2
+     - 377.8
+     - 398.5
      - 4 x 18,691
    * - slice clock pins
      - fast
-     - 217.8
-     - 218.9
-     - 219.9
+     - 224.4
+     - 224.8
+     - 225.3
      - 4
    * - slice registers, from the slice pin
      - fast
@@ -85,13 +85,13 @@ below allows.
      - 18,691
 
 The block's insertion-delay budget is 600 ps at the slow corner and 400 ps at the fast corner, from the
-west pin to the mean of the top's registers. Release 1.3 meets it with 574.0 ps and 359.9 ps, and the
-aim of about 300 ps is out of reach. Every slice's pin is reached about 329 ps after the west pin at the
+west pin to the mean of the top's registers. Release 1.4 meets it with 574.7 ps and 349.9 ps, and the
+aim of about 300 ps is out of reach. Every slice's pin is reached about 335 ps after the west pin at the
 slow corner, over the 659 um from the west pin to the far slice, and a slice adds its own 258 ps, so the
 slices' registers cannot come much before 580 ps. The top's tree takes about 500 ps below its root, most
-of it below the clock gates. The slices' registers come 12.1 ps after the top's at the slow corner and
-12.0 ps after at the fast corner, within the limit of 30 ps and the slice's read-beat budget of 50 ps.
-The top's registers lie up to 29.1 ps from their mean at the slow corner and 15.9 ps at the fast corner.
+of it below the clock gates. The slices' registers come 18.1 ps after the top's at the slow corner and
+27.9 ps after at the fast corner, within the limit of 30 ps and the slice's read-beat budget of 50 ps.
+The top's registers lie up to 21.8 ps from their mean at the slow corner and 15.3 ps at the fast corner.
 ``make clock-report-LEVEL`` gives these figures for each
 routed level and fails when a register lies more than 5% of the period from the mean, when the top's
 mean at the slow corner exceeds the budget, or when the slices' registers lie more than 30 ps from the

@@ -560,6 +560,12 @@ after ``rst_n`` rises. Every other flop has a synchronous reset or none, because
 an asynchronous reset. Each slice receives the synchronized reset through a registered port. While reset
 or the predictor clear is active, every ready output of the block is low.
 
+The synchronizer's output falls with ``rst_n``, and it gates each fabric ready at the port, so that the
+ready is low at the first edge of a reset. No other register takes it through logic. The ingress takes
+a request on its ready before that gate, and a request taken at the edge where ``rst_n`` has just
+fallen is cleared by the registered reset at the next edge. The raw reset therefore reaches only the
+synchronizer and the two reset registers that take its output directly.
+
 A slice enters and leaves reset one or two edges after the top, so it can still present a response while
 the top is in reset. While its own reset is active the top therefore holds ``xrsp_ready`` low and ignores
 ``pupd_valid`` and ``stray_beat``, and a slice holds ``xreq_ready`` low while it is in reset.
@@ -734,13 +740,21 @@ global_route    trial global route of the placed level for its congestion report
 clock_tree      clock tree on the placed level, then setup and hold repair against the tree's
                 mean arrival
 route           global route, setup and hold repair on the global routes, antennas, detailed
-                route, fill and extraction
+                route, rounds on the router's last violations, fill and extraction
 eco             repair of what extraction shows on the routed layout, incremental reroute, the
                 final DEF, netlist and SPEF
 ==============  ===========================================================================
 
 Each stage has a key, a digest of its scripts, the level's settings and the key of the stage before,
 and it runs again only when its key changes.
+
+The detailed route can end with a few violations where many nets meet. At the top these lie at the
+strip's centre, where the hub's response muxes sit under the clock spine and beside the supply vias of
+the M5 straps. The route stage then runs up to eight rounds. In each, the nets that the router's
+violations name lose their wires and are routed again around the finished wires of every other net,
+and the cells at a violation on M1 to M4 are first moved at least two sites clear of their neighbours
+(a placement padding on those cells alone, with every other cell locked). A level whose route ends
+clean is left as it was, and extraction refuses a route that still has shorts.
 
 The ECO stage opens the routed database and reads its extracted parasitics for the slow and the fast
 corner. Each level repairs what its settings list (``eco_repairs``). The slice repairs slew,

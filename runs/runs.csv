@@ -122,3 +122,9 @@ rel13_top_flow,phoebe_msc,5f1186b,32,ECO stage (flow timing),54168,-74.6,-8222.7
 trial_ready_gate,phoebe_msc,572a152,32,route (stopped on extraction; 26 router violations),,,,,,26,,,release.rst
 rel13_top,phoebe_msc,5f1186b,32,sign-off (whole run; SIGNOFF FAIL on crossings and the electrical pending judge; slack and ir open),54168,-55.6,-1831.0,1.5,0,0,,29525,release.rst
 flat_rel13_func_slow,both,5f1186b,32,flat timing,,-54.6,-8232.6,6.9,,,,,release.rst
+trial_knots_named,phoebe_msc,572a152,32,route (one round of the named nets; stopped on extraction),,,,,,10,,,top_route_knots.rst
+trial_knots_neighbours,phoebe_msc,572a152,32,route (three rounds with neighbour nets; stopped on extraction),,,,,,51,,,top_route_knots.rst
+trial_spine_band,phoebe_msc,572a152,32,route (M6 band along the spine drawn over the slices; stopped on parsing),,,,,,459,,,top_route_knots.rst
+trial_knots_cells,phoebe_msc,572a152,32,route (three rounds of named nets and cells; 2 Rect Only left),,,,,,2,,,top_route_knots.rst
+trial_straight_spine,phoebe_msc,572a152,32,ECO stage (straight spine lines; one pin over the slew limit),,-88.6,,5.1,0,0,,,top_route_knots.rst
+rel14_top_flow,phoebe_msc,62db64b,32,ECO stage (flow timing; route closed in five rounds),53767,-93.9,-37857.7,5.5,0,0,127968,31194,top_route_knots.rst
