@@ -31,17 +31,17 @@ phoebe_msc,bench_round_trip_cycles_long,50
 phoebe_msc,bench_width_bytes,32
 phoebe_msc,bench_workload_end_ns,3573
 phoebe_msc,bench_write_burst_interval_cycles,2
-phoebe_msc,cell_area_um2,16320.6
+phoebe_msc,cell_area_um2,16665.7
 phoebe_msc,core_area_um2,195164
 phoebe_msc,die_area_um2,197351
-phoebe_msc,excepted_endpoints,43100
+phoebe_msc,excepted_endpoints,42734
 phoebe_msc,exceptions,10
 phoebe_msc,hit_latency_excess_cycles,-1
-phoebe_msc,hold_slack_ns,0.001481
+phoebe_msc,hold_slack_ns,1.1e-05
 phoebe_msc,max_delays_ns,10.709
 phoebe_msc,period_ns,0.709
-phoebe_msc,power_mw,967.803
-phoebe_msc,setup_slack_ns,-0.055612
-phoebe_msc,synth_cells,54160
+phoebe_msc,power_mw,967.371
+phoebe_msc,setup_slack_ns,-0.092466
+phoebe_msc,synth_cells,53759
 phoebe_msc,timed_endpoints,104631
-phoebe_msc,wire_length_um,2.111e+06
+phoebe_msc,wire_length_um,2.14119e+06

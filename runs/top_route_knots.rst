@@ -79,7 +79,9 @@ On the release build (fourteen threads) the rounds went::
     route: round 5 on 3 violations, 0 cells moved, 1 nets routed again
     (the fifth round's route ends with 0 violations)
 
-The slice's route ends clean, so its stage leaves it as it was. Its rebuilt ``final.def`` and
+The same files built at eight threads in a clean clone, as CI builds them, went through the same five
+rounds and gave the same ``final.def`` at both levels. The slice's route ends clean, so its stage
+leaves it as it was. Its rebuilt ``final.def`` and
 ``final.v`` equal Release 1.2's (SHA-256 ``af80f1ca...`` and ``e4a9fce1...``).
 
 Timing of the mended top
