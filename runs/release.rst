@@ -1,3 +1,145 @@
+Release 1.4
+===========
+
+Release 1.4 is the design of commit 62db64b. It mends the top's crossings check, which the Release 1.3
+layout failed. Each ingress now forms its push from the fabric ready before the reset synchronizer's
+gate, and the gate acts on the port's ready alone (commit 5e7cd21), so the raw reset reaches no
+register beyond the synchronizer and the two reset registers. The mended top's route ended with 26
+violations at the strip's centre, and the route stage now gives the router's last violations up to
+eight rounds of their own (commit 62db64b, run record Top route with the ingress ready mend). Both
+levels were built from the committed files in the repository's build folder (``make eco`` and ``make
+gds``, fourteen threads), and a clean clone built at eight threads gave the same ``final.def`` at both
+levels. The slice's ``final.def`` and ``final.v`` are the same files as Release 1.2's (equal SHA-256),
+but its sign-off of Release 1.2 ran the top-level bench, whose sources include the changed ingress, so
+the slice's whole sign-off ran again on this build after the top's. The top's whole sign-off ran on
+this build (six jobs). A clean clone's build of both levels at eight
+threads ran beside it in its first 20 minutes, and the project's checks after its timing, power and
+drop checks had ended. The design is not signed off.
+
+Sign-off command
+----------------
+
+The top's run::
+
+    PASS  lock, size, structure, placement, design, grid, crossings, equiv, bench, macros, coverage,
+          rtl, parasitics, electrical, corners, power, lvs, gatesim, routing, mutants, drc,
+          exceptions, clocks, constrained, sdc, goals (26 passed)
+    PASS  crossings    6 of 6 items passed      (reset/rst_n: 7 crossings)
+    PASS  electrical   19 of 19 items passed    (worst slew 281.1 ps against 320 ps)
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/SS: -0.092466 ns (at least 0), dram0_rd_data[27] to
+            u_slice0/dram_rd_data[27]; 826 of 25376 endpoints miss, by 32.71 ns in all
+            (the same in mbist)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 4.0513 % (at most 2), 28.4 mV at u_slice0 (91.689, 78.064)
+            fail drop/VSS: 3.125 % (at most 2), 21.9 mV at u_slice0 (91.689, 77.68)
+    FAIL  levels       0 of 1 items passed
+            fail msc_slice: build/signoff/msc_slice/report.json says PASS, but changed since:
+            rtl/msc_ingress.sv
+    PASS  mutants      2 of 2 items passed      (28 of 30, 93.3%, and 100% in control)
+    PASS  drc          3 of 3 items passed      (the deck on 411 of the die's 2,052 windows)
+    SIGNOFF FAIL phoebe_msc (not signed off): 26 passed; failed: levels; open: ir, slack; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 214 minutes. Hold is met in every mode, by +0.011 ps at the fast corner
+(``dram3_cmd_ready`` into ``u_slice3``), and the worst slew is 281.1 ps. Coverage is 99.5% of lines
+and 99.2% of branches by the design's own bench, and the power 967.4 mW (each slice at the 220.7 mW
+of its run). The mutants' survivors are those of Releases 1.2 and 1.3: the packer's DROP_HALF compare,
+which the packer's unit cases catch, and ``sum[19]`` stuck at 1 in the carry term of an 8-byte base
+delta encoder (``rtl/msc_bdi_delta.sv``, line 35), which no test catches yet.
+
+The levels check failed because the slice's sign-off of Release 1.2 ran the top-level bench, whose
+sources include ``rtl/msc_ingress.sv``, so that report no longer stands for the RTL of this release.
+The slice's whole sign-off then ran on the same build (six jobs, alone, 72 minutes)::
+
+    PASS  slack        54 of 54 items passed    (setup +15.1 ps, hold +3.4 ps)
+    PASS  electrical   19 of 19 items passed    (worst slew 293.9 ps against 320 ps)
+    PASS  ir           2 of 2 items passed      (drop/VDD 0.338 %, drop/VSS 0.465 %, at most 1)
+    PASS  crossings    4 of 4 items passed
+    PASS  drc          3 of 3 items passed      (the deck on 57 of the die's 285 windows)
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed      (99.8% of lines, 99.5% of branches)
+    PASS  mutants      2 of 2 items passed      (100% of all and of control)
+    SIGNOFF PASS msc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of Release 1.2. After it, the top's levels check alone (``--only levels``, its
+own output folder) passed: ``build/signoff/msc_slice/report.json says PASS``. Every check of the top
+has therefore passed on this build except slack and the drop, which stay open.
+
+Before the run, ``signoff run --only crossings`` on the same build gave 6 of 7 items, and its one
+failure was the judge of ``signoff/pending``: nothing failed under the row for the crossings any
+more. The row was taken out before the whole run.
+
+No simulated case tells the mended ingress from the old one at the ports. A request that the logic
+takes at the edge where ``rst_n`` has just fallen is cleared by the registered reset at the next edge,
+before it reaches any output, and the port's ready is the same signal as before. The bench's runs of
+the readies in reset (``reset_phases``, with ``rst_n`` falling at eight phases of the period while
+both ports present requests) passed before the mend and pass after it, in the sign-off bench above.
+The crossings check is the check of this mend.
+
+Setup is -92.5 ps in func and mbist (826 ends, 32.71 ns in all), against -55.6 ps in Release 1.3.
+The new synthesis of the top gave the route stage's setup repair, which keeps hold on global routes,
+5,513 hold buffers to put in where the flow of Release 1.3's files put 3,048. The worst ends are the
+DRAM inputs of slices 0 and 1. Sign-off's hold at the fast corner, taken from its own database,
+parasitics and constraints for these pins::
+
+    u_slice3/dram_cmd_ready     +0.0 ps      u_slice0/dram_rd_valid      +41.2 ps
+    u_slice2/dram_cmd_ready     +1.0 ps      u_slice1/dram_rd_data[45]   +57.0 ps
+    u_slice1/dram_cmd_ready     +8.1 ps      u_slice0/dram_rd_data[27]   +58.2 ps
+    u_slice0/dram_wr_ready     +12.4 ps      u_slice3/dram_rd_data[5]    +11.1 ps
+
+The readies have no hold to give, so their setup stays with the slice's RTL, as before. The read
+beats into slices 0 and 1 carry about 45 ps more padding than they need, but taking it out would
+leave the readies at about -90 ps. The row in ``signoff/pending`` gives the new figures.
+
+Project's own checks
+--------------------
+
+=====================================  ==============================================================  ======
+check                                  result                                                          status
+=====================================  ==============================================================  ======
+scan shift (make gate)                 slice 32 chains of 584 to 585 flops, 785 cycles; top with four  pass
+                                       slices 144 chains of 584 to 1,317 flops, 1,517 cycles
+four-state reset check, netlists       401 cycles, 12 control outputs and 6 qualified payloads known   pass
+                                       (make gate)
+flat timing (make flat-timing)         setup -87.2 ps in func and mbist at the slow corner             fail
+                                       (u_ingress0.route_present_q[3] to u_slice1's address
+                                       register), 54.65 ns in all; hold met in every mode (worst
+                                       +5.5 ps, shift at the fast corner)
+memory paths (make memory-paths)       met at every macro, class, mode and corner                      pass
+clock report, slice                    257.6 ps mean (slow), spread 23.1 ps; 153.0 ps (fast)            pass
+clock report, top                      top's registers 574.7 ps mean (budget 600 ps), spread 21.8 ps;  pass
+                                       slices' registers +18.1 ps (slow) and +27.9 ps (fast) after
+                                       them, against 30 ps
+netlist MBIST run (make gate)          3,015 cycles on the routed netlists                             pass
+SLVT share, utilization (make gate)    slice 9.6%, top 16.9%, block 11.2%; slice 75.8% routed          pass
+top's drop with the slices' current    1.055% (VDD, a clock buffer at the strip's north-west corner)   pass
+spread (make ir-spread)                and 1.584% (VSS, a clock buffer in the south band) against 2%
+the same with the shapes whole         the command's figures (4.051% and 3.125%), and fails as it      pass
+(make test-ir-spread-bad)              must
+=====================================  ==============================================================  ======
+
+These ran during the top's sign-off, after its timing, power and drop checks had ended.
+
+Not run
+-------
+
+The top's whole sign-off was not run again after the slice's run; only its levels check was. The
+top's layout with
+straight spine lines, which routed clean without rounds, was not taken further than its ECO stage
+(run record Top route with the ingress ready mend).
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` built every view of both levels from this build in 63 seconds: GDS, LEF,
+Liberty at three corners, netlist, SPEF, and SDC for func, mbist and shift.
+
+CI's run of a clean clone of commit 70ea8cc, with an empty HOME, gave 19 passed and 0 failed in 27.0
+minutes, after the top's sign-off and before the slice's. The commits after it change only documents
+and run records.
+
 Release 1.3
 ===========
 

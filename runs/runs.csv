@@ -128,3 +128,6 @@ trial_spine_band,phoebe_msc,572a152,32,route (M6 band along the spine drawn over
 trial_knots_cells,phoebe_msc,572a152,32,route (three rounds of named nets and cells; 2 Rect Only left),,,,,,2,,,top_route_knots.rst
 trial_straight_spine,phoebe_msc,572a152,32,ECO stage (straight spine lines; one pin over the slew limit),,-88.6,,5.1,0,0,,,top_route_knots.rst
 rel14_top_flow,phoebe_msc,62db64b,32,ECO stage (flow timing; route closed in five rounds),53767,-93.9,-37857.7,5.5,0,0,127968,31194,top_route_knots.rst
+rel14_top,phoebe_msc,62db64b,32,sign-off (whole run; SIGNOFF FAIL on levels only; slack and ir open; levels passed alone after the slice's run),53767,-92.5,-32710.0,0.0,0,0,,31194,release.rst
+rel14_slice,msc_slice,62db64b,32,sign-off (whole run; SIGNOFF PASS),83514,15.1,0.0,3.4,0,0,,11337,release.rst
+flat_rel14_func_slow,both,62db64b,32,flat timing,,-87.2,-54653.5,5.5,,,,,release.rst
